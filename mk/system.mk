@@ -4,14 +4,20 @@ SYSTEM_WORK ?= $(BUILD)/system
 SYSTEM_DUT ?= top
 SYSTEM_SEED ?= 1
 SYSTEM_JOBS ?= 4
+SYSTEM_THREADS ?= 1
+# extra defines for a model, for instance +define+AR_TRACE_EDGES
+SYSTEM_DEFINES ?=
+SYSTEM_LOGS = $(SYSTEM_WORK)/$(SYSTEM_DUT)-logs
 
 # The real top takes the synthesis file list. The stub has the same ports and
 # stands in for it while the testbench itself is tested.
-ifeq ($(SYSTEM_DUT),stub)
-SYSTEM_DUT_SOURCES := rtl/pkg/ar_pkg.sv rtl/link/link_phy_pkg.sv \
+SYSTEM_STUB_SOURCES := rtl/pkg/ar_pkg.sv rtl/link/link_phy_pkg.sv \
   rtl/lib/sync_2ff.sv rtl/lib/reset_sync.sv rtl/lib/gray_sync.sv rtl/lib/handshake_sync.sv \
   rtl/link/link_phy_tx.sv rtl/link/link_phy_rx.sv rtl/link/link_phy_control.sv rtl/link/link_phy.sv \
   rtl/host/host_phy.sv rtl/top/ar_clocks.sv $(SYSTEM_DIR)/stub/stub_pkg.sv $(SYSTEM_DIR)/stub/euporie_ar_top.sv
+
+ifeq ($(SYSTEM_DUT),stub)
+SYSTEM_DUT_SOURCES := $(SYSTEM_STUB_SOURCES)
 SYSTEM_DUT_CC := $(SYSTEM_DIR)/stub/stub_network.cc
 SYSTEM_DUT_DEFINES := +define+AR_SYSTEM_STUB
 else
@@ -28,8 +34,19 @@ SYSTEM_TB_CC := $(SYSTEM_DIR)/system_tb.cc
 # Synchronizers delay each bit by a random cycle and uninitialised state starts
 # random. The cell models need a 1 ps time unit.
 SYSTEM_VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -O2 -j $(SYSTEM_JOBS) -Wno-fatal \
+  $(if $(filter-out 1,$(SYSTEM_THREADS)),--threads $(SYSTEM_THREADS)) \
   --x-assign unique --x-initial unique --x-initial-edge +define+AR_WORD_CABLE +define+AR_SIM_SYNC_JITTER \
-  $(SYSTEM_DUT_DEFINES) -CFLAGS -I$(abspath $(AR_REF_DIR)) -CFLAGS -std=c++17
+  $(SYSTEM_DUT_DEFINES) $(SYSTEM_DEFINES) -CFLAGS -I$(abspath $(AR_REF_DIR)) -CFLAGS -std=c++17
+
+# Lint of the testbench, with the stub as its top so that it does not wait for
+# the RTL's own lint
+.PHONY: lint-system
+lint: lint-system
+
+lint-system:
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps +define+AR_WORD_CABLE +define+AR_SYSTEM_STUB \
+	  -GNODES=2 --top-module system_tb -I$(SYSTEM_DIR) rtl/link/link_phy_lint.vlt rtl/top/top_lint.vlt \
+	  $(SYSTEM_DIR)/system_lint.vlt $(CELLS_SIM_SOURCES) $(SYSTEM_STUB_SOURCES) $(SYSTEM_TB_SOURCES)
 
 # One model per node count and cable mode: $(SYSTEM_WORK)/<dut>-<nodes>-<bit|word>/Vsystem_tb
 define system_model
@@ -47,12 +64,12 @@ $(foreach nodes,2 16,$(foreach mode,bit word,$(eval $(call system_model,$(nodes)
 
 # A run passes only when the model exits with 0 and its last line reads "N passed, 0 failed"
 # with N above zero. A hang is stopped by the time limit and fails.
-system_run = mkdir -p $(SYSTEM_WORK)/logs && \
+system_run = mkdir -p $(SYSTEM_LOGS) && \
   timeout $(3) $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(1)/Vsystem_tb +seed=$(SYSTEM_SEED) \
-    +verilator+seed+$(SYSTEM_SEED) +verilator+rand+reset+2 $(4) > $(SYSTEM_WORK)/logs/$(2).log 2>&1; \
-  status=$$?; tail -1 $(SYSTEM_WORK)/logs/$(2).log; \
-  if [ $$status -ne 0 ] || ! tail -1 $(SYSTEM_WORK)/logs/$(2).log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'; then \
-    echo "$(2): failed (exit $$status), see $(SYSTEM_WORK)/logs/$(2).log"; exit 1; fi
+    +verilator+seed+$(SYSTEM_SEED) +verilator+rand+reset+2 $(4) > $(SYSTEM_LOGS)/$(2).log 2>&1; \
+  status=$$?; tail -1 $(SYSTEM_LOGS)/$(2).log; \
+  if [ $$status -ne 0 ] || ! tail -1 $(SYSTEM_LOGS)/$(2).log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'; then \
+    echo "$(2): failed (exit $$status), see $(SYSTEM_LOGS)/$(2).log"; exit 1; fi
 
 # CI: short collectives with stalls, bit errors and drifting clocks, one wave
 # per operation, and each domain reset alone, as parallel runs of one model.
@@ -71,15 +88,15 @@ full: test-system-full
 
 test-system: test_short_collectives
 
-$(SYSTEM_WORK)/short/%.log: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb system-force
+$(SYSTEM_LOGS)/short-%.log: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb system-force
 	@mkdir -p $(@D)
 	-timeout $(SYSTEM_SHORT_TIMEOUT) $< +seed=$(SYSTEM_SEED) +verilator+seed+$(SYSTEM_SEED) \
 	  +verilator+rand+reset+2 $(SYSTEM_SHORT_ARGS) $(call system_part_args,$*) > $@ 2>&1
 
-test_short_collectives: $(foreach part,$(SYSTEM_SHORT_PARTS),$(SYSTEM_WORK)/short/$(part).log)
+test_short_collectives: $(foreach part,$(SYSTEM_SHORT_PARTS),$(SYSTEM_LOGS)/short-$(part).log)
 	@passed=0; failed=0; \
 	for part in $(SYSTEM_SHORT_PARTS); do \
-	  log=$(SYSTEM_WORK)/short/$$part.log; last=$$(tail -1 $$log); echo "$@ $$part: $$last"; \
+	  log=$(SYSTEM_LOGS)/short-$$part.log; last=$$(tail -1 $$log); echo "$@ $$part: $$last"; \
 	  if echo "$$last" | grep -Eq '^[0-9]+ passed, [0-9]+ failed$$'; then \
 	    passed=$$((passed + $${last%% *})); f=$${last##*, }; failed=$$((failed + $${f%% *})); \
 	  else failed=$$((failed + 1)); echo "$@ $$part: no verdict, see $$log"; fi; \
@@ -110,5 +127,5 @@ system-speed: $(foreach nodes,2 16,$(foreach mode,bit word,$(SYSTEM_WORK)/$(SYST
 	@for model in 2-bit 2-word 16-bit 16-word; do \
 	  $(call system_run,$$model,speed-$$model,7200,+test=idle +idle_us=$(SYSTEM_SPEED_US) +timeout_us=100000) \
 	    >/dev/null || exit 1; \
-	  echo "system-speed $(SYSTEM_DUT) $$model: $$(grep 'us simulated' $(SYSTEM_WORK)/logs/speed-$$model.log)"; \
+	  echo "system-speed $(SYSTEM_DUT) $$model: $$(grep 'us simulated' $(SYSTEM_LOGS)/speed-$$model.log)"; \
 	done

@@ -1,4 +1,4 @@
-// Crystal oscillator with its own frequency offset, slow wander and a stop control
+// Crystal oscillator with its own frequency offset and slow wander
 //
 // Edge times are kept in real picoseconds and each wait is rounded to the 1 ps
 // time unit, so a 4 ps period error (100 ppm at 25 MHz) accumulates instead of
@@ -38,24 +38,20 @@ module oscillator #(
 
     // random start phase, after the testbench has set the offsets
     #1;
-    edge_ps = 2.0 + (osc_same_phase ? 0.0 : real'(random_range(STREAM_OSC + 2 * index + kind, 0, int'(PERIOD_PS))));
+    edge_ps = 2.0;
+    if (!osc_same_phase) edge_ps += real'(random_range(STREAM_OSC + 2 * index + kind, 0, int'(PERIOD_PS)));
     #(longint'(edge_ps) - $time);
 
     forever begin
-      if (kind == 0 && ref_stop[index]) begin
-        #(longint'(PERIOD_PS));
-        edge_ps = real'($time);
-      end else begin
-        quarter_ps = PERIOD_PS / (1.0 + offset_ppm(edge_ps) * 1.0e-6) / 4.0;
-        clk = 1'b1;
-        step(quarter_ps);
-        clk_90 = 1'b1;
-        step(quarter_ps);
-        clk = 1'b0;
-        step(quarter_ps);
-        clk_90 = 1'b0;
-        step(quarter_ps);
-      end
+      quarter_ps = PERIOD_PS / (1.0 + offset_ppm(edge_ps) * 1.0e-6) / 4.0;
+      clk = 1'b1;
+      step(quarter_ps);
+      clk_90 = 1'b1;
+      step(quarter_ps);
+      clk = 1'b0;
+      step(quarter_ps);
+      clk_90 = 1'b0;
+      step(quarter_ps);
     end
   end
 

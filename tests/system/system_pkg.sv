@@ -8,16 +8,11 @@ package system_pkg;
   localparam longint REG_ID              = 'h000;
   localparam longint REG_NODE            = 'h008;
   localparam longint REG_CONTROL         = 'h010;
-  localparam longint REG_RD_THRESHOLD    = 'h018;
-  localparam longint REG_WATCHDOG        = 'h020;
   localparam longint REG_DESC_SRC        = 'h040;
   localparam longint REG_DESC_DST        = 'h048;
   localparam longint REG_DESC_LEN        = 'h050;
   localparam longint REG_DESC_POST       = 'h058;
   localparam longint REG_DESC_STATUS     = 'h060;
-  localparam longint REG_COMPLETION      = 'h080;
-  localparam longint REG_COMPLETION_TIME = 'h088;
-  localparam longint REG_HOST_ERRORS     = 'h340;
 
   localparam longint ID_MAGIC = 'h4555_4152;
 
@@ -63,19 +58,18 @@ package system_pkg;
                                               output longint last_ps);
   import "DPI-C" function longint tb_random(input int stream);
   import "DPI-C" function real tb_wall_seconds();
+  import "DPI-C" function void tb_progress(output longint served, output longint written);
   import "DPI-C" function void tb_exit(input int status);
 
   // Run configuration, set once at time zero by the testbench
   int     nodes = MAX_NODES;
   longint seed = 1;
-  bit     word_mode = 1'b0;
 
   // Oscillators: 0 reference, 1 accelerator host clock
   real osc_ppm [2][MAX_NODES];
   real osc_wander_ppm [2][MAX_NODES];
   real osc_wander_us = 200.0;
   bit  osc_same_phase = 1'b0;
-  bit  ref_stop [MAX_NODES];
   bit  ref_right_cut [MAX_NODES];
 
   // Cables, indexed by 4 * sending node + link
@@ -114,10 +108,6 @@ package system_pkg;
     check(1'b0, name);
   endfunction
 
-  function automatic real now_us();
-    return real'($time) / 1.0e6;
-  endfunction
-
   function automatic int random_range(input int stream, input int low, input int high);
     longint unsigned span;
     span = longint'(high - low + 1);
@@ -130,7 +120,6 @@ package system_pkg;
   localparam int STREAM_OSC   = 16;
   localparam int STREAM_CABLE = 64;
   localparam int STREAM_ACC   = 128;
-  localparam int STREAM_STUB  = 192;
 
   // Host packets
   typedef struct {
@@ -308,11 +297,6 @@ package system_pkg;
     bit rd;
     rd = c.alg == ALG_RD || (c.alg == ALG_AUTO && c.length <= rd_threshold);
     return rd ? 'h10 : c.ring_mask;
-  endfunction
-
-  // Accelerator clocks as the testbench will see them
-  function automatic real ppm(input int kind, input int node);
-    return osc_ppm[kind][node];
   endfunction
 
 endpackage

@@ -13,6 +13,11 @@ namespace {
 
 constexpr int max_nodes = 16;
 
+// Bytes served to read requests and bytes written into destinations, over all
+// nodes, for the progress lines of long runs
+long long bytes_served = 0;
+long long bytes_written = 0;
+
 struct Region {
     int collective;
     int coll_seq;
@@ -247,6 +252,7 @@ int tb_mem_read(int node, long long address, long long time_ps, long long* data)
     if (region->first_ps < 0)
         region->first_ps = time_ps;
     region->last_ps = time_ps;
+    bytes_served += 8;
     *data = static_cast<long long>(region->words[(static_cast<uint64_t>(address) - region->base) / 8]);
     return 0;
 }
@@ -273,6 +279,7 @@ int tb_mem_write(int node, long long address, long long data, int bytes, int tag
         word = (word & ~(0xFFull << shift)) | (static_cast<uint64_t>(data) & (0xFFull << shift));
         if (region->writes[offset + k] < 255)
             region->writes[offset + k]++;
+        bytes_written++;
     }
     return status;
 }
@@ -328,6 +335,12 @@ void tb_input_times(int coll, int node, long long* first_ps, long long* last_ps)
             *first_ps = region->first_ps;
             *last_ps = region->last_ps;
         }
+}
+
+void tb_progress(long long* served, long long* written)
+{
+    *served = bytes_served;
+    *written = bytes_written;
 }
 
 double tb_wall_seconds()

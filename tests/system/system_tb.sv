@@ -86,8 +86,11 @@ module system_tb;
         error($sformatf("node %0d: unknown level on a link or host clock output", n));
   end
 
-  // Run setup
+  // Run setup and the measurements of the last collective checked
   longint up_time_ps = 0;
+  longint last_elapsed_ps;
+  longint last_input_ps;
+  longint last_record_ps;
   longint timeout_us = 2000;
   real    ppm_spread = 40.0;
   real    wander_ppm = 10.0;
@@ -98,7 +101,6 @@ module system_tb;
     real skew_ps;
     longint plus_seed;
     nodes = NODES;
-    word_mode = WORD_MODE;
     plus_seed = 1;
     void'($value$plusargs("seed=%d", plus_seed));
     seed = plus_seed;
@@ -116,6 +118,8 @@ module system_tb;
     void'($value$plusargs("error_interval_ns=%f", error_interval_ns));
     skew_ps = 600.0;
     void'($value$plusargs("skew_ps=%f", skew_ps));
+    void'($value$plusargs("mem_latency_min_ns=%d", mem_latency_min_ns));
+    void'($value$plusargs("mem_latency_max_ns=%d", mem_latency_max_ns));
     osc_same_phase = $test$plusargs("same_phase");
 
     // Pairs of references stay within 2 (ppm_spread + wander_ppm) of each other
@@ -175,7 +179,7 @@ module system_tb;
   endtask
 
   // Wait until every node shows all four rings and recursive doubling up
-  task automatic wait_rings_up(input longint timeout_ps, output bit ok, output longint took_ps);
+  task automatic wait_rings_up(input longint timeout_ps, output bit ok);
     longint start;
     longint value;
     int code;
@@ -191,12 +195,10 @@ module system_tb;
       ok = ready == NODES;
       if (!ok) #(1_000_000);
     end
-    took_ps = $time - start;
   endtask
 
   task automatic bring_up();
     bit ok;
-    longint took_ps;
     int ready;
     #(1_000_000);
     for (int n = 0; n < NODES; n++) begin
@@ -211,7 +213,7 @@ module system_tb;
     end
     check(ready == NODES, $sformatf("bring-up: %0d of %0d nodes answer ID with the magic", ready, NODES));
     if (NODES == MAX_NODES) begin
-      wait_rings_up(300_000_000, ok, took_ps);
+      wait_rings_up(300_000_000, ok);
       check(ok, $sformatf("bring-up: all links trained and rings up at every node after %0.1f us",
                           real'($time) / 1.0e6));
     end
@@ -230,9 +232,9 @@ module system_tb;
 
   // Waits for the records of c at every node and checks them. Every used part
   // must end with OK and every result must match the reference model. Sets
-  // elapsed_ps to the time from the first input word at any node's pins to the
-  // last word of the last record, and last_input_ps and last_record_ps.
-  task automatic collect(input collective_t c, input longint timeout_ps, output longint elapsed_ps);
+  // last_elapsed_ps to the time from the first input word at any node's pins to
+  // the last word of the last record, and last_input_ps and last_record_ps.
+  task automatic collect(input collective_t c, input longint timeout_ps);
     record_t records_of [MAX_NODES];
     bit found [MAX_NODES];
     int used;
@@ -271,7 +273,7 @@ module system_tb;
     end
     check(ok_nodes == NODES, $sformatf("%s: %0d of %0d nodes complete with OK and the reference result",
                                        label, ok_nodes, NODES));
-    elapsed_ps = input_first >= 0 ? record_last - input_first : -1;
+    last_elapsed_ps = input_first >= 0 ? record_last - input_first : -1;
     last_input_ps = input_last;
     last_record_ps = record_last;
     tb_collective_free(c.id);
@@ -302,13 +304,11 @@ module system_tb;
     found = seen;
   endtask
 
-  task automatic run_collective(input collective_t c, input longint timeout_ps, output longint elapsed_ps);
+  task automatic run_collective(input collective_t c, input longint timeout_ps);
     post_all(c);
-    collect(c, timeout_ps, elapsed_ps);
+    collect(c, timeout_ps);
   endtask
 
-  longint last_input_ps;
-  longint last_record_ps;
 
   // Record word 0 of a good completion: kind, sequence, OK in every used part,
   // 15 in the others, summary 0 and the algorithm
@@ -372,6 +372,21 @@ module system_tb;
   end
 `endif
 
+  // With +progress_us=N, a line every N us of simulated time with the source
+  // bytes served and the destination bytes written over all nodes so far
+  initial begin
+    longint progress_us, served, written;
+    progress_us = 0;
+    void'($value$plusargs("progress_us=%d", progress_us));
+    if (progress_us > 0)
+      forever begin
+        #(progress_us * 1_000_000);
+        tb_progress(served, written);
+        $display("system_tb: progress at %0d us: %0d bytes served, %0d bytes written, %0.1f s of wall clock",
+                 $time / 1_000_000, served, written, tb_wall_seconds());
+      end
+  end
+
   // A run that hangs fails
   initial begin
     #1;
@@ -408,7 +423,7 @@ module system_tb;
     idle_us = 20;
     void'($value$plusargs("idle_us=%d", idle_us));
     #(idle_us * 1_000_000);
-    check(1'b1, $sformatf("idle run of %0d us", idle_us));
+    $display("system_tb: idle for %0d us after bring-up", idle_us);
   endtask
 
 endmodule

@@ -2,10 +2,9 @@
 
   task automatic latency_case(input string label, input int coll_seq);
     collective_t c;
-    longint elapsed_ps;
     real latency_us;
     c = collective(coll_seq, 0, 0, 'hF, ALG_AUTO, 2, 256);
-    run_collective(c, 100_000_000, elapsed_ps);
+    run_collective(c, 100_000_000);
     latency_us = real'(last_record_ps - last_input_ps) / 1.0e6;
     $display("system_tb: latency %s: last input word at %0.3f us, last record word at %0.3f us",
              label, real'(last_input_ps) / 1.0e6, real'(last_record_ps) / 1.0e6);
@@ -16,7 +15,6 @@
 
   task automatic test_latency_256();
     collective_t background;
-    longint elapsed_ps;
     longint load_bytes;
     longint lead_us;
 
@@ -31,5 +29,5 @@
     post_all(background);
     #(lead_us * 1_000_000);
     latency_case("behind ring traffic", 3);
-    collect(background, 20_000_000_000, elapsed_ps);
+    collect(background, 64'd20_000_000_000);
   endtask

@@ -1,13 +1,13 @@
 // A cable pulled and restored while ring and recursive-doubling collectives run
 
-  // Link records of both ends of the cable after a time, as {node 0 end, node 1 end} in ps
+  // First link records of both ends of the cable since a time, in ps, -1 for none
   task automatic link_records_after(input int node, input int link, input bit up, input longint since_ps,
                                     input longint timeout_ps, output longint seen_ps [2]);
     node_queues q [2];
     q[0] = queues(node);
     q[1] = queues(node ^ (1 << link));
     seen_ps = '{-1, -1};
-    while ((seen_ps[0] < 0 || seen_ps[1] < 0) && $time - since_ps < timeout_ps) begin
+    forever begin
       for (int e = 0; e < 2; e++) begin
         node_queues end_queues;
         end_queues = q[e];
@@ -17,6 +17,7 @@
               && end_queues.link_records[i].word0[8] == up)
             seen_ps[e] = end_queues.link_records[i].time_ps;
       end
+      if ((seen_ps[0] >= 0 && seen_ps[1] >= 0) || $time - since_ps >= timeout_ps) break;
       #(10_000);
     end
   endtask
@@ -44,6 +45,10 @@
     end
     check(aborted == NODES * $countones(used),
           $sformatf("%s: %0d of %0d parts end with a status", label, aborted, NODES * $countones(used)));
+    for (int n = 0; n < NODES; n++)
+      if (found[n])
+        $display("system_tb: %s: node %0d record %h %0.2f us after the pull", label, n, records_of[n].word0,
+                 real'(records_of[n].time_ps - pull_ps) / 1.0e6);
     check(latest >= 0 && real'(latest - pull_ps) / 1.0e6 <= 20.0,
           $sformatf("%s: last record %0.2f us after the pull against 20 us", label,
                     real'(latest - pull_ps) / 1.0e6));
@@ -52,7 +57,7 @@
 
   task automatic test_link_pull();
     collective_t cut, other, after, rd;
-    longint bytes, lead_us, elapsed_ps, pull_ps, took_ps;
+    longint bytes, lead_us, pull_ps, restore_ps;
     longint seen_ps [2];
     bit ok;
 
@@ -76,15 +81,18 @@
                       real'(seen_ps[e] - pull_ps) / 1.0e6));
     expect_aborted(cut, pull_ps, "link pull, rings 0 and 1");
     #(50_000_000);
+    restore_ps = $time;
     pull_cable(0, 0, 1'b0);
-    collect(other, 20_000_000_000, elapsed_ps);
+    collect(other, 64'd20_000_000_000);
 
-    link_records_after(0, 0, 1'b1, pull_ps, 200_000_000, seen_ps);
-    check(seen_ps[0] >= 0 && seen_ps[1] >= 0, "link pull: both ends report link 0 up again");
-    wait_rings_up(200_000_000, ok, took_ps);
+    link_records_after(0, 0, 1'b1, restore_ps, 200_000_000, seen_ps);
+    check(seen_ps[0] >= 0 && seen_ps[1] >= 0,
+          $sformatf("link pull: both ends report link 0 up again, %0.1f and %0.1f us after the restore",
+                    real'(seen_ps[0] - restore_ps) / 1.0e6, real'(seen_ps[1] - restore_ps) / 1.0e6));
+    wait_rings_up(200_000_000, ok);
     check(ok, "link pull: rings up at every node after the cable is restored");
     after = collective(3, 0, 0, 'hF, ALG_RINGS, 2, 16384);
-    run_collective(after, 300_000_000, elapsed_ps);
+    run_collective(after, 300_000_000);
 
     // recursive doubling uses every edge, so all parts end with a status
     rd = collective(4, 0, 0, 'hF, ALG_RD, 0, 8192);
@@ -95,6 +103,6 @@
     expect_aborted(rd, pull_ps, "link pull, recursive doubling");
     #(20_000_000);
     pull_cable(5, 2, 1'b0);
-    wait_rings_up(200_000_000, ok, took_ps);
+    wait_rings_up(200_000_000, ok);
     check(ok, "link pull: rings up at every node after the second cable is restored");
   endtask

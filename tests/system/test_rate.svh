@@ -15,7 +15,8 @@
     void'($value$plusargs("bytes=%d", bytes));
     target = 6.75;
     c = collective(1, 0, 0, 'hF, ALG_AUTO, 2, bytes, 0);
-    run_collective(c, 20_000_000_000, elapsed_ps);
+    run_collective(c, 64'd20_000_000_000);
+    elapsed_ps = last_elapsed_ps;
     if (elapsed_ps <= 0) begin
       error("rate: no elapsed time");
       return;

@@ -37,7 +37,6 @@
     int ops;
     string kind;
     collective_t wave [4];
-    longint elapsed_ps;
 
     ops = 7;
     void'($value$plusargs("ops=%d", ops));
@@ -57,7 +56,7 @@
           short_sequence++;
           post_all(wave[fmt]);
         end
-        for (int fmt = 0; fmt < 4; fmt++) collect(wave[fmt], 300_000_000, elapsed_ps);
+        for (int fmt = 0; fmt < 4; fmt++) collect(wave[fmt], 300_000_000);
       end
     bit_errors(1'b0);
     report_bit_errors();
@@ -83,7 +82,7 @@
     bit found [MAX_NODES];
     int node, link, used;
     bit own_record, ok, collected;
-    longint start_ps, released_ps, value, took_ps, elapsed_ps;
+    longint start_ps, released_ps, value;
     int code;
     int ok_count [5], fail_count [5];
 
@@ -195,13 +194,13 @@
     tb_collective_free(c.id);
 
     // recovery
-    wait_rings_up(200_000_000, ok, took_ps);
+    wait_rings_up(200_000_000, ok);
     check(ok, $sformatf("%s reset: rings up again at every node %0.1f us after the reset", kind,
                         real'($time - start_ps) / 1.0e6));
     c = collective(short_sequence, random_range(STREAM_TEST, 0, 3), random_range(STREAM_TEST, 0, 2), 'hF,
                    ALG_RINGS, 0, 256);
     short_sequence++;
-    run_collective(c, 300_000_000, elapsed_ps);
+    run_collective(c, 300_000_000);
   endtask
 
   function automatic int ok_parts(input longint word0, input int used);

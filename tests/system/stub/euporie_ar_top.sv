@@ -197,11 +197,11 @@ module euporie_ar_top #(
   always @(posedge clk_aon) begin
     for (int d = 0; d < 4; d++) begin
       link_hold[d] <= !rst_host_n || core_reset || !control[8 + d];
-      if (stub_pkg::link_up[node][d] && !link_up[d]) stub_pkg::abort_running(stub_pkg::parts_of_edge(int'(node), d));
-      if (stub_pkg::link_up[node][d] != link_up[d] && rst_host_n && !core_reset)
+      if (stub_pkg::links_up[node][d] && !link_up[d]) stub_pkg::abort_running(stub_pkg::parts_of_edge(int'(node), d));
+      if (stub_pkg::links_up[node][d] != link_up[d] && rst_host_n && !core_reset)
         send(1, '{head(7, 0, 2, 0, 0),
                    {48'h0, 4'(node ^ (4'd1 << d)), 3'b0, link_up[d], 2'b0, 2'(d), 4'd2}, 64'h0});
-      stub_pkg::link_up[node][d] = link_up[d];
+      stub_pkg::links_up[node][d] = link_up[d];
     end
   end
 
@@ -295,7 +295,7 @@ module euporie_ar_top #(
     pause_run[2] = pause_run[1];
     pause_run[1] = pause_run[0];
     pause_run[0] = hp_rx_pause ? pause_run[0] + 1 : 0;
-    if (!rst_host_n || core_reset) begin
+    if (!rst_host_n || $time < 1000) begin
       in_words = 0;
       in_count = 0;
     end else if (rx_valid) begin
@@ -311,10 +311,14 @@ module euporie_ar_top #(
           int code;
           longint value;
           value = reg_read_access(in_address, code);
+          if (core_reset) begin
+            value = 0;
+            code = 1;
+          end
           send(0, '{head(3, in_tag, 1, code, in_address), value});
         end
       end else if (in_count < in_words) begin
-        if (in_type == 1) reg_write_access(in_address, rx_word);
+        if (in_type == 1 && !core_reset) reg_write_access(in_address, rx_word);
         else if (in_type == 5 && tag_busy[in_tag]) begin
           if (tag_epoch[in_tag] == epoch) begin
             fetch_buffer target;
@@ -430,7 +434,7 @@ module euporie_ar_top #(
       beat += count;
     end
     for (int t = 0; t < 16; t++)
-      while (tag_busy[t] && (stub_pkg::aborted_parts[coll] & used) != used) begin
+      while (tag_busy[t] && tag_buffer[t] == fetched && (stub_pkg::aborted_parts[coll] & used) != used) begin
         @(posedge clk_host);
         if (epoch != my_epoch) return;
       end
@@ -474,6 +478,15 @@ module euporie_ar_top #(
       packet[0] = head(6, coll, count, beat + count == words ? last_units : 0, first);
       send(rd ? 2 : 4, packet);
       beat += count;
+    end
+    // an aborted record must not overtake read requests still queued
+    if (aborted == used) begin
+      packet_queue requests;
+      requests = outbound[3];
+      while (requests.lengths.size() != 0) begin
+        @(posedge clk_host);
+        if (epoch != my_epoch) return;
+      end
     end
     send(aborted == used ? 1 : rd ? 2 : 4,
          '{head(7, coll, 2, 0, 0), record_word(coll, used, aborted, rd ? 2 : 1), (($time - start) / 13333)});

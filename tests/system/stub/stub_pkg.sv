@@ -18,13 +18,13 @@ package stub_pkg;
   int aborted_parts [256];
 
   // Link state of every node, for the ring state and for aborts
-  bit link_up [16][4];
+  bit links_up [16][4];
   int nodes = 16;
 
   function automatic bit edge_up(input int node, input int link);
     int peer;
     peer = node ^ (1 << link);
-    return peer < nodes && link_up[node][link] && link_up[peer][link];
+    return peer < nodes && links_up[node][link] && links_up[peer][link];
   endfunction
 
   function automatic bit ring_up(input int ring);
