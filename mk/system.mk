@@ -3,7 +3,7 @@ SYSTEM_DIR := tests/system
 SYSTEM_WORK ?= $(BUILD)/system
 SYSTEM_DUT ?= top
 SYSTEM_SEED ?= 1
-SYSTEM_JOBS ?= 4
+SYSTEM_JOBS ?= 6
 SYSTEM_THREADS ?= 1
 # extra defines for a model, for instance +define+AR_TRACE_EDGES
 SYSTEM_DEFINES ?=
@@ -82,8 +82,7 @@ system_part_args = $(if $(filter sum,$(1)),+ops=1,$(if $(filter max,$(1)),+ops=2
 
 .PHONY: test-system test_short_collectives full test-system-full test_rate_1mib test_rate_4mib \
   test_latency_256 test_link_pull system-speed system-force
-# The short run stays out of make test until it passes on the real top level, and
-# the README's known issues say so.
+test: test-system
 full: test-system-full
 
 test-system: test_short_collectives

@@ -93,10 +93,13 @@ module ODDRX2F #(
     eclk_rise_ps = $realtime * ps_per_unit;
   end
 
+  // The check runs only out of reset, because before its PLL locks the design holds
+  // the cell in reset and the PLL outputs have no defined phase.
+  // verilator lint_off SYNCASYNCNET
   always @(posedge SCLK) begin
     real offset;
     offset = $realtime * ps_per_unit - eclk_rise_ps;
-    if (eclk_period_ps > 0.0 && offset < 1.5 * eclk_period_ps) begin
+    if (!RST && eclk_period_ps > 0.0 && offset < 1.5 * eclk_period_ps) begin
       offset = offset - eclk_period_ps * $floor(offset / eclk_period_ps + 0.5);
       if (offset > SKEW_LIMIT_PS || offset < -SKEW_LIMIT_PS) begin
         phase_errors = phase_errors + 1;
@@ -105,6 +108,7 @@ module ODDRX2F #(
       end
     end
   end
+  // verilator lint_on SYNCASYNCNET
   // verilator lint_on BLKSEQ
 
 endmodule

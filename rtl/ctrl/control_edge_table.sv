@@ -219,6 +219,15 @@ module control_edge_table
       end
     end
 
+`ifdef AR_TRACE_EDGES
+  // simulation only: one line per table write
+  always_ff @(posedge clk)
+    if (rst_n && apply)
+      $display("[%0t] edge table node %0d: edge %0d %s v%0d (%s, link %0d)%s", $time, node_id, op_edge,
+               apply_entry.up ? "up" : "down", apply_entry.version, op_own ? "own" : "merge", op_link,
+               apply_down ? " goes down" : "");
+`endif
+
   // Ring and recursive-doubling health
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -310,6 +310,13 @@ module link_mac_rx
       end
     end
 
+`ifdef AR_TRACE_EDGES
+  always_ff @(posedge clk)
+    if (rst_n && $time > 0 && outcome_valid && !(outcome_crc_ok && frame_accept))
+      $display("[%0t] %m: frame vc %0d seq %0d expected %0d crc %0d header %0d room %0d behind %0d", $time,
+               frame_vc, frame_seq, expected, outcome_crc_ok, frame_header_ok, frame_room, frame_behind);
+`endif
+
   // Far end's acknowledgement and credits
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

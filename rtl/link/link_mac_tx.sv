@@ -572,4 +572,13 @@ module link_mac_tx
       tx_word <= command3[3] ? beat_data[16*word3 +: 16] : literal3;
     end
 
+`ifdef AR_TRACE_EDGES
+  logic [3:0] replay_count_seen;
+  always_ff @(posedge clk) begin
+    replay_count_seen <= replay_count;
+    if (rst_n && $time > 0 && replay_count != replay_count_seen)
+      $display("[%0t] %m: replay %0d from seq %0d, next %0d", $time, retries, replay_seq, next_seq);
+  end
+`endif
+
 endmodule

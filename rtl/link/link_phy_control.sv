@@ -203,4 +203,11 @@ module link_phy_control #(
       endcase
     end
 
+`ifdef AR_TRACE_EDGES
+  always_ff @(posedge clk)
+    if (rst_n && $time > 0 && state == L_UP && down)
+      $display("[%0t] %m: down, clock %0d tx %0d hold %0d retry %0d framing %0d window %0d", $time,
+               clock_lost, tx_now, holding, retry_now, framing_now, window_out);
+`endif
+
 endmodule

@@ -183,6 +183,25 @@ module euporie_ar_top
   frame_hdr_t [RINGS-1:0]  ring_rx_hdr;
   logic [RINGS-1:0][63:0]  ring_rx_data;
 
+  // A ring frame that its link dropped halfway is finished here with its
+  // remaining beats thrown away. The link's port forgot the beats it took, and
+  // the ring slice always completes a frame it has begun, so passing the rest on
+  // would start the next session with a frame whose header and CRC cover beats
+  // that were never stored.
+  logic [RINGS-1:0] ring_begun, ring_drop;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      ring_begun <= '0;
+      ring_drop  <= '0;
+    end else begin
+      for (int r = 0; r < RINGS; r++) begin
+        if (ring_tx_valid[r] && ring_tx_ready[r]) ring_begun[r] <= !ring_tx_last[r];
+        if (ring_tx_valid[r] && ring_tx_ready[r] && ring_tx_last[r]) ring_drop[r] <= 1'b0;
+        else if (ring_begun[r] && !link_up[ring_tx_link[r]])      ring_drop[r] <= 1'b1;
+      end
+    end
+
   always_comb begin
     for (int d = 0; d < LINKS; d++) begin
       lring_tx_valid[d] = 1'b0;
@@ -192,7 +211,7 @@ module euporie_ar_top
       lring_rx_ready[d] = 1'b0;
       for (int r = 0; r < RINGS; r++) begin
         if (ring_tx_link[r] == 2'(d)) begin
-          lring_tx_valid[d] = ring_tx_valid[r];
+          lring_tx_valid[d] = ring_tx_valid[r] && !ring_drop[r];
           lring_tx_hdr[d]   = ring_tx_hdr[r];
           lring_tx_data[d]  = ring_tx_data[r];
           lring_tx_last[d]  = ring_tx_last[r];
@@ -202,7 +221,7 @@ module euporie_ar_top
       end
     end
     for (int r = 0; r < RINGS; r++) begin
-      ring_tx_ready[r] = lring_tx_ready[ring_tx_link[r]];
+      ring_tx_ready[r] = ring_drop[r] || lring_tx_ready[ring_tx_link[r]];
       ring_rx_valid[r] = lring_rx_valid[ring_rx_link[r]];
       ring_rx_hdr[r]   = lring_rx_hdr[ring_rx_link[r]];
       ring_rx_data[r]  = lring_rx_data[ring_rx_link[r]];
@@ -394,5 +413,35 @@ module euporie_ar_top
     .ctrl_tx_valid, .ctrl_tx_ready, .ctrl_tx_hdr, .ctrl_tx_data, .ctrl_tx_last,
     .ctrl_rx_valid, .ctrl_rx_ready, .ctrl_rx_hdr, .ctrl_rx_data, .ctrl_rx_last
   );
+
+`ifdef AR_TRACE_RD
+  // simulation only: recursive-doubling events at this node
+  logic [LINKS-1:0] rd_trace_waiting;
+  logic             rd_trace_write_waiting;
+  always_ff @(posedge clk_core) begin
+    rd_trace_waiting <= rdv_tx_valid & ~rdv_tx_ready;
+    rd_trace_write_waiting <= wr_req_valid[4] && !wr_req_ready[4];
+  end
+  always_ff @(posedge clk_core)
+    if (rst_core_n && $time > 0) begin
+      if (job_valid[4] && job_ready[4]) $display("[%0t] rd node %0d: job", $time, node_core);
+      if (rd_req_valid[4] && rd_req_ready[4])
+        $display("[%0t] rd node %0d: read request %0d beats", $time, node_core, rd_req_beats[4]);
+      if (rd_data_valid[4] && rd_data_ready[4]) $display("[%0t] rd node %0d: read beat", $time, node_core);
+      for (int d = 0; d < LINKS; d++) begin
+        if (rdv_tx_valid[d] && rdv_tx_ready[d] && rdv_tx_last[d])
+          $display("[%0t] rd node %0d: frame sent on link %0d", $time, node_core, d);
+        if (rdv_tx_valid[d] && !rdv_tx_ready[d] && !rd_trace_waiting[d])
+          $display("[%0t] rd node %0d: frame waits on link %0d", $time, node_core, d);
+        if (rdv_rx_valid[d] && rdv_rx_ready[d] && rdv_rx_last[d])
+          $display("[%0t] rd node %0d: frame received on link %0d", $time, node_core, d);
+      end
+      if (wr_req_valid[4] && wr_req_ready[4])
+        $display("[%0t] rd node %0d: write request %0d beats", $time, node_core, wr_req_beats[4]);
+      if (wr_data_valid[4] && wr_data_ready[4]) $display("[%0t] rd node %0d: write beat", $time, node_core);
+      if (wr_req_valid[4] && !wr_req_ready[4] && !rd_trace_write_waiting) $display("[%0t] rd node %0d: write request waits", $time, node_core);
+      if (done_valid[4]) $display("[%0t] rd node %0d: done %0d", $time, node_core, done_status[4]);
+    end
+`endif
 
 endmodule
