@@ -339,21 +339,21 @@ X22, X26, X27 and X30 exist once per link.
    * - X1
      - host
      - core
-     - memory read data
+     - memory read data, ring and recursive-doubling queues
      - F
-     - EBR, 8 KB, 64 bits in, 128 bits out
+     - EBR, 8 KB and 4 KB, 64 bits each side
    * - X2
      - core
      - host
      - ring result writes and ring completions
      - F
-     - EBR, 4 KB, 128 bits in, 64 bits out
+     - EBR, 4 KB, 64 bits each side
    * - X3
      - core
      - host
      - recursive-doubling result writes and their completions
      - F
-     - EBR, 4 KB, 128 bits in, 64 bits out
+     - EBR, 4 KB, 64 bits each side
    * - X4
      - core
      - host
@@ -1518,12 +1518,35 @@ Host port and outbound order
 ============================
 
 The host port moves 64 bits per ``clk_host`` cycle each way (32 pins, double
-data rate), 6.4 Gb/s. A 64-bit word at 75 MHz gives only 4.8 Gb/s, so the
-core sides of the inbound queue and the two result queues are 128 bits wide
-(9.6 Gb/s). The segment DMA reads inputs in the order the step engines need
-them and requests data only into space it has reserved, so the inbound queue
-never overflows and drains as fast as it fills. Its 8 KB covers 17 us of
+data rate), 6.4 Gb/s. The core sides of the inbound queues and the two result
+queues move one 64-bit word per ``clk_core`` cycle, 4.8 Gb/s, which is below
+the pins. In the 1 MiB rate run of the system testbench, result writes left
+each node at 4.26 Gb/s of data while they flowed, and that bounds the bus
+bandwidth at about 8 Gb/s. The plan had 128-bit core sides (9.6 Gb/s) so that
+the queues would never back up, and they are not built. The segment DMA reads
+inputs in the order the step engines need them and requests data only into
+space it has reserved, so the inbound queues never overflow. The ring queue's
+8 KB covers 17 us of
 accelerator memory latency at the full input demand of 3.84 Gb/s.
+
+Read answers for recursive doubling cross in a queue of their own (4 KB)
+beside the 8 KB ring queue. The segment DMA marks each read request it makes
+for the recursive-doubling engine (client 4), and the packet layer writes the
+words of every answer into the queue of its request. The DMA tracks the pieces
+of each queue separately and hands a recursive-doubling word to the engine
+ahead of any ring word whenever the engine can take it. Ring words keep
+request order among themselves. A recursive-doubling answer therefore never
+waits behind ring data that reached the port before it, even when a ring
+client has stopped taking data.
+
+The DMA takes a client read only when the read's queue has room for all its
+words, counting the words it has taken less the words it has handed to
+clients, and when that queue's piece tracker has room for five pieces (the
+most a read of 255 words can make). Neither queue can then fill, so a stalled
+ring client holds back neither a recursive-doubling read nor the pins. The
+packet layer checks the room of the request's queue again before it sends the
+request. The recursive-doubling engine reads 128 words at a time, so its
+queue holds four of its reads.
 
 At each packet boundary the packet layer sends from the first non-empty
 queue in this order, which is the transmit order of the *Interface

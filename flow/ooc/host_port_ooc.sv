@@ -135,9 +135,10 @@ module host_port_ooc (
   end
 
   // the packet layer and DMA as host_port connects them
-  logic         in_valid, in_pop, request_push, ring_push, rd_push, event_push;
-  logic [65:0]  in_entry;
-  logic [43:0]  request_entry;
+  logic         request_push, ring_push, rd_push, event_push;
+  logic [1:0]   in_valid, in_pop;
+  logic [1:0][65:0] in_entry;
+  logic [44:0]  request_entry;
   logic [4:0]   request_free, event_free;
   logic [68:0]  ring_entry, rd_entry;
   logic [9:0]   ring_free, rd_free;

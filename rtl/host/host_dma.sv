@@ -1,8 +1,9 @@
 // Segment DMA on clk_core: read and write clients, register bus master and records
 //
-// Client reads are cut into requests of at most 64 words inside one 4 KB page, and
-// as answers come back in request order, one queue of (client, words) routes the
-// inbound words. Writes are cut the same way into packets of the ring queue
+// Client reads are cut into requests of at most 64 words inside one 4 KB page.
+// Recursive-doubling answers come back through their own inbound queue, ring
+// answers through the other in request order, and a queue of (client, words) for
+// each routes the inbound words. Writes are cut the same way into packets of the ring queue
 // (clients 0 to 3) or the recursive-doubling queue (client 4). An ordered record
 // is queued behind the writes already taken and any other record goes to the
 // event queue. A record that names aborted parts first sets discard entries in the
@@ -58,11 +59,11 @@ module host_dma (
   output logic                  host_error,
 
   // packet layer
-  input  logic                  in_valid,
-  input  logic [65:0]           in_entry,
-  output logic                  in_pop,
+  input  logic [1:0]            in_valid,
+  input  logic [1:0][65:0]      in_entry,
+  output logic [1:0]            in_pop,
   output logic                  request_push,
-  output logic [43:0]           request_entry,
+  output logic [44:0]           request_entry,
   input  logic [4:0]            request_free,
   output logic                  ring_push,
   output logic [68:0]           ring_entry,
@@ -89,7 +90,14 @@ module host_dma (
   import host_pkg::CODE_OK;
   import host_pkg::CODE_NO_REG;
 
-  localparam int TRACK_DEPTH = 64;
+  // Inbound queues, ring (0) and recursive doubling (1), in words and pieces
+  localparam int RING_INBOUND = 1024;
+  localparam int RD_INBOUND   = 512;
+  localparam int RING_TRACKS  = 64;
+  localparam int RD_TRACKS    = 16;
+
+  // A read of 255 words that crosses a 4 KB boundary makes five pieces
+  localparam int MAX_PIECES = 5;
 
   // Words of a piece that start at addr: at most 64, and none past a 4 KB boundary
   function automatic logic [6:0] piece(input logic [8:0] word, input logic [7:0] remaining);
@@ -102,56 +110,93 @@ module host_dma (
 
   // ---------------------------------------------------------------------------
   // Read requests
+  // A read is taken only when its inbound queue has room for all its words and
+  // its tracking queue for all its pieces. Neither can then fill while a client
+  // is slow, so the splitter never waits on one queue while a read for the other
+  // is pending.
 
   typedef enum logic [1:0] {Q_IDLE, Q_SPLIT} split_e;
 
-  split_e     split_state;
-  logic [2:0] split_client;
+  split_e      split_state;
+  logic [2:0]  split_client;
+  logic        split_rd;
   logic [39:0] split_addr;
-  logic [7:0] split_left;
-  logic [1:0] ring_turn;
-  logic [2:0] grant_read;
-  logic       grant_read_valid;
-  logic [6:0] split_words;
-  logic       split_known;
-  logic       track_push;
-  logic       track_full;
-  logic       track_empty;
-  logic [6:0] track_count;
-  logic       split_step;
+  logic [7:0]  split_left;
+  logic [1:0]  ring_turn;
+  logic [2:0]  grant_ring;
+  logic        grant_ring_valid;
+  logic        grant_rd;
+  logic [2:0]  grant_read;
+  logic [6:0]  split_words;
+  logic        split_known;
+  logic        split_step;
+  logic [1:0]  track_push;
+  logic [1:0]  track_room;
+  logic [1:0][10:0] reserved;
+  logic [1:0][10:0] room;
+  logic [1:0]  out_push;
+  logic [4:0]  fits;
+  logic [1:0]  took;
+
+  always_comb begin
+    grant_ring_valid = 1'b0;
+    grant_ring       = 3'd0;
+    for (int k = 3; k >= 0; k--)
+      if (rd_req_valid[{1'b0, 2'(ring_turn + 2'(k))}]) begin
+        grant_ring_valid = 1'b1;
+        grant_ring       = {1'b0, 2'(ring_turn + 2'(k))};
+      end
+  end
+
+  always_comb
+    for (int c = 0; c < 5; c++)
+      fits[c] = 11'(rd_req_beats[c]) <= room[c == 4];
 
   // recursive doubling first, then the rings in turn
-  always_comb begin
-    grant_read_valid = 1'b0;
-    grant_read       = 3'd0;
-    if (rd_req_valid[4]) begin
-      grant_read_valid = 1'b1;
-      grant_read       = 3'd4;
-    end else
-      for (int k = 3; k >= 0; k--)
-        if (rd_req_valid[{1'b0, 2'(ring_turn + 2'(k))}]) begin
-          grant_read_valid = 1'b1;
-          grant_read       = {1'b0, 2'(ring_turn + 2'(k))};
-        end
-  end
+  assign grant_rd   = rd_req_valid[4] && track_room[1] && fits[4];
+  assign grant_read = grant_rd ? 3'd4 : grant_ring;
 
   always_comb begin
     rd_req_ready = '0;
-    if (split_state == Q_IDLE && open && grant_read_valid) rd_req_ready[grant_read] = 1'b1;
+    if (split_state == Q_IDLE && open) begin
+      if (grant_rd)
+        rd_req_ready[4] = 1'b1;
+      else if (grant_ring_valid && track_room[0] && fits[grant_ring])
+        rd_req_ready[grant_ring] = 1'b1;
+    end
   end
 
+  // Words are reserved from the cycle after the take of a read, when the splitter
+  // holds its size, until each word is handed to its client, poisoned words
+  // included. The splitter takes no other read before the new room shows. Every
+  // piece is reserved, so the count needs no correction when the host side closes.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      took     <= '0;
+      reserved <= '0;
+      room     <= {11'(RD_INBOUND), 11'(RING_INBOUND)};
+    end else begin
+      took <= {rd_req_ready[4], |rd_req_ready[3:0]};
+      for (int q = 0; q < 2; q++) begin
+        logic [10:0] next;
+        next = 11'(reserved[q] + (took[q] ? 11'(split_left) : 11'd0) - 11'(out_push[q]));
+        reserved[q] <= next;
+        room[q]     <= 11'((q == 1 ? RD_INBOUND : RING_INBOUND) - int'(next));
+      end
+    end
+
   // while the host side is closed the pieces are only tracked, and filled with poison
-  assign split_step   = split_state == Q_SPLIT && split_known && !track_full
-                        && (!open || request_free != 0);
-  assign track_push   = split_step;
-  assign request_push = split_step && open;
-  assign request_entry = {split_addr[39:3], split_words};
+  assign split_step    = split_state == Q_SPLIT && split_known && (!open || request_free != 0);
+  assign track_push    = {split_step && split_rd, split_step && !split_rd};
+  assign request_push  = split_step && open;
+  assign request_entry = {split_rd, split_addr[39:3], split_words};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       split_state  <= Q_IDLE;
       ring_turn    <= '0;
       split_client <= '0;
+      split_rd     <= 1'b0;
       split_addr   <= '0;
       split_left   <= '0;
       split_words  <= '0;
@@ -165,10 +210,11 @@ module host_dma (
         Q_IDLE:
           if (|rd_req_ready) begin
             split_client <= grant_read;
+            split_rd     <= grant_rd;
             split_addr   <= {rd_req_addr[grant_read][39:3], 3'b000};
             split_left   <= rd_req_beats[grant_read];
             split_state  <= rd_req_beats[grant_read] != 0 ? Q_SPLIT : Q_IDLE;
-            if (grant_read != 3'd4) ring_turn <= 2'(grant_read[1:0] + 1'b1);
+            if (!grant_rd) ring_turn <= 2'(grant_ring[1:0] + 1'b1);
           end
         Q_SPLIT:
           if (split_step) begin
@@ -182,105 +228,117 @@ module host_dma (
 
   // ---------------------------------------------------------------------------
   // Read data delivery
+  // Each inbound queue has its own tracking queue and a two-entry output stage,
+  // so that a client's ready only moves pointers. Ring words keep request order
+  // among themselves, and a recursive-doubling word goes first whenever client 4
+  // can take it.
 
-  logic        track_pop;
-  logic [2:0]  track_client;
-  logic [6:0]  track_words;
-  logic [6:0]  delivered;
-  logic [6:0]  void_left;
-  logic        filling;
-  logic        head_void;
+  logic [1:0]       out_empty;
+  logic [1:0][67:0] out_head;
+  logic [1:0]       out_pop;
+  logic             pick_rd;
 
-  fifo_small #(.WIDTH(10), .DEPTH(TRACK_DEPTH)) u_track (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .clear    (1'b0),
-    .push     (track_push),
-    .push_data({split_client, split_words}),
-    .pop      (track_pop),
-    .head     ({track_client, track_words}),
-    .empty    (track_empty),
-    .full     (track_full),
-    .count    (track_count)
-  );
+  for (genvar q = 0; q < 2; q++) begin : g_read
+    localparam int TRACKS = q == 1 ? RD_TRACKS : RING_TRACKS;
 
-  assign head_void = void_left != 0;
+    logic                       track_pop;
+    logic                       track_empty;
+    logic [$clog2(TRACKS+1)-1:0] count;
+    logic [6:0]                 track_count;
+    logic [2:0]                 track_client;
+    logic [6:0]                 track_words;
+    logic [6:0]                 delivered;
+    logic [6:0]                 void_left;
+    logic                       filling;
+    logic                       head_void;
+    logic                       out_full;
+    logic [67:0]                out_push_entry;
+    logic                       in_marker;
+    logic                       in_last;
 
-  // Two-entry output stage, so that the client's ready only moves its pointers
-  logic        out_push;
-  logic [67:0] out_push_entry;
-  logic        out_full;
-  logic        out_empty;
-  logic [67:0] out_head;
-  logic [2:0]  out_client;
-  logic        out_pop;
-  logic        in_marker;
-  logic        in_last;
+    fifo_small #(.WIDTH(10), .DEPTH(TRACKS)) u_track (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .clear    (1'b0),
+      .push     (track_push[q]),
+      .push_data({split_client, split_words}),
+      .pop      (track_pop),
+      .head     ({track_client, track_words}),
+      .empty    (track_empty),
+      .full     (),
+      .count    (count)
+    );
 
-  assign in_marker = in_entry[65];
-  assign in_last   = in_entry[64];
+    assign track_count    = 7'(count);
+    assign track_room[q]  = int'(count) <= TRACKS - MAX_PIECES;
+    assign head_void      = void_left != 0;
+    assign in_marker      = in_entry[q][65];
+    assign in_last        = in_entry[q][64];
 
-  // the entry is {client, poison, word}; a marker is consumed without a beat
-  always_comb begin
-    out_push       = 1'b0;
-    out_push_entry = {track_client, 1'b1, 64'd0};
-    in_pop         = 1'b0;
-    if (!track_empty && !out_full) begin
-      if (head_void || filling)
-        out_push = 1'b1;
-      else if (in_valid && !in_marker) begin
-        out_push       = 1'b1;
-        out_push_entry = {track_client, 1'b0, in_entry[63:0]};
-        in_pop         = 1'b1;
+    // the entry is {client, poison, word}; a marker is consumed without a beat
+    always_comb begin
+      out_push[q]    = 1'b0;
+      out_push_entry = {track_client, 1'b1, 64'd0};
+      in_pop[q]      = 1'b0;
+      if (!track_empty && !out_full) begin
+        if (head_void || filling)
+          out_push[q] = 1'b1;
+        else if (in_valid[q] && !in_marker) begin
+          out_push[q]    = 1'b1;
+          out_push_entry = {track_client, 1'b0, in_entry[q][63:0]};
+          in_pop[q]      = 1'b1;
+        end
       end
+      if (!track_empty && !head_void && !filling && in_valid[q] && in_marker) in_pop[q] = 1'b1;
     end
-    if (!track_empty && !head_void && !filling && in_valid && in_marker) in_pop = 1'b1;
-  end
 
-  assign track_pop = out_push && 7'(delivered + 1'b1) == track_words;
+    assign track_pop = out_push[q] && 7'(delivered + 1'b1) == track_words;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      delivered <= '0;
-      filling   <= 1'b0;
-      void_left <= '0;
-    end else begin
-      if (track_pop) begin
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
         delivered <= '0;
         filling   <= 1'b0;
+        void_left <= '0;
       end else begin
-        if (out_push) delivered <= 7'(delivered + 1'b1);
-        if (in_pop && (in_marker || in_last)) filling <= 1'b1;
+        if (track_pop) begin
+          delivered <= '0;
+          filling   <= 1'b0;
+        end else begin
+          if (out_push[q]) delivered <= 7'(delivered + 1'b1);
+          if (in_pop[q] && (in_marker || in_last)) filling <= 1'b1;
+        end
+
+        // pieces tracked while the host side is closed will get no answer
+        if (!open)
+          void_left <= 7'(track_count + track_push[q] - track_pop);
+        else if (track_pop && void_left != 0)
+          void_left <= 7'(void_left - 1'b1);
       end
 
-      // pieces tracked while the host side is closed will get no answer
-      if (!open)
-        void_left <= 7'(track_count + track_push - track_pop);
-      else if (track_pop && void_left != 0)
-        void_left <= 7'(void_left - 1'b1);
-    end
+    fifo_small #(.WIDTH(68), .DEPTH(2)) u_out (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .clear    (1'b0),
+      .push     (out_push[q]),
+      .push_data(out_push_entry),
+      .pop      (out_pop[q]),
+      .head     (out_head[q]),
+      .empty    (out_empty[q]),
+      .full     (out_full),
+      .count    ()
+    );
+  end
 
-  fifo_small #(.WIDTH(68), .DEPTH(2)) u_out (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .clear    (1'b0),
-    .push     (out_push),
-    .push_data(out_push_entry),
-    .pop      (out_pop),
-    .head     (out_head),
-    .empty    (out_empty),
-    .full     (out_full),
-    .count    ()
-  );
-
-  assign out_client     = out_head[67:65];
-  assign rd_data        = out_head[63:0];
-  assign rd_data_poison = out_head[64];
-  assign out_pop        = !out_empty && rd_data_ready[out_client];
+  assign pick_rd        = !out_empty[1] && rd_data_ready[4];
+  assign out_pop[1]     = pick_rd;
+  assign out_pop[0]     = !pick_rd && !out_empty[0] && rd_data_ready[out_head[0][67:65]];
+  assign rd_data        = pick_rd ? out_head[1][63:0] : out_head[0][63:0];
+  assign rd_data_poison = pick_rd ? out_head[1][64] : out_head[0][64];
 
   always_comb begin
     rd_data_valid = '0;
-    if (!out_empty) rd_data_valid[out_client] = 1'b1;
+    if (pick_rd)            rd_data_valid[4] = 1'b1;
+    else if (!out_empty[0]) rd_data_valid[out_head[0][67:65]] = 1'b1;
   end
 
   // ---------------------------------------------------------------------------

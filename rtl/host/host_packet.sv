@@ -3,7 +3,8 @@
 // The receive parser and the transmit sequencer run on clk_host. Register accesses
 // cross one at a time through handshakes, so the host side always knows which
 // access the core holds and answers it with "not ready" if the core resets. Read
-// data, results, records and read requests cross through dual-clock FIFOs. Both
+// data, results, records and read requests cross through dual-clock FIFOs, read
+// data for recursive doubling in its own queue beside the ring one. Both
 // sides of every crossing are reset together and keep their ports shut until each
 // has seen the other out of reset.
 module host_packet (
@@ -26,12 +27,13 @@ module host_packet (
   output logic         core_open,
   input  logic         rd_active,
 
-  output logic         in_valid,
-  output logic [65:0]  in_entry,
-  input  logic         in_pop,
+  // inbound read data, ring queue 0 and recursive-doubling queue 1
+  output logic [1:0]        in_valid,
+  output logic [1:0][65:0]  in_entry,
+  input  logic [1:0]        in_pop,
 
   input  logic         request_push,
-  input  logic [43:0]  request_entry,
+  input  logic [44:0]  request_entry,
   output logic [4:0]   request_free,
 
   input  logic         ring_push,
@@ -118,6 +120,7 @@ module host_packet (
   // Receive parser
 
   logic        host_in_push;
+  logic        host_in_rd;
   logic [65:0] host_in_entry;
   logic        reg_pop;
   logic        reg_valid;
@@ -125,9 +128,11 @@ module host_packet (
   logic [5:0]  reg_count;
   logic        request_sent;
   logic [6:0]  request_words;
+  logic        request_rd;
   logic [7:0]  request_tag;
   logic        requests_full;
   logic [11:0] reserved;
+  logic [11:0] rd_reserved;
   logic [1:0]  errors;
 
   host_packet_rx u_rx (
@@ -138,6 +143,7 @@ module host_packet (
     .rx_start     (rx_start),
     .rx_word      (rx_word),
     .in_push      (host_in_push),
+    .in_rd        (host_in_rd),
     .in_entry     (host_in_entry),
     .reg_pop      (reg_pop),
     .reg_valid    (reg_valid),
@@ -145,9 +151,11 @@ module host_packet (
     .reg_count    (reg_count),
     .request_sent (request_sent),
     .request_words(request_words),
+    .request_rd   (request_rd),
     .request_tag  (request_tag),
     .requests_full(requests_full),
     .reserved     (reserved),
+    .rd_reserved  (rd_reserved),
     .errors       (errors)
   );
 
@@ -158,19 +166,25 @@ module host_packet (
     else             rx_pause <= !open || reg_count >= 6'd16;
 
   // Inbound read data (X1)
+  // Recursive-doubling answers get their own queue, so they never wait behind
+  // ring data that the core drains more slowly than the pins deliver it.
   logic [10:0] inbound_free;
+  logic [9:0]  rd_inbound_free;
 
-  // one register stage between the parser and the block RAM write port
+  // one register stage between the parser and the block RAM write ports
   logic        inbound_push;
+  logic        rd_inbound_push;
   logic [65:0] inbound_entry;
 
   always_ff @(posedge clk_host or negedge in_rst_n)
     if (!in_rst_n) begin
-      inbound_push  <= 1'b0;
-      inbound_entry <= '0;
+      inbound_push    <= 1'b0;
+      rd_inbound_push <= 1'b0;
+      inbound_entry   <= '0;
     end else begin
-      inbound_push  <= host_in_push && open;
-      inbound_entry <= host_in_entry;
+      inbound_push    <= host_in_push && open && !host_in_rd;
+      rd_inbound_push <= host_in_push && open && host_in_rd;
+      inbound_entry   <= host_in_entry;
     end
 
   host_fifo_dc #(.WIDTH(66), .DEPTH(1024), .EBR(1'b1)) u_inbound (
@@ -181,9 +195,23 @@ module host_packet (
     .wr_free (inbound_free),
     .rd_clk  (clk_core),
     .rd_rst_n(core_in_rst_n),
-    .rd_pop  (in_pop),
-    .rd_valid(in_valid),
-    .rd_data (in_entry),
+    .rd_pop  (in_pop[0]),
+    .rd_valid(in_valid[0]),
+    .rd_data (in_entry[0]),
+    .rd_count()
+  );
+
+  host_fifo_dc #(.WIDTH(66), .DEPTH(512), .EBR(1'b1)) u_rd_inbound (
+    .wr_clk  (clk_host),
+    .wr_rst_n(in_rst_n),
+    .wr_push (rd_inbound_push),
+    .wr_data (inbound_entry),
+    .wr_free (rd_inbound_free),
+    .rd_clk  (clk_core),
+    .rd_rst_n(core_in_rst_n),
+    .rd_pop  (in_pop[1]),
+    .rd_valid(in_valid[1]),
+    .rd_data (in_entry[1]),
     .rd_count()
   );
 
@@ -284,7 +312,7 @@ module host_packet (
   logic [127:0] event_head;
   logic         event_pop;
   logic         request_valid;
-  logic [43:0]  request_head;
+  logic [44:0]  request_head;
   logic         request_pop;
 
   host_fifo_dc #(.WIDTH(69), .DEPTH(512), .EBR(1'b1)) u_ring_queue (
@@ -308,7 +336,7 @@ module host_packet (
     .rd_count()
   );
 
-  host_fifo_dc #(.WIDTH(44), .DEPTH(16), .EBR(1'b0)) u_request_queue (
+  host_fifo_dc #(.WIDTH(45), .DEPTH(16), .EBR(1'b0)) u_request_queue (
     .wr_clk(clk_core), .wr_rst_n(core_out_rst_n), .wr_push(request_push),
     .wr_data(request_entry), .wr_free(request_free),
     .rd_clk(clk_host), .rd_rst_n(out_rst_n), .rd_pop(request_pop), .rd_valid(request_valid),
@@ -378,8 +406,11 @@ module host_packet (
     .requests_full(requests_full),
     .reserved     (reserved),
     .inbound_free (inbound_free),
+    .rd_reserved  (rd_reserved),
+    .rd_inbound_free(rd_inbound_free),
     .request_sent (request_sent),
     .request_words(request_words),
+    .request_rd   (request_rd),
     .discard_valid(discard_host_valid),
     .discard_entry(discard_host_entry),
     .notice_valid (notice_host_valid),

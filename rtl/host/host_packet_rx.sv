@@ -2,8 +2,9 @@
 //
 // Register packets go into an arrival-order queue. Memory read data is matched
 // against the oldest outstanding read request, and exactly as many words as were
-// requested go into the inbound queue, a short answer ending with a fill mark that
-// the DMA turns into poisoned words. Every malformed or lost packet counts once as
+// requested go into the inbound queue of the request, the recursive-doubling one or
+// the ring one, a short answer ending with a fill mark that the DMA turns into
+// poisoned words. Every malformed or lost packet counts once as
 // an error. Words are decoded in a register stage and the open read is tracked with
 // down-counters, to keep wide compares off the clk_host paths.
 module host_packet_rx (
@@ -16,8 +17,10 @@ module host_packet_rx (
   input  logic        rx_start,
   input  logic [63:0] rx_word,
 
-  // inbound queue: {fill mark, last word given, data}
+  // inbound queues: {fill mark, last word given, data}, in_rd picking the
+  // recursive-doubling queue
   output logic        in_push,
+  output logic        in_rd,
   output logic [65:0] in_entry,
 
   // register queue, popped by the register engine
@@ -29,9 +32,11 @@ module host_packet_rx (
   // outstanding read requests, pushed by the transmit side as it sends them
   input  logic        request_sent,
   input  logic [6:0]  request_words,
+  input  logic        request_rd,
   output logic [7:0]  request_tag,
   output logic        requests_full,
   output logic [11:0] reserved,
+  output logic [11:0] rd_reserved,
 
   output logic [1:0]  errors
 );
@@ -85,20 +90,21 @@ module host_packet_rx (
 
   // Outstanding reads
   // Tags are handed out in sequence and answers come in request order, so the
-  // oldest request's tag is a counter and the queue holds only word counts. The
-  // head count sits in a register that is refilled as the head moves on.
+  // oldest request's tag is a counter and the queue holds only word counts and
+  // queue choices. The head sits in registers that are refilled as it moves on.
   logic       expect_pop;
-  logic [6:0] expect_mem [MAX_OUTSTANDING];
+  logic [7:0] expect_mem [MAX_OUTSTANDING];
   logic [4:0] expect_write;
   logic [4:0] expect_after;
   logic [5:0] expect_count;
   logic [6:0] head_words;
+  logic       head_rd;
   logic [7:0] head_tag;
   logic [7:0] head_tag_next;
   logic [5:0] void_left;
 
   always_ff @(posedge clk)
-    if (request_sent) expect_mem[expect_write] <= request_words;
+    if (request_sent) expect_mem[expect_write] <= {request_rd, request_words};
 
   assign requests_full = expect_count == 6'(MAX_OUTSTANDING);
 
@@ -108,6 +114,7 @@ module host_packet_rx (
       expect_after  <= 5'd1;
       expect_count  <= '0;
       head_words    <= '0;
+      head_rd       <= 1'b0;
       head_tag      <= '0;
       head_tag_next <= 8'd1;
       request_tag   <= '0;
@@ -125,9 +132,10 @@ module host_packet_rx (
 
       // the head count follows the head, or takes a request sent into an empty queue
       if (expect_pop)
-        head_words <= expect_count == 6'd1 ? request_words : expect_mem[expect_after];
+        {head_rd, head_words} <= expect_count == 6'd1 ? {request_rd, request_words}
+                                                      : expect_mem[expect_after];
       else if (expect_count == 6'd0 && request_sent)
-        head_words <= request_words;
+        {head_rd, head_words} <= {request_rd, request_words};
     end
 
   // Register queue
@@ -249,7 +257,10 @@ module host_packet_rx (
   assign lost        = reg_push && (reg_full || reg_count == 6'd31 && reg_push_q);
   assign new_counted = header && (new_error || lost);
 
-  // Inbound queue
+  // Inbound queues
+  // The head request stays in place until the last push of its answer.
+  assign in_rd = head_rd;
+
   always_comb begin
     in_push  = 1'b0;
     in_entry = {2'b00, word};
@@ -316,6 +327,7 @@ module host_packet_rx (
   // the requested count of the open read, kept for the reservation
   logic [6:0] entry_words;
   logic [6:0] released;
+  logic       released_rd;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)          entry_words <= '0;
@@ -327,16 +339,22 @@ module host_packet_rx (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       void_left <= '0;
-      released  <= '0;
-      reserved  <= '0;
+      released    <= '0;
+      released_rd <= 1'b0;
+      reserved    <= '0;
+      rd_reserved <= '0;
     end else begin
       if (!open)
         void_left <= 6'(expect_count + request_sent - expect_pop);
       else if (expect_pop && void_left != 0)
         void_left <= 6'(void_left - 1'b1);
       // a completed request is taken off a cycle late, which errs on the safe side
-      released <= expect_pop ? (read_first ? head_words : entry_words) : 7'd0;
-      reserved <= 12'(reserved + (request_sent ? 12'(request_words) : 12'd0) - 12'(released));
+      released    <= expect_pop ? (read_first ? head_words : entry_words) : 7'd0;
+      released_rd <= head_rd;
+      reserved    <= 12'(reserved + (request_sent && !request_rd ? 12'(request_words) : 12'd0)
+                         - (released_rd ? 12'd0 : 12'(released)));
+      rd_reserved <= 12'(rd_reserved + (request_sent && request_rd ? 12'(request_words) : 12'd0)
+                         - (released_rd ? 12'(released) : 12'd0));
     end
 
 endmodule

@@ -36,16 +36,20 @@ module host_packet_tx (
   input  logic [68:0]  ring_entry,
   output logic         ring_pop,
 
-  // read requests {address [39:3], words}
+  // read requests {recursive doubling, address [39:3], words}, and the room left
+  // in the two inbound queues
   input  logic         request_valid,
-  input  logic [43:0]  request_entry,
+  input  logic [44:0]  request_entry,
   output logic         request_pop,
   input  logic [7:0]   request_tag,
   input  logic         requests_full,
   input  logic [11:0]  reserved,
   input  logic [10:0]  inbound_free,
+  input  logic [11:0]  rd_reserved,
+  input  logic [9:0]   rd_inbound_free,
   output logic         request_sent,
   output logic [6:0]   request_words,
+  output logic         request_rd,
 
   // discard entries from the core
   input  logic         discard_valid,
@@ -195,8 +199,13 @@ module host_packet_tx (
     end
   end
 
+  logic ring_room;
+  logic rd_room;
+
+  assign ring_room     = 13'(inbound_free) >= 13'(reserved) + 13'(request_entry[6:0]);
+  assign rd_room       = 13'(rd_inbound_free) >= 13'(rd_reserved) + 13'(request_entry[6:0]);
   assign request_ready = request_valid && !requests_full
-                         && 13'(inbound_free) >= 13'(reserved) + 13'(request_entry[6:0]);
+                         && (request_entry[44] ? rd_room : ring_room);
 
   // Registered view of the heads, good for a choice once a whole idle cycle has
   // passed since the last pop
@@ -204,7 +213,7 @@ module host_packet_tx (
   head_t       ring_seen;
   logic        request_seen;
   logic        event_valid_seen;
-  logic [43:0] request_entry_seen;
+  logic [44:0] request_entry_seen;
   logic [7:0]  request_tag_seen;
   logic [127:0] event_seen;
   logic [9:0]  piece_words_seen;
@@ -308,6 +317,7 @@ module host_packet_tx (
     request_pop   = 1'b0;
     request_sent  = 1'b0;
     request_words = request_entry_seen[6:0];
+    request_rd    = request_entry_seen[44];
     next_valid    = 1'b0;
     next_start    = 1'b0;
     next_word     = '0;

@@ -89,11 +89,11 @@ module host_port (
   );
 
   // packet layer to DMA
-  logic         in_valid;
-  logic [65:0]  in_entry;
-  logic         in_pop;
+  logic [1:0]       in_valid;
+  logic [1:0][65:0] in_entry;
+  logic [1:0]       in_pop;
   logic         request_push;
-  logic [43:0]  request_entry;
+  logic [44:0]  request_entry;
   logic [4:0]   request_free;
   logic         ring_push;
   logic [68:0]  ring_entry;

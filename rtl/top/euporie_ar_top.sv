@@ -444,4 +444,23 @@ module euporie_ar_top
     end
 `endif
 
+`ifdef AR_TRACE_RING
+  // simulation only: ring frames, DMA requests and link credits at this node
+  always_ff @(posedge clk_core)
+    if (rst_core_n && $time > 0)
+      for (int r = 0; r < RINGS; r++) begin
+        if (ring_tx_valid[r] && ring_tx_ready[r] && ring_tx_last[r])
+          $display("[%0t] ring %0d node %0d: frame sent, step %0d%s", $time, r, node_core, ring_tx_hdr[r].step,
+                   ring_drop[r] ? ", dropped" : "");
+        if (ring_rx_valid[r] && ring_rx_ready[r] && ring_rx_last[r])
+          $display("[%0t] ring %0d node %0d: frame received, step %0d", $time, r, node_core, ring_rx_hdr[r].step);
+        if (wr_req_valid[r] && wr_req_ready[r])
+          $display("[%0t] ring %0d node %0d: write request %0d beats", $time, r, node_core, wr_req_beats[r]);
+        if (rd_req_valid[r] && rd_req_ready[r])
+          $display("[%0t] ring %0d node %0d: read request %0d beats", $time, r, node_core, rd_req_beats[r]);
+        if (done_valid[r]) $display("[%0t] ring %0d node %0d: done %0d", $time, r, node_core, done_status[r]);
+        if (abort_valid[r]) $display("[%0t] ring %0d node %0d: abort %0d", $time, r, node_core, abort_status[r]);
+      end
+`endif
+
 endmodule

@@ -148,6 +148,9 @@ module host_port_tb;
   bit          eager = 1'b0;
   bit          rx_pause_seen = 1'b0;
   longint      header_sent_cycle [logic [7:0]];
+  logic [63:0] acc_header = '0;
+  bit          rd_answer_tag [logic [7:0]];
+  realtime     rd_answer_end = 0;
 
   // index of the last cycle whose rising edge found hp_rx_pause high, -1 if low
   always @(posedge acc_clk) begin
@@ -172,6 +175,8 @@ module host_port_tb;
           {start, word} = acc_words.pop_front();
           valid = 1'b1;
           acc_left--;
+          if (acc_left == 0 && acc_header[63:60] == 4'd5 && rd_answer_tag.exists(acc_header[59:52]))
+            rd_answer_end = $realtime + 10.0;
         end
       end else if (acc_lengths.size() > 0
                    && (ignore_pause || pause_index < 0 || pause_index + 1 <= reaction
@@ -180,6 +185,7 @@ module host_port_tb;
         {start, word} = acc_words.pop_front();
         valid = 1'b1;
         acc_left--;
+        if (start) acc_header = word;
         if (start && word[63:60] == 4'd2) header_sent_cycle[word[59:52]] = host_cycle;
       end
       hp_rx_data = word[31:0];
@@ -448,6 +454,8 @@ module host_port_tb;
       int          sent;
       words.delete();
       request = pending.pop_front();
+      if (request.addr[39:24] == 16'h0104) rd_answer_tag[request.tag] = 1'b1;
+      else rd_answer_tag.delete(request.tag);
       field = request.words;
       sent  = request.words;
       case (answer_mode)
@@ -515,6 +523,8 @@ module host_port_tb;
   int          poison_budget [5];
   int          poisoned [5];
   int          ready_percent = 80;
+  bit          read_hold [5] = '{default: 1'b0};
+  realtime     read_done [5];
 
   for (genvar c = 0; c < 5; c++) begin : g_reader
     always @(posedge clk_core or negedge rst_core_n)
@@ -540,6 +550,7 @@ module host_port_tb;
           else begin
             logic [39:0] addr;
             addr = read_expect[c].pop_front();
+            if (read_expect[c].size() == 0) read_done[c] = $realtime;
             if (rd_data_poison) begin
               poisoned[c]++;
               check(poison_budget[c] > 0, $sformatf("client %0d poisoned beat at %0h", c, addr));
@@ -551,7 +562,7 @@ module host_port_tb;
                               c, rd_data, addr, memory_word(addr)));
           end
         end
-        rd_data_ready[c] <= $urandom_range(99) < ready_percent;
+        rd_data_ready[c] <= !read_hold[c] && $urandom_range(99) < ready_percent;
       end
   end
 
@@ -786,8 +797,7 @@ module host_port_tb;
              dut.u_dma.u_ring_writer.state, dut.u_dma.u_ring_writer.client, dut.u_dma.u_ring_writer.left,
              dut.u_dma.u_ring_writer.words, dut.u_dma.ring_free, dut.u_dma.open, dut.u_dma.u_rd_writer.state,
              dut.u_dma.rd_free, wr_data_valid, wr_data_ready, wr_req_valid, wr_req_ready);
-    $display("  dma tracker %0d void %0d filling %b delivered %0d in_valid %b; rx expect %0d head tag %02x next tag %02x open %0d reserved %0d",
-             dut.u_dma.track_count, dut.u_dma.void_left, dut.u_dma.filling, dut.u_dma.delivered,
+    $display("  dma in_valid %b; rx expect %0d head tag %02x next tag %02x open %0d reserved %0d",
              dut.u_dma.in_valid, dut.u_packet.u_rx.expect_count, dut.u_packet.u_rx.head_tag,
              dut.u_packet.u_rx.request_tag, dut.u_packet.u_rx.open_kind, dut.u_packet.u_rx.reserved);
     $display("  tx source %0d left %0d ring count %0d rd count %0d cont %b",
@@ -935,6 +945,50 @@ module host_port_tb;
     check(first.kind == 4'd6 && first.tag == 8'h90,
           $sformatf("first packet after the pause is type %0d tag %02x", first.kind, first.tag));
     check_writes();
+  endtask
+
+  // A recursive-doubling read must not wait behind ring data in the port. Ring
+  // client 0 asks for 1280 words and takes none of them. The port may take only
+  // the 1024 that fit its ring inbound queue, and a read of client 4 answered
+  // after them must still reach the client within 40 clk_core cycles (533 ns) of
+  // its last word on the pins.
+  task automatic test_rd_read_past_ring();
+    realtime gap;
+    int      errors_before;
+    test_name = "recursive-doubling read past ring data";
+    wait_idle();
+    errors_before = int'(host_errors);
+    read_hold[0] = 1'b1;
+    for (int i = 0; i < 10; i++) queue_read(0, 128);
+    host_cycles(3000);
+    wait (pending.size() == 0 && acc_lengths.size() == 0 && acc_left == 0);
+    host_cycles(200);
+    check(read_expect[0].size() <= 1024,
+          $sformatf("%0d ring words taken with client 0 stalled", read_expect[0].size()));
+
+    rd_answer_end = 0;
+    read_done[4]  = 0;
+    queue_read(4, 16, 1'b1);
+    fork
+      wait (read_queue[4].size() == 0 && !rd_req_valid[4] && read_expect[4].size() == 0
+            && rd_answer_end > 0);
+      host_cycles(20000);
+    join_any
+    disable fork;
+    check(rd_answer_end > 0, "client 4 answer sent while client 0 holds ready low");
+    check(read_expect[4].size() == 0,
+          $sformatf("client 4 read done while client 0 holds ready low, %0d beats missing",
+                    read_expect[4].size()));
+    if (read_expect[4].size() == 0 && rd_answer_end > 0) begin
+      gap = read_done[4] - rd_answer_end;
+      check(gap <= 40 * 13.334,
+            $sformatf("client 4 got its last beat %0.1f ns after its last word on the pins", gap));
+      $display("[%s] pins to client 4: %0.1f ns", test_name, gap);
+    end
+
+    read_hold[0] = 1'b0;
+    wait_idle();
+    check(int'(host_errors) == errors_before, "no host errors with a ring client stalled");
   endtask
 
   task automatic test_event_bypass();
@@ -1314,6 +1368,7 @@ module host_port_tb;
     test_random_dma();
     test_completion_order();
     test_rd_first();
+    test_rd_read_past_ring();
     test_event_bypass();
     test_cut();
     test_discard();

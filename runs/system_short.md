@@ -1,0 +1,72 @@
+# Sixteen-node short collectives on the real top level
+
+`make test-system` builds sixteen copies of the real top level with the
+accelerator, cable and oscillator models of tests/system in word mode, and runs
+the eight short parts side by side with seed 1: one wave of the four formats for
+each of sum, max and min, and one reset of each domain at a random node in the
+middle of a 16 KB collective on all four rings. Every part runs with 10% host
+stalls, a bit error on every cable every 20 us, and reference clocks whose
+offsets are drawn within 40 ppm either way and wander by up to 10 ppm, so two
+ends of a cable can be up to 100 ppm apart.
+
+## Before the fix
+
+On commit `ad9d2e6` the always-on and right-transmit reset parts failed (25
+passed, 17 failed and 23 passed, 17 failed). After the reset the rings came up
+again at every node, but the next collective (int32 max, 256 bytes, all rings)
+ended at every node with record word 0x0000_0101_0211_00F1, which is status 1
+(link down) on rings 0 and 1 and OK on rings 2 and 3.
+
+The model was rebuilt with the simulation traces of `AR_TRACE_EDGES` (edge-table
+writes, the cause of every link loss, refused frames and replays). In the
+right-transmit case node 2's link 2 came up again at 44.4 us, and the first
+frame node 6 sent on it was a ring frame (VC 0, seq 2) that node 2 refused with
+a CRC error every time it was replayed:
+
+    [45748012] g_node[2].u_top.g_link[2].u_mac.u_rx: frame vc 0 seq 2 expected 2 crc 0 header 1 room 1 behind 0
+    [46046002] g_node[6].u_top.g_link[2].u_mac.u_tx: replay 1 from seq 2, next 5
+    ...
+    [63405464] g_node[6].u_top.g_link[2].u_mac.u_tx: replay 4 from seq 2, next 19
+    [70489255] g_node[6].u_top.g_link[2].u_phy.u_control: down, clock 0 tx 1 hold 0 retry 1 framing 0 window 0
+
+The frame was the rest of a ring frame of the aborted collective. A ring slice
+always finishes a frame it has begun, but the link port forgets the beats of a
+session that ends, so the remaining beats opened the new session as a frame of
+their own, with the header of the whole frame and a CRC over only the beats that
+were stored. The retry limit then took the link down again during the next
+collective. The always-on case failed the same way on the same link.
+
+The fix is in the ring-to-link multiplexer of the top level: once a ring's link
+goes down in the middle of one of its frames, the multiplexer takes the rest of
+that frame from the ring slice and throws it away. The control unit and the
+recursive-doubling engine already drop their frame when `link_up` falls.
+
+## After the fix
+
+Commit `315c9cd`, `make BUILD=build/fix SYSTEM_JOBS=8 -j8 test-system`:
+
+| Part | Checks | Simulated | Wall clock | Rings up again after the reset |
+|---|---|---|---|---|
+| sum | 7 passed, 0 failed | 85.8 us | 533 s | |
+| max | 7 passed, 0 failed | 87.7 us | 530 s | |
+| min | 7 passed, 0 failed | 87.7 us | 538 s | |
+| host reset | 27 passed, 0 failed | 90.4 us | 558 s | 17.6 us |
+| core reset | 27 passed, 0 failed | 96.9 us | 590 s | 24.2 us |
+| right-transmit reset | 24 passed, 0 failed | 90.9 us | 582 s | 17.6 us |
+| receive reset | 24 passed, 0 failed | 169.6 us | 1,042 s | 96.8 us |
+| always-on reset | 26 passed, 0 failed | 96.9 us | 593 s | 24.2 us |
+
+In total 149 passed and 0 failed, and `make test` now runs the set. The model
+simulates 0.16 to 0.17 us per second of wall clock on one core and took about 6
+minutes to build on eight.
+
+## Not covered and open
+
+The parts run with one seed. The receive reset is the slowest part because it
+is the only one in which some parts survive. Its rings 2 and 3 abort 0.1 to
+0.6 us after the link drops at 35.6 us, while rings 0 and 1 carry on and finish
+the 16 KB collective at their normal pace: a trace with `AR_TRACE_RING` shows
+one 256-byte frame per ring step about every 2.5 us at node 0, so the 30 steps
+end near 120 us and the records follow at 121 to 125 us. The check that the
+rings are up again runs after the records, which is why it reads 96.8 us. Bit
+mode and the two-node models are not part of the CI set.
