@@ -50,10 +50,11 @@ hand-worked cases in ``tests/cases/numeric/``.
        end, and traffic windows with the links held up (unit level).
        ``make test-link-mac``, errors_delivery_in_order_exactly_once, replay
        without a link drop (unit level).
-       ``tests/system/test_rate_1mib.sv``, no false loss (planned).
-       ``tests/system/test_bit_errors.sv``, replay without loss (planned).
-       ``tests/system/test_link_pull.sv``, detection under 2 us at both ends
-       (planned).
+       ``make test-system``, eight sixteen-node parts with a bit error on
+       every cable every 20 us, replayed with no link lost outside the reset
+       cases. ``make test_rate_1mib``, full load on every link with no link
+       lost. ``make test_link_pull``, detection under 2 us at both ends of a
+       pulled cable (planned, not yet run).
    * - 2
      - Acknowledged sequence, returned credits and a receive pointer committed
        a frame at a time jump by more than one. A Gray crossing can then be
@@ -63,12 +64,12 @@ hand-worked cases in ``tests/cases/numeric/``.
      - Values that jump cross with a request and acknowledge handshake, or are
        stepped one count a cycle before a Gray crossing. The testbench's
        synchronizer model delays each bit by a random cycle of its own.
-     - Crossing list in the specification (planned).
+     - Crossing list X1 to X33 in the specification.
        ``make test-link-mac``, built with the per-bit synchronizer model
        (``AR_SIM_SYNC_JITTER``), clean_delivery_in_order_exactly_once and
        idle_slots_and_credits_home (unit level).
-       ``tests/system/test_short_collectives.sv`` with the per-bit
-       synchronizer model (planned).
+       ``make test-system``, sixteen real top levels built with the per-bit
+       synchronizer model, every result word checked.
    * - 3
      - Acknowledgement and credit fields sealed into stored, CRC-protected
        frames go stale, and nothing carries the last acknowledgement after a
@@ -178,8 +179,11 @@ hand-worked cases in ``tests/cases/numeric/``.
        measured early on two nodes, the whole target is budgeted, and the runs
        go in parallel.
      - ``make test-phy``, word mode, every word reaching the bit-mode and the
-       word-mode end at the same time. Measured simulation rate in a run record
-       (planned).
+       word-mode end at the same time. The simulation rate measured in the
+       sixteen-node runs, 0.16 to 0.17 us/s with drifting clocks and 0.42 us/s
+       with every clock in phase, is in the system testbench's README and the
+       1 MiB run record. At that rate the 1 MiB run takes about 3.7 hours and
+       the 4 MiB run about 15 hours, so the 4 MiB run has not been made.
    * - 11
      - The bank budget left out the reduce lane's reads of the node's own copy
        (1.8 Gb/s). The read port peaks at 5.2 Gb/s, a margin of 1.85 and not
@@ -187,7 +191,8 @@ hand-worked cases in ``tests/cases/numeric/``.
      - Low
      - Budgets per port at peak. The arbiter grants whole 128-bit words.
      - ``make test-ring``, peak rate, no stalls, at least 0.5 received beats
-       a cycle (unit level). The 1 MiB rate run (planned).
+       a cycle (unit level). ``make test_rate_1mib``, where the result writes
+       of the host port and not the bank set the rate.
    * - 12
      - The two CLKDIVF of a side hang off edge clock 0 and edge clock 1, so the
        two receive links of one side cannot share an edge clock.
@@ -197,8 +202,9 @@ hand-worked cases in ``tests/cases/numeric/``.
      - The pin check (``make test-pins``), which shows from the Trellis
        database that the two receive clocks of a side can take different
        ``CLKDIVF``. The trial place-and-route described in the *Pin and bank
-       plan*, whose packing put the six edge clocks where planned. The placed
-       design (planned).
+       plan*, whose packing put the six edge clocks where planned. The grade-8
+       place and route of the whole design, which placed and routed all four
+       ``CLKDIVF`` and six ``ECLKSYNCB`` with the frozen pinout.
    * - 13
      - A 1 MiB allreduce ends with 4 KB of results still queued. Its success
        completion leaves first on its own queue, so the tail of the vector is

@@ -83,6 +83,29 @@ apart, so these routing figures say little about the placed top level, where the
 host port sits beside banks 0 and 1. The grade-7 shortfall at 133 MHz stays
 listed as a known issue until the whole design is placed.
 
+## Separate recursive-doubling read queue
+
+The host port of `057e43b` gives recursive-doubling read answers a queue of
+their own and takes each read only into reserved room (runs/system_latency.md).
+The same out-of-context flow (`make ooc-host`, 133 MHz `clk_host` and 100 MHz
+`clk_core`) was run on it:
+
+| Grade, seed | `clk_host` (MHz) | `clk_core` (MHz) |
+|---|---|---|
+| 7, 1 | 118.95 | 104.53 |
+| 7, 2 | 120.93 | 95.55 |
+| 7, 3 | 111.78 | 107.68 |
+| 8, 1 | 137.32 | 118.62 |
+| 8, 2 | 129.10 | 112.54 |
+
+The worst grade-7 figures fell from 117.2 to 111.8 MHz on `clk_host` and from
+99.0 to 95.6 MHz on `clk_core`. Both stay above the 100 MHz and 75 MHz the port
+runs at, but further below the aim. The worst `clk_core` path (seed 2) and the
+worst `clk_host` path (seed 3) are the same paths as before, spread further
+apart in a larger unit. The seed-1 `clk_host` path is new: the transmit side's
+check of the request's queue room. The unit packs to 7,425 TRELLIS_COMB
+(6,333 before) and 10 DP16KD (8 before).
+
 ## Not checked here
 
 - Hold time. nextpnr reports setup only.

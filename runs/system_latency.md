@@ -1,0 +1,55 @@
+# 256-byte latency on sixteen nodes
+
+`make test_latency_256` posts a 256-byte fp32 sum at every node, which runs as
+recursive doubling by the default threshold, first on idle links and then 150 us
+into a 256 KB fp32 sum on all four rings. Latency is measured as the
+specification's budget counts it, from the last input word at any node's host
+pins to the last word of the last completion record. Both must be 8 us or less,
+against budgets of 6.10 us idle and 7.84 us loaded. The runs use seed 1 and the
+default clocks (offsets within 40 ppm either way, 10 ppm of wander).
+
+## Before the fix
+
+On the real top level of `ac42a55` with the testbench of `ac8380a`:
+
+    [36200000] PASS latency idle: 5.493 us from the last input word to the last record against 8 us
+    [220850000] FAIL latency behind ring traffic: 16.670 us from the last input word to the last record against 8 us
+    [706850000] PASS collective 2 (fp32 sum, 262144 bytes, mask 0000000f, rings, seg 1024): 16 of 16 nodes complete with OK and the reference result
+    706.9 us simulated in 4117.3 s of wall clock, 0.17 us/s
+
+A shorter run with `AR_TRACE_RD` (64 KB background, 40 us lead) failed the same
+way, at 17.59 us. The accelerators had put the last input word on the pins at
+95.1 us, but the recursive-doubling engines took their last read beat between
+102.7 and 107.9 us. The exchange itself then took 5 to 7 us as on idle links.
+The read answers had queued behind ring read data in the one inbound queue of
+the host port, which takes one 64-bit word per `clk_core` cycle (4.8 Gb/s)
+while the pins bring 6.4 Gb/s, and which the DMA could fill with up to 8 KB of
+ring data.
+
+## Fix
+
+Commit `057e43b` gives recursive-doubling read answers a queue of their own
+(4 KB), hands their words to the engine ahead of ring words, and takes a read
+only into room reserved in its queue. The host unit test gained a
+recursive-doubling read behind a ring client that takes nothing. It fails on
+the old host port (the answer never reaches the engine while the ring client
+stalls) and passes on the new one, 149 to 275 ns from the pins to the engine
+over seeds 1 to 5.
+
+## After the fix
+
+| Run | Idle | Behind ring traffic |
+|---|---|---|
+| before, 256 KB background, 150 us lead | 5.493 us | 16.670 us (fail) |
+| before, 64 KB background, 40 us lead, traced | 5.493 us | 17.592 us (fail) |
+| `057e43b`, 64 KB background, 40 us lead | 5.495 us | 5.494 us |
+
+The full-length form of the run (256 KB background, 150 us lead) on `057e43b`
+is listed in the README with its outcome once it has finished.
+
+## Not covered
+
+One seed. The loaded case measured the same as the idle one, so this run does
+not show how much a ring frame already on the wire adds. The budget's 0.100 us
+for the host PHY, packet layer and crossing is below the 149 to 275 ns the host
+unit test saw for a 16-word answer.
