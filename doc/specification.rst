@@ -2081,6 +2081,13 @@ Verification plan
   per-bit random synchronizer model, each domain reset and the failure cases
   below.
 * Synthesis of the whole design and packing for the device.
+* A four-state reset run of the whole top level in Icarus Verilog
+  (``make test-fourstate``), which checks every output pin for X and Z over
+  20 us after all nine domain resets release. Icarus 13 cannot read the RTL
+  itself, so it simulates the design as Yosys elaborates it (``read_slang``
+  and ``proc``, no optimisation), with the cell models behind the black boxes.
+  The elaborated design is more pessimistic about X than the source, because
+  a branch on an unknown select becomes a multiplexer that gives X.
 * At least three faults planted from the committed fault table, one of them in
   the constraints or flow settings, each of which a check must catch.
 
@@ -2089,7 +2096,7 @@ release. It runs 1 MiB and 4 MiB ring collectives at full rate, the 256-byte
 latency idle and behind ring traffic, a link pulled and restored in the middle
 of a ring collective and of a recursive-doubling collective, place and route
 on the committed seed and three others, the smoke test on the synthesized
-netlist, a short four-state run in Icarus and coverage. ``make model`` runs the
+netlist and coverage. ``make model`` runs the
 Murphi models with rumur, and each model's counterexamples become testbench
 cases.
 

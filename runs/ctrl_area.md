@@ -1,0 +1,71 @@
+# Control unit area
+
+The control unit is the furthest over its estimate of 2,000 LUTs. To find where
+its logic goes, `control_unit` of `057e43b` was synthesized alone with Yosys
+0.69 (`read_slang`, `synth_ecp5`), once flat and once with the hierarchy kept
+(`read_slang --keep-hierarchy`). LUTs are counted as nextpnr counts them, one
+per LUT4, two per CCU2C and six per TRELLIS_DPR16X4.
+
+| Netlist | LUTs | FFs | EBR |
+|---|---|---|---|
+| Flat | 7,953 (6,015 LUT4, 483 CCU2C, 162 DPR16X4) | 3,301 | 1 |
+| Hierarchy kept | 9,085 | | 1 |
+| Out-of-context place and route, grade 7, seed 1 | 8,200 TRELLIS_COMB, 103.81 MHz | | |
+
+| Submodule, hierarchy kept | LUTs | FFs |
+|---|---|---|
+| control_dispatch | 2,269 | 949 |
+| control_links, with its four abort queues | 1,952 | 674 |
+| control_counters | 1,365 | 404 |
+| control_edge_table | 986 | 205 |
+| control_registers | 958 | 463 |
+| control_records, with its record queue | 885 | 239 |
+| control_post | 620 | 333 |
+| control_core and control_timebase | 50 | 42 |
+
+Gates were traced back to source lines, and some costs were measured by
+taking the structure out of a copy. The largest items are the per-edge flood
+bitmap of the link manager with its four priority encoders (about 600), the
+five 5:1 multiplexers that look up each part's sequence number (about 300),
+the duplicate `coll_seq` check of the post rules (about 257), the `known` mask
+on the three read ports of the edge table (about 300), the read-back of
+`DESC_SRC`, `DESC_DST` and `DESC_LEN` (about 300), and the counters' two read
+ports in LUT RAM with their 23-way multiplexers.
+
+## Changes tried on copies
+
+Each change was synthesized as a copy in a build folder, and none is in the
+RTL.
+
+| Change | LUTs saved, flat | Check on the copy |
+|---|---|---|
+| Limit clamps and post rule 7 as OR reductions and small compares | 159 | Yosys equivalence proof |
+| Flood bitmap set and cleared by one decoded expression, abort heads loaded per link | 210 | Yosys equivalence proof |
+| Each part's sequence number held from its start, so `raise_seq` and the lookup go | 203 | unit testbench, and a broken copy fails 322 checks |
+| Edge table cleared by a sweep after reset instead of the `known` mask | 223 | unit testbench, and a copy without the sweep fails |
+| Register read multiplexer driven by a latched source index | 0 to 135 | unit testbench only |
+| Counter totals in two EBR | 398 (322 after place and route) | unit testbench and a comparison test against the old counters |
+| Record queue in EBR | about 130 after a timing fix | unit testbench |
+
+The first six together give 7,118 LUTs flat and 7,240 TRELLIS_COMB after place
+and route, 12% less, but only 90.62, 102.74 and 94.38 MHz on grade 7 seeds 1 to
+3 against 100 MHz. The failing path is already in the RTL (the abort queue's
+full flag, through the dispatch's event take, to the link manager's receive
+ready, eight LUT levels), and it becomes critical under another placement, so
+it must be registered before the set can go in. Behaviour-preserving changes
+therefore bring the unit to about 7,000 LUTs. The estimate of 2,000 cannot be
+reached without taking out features that the interface specification
+requires.
+
+## Mismatches with the documents
+
+Reading the control unit for this turned up four differences from the
+documents, listed in the README's known issues: the remembered-abort marks are
+cleared at a post and only for *c* + 128, the record queue is 32 deep where the
+interface specification gives room for 52 records, a late abort goes out as
+kind 3, and entries for the node's own links reach the edge table about five
+cycles after `NODE.link_up` changes.
+
+## Not done
+
+Grade 8, seeds beyond 1 to 3, and the changes in the RTL.
