@@ -58,7 +58,9 @@ Commit `315c9cd`, `make BUILD=build/fix SYSTEM_JOBS=8 -j8 test-system`:
 
 In total 149 passed and 0 failed, and `make test` now runs the set. The model
 simulates 0.16 to 0.17 us per second of wall clock on one core and took about 6
-minutes to build on eight.
+minutes to build on eight. With the host port of `057e43b` the eight parts gave
+the same counts, both in a build folder of their own and in the CI run of a
+clean checkout, which took 1,973 s in all while other jobs ran on the machine.
 
 ## Not covered and open
 
