@@ -43,13 +43,19 @@ over seeds 1 to 5.
 | before, 256 KB background, 150 us lead | 5.493 us | 16.670 us (fail) |
 | before, 64 KB background, 40 us lead, traced | 5.493 us | 17.592 us (fail) |
 | `057e43b`, 64 KB background, 40 us lead | 5.495 us | 5.494 us |
+| `057e43b`, 256 KB background, 150 us lead | 5.495 us | 5.921 us |
 
-The full-length form of the run (256 KB background, 150 us lead) on `057e43b`
-is listed in the README with its outcome once it has finished.
+The full-length form on `057e43b`:
+
+    [36200000] PASS latency idle: 5.495 us from the last input word to the last record against 8 us
+    [196650000] PASS collective 3 (fp32 sum, 256 bytes, mask 0000000f, auto, seg 1024): 16 of 16 nodes complete with OK and the reference result
+    system_tb: latency behind ring traffic: last input word at 190.659 us, last record word at 196.580 us
+    [196650000] PASS latency behind ring traffic: 5.921 us from the last input word to the last record against 8 us
 
 ## Not covered
 
-One seed. The loaded case measured the same as the idle one, so this run does
-not show how much a ring frame already on the wire adds. The budget's 0.100 us
+One seed. In the shorter run the loaded case measured the same as the idle one,
+and in the full-length form ring traffic added 0.43 us, below the 1.74 us the
+budget allows for it. The budget's 0.100 us
 for the host PHY, packet layer and crossing is below the 149 to 275 ns the host
 unit test saw for a 16-word answer.
