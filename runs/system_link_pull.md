@@ -1,0 +1,41 @@
+# Link pull on sixteen nodes
+
+`make test_link_pull` runs two 128 KB fp32 sums, one on rings 0 and 1 and one
+on rings 2 and 3, pulls the cable of link 0 between nodes 0 and 1 100 us into
+them, and restores it 50 us later. Rings 0 and 1 use that edge, so their parts
+must end with a status at every node within 20 us of the pull, and the
+collective on rings 2 and 3 must finish with correct results. After the
+restore the rings must come up again and a 16 KB collective on all four rings
+must pass. Then an 8 KB recursive-doubling collective runs, which uses all 32
+edges, and the cable of link 2 at node 5 is pulled during it. The run used the
+real top level of `057e43b`, seed 1, the default clocks, no stalls and no bit
+errors.
+
+    [129060000] PASS link pull: node 0 reports link 0 down 0.85 us after the pull
+    [129060000] PASS link pull: node 1 reports link 0 down 0.80 us after the pull
+    [140760000] PASS link pull, rings 0 and 1: 32 of 32 parts end with a status
+    [140760000] PASS link pull, rings 0 and 1: last record 12.46 us after the pull against 20 us
+    [633110000] PASS collective 2 (fp32 sum, 131072 bytes, mask 0000000c, rings, seg 1024): 16 of 16 nodes complete with OK and the reference result
+    [633110000] PASS link pull: both ends report link 0 up again, 5.0 and 5.0 us after the restore
+    [638710000] PASS link pull: rings up at every node after the cable is restored
+    [737210000] PASS collective 3 (fp32 sum, 16384 bytes, mask 0000000f, rings, seg 1024): 16 of 16 nodes complete with OK and the reference result
+    [751910000] PASS link pull, recursive doubling: 16 of 16 parts end with a status
+    [751910000] PASS link pull, recursive doubling: last record 9.62 us after the pull against 20 us
+    [784110000] PASS link pull: rings up at every node after the second cable is restored
+    system_tb: 784.1 us simulated in 4959.6 s of wall clock, 0.16 us/s
+    13 passed, 0 failed
+
+| Measure | Result | Limit |
+|---|---|---|
+| Link record of the loss at both ends, from the pull | 0.80 and 0.85 us | 2 us for detection |
+| Last record of the ring parts at any node, from the pull | 12.46 us | 20 us |
+| Last record of the recursive-doubling part, from its pull | 9.62 us | 20 us |
+| Link up again at both ends, from the restore | 5.0 us | none |
+
+The link records include the host port's path to the pins, so detection itself
+is a little faster than the first row shows. The loss budget of the
+specification is 13.79 us, and the ring abort took 12.46 us.
+
+## Not covered
+
+One seed, no host stalls or bit errors during the pull, one edge of each kind.
