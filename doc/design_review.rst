@@ -102,7 +102,8 @@ hand-worked cases in ``tests/cases/numeric/``.
        ``make test-ring`` and ``make test-rd``, digest mismatch (unit level).
        ``tests/system/test_link_pull.sv`` with a post during retraining
        (planned). ``tests/system/test_digest_mismatch.sv`` (planned).
-       ``tests/system/test_domain_reset.sv`` (planned).
+       ``make test-system``, the rings come up at every node after each
+       domain reset and the next collective passes.
    * - 5
      - A core reset at one node in mid-collective clears its queues while its
        links stay up. The other fifteen wait with no status, its receive FIFOs
@@ -120,8 +121,10 @@ hand-worked cases in ``tests/cases/numeric/``.
        ``make test-host``, host and core reset with an access in the first
        cycle after. ``make test-ring`` and ``make test-rd``, reset in
        mid-traffic (unit level).
-       ``tests/system/test_domain_reset.sv``, each domain alone in
-       mid-traffic with an access in the first cycle after release (planned).
+       ``make test-system``, the host, core, right-transmit, receive and
+       always-on domains each reset alone at a random node in mid-traffic,
+       with an ID read in the first cycle after release (the left-transmit
+       reset is not run).
    * - 6
      - A lost receive clock holds its receive domain in reset, and the
        heartbeat that should show the clock's return sits in that domain. A
@@ -133,8 +136,9 @@ hand-worked cases in ``tests/cases/numeric/``.
      - ``make test-phy``, receive clock, stopped for 2 us with the receive
        domain held in reset, released after the clock returns and retrained
        with no register access (unit level).
-       ``tests/system/test_link_pull.sv``, retraining with no register access
-       (planned). ``tests/system/test_neighbour_reset.sv`` (planned).
+       ``make test_link_pull``, retraining with no register access, both ends
+       up 5.0 us after the restore. ``tests/system/test_neighbour_reset.sv``
+       (planned).
    * - 7
      - A double-bit bank error makes one node abort its ring part alone. The
        nodes after it on the ring wait for frames that do not come, with all
@@ -156,8 +160,8 @@ hand-worked cases in ``tests/cases/numeric/``.
        4.4 us idle and 6.7 us loaded.
      - ``make test-link-mac``, ring_hold_long_frames_wait, and
        ``make test-ring``, no 256-byte frame while recursive doubling runs
-       (unit level). ``tests/system/test_rd_latency.sv``, idle and behind ring
-       traffic, in the full-length runs (planned).
+       (unit level). ``make test_latency_256``, 5.495 us idle and 5.921 us
+       behind a 256 KB ring collective.
    * - 9
      - The 20 us abort budget stopped at the last node and left out the host
        port. A completion queued behind a full 8 KB outbound FIFO waits about
@@ -166,8 +170,8 @@ hand-worked cases in ``tests/cases/numeric/``.
      - Completions and events have their own queue, merged at packet
        boundaries. The budget is 10.6 us from the pull to the last completion,
        with the accelerator's pause marked as assumed.
-     - ``tests/system/test_link_pull.sv``, last completion at each node
-       (planned).
+     - ``make test_link_pull``, last record 12.46 us after the pull for the
+       ring parts and 9.62 us for recursive doubling.
    * - 10
      - The full-length target simulates about 14 ms of sixteen nodes (1 MiB,
        4 MiB and the pull run), six times the plan's estimate, and a cable
@@ -431,4 +435,5 @@ hand-worked cases in ``tests/cases/numeric/``.
      - The budget counts the ramp as 16.5 us, which leaves 141.2 us (6.1%)
        instead of 157.7 us for arbitration and credit stalls. Round 0 is
        fetched two segments per ring first, then one per ring per step.
-     - ``tests/system/test_rate_1mib.sv`` (planned).
+     - ``make test_rate_1mib``, 7.018 Gb/s, where the host port's result
+       writes and not the ramp set the rate.
