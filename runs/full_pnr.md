@@ -195,3 +195,54 @@ The placement picture `full_pnr_g8.png` is of this run, coloured by unit. Grade 
 has not been run. A release needs the committed seed and one of three others
 without `--timing-allow-fail` (`make release-pnr`), and one seed of four is not
 that.
+
+## Third netlist, 057e43b: release run on grade 8, not routed
+
+`make -j5 release-pnr` ran from a clean tree at commit `057e43b` (the host port
+with its separate recursive-doubling read queue). Synthesis finished at 00:48
+and the four seeds were placed and routed side by side on grade 8 without
+`--timing-allow-fail`. The netlist packs to 78,285 TRELLIS_COMB (93.6%), 38,855
+flip-flops, 1,101 TRELLIS_RAMW and 127 DP16KD, 1,452 TRELLIS_COMB more than
+`9789daf`.
+
+Placement took about 28 minutes a seed (simulated annealing 937 s on seed 1).
+nextpnr's estimates after placement:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `clk_core` | 75 | 56.44 | 48.92 | 51.07 | 43.75 |
+| `clk_host` | 100 | 111.97 | 118.08 | 113.82 | 101.57 |
+| `clk_tx_l` | 125 | 145.43 | 164.74 | 141.60 | 139.16 |
+| `clk_tx_r` | 125 | 127.10 | 137.97 | 142.86 | 126.10 |
+| `clk_rx` link 0 | 125 | 128.11 | 119.40 | 143.91 | 119.40 |
+| `clk_rx` link 1 | 125 | 116.12 | 173.94 | 133.21 | 112.73 |
+| `clk_rx` link 2 | 125 | 115.97 | 145.45 | 135.45 | 163.27 |
+| `clk_rx` link 3 | 125 | 135.45 | 155.06 | 150.88 | 156.62 |
+| `clk_aon` | 25 | 75.76 | 64.07 | 78.02 | 74.42 |
+
+router1 then ran for 103 to 112 minutes on each seed. None converged, and all
+four were stopped at 03:07 so that the record could land:
+
+    seed 1:  942000 |  271709  656536 |  410  590 |    9611 |  10.19  6619.49
+    seed 2:  303000 |   65493  236658 |  568  432 |  198903 | 424.30  6281.08
+    seed 3:  180000 |   41099  138900 |  545  455 |  278947 | 966.66  6300.96
+    seed 4:  261000 |   48722  212052 |  371  629 |  217391 | 208.40  6718.93
+
+Seed 1 came down from 339,771 arcs to about 9,600 and then stood still for its
+last ten minutes. Seeds 2 to 4 stalled with 199,000 to 279,000 arcs left and
+batches of 1,000 iterations taking up to 16 minutes, the pattern of the first
+netlist at 95%. `make release-pnr` then reported every seed as failed, because
+no `report.json` was written:
+
+    == grade 8 seed 1: fail
+    result     FAIL, check cannot run: build/full/g8_s1/report.json not found
+    release-pnr: the committed seed 1 fails
+    release-pnr: none of seeds 2 3 4 passes
+
+So the grade-8 result of this document is still the one of `9789daf` (seed 2
+routed at 91.9%), and the present RTL has no routed design, no bitstream and no
+grade-7 run. At 91.9% one seed of two routed, at 93.6% none of four, and most
+of the 1.7 points between them is the host port's read queue. Closing the
+device needs less logic, and the
+control unit's changes in runs/ctrl_area.md (about 960 TRELLIS_COMB) are the
+nearest step. router2 on the placed netlist was not tried on this netlist.
