@@ -35,6 +35,7 @@ rtl/lib/ram_sdp.sv
 rtl/lib/ram_sdp_dc.sv
 rtl/lib/ram_sdp_dc_reg.sv
 rtl/lib/reset_sync.sv
+rtl/lib/skid_buffer.sv
 rtl/lib/sync_2ff.sv
 rtl/link/crc32_d16.sv
 rtl/link/crc32_d64.sv
