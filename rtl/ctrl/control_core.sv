@@ -99,7 +99,9 @@ module control_core
 
   // Registers
 
+  logic        counter_request;
   logic [4:0]  counter_index;
+  logic        counter_done;
   logic [31:0] counter_value;
   logic        clear_counters;
   logic        write_miss;
@@ -143,7 +145,9 @@ module control_core
     .all_up            (all_up),
     .read_pair         (read_pair),
     .read_entries      (read_entries),
+    .counter_request   (counter_request),
     .counter_index     (counter_index),
+    .counter_done      (counter_done),
     .counter_value     (counter_value),
     .clear_counters    (clear_counters),
     .write_miss        (write_miss),
@@ -179,13 +183,17 @@ module control_core
     .ecc_corrected  (ecc_corrected),
     .ecc_uncorrected(ecc_uncorrected),
     .host_errors    ({write_miss, host_error}),
+    .read_request   (counter_request),
     .read_index     (counter_index),
+    .read_done      (counter_done),
     .read_value     (counter_value)
   );
 
   // Posts
 
+  logic        check_start;
   logic [7:0]  check_seq;
+  logic        check_done;
   logic        check_in_use;
   logic        post_valid;
   logic        post_ready;
@@ -210,7 +218,9 @@ module control_core
     .threshold      (threshold),
     .now            (now),
     .free           (free),
+    .check_start    (check_start),
     .check_seq      (check_seq),
+    .check_done     (check_done),
     .check_in_use   (check_in_use),
     .post_valid     (post_valid),
     .post_ready     (post_ready),
@@ -262,7 +272,9 @@ module control_core
     .post_run           (post_run),
     .post_flood         (post_flood),
     .post_descriptor    (post_descriptor),
+    .check_start        (check_start),
     .check_seq          (check_seq),
+    .check_done         (check_done),
     .check_in_use       (check_in_use),
     .job_valid          (job_valid),
     .job_ready          (job_ready),

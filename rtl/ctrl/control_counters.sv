@@ -1,7 +1,7 @@
 // Error and event counters, 32 bits, stopping at all ones. The totals sit in
-// block RAM. Events collect in a small accumulator per counter, and one adder
-// visits the counters in turn to add them in. A read adds the accumulator on
-// the fly, so every event shows at once.
+// block RAM, and one adder visits the counters in turn, a counter a cycle, to
+// add in what happened since its last visit. A read waits for the next visit
+// of its counter and returns the total that the visit writes.
 module control_counters
   import control_pkg::*;
 (
@@ -16,122 +16,159 @@ module control_counters
   input  logic [PARTS-1:0]          ecc_uncorrected,
   input  logic [1:0]                host_errors,
 
-  // the value follows the index three cycles later
+  input  logic                      read_request,
   input  logic [4:0]                read_index,
+  output logic                      read_done,
   output logic [31:0]               read_value
 );
 
   // Index order: CRC errors, replays and downs of links 0 to 3, then corrected
   // and uncorrected errors of banks 0 to 4, then host errors
   localparam int COUNTERS = 23;
+  localparam int COUNTED  = 8;    // the link counts, taken as differences
+  localparam int EVENTS   = COUNTERS - COUNTED;
 
-  // The link counts are free-running totals from the link ports, so the
-  // counters take their differences. A link moves its count by far less than
-  // 256 a cycle, so the low byte is enough.
-  logic [LINKS-1:0][7:0] crc_seen;
-  logic [LINKS-1:0][7:0] replay_seen;
-  logic [LINKS-1:0]      was_up;
+  // The link counts are free-running totals from the link ports. Each visit
+  // takes the difference from the value seen at the last visit. A link moves
+  // its count by far less than 256 in one round of 23 cycles, so the low byte
+  // is enough.
+  logic [COUNTED-1:0][7:0] count_now;
+  logic [COUNTED-1:0][7:0] count_seen;
+  logic [LINKS-1:0]        was_up;
 
-  logic [COUNTERS-1:0][7:0] delta;
+  // Single events collect between visits, at most 23 a round, or 46 for the
+  // host errors. A sixteenth entry, always zero, lets a 4-bit index cover them.
+  logic [EVENTS-1:0][1:0]  delta;
+  logic [15:0][5:0]        pending;
 
   always_comb begin
-    for (int d = 0; d < LINKS; d++) begin
-      delta[d]     = crc_counts[d][7:0] - crc_seen[d];
-      delta[4 + d] = replay_counts[d][7:0] - replay_seen[d];
-      delta[8 + d] = 8'(was_up[d] && !link_up[d]);
-    end
+    for (int d = 0; d < LINKS; d++) delta[d] = 2'(was_up[d] && !link_up[d]);
     for (int b = 0; b < PARTS; b++) begin
-      delta[12 + b] = 8'(ecc_corrected[b]);
-      delta[17 + b] = 8'(ecc_uncorrected[b]);
+      delta[LINKS + b]         = 2'(ecc_corrected[b]);
+      delta[LINKS + PARTS + b] = 2'(ecc_uncorrected[b]);
     end
-    delta[22] = 8'(host_errors[0]) + 8'(host_errors[1]);
+    delta[EVENTS - 1] = 2'(host_errors[0]) + 2'(host_errors[1]);
   end
 
   function automatic logic [31:0] saturate(input logic [32:0] sum);
     return sum[32] ? '1 : sum[31:0];
   endfunction
 
-  // Totals in two block RAM copies, both written by the visits. The visit
-  // copy is read a cycle ahead at the next visit. The read copy is read at the
-  // index from the bus, and a write in that same cycle is taken from a bypass.
-  logic [COUNTERS-1:0]      stale;
-  logic [COUNTERS-1:0][7:0] pending;
-  logic [4:0]               visit;
-  logic [4:0]               visit_next;
-  logic                     flight;
-  logic [4:0]               flight_index;
-  logic [31:0]              flight_base;
-  logic [7:0]               flight_amount;
-  logic [31:0]              visit_total;
-  logic [31:0]              index_total;
-  logic [31:0]              write_value;
+  // Visit pipeline: pick and read the total, form the amount, write the sum
+  logic [4:0]  visit;
+  logic        visit_counted;
+  logic [COUNTERS-1:0] stale;
 
-  (* ram_style = "block", no_rw_check *) logic [31:0] totals_visit [32];
-  (* ram_style = "block", no_rw_check *) logic [31:0] totals_read [32];
+  logic        snap_valid;
+  logic [4:0]  snap_index;
+  logic        snap_counted;
+  logic [7:0]  snap_now;
+  logic [7:0]  snap_seen;
+  logic [5:0]  snap_pending;
+  logic        snap_stale;
+  logic        snap_read;
 
-  assign visit_next  = visit == 5'(COUNTERS - 1) ? '0 : visit + 1'b1;
-  assign write_value = saturate(33'(flight_base) + 33'(flight_amount));
+  logic        flight;
+  logic [4:0]  flight_index;
+  logic [31:0] flight_base;
+  logic [7:0]  flight_amount;
+  logic        flight_read;
+  logic [31:0] write_value;
+  logic [31:0] visit_total;
+
+  (* ram_style = "block", no_rw_check *) logic [31:0] totals [32];
+
+  logic [3:0] event_index;
+
+  assign visit_counted = visit < 5'(COUNTED);
+  assign event_index   = 4'(visit - 5'(COUNTED));
+  assign write_value   = saturate(33'(flight_base) + 33'(flight_amount));
 
   always_ff @(posedge clk) begin
-    if (flight) totals_visit[flight_index] <= write_value;
-    visit_total <= totals_visit[visit_next];
+    if (flight) totals[flight_index] <= write_value;
+    visit_total <= totals[visit];
   end
 
-  always_ff @(posedge clk) begin
-    if (flight) totals_read[flight_index] <= write_value;
-    index_total <= totals_read[read_index];
-  end
-
-  logic [4:0]  read_at;
-  logic        read_bypass;
-  logic [31:0] read_written;
-  logic [31:0] read_base;
-  logic [8:0]  read_amount;
+  logic       read_busy;
+  logic [4:0] read_at;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      crc_seen      <= '0;
-      replay_seen   <= '0;
+      count_now     <= '0;
+      count_seen    <= '0;
       was_up        <= '0;
-      stale         <= '1;
       pending       <= '0;
+      stale         <= '1;
       visit         <= '0;
+      snap_valid    <= 1'b0;
+      snap_index    <= '0;
+      snap_counted  <= 1'b0;
+      snap_now      <= '0;
+      snap_seen     <= '0;
+      snap_pending  <= '0;
+      snap_stale    <= 1'b1;
+      snap_read     <= 1'b0;
       flight        <= 1'b0;
       flight_index  <= '0;
       flight_base   <= '0;
       flight_amount <= '0;
+      flight_read   <= 1'b0;
+      read_busy     <= 1'b0;
       read_at       <= '0;
-      read_bypass   <= 1'b0;
-      read_written  <= '0;
-      read_base     <= '0;
-      read_amount   <= '0;
+      read_done     <= 1'b0;
       read_value    <= '0;
     end else begin
       for (int d = 0; d < LINKS; d++) begin
-        crc_seen[d]    <= crc_counts[d][7:0];
-        replay_seen[d] <= replay_counts[d][7:0];
+        count_now[d]         <= crc_counts[d][7:0];
+        count_now[LINKS + d] <= replay_counts[d][7:0];
       end
       was_up <= link_up;
 
-      visit         <= visit_next;
-      flight        <= !clear;
-      flight_index  <= visit;
-      flight_base   <= stale[visit] ? '0 : visit_total;
-      flight_amount <= pending[visit];
+      // A clear drops what was counted before its cycle, and what its cycle
+      // brings is kept
+      for (int i = 0; i < EVENTS; i++)
+        pending[i] <= (clear || visit == 5'(COUNTED + i) ? 6'd0 : pending[i]) + 6'(delta[i]);
+      for (int i = 0; i < COUNTED; i++)
+        if (clear || visit == 5'(i)) count_seen[i] <= count_now[i];
+
+      // pick
+      visit        <= visit == 5'(COUNTERS - 1) ? '0 : visit + 1'b1;
+      snap_valid   <= !clear;
+      snap_index   <= visit;
+      snap_counted <= visit_counted;
+      snap_now     <= count_now[visit[2:0]];
+      snap_seen    <= count_seen[visit[2:0]];
+      snap_pending <= pending[event_index];
+      snap_stale   <= stale[visit];
+      snap_read    <= read_busy && visit == read_at;
+
+      // amount
+      flight        <= snap_valid && !clear;
+      flight_index  <= snap_index;
+      flight_base   <= snap_stale ? '0 : visit_total;
+      flight_amount <= snap_counted ? snap_now - snap_seen : 8'(snap_pending);
+      flight_read   <= snap_read && snap_valid && !clear;
+
+      // sum
       if (flight) stale[flight_index] <= 1'b0;
-      for (int i = 0; i < COUNTERS; i++)
-        pending[i] <= (clear || 5'(i) == visit ? 8'd0 : pending[i]) + delta[i];
       if (clear) stale <= '1;
 
-      read_at      <= read_index;
-      read_bypass  <= flight && flight_index == read_index;
-      read_written <= write_value;
-      read_base    <= read_at >= 5'(COUNTERS) || stale[read_at] ? '0
-                    : read_bypass ? read_written : index_total;
-      read_amount  <= read_at >= 5'(COUNTERS) ? '0
-                    : 9'(pending[read_at])
-                      + 9'(flight && flight_index == read_at ? flight_amount : 8'd0);
-      read_value   <= saturate(33'(read_base) + 33'(read_amount));
+      // reads, answered from the visit that follows the request
+      read_done <= 1'b0;
+      if (flight_read && flight && read_busy) begin
+        read_busy  <= 1'b0;
+        read_done  <= 1'b1;
+        read_value <= write_value;
+      end
+
+      // a new request drops whatever an abandoned one still has on its way
+      if (read_request) begin
+        read_busy   <= 1'b1;
+        read_at     <= read_index;
+        read_done   <= 1'b0;
+        snap_read   <= 1'b0;
+        flight_read <= 1'b0;
+      end
     end
 
 endmodule

@@ -27,7 +27,9 @@ module control_dispatch
   input  logic                      post_run,
   input  logic                      post_flood,
   input  descriptor_t               post_descriptor,
+  input  logic                      check_start,
   input  logic [7:0]                check_seq,
+  output logic                      check_done,
   output logic                      check_in_use,
 
   // engines: rings 0 to 3, then recursive doubling
@@ -105,18 +107,22 @@ module control_dispatch
   logic [7:0] started_seq;
 
   // Descriptor queue. The head stays in place, and drives the job port, until
-  // every engine of a start has taken its job.
+  // every engine of a start has taken its job. The queue sits in block RAM,
+  // and its head is registered once more after the read, so a new head is
+  // there two cycles after the read pointer moves or the head's slot is
+  // written.
 
-  descriptor_t           queue [SLOTS];
+  (* ram_style = "block", no_rw_check *) descriptor_t queue [SLOTS];
   logic [3:0]            queue_write;
   logic [3:0]            queue_read;
   logic [4:0]            queue_count;
   logic [SLOTS-1:0]      queue_held;
-  logic [SLOTS-1:0][7:0] queue_seq;
+  logic [7:0]            queue_seq_even [SLOTS/2];
+  logic [7:0]            queue_seq_odd [SLOTS/2];
+  descriptor_t           queue_out;
   descriptor_t           head;
   logic                  dispatching;
 
-  assign head = queue[queue_read];
   assign job  = '{src: head.src, dst: head.dst, len: head.len, fmt: head.fmt, op: head.op,
                   seg_log2: head.seg_log2, ring_mask: head.ring_mask, coll_seq: head.coll_seq,
                   digest: head.digest};
@@ -127,7 +133,6 @@ module control_dispatch
   logic [PARTS-1:0][7:0]        entry_seq;
   logic [PARTS-1:0]             entry_rd;
   logic [PARTS-1:0][PARTS-1:0]  entry_parts;
-  logic [PARTS-1:0][TIME_W-1:0] entry_time;
 
   logic [PARTS-1:0]             part_busy;
   logic [PARTS-1:0][7:0]        part_seq;
@@ -148,13 +153,48 @@ module control_dispatch
         if (entry_valid[i] && entry_parts[i][p]) part_busy[p] = 1'b1;
     end
 
+  // Duplicate check of a post, two queue slots a cycle and then the five
+  // entries at once. A collective that starts meanwhile leaves its slot for an
+  // entry that is looked at later, so one that is in use all along is always
+  // found.
+  logic       checking;
+  logic [3:0] check_index;
+  logic       check_hit;
+
   always_comb begin
-    check_in_use = 1'b0;
-    for (int s = 0; s < SLOTS; s++)
-      if (queue_held[s] && queue_seq[s] == check_seq) check_in_use = 1'b1;
-    for (int i = 0; i < PARTS; i++)
-      if (entry_valid[i] && entry_seq[i] == check_seq) check_in_use = 1'b1;
+    check_hit = 1'b0;
+    if (!check_index[3]) begin
+      if (queue_held[{check_index[2:0], 1'b0}] && queue_seq_even[check_index[2:0]] == check_seq)
+        check_hit = 1'b1;
+      if (queue_held[{check_index[2:0], 1'b1}] && queue_seq_odd[check_index[2:0]] == check_seq)
+        check_hit = 1'b1;
+    end else
+      for (int i = 0; i < PARTS; i++)
+        if (entry_valid[i] && entry_seq[i] == check_seq) check_hit = 1'b1;
   end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      checking     <= 1'b0;
+      check_index  <= '0;
+      check_done   <= 1'b0;
+      check_in_use <= 1'b0;
+    end else begin
+      check_done <= 1'b0;
+      if (check_start) begin
+        checking     <= 1'b1;
+        check_index  <= '0;
+        check_in_use <= 1'b0;
+      end else if (checking) begin
+        if (check_hit) check_in_use <= 1'b1;
+        check_index <= check_index + 1'b1;
+        if (check_index == 4'(SLOTS / 2)) begin
+          checking   <= 1'b0;
+          check_done <= 1'b1;
+        end
+      end
+      if (host_reset) checking <= 1'b0;
+    end
 
   // Aborts raised at this node, one waiting per part, and the five aborts of an
   // invalid post
@@ -224,17 +264,18 @@ module control_dispatch
   assign room_local     = (link_up & ~room) == '0;
   assign room_received  = (received_links & ~room) == '0;
 
-  // The head sits in LUT RAM, so its check is registered. It is not used in
-  // the cycle after the head moves, and a start itself holds dispatching.
-  logic can_start_now;
-  logic can_start_seen;
-  logic head_moved;
+  // The check of the head is registered. It is not used until the new head
+  // has passed both registers and the check, three cycles after the head
+  // moves, and a start itself holds dispatching.
+  logic       can_start_now;
+  logic       can_start_seen;
+  logic [1:0] head_settle;
 
   assign can_start_now = queue_count != '0 && !dispatching && !host_reset
                          && (head_parts & part_busy) == '0
                          && (head_parts & ~job_ready) == '0
                          && (head_parts & raise_valid) == '0;
-  assign can_start     = can_start_seen && !head_moved && !dispatching && !host_reset
+  assign can_start     = can_start_seen && head_settle == '0 && !dispatching && !host_reset
                          && queue_count != '0;
 
   // the push of an event goes out a cycle after its decision, and the next
@@ -255,8 +296,15 @@ module control_dispatch
   assign post_ready  = take_post;
   assign event_ready = take_event;
 
-  always_ff @(posedge clk)
-    if (take_post && post_run) queue[queue_write] <= post_descriptor;
+  always_ff @(posedge clk) begin
+    if (take_post && post_run) begin
+      queue[queue_write]     <= post_descriptor;
+      if (queue_write[0]) queue_seq_odd[queue_write[3:1]] <= post_descriptor.coll_seq;
+      else                queue_seq_even[queue_write[3:1]] <= post_descriptor.coll_seq;
+    end
+    queue_out <= queue[queue_read];
+    head      <= queue_out;
+  end
 
   always_comb begin
     mark_write      = 1'b0;
@@ -374,6 +422,21 @@ module control_dispatch
     scan_hit = entry_valid[scan] && (scan_bad & ~entry_reported[scan]) != '0 && scan_alive != '0;
   end
 
+  // Post time of each entry, in LUT RAM with one read port, which a release
+  // takes ahead of the part-abort scan. The scan then stays on its entry for
+  // a cycle.
+  logic              releasing;
+  logic [2:0]        time_entry;
+  logic [TIME_W-1:0] entry_time [PARTS];
+  logic [TIME_W-1:0] elapsed;
+
+  assign releasing  = release_any && !ok_valid;
+  assign time_entry = releasing ? release_entry : scan;
+  assign elapsed    = now - entry_time[time_entry];
+
+  always_ff @(posedge clk)
+    if (stage == OP_START && !host_reset) entry_time[start_entry] <= start_time;
+
   // A late abort waits here for the note port and holds the sequencer
   logic [RECORD_W-1:0] late_word;
   logic [PARTS-1:0][3:0] late_status;
@@ -391,20 +454,31 @@ module control_dispatch
       late_status[p] = p == int'(op_event.part) ? 4'(op_event.status)
                      : late_parts[p] ? STATUS_NONE : STATUS_UNUSED;
 
-  // Watchdogs hold a deadline in microseconds, WATCHDOG + 1 ahead of the
-  // last progress, so they fire between T and T + 1 us after it plus the
-  // tick's crossing.
-  logic [20:0]            microseconds;
-  logic [20:0]            deadline_now;
-  logic [PARTS-1:0][20:0] deadline;
-  logic [PARTS-1:0]       armed;
-  logic [PARTS-1:0]       watch_fire;
+  // Watchdogs. Each part counts in LUT RAM the microseconds since its last
+  // progress or start. After every microsecond tick a sweep visits the parts,
+  // one a cycle. A part with progress since its last visit starts again at 1,
+  // and any other counts on and fires once its count has reached WATCHDOG, so
+  // it fires between T and T + 1 us after the last progress plus the tick's
+  // crossing.
+  logic [19:0]      quiet [PARTS];
+  logic [PARTS-1:0] active;
+  logic             watch_sweep;
+  logic [2:0]       watch_part;
+  logic             watch_active;
+  logic [19:0]      quiet_now;
+  logic [PARTS-1:0] armed;
+  logic [PARTS-1:0] watch_fire;
 
-  assign deadline_now = microseconds + 21'(watchdog_us) + 21'd1;
+  assign quiet_now    = quiet[watch_part];
+  assign watch_active = active[watch_part] || progress[watch_part];
+
+  always_ff @(posedge clk)
+    if (watch_sweep) quiet[watch_part] <= watch_active ? 20'd1 : quiet_now + 1'b1;
 
   always_comb
     for (int p = 0; p < PARTS; p++)
-      watch_fire[p] = part_running[p] && armed[p] && !progress[p] && microseconds == deadline[p];
+      watch_fire[p] = watch_sweep && watch_part == 3'(p) && !watch_active && quiet_now >= watchdog_us
+                      && part_running[p] && armed[p];
 
   logic host_reset_seen;
 
@@ -416,13 +490,11 @@ module control_dispatch
       queue_read          <= '0;
       queue_count         <= '0;
       queue_held          <= '0;
-      queue_seq           <= '0;
       dispatching         <= 1'b0;
       entry_valid         <= '0;
       entry_seq           <= '0;
       entry_rd            <= '0;
       entry_parts         <= '0;
-      entry_time          <= '0;
       part_seq            <= '0;
       part_running        <= '0;
       part_status         <= '0;
@@ -456,7 +528,7 @@ module control_dispatch
       stage               <= OP_NONE;
       op_seq              <= '0;
       can_start_seen      <= 1'b0;
-      head_moved          <= 1'b0;
+      head_settle         <= '0;
       start_parts         <= '0;
       start_entry         <= '0;
       start_rd            <= 1'b0;
@@ -480,8 +552,9 @@ module control_dispatch
       send_links          <= '0;
       abort_coll_seq      <= '0;
       for (int p = 0; p < PARTS; p++) abort_status[p] <= ST_OK;
-      microseconds        <= '0;
-      deadline            <= '0;
+      active              <= '1;
+      watch_sweep         <= 1'b0;
+      watch_part          <= '0;
       armed               <= '0;
       completion_valid    <= 1'b0;
       completion_word     <= '0;
@@ -495,7 +568,8 @@ module control_dispatch
       room               <= abort_room;
       send_settling      <= send_valid;
       can_start_seen     <= can_start_now;
-      head_moved         <= host_reset;
+      if (head_settle != '0) head_settle <= head_settle - 1'b1;
+      if (host_reset) head_settle <= 2'd3;
       case (stage)
         OP_EVENT_READ: stage <= OP_EVENT_WAIT;
         OP_EVENT_WAIT: stage <= OP_EVENT;
@@ -515,7 +589,7 @@ module control_dispatch
       // posts
       if (take_post) begin
         if (post_run) begin
-          queue_seq[queue_write]  <= post_descriptor.coll_seq;
+          if (queue_write == queue_read) head_settle <= 2'd3;
           queue_held[queue_write] <= 1'b1;
           queue_write             <= queue_write + 1'b1;
           queue_count             <= queue_count + 1'b1;
@@ -591,6 +665,17 @@ module control_dispatch
         end
       end
 
+      // watchdog sweep, ahead of a start that marks its part active
+      if (watch_sweep) begin
+        active[watch_part] <= 1'b0;
+        watch_part         <= watch_part + 1'b1;
+        if (watch_part == 3'(PARTS - 1)) watch_sweep <= 1'b0;
+      end
+      if (us_tick) begin
+        watch_sweep <= 1'b1;
+        watch_part  <= '0;
+      end
+
       // last cycle of a start
       if (stage == OP_START && !host_reset) begin
         clearing                 <= 1'b1;
@@ -604,7 +689,6 @@ module control_dispatch
         entry_seq[start_entry]   <= op_seq;
         entry_rd[start_entry]    <= start_rd;
         entry_parts[start_entry] <= start_parts;
-        entry_time[start_entry]  <= start_time;
         for (int p = 0; p < PARTS; p++)
           if (start_parts[p]) begin
             part_seq[p]     <= op_seq;
@@ -612,7 +696,7 @@ module control_dispatch
             part_running[p] <= start_run[p];
             part_wrote[p]   <= 1'b0;
             job_valid[p]    <= start_run[p];
-            deadline[p]     <= deadline_now;
+            active[p]       <= 1'b1;
             armed[p]        <= 1'b1;
             last_seq[p]     <= op_seq;
             last_valid[p]   <= 1'b1;
@@ -631,7 +715,7 @@ module control_dispatch
         if (job_valid[p] && job_ready[p]) job_valid[p] <= 1'b0;
       if (dispatching && (job_valid & ~job_ready) == '0) begin
         dispatching            <= 1'b0;
-        head_moved             <= 1'b1;
+        head_settle            <= 2'd3;
         queue_held[queue_read] <= 1'b0;
         queue_read             <= queue_read + 1'b1;
         queue_count            <= queue_count - 1'b1 + 5'(take_post && post_run);
@@ -650,9 +734,8 @@ module control_dispatch
         end
 
       // watchdogs and other causes of an abort raised here
-      if (us_tick) microseconds <= microseconds + 1'b1;
       for (int p = 0; p < PARTS; p++) begin
-        if (progress[p]) deadline[p] <= deadline_now;
+        if (progress[p]) active[p] <= 1'b1;
         if (watch_fire[p]) armed[p] <= 1'b0;
         if (!raise_valid[p] && part_busy[p]) begin
           if (watch_fire[p]) begin
@@ -670,7 +753,7 @@ module control_dispatch
 
       // records
       // a release waits while the previous one's status-0 parts wait to be noted
-      if (release_any && !ok_valid) begin
+      if (releasing) begin
         entry_valid[release_entry] <= 1'b0;
         ok_valid <= 1'b1;
         ok_seq   <= entry_seq[release_entry];
@@ -683,19 +766,19 @@ module control_dispatch
         completion_word    <= RECORD_W'(record_word(KIND_COMPLETION, entry_seq[release_entry],
                                                     release_status, release_summary, 4'd0,
                                                     entry_rd[release_entry] ? 2'd2 : 2'd1));
-        completion_elapsed <= now - entry_time[release_entry];
+        completion_elapsed <= elapsed;
         completion_ordered <= (release_parts & part_wrote) != '0;
       end
 
       // A part-abort record found by the scan is formed in one cycle and
       // offered in the next, after a late abort waiting
-      scan <= scan == 3'(PARTS - 1) ? '0 : scan + 1'b1;
-      if (!scan_found && scan_hit) begin
+      if (!releasing) scan <= scan == 3'(PARTS - 1) ? '0 : scan + 1'b1;
+      if (!scan_found && scan_hit && !releasing) begin
         entry_reported[scan] <= entry_reported[scan] | scan_bad;
         scan_found   <= 1'b1;
         scan_word    <= RECORD_W'(record_word(KIND_ABORT, entry_seq[scan], scan_status,
                                               scan_summary, 4'd0, entry_rd[scan] ? 2'd2 : 2'd1));
-        scan_elapsed <= now - entry_time[scan];
+        scan_elapsed <= elapsed;
       end
 
       if (note_valid && note_ready) note_valid <= 1'b0;

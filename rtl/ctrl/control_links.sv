@@ -90,7 +90,6 @@ module control_links
   // Work waiting on each link
 
   logic [LINKS-1:0]              was_up;
-  logic [LINKS-1:0][EDGES-1:0]   update_pending;
   logic [LINKS-1:0][3:0]         table_pending;
   logic [LINKS-1:0]              abort_empty;
   logic [LINKS-1:0]              abort_full;
@@ -165,25 +164,47 @@ module control_links
   grant_t           grant;
   edge_t [1:0]      fetched;
 
-  // The first marked edge of each link, and whether an abort waits, are found
-  // a cycle ahead. They can be a cycle late, but never for a link that has
-  // just been loaded, because that link is busy with its frame for longer.
-  logic [LINKS-1:0]      edge_waiting;
-  logic [LINKS-1:0][4:0] edge_next;
+  // Whether an abort waits is registered. It can be a cycle late, but never
+  // for a link that has just been loaded, because that link is busy with its
+  // frame for longer.
   logic [LINKS-1:0]      abort_waiting;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      edge_waiting  <= '0;
-      edge_next     <= '0;
+    if (!rst_n)
       abort_waiting <= '0;
-    end else
-      for (int d = 0; d < LINKS; d++) begin
+    else
+      for (int d = 0; d < LINKS; d++)
         abort_waiting[d] <= !abort_empty[d] && link_up[d];
-        edge_waiting[d] <= update_pending[d] != '0;
-        for (int e = EDGES - 1; e >= 0; e--)
-          if (update_pending[d][e]) edge_next[d] <= 5'(e);
-      end
+
+  // Each link holds the next edge it must send. A flooded edge is taken at
+  // once by a live link that holds none, and is otherwise marked for the link
+  // in LUT RAM, one bit per edge. A scan visits one edge a cycle, hands each
+  // idle link its mark there and drops the marks of links that are down, so a
+  // change is sent even when it arrives while its edge is being sent. The
+  // scan first clears the RAM after a reset, and it waits while a flood uses
+  // the write port.
+  logic [LINKS-1:0]      edge_waiting;
+  logic [LINKS-1:0][4:0] edge_next;
+  logic [4:0]            scan_edge;
+  logic                  mark_sweep;
+  logic [LINKS-1:0]      mark_seen;
+  logic [LINKS-1:0]      edge_loaded;
+  logic [LINKS-1:0]      flood_take;
+  logic [LINKS-1:0]      scan_take;
+  logic [LINKS-1:0]      mark_write;
+  logic [LINKS-1:0]      mark_data;
+  logic [4:0]            mark_addr;
+
+  assign mark_addr = flood_valid ? flood_edge : scan_edge;
+
+  for (genvar d = 0; d < LINKS; d++) begin : g_marks
+    logic marks [EDGES];
+
+    always_ff @(posedge clk)
+      if (mark_write[d]) marks[mark_addr] <= mark_data[d];
+
+    assign mark_seen[d] = marks[scan_edge];
+  end
 
   // What each link would load, formed beside the pick
   load_e [LINKS-1:0]      link_load;
@@ -213,20 +234,73 @@ module control_links
   logic loading;
   assign loading = grant.valid && link_up[grant.link];
 
-  logic [EDGES-1:0] flood_hit;
-  logic [EDGES-1:0] sent_hit;
-  assign flood_hit = flood_valid ? EDGES'(1) << flood_edge : '0;
-  assign sent_hit  = loading && grant.load == LOAD_EDGE ? EDGES'(1) << grant.edge_number : '0;
+  always_comb
+    for (int d = 0; d < LINKS; d++) begin
+      edge_loaded[d] = loading && grant.load == LOAD_EDGE && grant.link == 2'(d);
+      flood_take[d]  = flood_valid && flood_links[d] && link_up[d]
+                       && (!edge_waiting[d] || edge_loaded[d]);
+      scan_take[d]   = !flood_valid && !mark_sweep && mark_seen[d] && link_up[d] && !edge_waiting[d];
+      mark_write[d]  = flood_valid ? flood_links[d] && link_up[d]
+                     : mark_sweep || mark_seen[d] && (scan_take[d] || !link_up[d]);
+      mark_data[d]   = flood_valid && !flood_take[d];
+    end
 
   always_comb begin
     abort_pop = '0;
     abort_pop[grant.link] = loading && grant.load == LOAD_ABORT;
   end
 
+  // What a load writes, formed once for the granted link. A further beat of
+  // a table frame only replaces the entries.
+  logic [3:0]  load_step;
+  logic        load_table;
+  logic [7:0]  load_seq;
+  logic        load_phase;
+  logic [5:0]  load_frame;
+  logic [15:0] load_aux;
+  edge_t [1:0] load_entries;
+  abort_t      load_abort;
+  edge_t       load_edge;
+
+  assign load_abort = abort_head[grant.link];
+  assign load_edge  = fetched[grant.edge_number[0]];
+
+  always_comb begin
+    load_step    = MSG_TABLE;
+    load_table   = 1'b1;
+    load_seq     = '0;
+    load_phase   = 1'b0;
+    load_frame   = {4'd0, grant.part};
+    load_aux     = '0;
+    load_entries = fetched;
+    case (grant.load)
+      LOAD_ABORT: begin
+        load_step    = MSG_ABORT;
+        load_table   = 1'b0;
+        load_seq     = load_abort.coll_seq;
+        load_frame   = {load_abort.status, load_abort.part};
+        load_aux     = {12'd0, load_abort.origin};
+        load_entries = '0;
+      end
+      LOAD_EDGE: begin
+        load_step    = MSG_EDGE;
+        load_table   = 1'b0;
+        load_phase   = load_edge.up;
+        load_frame   = {1'b0, grant.edge_number};
+        load_aux     = load_edge.version;
+        load_entries = '0;
+      end
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       was_up         <= '0;
-      update_pending <= '0;
+      edge_waiting   <= '0;
+      edge_next      <= '0;
+      scan_edge      <= '0;
+      mark_sweep     <= 1'b1;
       table_pending  <= '0;
       out_valid      <= '0;
       out_step       <= '0;
@@ -265,45 +339,22 @@ module control_links
 
       // load
       if (loading) begin
-        out_valid[grant.link] <= 1'b1;
-        more[grant.link]      <= 1'b0;
-        case (grant.load)
-          LOAD_BEAT:
-            out_entries[grant.link] <= fetched;
-          LOAD_ABORT: begin
-            out_step[grant.link]    <= MSG_ABORT;
-            out_table[grant.link]   <= 1'b0;
-            out_phase[grant.link]   <= 1'b0;
-            out_entries[grant.link] <= '0;
-            for (int d = 0; d < LINKS; d++)
-              if (grant.link == 2'(d)) begin
-                out_seq[d]   <= abort_head[d].coll_seq;
-                out_frame[d] <= {abort_head[d].status, abort_head[d].part};
-                out_aux[d]   <= {12'd0, abort_head[d].origin};
-              end
-          end
-          LOAD_EDGE: begin
-            out_step[grant.link]    <= MSG_EDGE;
-            out_table[grant.link]   <= 1'b0;
-            out_seq[grant.link]     <= '0;
-            out_phase[grant.link]   <= fetched[grant.edge_number[0]].up;
-            out_frame[grant.link]   <= {1'b0, grant.edge_number};
-            out_aux[grant.link]     <= fetched[grant.edge_number[0]].version;
-            out_entries[grant.link] <= '0;
-          end
-          default: begin
-            out_step[grant.link]    <= MSG_TABLE;
-            out_table[grant.link]   <= 1'b1;
-            out_seq[grant.link]     <= '0;
-            out_phase[grant.link]   <= 1'b0;
-            out_frame[grant.link]   <= {4'd0, grant.part};
-            out_aux[grant.link]     <= '0;
-            out_entries[grant.link] <= fetched;
-            out_beat[grant.link]    <= '0;
-            out_part[grant.link]    <= grant.part;
-            table_pending[grant.link][grant.part] <= 1'b0;
-          end
-        endcase
+        out_valid[grant.link]   <= 1'b1;
+        more[grant.link]        <= 1'b0;
+        out_entries[grant.link] <= load_entries;
+        if (grant.load != LOAD_BEAT) begin
+          out_step[grant.link]  <= load_step;
+          out_table[grant.link] <= load_table;
+          out_seq[grant.link]   <= load_seq;
+          out_phase[grant.link] <= load_phase;
+          out_frame[grant.link] <= load_frame;
+          out_aux[grant.link]   <= load_aux;
+        end
+        if (grant.load == LOAD_TABLE) begin
+          out_beat[grant.link] <= '0;
+          out_part[grant.link] <= grant.part;
+          table_pending[grant.link][grant.part] <= 1'b0;
+        end
       end
 
       // beats taken by the links
@@ -316,14 +367,29 @@ module control_links
           end
         end
 
-      // new work, where a change is sent again even while its edge is being sent
+      // marked edges
+      if (!flood_valid) begin
+        scan_edge <= scan_edge + 1'b1;
+        if (scan_edge == 5'(EDGES - 1)) mark_sweep <= 1'b0;
+      end
       for (int d = 0; d < LINKS; d++) begin
-        update_pending[d] <= (update_pending[d] & ~(grant.link == 2'(d) ? sent_hit : '0))
-                             | (flood_links[d] ? flood_hit : '0);
+        if (edge_loaded[d]) edge_waiting[d] <= 1'b0;
+        if (scan_take[d]) begin
+          edge_waiting[d] <= 1'b1;
+          edge_next[d]    <= scan_edge;
+        end
+        if (flood_take[d]) begin
+          edge_waiting[d] <= 1'b1;
+          edge_next[d]    <= flood_edge;
+        end
+      end
+
+      // new work
+      for (int d = 0; d < LINKS; d++) begin
         if ((link_up[d] && !was_up[d]) || exchange) table_pending[d] <= '1;
         // a link that drops loses the frame it was sending
         if (!link_up[d]) begin
-          update_pending[d] <= '0;
+          edge_waiting[d]   <= 1'b0;
           table_pending[d]  <= '0;
           out_valid[d]      <= 1'b0;
           more[d]           <= 1'b0;

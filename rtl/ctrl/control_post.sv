@@ -21,7 +21,9 @@ module control_post
   input  logic [4:0]         free,
 
   // duplicate check against queued and running descriptors
+  output logic               check_start,
   output logic [7:0]         check_seq,
+  input  logic               check_done,
   input  logic               check_in_use,
 
   output logic               post_valid,
@@ -60,6 +62,11 @@ module control_post
   assign coll_seq  = word[23:16];
   assign check_seq = coll_seq;
 
+  // the duplicate check runs beside the first steps and is waited for
+  logic check_ready;
+
+  assign check_start = state == P_IDLE && start;
+
   // Range sums, a cycle ahead of the checks that use them
   logic [40:0] source_end;
   logic [40:0] target_end;
@@ -97,6 +104,7 @@ module control_post
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state           <= P_IDLE;
+      check_ready     <= 1'b0;
       stamp           <= '0;
       source_end      <= '0;
       target_end      <= '0;
@@ -110,6 +118,8 @@ module control_post
     end else begin
       dropped <= 1'b0;
       done    <= 1'b0;
+      if (check_start) check_ready <= 1'b0;
+      if (check_done)  check_ready <= 1'b1;
 
       case (state)
         P_IDLE:
@@ -126,12 +136,13 @@ module control_post
           state      <= P_CHECK;
         end
 
-        P_CHECK: begin
-          broken_rules <= broken;
-          digest       <= descriptor_digest(length[31:0], fmt, op, rd ? 2'd2 : 2'd1, ring_mask,
-                                            seg_size, coll_seq);
-          state        <= P_REASON;
-        end
+        P_CHECK:
+          if (check_ready) begin
+            broken_rules <= broken;
+            digest       <= descriptor_digest(length[31:0], fmt, op, rd ? 2'd2 : 2'd1, ring_mask,
+                                              seg_size, coll_seq);
+            state        <= P_REASON;
+          end
 
         P_REASON: begin
           failed <= '0;

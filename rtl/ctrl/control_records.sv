@@ -239,6 +239,13 @@ module control_records
       end
     end
 
+  // the word a record leaves in its place, merged or new
+  logic [NOTE_W-1:0]   in_target;
+  logic [RECORD_W-1:0] in_result;
+
+  assign in_target = in_match ? in_place : in_free_place;
+  assign in_result = in_match ? merged(note_words[in_place], in_word) : in_word;
+
   // No record joins a place in the cycle that COMPLETION pops one. With every
   // place in use a record that matches none goes to the queue unmerged.
   assign note_ready = !in_valid;
@@ -552,16 +559,15 @@ module control_records
       in_free       <= note_free;
       in_free_place <= note_free_place;
       if (in_act) begin
-        if (in_match) begin
-          in_valid               <= 1'b0;
-          note_words[in_place]   <= merged(note_words[in_place], in_word);
-        end else if (in_free) begin
-          in_valid                  <= 1'b0;
+        if (in_match || in_free) begin
+          in_valid              <= 1'b0;
+          note_words[in_target] <= in_result;
+        end
+        if (!in_match && in_free) begin
           note_used[in_free_place]  <= 1'b1;
-          note_words[in_free_place] <= in_word;
           note_times[in_free_place] <= in_elapsed;
-        end else if (note_spill)
-          in_valid <= 1'b0;
+        end
+        if (note_spill) in_valid <= 1'b0;
       end
 
       passed      <= evt_passed;

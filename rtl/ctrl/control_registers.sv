@@ -1,8 +1,8 @@
 // Register file on the register bus. A request is latched, carried out in the
-// next cycle and answered three cycles later, when the counters have given
-// their value, except a post, which is answered once the descriptor or its
-// record is queued. Every request gets exactly one response, a write with zero
-// data.
+// next cycle and answered three cycles later, except a counter read, which is
+// answered when the counters have visited that counter, and a post, which is
+// answered once the descriptor or its record is queued. Every request gets
+// exactly one response, a write with zero data.
 module control_registers
   import ar_pkg::*;
   import control_pkg::*;
@@ -27,7 +27,9 @@ module control_registers
   output logic [3:0]            read_pair,
   input  edge_t [1:0]           read_entries,
 
+  output logic                  counter_request,
   output logic [4:0]            counter_index,
+  input  logic                  counter_done,
   input  logic [31:0]           counter_value,
   output logic                  clear_counters,
   output logic                  write_miss,
@@ -67,11 +69,7 @@ module control_registers
   logic        waiting;
   logic        answer;
   logic        answer_next;
-  logic        answer_counter;
-  logic        answer_completion;
-  logic        answer_time;
   logic        request_pop;
-  logic [63:0] answer_data;
   logic        post_dropped;
 
   // Decode
@@ -101,9 +99,12 @@ module control_registers
     endcase
   endfunction
 
-  // the counters take the index from the bus, a cycle ahead
-  assign counter_index = counter_of(reg_addr[11:3]);
-  assign in_counters   = counter_of(request_addr[11:3]) != NO_COUNTER;
+  // The counter number is decoded from the bus address, and a counter read
+  // waits for the counters to answer
+  logic waiting_counter;
+
+  assign in_counters     = counter_index != NO_COUNTER;
+  assign counter_request = request && !request_write && in_counters && request_addr[2:0] == '0;
 
   always_comb begin
     case (request_addr)
@@ -132,11 +133,15 @@ module control_registers
     edge_word[47:32] = read_edge.version;
   end
 
-  // The read source is picked from the bus address when the request is
-  // latched, so the read multiplexer is a plain tree on a 4-bit select
+  // Every answer comes from one of the sources below, picked from the bus
+  // address when the request is latched. A write picks source 0, which is
+  // zero. The answer is taken two cycles after the request is carried out,
+  // when a popped record has arrived, so every register is read in that
+  // cycle.
   function automatic logic [3:0] source_of(input logic [11:0] addr);
     if (addr[2:0] != '0) return 4'd0;
     if ({addr[11:8], 8'd0} == ADDR_EDGE_TABLE) return 4'd1;
+    if (counter_of(addr[11:3]) != NO_COUNTER) return 4'd14;
     case (addr)
       ADDR_ID:              return 4'd2;
       ADDR_NODE:            return 4'd3;
@@ -154,7 +159,9 @@ module control_registers
     endcase
   endfunction
 
-  logic [3:0]  request_source;
+  // The source is held one-hot, so each bit of the answer is an OR over the
+  // sources that can set it, which is far smaller than a 16-way tree
+  logic [15:0] request_reads;
   logic [63:0] sources [16];
 
   always_comb begin
@@ -169,14 +176,16 @@ module control_registers
     sources[8]  = desc_dst;
     sources[9]  = desc_len;
     sources[10] = 64'({post_dropped, 3'd0, free});
+    sources[11] = completion_word;
+    sources[12] = completion_time;
     sources[13] = 64'({ecc_inject_double, 3'd0, ecc_inject_request});
-    read_data   = sources[request_source];
+    sources[14] = 64'(counter_value);
+    read_data   = '0;
+    for (int i = 1; i < 16; i++) read_data = read_data | (sources[i] & {64{request_reads[i]}});
   end
 
-  logic do_read;
   logic do_write;
 
-  assign do_read        = request && !request_write;
   assign do_write       = request && request_write && exists;
   assign completion_pop = request && request_pop;
   assign post_start     = do_write && request_addr == ADDR_DESC_POST;
@@ -198,16 +207,14 @@ module control_registers
       request            <= 1'b0;
       request_write      <= 1'b0;
       request_addr       <= '0;
-      request_source     <= 4'd2;
+      request_reads      <= 16'd4;
+      counter_index      <= NO_COUNTER;
+      waiting_counter    <= 1'b0;
       request_pop        <= 1'b0;
       request_data       <= '0;
       waiting            <= 1'b0;
       answer             <= 1'b0;
       answer_next        <= 1'b0;
-      answer_counter     <= 1'b0;
-      answer_completion  <= 1'b0;
-      answer_time        <= 1'b0;
-      answer_data        <= '0;
       reg_rvalid         <= 1'b0;
       reg_rdata          <= '0;
       reg_error          <= 1'b0;
@@ -234,7 +241,8 @@ module control_registers
       if (reg_valid) begin
         request_write <= reg_write;
         request_addr  <= reg_addr;
-        request_source <= source_of(reg_addr);
+        request_reads  <= 16'(1) << (reg_write ? 4'd0 : source_of(reg_addr));
+        counter_index  <= counter_of(reg_addr[11:3]);
         request_pop    <= !reg_write && reg_addr == ADDR_COMPLETION;
         request_data  <= reg_wdata;
       end
@@ -245,30 +253,20 @@ module control_registers
       answer      <= answer_next;
       answer_next <= 1'b0;
       if (request) begin
-        answer_data    <= request_write ? '0 : read_data;
-        answer_counter <= !request_write && in_counters;
-        // the popped word arrives a cycle after the pop
-        answer_completion <= !request_write && request_source inside {4'd11, 4'd12};
-        answer_time       <= request_source == 4'd12;
         reg_error      <= !exists;
-        if (post_start) waiting     <= 1'b1;
-        else            answer_next <= 1'b1;
+        if (post_start)           waiting         <= 1'b1;
+        else if (counter_request) waiting_counter <= 1'b1;
+        else                      answer_next     <= 1'b1;
       end
 
-      if (answer) begin
+      if (answer || waiting_counter && counter_done || waiting && post_done) begin
         reg_rvalid <= 1'b1;
-        reg_rdata  <= answer_counter ? 64'(counter_value)
-                    : answer_completion ? (answer_time ? completion_time : completion_word)
-                    : answer_data;
+        reg_rdata  <= read_data;
       end
+      if (counter_done) waiting_counter <= 1'b0;
+      if (post_done)    waiting         <= 1'b0;
 
-      if (waiting && post_done) begin
-        waiting    <= 1'b0;
-        reg_rvalid <= 1'b1;
-        reg_rdata  <= '0;
-      end
-
-      if (do_read && request_addr == ADDR_DESC_STATUS) post_dropped <= 1'b0;
+      if (answer && request_reads[10]) post_dropped <= 1'b0;
       if (post_dropped_set) post_dropped <= 1'b1;
 
       if (do_write)
@@ -303,6 +301,7 @@ module control_registers
         answer      <= 1'b0;
         answer_next <= 1'b0;
         waiting <= 1'b0;
+        waiting_counter <= 1'b0;
       end
     end
 

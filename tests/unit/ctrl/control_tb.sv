@@ -12,6 +12,10 @@ module control_tb;
   localparam int REPORT_LIMIT = 40;
   localparam int TIMEOUT      = 20000;
 
+  // A read is answered a few cycles after it is taken, and a counter read
+  // waits at most one round of the 23 counter visits more
+  localparam int READ_WAIT_MAX = 30;
+
   // Clocks: 75 MHz core, 25 MHz always-on
 
   logic clk = 1'b0;
@@ -392,6 +396,9 @@ module control_tb;
 
   // Register bus
 
+  int read_wait_worst = 0;
+  int read_wait_addr  = 0;
+
   task automatic access(input bit write, input logic [11:0] addr, input logic [63:0] data,
                         output logic [63:0] rdata, output bit error);
     int waited = 0;
@@ -407,6 +414,10 @@ module control_tb;
       waited++;
     end
     check(waited < TIMEOUT, $sformatf("no response to access of 0x%03x", addr));
+    if (!write && waited > read_wait_worst) begin
+      read_wait_worst = waited;
+      read_wait_addr  = int'(addr);
+    end
     rdata = reg_rdata;
     error = reg_error;
   endtask
@@ -761,10 +772,25 @@ module control_tb;
     check(count_any_aborts(1) == 0, "reason 10 floods no abort");
     check(aborts.size() == 0, "reason 10 aborts nothing here");
     expect_reg(ADDR_DESC_STATUS, 64'd15, "running collective holds its slot");
+
+    // reused numbers of collectives still queued, in slots of both parities
+    post(0, 1 << 20, 4096, post_value(0, 0, 4'b0100, 1, 0, seq + 1));
+    post(0, 1 << 20, 4096, post_value(0, 0, 4'b0100, 1, 0, seq + 2));
+    post(0, 1 << 20, 4096, post_value(0, 0, 4'b0100, 1, 0, seq + 1));
+    expect_completion(seq + 1, completion(seq + 1, 15, 15, 15, 15, 15, 6, 10, 0), 1'b0,
+                      "reason 10, queued");
+    post(0, 1 << 20, 4096, post_value(0, 0, 4'b0100, 1, 0, seq + 2));
+    expect_completion(seq + 2, completion(seq + 2, 15, 15, 15, 15, 15, 6, 10, 0), 1'b0,
+                      "reason 10, queued in the next slot");
+    expect_reg(ADDR_DESC_STATUS, 64'd13, "queued collectives hold their slots");
     records.delete();
     finish_now[2] = 1'b1;
     run_cycles[2] = 40;
     expect_completion(seq, completion(seq, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1, "first 130 ends");
+    expect_completion(seq + 1, completion(seq + 1, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1,
+                      "queued 131 runs");
+    expect_completion(seq + 2, completion(seq + 2, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1,
+                      "queued 132 runs");
     wait_cycles(20);
     expect_reg(ADDR_DESC_STATUS, 64'd16, "slot back after delivery");
   endtask
@@ -1547,6 +1573,12 @@ module control_tb;
     test_core_reset();
     test_long_run();
     test_abort_room();
+
+    test_name = "read response";
+    check(read_wait_worst > 0 && read_wait_worst <= READ_WAIT_MAX,
+          $sformatf("slowest read answered after %0d cycles (0x%03x), at most %0d allowed",
+                    read_wait_worst, read_wait_addr, READ_WAIT_MAX));
+    if (verbose) $display("slowest read %0d cycles at 0x%03x", read_wait_worst, read_wait_addr);
 
     $display("%0d passed, %0d failed", passed, failed);
     control_tb_exit(failed == 0 && passed > 0 ? 0 : 1);

@@ -93,3 +93,55 @@ descriptor queue, the register read-back and the link senders were not
 reworked. The first-frame rule for a part not run here needs the ring slices
 and the recursive-doubling engine to report such a frame with its sequence
 number, and no such port exists.
+
+## 2026-12-21, third round: where the logic goes
+
+We measured the unit again before the third round of changes, on the working
+tree on top of d328fd4 with `rtl/ctrl/` as committed. `control_core` was
+synthesized with its submodules kept (`read_slang --keep-hierarchy`, then
+`setattr -mod -set keep_hierarchy 1 control_*`) and mapped as
+`flow/ooc/run.sh` maps it (`synth_ecp5 -nowidelut`, then `muxcover -mux4` and
+`flow/full/mux4_map.v`), and `stat` was read per module. LUTs are counted as
+nextpnr counts them (one per LUT4, two per CCU2C, six per TRELLIS_DPR16X4).
+The modules add up to 8,410, a little above the 8,317 TRELLIS_COMB that
+nextpnr reports for the same sources, because no port is trimmed across a
+module boundary.
+
+| Submodule | LUTs | LUT4 | CCU2C | DPR16X4 | Flip-flops | DP16KD |
+|---|---|---|---|---|---|---|
+| control_dispatch | 2,163 | 1,757 | 68 | 45 | 1,152 | 1 |
+| control_records | 1,618 | 1,440 | 29 | 20 | 956 | |
+| control_links | 1,611 | 1,457 | 17 | 20 | 756 | |
+| control_counters | 1,036 | 764 | 136 | | 437 | 2 |
+| control_registers | 789 | 785 | 2 | | 476 | |
+| control_edge_table | 537 | 327 | 24 | 27 | 182 | |
+| control_post | 475 | 297 | 89 | | 333 | |
+| control_record_queue | 146 | 126 | 10 | | 96 | 3 |
+| control_core itself | 35 | 3 | 16 | | 36 | |
+
+To see what a structure costs, a copy of its module was synthesized alone
+with the structure tied off. This was done along the way, each time on the
+module as it stood just before that structure was reworked, and for the
+links' output registers the figure is what the rework saved. The figures
+include the logic that became constant behind a tied-off structure, so they
+are upper bounds.
+
+| Structure | LUT4 it takes |
+|---|---|
+| register read-back, a 16-way tree on a 4-bit select for each of 64 bits | 529 of 709 |
+| held store of the records for polled mode | about 450, and 19 DPR16X4 |
+| marked edges of the four links (4 x 32 bits, each set and cleared alone) | 570 |
+| the four links' output registers, each with its own multiplexer of the four load kinds | 278 |
+| post times of the five entries and the two elapsed-time subtractions | 219, and 16 CCU2C |
+| part-abort scan | 204 |
+| duplicate `coll_seq` check against 16 slots and 5 entries | 197 |
+| watchdogs, five 21-bit deadlines and comparators | 174, and 22 CCU2C |
+
+The descriptor queue needs no such test: it is the 45 DPR16X4 (270 LUTs) of
+the dispatch. The counters spent most of their 1,036 on 23 accumulators, the
+differences of the link counts and a second adder that added the accumulator
+into every read.
+
+Every structure in the second table except the part-abort scan and the held
+store was reworked in the third round, and the results are in the control
+unit's out-of-context record, section of 2026-12-21, third round.

@@ -306,3 +306,162 @@ descriptor queue (run T would save about 200), the 64-bit read multiplexer,
 the links' flood bitmap and the counter accumulators were not reduced.
 Grade 8, seeds beyond 3 and a placement inside the full design were not
 run, and the margin of 2.1% is smaller than the spread seen between seeds.
+
+## 2026-12-21, third round: area
+
+These runs are from the working tree on top of d328fd4, with Yosys 0.69 and
+nextpnr-ecp5 0.11.1 on grade 7, seeds 1 to 3 side by side:
+
+    make ooc-ctrl BUILD=<folder> CTRL_GRADES=7 CTRL_SEEDS="1 2 3"
+
+TRELLIS_COMB is nextpnr's figure as it stands, because the wrapper of
+`flow/ooc/run.sh` only adds flip-flops on the ports and no LUT. The committed
+sources of run S, run again here as S2, gave 8,317 TRELLIS_COMB and 103.99,
+101.63 and 100.25 MHz, where run S had 8,334 and 102.77, 102.13 and 102.39 MHz
+with the same sources and flow files. We take S2 as the starting point.
+
+The area record of the unit (section of 2026-12-21, third round) has the
+per-module count that these changes started from. We took the largest
+structures in turn and checked each step with both testbenches and a run.
+
+- The descriptor queue moved from 45 DPR16X4 to five DP16KD holding all
+  179 bits of the 16 descriptors (run U). The head is read every cycle and
+  registered once more, so the job port and the start check come from
+  flip-flops. A new head arrives two cycles after the read pointer moves or
+  a post writes the head's slot, and the registered start check now waits
+  three cycles after either, where it waited one.
+- The counters visit one counter a cycle in a round of 23 (run U). The link
+  counts are taken as differences at the visit, so only the 15 single-event
+  counters keep an accumulator, now 6 bits wide. A read waits for the next
+  visit of its counter and returns the sum that the visit writes. The second
+  copy of the totals (one DP16KD), the adder that added the accumulator into
+  every read and its multiplexers are gone. Run AC indexes the accumulators
+  directly instead of through a chain of comparisons.
+- Each link holds the next edge it must send, and the other marked edges sit
+  in LUT RAM, one bit per edge and link (run V). A flooded edge goes straight
+  to a link that holds none, and a scan visits one edge a cycle to hand out
+  the rest. This replaced the 4 x 32 flip-flop bitmap, its per-bit set and
+  clear and the four priority encoders.
+- A register read is answered from its source in the answer cycle, two cycles
+  after it is carried out, with the counter value and the popped record among
+  the sources (run W). The answer register and the multiplexer behind it are
+  gone, and `post_dropped` is cleared in the answer cycle. Run AB holds the
+  source one-hot and forms the answer as an OR of the selected sources, since
+  the 16-way tree per bit cost 529 LUT4 of the block's 709. `NODE` and
+  `EDGE_TABLE` are still read in one and the same cycle.
+- The post times of the five started collectives sit in LUT RAM with one read
+  port and one subtractor, shared by the release of a completion and the
+  part-abort scan (run X). The release goes first, and the scan then stays on
+  its entry for a cycle.
+- The four links' output registers load from one word formed for the granted
+  link, each with its own enable, where each had its own multiplexer of the
+  four load kinds (run Y).
+- The watchdogs count in LUT RAM the microseconds since each part's last
+  progress, in a sweep of five cycles after each microsecond tick (run Z). The
+  firing window is unchanged, T to T + 1 us after the last progress plus the
+  tick's crossing. A part-abort or late-abort record is written into its place
+  from one merged-or-new word.
+- The duplicate `coll_seq` check of a post visits the queue slots and then the
+  started collectives, beside the post's first steps (run AA, one slot a
+  cycle, and run AD, two slots a cycle and then the five entries at once, nine
+  cycles in all). A collective that starts during the check leaves its slot
+  for an entry that is visited later, so one in use all along is always found.
+  The queue's sequence numbers moved to LUT RAM, the even and odd slots apart.
+
+| Run | Change | Grade 7 Fmax (MHz), seeds 1 / 2 / 3 | TRELLIS_COMB | DP16KD |
+|---|---|---|---|---|
+| S2 | run S sources, before | 103.99 / 101.63 / 100.25 | 8,317 | 6 |
+| U | descriptor queue in block RAM, counters visited in turn | 102.03 / 109.43 / 104.54 | 7,503 | 10 |
+| V | marked edges in LUT RAM with a scan | 110.02 / 111.58 / 115.34 | 7,168 | 10 |
+| W | answer taken from the sources in the answer cycle | 108.58 / 115.43 / 109.89 | 7,112 | 10 |
+| X | entry post times in LUT RAM, one subtractor | 111.50 / 109.71 / 110.82 | 6,882 | 10 |
+| Y | link loads from one shared word | 108.42 / 108.25 / 108.62 | 6,624 | 10 |
+| Z | watchdog sweep, one write word for the record places | 107.46 / 113.38 / 109.60 | 6,571 | 10 |
+| AA | duplicate check one slot a cycle | 107.92 / 104.10 / 107.18 | 6,512 | 10 |
+| AB | one-hot read sources | 106.58 / 106.67 / 108.01 | 6,384 | 10 |
+| AC | accumulators indexed directly | 111.07 / 110.55 / 104.90 | 6,341 | 10 |
+| AD | duplicate check two slots a cycle | 113.24 / 104.58 / 111.54 | 6,324 | 10 |
+
+Run AD is the state the unit is left in. It meets 100 MHz on every seed, the
+worst (seed 2) by 4.6%, and uses 4,944 LUT4, 309 CCU2C, 92 TRELLIS_DPR16X4
+(112 before) and 10 DP16KD. The clk_aon time base gave 323.52, 331.67 and
+336.81 MHz (19 TRELLIS_COMB). The worst paths are still mostly routing. On
+seeds 2 and 3 they run from the watchdog sweep's part number through the
+fire decision into the raise of an abort:
+
+    critical path u_unit.u_dispatch.watch_part_TRELLIS_FF_Q_1.Q -> u_unit.u_dispatch.part_busy_..._TRELLIS_FF_DI.DI
+    3.21 ns logic, 6.36 ns routing
+    critical path u_unit.u_dispatch.entry_parts_TRELLIS_FF_Q.Q -> u_unit.u_dispatch.entry_reported_TRELLIS_FF_Q_19.DI
+    2.27 ns logic, 6.56 ns routing
+
+Registering the fire decision would cut the first at the cost of a cycle of
+watchdog latency, which the firing window has room for. Run AC's worst path
+(seed 3) ran from the register decode through the post's start into the
+duplicate check.
+
+Per submodule, with the hierarchy kept and counted as above (one LUT per
+LUT4, two per CCU2C, six per DPR16X4):
+
+| Submodule | Before (S2 sources) | After (run AD) |
+|---|---|---|
+| control_dispatch | 2,163 | 1,527 |
+| control_records | 1,618 | 1,590 |
+| control_links | 1,611 | 978 |
+| control_counters | 1,036 | 535 |
+| control_registers | 789 | 571 |
+| control_edge_table | 537 | 536 |
+| control_post | 475 | 485 |
+| control_record_queue | 146 | 146 |
+| control_core itself | 35 | 35 |
+| Sum | 8,410 | 6,403 |
+
+`make area` (whole engine, units kept whole) gave the control unit 6,149
+LUTs and 10 EBR on the run AD sources (6,131 on those of run AC), against
+8,074 and 6 at 11131f6.
+
+### Register response time
+
+Two changes make some register accesses slower inside the core. A counter
+read waits for its counter's visit, at worst 24 core cycles more than before
+(0.32 us, 32 `clk_host` cycles). A post waits nine cycles more for the
+duplicate check, so it takes about 16 core cycles (21 `clk_host` cycles), and
+a read right behind it waits for that too. The gate-level smoke test measured
+at most 46 `clk_host` cycles from a read's header to its response, for reads
+that take three core cycles. A counter read right behind a post then needs
+about 46 + 32 + 21 = 99 cycles against the interface specification's 128.
+The known case of a post that waits for the marks sequencer after a core
+reset or behind a clearing run stays as it was. Neither case was measured at
+the host port, because the smoke test reads no counter.
+
+The unit testbench now checks that no read takes more than 30 core cycles
+from the bus to its answer. The slowest read of its run takes 27
+(`ECC_CORRECTED[0]`), and a copy whose counter reads wait one more round
+fails the check with 50.
+
+### Checks
+
+The unit testbench and the rules testbench (2,686 checks) pass on the run AD
+sources on seeds 1 to 3, and both passed at every run above. The unit
+testbench gained the read-time check and a test of posts that reuse the
+`coll_seq` of collectives still queued, in slots of both parities (3,221
+checks in all). The committed unit passes the new testbench as well. Broken
+copies of the new logic were built with the unit testbench at the step that
+brought the logic in, and each failed it: a scan that never hands out a
+marked edge (2 failures, edges not flooded), a counter read answered by the
+first visit of any counter (8), a start check that waits one cycle for the
+new head (318), a watchdog that ignores the progress seen between visits
+(1), a duplicate check that skips the started collectives (3), and one that
+skips the odd queue slots (3, caught only by the new test).
+
+### Not checked (third round)
+
+The unit stays at 6,324 TRELLIS_COMB against its budget of 3,500. What is left
+is mostly the records (the held store for polled mode takes about 450 LUT4
+and 19 DPR16X4, and the four places with their three read multiplexers much
+of the rest), the part-abort scan and record formation in the dispatch, the
+edge table's three read ports, the parallel CRC of the post's digest and the
+receive side of the links. Grade 8, seeds beyond 3 and a placement inside the
+full design were not run. Marks of a link that went down are dropped as the
+scan passes, within 32 cycles, so a link that comes back sooner can send an
+edge update again, which the receiver drops under the merge rules. This was
+not tested on its own.
