@@ -557,11 +557,17 @@ them. Rows 31 to 35 come from that reading.
        buffer's second decode sees a single error there and not a clean
        syndrome, so it misses the case too.
      - Medium
-     - Proposed: decode staging words a second time with the check bits
-       turned back, and treat a clean or single-error second syndrome as
-       poison. This costs a decoder per bank. Not fixed.
-     - No test yet. The test to write is a double injection, then a single
-       injection into the word that carries the poison.
+     - Poison inverts check bits 0 to 6 only, in the banks and in the
+       recursive-doubling buffer. The syndrome 0x7F has odd weight and is no
+       column, so it reads as uncorrectable, and any one more flip gives an even
+       syndrome, which does too. The buffer knows stored poison by that exact
+       syndrome. A second decoder, as first proposed, would have flagged real
+       single errors at 16 positions as poison. Fixed.
+     - ``make test-ecc-poison`` flips each bit of a poisoned and of a clean
+       word in a staging bank and in the buffer, and injects a single flip
+       through ``ECC_INJECT`` into a poisoned word. ``make test-rd`` injects
+       one into a poisoned input beat at one of sixteen nodes, which must end
+       with ECC (4). Both fail with the old pattern.
    * - 35
      - ``ECC_INJECT`` written in the same cycle as a bank's taken pulse kept
        that bank's arm bit set for good.

@@ -660,7 +660,9 @@ word, the next word it writes, and its ``arm`` bit then clears. When a write of
 rest of the write applies. Every later
 read of that word sees the error and is handled as any other, so a single
 flip is corrected and counted in ``ECC_CORRECTED[b]`` and a double flip is
-poisoned and counted in ``ECC_UNCORRECTED[b]``.
+poisoned and counted in ``ECC_UNCORRECTED[b]``. A word of the
+recursive-doubling buffer that goes on to its step as it is written, without
+a read, is handled in the same way at the write.
 
 ``DESC_SRC``, ``DESC_DST`` and ``DESC_LEN`` store all 64 bits and reset to
 zero. Their values are checked only when a descriptor is posted.

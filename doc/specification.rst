@@ -1163,7 +1163,11 @@ sends to node 1 on link 0 and receives from node 8 on link 3, ring 1 does the
 reverse, ring 2 sends to node 2 on link 1 and receives from node 4 on link 2,
 and ring 3 does the reverse. The step engines reach the link ports through a
 crossbar set from the node ID straps at reset, following this table. Rings 1
-and 3 swap the send and receive links of rings 0 and 2.
+and 3 swap the send and receive links of rings 0 and 2. Each ring's transmit
+path passes a two-entry skid buffer before the crossbar, because a link MAC's
+``tx_ready`` is combinational and the MACs sit at the edges of the die. The
+ring's transmitter therefore sees a ready from a flip-flop, and a frame takes
+one more ``clk_core`` cycle to reach the link.
 
 .. list-table::
    :header-rows: 1
@@ -1897,12 +1901,17 @@ counted. A double-bit error does not stop the ring, because a node that stops
 alone stalls the other fifteen. The beat is marked as poisoned, and
 results derived from it stay poisoned. A frame's poison bit is the OR of its
 beats. A received poisoned frame poisons all its beats. A poisoned beat is
-written to memory with all eight check bits of its half inverted, which the
-(72,64) Hsiao code reads back as an uncorrectable error, so the poison
-survives storage. In a staging bank each later read of such a word also
-counts in ``ECC_UNCORRECTED``. The recursive-doubling buffer decodes every word
-a second time with its check bits turned back, recognises stored poison by a
-clean syndrome there, and counts only new errors.
+written to memory with check bits 0 to 6 of its half inverted. The (72,64)
+Hsiao code reads the syndrome 0x7F as an uncorrectable error, because it has
+odd weight and is no column of the code. One more flipped bit anywhere in the
+word gives an even syndrome, which is uncorrectable as well, so the poison
+survives storage and a single upset on top of it. All eight check bits
+inverted would not do. The syndrome 0xFF with one more flip is odd, and at 16
+of the 72 positions it is a data column (bit 0 gives 0xF8, the column of data
+bit 59), so the decoder would correct the word and drop the poison. In a
+staging bank each later read of a poisoned word also counts in
+``ECC_UNCORRECTED``. The recursive-doubling buffer recognises stored poison by
+its exact syndrome and counts only new errors.
 
 Tests inject errors through ``ECC_INJECT``. While its bit for a staging bank
 is set, the bank flips code bit 0 of the lower (72,64) word of the next word
@@ -1912,6 +1921,14 @@ error and every read of it follows the rules above. In the cycle that word is
 written, the bank pulses its taken signal and control clears the bit. The
 bank then ignores the request until it has fallen, so a late clear never
 causes a second flip.
+
+The recursive-doubling engine passes a frame of a partial into its step queue
+as it is written when the step is waiting for it, and that word is then never
+read from the buffer. The buffer applies the read rules to such a word at the
+write instead. A single flip is counted in ``ECC_CORRECTED`` and the beat goes
+on intact, and a double flip is counted in ``ECC_UNCORRECTED`` and the beat
+goes on poisoned. Without this, a flip armed before a collective lands on its
+first fetched beat, which step 0 normally takes this way, and is never seen.
 
 Poison alone would not reach every node. After reduce-scatter, position 4 holds
 the result of segment 5 and sends it round. If position 10 then reads a

@@ -48,6 +48,24 @@ test-ring: $(RING_TB_BIN) $(RING_GEOMETRY_BIN)
 	timeout 180 $(RING_TB_BIN) +seed=$(RING_TB_SEED) +verilator+seed+$(RING_TB_SEED) \
 	  +verilator+rand+reset+2
 
+# Poison and injected errors in a staging bank and in the recursive-doubling
+# buffer, flipped at every bit position
+ECC_POISON_DIR := $(BUILD)/ecc_poison_tb
+ECC_POISON_SRCS := rtl/lib/ram_sdp.sv rtl/bank/secded72.sv rtl/bank/stage_bank.sv rtl/rd/rd_buffer.sv \
+  tests/unit/bank_ecc/ecc_poison_tb.sv
+ECC_POISON_BIN := $(ECC_POISON_DIR)/obj/Vecc_poison_tb
+
+.PHONY: test-ecc-poison
+test: test-ecc-poison
+
+$(ECC_POISON_BIN): $(ECC_POISON_SRCS)
+	@mkdir -p $(ECC_POISON_DIR)
+	verilator --binary --timing -Wno-fatal --top-module ecc_poison_tb --Mdir $(ECC_POISON_DIR)/obj \
+	  -o Vecc_poison_tb $(abspath $(ECC_POISON_SRCS))
+
+test-ecc-poison: $(ECC_POISON_BIN)
+	timeout 60 $(ECC_POISON_BIN)
+
 # Line coverage of the slice, outside CI
 RING_COV_DIR ?= $(BUILD)/ring_slice_cov
 .PHONY: coverage-ring

@@ -1,11 +1,13 @@
 // (72,64) Hsiao SECDED encoder and decoder, check bits in [71:64]
 module secded72 (
   input  logic [63:0] enc_data,
+  input  logic        enc_poison,
   output logic [71:0] enc_code,
   input  logic [71:0] dec_code,
   output logic [63:0] dec_data,
   output logic        dec_single,
-  output logic        dec_double
+  output logic        dec_double,
+  output logic        dec_stored
 );
 
   // Columns of the check matrix
@@ -38,9 +40,17 @@ module secded72 (
     return check;
   endfunction
 
+  // Poison pattern
+  // A poisoned word is stored with check bits 0 to 6 inverted. The syndrome 0x7F
+  // has odd weight and matches no column, so it reads as uncorrectable, and any
+  // one more flip gives an even syndrome, which does too. With all eight inverted
+  // (0xFF), a flip at 16 of the 72 positions would read as a single error and the
+  // poison would be corrected away.
+  localparam logic [7:0] POISON = 8'h7F;
+
   // Encoder
 
-  assign enc_code = {check_bits(enc_data), enc_data};
+  assign enc_code = {check_bits(enc_data) ^ (enc_poison ? POISON : 8'h00), enc_data};
 
   // Decoder
   // Every three-of-eight pattern is a data column, so a syndrome of weight three
@@ -78,5 +88,8 @@ module secded72 (
   assign dec_data   = dec_code[63:0] ^ flip;
   assign dec_single = weight_one || weight_three || (weight_five && |five_match);
   assign dec_double = syndrome != 0 && !dec_single;
+
+  // stored poison with no error on top
+  assign dec_stored = syndrome == POISON;
 
 endmodule

@@ -36,14 +36,18 @@ module stage_bank #(
   logic [1:0]   single;
   logic [1:0]   double;
 
+  // A poisoned beat is stored with the poison pattern in the check bits of its
+  // half, which reads back as a double-bit error
   for (genvar half = 0; half < 2; half++) begin : g_code
     secded72 u_code (
       .enc_data  (write_data[64*half +: 64]),
+      .enc_poison(write_poison[half]),
       .enc_code  (write_code[72*half +: 72]),
       .dec_code  (ram_data_q[72*half +: 72]),
       .dec_data  (decoded[64*half +: 64]),
       .dec_single(single[half]),
-      .dec_double(double[half])
+      .dec_double(double[half]),
+      .dec_stored()
     );
   end
 
@@ -93,21 +97,11 @@ module stage_bank #(
 
   logic [143:0] ram_data;
 
-  // A poisoned beat is stored with the check bits of its half inverted, which
-  // reads back as a double-bit error
-  logic [143:0] poison_mask;
-
-  always_comb begin
-    poison_mask = '0;
-    for (int half = 0; half < 2; half++)
-      poison_mask[72*half + 64 +: 8] = {8{write_poison[half]}};
-  end
-
   ram_sdp #(.WIDTH(144), .DEPTH(DEPTH)) u_ram (
     .clk         (clk),
     .write_enable(write_enable),
     .write_addr  (write_addr),
-    .write_data  (write_code ^ flip_mask ^ poison_mask),
+    .write_data  (write_code ^ flip_mask),
     .read_enable (read_enable),
     .read_addr   (read_addr),
     .read_data   (ram_data)

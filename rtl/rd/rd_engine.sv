@@ -475,6 +475,9 @@ module rd_engine (
       pipe_last  <= {pipe_last[1:0], read_left == 4'd1};
     end
 
+  logic write_passed;
+  logic write_poisoned;
+
   rd_buffer #(.DEPTH(BEATS)) u_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -482,6 +485,8 @@ module rd_engine (
     .write_addr      (write_addr),
     .write_data      (write_data),
     .write_poison    (write_poison),
+    .write_passed    (write_passed),
+    .write_poisoned  (write_poisoned),
     .inject_single   (inject_single),
     .inject_double   (inject_double),
     .arm_request     (ecc_inject_request),
@@ -492,8 +497,8 @@ module rd_engine (
     .read_valid      (read_valid),
     .read_data       (read_data),
     .read_poison     (read_poison),
-    .read_corrected  (ecc_corrected),
-    .read_uncorrected(ecc_uncorrected)
+    .ecc_corrected   (ecc_corrected),
+    .ecc_uncorrected (ecc_uncorrected)
   );
 
   // Forwarding
@@ -517,6 +522,10 @@ module rd_engine (
   for (genvar d = 1; d < 4; d++) begin : g_writing
     assign writing[d] = result_beat[d-1][10:3];
   end
+
+  // A beat passed on here is never read back, so the buffer reports its errors at
+  // the write and marks its poison
+  assign write_passed = forward_push != '0;
 
   always_comb
     for (int d = 0; d < 4; d++) begin
@@ -587,7 +596,7 @@ module rd_engine (
       .grant        (link_grant[d]),
       .push         (queue_push[d]),
       .push_last    (queue_last[d]),
-      .push_data    (forward_push[d] ? {write_poison, write_data} : {read_poison, read_data}),
+      .push_data    (forward_push[d] ? {write_poisoned, write_data} : {read_poison, read_data}),
       .drained      (!read_busy && pipe_valid == '0),
       .offer        (offer[d]),
       .offer_poison (offer_poison[d]),
@@ -649,7 +658,7 @@ module rd_engine (
     .clk         (clk),
     .write_enable(forward_push != '0),
     .write_addr  (forward_slot),
-    .write_data  ({write_poison, write_data}),
+    .write_data  ({write_poisoned, write_data}),
     .read_enable (own_take),
     .read_addr   (own_addr),
     .read_data   (own_forwarded)

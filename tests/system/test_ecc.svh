@@ -95,14 +95,17 @@
     bit found [MAX_NODES];
     longint start_ps;
     int with_ecc, late;
+    int sent_before;
     bit late_seen;
     node_queues q;
 
+    // the frame counts run on from the earlier collectives
+    sent_before = rd_frames[node][1];
     post_all(c);
     start_ps = $time;
-    while (rd_frames[node][1] < 1 && $time - start_ps < 200_000_000) #(10_000);
+    while (rd_frames[node][1] == sent_before && $time - start_ps < 200_000_000) #(10_000);
     ecc_arm(node, 'h10, 1'b1);
-    check(rd_frames[node][1] > 0 && !recorded[node][c.coll_seq],
+    check(rd_frames[node][1] > sent_before && !recorded[node][c.coll_seq],
           $sformatf("ECC: double error armed at node %0d in step 1 of recursive doubling", node));
     wait_all_completions(c.coll_seq, -1, 200_000_000, records_of, found);
     #(20_000_000);

@@ -85,6 +85,8 @@ module rd_engine_tb;
   logic [NODES-1:0]            inject_single = '0;
   logic [NODES-1:0]            inject_double = '0;
   logic [NODES-1:0]            inject_window;
+  logic [NODES-1:0]            poison_window;
+  logic [NODES-1:0]            write_forwarded;
   logic [NODES-1:0]            ecc_request = '0;
   logic [NODES-1:0]            ecc_double = '0;
   logic [NODES-1:0]            ecc_taken;
@@ -181,6 +183,12 @@ module rd_engine_tb;
     // A cycle that writes a fetched beat past the sixth frame
     assign inject_window[n] = u_engine.write_valid && u_engine.write_step == 2'd0
                               && u_engine.write_addr >= 10'd48;
+
+    // The write of fetched beat 50 when it came poisoned, and a write that its
+    // step's queue takes as it is made
+    assign poison_window[n]   = u_engine.write_valid && u_engine.write_step == 2'd0
+                                && u_engine.write_addr == 10'd50 && u_engine.write_poison;
+    assign write_forwarded[n] = u_engine.forward_push != '0;
 
     // The lane's arbiter passes a beat only with its grant
     reduce_lane #(.LATENCY(6)) u_lane (
@@ -358,14 +366,19 @@ module rd_engine_tb;
   // ECC_INJECT as the control unit keeps it: an arm bit cleared by the bank's pulse,
   // which must come with a buffer write
   int taken_count [NODES];
+  int forwarded_taken [NODES];
 
   initial
-    for (int n = 0; n < NODES; n++) taken_count[n] = 0;
+    for (int n = 0; n < NODES; n++) begin
+      taken_count[n]     = 0;
+      forwarded_taken[n] = 0;
+    end
 
   always @(posedge clk)
     for (int n = 0; n < NODES; n++)
       if (ecc_taken[n]) begin
         taken_count[n]++;
+        if (write_forwarded[n]) forwarded_taken[n]++;
         ecc_request[n] <= 1'b0;
         if (!ecc_request[n] || !buffer_write[n])
           fail($sformatf("node %0d injection taken without a request and a write", n));
@@ -1090,6 +1103,77 @@ module rd_engine_tb;
     run(2048, 0, 2, 100);
   endtask
 
+  // ECC_INJECT armed before the post flips the first fetched beat, which step 0
+  // takes into its queue as it is written and never reads back. The flip must
+  // still be counted, and a double flip must poison the beat.
+  task automatic inject_forwarded(input int node, input bit double, input int fmt);
+    int previous;
+    int forwarded;
+    previous  = taken_count[node];
+    forwarded = forwarded_taken[node];
+    post_all(1024, fmt, 0, 0);
+    ecc_double[node]  = double;
+    ecc_request[node] = 1'b1;
+    wait_done('1, 20000);
+    check(taken_count[node] == previous + 1 && forwarded_taken[node] == forwarded + 1,
+          $sformatf("node %0d took %0d injections, %0d of them in a beat passed on", node,
+                    taken_count[node] - previous, forwarded_taken[node] - forwarded));
+  endtask
+
+  task automatic test_inject_forwarded();
+    int node;
+    int corrected;
+    int previous [NODES];
+    node = 6;
+    test_name = "single-bit error through ECC_INJECT in a beat passed on";
+    corrected = corrected_count[node];
+    inject_forwarded(node, 1'b0, 3);
+    check_nodes('1, ST_OK, 1'b1);
+    check(corrected_count[node] == corrected + 1,
+          $sformatf("node %0d counted %0d corrected errors", node, corrected_count[node] - corrected));
+
+    test_name = "double-bit error through ECC_INJECT in a beat passed on";
+    node = 14;
+    for (int n = 0; n < NODES; n++) previous[n] = uncorrected_count[n];
+    inject_forwarded(node, 1'b1, 0);
+    check_nodes('1, ST_ECC, 1'b0);
+    for (int n = 0; n < NODES; n++)
+      check(uncorrected_count[n] - previous[n] == (n == node ? 1 : 0),
+            $sformatf("node %0d counted %0d uncorrectable errors", n, uncorrected_count[n] - previous[n]));
+    run(1024, 0, 0, 100);
+  endtask
+
+  // A single flip in a beat stored poisoned: the input beat arrives poisoned from
+  // the DMA and ECC_INJECT flips its word as it is written. The poison must
+  // survive the read, and the flip counts as a new error at that node only.
+  task automatic test_inject_poisoned();
+    int node;
+    int begin_cycle;
+    int previous [NODES];
+    node = 9;
+    test_name = "single-bit error through ECC_INJECT in a poisoned beat";
+    for (int n = 0; n < NODES; n++) previous[n] = uncorrected_count[n];
+    poison_beat[node] = 50;
+    post_all(1024, 1, 0, 0);
+    tx_hold[node][0] = 1'b1;
+    begin_cycle = cycle;
+    while (!poison_window[node] && cycle - begin_cycle < 20000) @(negedge clk);
+    check(poison_window[node], "the poisoned beat was written for the error");
+    ecc_double[node]  = 1'b0;
+    ecc_request[node] = 1'b1;
+    repeat (2) @(negedge clk);
+    check(!ecc_request[node], "the injection was taken");
+    repeat (40) @(negedge clk);
+    tx_hold[node][0] = 1'b0;
+    wait_done('1, 20000);
+    poison_beat[node] = -1;
+    check_nodes('1, ST_ECC, 1'b0);
+    for (int n = 0; n < NODES; n++)
+      check(uncorrected_count[n] - previous[n] == (n == node ? 1 : 0),
+            $sformatf("node %0d counted %0d uncorrectable errors", n, uncorrected_count[n] - previous[n]));
+    run(1024, 1, 0, 100);
+  endtask
+
   task automatic finish();
     $display("%0d passed, %0d failed", passed, failed);
     rd_engine_tb_exit(failed == 0 && passed > 0 ? 0 : 1);
@@ -1131,6 +1215,8 @@ module rd_engine_tb;
     test_back_to_back();
     test_cut_frame();
     test_inject_register();
+    test_inject_forwarded();
+    test_inject_poisoned();
 
     $display("%0d cycles", cycle - begin_cycle);
     finish();

@@ -1187,45 +1187,64 @@ module ring_slice_tb;
     {rx_stall, read_stall, lane_stall} = {saved[0], saved[1], saved[2]};
   endtask
 
-  // SECDED code on its own: every single flip corrected, every double flip flagged
+  // SECDED code on its own: every single flip corrected, every double flip flagged,
+  // and a poisoned word still uncorrectable after any single flip
 
   logic [63:0] code_data;
+  logic        code_poison;
   logic [71:0] code_word;
   logic [71:0] code_damaged;
   logic [63:0] code_out;
   logic        code_single;
   logic        code_double;
+  logic        code_stored;
 
   secded72 u_code (
     .enc_data  (code_data),
+    .enc_poison(code_poison),
     .enc_code  (code_word),
     .dec_code  (code_damaged),
     .dec_data  (code_out),
     .dec_single(code_single),
-    .dec_double(code_double)
+    .dec_double(code_double),
+    .dec_stored(code_stored)
   );
 
   task automatic run_secded();
     int bad = 0;
+    int poison_bad = 0;
     test_name = "secded72";
     for (int trial = 0; trial < 6; trial++) begin
       code_data = trial == 0 ? 64'd0 : trial == 1 ? '1 : {$urandom, $urandom};
+      code_poison = 1'b0;
       #1;
       code_damaged = code_word;
       #1;
-      if (code_out != code_data || code_single || code_double) bad++;
+      if (code_out != code_data || code_single || code_double || code_stored) bad++;
       for (int a = 0; a < 72; a++) begin
         code_damaged = code_word ^ (72'd1 << a);
         #1;
-        if (code_out != code_data || !code_single || code_double) bad++;
+        if (code_out != code_data || !code_single || code_double || code_stored) bad++;
         for (int b = a + 1; b < 72; b++) begin
           code_damaged = code_word ^ (72'd1 << a) ^ (72'd1 << b);
           #1;
-          if (!code_double || code_single) bad++;
+          if (!code_double || code_single || code_stored) bad++;
         end
+      end
+
+      code_poison = 1'b1;
+      #1;
+      code_damaged = code_word;
+      #1;
+      if (code_out != code_data || !code_double || code_single || !code_stored) poison_bad++;
+      for (int a = 0; a < 72; a++) begin
+        code_damaged = code_word ^ (72'd1 << a);
+        #1;
+        if (!code_double || code_single || code_stored) poison_bad++;
       end
     end
     check(bad == 0, $sformatf("%0d SECDED cases wrong", bad));
+    check(poison_bad == 0, $sformatf("%0d poisoned words read wrong", poison_bad));
   endtask
 
   // Cases
