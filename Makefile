@@ -14,4 +14,4 @@ clean:
 
 # The longest builds go first, so that make -j starts them before the short checks
 .PHONY: slow-builds
-slow-builds: $(FLOW_NETLIST) $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-mixed/Vsystem_tb
+slow-builds: $(FLOW_NETLIST) $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-$(SYSTEM_CI_MODEL)/Vsystem_tb

@@ -3,7 +3,7 @@ SYSTEM_DIR := tests/system
 SYSTEM_WORK ?= $(BUILD)/system
 SYSTEM_DUT ?= top
 SYSTEM_SEED ?= 1
-SYSTEM_JOBS ?= 6
+SYSTEM_JOBS ?= 12
 SYSTEM_THREADS ?= 1
 # extra defines for a model, for instance +define+AR_TRACE_EDGES
 SYSTEM_DEFINES ?=
@@ -27,7 +27,7 @@ SYSTEM_DUT_DEFINES :=
 endif
 
 SYSTEM_TB_SOURCES := $(SYSTEM_DIR)/system_pkg.sv $(SYSTEM_DIR)/oscillator.sv $(SYSTEM_DIR)/cable.sv \
-  $(SYSTEM_DIR)/accelerator.sv $(SYSTEM_DIR)/system_tb.sv
+  $(SYSTEM_DIR)/accelerator.sv $(SYSTEM_DIR)/node_top.sv $(SYSTEM_DIR)/system_tb.sv
 SYSTEM_TB_HEADERS := $(wildcard $(SYSTEM_DIR)/*.svh)
 SYSTEM_TB_CC := $(SYSTEM_DIR)/system_tb.cc
 
@@ -62,21 +62,29 @@ $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(1)-$(2)/Vsystem_tb: $(CELLS_SIM_SOURCES) $(SYSTEM
 endef
 $(foreach nodes,2 16,$(foreach mode,bit word,$(eval $(call system_model,$(nodes),$(mode)))))
 
+# Every oscillator and PLL edge goes out on a shared grid, so that the nodes share
+# time steps. 0 keeps exact picoseconds.
+SYSTEM_GRID_PS ?= 500
+SYSTEM_GRID = +clock_grid_ps=$(SYSTEM_GRID_PS) +ehxplll_grid_ps=$(SYSTEM_GRID_PS)
+
 # A run passes only when the model exits with 0 and its last line reads "N passed, 0 failed"
 # with N above zero. A hang is stopped by the time limit and fails.
 system_run = mkdir -p $(SYSTEM_LOGS) && \
   timeout $(3) $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(1)/Vsystem_tb +seed=$(SYSTEM_SEED) \
-    +verilator+seed+$(SYSTEM_SEED) +verilator+rand+reset+2 $(4) > $(SYSTEM_LOGS)/$(2).log 2>&1; \
+    +verilator+seed+$(SYSTEM_SEED) +verilator+rand+reset+2 $(SYSTEM_GRID) $(4) > $(SYSTEM_LOGS)/$(2).log 2>&1; \
   status=$$?; tail -1 $(SYSTEM_LOGS)/$(2).log; \
   if [ $$status -ne 0 ] || ! tail -1 $(SYSTEM_LOGS)/$(2).log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'; then \
     echo "$(2): failed (exit $$status), see $(SYSTEM_LOGS)/$(2).log"; exit 1; fi
 
 # CI: short collectives with stalls, bit errors and drifting clocks, one wave
 # per operation, and each domain reset alone, as parallel runs of one model.
-# Every part ends with its own verdict line and the target adds them up.
+# Every part ends with its own verdict line and the target adds them up. CI
+# builds only the mixed model, which runs these parts in word mode and the
+# bit-cable part with +bit_nodes.
 SYSTEM_SHORT_ARGS := +test=short_collectives +stall_percent=10 +error_interval_ns=20000 +timeout_us=400
 SYSTEM_SHORT_PARTS := sum max min host core transmit_left transmit_right receive receive_left always_on board
 SYSTEM_SHORT_TIMEOUT ?= 7200
+SYSTEM_CI_MODEL := $(if $(filter stub,$(SYSTEM_DUT)),word,mixed)
 system_part_args = $(if $(filter sum,$(1)),+ops=1,$(if $(filter max,$(1)),+ops=2,$(if $(filter min,$(1)),+ops=4,+reset=$(1))))
 
 # The receive parts simulate twice as long as the others, because the rings
@@ -95,10 +103,10 @@ full: test-system-full
 
 test-system: test_short_collectives
 
-$(SYSTEM_LOGS)/short-%.log: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb system-force
+$(SYSTEM_LOGS)/short-%.log: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-$(SYSTEM_CI_MODEL)/Vsystem_tb system-force
 	@mkdir -p $(@D)
 	-timeout $(SYSTEM_SHORT_TIMEOUT) $< +seed=$(SYSTEM_SEED) +verilator+seed+$(SYSTEM_SEED) \
-	  +verilator+rand+reset+2 $(SYSTEM_SHORT_ARGS) $(call system_part_args,$*) \
+	  +verilator+rand+reset+2 $(SYSTEM_GRID) $(SYSTEM_SHORT_ARGS) $(call system_part_args,$*) \
 	  $(call system_part_clocks,$*) > $@ 2>&1
 
 test_short_collectives: $(foreach part,$(SYSTEM_SHORT_PARTS),$(SYSTEM_LOGS)/short-$(part).log)
@@ -158,9 +166,11 @@ test_late_post: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
 test_completion_order: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
 	@$(call system_run,16-word,$@,7200,+test=completion_order +stall_percent=10 +timeout_us=600)
 
-# Bit cable in CI: word mode everywhere except nodes 0 and 1, whose links run bit
-# by bit (link 0 between them at both ends, their other six links at their own
-# receiver), so training, DELAYF setting, word lock and deskew run on the real top.
+# Word model whose nodes 0 and 1 have a second engine with bit-mode links. With
+# +bit_nodes those run link 0 between them bit by bit at both ends and their other
+# six links at their own receiver, so training, DELAYF setting, word lock and
+# deskew run on the real top. The idle engines cost about half again in run time,
+# so the full-length runs keep the plain word model.
 $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-mixed/Vsystem_tb: $(CELLS_SIM_SOURCES) $(SYSTEM_DUT_SOURCES) \
     $(SYSTEM_TB_SOURCES) $(SYSTEM_TB_HEADERS) $(SYSTEM_TB_CC) $(BUILD)/ref/libar_ref.a mk/system.mk
 	@mkdir -p $(@D)
@@ -172,4 +182,4 @@ $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-mixed/Vsystem_tb: $(CELLS_SIM_SOURCES) $(SYSTEM_
 test: test_bit_cable
 
 test_bit_cable: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-mixed/Vsystem_tb
-	@$(call system_run,16-mixed,$@,3600,+test=bit_cable +timeout_us=120)
+	@$(call system_run,16-mixed,$@,3600,+test=bit_cable +bit_nodes +timeout_us=120)

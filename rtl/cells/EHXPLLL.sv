@@ -8,6 +8,11 @@
 // their final frequency and phase two reference edges after reset, and LOCK follows after
 // a fixed number of phase detector cycles. Dynamic phase shift and the CLKFB pin are not
 // modelled.
+//
+// With GRID_PS above 1 every output edge is rounded to a multiple of GRID_PS, so that a
+// large simulation whose oscillators use the same grid shares time steps between its
+// PLLs. The edges stay anchored to the latest phase detector edge, so the rounding is a
+// jitter of at most half a grid step and the mean frequency is unchanged.
 
 // Power-up values stand for the state after configuration.
 // verilator lint_off PROCASSINIT
@@ -50,7 +55,8 @@ module EHXPLLL #(
   parameter PLLRST_ENA = "DISABLED",
   parameter INTFB_WAKE = "DISABLED",
   // verilator lint_on UNUSEDPARAM
-  parameter int LOCK_CYCLES = 64
+  parameter int LOCK_CYCLES = 64,
+  parameter int GRID_PS = 0
 ) (
   input  CLKI,
   input  CLKFB,
@@ -122,11 +128,13 @@ module EHXPLLL #(
   logic lock = 1'b0;
   logic running = 1'b0;
   int   lock_cycles = LOCK_CYCLES;
+  int   grid_ps = GRID_PS;
+  logic clock [OUTPUTS];
 
-  assign CLKOP = output_divider[0].clock;
-  assign CLKOS = output_divider[1].clock;
-  assign CLKOS2 = output_divider[2].clock;
-  assign CLKOS3 = output_divider[3].clock;
+  assign CLKOP = clock[0];
+  assign CLKOS = clock[1];
+  assign CLKOS2 = clock[2];
+  assign CLKOS3 = clock[3];
   assign LOCK = lock;
   assign INTLOCK = lock;
   assign REFCLK = CLKI;
@@ -147,6 +155,7 @@ module EHXPLLL #(
     ps_per_unit = 1.0 / 1ps;
     if (FEEDBACK < 0) $fatal(1, "%m: FEEDBK_PATH \"%s\" is not modelled", FEEDBK_PATH);
     void'($value$plusargs("ehxplll_lock_cycles=%d", lock_cycles));
+    void'($value$plusargs("ehxplll_grid_ps=%d", grid_ps));
   end
 
   // Bookkeeping in real time is done with blocking assignments on purpose.
@@ -194,41 +203,61 @@ module EHXPLLL #(
     return pfd_last_ps + (position - pfd_position) * vco_ps;
   endfunction
 
-  // The next rising position is worked out afresh for every cycle from the latest
-  // estimate, so a reset or a lost reference never leaves a divider out of step. The
-  // quarter VCO cycle of slack absorbs the rounding of edge times.
-  function automatic real next_rise(input int index, input real now_ps);
-    real position;
-    position = pfd_position + (now_ps - pfd_last_ps) / vco_ps - 0.25;
-    return phase(index) + divide(index) * $ceil((position - phase(index)) / divide(index));
+  // The next edge is worked out afresh after every edge from the latest estimate, so a
+  // reset or a lost reference never leaves a divider out of step. The quarter VCO cycle
+  // of slack absorbs the rounding of edge times. Output k has an edge at every half
+  // divider from its phase, rising at even counts.
+  function automatic real next_edge(input int index, input real position);
+    real half;
+    half = divide(index) / 2.0;
+    return phase(index) + half * ($floor((position - phase(index)) / half) + 1.0);
   endfunction
 
+  function automatic logic rising_at(input int index, input real position);
+    longint count;
+    count = longint'((position - phase(index)) / (divide(index) / 2.0));
+    return count % 2 == 0;
+  endfunction
+
+  function automatic real on_grid(input real time_ps);
+    return grid_ps > 1 ? grid_ps * $floor(time_ps / grid_ps + 0.5) : time_ps;
+  endfunction
+
+  // One process places the edges of every output, so outputs whose edges share a VCO
+  // position change in the same time step, on the grid as well.
   // A wait can round to zero at the simulation precision.
   // verilator lint_off ZERODLY
-  for (genvar k = 0; k < OUTPUTS; k++) begin : output_divider
-    logic clock = 1'b0;
-    if (ENABLED[k]) begin : active
-      initial begin
-        real rise;
-        real wait_ps;
-        forever begin
-          clock = 1'b0;
-          wait (running);
-          while (running) begin
-            if (reference_lost($realtime * ps_per_unit)) begin
-              running = 1'b0;
-              lock = 1'b0;
-              pfd_count = 0;
-            end else begin
-              rise = next_rise(k, $realtime * ps_per_unit);
-              wait_ps = position_time_ps(rise) - $realtime * ps_per_unit;
-              if (wait_ps > 0.0) #(wait_ps * 1ps);
-              if (running) clock = 1'b1;
-              wait_ps = position_time_ps(rise + divide(k) / 2.0) - $realtime * ps_per_unit;
-              if (wait_ps > 0.0) #(wait_ps * 1ps);
-              clock = 1'b0;
+  initial begin
+    real now_position;
+    real last_position;
+    real next_position;
+    real edges [OUTPUTS];
+    real wait_ps;
+    for (int k = 0; k < OUTPUTS; k++) clock[k] = 1'b0;
+    forever begin
+      for (int k = 0; k < OUTPUTS; k++) clock[k] = 1'b0;
+      wait (running);
+      last_position = -1.0e12;
+      while (running) begin
+        if (reference_lost($realtime * ps_per_unit)) begin
+          running = 1'b0;
+          lock = 1'b0;
+          pfd_count = 0;
+        end else begin
+          now_position = pfd_position + ($realtime * ps_per_unit - pfd_last_ps) / vco_ps - 0.25;
+          if (now_position < last_position) now_position = last_position;
+          next_position = 1.0e12;
+          for (int k = 0; k < OUTPUTS; k++)
+            if (ENABLED[k]) begin
+              edges[k] = next_edge(k, now_position);
+              if (edges[k] < next_position) next_position = edges[k];
             end
-          end
+          wait_ps = on_grid(position_time_ps(next_position)) - $realtime * ps_per_unit;
+          if (wait_ps > 0.0) #(wait_ps * 1ps);
+          if (running)
+            for (int k = 0; k < OUTPUTS; k++)
+              if (ENABLED[k] && edges[k] == next_position) clock[k] = rising_at(k, next_position);
+          last_position = next_position;
         end
       end
     end

@@ -178,10 +178,11 @@ module accelerator (
     hp_rx_ctl = high_start;
   end
 
-  // Random pause of the engine's output, at most max_pause_ns at a time
+  // Random pause of the engine's output, at most max_pause_ns at a time. The
+  // changes fall on whole nanoseconds, which the clock grid shares.
   initial begin
     hp_tx_pause = 1'b0;
-    #1;
+    #1000;
     forever begin
       if (stall_percent == 0) #(1_000_000);
       else begin

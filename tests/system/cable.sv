@@ -6,19 +6,23 @@
 // the cable delivers it WORD_EXTRA_PS after the clock pair's delay, which is
 // where the IDDRX2F would present it. A bit error inverts one lane for one bit
 // time, or one bit of the word for one word time, at the receiving end. A
-// pulled cable holds every pair low.
+// pulled cable holds every pair low. A cable that is not active draws no bit
+// errors, so that the random draws of the cable in use stay the same.
 //
-// The clock pair and the word are delivered on the sender's own clock edges.
-// Both delays are whole numbers of half edge-clock periods (10 ns is five,
-// 40 ns twenty), so a change falls due within a picosecond or two of a later
-// edge of the sender, and handing it over on that edge saves the simulator a
-// time step of its own for every edge at every receiver.
+// In word mode the clock pair and the word are delivered on the sender's own
+// clock edges. Both delays are whole numbers of half edge-clock periods (10 ns
+// is five, 40 ns twenty), so a change falls due within a picosecond or two of
+// a later edge of the sender, or within a grid step when the clocks run on a
+// grid. Handing it over on that edge keeps the word in the time step of the
+// receive clock edge it belongs to. In bit mode the clock pair keeps its exact
+// delay like the lanes, because the receiver's sampling point depends on it.
 module cable #(
   parameter bit     WORD_MODE     = 1'b0,
   parameter real    WORD_EXTRA_PS = 30000.0,
   parameter longint SNAP_PS       = 20
 ) (
   input  int          index,
+  input  logic        active,
   input  logic        tx_clk,
   input  logic [3:0]  tx_data,
   input  logic [15:0] tx_word,
@@ -45,7 +49,7 @@ module cable #(
     ready = 1'b1;
   end
 
-  cable_pair #(.WIDTH(1), .SNAP_PS(SNAP_PS)) u_clock (
+  cable_pair #(.WIDTH(1), .SNAP_PS(WORD_MODE ? SNAP_PS : 0)) u_clock (
     .ready, .delay_ps(delay_ps[0]), .strobe(tx_clk), .a(tx_clk), .z(clock_far)
   );
 
@@ -74,7 +78,7 @@ module cable #(
     int bit_index;
     #1;
     forever begin
-      if (cable_error_interval_ns[index] <= 0.0) #(1_000_000);
+      if (cable_error_interval_ns[index] <= 0.0 || !active) #(1_000_000);
       else begin
         gap_ps = longint'(2.0 * cable_error_interval_ns[index] * 1000.0
                           * real'(random_range(STREAM_CABLE + index, 1, 1000)) / 1000.0);
@@ -100,8 +104,8 @@ endmodule
 
 // Transport delay: every change is queued with its due time, so none is lost
 // however close the changes come. With SNAP_PS above zero a change is handed
-// over on the first strobe edge later than SNAP_PS before its due time, which
-// in steady running is a few picoseconds away. Once the strobe has been quiet
+// over on the first strobe edge later than SNAP_PS plus one clock grid step
+// before its due time, which in steady running is the edge nearest to it. Once the strobe has been quiet
 // for STOPPED_PS the pair checks every FLUSH_PS and falls back to exact due
 // times, at most FLUSH_PS late, so the last edges of a clock that stops still
 // arrive.
@@ -117,6 +121,8 @@ module cable_pair #(
   input  logic [WIDTH-1:0] a,
   output logic [WIDTH-1:0] z
 );
+
+  import system_pkg::*;
 
   longint           due_ps [$];
   logic [WIDTH-1:0] due_value [$];
@@ -157,7 +163,7 @@ module cable_pair #(
       if (strobe != strobe_level) begin
         strobe_level = strobe;
         strobe_ps = $time;
-        while (pending > 0 && due_ps[0] <= $time + SNAP_PS) release_head();
+        while (pending > 0 && due_ps[0] <= $time + SNAP_PS + longint'(clock_grid_ps)) release_head();
       end
       if (a != queued) begin
         queued = a;

@@ -1,10 +1,12 @@
 // Crystal oscillator with its own frequency offset and slow wander
 //
-// Edge times are kept in real picoseconds and each wait is rounded to the 1 ps
-// time unit, so a 4 ps period error (100 ppm at 25 MHz) accumulates instead of
-// vanishing in the rounding. clk_90 is the same clock a quarter period later.
-// The reference (kind 0) leaves clk_90 low, because nothing uses it and its
-// edges would only add time steps.
+// Edge times are kept in real picoseconds, so a 4 ps period error (100 ppm at
+// 25 MHz) accumulates instead of vanishing in the rounding. Each edge then goes
+// out at that time rounded to clock_grid_ps, which shares time steps between
+// the nodes at the price of a bounded jitter and leaves the long-run frequency
+// exact. clk_90 is the same clock a quarter period later. The reference
+// (kind 0) leaves clk_90 low, because nothing uses it and its edges would only
+// add time steps.
 module oscillator #(
   parameter real PERIOD_PS = 40000.0
 ) (
@@ -29,8 +31,10 @@ module oscillator #(
   endfunction
 
   task automatic step(input real quarter_ps);
+    longint due_ps;
     edge_ps = edge_ps + quarter_ps;
-    #(longint'(edge_ps) - $time);
+    due_ps = longint'(on_grid(edge_ps));
+    if (due_ps > $time) #(due_ps - $time);
   endtask
 
   initial begin
@@ -42,7 +46,7 @@ module oscillator #(
     #1;
     edge_ps = 2.0;
     if (!osc_same_phase) edge_ps += real'(random_range(STREAM_OSC + 2 * index + kind, 0, int'(PERIOD_PS)));
-    #(longint'(edge_ps) - $time);
+    step(0.0);
 
     forever begin
       quarter_ps = PERIOD_PS / (1.0 + offset_ppm(edge_ps) * 1.0e-6) / 4.0;

@@ -87,6 +87,7 @@ package system_pkg;
   real osc_wander_ppm [2][MAX_NODES];
   real osc_wander_us = 200.0;
   bit  osc_same_phase = 1'b0;
+  real clock_grid_ps = 0.0;
   bit  ref_right_cut [MAX_NODES];
   bit  ref_left_cut [MAX_NODES];
   bit  host_clock_cut [MAX_NODES];
@@ -108,6 +109,11 @@ package system_pkg;
   int  mem_latency_min_ns = 200;
   int  mem_latency_max_ns = 1000;
   int  rx_pause_reaction [MAX_NODES];
+
+  // Grid of the oscillators' edge times, 0 for exact picoseconds
+  function automatic real on_grid(input real time_ps);
+    return clock_grid_ps > 1.0 ? clock_grid_ps * $floor(time_ps / clock_grid_ps + 0.5) : time_ps;
+  endfunction
 
   // Results
   int passed = 0;

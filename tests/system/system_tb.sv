@@ -5,8 +5,10 @@ module system_tb;
 
   parameter int NODES = 16;
   parameter bit WORD_MODE = 1'b0;
-  // With word mode, nodes below BIT_NODES still run their links bit by bit
+  // With word mode, nodes below BIT_NODES get a second engine whose links run
+  // bit by bit, used in runs with +bit_nodes
   parameter int BIT_NODES = 0;
+  bit bit_nodes_on = 1'b0;
 
   // Per node
   logic        ref_clk [NODES];
@@ -50,7 +52,16 @@ module system_tb;
       .hp_tx_pause(hp_tx_pause[n]), .hp_reset_n(hp_reset_n[n])
     );
 
-    euporie_ar_top #(.WORD_MODE(WORD_MODE && n >= BIT_NODES)) u_top (
+    // Link hooks of the engine
+    logic [3:0]  link_clk_tx;
+    logic [3:0]  link_eclk_tx;
+    logic [3:0]  link_rst_tx_n;
+    logic [3:0]  link_tx_open;
+    logic [15:0] link_tx_word [4];
+    logic [15:0] link_line_tx [4];
+
+    node_top #(.WORD_MODE(WORD_MODE), .DUAL(WORD_MODE && n < BIT_NODES)) u_node (
+      .use_bits(bit_nodes_on),
       .ref_clk_l(ref_clk[n] && !ref_left_cut[n]), .ref_clk_r(ref_clk[n] && !ref_right_cut[n]),
       .board_reset_n(!board_reset[n]), .node_id(4'(n)),
       .hp_rx_clk(hp_rx_clk[n]), .hp_rx_data(hp_rx_data[n]), .hp_rx_ctl(hp_rx_ctl[n]),
@@ -58,48 +69,87 @@ module system_tb;
       .hp_rx_pause(hp_rx_pause[n]), .hp_tx_pause(hp_tx_pause[n]), .hp_reset_n(hp_reset_n[n]),
       .lnk_tx_clk(lnk_tx_clk[n]), .lnk_tx_data(lnk_tx_data[n]),
       .lnk_rx_clk(lnk_rx_clk[n]), .lnk_rx_data(lnk_rx_data[n]),
-      .cable_tx_word(cable_tx_word[n]), .cable_rx_word(cable_rx_word[n])
+      .cable_tx_word(cable_tx_word[n]), .cable_rx_word(cable_rx_word[n]),
+      .link_clk_tx, .link_eclk_tx, .link_rst_tx_n, .link_tx_open, .link_tx_word, .link_line_tx
     );
 
     for (genvar d = 0; d < 4; d++) begin : g_link
       localparam int PEER = n ^ (1 << d);
 
-      localparam bit FROM_BITS = !WORD_MODE || n < BIT_NODES;
-      localparam bit TO_BITS = !WORD_MODE || PEER < BIT_NODES;
+      // Which modes each end can take, and which it takes in this run
+      localparam bit MAY_FROM_BITS = !WORD_MODE || n < BIT_NODES;
+      localparam bit MAY_TO_BITS = !WORD_MODE || PEER < BIT_NODES;
+      wire from_bits = MAY_FROM_BITS && (!WORD_MODE || bit_nodes_on);
+      wire to_bits = MAY_TO_BITS && (!WORD_MODE || bit_nodes_on);
 
       if (PEER < NODES) begin : g_cable
+        logic [3:0]  lanes_converted;
+        logic [15:0] word_converted;
         logic [3:0]  lanes;
         logic [15:0] word;
 
         // A cable takes the mode of its receiver. Between modes the sender's
         // line word is loaded into transmit cells here, or registered as the
         // word-mode PHY registers it.
-        if (FROM_BITS == TO_BITS) begin : g_same
-          assign lanes = lnk_tx_data[n][4*d +: 4];
-          assign word = cable_tx_word[n][16*d +: 16];
 `ifndef AR_SYSTEM_STUB
-        end else if (TO_BITS) begin : g_to_bits
-          assign word = '0;
+        if (WORD_MODE && MAY_TO_BITS) begin : g_to_bits
+          wire active = to_bits && !from_bits;
           for (genvar l = 0; l < 4; l++) begin : g_lane
             ODDRX2F u_out (
-              .SCLK(u_top.g_link[d].clk_tx), .ECLK(u_top.g_link[d].eclk_tx), .RST(!u_top.g_link[d].rst_tx_n),
-              .D0(u_top.g_link[d].u_phy.line_tx[4*l]), .D1(u_top.g_link[d].u_phy.line_tx[4*l+1]),
-              .D2(u_top.g_link[d].u_phy.line_tx[4*l+2]), .D3(u_top.g_link[d].u_phy.line_tx[4*l+3]),
-              .Q(lanes[l])
+              .SCLK(link_clk_tx[d] && active), .ECLK(link_eclk_tx[d] && active), .RST(!link_rst_tx_n[d]),
+              .D0(link_line_tx[d][4*l]), .D1(link_line_tx[d][4*l+1]),
+              .D2(link_line_tx[d][4*l+2]), .D3(link_line_tx[d][4*l+3]),
+              .Q(lanes_converted[l])
             );
           end
-        end else begin : g_to_words
-          assign lanes = '0;
-          always @(posedge u_top.g_link[d].clk_tx or negedge u_top.g_link[d].rst_tx_n)
-            if (!u_top.g_link[d].rst_tx_n) word <= '0;
-            else                           word <= u_top.g_link[d].u_phy.line_tx;
-`endif
+        end else begin : g_no_to_bits
+          assign lanes_converted = '0;
         end
 
-        cable #(.WORD_MODE(!TO_BITS)) u_cable (
-          .index(4 * n + d), .tx_clk(lnk_tx_clk[n][d]), .tx_data(lanes), .tx_word(word),
-          .rx_clk(far_clk[4 * n + d]), .rx_data(far_data[4 * n + d]), .rx_word(far_word[4 * n + d])
-        );
+        if (WORD_MODE && MAY_FROM_BITS) begin : g_to_words
+          always @(posedge link_clk_tx[d] or negedge link_rst_tx_n[d])
+            if (!link_rst_tx_n[d]) word_converted <= '0;
+            else                   word_converted <= link_line_tx[d];
+        end else begin : g_no_to_words
+          assign word_converted = '0;
+        end
+`else
+        assign lanes_converted = '0;
+        assign word_converted = '0;
+`endif
+
+        assign lanes = from_bits ? lnk_tx_data[n][4*d +: 4] : lanes_converted;
+        assign word = from_bits ? word_converted : cable_tx_word[n][16*d +: 16];
+
+        // With both modes possible at the receiver, both cables are built and
+        // the one not in use sees no clock and draws no bit errors.
+        logic        word_clk, bits_clk;
+        logic [3:0]  bits_data;
+        logic [15:0] word_data;
+
+        if (WORD_MODE) begin : g_word_cable
+          cable #(.WORD_MODE(1'b1)) u_cable (
+            .index(4 * n + d), .active(!to_bits), .tx_clk(lnk_tx_clk[n][d] && !to_bits), .tx_data(4'b0),
+            .tx_word(word), .rx_clk(word_clk), .rx_data(), .rx_word(word_data)
+          );
+        end else begin : g_no_word_cable
+          assign word_clk = 1'b0;
+          assign word_data = '0;
+        end
+
+        if (MAY_TO_BITS) begin : g_bit_cable
+          cable #(.WORD_MODE(1'b0)) u_cable (
+            .index(4 * n + d), .active(to_bits), .tx_clk(lnk_tx_clk[n][d] && to_bits), .tx_data(lanes),
+            .tx_word(16'b0), .rx_clk(bits_clk), .rx_data(bits_data), .rx_word()
+          );
+        end else begin : g_no_bit_cable
+          assign bits_clk = 1'b0;
+          assign bits_data = '0;
+        end
+
+        assign far_clk[4 * n + d] = to_bits ? bits_clk : word_clk;
+        assign far_data[4 * n + d] = to_bits ? bits_data : 4'b0;
+        assign far_word[4 * n + d] = to_bits ? 16'b0 : word_data;
 
         assign lnk_rx_clk[n][d] = far_clk[4 * PEER + d];
         assign lnk_rx_data[n][4*d +: 4] = far_data[4 * PEER + d];
@@ -119,10 +169,10 @@ module system_tb;
       int     header_words = 0;
       longint header_value = 0;
 
-      always @(posedge u_top.g_link[d].clk_tx) if (frame_watch) begin
+      always @(posedge link_clk_tx[d]) if (frame_watch) begin
         logic [15:0] word;
-        word = u_top.g_link[d].tx_word;
-        if (!u_top.g_link[d].tx_open) begin
+        word = link_tx_word[d];
+        if (!link_tx_open[d]) begin
           words_left = 0;
           header_words = 0;
         end else if (header_words > 0) begin
@@ -141,6 +191,12 @@ module system_tb;
     end
 `endif
 
+    // Clock edges for the frequency fit
+    always @(posedge ref_clk[n]) clock_edge(n, CLOCK_REFERENCE);
+    always @(posedge lnk_tx_clk[n][0]) clock_edge(n, CLOCK_LINK);
+    always @(posedge acc_clk[n]) clock_edge(n, CLOCK_ACCELERATOR);
+    always @(posedge hp_tx_clk[n]) clock_edge(n, CLOCK_HOST);
+
     // Every control output must be known once the board reset has ended
     always @(posedge ref_clk[n])
       if (!board_reset[n] && up_time_ps != 0 && $time > up_time_ps
@@ -157,10 +213,110 @@ module system_tb;
   real    ppm_spread = 40.0;
   real    wander_ppm = 10.0;
 
+  // Long-run frequency of four clocks of every node: the reference, link 0's
+  // forwarded clock from the left PLL, the accelerator's clock and the host
+  // port's forwarded clock from the host PLL. Each is a least-squares line
+  // through its rising edges over the longest stretch without a missing edge,
+  // which sees through the jitter of the clock grid.
+  localparam int CLOCK_REFERENCE = 0;
+  localparam int CLOCK_LINK = 1;
+  localparam int CLOCK_ACCELERATOR = 2;
+  localparam int CLOCK_HOST = 3;
+  localparam int FIT_CLOCKS = 4;
+  localparam real FIT_PERIOD_PS [FIT_CLOCKS] = '{40000.0, 4000.0, 10000.0, 10000.0};
+  localparam real FIT_MIN_US = 20.0;
+
+  typedef struct {
+    real first_ps;
+    real last_ps;
+    real count;
+    real sum_x;
+    real sum_t;
+    real sum_xx;
+    real sum_xt;
+  } clock_fit_t;
+
+  clock_fit_t fit_now [NODES][FIT_CLOCKS];
+  clock_fit_t fit_best [NODES][FIT_CLOCKS];
+
+  function automatic void clock_edge(input int node, input int clock);
+    clock_fit_t f;
+    real t, x;
+    t = real'($time);
+    f = fit_now[node][clock];
+    if (up_time_ps == 0 || t < real'(up_time_ps)) return;
+
+    // A gap ends the stretch, and the longer of the two is kept
+    if (f.count > 0.0 && t - f.last_ps > 1.5 * FIT_PERIOD_PS[clock]) begin
+      if (f.last_ps - f.first_ps > fit_best[node][clock].last_ps - fit_best[node][clock].first_ps)
+        fit_best[node][clock] = f;
+      f.count = 0.0;
+    end
+    if (f.count == 0.0) begin
+      f.first_ps = t;
+      f.sum_x = 0.0;
+      f.sum_t = 0.0;
+      f.sum_xx = 0.0;
+      f.sum_xt = 0.0;
+    end
+    x = f.count;
+    f.sum_x += x;
+    f.sum_t += t - f.first_ps;
+    f.sum_xx += x * x;
+    f.sum_xt += x * (t - f.first_ps);
+    f.count += 1.0;
+    f.last_ps = t;
+    fit_now[node][clock] = f;
+  endfunction
+
+  // The set offset of each node's clocks must show in their fitted frequency,
+  // within the wander and the fit's error. Edges rounded to the grid are off by
+  // at most half a step, which moves the fitted slope by up to 1.5 grid steps
+  // over the stretch, so a short stretch on a coarse grid is judged loosely.
+  task automatic check_clock_offsets();
+    string names [FIT_CLOCKS] = '{"reference", "link transmit", "accelerator", "host transmit"};
+    for (int k = 0; k < FIT_CLOCKS; k++) begin
+      int good, measured;
+      real worst;
+      good = 0;
+      measured = 0;
+      worst = 0.0;
+      for (int n = 0; n < NODES; n++) begin
+        clock_fit_t f;
+        real period, ppm, expected, allowed, span_ps, grid;
+        int osc;
+        f = fit_now[n][k];
+        if (f.last_ps - f.first_ps < fit_best[n][k].last_ps - fit_best[n][k].first_ps) f = fit_best[n][k];
+        span_ps = f.last_ps - f.first_ps;
+        if (span_ps < FIT_MIN_US * 1.0e6) begin
+          $display("system_tb: node %0d %s clock ran only %0.1f us without a gap", n, names[k], span_ps / 1.0e6);
+          continue;
+        end
+        measured++;
+        period = (f.count * f.sum_xt - f.sum_x * f.sum_t) / (f.count * f.sum_xx - f.sum_x * f.sum_x);
+        ppm = (FIT_PERIOD_PS[k] / period - 1.0) * 1.0e6;
+        osc = (k == CLOCK_REFERENCE || k == CLOCK_LINK) ? 0 : 1;
+        expected = osc_ppm[osc][n];
+        grid = clock_grid_ps > 1.0 ? clock_grid_ps : 1.0;
+        allowed = (osc_wander_ppm[osc][n] < 0.0 ? -osc_wander_ppm[osc][n] : osc_wander_ppm[osc][n])
+                  + 0.5 + 1.5 * grid / span_ps * 1.0e6;
+        if (ppm - expected <= allowed && expected - ppm <= allowed) good++;
+        else $display("system_tb: node %0d %s clock at %0.2f ppm, set %0.2f ppm, allowed %0.2f", n, names[k],
+                      ppm, expected, allowed);
+        if ((ppm > expected ? ppm - expected : expected - ppm) > worst)
+          worst = ppm > expected ? ppm - expected : expected - ppm;
+      end
+      check(measured > NODES / 2 && good == measured,
+            $sformatf("clock offsets: %s clocks of %0d of %0d nodes measured run at their set ppm (largest difference %0.2f ppm)",
+                      names[k], good, measured, worst));
+    end
+  endtask
+
   task automatic configure();
     int stall;
     real error_interval_ns;
     real skew_ps;
+    int pll_grid_ps;
     longint plus_seed;
     nodes = NODES;
     plus_seed = 1;
@@ -183,6 +339,13 @@ module system_tb;
     void'($value$plusargs("mem_latency_min_ns=%d", mem_latency_min_ns));
     void'($value$plusargs("mem_latency_max_ns=%d", mem_latency_max_ns));
     osc_same_phase = $test$plusargs("same_phase");
+    bit_nodes_on = $test$plusargs("bit_nodes");
+    if (bit_nodes_on && !(WORD_MODE && BIT_NODES > 0)) error("+bit_nodes on a model without bit-mode nodes");
+    void'($value$plusargs("clock_grid_ps=%f", clock_grid_ps));
+    pll_grid_ps = 0;
+    void'($value$plusargs("ehxplll_grid_ps=%d", pll_grid_ps));
+    if (real'(pll_grid_ps) != clock_grid_ps)
+      error($sformatf("the PLL grid of %0d ps differs from the oscillator grid of %0.0f ps", pll_grid_ps, clock_grid_ps));
 
     // Pairs of references stay within 2 (ppm_spread + wander_ppm) of each other
     for (int n = 0; n < MAX_NODES; n++) begin
@@ -209,8 +372,17 @@ module system_tb;
     end
     bit_error_interval_ns = error_interval_ns;
 
-    $display("system_tb: %0d nodes, word mode %0d, seed %0d, stalls %0d%%, bit errors every %0.0f ns a cable",
-             NODES, WORD_MODE, seed, stall_percent, error_interval_ns);
+    // In a run with bit-mode nodes only the cables between two of them keep
+    // their lane skew. Every skewed lane takes time steps of its own, and the
+    // six cables from word-mode senders would make the run four times longer.
+    if (bit_nodes_on)
+      for (int c = 0; c < CABLES; c++)
+        if (c / 4 >= BIT_NODES || (c / 4 ^ (1 << (c % 4))) >= BIT_NODES)
+          for (int l = 0; l < 4; l++) lane_skew_ps[c][l] = 0.0;
+
+    $display("system_tb: %0d nodes, word mode %0d, %0d nodes bit by bit, seed %0d, stalls %0d%%, bit errors every %0.0f ns a cable, clock grid %0.0f ps",
+             NODES, WORD_MODE, !WORD_MODE ? NODES : bit_nodes_on ? BIT_NODES : 0, seed, stall_percent,
+             error_interval_ns, clock_grid_ps);
     for (int n = 0; n < NODES; n++)
       $display("system_tb: node %0d reference %0.1f ppm (wander %0.1f), host clock %0.1f ppm, pause reaction %0d",
                n, osc_ppm[0][n], osc_wander_ppm[0][n], osc_ppm[1][n], rx_pause_reaction[n]);
@@ -434,6 +606,7 @@ module system_tb;
     for (int n = 0; n < NODES; n++) stub_errors += stub_error_counts[n];
     check(stub_errors == 0, $sformatf("stub tops found %0d faults of the accelerator models", stub_errors));
 `endif
+    check_clock_offsets();
     $display("system_tb: %0.1f us simulated in %0.1f s of wall clock, %0.2f us/s", real'($time) / 1.0e6,
              tb_wall_seconds(), real'($time) / 1.0e6 / tb_wall_seconds());
     $display("%0d passed, %0d failed", passed, failed);
@@ -443,7 +616,7 @@ module system_tb;
 `ifdef AR_SYSTEM_STUB
   int stub_error_counts [NODES];
   for (genvar n = 0; n < NODES; n++) begin : g_stub_errors
-    always @(g_node[n].u_top.errors) stub_error_counts[n] = g_node[n].u_top.errors;
+    always @(g_node[n].u_node.g_single.u_top.errors) stub_error_counts[n] = g_node[n].u_node.g_single.u_top.errors;
   end
 `endif
 
@@ -501,16 +674,23 @@ module system_tb;
   // Bring-up only, then a fixed time of idle links, for the simulation rate
   task automatic idle_run();
     longint idle_us;
+    int crc_errors;
     idle_us = 20;
     void'($value$plusargs("idle_us=%d", idle_us));
     #(idle_us * 1_000_000);
     $display("system_tb: idle for %0d us after bring-up", idle_us);
+    crc_errors = 0;
     for (int n = 0; n < NODES; n++) begin
       longint value;
       int code;
       reg_read(n, REG_NODE, value, code);
       $display("system_tb: node %0d links up %b, rings up %b", n, value[11:8], value[20:16]);
+      for (int d = 0; d < 4; d++) begin
+        reg_read(n, REG_LINK_CRC_ERRORS + 8 * d, value, code);
+        crc_errors += code != 0 ? 1 : int'(value[31:0]);
+      end
     end
+    check(crc_errors == 0, $sformatf("idle: %0d frames failed their CRC on links without bit errors", crc_errors));
   endtask
 
 endmodule

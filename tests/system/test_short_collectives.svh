@@ -296,7 +296,7 @@
     collective_t c;
     longint value;
     int code, crc_errors, bit_nodes;
-    bit_nodes = WORD_MODE ? BIT_NODES : NODES;
+    bit_nodes = !WORD_MODE ? NODES : bit_nodes_on ? BIT_NODES : 0;
     c = collective(1, 0, 0, 'hF, ALG_RD, 0, 256);
     run_collective(c, 100_000_000);
     crc_errors = 0;

@@ -188,3 +188,70 @@ because `test` collects its prerequisites in the order of the files in `mk/`
 and the system testbench comes last. Naming the model and the netlist first
 in the CI command (or in `test`) would start both long poles at once. Not
 measured: a run on a quiet machine with all fifteen processors.
+
+## Clock grid, 2026-12-21
+
+The profile above left two thirds of the time in Verilator's scheduler, and
+the cost of a time step grows with the node count, so the fix is to make the
+sixteen nodes share their time steps. Every oscillator now keeps its exact
+edge times in real picoseconds and puts each edge out at that time rounded to
+a grid of 500 ps (`+clock_grid_ps`). The PLL model rounds its output edges to
+the same grid (`+ehxplll_grid_ps`, a new parameter `GRID_PS` of `EHXPLLL`,
+0 and exact by default). Its edges stay anchored to the latest reference edge
+at the exact divider ratios, so the rounding is a jitter of at most 250 ps
+that does not accumulate, and one process now places the edges of all four
+outputs so that `CLKOP` and `CLKOS` still change in one time step. The make
+targets pass both plusargs from `SYSTEM_GRID_PS` (500).
+
+Two things had to follow. The word-mode cable hands a change over on the
+sender's edge nearest to its due time, and with edges on a grid that edge can
+be a grid step away, so the window is now 20 ps plus one grid step. Without
+that a word and the receive clock edge it belongs to can fall in different
+time steps. A bit-mode cable no longer snaps its forwarded clock at all,
+because the receiver's sampling point is set against the exact lane delays,
+and the exact delay of a clock edge on the grid lands on the grid anyway. The
+accelerator's random pauses of the host port now start on whole nanoseconds.
+
+A 1 ns grid runs another 1.4 to 1.7 times faster but is not used. It moves the
+2.5 ns quarter period of the host clocks to 2 or 3 ns, and, more to the point,
+the due times of a word and of its receive clock edge can then differ by a
+whole grid step from the sender's edges, so the window above no longer picks
+the same edge for both. In bit mode a 1 ns step would shorten one bit time to
+1 ns whenever an edge crosses a grid point.
+
+### Checks
+
+Every run now fits a straight line through the rising edges of four clocks
+of each node (reference, link 0's forwarded clock from the left PLL,
+accelerator clock, host port's forwarded clock from the host PLL) and checks
+that each runs at its set offset within the wander amplitude, 0.5 ppm and 1.5
+grid steps over the stretch fitted. On a two-node stub model with every
+oscillator offset forced to zero (a modified copy of `oscillator.sv`, seed 1,
+60 us idle) the check failed as it should:
+
+    [62300000] FAIL clock offsets: accelerator clocks of 1 of 2 nodes measured run at their set ppm (largest difference 78.90 ppm)
+    [62300000] FAIL clock offsets: host transmit clocks of 1 of 2 nodes measured run at their set ppm (largest difference 78.90 ppm)
+
+The same model with the offsets in place passes all four (largest difference
+8.17 ppm on the reference, wander included). The idle run also reads every
+link's CRC error count, which must stay at zero with no bit errors injected.
+
+### Result on 3b94730 with the grid
+
+`make -k -j12 test-ecc-poison test-rd test-ring test-system test_bit_cable`
+on the working tree of 3b94730 plus the grid change, while one synthesis and
+one `make area` ran beside it (seed 1, 500 ps grid, CI's `16-mixed` model
+only):
+
+| Step | Before (quiet machine, runs above) | With the grid |
+|---|---|---|
+| `16-mixed` model build, `SYSTEM_JOBS=6` | 6.5 min (one of two models) | 17.9 min (cvt 220 s, C++ 840 s, unit builds alongside) |
+| drifting short parts, about 100 us each | 0.16 to 0.17 us/s | 0.29 to 0.32 us/s, 5.0 to 5.6 min |
+| receive parts in phase, 174 us | 0.36 us/s | 0.44 to 0.45 us/s, 6.5 min |
+| `test_bit_cable` with `+bit_nodes`, 75.7 us | not measured alone | 0.17 us/s, 7.5 min |
+
+All eleven short parts passed (307 passed, 0 failed) and the bit-cable run
+passed (8 passed, 0 failed), clock-offset checks included. The whole command
+took 25 min 25 s of wall clock, of which the model build was the long pole, so
+CI's time is now set by compiling the model and not by simulating it. The
+full-length runs have not been made with the grid.
