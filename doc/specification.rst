@@ -1167,7 +1167,13 @@ and 3 swap the send and receive links of rings 0 and 2. Each ring's transmit
 path passes a two-entry skid buffer before the crossbar, because a link MAC's
 ``tx_ready`` is combinational and the MACs sit at the edges of the die. The
 ring's transmitter therefore sees a ready from a flip-flop, and a frame takes
-one more ``clk_core`` cycle to reach the link.
+one more ``clk_core`` cycle to reach the link. When the ring's send link goes
+down, the path throws away the rest of the frame under way, whether the link
+took part of it or its first beat still waits in the skid buffer. The slice
+always completes a frame it has begun, and the link's port has forgotten what
+it took, so passing the rest on would open the next session with a frame whose
+header and CRC cover beats that were never stored. The abort that the edge
+update brings then stops the slice.
 
 .. list-table::
    :header-rows: 1

@@ -36,6 +36,7 @@ rtl/lib/ram_sdp_dc.sv
 rtl/lib/ram_sdp_dc_reg.sv
 rtl/lib/reset_sync.sv
 rtl/lib/skid_buffer.sv
+rtl/top/ring_tx_path.sv
 rtl/lib/sync_2ff.sv
 rtl/link/crc32_d16.sv
 rtl/link/crc32_d64.sv

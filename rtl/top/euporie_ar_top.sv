@@ -208,53 +208,31 @@ module euporie_ar_top
   frame_hdr_t [RINGS-1:0]  ring_rx_hdr;
   logic [RINGS-1:0][63:0]  ring_rx_data;
 
-  // Each ring's frames pass a skid buffer before the crossbar. A link MAC's
-  // tx_ready is combinational and the MACs sit at the die's edges, so without
-  // the register it would run across the die into the ring's transmitter and
-  // bank arbitration in one clk_core cycle.
+  // Each ring's frames pass its transmit path before the crossbar
   logic [RINGS-1:0]        ring_out_valid, ring_out_ready, ring_out_last;
   frame_hdr_t [RINGS-1:0]  ring_out_hdr;
   logic [RINGS-1:0][63:0]  ring_out_data;
 
-  for (genvar r = 0; r < RINGS; r++) begin : g_ring_skid
-    skid_buffer #(.WIDTH($bits(frame_hdr_t) + 65)) u_skid (
-      .clk(clk_core), .rst_n(rst_core_n),
-      .in_valid(ring_tx_valid[r]), .in_ready(ring_tx_ready[r]),
-      .in_data({ring_tx_hdr[r], ring_tx_data[r], ring_tx_last[r]}),
-      .out_valid(ring_out_valid[r]), .out_ready(ring_out_ready[r]),
-      .out_data({ring_out_hdr[r], ring_out_data[r], ring_out_last[r]})
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring_tx
+    ring_tx_path u_path (
+      .clk(clk_core), .rst_n(rst_core_n), .link_up(link_up[ring_tx_link[r]]),
+      .in_valid(ring_tx_valid[r]), .in_ready(ring_tx_ready[r]), .in_hdr(ring_tx_hdr[r]),
+      .in_data(ring_tx_data[r]), .in_last(ring_tx_last[r]),
+      .out_valid(ring_out_valid[r]), .out_ready(ring_out_ready[r]), .out_hdr(ring_out_hdr[r]),
+      .out_data(ring_out_data[r]), .out_last(ring_out_last[r])
     );
   end
 
-  // A ring frame that its link dropped halfway is finished here with its
-  // remaining beats thrown away. The link's port forgot the beats it took, and
-  // the ring slice always completes a frame it has begun, so passing the rest on
-  // would start the next session with a frame whose header and CRC cover beats
-  // that were never stored.
-  logic [RINGS-1:0] ring_begun, ring_drop;
-
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      ring_begun <= '0;
-      ring_drop  <= '0;
-    end else begin
-      for (int r = 0; r < RINGS; r++) begin
-        if (ring_out_valid[r] && ring_out_ready[r]) ring_begun[r] <= !ring_out_last[r];
-        if (ring_out_valid[r] && ring_out_ready[r] && ring_out_last[r]) ring_drop[r] <= 1'b0;
-        else if (ring_begun[r] && !link_up[ring_tx_link[r]])      ring_drop[r] <= 1'b1;
-      end
-    end
-
   always_comb begin
     for (int d = 0; d < LINKS; d++) begin
-      lring_tx_valid[d] = ring_out_valid[link_tx_ring[d]] && !ring_drop[link_tx_ring[d]];
+      lring_tx_valid[d] = ring_out_valid[link_tx_ring[d]];
       lring_tx_hdr[d]   = ring_out_hdr[link_tx_ring[d]];
       lring_tx_data[d]  = ring_out_data[link_tx_ring[d]];
       lring_tx_last[d]  = ring_out_last[link_tx_ring[d]];
       lring_rx_ready[d] = ring_rx_ready[link_rx_ring[d]];
     end
     for (int r = 0; r < RINGS; r++) begin
-      ring_out_ready[r] = ring_drop[r] || lring_tx_ready[ring_tx_link[r]];
+      ring_out_ready[r] = lring_tx_ready[ring_tx_link[r]];
       ring_rx_valid[r] = lring_rx_valid[ring_rx_link[r]];
       ring_rx_hdr[r]   = lring_rx_hdr[ring_rx_link[r]];
       ring_rx_data[r]  = lring_rx_data[ring_rx_link[r]];
@@ -483,9 +461,9 @@ module euporie_ar_top
   always_ff @(posedge clk_core)
     if (rst_core_n && $time > 0)
       for (int r = 0; r < RINGS; r++) begin
-        if (ring_out_valid[r] && ring_out_ready[r] && ring_out_last[r])
+        if (g_ring_tx[r].u_path.skid_valid && g_ring_tx[r].u_path.skid_ready && ring_out_last[r])
           $display("[%0t] ring %0d node %0d: frame sent, step %0d%s", $time, r, node_core, ring_out_hdr[r].step,
-                   ring_drop[r] ? ", dropped" : "");
+                   g_ring_tx[r].u_path.dropping ? ", dropped" : "");
         if (ring_rx_valid[r] && ring_rx_ready[r] && ring_rx_last[r])
           $display("[%0t] ring %0d node %0d: frame received, step %0d", $time, r, node_core, ring_rx_hdr[r].step);
         if (wr_req_valid[r] && wr_req_ready[r])

@@ -138,3 +138,37 @@ again. The cause has not been traced, and the failing checks stay in the test.
 The double-error node of ring 1 counts 34 uncorrected reads, because a staging
 bank counts every read of a word stored poisoned (specification, ECC, poison
 and the status token).
+
+## Further sixteen-node tests on c92dbc9, 2026-12-21
+
+The `16-word` model of c92dbc9 (500 ps clock grid, poison as check bits 0 to
+6 and buffer errors counted at a passed-on write) ran the tests outside CI
+with seed 1, side by side with the full-length runs and six place-and-route
+runs on the same machine:
+
+| Target | Result | Simulated | Wall | Rate |
+|---|---|---|---|---|
+| `make test_ecc` | 37 passed, 0 failed | 311.4 us | 910 s | 0.34 us/s |
+| `make test_link_pull_rd` | 19 passed, 0 failed | 125.5 us | 410 s | 0.31 us/s |
+| `make test_late_post` | 11 passed, 0 failed | 155.5 us | 486 s | 0.32 us/s |
+| `make test_completion_order` | 9 passed, 0 failed | 166.4 us | 517 s | 0.32 us/s |
+
+`test_ecc` now passes its recursive-doubling cases. The flip armed between
+collectives lands on the first fetched beat, which step 0 passes on to its
+link as the buffer writes it, so no read of the word ever decoded it. The
+buffer now reports that error at the write (specification, ECC, poison and
+the status token):
+
+    [69800000] PASS ECC recursive doubling, before step 0: 16 of 16 nodes end with ECC
+    [106920000] PASS ECC recursive doubling, later step: 6 nodes end with ECC and 10 with OK and a late-abort record
+    [261450000] PASS ECC: node 11 ECC_CORRECTED[4] is 1 after a single error
+    [261450000] PASS ECC: ECC_UNCORRECTED at the double-error nodes: 34, 2, 1, 1
+
+In `test_link_pull_rd` both ends report the loss 0.93 and 1.00 us after the
+pull, all sixteen parts end with link down 3.19 us after it, a post with the
+edge down ends everywhere with refused or aborted earlier 1.51 us after it,
+and both ends are up again 5.0 and 5.1 us after the restore. In
+`test_late_post` the fifteen posted nodes give their part-abort records within
+3.10 us of the pull and the late node its record 1.50 us after its post.
+`test_completion_order` was not run with the polled-record hold taken out, so
+it is still not shown to catch that fault.
