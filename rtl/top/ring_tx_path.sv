@@ -37,23 +37,41 @@ module ring_tx_path
   // beats thrown away. The link's port forgot the beats it took, and the slice
   // always completes a frame it has begun, so passing the rest on would start
   // the next session with a frame whose header and CRC cover beats that were
-  // never stored. A frame still waiting in the skid when the link goes down is
-  // dropped as well, because the slice has already handed over its first beat
-  // and cannot withdraw it.
-  logic begun;
-  logic dropping;
+  // never stored. Frames whose first beat already waits in the skid when the
+  // link goes down are thrown away too, because the slice cannot withdraw them.
+  // The skid can hold the last beat of one frame and the first of the next, so
+  // up to two frames are counted out.
+  logic       begun;
+  logic       dropping;
+  logic [1:0] held;
+  logic [1:0] frames_left;
+  logic       take_in;
+  logic       take_out;
+  logic       drop_start;
+
+  assign take_in    = in_valid && in_ready;
+  assign take_out   = skid_valid && skid_ready;
+  assign drop_start = !dropping && (begun || skid_valid) && !link_up;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      begun    <= 1'b0;
-      dropping <= 1'b0;
+      begun       <= 1'b0;
+      dropping    <= 1'b0;
+      held        <= '0;
+      frames_left <= '0;
     end else begin
-      if (skid_valid && skid_ready) begun <= !out_last;
-      if (skid_valid && skid_ready && out_last) dropping <= 1'b0;
-      else if ((begun || skid_valid) && !link_up) dropping <= 1'b1;
+      held <= held + 2'(take_in) - 2'(take_out);
+      if (take_out) begun <= !out_last;
+      if (drop_start) begin
+        dropping    <= 1'b1;
+        frames_left <= skid_valid && out_last && held == 2'd2 ? 2'd2 : 2'd1;
+      end else if (take_out && out_last && dropping) begin
+        frames_left <= frames_left - 2'd1;
+        if (frames_left == 2'd1) dropping <= 1'b0;
+      end
     end
 
-  assign out_valid  = skid_valid && !dropping;
-  assign skid_ready = dropping || out_ready;
+  assign out_valid  = skid_valid && !dropping && link_up;
+  assign skid_ready = dropping || (out_ready && link_up);
 
 endmodule
