@@ -42,9 +42,11 @@ module bank_reader #(
   end
 
   // Words on their way
+  // A grant at most every other cycle and four cycles from grant to return keep
+  // at most two words on their way, so three bits leave room.
 
-  logic [COUNT_W-1:0] in_flight;
-  logic [COUNT_W-1:0] discard;
+  logic [2:0]         in_flight;
+  logic [2:0]         discard;
   logic [COUNT_W-1:0] reserved;
   logic               granted;
   logic               keep;
@@ -64,15 +66,17 @@ module bank_reader #(
       granted   <= 1'b0;
     end else begin
       granted   <= grant;
-      if (grant && !return_valid) in_flight <= COUNT_W'(plus_one(16'(in_flight)));
-      if (!grant && return_valid) in_flight <= COUNT_W'(minus_one(16'(in_flight)));
+      if (grant && !return_valid) in_flight <= 3'(plus_one(16'(in_flight)));
+      if (!grant && return_valid) in_flight <= 3'(minus_one(16'(in_flight)));
+      // A grant is counted a cycle late, from its register, which keeps the
+      // arbiter's grant off this adder. The cycle after a grant asks for nothing.
       if (clear) reserved <= '0;
-      else reserved <= COUNT_W'(reserved + (grant ? COUNT_W'(2) : COUNT_W'(0))
+      else reserved <= COUNT_W'(reserved + (granted ? COUNT_W'(2) : COUNT_W'(0))
                                 - COUNT_W'(pop) - COUNT_W'(pop_two));
       if (clear)
-        discard <= COUNT_W'(in_flight + COUNT_W'(grant) - COUNT_W'(return_valid));
+        discard <= 3'(in_flight + 3'(grant) - 3'(return_valid));
       else if (return_valid && !keep)
-        discard <= COUNT_W'(minus_one(16'(discard)));
+        discard <= 3'(minus_one(16'(discard)));
     end
 
   // Halves into block RAM

@@ -55,7 +55,9 @@ module secded72 (
   // Decoder
   // Every three-of-eight pattern is a data column, so a syndrome of weight three
   // always names a data bit and only weight five needs a table look-up. Each flip
-  // is then an AND of the column's syndrome bits with the weight flag.
+  // is then an AND of the column's syndrome bits with the weight flag. The weight
+  // flag and the column's first two bits form one of 28 pair terms, which six
+  // columns share.
 
   logic [7:0] syndrome;
   logic [3:0] weight;
@@ -63,6 +65,7 @@ module secded72 (
   logic       weight_three;
   logic       weight_five;
   logic [7:0] five_match;
+  logic [7:0][7:0] pair;
   logic [63:0] flip;
 
   assign syndrome = check_bits(dec_code[63:0]) ^ dec_code[71:64];
@@ -76,9 +79,19 @@ module secded72 (
   assign weight_three = weight == 4'd3;
   assign weight_five  = weight == 4'd5;
 
+  // the loops walk the columns in the order data_columns() made them
   always_comb begin
-    for (int i = 0; i < 56; i++)
-      flip[i] = weight_three && (syndrome & COLUMNS[i]) == COLUMNS[i];
+    int index;
+    pair  = '0;
+    index = 0;
+    for (int a = 0; a < 8; a++)
+      for (int b = a + 1; b < 8; b++) begin
+        pair[a][b] = weight_three && syndrome[a] && syndrome[b];
+        for (int c = b + 1; c < 8; c++) begin
+          flip[index] = pair[a][b] && syndrome[c];
+          index++;
+        end
+      end
     for (int i = 56; i < 64; i++) begin
       five_match[i - 56] = (syndrome & COLUMNS[i]) == COLUMNS[i];
       flip[i] = weight_five && five_match[i - 56];

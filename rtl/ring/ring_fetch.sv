@@ -18,9 +18,9 @@ module ring_fetch (
   input  logic [3:0]                     position,
   input  logic [39:0]                    src,
 
-  // blocks finished by the transmitter and by the result writer
-  input  logic [ring_pkg::BLOCK_W-1:0]   tx_block,
-  input  logic [ring_pkg::BLOCK_W-1:0]   host_block,
+  // blocks finished by the transmitter and by the result writer, low bits
+  input  logic [ring_pkg::LAP_W-1:0]     tx_block,
+  input  logic [ring_pkg::LAP_W-1:0]     host_block,
 
   output logic                           rd_req_valid,
   input  logic                           rd_req_ready,
@@ -44,8 +44,10 @@ module ring_fetch (
   // a poisoned beat was taken
   output logic                           poison_taken,
 
-  // segments stored, 16 to a block, in fetch order
-  output logic [ring_pkg::BLOCK_W+3:0]   fetched,
+  // segments stored, 16 to a block, in fetch order, with the block's low bits
+  output logic [ring_pkg::LAP_W+3:0]     fetched,
+  // the walk has reached the block after the full ones
+  output logic                           near_end,
   output logic                           idle
 );
 
@@ -63,17 +65,50 @@ module ring_fetch (
   logic [3:0]         segment;
   logic [7:0]         beats;
   logic [12:0]        in_block;
-  logic [15:0]        outstanding;
+  // at most the four queued segments and the one being filled, 128 beats each
+  logic [9:0]         outstanding;
 
   // A fetch into the slots of block - 2 waits for both users of those slots. The
   // check is registered, which is safe because the counts it reads only grow and
-  // the walker spends three cycles on each segment before it looks.
-  logic               block_free;
-  logic [BLOCK_W-1:0] previous_block;
+  // the walker spends three cycles on each segment before it looks. The previous
+  // block starts at -1, so the first two blocks pass.
+  logic             block_free;
+  logic [LAP_W-1:0] previous_block;
+  logic [LAP_W-1:0] tx_lead;
+  logic [LAP_W-1:0] host_lead;
+
+  assign tx_lead   = tx_block - previous_block;
+  assign host_lead = host_block - previous_block;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) block_free <= 1'b0;
-    else block_free <= block < 2 || (tx_block >= previous_block && host_block >= previous_block);
+    else block_free <= !tx_lead[LAP_W-1] && !host_lead[LAP_W-1];
+
+  // Every other part is at most two blocks behind this walk, and only the empty
+  // segments of a short block let a part run one block ahead of it, to the end.
+  // Once the walk has reached block full_blocks, a part whose block has the low
+  // bits of the last or the short block is therefore at that block, and before
+  // then no part is. There is at most one block after the full ones.
+  logic has_short;
+  logic at_full;
+  logic at_end;
+  logic past_short;
+
+  assign has_short = geometry.blocks[0] != geometry.full_blocks[0];
+  assign at_full   = block == geometry.full_blocks;
+  assign at_end    = has_short ? past_short && !at_full : at_full;
+  assign near_end  = past_short || at_full;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) past_short <= 1'b0;
+    else if (start) past_short <= 1'b0;
+    else if (at_full) past_short <= 1'b1;
+
+  // One adder gives the request address in F_OFFSET and the next block's address
+  // when the walk leaves a block in F_WAIT
+  logic [39:0] address_sum;
+  assign address_sum = 40'(block_address + 40'({state == F_OFFSET ? 14'(in_block)
+                                                                  : geometry.block_beats, 3'b000}));
 
   // Queue of segments whose data is on its way, in request order
   logic       queue_push;
@@ -101,22 +136,23 @@ module ring_fetch (
       in_block     <= '0;
     end else begin
       // beats requested and not yet returned, which a stop must wait for
-      outstanding <= 16'(outstanding + (rd_req_valid && rd_req_ready ? 16'(rd_req_beats) : 16'd0)
-                         - 16'(rd_data_valid && rd_data_ready));
+      outstanding <= 10'(outstanding + (rd_req_valid && rd_req_ready ? 10'(rd_req_beats) : 10'd0)
+                         - 10'(rd_data_valid && rd_data_ready));
 
       case (state)
         F_IDLE:
           if (start) begin
-            block         <= '0;
-            count         <= '0;
-            block_address <= src;
-            state         <= F_SEGMENT;
+            block          <= '0;
+            previous_block <= '1;
+            count          <= '0;
+            block_address  <= src;
+            state          <= F_SEGMENT;
           end
 
         F_SEGMENT:
-          if (stop || block == geometry.blocks) state <= F_IDLE;
+          if (stop || at_end) state <= F_IDLE;
           else begin
-            is_short <= block == geometry.full_blocks;
+            is_short <= at_full;
             segment  <= 4'(position - count);
             state    <= F_SIZE;
           end
@@ -128,7 +164,7 @@ module ring_fetch (
         end
 
         F_OFFSET: begin
-          rd_req_addr <= 40'(block_address + 40'({in_block, 3'b000}));
+          rd_req_addr <= address_sum;
           state       <= F_WAIT;
         end
 
@@ -143,8 +179,8 @@ module ring_fetch (
             count <= 4'(plus_one(16'(count)));
             if (count == 4'd15) begin
               block          <= BLOCK_W'(block + 1'b1);
-              previous_block <= block;
-              block_address  <= 40'(block_address + 40'({geometry.block_beats, 3'b000}));
+              previous_block <= LAP_W'(block);
+              block_address  <= address_sum;
             end
           end
 
@@ -188,6 +224,9 @@ module ring_fetch (
   logic        load;
   logic        take;
   logic        word_done;
+  logic        pair;
+  logic        single;
+  logic        late;
   logic        commit_due;
   logic        skip_empty;
   logic        skipped;
@@ -197,7 +236,7 @@ module ring_fetch (
   // An empty segment counts as fetched once every word before it is stored. It is
   // counted a cycle later, when no stored word can be counted.
   assign skip_empty = !stop && !fill_valid && !queue_empty && queue_nothing
-                      && !write_request && !commit_due;
+                      && !late && !write_request && !commit_due;
   assign queue_pop  = load || skip_empty;
 
   assign poison_taken = take && rd_data_poison;
@@ -207,6 +246,11 @@ module ring_fetch (
   assign rd_data_ready = stop ? outstanding != 0 : fill_valid && (!write_request || !word_done);
   assign take = rd_data_valid && rd_data_ready && !stop;
 
+  // The odd last beat of a segment waits a cycle in low and is written from there,
+  // so the lower half of a word always comes from low
+  assign pair   = take && fill_beat[0];
+  assign single = take && !fill_beat[0] && fill_last;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fill_valid    <= 1'b0;
@@ -215,15 +259,18 @@ module ring_fetch (
       fill_left     <= '0;
       fill_last     <= 1'b0;
       write_request <= 1'b0;
+      late          <= 1'b0;
       commit_due    <= 1'b0;
     end else begin
       commit_due <= write_grant;
+      late       <= 1'b0;
       if (start || stop) begin
         fill_valid    <= 1'b0;
         write_request <= 1'b0;
       end else begin
+        late <= single;
         if (write_grant) write_request <= 1'b0;
-        if (take && word_done) write_request <= 1'b1;
+        if (pair || late) write_request <= 1'b1;
         if (load) begin
           fill_valid <= 1'b1;
           fill_slot  <= queue_slot;
@@ -240,8 +287,9 @@ module ring_fetch (
       end
     end
 
-  // The wide registers load on a taken beat alone, which never meets a load of
-  // the next segment, so the queue's RAM stays off their enables
+  // The wide registers load on a taken beat or a late write, neither of which
+  // meets a load of the next segment, so the queue's RAM stays off their enables.
+  // In the late cycle the slot and beat count still name the odd beat's word.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       low          <= '0;
@@ -250,18 +298,20 @@ module ring_fetch (
       write_data   <= '0;
       write_poison <= '0;
       write_last   <= 1'b0;
-    end else if (take) begin
-      if (word_done) begin
-        write_addr   <= slot_word(geometry.seg_log2, fill_slot[4], fill_slot[3:0],
-                                  7'(fill_beat >> 1));
-        // the upper half of a word holding one beat is never read
-        write_data   <= {rd_data, fill_beat[0] ? low : rd_data};
-        write_poison <= {rd_data_poison, fill_beat[0] ? low_poison : rd_data_poison};
-        write_last   <= fill_last;
-      end else begin
+    end else begin
+      if (take) begin
         low        <= rd_data;
         low_poison <= rd_data_poison;
       end
+      if (pair || late) begin
+        write_addr        <= slot_word(fill_slot[4], fill_slot[3:0], 6'(fill_beat >> 1));
+        write_data[63:0]  <= low;
+        // the upper half of a word holding one beat is never read, and it takes
+        // the beat's poison so that its read counts no error of its own
+        write_poison      <= {late ? low_poison : rd_data_poison, low_poison};
+        write_last        <= fill_last || late;
+      end
+      if (pair) write_data[127:64] <= rd_data;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -271,10 +321,12 @@ module ring_fetch (
     end else begin
       skipped <= skip_empty;
       if (start) fetched <= '0;
-      else if ((write_commit && commit_last) || skipped) fetched <= (BLOCK_W+4)'(fetched + 1'b1);
+      else if ((write_commit && commit_last) || skipped)
+        fetched <= (LAP_W+4)'(plus_one(16'(fetched)));
     end
 
-  assign idle = (state == F_IDLE) && outstanding == 0 && !write_request && !commit_due && !skipped;
+  assign idle = (state == F_IDLE) && outstanding == 0 && !late && !write_request && !commit_due
+                && !skipped;
 
   assign short_segment = segment;
 

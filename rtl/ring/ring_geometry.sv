@@ -1,8 +1,8 @@
 // Segment cut of one ring for a job. The vector of W beats is dealt in blocks of
 // 16k segments to the k rings of the mask, and a remainder w forms a short block
-// whose segments hold floor(w/16k) beats, one more below segment w mod 16k. Two
-// bit-serial divisions by k and a walk over the short block's segments take at
-// most about a hundred cycles at job start.
+// whose segments hold floor(w/16k) beats, one more below segment w mod 16k. One
+// bit-serial division of W / 16 by k gives both, and with a walk over the short
+// block's segments the cut takes at most about a hundred cycles at job start.
 module ring_geometry #(
   parameter int RING = 0
 ) (
@@ -51,17 +51,6 @@ module ring_geometry #(
     end
   end
 
-  // Product by the ring count, kept out of the multipliers
-  function automatic logic [BLOCK_W+1:0] times_rings(input logic [BLOCK_W-1:0] value,
-                                                     input logic [2:0] count);
-    case (count)
-      3'd1:    return (BLOCK_W+2)'(value);
-      3'd2:    return (BLOCK_W+2)'(value) << 1;
-      3'd3:    return (BLOCK_W+2)'(value) + ((BLOCK_W+2)'(value) << 1);
-      default: return (BLOCK_W+2)'(value) << 2;
-    endcase
-  endfunction
-
   // Beats left over after the full blocks: the division's remainder in units of
   // 16 segments of this size, above the beats below one such unit
   logic [13:0] left_over;
@@ -72,12 +61,28 @@ module ring_geometry #(
   logic [3:0]         trial;
   logic               trial_fits;
   logic [BLOCK_W-1:0] quotient_next;
-  assign trial         = {remainder, dividend[BEAT_W-1]};
-  assign trial_fits    = trial >= 4'(rings);
-  assign quotient_next = {quotient[BLOCK_W-2:0], trial_fits};
+  logic [2:0]         remainder_next;
+  assign trial          = {remainder, dividend[BEAT_W-1]};
+  assign trial_fits     = trial >= 4'(rings);
+  assign quotient_next  = {quotient[BLOCK_W-2:0], trial_fits};
+  assign remainder_next = trial_fits ? 3'(trial - 4'(rings)) : trial[2:0];
 
+  // The division of W / 16 goes on past the full blocks for 5 + seg_log2 more
+  // bits, whose quotient is floor(w / 16k) and whose remainder, above the low four
+  // bits of w, is w mod 16k
+  logic [7:0] short_quotient;
+  assign short_quotient = quotient_next[7:0] & ~(8'hFF << (4'd5 + 4'(geometry.seg_log2)));
+
+  // The last beat is in the last segment of the last block, unless a short block
+  // has fewer beats than segments
+  logic [5:0] last_index;
+  assign last_index = short_total != 0 && geometry.short_beats == 0
+                      ? 6'(geometry.short_longer - 7'd1) : 6'({rings, 4'd0} - 7'd1);
+
+  logic       segment_longer;
   logic [7:0] short_beats_next;
-  assign short_beats_next = 8'(geometry.short_beats + 8'(7'(segment) < geometry.short_longer));
+  assign segment_longer   = 7'(segment) < geometry.short_longer;
+  assign short_beats_next = segment_longer ? geometry.short_more : geometry.short_beats;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -117,7 +122,7 @@ module ring_geometry #(
         // full blocks = floor(W / 2^(9+seg_log2) / k)
         G_BLOCKS: begin
           dividend  <= dividend << 1;
-          remainder <= trial_fits ? 3'(trial - 4'(rings)) : trial[2:0];
+          remainder <= remainder_next;
           quotient  <= quotient_next;
           bits_left <= 5'(minus_one(16'(bits_left)));
           if (bits_left == 1) state <= G_REMAINDER;
@@ -125,38 +130,37 @@ module ring_geometry #(
 
         G_REMAINDER: begin
           geometry.full_blocks <= quotient;
+          geometry.blocks      <= BLOCK_W'(quotient + BLOCK_W'(left_over != 0));
           short_total <= left_over;
-          state <= G_SHORT;
-          bits_left <= 5'd10;
-          remainder <= '0;
+          bits_left   <= 5'(5'd5 + 5'(geometry.seg_log2));
+          state       <= G_SHORT;
         end
 
         // short-block segments hold floor(w / 16k) beats
         G_SHORT: begin
-          if (bits_left == 5'd10) begin
-            geometry.blocks <= BLOCK_W'(geometry.full_blocks + BLOCK_W'(short_total != 0));
-            dividend <= BEAT_W'(short_total >> 4) << (BEAT_W - 10);
-            bits_left <= 5'd9;
-          end else begin
-            dividend  <= dividend << 1;
-            remainder <= trial_fits ? 3'(trial - 4'(rings)) : trial[2:0];
-            quotient  <= quotient_next;
-            bits_left <= 5'(minus_one(16'(bits_left)));
-            if (bits_left == 0) begin
-              geometry.short_beats  <= quotient_next[7:0];
-              geometry.short_longer <= 7'(short_total - 14'(times_rings(
-                                            BLOCK_W'(quotient_next[7:0]), rings) << 4));
-              segment <= '0;
-              offset  <= '0;
-              state   <= G_TABLE;
-            end
+          dividend  <= dividend << 1;
+          remainder <= remainder_next;
+          quotient  <= quotient_next;
+          bits_left <= 5'(minus_one(16'(bits_left)));
+          if (bits_left == 1) begin
+            geometry.short_beats  <= short_quotient;
+            geometry.short_more   <= 8'(plus_one(16'(short_quotient)));
+            geometry.short_longer <= {remainder_next, short_total[3:0]};
+            segment <= '0;
+            offset  <= '0;
+            state   <= G_TABLE;
           end
         end
 
-        // offsets of this ring's short-block segments
+        // offsets of this ring's short-block segments, and which of them are longer
         G_TABLE: begin
           offset  <= 13'(offset + 13'(short_beats_next));
           segment <= 6'(plus_one(16'(segment)));
+          // later segments of the walk overwrite earlier ones, and the last
+          // sixteen are this ring's
+          geometry.longer[segment[3:0]] <= segment_longer;
+          geometry.last_here            <= last_index[5:4] == geometry.first_segment[5:4];
+          geometry.last_segment         <= last_index[3:0];
           if (segment == 6'(geometry.first_segment + 6'd15)) begin
             state <= G_IDLE;
             done  <= 1'b1;

@@ -14,7 +14,8 @@ module ring_host (
   input  logic [12:0]                  short_offset,
   input  logic [3:0]                   position,
 
-  input  logic [ring_pkg::BLOCK_W+4:0] stored,
+  input  logic [ring_pkg::LAP_W+4:0]   stored,
+  input  logic                         near_end,
 
   output logic                         wr_req_valid,
   input  logic                         wr_req_ready,
@@ -31,7 +32,7 @@ module ring_host (
   input  logic                         read_return,
   input  logic [127:0]                 read_data,
 
-  output logic [ring_pkg::BLOCK_W-1:0] block,
+  output logic [ring_pkg::LAP_W-1:0]   block,
   output logic                         finished,
   output logic                         idle
 );
@@ -44,17 +45,16 @@ module ring_host (
 
   state_e            state;
   logic [3:0]        part;
-  logic [BEAT_W-1:0] block_base;
+  logic [39:0]       block_address;
   logic              is_short;
   logic [3:0]        segment;
   logic [7:0]        beats;
   logic [12:0]       in_block;
-  logic [BEAT_W-1:0] offset;
-  logic [BEAT_W-1:0] end_beat;
   logic [6:0]        words;
   logic [6:0]        word;
   logic [7:0]        loaded;
   logic [7:0]        sent;
+  logic              sent_last;
   logic              last_beat;
 
   // Part h is receive step 14 + h, segment (p + 1 - h) mod 16
@@ -67,14 +67,17 @@ module ring_host (
   logic load_beat;
   logic withdraw;
   logic segment_stored;
+  logic [LAP_W+4:0] store_lead;
+
+  assign store_lead = stored - {block, 5'(5'd14 + 5'(part))};
 
   // Registered, which is safe because the stored count only grows and the walker
   // stays put for four cycles before the check is used
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) segment_stored <= 1'b0;
-    else segment_stored <= stored > {block, 5'(5'd14 + 5'(part))};
+    else segment_stored <= store_lead != 0 && !store_lead[LAP_W+4];
 
-  assign read_addr = slot_word(geometry.seg_log2, block[0], segment, word);
+  assign read_addr = slot_word(block[0], segment, 6'(word));
 
   bank_reader u_reader (
     .clk          (clk),
@@ -99,6 +102,19 @@ module ring_host (
   assign head_pop  = load_beat;
   assign head_skip = last_beat && !loaded[0];
 
+  // The write holding the vector's last beat carries its byte count. By the time
+  // a segment of the last block is stored the fetch has reached block
+  // full_blocks, so the low bits name the block in H_WAIT.
+  logic last_write;
+  assign last_write = geometry.last_here && segment == geometry.last_segment
+                      && near_end && block == LAP_W'(geometry.blocks - 1'b1);
+
+  // One adder gives the write address in H_OFFSET and the next block's address
+  // when the walk leaves a block
+  logic [39:0] address_sum;
+  assign address_sum = 40'(block_address + 40'({state == H_OFFSET ? 14'(in_block)
+                                                                  : geometry.block_beats, 3'b000}));
+
   // A write request not yet taken is withdrawn when the job stops
   assign withdraw = stop && state == H_REQUEST && !wr_req_ready;
 
@@ -113,22 +129,24 @@ module ring_host (
       wr_data           <= '0;
       part              <= '0;
       block             <= '0;
-      block_base        <= '0;
+      block_address     <= '0;
       is_short          <= 1'b0;
       segment           <= '0;
       beats             <= '0;
       in_block          <= '0;
-      offset            <= '0;
-      end_beat          <= '0;
       words             <= '0;
       word              <= '0;
       loaded            <= '0;
       sent              <= '0;
+      sent_last         <= 1'b0;
       last_beat         <= 1'b0;
     end else begin
+      // the flag for the write's last beat is registered, to keep the DMA's ready
+      // off the compare
       if (wr_data_valid && wr_data_ready) begin
         wr_data_valid <= 1'b0;
-        sent <= 8'(plus_one(16'(sent)));
+        sent      <= 8'(plus_one(16'(sent)));
+        sent_last <= 8'(sent + 8'd2) == beats;
       end
       if (load_beat) begin
         wr_data_valid <= 1'b1;
@@ -138,17 +156,18 @@ module ring_host (
       end
 
       if (start) begin
-        block      <= '0;
-        part       <= '0;
-        block_base <= '0;
-        state      <= H_SEGMENT;
+        block         <= '0;
+        part          <= '0;
+        block_address <= dst;
+        state         <= H_SEGMENT;
       end else
         case (state)
           H_SEGMENT:
             if (stop) state <= H_IDLE;
-            else if (block == geometry.blocks) state <= H_DONE;
+            else if (near_end && block == LAP_W'(geometry.blocks)) state <= H_DONE;
             else begin
-              is_short <= block == geometry.full_blocks;
+              is_short <= near_end && block == LAP_W'(geometry.full_blocks)
+                          && geometry.blocks[0] != geometry.full_blocks[0];
               segment  <= 4'(position + 1'b1 - part);
               state    <= H_SIZE;
             end
@@ -160,20 +179,19 @@ module ring_host (
           end
 
           H_OFFSET: begin
-            offset <= BEAT_W'(block_base + BEAT_W'(in_block));
-            state  <= H_ADDRESS;
+            wr_req_addr <= address_sum;
+            state       <= H_ADDRESS;
           end
 
           H_ADDRESS: begin
-            wr_req_addr  <= 40'(dst + {offset, 3'b000});
             wr_req_beats <= beats;
-            end_beat     <= BEAT_W'(offset + BEAT_W'(beats));
-            words  <= 7'((9'(beats) + 9'd1) >> 1);
-            word   <= '0;
-            loaded <= '0;
-            last_beat <= beats == 8'd1;
-            sent   <= '0;
-            state  <= H_WAIT;
+            words        <= 7'((9'(beats) + 9'd1) >> 1);
+            word         <= '0;
+            loaded       <= '0;
+            last_beat    <= beats == 8'd1;
+            sent         <= '0;
+            sent_last    <= beats == 8'd1;
+            state        <= H_WAIT;
           end
 
           H_WAIT:
@@ -181,14 +199,14 @@ module ring_host (
             else if (segment_stored) begin
               if (beats != 0) begin
                 wr_req_valid      <= 1'b1;
-                wr_req_last_bytes <= end_beat == geometry.beats ? geometry.tail_bytes : 3'd0;
+                wr_req_last_bytes <= last_write ? geometry.tail_bytes : 3'd0;
                 state             <= H_REQUEST;
               end else begin
                 part  <= 4'(plus_one(16'(part)));
                 state <= H_SEGMENT;
                 if (part == 4'd15) begin
-                  block      <= BLOCK_W'(block + 1'b1);
-                  block_base <= BEAT_W'(block_base + BEAT_W'(geometry.block_beats));
+                  block         <= LAP_W'(plus_one(16'(block)));
+                  block_address <= address_sum;
                 end
               end
             end
@@ -206,12 +224,12 @@ module ring_host (
           // gets every beat it was promised
           H_DATA: begin
             if (read_grant) word <= 7'(plus_one(16'(word)));
-            if (wr_data_valid && wr_data_ready && 8'(plus_one(16'(sent))) == beats) begin
+            if (wr_data_valid && wr_data_ready && sent_last) begin
               part  <= 4'(plus_one(16'(part)));
               state <= stop ? H_IDLE : H_SEGMENT;
               if (part == 4'd15) begin
-                block      <= BLOCK_W'(block + 1'b1);
-                block_base <= BEAT_W'(block_base + BEAT_W'(geometry.block_beats));
+                block         <= LAP_W'(plus_one(16'(block)));
+                block_address <= address_sum;
               end
             end
           end

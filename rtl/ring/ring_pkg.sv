@@ -4,6 +4,13 @@ package ring_pkg;
   localparam int BLOCK_W = 21;  // blocks of a 4 GiB vector at 512 beats each
   localparam int BEAT_W  = 30;  // beats of a 4 GiB vector
 
+  // The parts tell each other their progress by the low bits of their block
+  // count. The fetch waits before block b + 2 until block b is sent and written,
+  // so no part is more than two blocks behind it, and only the empty segments of
+  // a short block let a part get one block ahead. Any two counts are therefore
+  // less than half of what these bits hold apart, and compare by their difference.
+  localparam int LAP_W = 4;
+
   // This ring's share of the segment cut, fixed for a job
   typedef struct packed {
     logic [BEAT_W-1:0]    beats;          // W, beats in the vector
@@ -16,6 +23,10 @@ package ring_pkg;
     logic [5:0]           first_segment;  // this ring's first segment in a block
     logic [7:0]           short_beats;    // beats of a short-block segment...
     logic [6:0]           short_longer;   // ...plus one below this segment number
+    logic [7:0]           short_more;     // short_beats + 1
+    logic [15:0]          longer;         // this ring's short segments of short_more beats
+    logic                 last_here;      // this ring holds the vector's last beat...
+    logic [3:0]           last_segment;   // ...in this segment of the last block
   } geometry_t;
 
   function automatic logic [7:0] full_beats(input logic [1:0] seg_log2);
@@ -28,26 +39,26 @@ package ring_pkg;
   // Beats of this ring's segment j in a full or short block
   function automatic logic [7:0] segment_beats(input geometry_t geometry, input logic is_short,
                                                input logic [3:0] j);
-    logic [6:0] number;
-    number = 7'(geometry.first_segment) + 7'(j);
     if (!is_short) return full_beats(geometry.seg_log2);
-    return 8'(geometry.short_beats + 8'(number < geometry.short_longer));
+    return geometry.longer[j] ? geometry.short_more : geometry.short_beats;
   endfunction
 
-  // First beat of segment j within its block, given its entry of the short-block table
+  // First beat of segment j within its block, given its entry of the short-block table.
+  // The ring's offset is a multiple of 16 segments, so an OR adds j's part.
   function automatic logic [12:0] segment_offset(input geometry_t geometry,
                                                  input logic [12:0] short_offset,
                                                  input logic is_short, input logic [3:0] j);
     if (is_short) return short_offset;
-    return 13'(geometry.ring_offset + (13'(j) << (5 + geometry.seg_log2)));
+    return geometry.ring_offset | (13'(j) << (5 + geometry.seg_log2));
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Slot 16 * parity + j holds S / 16 words
-  function automatic logic [10:0] slot_word(input logic [1:0] seg_log2, input logic parity,
-                                            input logic [3:0] j, input logic [6:0] word);
-    return 11'((11'({parity, j}) << (4 + seg_log2)) | 11'(word));
+  // Slot 16 * parity + j holds S / 16 words from word 64 * (16 * parity + j) on.
+  // Every slot has room for the largest segment, so no address shifts with S.
+  function automatic logic [10:0] slot_word(input logic parity, input logic [3:0] j,
+                                            input logic [5:0] word);
+    return {parity, j, word};
   endfunction
 
   // Steps by one, as an XOR with a carry of AND gates. Yosys leaves these to

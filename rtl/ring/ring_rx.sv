@@ -69,10 +69,11 @@ module ring_rx #(
   input  logic                         write_commit,
   input  logic                         commit_last,
 
-  input  logic [ring_pkg::BLOCK_W+3:0] fetched,
+  input  logic [ring_pkg::LAP_W+3:0]   fetched,
+  input  logic                         near_end,
 
   // segments stored, 30 steps to a block, and beats stored of the next one
-  output logic [ring_pkg::BLOCK_W+4:0] stored,
+  output logic [ring_pkg::LAP_W+4:0]   stored,
   output logic [7:0]                   stored_beats,
 
   output logic                         token_collect_valid,
@@ -183,7 +184,7 @@ module ring_rx #(
   } state_e;
 
   state_e             state;
-  logic [BLOCK_W-1:0] block;
+  logic [LAP_W-1:0]   block;
   logic [4:0]         step;
   logic               is_short;
   logic [3:0]         segment;
@@ -196,7 +197,8 @@ module ring_rx #(
   logic               dropping;
   logic               reducing;
 
-  assign reducing = step < 5'd15;
+  // step < 15 as plain logic, because a carry chain here sits on the issue path
+  assign reducing = !step[4] && step[3:0] != 4'd15;
 
   // Head classification
 
@@ -258,8 +260,11 @@ module ring_rx #(
   assign lane_valid    = issue;
   assign lane_fmt      = fmt;
   assign lane_op       = reducing ? op : 2'd3;
-  assign lane_received = head_data;
-  assign lane_own      = reducing ? own_head_data : head_data;
+  // Every operation is commutative bit for bit, so the own beat goes in as the
+  // received operand and the frame's beat as the own one, which all-gather's
+  // pass-through returns. This saves a 64-bit multiplexer.
+  assign lane_received = own_head_data;
+  assign lane_own      = head_data;
   assign lane_poison   = frame_poison || (reducing && own_head_double);
   assign lane_tag      = {2'(RING), 6'd0};
 
@@ -328,9 +333,10 @@ module ring_rx #(
       end else
         case (state)
           R_SEGMENT:
-            if (block == geometry.blocks) state <= R_TOKENS;
+            if (near_end && block == LAP_W'(geometry.blocks)) state <= R_TOKENS;
             else begin
-              is_short <= block == geometry.full_blocks;
+              is_short <= near_end && block == LAP_W'(geometry.full_blocks)
+                          && geometry.blocks[0] != geometry.full_blocks[0];
               segment  <= 4'(position - step - 1'b1);
               state    <= R_SIZE;
             end
@@ -367,7 +373,7 @@ module ring_rx #(
                   beat  <= '0;
                   frame <= '0;
                   step  <= step == 5'd29 ? 5'd0 : 5'(plus_one(16'(step)));
-                  if (step == 5'd29) block <= BLOCK_W'(block + 1'b1);
+                  if (step == 5'd29) block <= LAP_W'(plus_one(16'(block)));
                   state <= R_SEGMENT;
                 end
               end
@@ -378,7 +384,7 @@ module ring_rx #(
             if (result_quiet) begin
               frame <= '0;
               step  <= step == 5'd29 ? 5'd0 : 5'(plus_one(16'(step)));
-              if (step == 5'd29) block <= BLOCK_W'(block + 1'b1);
+              if (step == 5'd29) block <= LAP_W'(plus_one(16'(block)));
               state <= R_SEGMENT;
             end
 
@@ -412,7 +418,7 @@ module ring_rx #(
   typedef enum logic [1:0] {O_IDLE, O_SEGMENT, O_SIZE, O_READ} own_state_e;
 
   own_state_e         own_state;
-  logic [BLOCK_W-1:0] own_block;
+  logic [LAP_W-1:0]   own_block;
   logic [3:0]         own_step;
   logic               own_short;
   logic [3:0]         own_segment;
@@ -420,10 +426,12 @@ module ring_rx #(
   logic [6:0]         own_word;
   logic               own_fetched;
   logic               own_want;
+  logic [LAP_W+3:0]   own_lead;
 
   assign own_clear = start || stop;
   assign own_want  = own_state == O_READ && own_word != own_words && own_fetched && !stop;
-  assign own_addr  = slot_word(geometry.seg_log2, own_block[0], own_segment, own_word);
+  assign own_addr  = slot_word(own_block[0], own_segment, 6'(own_word));
+  assign own_lead  = fetched - {own_block, 4'(plus_one(16'(own_step)))};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -442,12 +450,13 @@ module ring_rx #(
     end else if (stop) own_state <= O_IDLE;
     else begin
       // segment p - step - 1 is the fetch's segment step + 1 of the block
-      own_fetched <= fetched > {own_block, 4'(plus_one(16'(own_step)))};
+      own_fetched <= own_lead != 0 && !own_lead[LAP_W+3];
       case (own_state)
         O_SEGMENT:
-          if (own_block == geometry.blocks) own_state <= O_IDLE;
+          if (near_end && own_block == LAP_W'(geometry.blocks)) own_state <= O_IDLE;
           else begin
-            own_short   <= own_block == geometry.full_blocks;
+            own_short   <= near_end && own_block == LAP_W'(geometry.full_blocks)
+                           && geometry.blocks[0] != geometry.full_blocks[0];
             own_segment <= 4'(position - own_step - 1'b1);
             own_word    <= '0;
             own_state   <= O_SIZE;
@@ -461,7 +470,7 @@ module ring_rx #(
         O_READ:
           if (own_word == own_words) begin
             own_step <= own_step == 4'd14 ? 4'd0 : 4'(plus_one(16'(own_step)));
-            if (own_step == 4'd14) own_block <= BLOCK_W'(own_block + 1'b1);
+            if (own_step == 4'd14) own_block <= LAP_W'(plus_one(16'(own_block)));
             own_state <= O_SEGMENT;
           end else if (own_grant) own_word <= 7'(plus_one(16'(own_word)));
 
@@ -551,12 +560,9 @@ module ring_rx #(
       low        <= lane_out_result;
       low_poison <= lane_out_poison;
     end
-    if (single) late_addr <= slot_word(geometry.seg_log2, side_slot[4], side_slot[3:0],
-                                       7'(side_word));
+    if (single) late_addr <= slot_word(side_slot[4], side_slot[3:0], side_word);
     if (emit || late) begin
-      write_addr   <= emit ? slot_word(geometry.seg_log2, side_slot[4], side_slot[3:0],
-                                       7'(side_word))
-                           : late_addr;
+      write_addr   <= emit ? slot_word(side_slot[4], side_slot[3:0], side_word) : late_addr;
       write_data   <= {lane_out_result, low};
       write_poison <= {emit ? lane_out_poison : low_poison, low_poison};
       write_last   <= emit ? side_last : 1'b1;
@@ -567,7 +573,7 @@ module ring_rx #(
 
   // Progress
 
-  logic [BLOCK_W-1:0] stored_block;
+  logic [LAP_W-1:0]   stored_block;
   logic [4:0]         stored_step;
 
   assign stored = {stored_block, stored_step};
@@ -583,7 +589,7 @@ module ring_rx #(
       stored_beats <= '0;
     end else if ((write_commit && commit_last) || empty_done) begin
       stored_step  <= stored_step == 5'd29 ? 5'd0 : 5'(plus_one(16'(stored_step)));
-      if (stored_step == 5'd29) stored_block <= BLOCK_W'(stored_block + 1'b1);
+      if (stored_step == 5'd29) stored_block <= LAP_W'(plus_one(16'(stored_block)));
       stored_beats <= '0;
     end else if (write_commit)
       stored_beats <= {7'(plus_one(16'(stored_beats[7:1]))), 1'b0};

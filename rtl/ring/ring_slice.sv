@@ -367,11 +367,12 @@ module ring_slice #(
 
   // Parts
 
-  logic [BLOCK_W-1:0] tx_block;
-  logic [BLOCK_W-1:0] host_block;
-  logic [BLOCK_W+3:0] fetched;
-  logic [BLOCK_W+4:0] stored;
+  logic [LAP_W-1:0]   tx_block;
+  logic [LAP_W-1:0]   host_block;
+  logic [LAP_W+3:0]   fetched;
+  logic [LAP_W+4:0]   stored;
   logic [7:0]         stored_beats;
+  logic               near_end;
 
   ring_fetch u_fetch (
     .clk             (clk),
@@ -403,6 +404,7 @@ module ring_slice #(
     .commit_last     (commit_last),
     .poison_taken    (fetch_poison),
     .fetched         (fetched),
+    .near_end        (near_end),
     .idle            (fetch_idle)
   );
 
@@ -455,6 +457,7 @@ module ring_slice #(
     .write_commit       (write_commit[0]),
     .commit_last        (commit_last),
     .fetched            (fetched),
+    .near_end           (near_end),
     .stored             (stored),
     .stored_beats       (stored_beats),
     .token_collect_valid(token_collect_valid),
@@ -479,6 +482,7 @@ module ring_slice #(
     .fetched      (fetched),
     .stored       (stored),
     .stored_beats (stored_beats),
+    .near_end     (near_end),
     .tx_valid     (tx_valid),
     .tx_ready     (tx_ready),
     .tx_hdr       (tx_hdr),
@@ -510,6 +514,7 @@ module ring_slice #(
     .short_offset     (host_short_offset),
     .position         (position),
     .stored           (stored),
+    .near_end         (near_end),
     .wr_req_valid     (wr_req_valid),
     .wr_req_ready     (wr_req_ready),
     .wr_req_addr      (wr_req_addr),

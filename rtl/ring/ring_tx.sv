@@ -20,9 +20,10 @@ module ring_tx #(
   input  logic [3:0]                   position,
   input  logic                         rd_active,
 
-  input  logic [ring_pkg::BLOCK_W+3:0] fetched,
-  input  logic [ring_pkg::BLOCK_W+4:0] stored,
+  input  logic [ring_pkg::LAP_W+3:0]   fetched,
+  input  logic [ring_pkg::LAP_W+4:0]   stored,
   input  logic [7:0]                   stored_beats,
+  input  logic                         near_end,
 
   output logic                         tx_valid,
   input  logic                         tx_ready,
@@ -42,7 +43,7 @@ module ring_tx #(
   input  logic                         token_error,
   output logic                         token_sent,
 
-  output logic [ring_pkg::BLOCK_W-1:0] block,
+  output logic [ring_pkg::LAP_W-1:0]   block,
   output logic                         finished,
   output logic                         idle
 );
@@ -68,24 +69,27 @@ module ring_tx #(
   logic [7:0] loaded;
   logic       sent_any;
   logic       frame_poison;
+  logic       first;
 
   // Readiness of the next frame
 
-  logic [7:0]         frame_limit;
-  logic [BLOCK_W+4:0] source;
-  logic               available;
+  logic [7:0]       frame_limit;
+  logic [LAP_W+3:0] fetch_lead;
+  logic [LAP_W+4:0] store_lead;
+  logic             available;
 
   assign frame_limit = rd_active ? 8'd16 : 8'd32;
   assign frame_end   = 9'(beat) + 9'(size);
-  assign source      = {block, 5'(minus_one(16'(step)))};
+  assign fetch_lead  = fetched - {block, 4'd0};
+  assign store_lead  = stored - {block, 5'(minus_one(16'(step)))};
 
   // Registered, which is safe because the counts only grow. T_CHECK gives the
   // register one cycle with the frame's size before T_WAIT reads it.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) available <= 1'b0;
-    else available <= step == 0 ? fetched > {block, 4'd0}
-                                : stored > source
-                                  || (stored == source && size != 0
+    else available <= step == 0 ? fetch_lead != 0 && !fetch_lead[LAP_W+3]
+                                : (store_lead != 0 && !store_lead[LAP_W+4])
+                                  || (store_lead == 0 && size != 0
                                       && 9'(stored_beats) >= frame_end);
 
   // Reads of the frame's words
@@ -99,7 +103,7 @@ module ring_tx #(
   logic         reader_clear;
   logic         withdraw;
 
-  assign read_addr = slot_word(geometry.seg_log2, block[0], segment, 7'((beat >> 1) + 8'(word)));
+  assign read_addr = slot_word(block[0], segment, 6'((beat >> 1) + 8'(word)));
 
   bank_reader u_reader (
     .clk          (clk),
@@ -143,12 +147,50 @@ module ring_tx #(
 
   assign token_sent = state == T_TOKEN && accepted;
 
+  // The header and data registers have no reset, so that the fields one load
+  // clears map onto the flip-flops' synchronous reset instead of a LUT a bit.
+  // They are read only with tx_valid.
+  logic load_header;
+  assign load_header = state == T_WAIT && available && !stop && !start;
+
+  always_ff @(posedge clk)
+    if (load_empty || load_token) tx_data <= '0;
+    else if (load_beat) tx_data <= head_data;
+
+  always_ff @(posedge clk) begin
+    if (load_header || load_token) begin
+      tx_hdr.vc       <= VC_RING;
+      tx_hdr.seq      <= '0;
+      tx_hdr.ring     <= 2'(RING);
+      tx_hdr.coll_seq <= coll_seq;
+      tx_hdr.reserved <= '0;
+    end
+
+    if (load_token) begin
+      tx_hdr.kind  <= KIND_EVENT;
+      tx_hdr.len   <= '0;
+      tx_hdr.phase <= 1'b1;
+      tx_hdr.step  <= 4'd15;
+      tx_hdr.frame <= 6'(token_frame);
+      tx_hdr.aux   <= 16'(token_error);
+    end else if (load_header) begin
+      tx_hdr.kind  <= first ? KIND_FIRST : KIND_DATA;
+      tx_hdr.len   <= {size[5:0], 3'b000};
+      tx_hdr.phase <= step >= 5'd15;
+      tx_hdr.step  <= 4'(step >= 5'd15 ? step - 5'd15 : step);
+      tx_hdr.frame <= frame;
+      tx_hdr.aux   <= first ? digest : 16'd0;
+    end
+
+    if (load_token) tx_hdr.poison <= token_error;
+    else if (load_header || load_empty) tx_hdr.poison <= 1'b0;
+    else if (load_beat) tx_hdr.poison <= frame_poison || head_double;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state        <= T_IDLE;
       tx_valid     <= 1'b0;
-      tx_hdr       <= '0;
-      tx_data      <= '0;
       tx_last      <= 1'b0;
       block        <= '0;
       step         <= '0;
@@ -164,20 +206,15 @@ module ring_tx #(
       sent_any     <= 1'b0;
       frame_poison <= 1'b0;
       last_beat    <= 1'b0;
+      first        <= 1'b0;
     end else begin
       if (accepted) tx_valid <= 1'b0;
 
       if (load_empty || load_beat || load_token) tx_valid <= 1'b1;
-      if (load_empty) begin
-        tx_data <= '0;
-        tx_last <= 1'b1;
-        tx_hdr.poison <= 1'b0;
-      end
+      if (load_empty) tx_last <= 1'b1;
       if (load_beat) begin
-        tx_data <= head_data;
-        tx_last <= last_beat;
-        tx_hdr.poison <= frame_poison || head_double;
-        frame_poison  <= frame_poison || head_double;
+        tx_last      <= last_beat;
+        frame_poison <= frame_poison || head_double;
       end
       if (load_beat || load_empty) begin
         loaded    <= 8'(plus_one(16'(loaded)));
@@ -190,14 +227,16 @@ module ring_tx #(
         step  <= '0;
         beat  <= '0;
         frame <= '0;
+        first <= 1'b1;
         state <= T_SEGMENT;
       end else
         case (state)
           T_SEGMENT:
             if (stop) state <= T_IDLE;
-            else if (block == geometry.blocks) state <= T_DONE;
+            else if (near_end && block == LAP_W'(geometry.blocks)) state <= T_DONE;
             else begin
-              is_short <= block == geometry.full_blocks;
+              is_short <= near_end && block == LAP_W'(geometry.full_blocks)
+                          && geometry.blocks[0] != geometry.full_blocks[0];
               segment  <= 4'(position - step);
               state    <= T_SIZE;
             end
@@ -218,24 +257,13 @@ module ring_tx #(
           T_WAIT:
             if (stop) state <= T_IDLE;
             else if (available) begin
-              tx_hdr.vc       <= VC_RING;
-              tx_hdr.kind     <= block == 0 && step == 0 && beat == 0 ? KIND_FIRST : KIND_DATA;
-              tx_hdr.seq      <= '0;
-              tx_hdr.len      <= {size[5:0], 3'b000};
-              tx_hdr.ring     <= 2'(RING);
-              tx_hdr.coll_seq <= coll_seq;
-              tx_hdr.phase    <= step >= 5'd15;
-              tx_hdr.step     <= 4'(step >= 5'd15 ? step - 5'd15 : step);
-              tx_hdr.frame    <= frame;
-              tx_hdr.poison   <= 1'b0;
-              tx_hdr.reserved <= '0;
-              tx_hdr.aux      <= block == 0 && step == 0 && beat == 0 ? digest : 16'd0;
               words        <= 7'((9'(size) + 9'd1) >> 1);
               word         <= '0;
               loaded       <= '0;
               last_beat    <= size == 8'd1;
               sent_any     <= 1'b0;
               frame_poison <= 1'b0;
+              first        <= 1'b0;
               state        <= T_SEND;
             end
 
@@ -252,7 +280,7 @@ module ring_tx #(
                 beat  <= '0;
                 frame <= '0;
                 step  <= step == 5'd29 ? 5'd0 : 5'(plus_one(16'(step)));
-                if (step == 5'd29) block <= BLOCK_W'(block + 1'b1);
+                if (step == 5'd29) block <= LAP_W'(plus_one(16'(block)));
                 state <= stop ? T_IDLE : T_SEGMENT;
               end
             end
@@ -261,19 +289,6 @@ module ring_tx #(
           T_DONE:
             if (stop) state <= T_IDLE;
             else if (load_token) begin
-              tx_hdr.vc       <= VC_RING;
-              tx_hdr.kind     <= KIND_EVENT;
-              tx_hdr.seq      <= '0;
-              tx_hdr.len      <= '0;
-              tx_hdr.ring     <= 2'(RING);
-              tx_hdr.coll_seq <= coll_seq;
-              tx_hdr.phase    <= 1'b1;
-              tx_hdr.step     <= 4'd15;
-              tx_hdr.frame    <= 6'(token_frame);
-              tx_hdr.poison   <= token_error;
-              tx_hdr.reserved <= '0;
-              tx_hdr.aux      <= 16'(token_error);
-              tx_data         <= '0;
               tx_last         <= 1'b1;
               sent_any        <= 1'b0;
               state           <= T_TOKEN;

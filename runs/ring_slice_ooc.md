@@ -182,3 +182,110 @@ by 21%, and the full device has not been placed with the new slice. The six new
 DP16KD per slice are simulated by the behavioural model in `bank_reader.sv`,
 whose one-cycle read matches the cell, and `stat` shows them as DP16KD.
 
+## 2026-12-21: block laps, fixed slot stride and shared adders
+
+Before is the slice of 3b94730, whose sources are unchanged up to 68e2a00, and
+after is the change below on top of it. Each was run as
+
+    make ooc-ring BUILD=<folder> RING_GRADES=7 RING_SEEDS="1 2 3"
+    make ooc-ring BUILD=<folder> RING_GRADES=8 RING_SEEDS="1 2 3"
+
+The whole-netlist figure is `flow/full/area.sh` on the same two trees, with the
+rest of the engine at 3b94730 in both.
+
+| `ring_slice` | 3b94730 | Working tree |
+|---|---|---|
+| TRELLIS_COMB, in its harness (nextpnr) | 4,386 | 3,176 |
+| LUTs in the whole netlist (`flow/full/area.sh`, each of four) | 4,187 | 3,093 |
+| LUT4 / CCU2C / TRELLIS_DPR16X4 / PFUMX (Yosys) | 3,234 / 415 / 16 / 0 | 2,644 / 161 / 16 / 25 |
+| TRELLIS_FF / DP16KD | 3,383 / 22 | 3,191 / 22 |
+| Grade 7 Fmax, seeds 1 / 2 / 3 (MHz, aim 100) | 101.95 / 103.19 / 105.80 | 109.66 / 105.46 / 112.04 |
+| Grade 8 Fmax, seeds 1 / 2 / 3 (MHz) | 120.63 / 113.71 / 125.69 | 121.48 / 119.95 / 122.82 |
+
+The slice is now 707 LUTs under its budget of 3,800 in the whole netlist, and the
+engine's total there fell from 65,170 to 60,777 (the recursive-doubling buffer
+uses the same SECDED coder and lost 20). The worst grade-7 path runs from the
+receive buffer's header register through the head checks into its pop:
+
+    clk-to-q  0.46  0.46 Source u_unit.u_rx.head_hdr_TRELLIS_FF_Q_46.Q
+       setup  0.00  9.48 Source rx_link_up_q_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_DI.CE
+    2.67 ns logic, 6.82 ns routing
+
+### Where the logic went
+
+With the hierarchy kept, counting a CCU2C as two LUTs and a TRELLIS_DPR16X4 as
+six, the parts went from and to:
+
+| Part | 3b94730 | Working tree |
+|---|---|---|
+| receive side (`ring_rx`, own logic) | 841 | 509 |
+| transmitter | 608 | 290 |
+| fetch | 591 | 354 |
+| two SECDED coders | 564 | 518 |
+| result writer | 534 | 325 |
+| three bank readers | 510 | 459 |
+| segment cut | 295 | 324 |
+| arbiter, bank, queues, job control | 401 | 407 |
+| Total | 4,344 | 3,186 |
+
+Most of the old logic was 21- to 30-bit arithmetic that each walker repeated: a
+block counter, compares of it against the block counts of the cut, and 25- and
+26-bit magnitude compares of the progress counts. The cut grew by its new
+fields, and because with the hierarchy kept it still computes the ones that only
+the flat netlist trims.
+
+### Changes
+
+* The parts exchange progress as the low four bits of their block count (the
+  fetched count is 8 bits, the stored count 9), and compare counts by the sign
+  of their difference. The fetch waits before block b + 2 until block b is sent
+  and written, so no part is more than two blocks behind it, and only the empty
+  segments of a short block let a part run one block ahead, to the end. The
+  fetch keeps its full block count and tells the others when it has reached
+  block full_blocks, after which a block whose low bits match the last or the
+  short block is that block.
+* Slot k starts at bank word 64k for every segment size, so no slot address
+  shifts with S. Sixty-four words hold the largest segment, and 32 slots still
+  fill the 2048 words.
+* The cut continues its division of W / 16 into the short block instead of
+  loading a second one, so the remainder gives w mod 16k directly. It also
+  keeps a mask of the longer short segments, their size, and which segment
+  holds the vector's last beat, so the walkers no longer add, compare and test
+  the end beat themselves.
+* The fetch and the result writer each use one adder for both the request
+  address and the next block's address. The fetch writes an odd last beat a
+  cycle late from its low register, as the receive side already did.
+* The transmitter's header and data registers have no reset, so their clears
+  use the flip-flops' synchronous reset. The lane takes the own beat as its
+  received operand and the frame's beat as its own one, which all-gather's
+  pass-through returns, so a 64-bit multiplexer went. Every operation is
+  commutative bit for bit.
+* The SECDED decoder shares 28 pair terms between its 56 weight-three columns.
+  The readers count words in flight in three bits and take the grant into their
+  room count from its register.
+* For timing, the result writer registers the flag of a write's last beat, and
+  the receive side's reduce-scatter test is plain logic instead of a compare.
+
+### Checks
+
+`make test-ring` passes (77 cut checks, 1,185,161 slice checks, seed 1), and seeds
+2 and 3 of the slice testbench pass too. `make test-ecc-poison` (467), `make
+test-skid`, `make test-rd` (6,438) and `make lint` pass. On 68e2a00 with this
+change, the eleven sixteen-node parts of `make test-system` pass with 307 checks
+(seed 1, every part 0 failed), and `make test-fourstate` passes its seven groups.
+
+The unit testbench runs at most three blocks, so it never wraps the four-bit
+counts. A copy of it that is not in the repository added six jobs of 16 to 41
+blocks and compared, every cycle, each lap-based decision with the full-width
+one computed from shadow counters. Seeds 1 to 4 passed with no difference. The
+copy's first version found that the fetch's "at end" flag was the wrong guard,
+because a part can pass the empty segments of a short block before the fetch
+has counted them, and the guard is now "reached block full_blocks". With the
+count planted at two bits, the shadow check reported differences while the
+unit testbench still passed, so the unit testbench alone would not catch a
+fault here.
+
+### Not checked
+
+The hold report was not read, the full device was not placed with the new
+slice, and the gate-level run was not made on it.
