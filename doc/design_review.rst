@@ -33,6 +33,16 @@ the control unit handle one event at a time. The changed plan and the documents
 were read against the requirements, and concrete cases were worked through
 them. Rows 31 to 35 come from that reading.
 
+The control unit's second area round (descriptor queue in block RAM, counters
+accumulated in turn, edge updates handed out by a scan), the skid buffer on
+each ring's transmit path, the poison pattern of check bits 0 to 6 and the
+first-frame rule for a part not run here were reviewed in the same way, with
+the Hsiao code's syndromes enumerated by a script. Rows 36 to 40 come from
+that reading. Rows 36 and 37 were reproduced in scratch copies of the unit
+testbenches before they were fixed. The review found the descriptor queue's
+read latency, the counter pipeline, the duplicate check, the watchdog sweep
+and the scan's order of edge versions sound.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 33 8 31 24
@@ -408,13 +418,24 @@ them. Rows 31 to 35 come from that reading.
      - Medium
      - A first frame of a sequence number that the node has already started,
        for a part it does not run, aborts that part with status 2 and floods
-       the abort. The rule is not yet built in the RTL.
+       the abort. An idle ring slice, and the recursive-doubling engine for
+       the lowest link it expects nothing on, shows such a frame to control,
+       which keeps a bit per part and sequence number in the marks RAM, set at
+       the start when the descriptor has the part. Control judges the frame in
+       its sequencer, again after every start, and raises the abort as for a
+       digest mismatch. The part then drops the frame as remembered aborted.
      - ``make test_digest_mismatch`` (``+test=digest_mismatch``), the ring
-       mask, forced algorithm and ``RD_THRESHOLD`` differing at one node. The
-       ring-mask case fails, with 32 of 62 parts ending with status 2 or 7,
-       because the rule is not built. The forced-algorithm and
-       ``RD_THRESHOLD`` cases depend on the same rule. This is a listed known
-       issue.
+       mask, forced algorithm and ``RD_THRESHOLD`` differing at one node.
+       Every case passes with seeds 1 and 2 (12 passed, 0 failed each, the odd
+       node 2 and 4). In the three cases 62 of 62, 61 of 61 and 61 of 61 parts
+       end with status 2 or 7, each within 10.1 us of the case before, against
+       the 100 us watchdog. Before the rule was built the ring-mask case
+       failed with 32 of 62 parts. ``make test-ring`` and ``make test-rd``,
+       first frames of a part left out, kept at the head of an idle slice or
+       engine and dropped with their credits after the abort (unit level).
+       Both fail when the part does not show the frame or ignores an abort
+       while idle. ``make test-ctrl-rules``, the first-frame cases (unit
+       level).
    * - 24
      - Two recursive-doubling collectives back to back. A partner done with
        41 sends the first frame of 42 on link 0 while this node is in step 2
@@ -519,11 +540,14 @@ them. Rows 31 to 35 come from that reading.
        access at a time), are answered later than the interface
        specification's 128 ``clk_host`` cycles (1.28 us).
      - Medium
-     - Proposed: queue a post without the sequencer, since queuing reads no
-       marks, and let only the start wait for it. The clearing after a core
-       reset is to be documented. Not fixed.
-     - No test yet. The test to write is a core reset, a post in its first
-       cycle and then a read, with the response time checked.
+     - A post is queued without the sequencer, since queuing reads no
+       marks, and only the start waits for it. The interface specification
+       gives the clearing after a core reset and says that a start can follow
+       the previous one by up to 1.76 us. Fixed.
+     - ``make test-ctrl``, core reset, a ``DESC_POST`` while the marks are
+       still being cleared and a read behind it, each answered within 30
+       cycles (unit level). With the post waiting for the sequencer it fails,
+       answered after 229 cycles.
    * - 32
      - Polled mode with 16 late-abort records waiting, and a 17th late abort.
        The documents promise an owed bit beside the abort bit and a record
@@ -534,9 +558,13 @@ them. Rows 31 to 35 come from that reading.
      - Medium in the documents, the RTL only in an extreme case
      - Proposed: park a record that cannot be placed in a register so that
        other operations pass, and give one rule in the documents. Not fixed.
+       Since row 31 a ``DESC_POST`` no longer waits for the sequencer, so X28
+       stays open and the accelerator can pop ``COMPLETION``, which frees the
+       queue and lets the sequencer go on. Aborts and starts at the node still
+       wait meanwhile, and the documents still describe the owed bit.
      - ``make test-ctrl-rules``, record queue of 52, fills 16 late-abort
        records and one owed (unit level, passes). The case of 57 records is
-       not tested.
+       not tested, so the reasoning above is not shown by a run.
    * - 33
      - X29 names a polled record by kind and ``coll_seq`` only. Two held
        records with one ``coll_seq``, such as a ring completion of 41 held
@@ -575,3 +603,64 @@ them. Rows 31 to 35 come from that reading.
      - The taken bank's bit is cleared and the rest of the write applies, as
        the interface specification gives for ``ECC_INJECT``. Fixed.
      - No test of the same-cycle case, because none has been written.
+   * - 36
+     - A frame's first beat waits in the ring's skid buffer, because the MAC
+       holds ``tx_ready`` low for two cycles after each last beat, when the
+       ring's send link goes down. The link took no beat of the frame, so it
+       was not dropped, and the slice, which had already handed the beat
+       over, waited in its stop state for good. The part never ended at the
+       two ends of the pulled cable.
+     - High
+     - The ring transmit path drops every frame that is under way or waits in
+       its skid buffer when the link goes down, up to two frames, and shows
+       nothing to the link while it is down. Fixed.
+     - ``make test_link_pull`` seed 2 on c92dbc9 failed by it (nodes 0 and 1
+       gave no record for rings 0 and 1, 16 passed, 3 failed).
+       ``make test-ring-tx-path`` drops the link at every offset around a
+       frame boundary and fails on both earlier forms of the path.
+   * - 37
+     - An idle part judged a head frame stale against its own last job, not
+       against the node's last start. With ring collective 10, recursive
+       doubling 75 and ring collective 140 posted in turn, a node that starts
+       140 after its upstream neighbour drops the first frame of 140, because
+       140 is 130 ahead of the ring's last job, and the collective ends with
+       digest mismatch or by the watchdog. Any 128 recursive-doubling
+       collectives in a row followed by a ring collective do the same.
+     - High
+     - An idle part no longer drops a first frame for being older than its
+       own last job and shows it to control, which judges it against the
+       node's last start and the window of the head-frame table. Fixed.
+     - ``make test-ring``, first frame 130 ahead of the last job, arriving
+       300 cycles before the job, and ``make test-rd``, first frames 130
+       ahead of the last job with node 3 posting 600 cycles late (unit
+       level). Both fail with the old rule.
+   * - 38
+     - Node 5 posts collective *c* on rings 0 and 1 and *c* + 1 on rings 2
+       and 3, and the others post *c* on all four rings and *c* + 1 on rings 2
+       and 3. Node 5's ring 2 starts *c* + 1 at once, so the upstream
+       neighbour's first ring-2 frame of *c* meets a running ring and is
+       dropped as older. Control never sees it, and rings 2 and 3 of *c* end
+       by the watchdog instead of with digest mismatch.
+     - Medium
+     - Show an older first frame at a running part to control as well, or
+       build the last row of the head-frame table in the ring slice. Not
+       fixed.
+     - No test yet. The test to write is this case on sixteen nodes, with the
+       upstream node posting *c* 5 us late.
+   * - 39
+     - A counter read returns the events of up to 22 cycles after the
+       request, because one adder visits the 23 counters in turn, while the
+       interface specification gives the value before an update in the same
+       cycle.
+     - Low
+     - The interface specification gives this rule for counters and an event
+       bound of 32 core cycles instead of 16. Fixed in the documents.
+     - ``make test-ctrl`` reads counters while they count, but does not
+       check either bound.
+   * - 40
+     - Beyond the code's reach: three flips on a clean word can give the
+       syndrome 0x7F and read as stored poison (442 of the triple flips), and
+       two flips on top of poison can lose it (1,326 of 2,556 pairs).
+     - Low
+     - None. SECDED promises neither case.
+     - None needed.

@@ -763,8 +763,10 @@ neighbours. The other merge rules are the specification's.
 
 Counters are 32 bits wide in bits [31:0] and stop at 0xFFFF_FFFF. They are not
 cleared by reading. They return to zero at a core reset and through
-``CONTROL.clear_counters``. An event shows in its counter within 16 core
-cycles.
+``CONTROL.clear_counters``. An event shows in its counter within 32 core
+cycles. A read of a counter is answered at the counter's next update, so it
+returns every event up to that point, which can be up to 22 core cycles after
+the read arrived.
 ``HOST_ERRORS`` counts each malformed packet once and each packet lost in part
 or whole for arriving too late after ``hp_rx_pause``.
 
@@ -843,10 +845,14 @@ it too. A different ``alg``, ``ring_mask`` or ``RD_THRESHOLD`` sends the first
 frames to parts that the receiving node does not run, where no digest is
 compared. A node that receives a first frame for a ``coll_seq`` it has
 already started, for a part that its own descriptor does not have, therefore
-ends that part with status 2 and floods an abort as well. For example, if node
-5 holds ``RD_THRESHOLD`` 8192 and the others 4096, a 6000-byte automatic sum
-ends with status 2 at every node instead of waiting for the watchdog. Only the
-addresses may differ between nodes.
+ends that part with status 2 and floods an abort as well. Such a frame waits
+while the node has not yet started its ``coll_seq``, and the check is made
+again at every start. A ``coll_seq`` counts as started when it is the one last
+started or up to 127 behind it. The node's own record shows 15 for the part,
+since its descriptor does not use it. For example, if node 5 holds
+``RD_THRESHOLD`` 8192 and the others 4096, a 6000-byte automatic sum ends with
+status 2 at every node instead of waiting for the watchdog. Only the addresses
+may differ between nodes.
 
 All nodes must post their collectives in the same order, with each
 ``coll_seq`` 1 to 127 ahead (modulo 256) of the one before, and the values in
@@ -858,8 +864,10 @@ Start
 
 Descriptors start in posting order. A descriptor starts when it is at the head
 of the queue and all its parts are free, so two collectives run together only
-when they have no part in common. At the start each part is handled in this
-order:
+when they have no part in common. The response to ``DESC_POST`` means that the
+descriptor is queued, not that it has started. A start waits while the marks
+that the previous start left behind are cleared, up to 132 ``clk_core`` cycles
+(1.76 us). At the start each part is handled in this order:
 
 #. When ``DESC_LEN`` is zero the part ends with status 0 and sends nothing.
 #. A part with an abort mark for its ``coll_seq`` (see below) ends at once
@@ -976,7 +984,8 @@ and 1 ended by a lost link and rings 2 and 3 complete.
        sixteen edges of its cycle and recursive doubling uses all 32.
    * - 2
      - digest mismatch
-     - A node found a first frame whose digest differed from its own.
+     - A node found a first frame whose digest differed from its own, or a
+       first frame for a part that its own descriptor does not have.
    * - 3
      - refused
      - A node found an edge of the part down or unknown in its table at start.
@@ -1178,7 +1187,10 @@ registers.
        are held in training as for a host reset.
      - Every register at its reset value, queues and abort marks empty, edge
        table unknown. ``hp_rx_pause`` falls within 256 ``clk_host`` cycles of
-       the release.
+       the release. The abort marks are cleared during the first 256
+       ``clk_core`` cycles (3.41 us) after the release. A ``DESC_POST`` in
+       that time is answered as at any other time, and the descriptor starts
+       once the clearing is over.
    * - transmit left, transmit right
      - its PLL out of lock (the left PLL also resets the core), always-on
        reset
@@ -1293,7 +1305,7 @@ Requests that meet
        read after a write returns the stored value.
    * - A register read and a hardware update in one core cycle
      - The read returns the value before the update. The update is kept and
-       shows in the next read.
+       shows in the next read. Counters are the exception given with them.
    * - A counter event and ``clear_counters`` in one cycle
      - The counter reads 1 afterwards.
    * - A read of ``DESC_STATUS`` and a dropped post in one cycle

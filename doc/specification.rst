@@ -1534,8 +1534,9 @@ fp16 four. Byte 0 of the vector is bits [7:0] of beat 0.
    * - int32
      - Sum wraps modulo 2\ :sup:`32`. Max and min compare signed.
    * - order of operands
-     - Every operation is commutative bit for bit. The lane computes
-       op(received, own), where received is the partial that arrived.
+     - Every operation is commutative bit for bit, so the order in which a
+       ring slice or the recursive-doubling engine hands the two partials to
+       the lane does not change the result.
 
 .. list-table::
    :header-rows: 1
@@ -1803,17 +1804,23 @@ behind and will next come up ahead. Before the first start after a core reset,
 order, each sequence number 1 to 127 ahead of the one before, and on the
 numbers in use at all nodes staying within 128 of each other.
 
-In control the bits sit in one block RAM of 256 words. Beside the five abort
-bits each word holds two more bits per part, set when a completion is released,
-one for the parts it used and one for those that ended with status 0. An abort
-that finds the second set gives a late-abort record, and the first gives the
-parts that the record marks with 14. A single sequencer carries out every
-operation on this RAM, one at a time: an abort received or raised here, a
-start, and the noting of a release. It reads the word, registers it and
-decides in the fourth cycle, so an abort and a start of the same part are
-always seen in one order. The clearing at a start then sweeps its range, one
-number a cycle, while the sequencer waits. Events come microseconds apart, so
-a sweep of up to 128 cycles costs nothing.
+In control the bits sit in one block RAM of 256 words of 20 bits. Beside the
+five abort bits each word holds three more bits per part. Two are set when a
+completion is released, one for the parts it used and one for those that ended
+with status 0. An abort that finds the second set gives a late-abort record,
+and the first gives the parts that the record marks with 14. The third is set
+at the start for the parts that the descriptor has, and the first-frame rule
+below reads it. A single sequencer carries out every operation on this RAM,
+one at a time: an abort received or raised here, a start, the noting of a
+release and the check of a first frame at an idle part. It reads the word,
+registers it and decides in the fourth cycle, so an abort and a start of the
+same part are always seen in one order. The clearing at a start then sweeps
+its range, one number a cycle, while the sequencer waits. Events come
+microseconds apart, so a sweep of up to 128 cycles costs nothing. After a core
+reset the whole RAM is swept once (256 cycles, 3.41 us) before the sequencer
+takes any operation. A post does not go through the sequencer, because queuing
+a descriptor reads no mark. A post during a sweep is therefore queued and
+answered at once, and only its start waits.
 
 Clearing a single number at each start is not enough. Take posts 41 (aborted
 on ring 0), 141, 0 and 41 again. Clearing only *c* + 128 would clear 13, 128
@@ -1870,6 +1877,36 @@ started at the node when it is the last one started or up to 127 behind it.
        on this link
      - abort the older of the two with digest mismatch (2). Drop the head frame
        if it is the older one, else keep it.
+
+The second row is decided by control, because only control knows which parts
+each started descriptor had. A part that runs nothing on a link (a ring slice
+with no job, or a recursive-doubling link whose step has all its frames) shows
+a first frame waiting at its head to control with its sequence number, and
+the recursive-doubling engine shows the one of the lowest such link. The
+sequencer reads the marks word of that number. If the number has started here
+and its descriptor does not have the part, control raises the abort exactly as
+for a digest mismatch, which sets the mark and floods the event. The part then
+drops the frame by the first row. A number that has not started yet leaves the
+frame at the head, and control looks at it again after every start, because
+the frame can arrive before its descriptor starts here. Rows 3 to 6 apply as
+before to a part that runs. Take the ring-mask case with node 5 posting rings
+0 and 1 and the others all four. The first ring 2 frame from node 5's upstream
+neighbour waits at node 5's idle ring 2 until node 5 starts the collective.
+Control then aborts ring 2 with status 2, and the flood ends ring 2 at every
+other node.
+
+A part remembers only the latest abort it was told of, and forgets it once it
+takes a job with a newer sequence number. From then on a running job drops
+the older frames. A first frame of a started number whose mark is set, which
+can still turn up at the idle part, makes control tell the part of the abort
+again, with no second event. Kept longer, the abort would end the reuse of the
+number 256 collectives later at once with status 7.
+
+An idle part never drops a first frame for being older than its own last job,
+because the part's last job says little about the node, which may have
+started many numbers on other parts since. With ring collective 10, recursive
+doubling 75 and ring collective 140 posted in turn, 140 is 130 ahead of the
+ring's last job and would look older than it.
 
 A ring receives on one link, so "on this link" changes nothing for it. For
 recursive doubling it matters. The running collective expects frames on link

@@ -1,6 +1,7 @@
 // Descriptor queue, abort marks and the five parts. Every operation on the
 // abort marks (applying an abort event, noting a part reported with status 0,
-// starting the head descriptor) goes through one sequencer, which picks the
+// starting the head descriptor, judging a first frame at an idle part) goes
+// through one sequencer, which picks the
 // operation, reads the marks, registers them and decides in the fourth cycle,
 // so an abort and a start of the same part are always seen in one order. A
 // started collective keeps a table entry, indexed by its lowest part, until all
@@ -44,6 +45,8 @@ module control_dispatch
   output status_e [PARTS-1:0]       abort_status,
   input  logic [PARTS-1:0]          digest_mismatch,
   input  logic [PARTS-1:0]          progress,
+  input  logic [PARTS-1:0]          head_first_valid,
+  input  logic [PARTS-1:0][7:0]     head_first_seq,
   input  logic [PARTS-1:0]          down_parts,
 
   // abort events received and to send
@@ -75,16 +78,17 @@ module control_dispatch
 
   // Abort marks, one bit per part and sequence number. Beside each, for late
   // aborts, a bit set when the part was reported here with status 0 and a bit
-  // set when the released collective used the part.
+  // set when the released collective used the part, and a bit set at the start
+  // when the descriptor has the part.
 
   logic                 mark_write;
   logic [7:0]           mark_write_addr;
-  logic [3*PARTS-1:0]   mark_write_data;
+  logic [4*PARTS-1:0]   mark_write_data;
   logic                 mark_read;
   logic [7:0]           mark_read_addr;
-  logic [3*PARTS-1:0]   mark_bits;
+  logic [4*PARTS-1:0]   mark_bits;
 
-  ram_sdp #(.WIDTH(3 * PARTS), .DEPTH(256)) u_marks (
+  ram_sdp #(.WIDTH(4 * PARTS), .DEPTH(256)) u_marks (
     .clk         (clk),
     .write_enable(mark_write),
     .write_addr  (mark_write_addr),
@@ -219,6 +223,7 @@ module control_dispatch
   logic [4:0]       marks;
   logic [4:0]       reported_ok;
   logic [4:0]       reported_used;
+  logic [4:0]       descriptor_parts;
   logic             op_ok;
 
   // parts of a released collective that ended with status 0, waiting for the
@@ -242,6 +247,7 @@ module control_dispatch
   logic             take_invalid;
   logic             take_event;
   logic             take_start;
+  logic             take_first;
   logic             can_start;
 
   // the head as taken for a start, registered because the queue is LUT RAM
@@ -282,7 +288,10 @@ module control_dispatch
   // operation waits for it, so its room check sees the queues as they are
   assign idle         = stage == OP_NONE && !sweeping && !clearing && !send_valid && !send_settling
                         && !late_valid;
-  assign take_post    = idle && !host_reset && post_valid
+  // Queuing a post reads no marks, so it does not wait for the sequencer, and a
+  // post during the sweep after a core reset is answered at once. Only its
+  // start waits.
+  assign take_post    = !host_reset && post_valid
                         && (post_run || !post_flood || !invalid_pending);
   assign take_raise   = idle && !take_post && raise_valid != '0 && room_local;
   assign take_invalid = idle && !take_post && raise_valid == '0 && invalid_pending && room_local;
@@ -292,6 +301,26 @@ module control_dispatch
                         && ok_valid;
   assign take_start   = idle && !take_post && !take_raise && !take_invalid && !take_event
                         && !ok_valid && raise_valid == '0 && !invalid_pending && can_start;
+
+  // First frames waiting at idle parts. Each is judged once, and again after
+  // every start, because a frame can arrive before its collective starts here.
+  logic [PARTS-1:0]      first_seen;
+  logic [PARTS-1:0][7:0] first_seen_seq;
+  logic [PARTS-1:0]      first_pending;
+  logic [2:0]            first_part;
+  logic                  op_first;
+  logic                  first_window;
+  logic [7:0]            first_distance;
+
+  always_comb
+    for (int p = 0; p < PARTS; p++)
+      first_pending[p] = head_first_valid[p]
+                         && !(first_seen[p] && first_seen_seq[p] == head_first_seq[p]);
+
+  assign first_part   = lowest_part(first_pending);
+  assign first_distance = started_seq - head_first_seq[first_part];
+  assign take_first   = idle && !take_post && !take_raise && !take_invalid && !take_event
+                        && !take_ok && !take_start && first_pending != '0 && room_local;
 
   assign post_ready  = take_post;
   assign event_ready = take_event;
@@ -305,6 +334,20 @@ module control_dispatch
     queue_out <= queue[queue_read];
     head      <= queue_out;
   end
+
+  // An event is new when its mark was clear. A first frame raises one only for
+  // a started sequence number whose descriptor here does not have the part. A
+  // first frame of a started number that is already marked is dropped by
+  // telling the part of the abort again.
+  logic event_new;
+  logic event_here;
+  logic first_foreign;
+  logic first_again;
+
+  assign first_foreign = op_first && first_window && !descriptor_parts[op_event.part];
+  assign event_new     = stage == OP_EVENT && !op_ok && !marks[op_event.part]
+                         && (!op_first || first_foreign);
+  assign first_again   = stage == OP_EVENT && op_first && first_window && marks[op_event.part];
 
   always_comb begin
     mark_write      = 1'b0;
@@ -326,19 +369,19 @@ module control_dispatch
     if (stage == OP_EVENT && op_ok) begin
       mark_write      = 1'b1;
       mark_write_addr = op_seq;
-      mark_write_data = {reported_used | ok_used, reported_ok | ok_parts, marks};
-    end else if (stage == OP_EVENT && !marks[op_event.part]) begin
+      mark_write_data = {descriptor_parts, reported_used | ok_used, reported_ok | ok_parts, marks};
+    end else if (event_new) begin
       mark_write      = 1'b1;
       mark_write_addr = op_event.coll_seq;
-      mark_write_data = {reported_used, reported_ok, marks | (PARTS'(1) << op_event.part)};
+      mark_write_data = {descriptor_parts, reported_used, reported_ok,
+                         marks | (PARTS'(1) << op_event.part)};
+    end else if (stage == OP_START && !host_reset) begin
+      mark_write      = 1'b1;
+      mark_write_addr = op_seq;
+      mark_write_data = {start_parts, reported_used, reported_ok, marks};
     end
   end
 
-  // An event is new when its mark was clear
-  logic event_new;
-  logic event_here;
-
-  assign event_new  = stage == OP_EVENT && !op_ok && !marks[op_event.part];
   assign event_here = part_busy[op_event.part] && part_seq[op_event.part] == op_event.coll_seq;
 
   // Start decisions for the head descriptor
@@ -537,7 +580,12 @@ module control_dispatch
       marks               <= '0;
       reported_ok         <= '0;
       reported_used       <= '0;
+      descriptor_parts    <= '0;
       op_ok               <= 1'b0;
+      op_first            <= 1'b0;
+      first_window        <= 1'b0;
+      first_seen          <= '0;
+      first_seen_seq      <= '0;
       ok_valid            <= 1'b0;
       ok_seq              <= '0;
       ok_parts            <= '0;
@@ -564,7 +612,7 @@ module control_dispatch
     end else begin
       abort_valid        <= '0;
       completion_valid   <= 1'b0;
-      {reported_used, reported_ok, marks} <= mark_bits;
+      {descriptor_parts, reported_used, reported_ok, marks} <= mark_bits;
       room               <= abort_room;
       send_settling      <= send_valid;
       can_start_seen     <= can_start_now;
@@ -609,7 +657,8 @@ module control_dispatch
       end
 
       // first cycle of an event or a start: pick it
-      if (take_raise || take_invalid || take_event || take_start) op_ok <= 1'b0;
+      if (take_raise || take_invalid || take_event || take_start || take_first) op_ok <= 1'b0;
+      if (take_raise || take_invalid || take_event || take_start || take_ok) op_first <= 1'b0;
       if (take_raise) begin
         stage    <= OP_EVENT_READ;
         op_event <= '{part: raise_part, coll_seq: part_seq[raise_part],
@@ -641,7 +690,23 @@ module control_dispatch
       end else if (take_start) begin
         stage  <= OP_START_READ;
         op_seq <= head.coll_seq;
+      end else if (take_first) begin
+        stage        <= OP_EVENT_READ;
+        op_event     <= '{part: first_part, coll_seq: head_first_seq[first_part],
+                          status: ST_DIGEST, origin: node_id};
+        op_seq       <= head_first_seq[first_part];
+        op_local     <= 1'b1;
+        op_links     <= link_up;
+        op_first     <= 1'b1;
+        // the last start and the 127 numbers behind it count as started
+        first_window <= started && first_distance < 8'd128;
+        first_seen[first_part]     <= 1'b1;
+        first_seen_seq[first_part] <= head_first_seq[first_part];
       end
+
+      // a frame that left the head is forgotten
+      for (int p = 0; p < PARTS; p++)
+        if (!head_first_valid[p]) first_seen[p] <= 1'b0;
 
       // last cycle of an event: apply it where it is new
       send_valid <= event_new && (op_links & link_up) != '0;
@@ -665,6 +730,14 @@ module control_dispatch
         end
       end
 
+      // The part remembers only its latest abort, so it is told again and
+      // drops the frame. Nothing is flooded.
+      if (first_again) begin
+        abort_valid[op_event.part]    <= 1'b1;
+        abort_coll_seq[op_event.part] <= op_event.coll_seq;
+        abort_status[op_event.part]   <= ST_DIGEST;
+      end
+
       // watchdog sweep, ahead of a start that marks its part active
       if (watch_sweep) begin
         active[watch_part] <= 1'b0;
@@ -678,6 +751,7 @@ module control_dispatch
 
       // last cycle of a start
       if (stage == OP_START && !host_reset) begin
+        first_seen               <= '0;
         clearing                 <= 1'b1;
         sweep_addr               <= (started ? started_seq : op_seq - 8'd1) + 8'd128;
         clear_end                <= op_seq + 8'd128;

@@ -40,6 +40,8 @@ module rd_engine (
   input  logic [2:0]               abort_status,
   output logic                     digest_mismatch,
   output logic                     progress,
+  output logic                     head_first_valid,
+  output logic [7:0]               head_first_seq,
 
   // link transmit, VC 1 of links 0 to 3
   output logic [3:0]               tx_valid,
@@ -176,6 +178,9 @@ module rd_engine (
   assign job_aborted = (aborted_valid && job.coll_seq == aborted_seq)
                        || (abort_valid && abort_coll_seq == job.coll_seq);
   assign start       = state[1];
+
+  logic [7:0] aborted_distance;
+  assign aborted_distance = job.coll_seq - aborted_seq;
   assign abort_here  = abort_valid && abort_coll_seq == job_seq && (running || start);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -207,6 +212,11 @@ module rd_engine (
       live            <= 1'b1;
       done_valid      <= 1'b0;
       digest_mismatch <= 1'b0;
+
+      // an abort remembered for an older collective is forgotten as in the
+      // ring slices
+      if (accept && aborted_valid && aborted_distance != '0 && !aborted_distance[7])
+        aborted_valid <= 1'b0;
 
       if (abort_valid && !abort_here) begin
         aborted_valid <= 1'b1;
@@ -568,6 +578,8 @@ module rd_engine (
   logic [3:0]        quiet;
   logic [3:0]        frame_sent;
   logic [3:0]        frame_taken;
+  logic [3:0]        link_first;
+  logic [3:0][7:0]   link_first_seq;
 
   for (genvar d = 0; d < 4; d++) begin : g_link
     rd_link #(.STEP(d)) u_link (
@@ -611,6 +623,8 @@ module rd_engine (
       .beat_pop     (own_pop[d]),
       .mismatch     (mismatch[d]),
       .lost         (lost[d]),
+      .head_first   (link_first[d]),
+      .head_first_seq(link_first_seq[d]),
       .sent         (sent[d]),
       .quiet        (quiet[d]),
       .frame_sent   (frame_sent[d]),
@@ -627,6 +641,17 @@ module rd_engine (
       .rx_last      (rx_last[d])
     );
   end
+
+  // First frames waiting on idle links, the lowest link first
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_first_valid <= 1'b0;
+      head_first_seq   <= '0;
+    end else begin
+      head_first_valid <= link_first != '0;
+      head_first_seq   <= link_first[0] ? link_first_seq[0] : link_first[1] ? link_first_seq[1]
+                        : link_first[2] ? link_first_seq[2] : link_first_seq[3];
+    end
 
   // Own beats for the lane
   // The lane's copy of each step queue sits in block RAM, 16 slots a step. Beats

@@ -54,6 +54,8 @@ module rd_link #(
   input  logic               beat_pop,
   output logic               mismatch,
   output logic               lost,
+  output logic               head_first,
+  output logic [7:0]         head_first_seq,
 
   // status
   output logic [7:0]         sent,
@@ -236,6 +238,7 @@ module rd_link #(
   rx_state_e  rx_state;
   class_e     head_class;
   class_e     class_now;
+  logic       first_now;
   logic       class_valid;
   logic [7:0] expected;
   logic [3:0] expected_beats;
@@ -256,9 +259,11 @@ module rd_link #(
     logic stale;
     logic fits;
     is_current = head.coll_seq == coll_seq;
+    // an idle link leaves a first frame to control, as the ring slices do
     stale = (aborted_valid && head.coll_seq == aborted_seq)
             || (running || stopping ? seq_newer(coll_seq, head.coll_seq) || (is_current && stopping)
-                                    : last_valid && !seq_newer(head.coll_seq, last_seq));
+                                    : last_valid && !seq_newer(head.coll_seq, last_seq)
+                                      && head.kind != KIND_FIRST);
     fits = head.vc == VC_RD && !head.phase && head.step == 4'(STEP)
            && head.frame == expected[5:0] && head.len == {2'b00, expected_beats, 3'b000}
            && (expected == 0 ? head.kind == KIND_FIRST && head.aux == digest
@@ -267,6 +272,8 @@ module rd_link #(
     else if (!running || expected == frames)   class_now = C_WAIT;
     else if (is_current && fits)               class_now = C_OFFER;
     else                                       class_now = C_MISMATCH;
+    first_now = class_now == C_WAIT && !stopping && !(running && is_current)
+                && head.kind == KIND_FIRST;
   end
 
   // The own beats of a frame offered are all queued, so the lane never waits for
@@ -291,6 +298,16 @@ module rd_link #(
   assign rx_ready = live && (rx_state == R_DROP || (rx_state == R_TAKE && (stopping || !skid_full)));
 
   assign frame_taken = rx_state == R_TAKE && rx_valid && rx_ready && rx_last;
+
+  // A first frame waiting while this link is idle, for control to judge
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_first     <= 1'b0;
+      head_first_seq <= '0;
+    end else begin
+      head_first     <= live && link_up && !start && rx_state == R_LOOK && rx_valid && first_now;
+      head_first_seq <= head.coll_seq;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

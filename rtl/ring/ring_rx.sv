@@ -83,7 +83,11 @@ module ring_rx #(
 
   output logic                         mismatch,
   output logic                         poison_seen,
-  output logic                         idle
+  output logic                         idle,
+
+  // first frame waiting at the head while no job runs
+  output logic                         head_first_valid,
+  output logic [7:0]                   head_first_seq
 );
 
   import ar_pkg::*;
@@ -212,9 +216,14 @@ module ring_rx #(
   logic       at_head;
 
   assign is_current = running && head_hdr.coll_seq == coll_seq;
+  // An idle slice leaves a first frame to control even when it looks older than
+  // the slice's last job, because the node may have started other numbers
+  // since (ring job 10, recursive doubling 75, ring job 140 makes 140 look
+  // older than 10).
   assign drop_head  = (aborted_valid && head_hdr.coll_seq == aborted_seq)
                       || (running ? seq_newer(coll_seq, head_hdr.coll_seq) || (is_current && stop)
-                                  : last_valid && !seq_newer(head_hdr.coll_seq, last_seq));
+                                  : last_valid && !seq_newer(head_hdr.coll_seq, last_seq)
+                                    && head_hdr.kind != KIND_FIRST);
 
   assign head_beats = head_hdr.len[8:3];
   assign len_ok = head_hdr.len[2:0] == 0 && head_hdr.len <= 9'd256
@@ -282,6 +291,18 @@ module ring_rx #(
                     || issue;
 
   assign empty_done = state == R_EMPTY && result_quiet && !stop;
+
+  // Control decides whether a first frame waiting here belongs to a part that
+  // this node's descriptor left out. If so, its abort makes the frame stale.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_first_valid <= 1'b0;
+      head_first_seq   <= '0;
+    end else begin
+      head_first_valid <= !running && !start && at_head && !drop_head && head_first
+                          && head_hdr.kind == KIND_FIRST;
+      head_first_seq   <= head_hdr.coll_seq;
+    end
 
   // Registered for timing. The frame stays at the head until the slice stops the
   // job, which then drops it, and the slice ignores the repeated flag.

@@ -24,6 +24,8 @@ module ring_slice #(
   input  logic [7:0]         abort_coll_seq,
   input  logic [2:0]         abort_status,
   output logic               digest_mismatch,
+  output logic               head_first_valid,
+  output logic [7:0]         head_first_seq,
 
   // link transmit, VC 0
   output logic               tx_valid,
@@ -193,6 +195,13 @@ module ring_slice #(
       cut_start       <= 1'b0;
       done_valid      <= 1'b0;
       digest_mismatch <= 1'b0;
+
+      // An abort remembered for an older collective is forgotten once a newer
+      // job is taken, since the rules for older frames drop its frames from
+      // then on. Kept, it would end the reuse of its number 256 collectives
+      // later at once.
+      if (job_valid && job_ready && aborted_valid && seq_newer(job.coll_seq, aborted_seq))
+        aborted_valid <= 1'b0;
 
       if (abort_valid && !abort_here) begin
         aborted_valid <= 1'b1;
@@ -466,7 +475,9 @@ module ring_slice #(
     .token_final_error  (token_final_error),
     .mismatch           (mismatch),
     .poison_seen        (poison_seen),
-    .idle               (rx_idle)
+    .idle               (rx_idle),
+    .head_first_valid   (head_first_valid),
+    .head_first_seq     (head_first_seq)
   );
 
   ring_tx #(.RING(RING)) u_tx (

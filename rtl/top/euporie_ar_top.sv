@@ -246,6 +246,8 @@ module euporie_ar_top
   status_e [PARTS-1:0]         done_status, abort_status;
   logic [PARTS-1:0][7:0]       done_coll_seq, abort_coll_seq;
   logic [PARTS-1:0]            digest_mismatch, progress, ecc_corrected, ecc_uncorrected;
+  logic [PARTS-1:0]            head_first_valid;
+  logic [PARTS-1:0][7:0]       head_first_seq;
   logic [PARTS-1:0]            ecc_inject_request, ecc_inject_taken;
   logic                        ecc_inject_double;
 
@@ -282,6 +284,7 @@ module euporie_ar_top
       .done_valid(done_valid[r]), .done_status(done_status[r]), .done_coll_seq(done_coll_seq[r]),
       .abort_valid(abort_valid[r]), .abort_coll_seq(abort_coll_seq[r]),
       .abort_status(abort_status[r]), .digest_mismatch(digest_mismatch[r]),
+      .head_first_valid(head_first_valid[r]), .head_first_seq(head_first_seq[r]),
       .tx_valid(ring_tx_valid[r]), .tx_ready(ring_tx_ready[r]), .tx_hdr(ring_tx_hdr[r]),
       .tx_data(ring_tx_data[r]), .tx_last(ring_tx_last[r]),
       .rx_valid(ring_rx_valid[r]), .rx_ready(ring_rx_ready[r]), .rx_hdr(ring_rx_hdr[r]),
@@ -344,6 +347,7 @@ module euporie_ar_top
     .done_valid(done_valid[4]), .done_status(done_status[4]), .done_coll_seq(done_coll_seq[4]),
     .abort_valid(abort_valid[4]), .abort_coll_seq(abort_coll_seq[4]),
     .abort_status(abort_status[4]), .digest_mismatch(digest_mismatch[4]), .progress(progress[4]),
+    .head_first_valid(head_first_valid[4]), .head_first_seq(head_first_seq[4]),
     .tx_valid(rdv_tx_valid), .tx_ready(rdv_tx_ready), .tx_hdr(rdv_tx_hdr), .tx_data(rdv_tx_data),
     .tx_last(rdv_tx_last),
     .rx_valid(rdv_rx_valid), .rx_ready(rdv_rx_ready), .rx_hdr(rdv_rx_hdr), .rx_data(rdv_rx_data),
@@ -420,6 +424,7 @@ module euporie_ar_top
     .core_reset_request, .link_retrain, .link_enable,
     .job_valid, .job_ready, .job, .done_valid, .done_status, .done_coll_seq,
     .abort_valid, .abort_coll_seq, .abort_status, .digest_mismatch, .progress,
+    .head_first_valid, .head_first_seq,
     .ecc_corrected, .ecc_uncorrected, .host_error,
     .link_up, .link_miscabled, .link_peer, .link_crc_errors, .link_replays,
     .ctrl_tx_valid, .ctrl_tx_ready, .ctrl_tx_hdr, .ctrl_tx_data, .ctrl_tx_last,

@@ -1,4 +1,4 @@
-// Control unit testbench for the record, abort-mark, edge-table, polled-hold and ECC injection rules
+// Control unit testbench for the record, abort-mark, first-frame, edge-table, polled-hold and ECC injection rules
 `timescale 1ns / 1ps
 
 module control_rules_tb;
@@ -100,6 +100,8 @@ module control_rules_tb;
   frame_hdr_t [LINKS-1:0]    ctrl_rx_hdr = '0;
   logic [LINKS-1:0][63:0]    ctrl_rx_data = '0;
   logic [LINKS-1:0]          ctrl_rx_last = '0;
+  logic [PARTS-1:0]          head_first_valid = '0;
+  logic [PARTS-1:0][7:0]     head_first_seq = '0;
 
   initial for (int p = 0; p < PARTS; p++) done_status[p] = ST_OK;
 
@@ -224,6 +226,31 @@ module control_rules_tb;
           end
         end
       end
+    end
+
+  // First frame at the head of an idle part. The part consumes it when it takes
+  // a job, and its engine drops it 3 cycles after an abort of that sequence
+  // number unless the test keeps it there.
+
+  bit head_kept [PARTS];
+  int head_drop [PARTS];
+
+  initial
+    for (int p = 0; p < PARTS; p++) begin
+      head_kept[p] = 1'b0;
+      head_drop[p] = 0;
+    end
+
+  always @(posedge clk)
+    for (int p = 0; p < PARTS; p++) begin
+      if (head_drop[p] > 0) begin
+        head_drop[p]--;
+        if (head_drop[p] == 0) head_first_valid[p] <= 1'b0;
+      end
+      if (head_first_valid[p] && job_valid[p] && job_ready[p]) head_first_valid[p] <= 1'b0;
+      if (head_first_valid[p] && abort_valid[p] && abort_coll_seq[p] == head_first_seq[p]
+          && !head_kept[p] && head_drop[p] == 0)
+        head_drop[p] = 3;
     end
 
   // Host DMA. With evt_send high a record leaves as a packet. With it low only
@@ -598,6 +625,12 @@ module control_rules_tb;
 
   task automatic fresh_unit(input int version);
     link_up = '0;
+    head_first_valid = '0;
+    head_first_seq = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      head_kept[p] = 1'b0;
+      head_drop[p] = 0;
+    end
     hold_records = 1'b0;
     hold_markers = 1'b0;
     rst_n = 1'b0;
@@ -1334,6 +1367,259 @@ module control_rules_tb;
     end_test();
   endtask
 
+  // First frames of parts not run here
+
+  task automatic raise_first(input int part, input int seq, input bit kept);
+    @(posedge clk);
+    head_kept[part] = kept;
+    head_drop[part] = 0;
+    head_first_seq[part]   <= 8'(seq);
+    head_first_valid[part] <= 1'b1;
+  endtask
+
+  task automatic drop_first(input int part);
+    @(posedge clk);
+    head_first_valid[part] <= 1'b0;
+    head_drop[part] = 0;
+  endtask
+
+  function automatic int part_aborts(input int part, input int seq);
+    int n = 0;
+    foreach (aborts[i]) if (aborts[i].part == 3'(part) && aborts[i].coll_seq == 8'(seq)) n++;
+    return n;
+  endfunction
+
+  // Abort events with status 2 that name this node as their origin
+  function automatic int count_raised(input int d, input int part, input int seq);
+    int n = 0;
+    foreach (sent[d][i])
+      if (sent[d][i].hdr.vc == VC_CTRL && sent[d][i].hdr.kind == KIND_EVENT
+          && sent[d][i].hdr.step == MSG_ABORT && sent[d][i].hdr.frame[2:0] == 3'(part)
+          && sent[d][i].hdr.frame[5:3] == ST_DIGEST && sent[d][i].hdr.coll_seq == 8'(seq)
+          && sent[d][i].hdr.aux == 16'(node_id))
+        n++;
+    return n;
+  endfunction
+
+  function automatic int records_of(input int seq);
+    return count_records(seq, RECORD_COMPLETION) + count_records(seq, RECORD_PART_ABORT)
+           + count_records(seq, RECORD_LATE_ABORT);
+  endfunction
+
+  // One pulse with status 2 to the part and one event on every live link
+  task automatic check_first_abort(input int part, input int seq, input string what);
+    check(abort_count(part, seq, ST_DIGEST) == 1 && part_aborts(part, seq) == 1,
+          $sformatf("%s: part %0d of %0d aborted %0d times with status 2, %0d times in all", what,
+                    part, seq, abort_count(part, seq, ST_DIGEST), part_aborts(part, seq)));
+    for (int d = 0; d < LINKS; d++)
+      check(count_raised(d, part, seq) == 1 && count_seq_aborts(d, part, seq) == 1,
+            $sformatf("%s: abort of part %0d of %0d flooded on link %0d %0d times, %0d from here with status 2",
+                      what, part, seq, d, count_seq_aborts(d, part, seq), count_raised(d, part, seq)));
+  endtask
+
+  task automatic expect_first_abort(input int part, input int seq, input string what);
+    int waited = 0;
+    while (part_aborts(part, seq) == 0 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(300);
+    check_first_abort(part, seq, what);
+  endtask
+
+  task automatic expect_no_first_abort(input int part, input int seq, input int cycles,
+                                       input string what);
+    int flooded = 0;
+    wait_cycles(cycles);
+    for (int d = 0; d < LINKS; d++) flooded += count_seq_aborts(d, part, seq);
+    check(part_aborts(part, seq) == 0 && flooded == 0,
+          $sformatf("%s: part %0d of %0d aborted %0d times and flooded %0d times, expected neither",
+                    what, part, seq, part_aborts(part, seq), flooded));
+  endtask
+
+  task automatic test_first_frame_not_run();
+    begin_test("first frame for a ring not run here");
+    fresh_unit(5);
+
+    // 120 runs on rings 0 and 1, and idle ring 2 finds a first frame of it
+    run_cycles[0] = 0;
+    run_cycles[1] = 0;
+    post_rings(120, 4'b0011, 8192);
+    wait_dispatch(0, 120);
+    wait_dispatch(1, 120);
+    clear_logs();
+    raise_first(2, 120, 1'b0);
+    expect_first_abort(2, 120, "ring 2");
+    check(part_aborts(0, 120) == 0 && part_aborts(1, 120) == 0 && busy[0] && busy[1],
+          "rings 0 and 1 run on");
+    check(records_of(120) == 0, "no part-abort record for a part this node does not run");
+    drop_first(2);
+    probe_marks(2, '{120}, '{0}, "ring 2 of 120 after its first frame");
+
+    // ring 2 stays unused in the completion
+    finish_now[0] = 1'b1;
+    finish_now[1] = 1'b1;
+    expect_record(120, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 120, 0, 0, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 120");
+    wait_cycles(300);
+    check(records_of(120) == 1, $sformatf("%0d records of 120, expected the completion only",
+                                          records_of(120)));
+    for (int p = 0; p < PARTS; p++) run_cycles[p] = 40;
+    end_test();
+  endtask
+
+  task automatic test_first_frame_before_start();
+    longint posted;
+    begin_test("first frame before its start");
+    fresh_unit(5);
+
+    // nothing started since the reset
+    raise_first(2, 31, 1'b0);
+    raise_first(3, 200, 1'b0);
+    expect_no_first_abort(2, 31, 400, "no start since the reset");
+    expect_no_first_abort(3, 200, 0, "no start since the reset");
+    drop_first(3);
+
+    // 30 started, 31 one ahead of it
+    post_rings(30, 4'b0001, 0);
+    expect_record(30, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 30, 0, 15, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 30");
+    expect_no_first_abort(2, 31, 400, "31 not yet started");
+
+    // 31 starts while the frame still waits
+    run_cycles[0] = 0;
+    run_cycles[1] = 0;
+    posted = cycle;
+    post_rings(31, 4'b0011, 8192);
+    expect_first_abort(2, 31, "start of 31");
+    foreach (aborts[i])
+      check(aborts[i].at > posted, $sformatf("abort of part %0d of %0d at cycle %0d, before the post at %0d",
+                                             aborts[i].part, aborts[i].coll_seq, aborts[i].at, posted));
+    check(part_aborts(0, 31) == 0 && part_aborts(1, 31) == 0, "rings 0 and 1 of 31 not aborted");
+    drop_first(2);
+    finish_now[0] = 1'b1;
+    finish_now[1] = 1'b1;
+    expect_record(31, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 31, 0, 0, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 31");
+    for (int p = 0; p < PARTS; p++) run_cycles[p] = 40;
+    end_test();
+  endtask
+
+  task automatic test_first_frame_own_part();
+    begin_test("first frame for a part run here");
+    fresh_unit(5);
+
+    // frames wait at rings 0 and 1 when 90 starts there
+    raise_first(0, 90, 1'b0);
+    raise_first(1, 90, 1'b0);
+    wait_cycles(100);
+    post_rings(90, 4'b0011, 8192);
+    expect_record(90, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 90, 0, 0, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 90");
+    expect_no_first_abort(0, 90, 0, "ring 0 of 90 waiting at the start");
+    expect_no_first_abort(1, 90, 0, "ring 1 of 90 waiting at the start");
+
+    // ring 0 has finished 90
+    raise_first(0, 90, 1'b0);
+    expect_no_first_abort(0, 90, 400, "ring 0 after 90 finished");
+    drop_first(0);
+
+    // recursive doubling has finished 91
+    post(0, 1 << 25, 256, post_value(0, 0, 4'b0000, 2, 0, 91));
+    expect_record(91, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 91, 15, 15, 15, 15, 0, 0, 2),
+                  1'b1, "completion of 91");
+    raise_first(4, 91, 1'b0);
+    expect_no_first_abort(4, 91, 400, "recursive doubling after 91 finished");
+    drop_first(4);
+    check(records_of(90) == 1 && records_of(91) == 1, "one record each for 90 and 91");
+    end_test();
+  endtask
+
+  task automatic test_first_frame_window();
+    begin_test("first frame and the window of started numbers");
+    fresh_unit(5);
+
+    post_rings(200, 4'b0001, 0);
+    expect_record(200, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 200, 0, 15, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 200");
+    post_rings(71, 4'b0001, 0);
+    expect_record(71, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 71, 0, 15, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 71");
+
+    // 200 is 127 behind 71, still started here
+    clear_logs();
+    raise_first(3, 200, 1'b0);
+    expect_first_abort(3, 200, "127 behind the last start");
+    drop_first(3);
+
+    // 128 behind 72, out of the window
+    post_rings(72, 4'b0001, 0);
+    expect_record(72, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 72, 0, 15, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 72");
+    clear_logs();
+    raise_first(2, 200, 1'b0);
+    expect_no_first_abort(2, 200, 400, "128 behind the last start");
+    drop_first(2);
+    end_test();
+  endtask
+
+  task automatic test_first_frame_recursive_doubling();
+    begin_test("first frames between rings and recursive doubling");
+    fresh_unit(5);
+
+    // rings here, recursive doubling elsewhere
+    run_cycles[0] = 0;
+    post_rings(110, 4'b0001, 8192);
+    wait_dispatch(0, 110);
+    clear_logs();
+    raise_first(4, 110, 1'b0);
+    expect_first_abort(4, 110, "recursive doubling beside ring 0");
+    check(part_aborts(0, 110) == 0 && busy[0], "ring 0 of 110 runs on");
+    check(records_of(110) == 0, "no part-abort record for recursive doubling not run here");
+    drop_first(4);
+    probe_marks(4, '{110}, '{0}, "recursive doubling of 110 after its first frame");
+    finish_now[0] = 1'b1;
+    expect_record(110, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 110, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 110");
+    run_cycles[0] = 40;
+
+    // and the mirror
+    run_cycles[4] = 0;
+    post(0, 1 << 25, 256, post_value(0, 0, 4'b0000, 2, 0, 111));
+    wait_dispatch(4, 111);
+    clear_logs();
+    raise_first(1, 111, 1'b0);
+    expect_first_abort(1, 111, "ring 1 beside recursive doubling");
+    check(part_aborts(4, 111) == 0 && busy[4], "recursive doubling of 111 runs on");
+    drop_first(1);
+    finish_now[4] = 1'b1;
+    expect_record(111, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 111, 15, 15, 15, 15, 0, 0, 2),
+                  1'b1, "completion of 111");
+    run_cycles[4] = 40;
+    end_test();
+  endtask
+
+  task automatic test_first_frame_held();
+    begin_test("first frame held for 1000 cycles");
+    fresh_unit(5);
+
+    run_cycles[0] = 0;
+    post_rings(130, 4'b0001, 8192);
+    wait_dispatch(0, 130);
+    clear_logs();
+    raise_first(3, 130, 1'b1);
+    wait_cycles(1000);
+    drop_first(3);
+    wait_cycles(300);
+    check_first_abort(3, 130, "level held");
+    check(aborts.size() == 1, $sformatf("%0d aborts in all, expected one", aborts.size()));
+    finish_now[0] = 1'b1;
+    expect_record(130, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 130, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 130");
+    run_cycles[0] = 40;
+    end_test();
+  endtask
+
   // Sequence
 
   initial begin
@@ -1355,6 +1641,12 @@ module control_rules_tb;
     test_local_edges();
     test_part_records();
     test_polled_hold();
+    test_first_frame_not_run();
+    test_first_frame_before_start();
+    test_first_frame_own_part();
+    test_first_frame_window();
+    test_first_frame_recursive_doubling();
+    test_first_frame_held();
 
     $display("%0d passed, %0d failed", passed, failed);
     control_tb_exit(failed == 0 && passed > 0 ? 0 : 1);

@@ -83,6 +83,8 @@ module control_tb;
   frame_hdr_t [LINKS-1:0]    ctrl_rx_hdr = '0;
   logic [LINKS-1:0][63:0]    ctrl_rx_data = '0;
   logic [LINKS-1:0]          ctrl_rx_last = '0;
+  logic [PARTS-1:0]          head_first_valid = '0;
+  logic [PARTS-1:0][7:0]     head_first_seq = '0;
 
   initial for (int p = 0; p < PARTS; p++) done_status[p] = ST_OK;
 
@@ -506,6 +508,12 @@ module control_tb;
       if (dispatches[i].part == 3'(part) && dispatches[i].job.coll_seq == 8'(seq)) n++;
     return n;
   endfunction
+
+  // A post is answered before its start, which waits while the sequencer clears
+  // marks, so a test that acts on a running part first waits for its job
+  task automatic wait_started(input int part, input int seq);
+    for (int i = 0; i < 400 && dispatch_count(part, seq) == 0; i++) @(posedge clk);
+  endtask
 
   function automatic int abort_count(input int part, input int seq, input status_e status);
     int n = 0;
@@ -975,6 +983,7 @@ module control_tb;
     run_cycles[0] = 300;
     run_cycles[1] = 0;
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0011, 1, 0, 42));
+    wait_started(1, 42);
     wait_cycles(50);
     to_send[0].push_back(abort_frame(1, 42, ST_WATCHDOG, 3));
     expect_completion(42, completion(42, 0, 5, 15, 15, 15, 5, 0, 1), 1'b1, "abort while running");
@@ -996,6 +1005,7 @@ module control_tb;
     run_cycles[0] = 0;
     run_cycles[1] = 0;
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0011, 1, 0, 43));
+    wait_started(1, 43);
     wait_cycles(50);
     to_send[2].push_back(abort_frame(0, 43, ST_LINK_DOWN, 2));
     to_send[2].push_back(abort_frame(1, 43, ST_LINK_DOWN, 2));
@@ -1019,6 +1029,7 @@ module control_tb;
     clear_logs();
     run_cycles[3] = 0;
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b1000, 1, 0, 50));
+    wait_started(3, 50);
     wait_cycles(60);
     check(dispatch_count(3, 50) == 1, "ring 3 started");
     // the slice stops itself and says why
@@ -1161,6 +1172,7 @@ module control_tb;
     run_cycles[2] = 0;
     run_cycles[0] = 0;
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0101, 1, 0, 70));
+    wait_started(2, 70);
     wait_cycles(60);
     check(dispatch_count(2, 70) == 1 && dispatch_count(0, 70) == 1, "rings 0 and 2 run");
     // link 1 joins nodes 0 and 2, an edge of cycle B
@@ -1188,6 +1200,7 @@ module control_tb;
     write_reg(ADDR_WATCHDOG, 64'd100);
     run_cycles[3] = 0;
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b1000, 1, 0, 80));
+    wait_started(3, 80);
     wait_cycles(20);
     check(dispatch_count(3, 80) == 1, "ring 3 started");
     started = dispatches.size() != 0 ? dispatches[0].at : cycle;
@@ -1336,8 +1349,30 @@ module control_tb;
     expect_reg(ADDR_DESC_STATUS, 64'd16, "slots free after core reset");
     run_cycles[1] = 40;
 
-    // a post in the first cycles is accepted and refused on the unknown table
-    post(0, 1 << 20, 8192, post_value(0, 0, 4'b0010, 1, 0, 97));
+    // A post in the first cycles is answered while the marks are still being
+    // cleared, and so is a read right behind it. The post starts after the
+    // clearing and is refused on the unknown table.
+    write_reg(ADDR_DESC_SRC, 64'd0);
+    write_reg(ADDR_DESC_DST, 64'(1 << 20));
+    write_reg(ADDR_DESC_LEN, 64'd8192);
+    begin
+      longint      begin_cycle;
+      longint      post_wait;
+      longint      read_wait;
+      bit          clearing;
+      bit          error;
+      clearing    = dut.u_core.u_dispatch.sweeping;
+      begin_cycle = cycle;
+      access(1'b1, ADDR_DESC_POST, post_value(0, 0, 4'b0010, 1, 0, 97), value, error);
+      post_wait   = cycle - begin_cycle;
+      begin_cycle = cycle;
+      access(1'b0, ADDR_DESC_STATUS, '0, value, error);
+      read_wait   = cycle - begin_cycle;
+      check(clearing, "post issued while the marks were being cleared");
+      check(post_wait <= READ_WAIT_MAX && read_wait <= READ_WAIT_MAX,
+            $sformatf("post during the clearing answered after %0d cycles and the read behind it after %0d, at most %0d allowed",
+                      post_wait, read_wait, READ_WAIT_MAX));
+    end
     expect_completion(97, completion(97, 15, 3, 15, 15, 15, 3, 0, 1), 1'b0, "refused after reset");
 
     // marks are gone after a core reset
@@ -1354,6 +1389,7 @@ module control_tb;
     write_reg(ADDR_WATCHDOG, 64'd100);
     run_cycles[2] = 0;
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0100, 1, 0, 98));
+    wait_started(2, 98);
     wait_cycles(20);
     started = dispatches.size() != 0 ? dispatches[0].at : cycle;
     wait_cycles(2000);

@@ -41,6 +41,8 @@ module rd_engine_tb;
   logic [NODES-1:0][2:0]       abort_status = '0;
   logic [NODES-1:0]            digest_mismatch;
   logic [NODES-1:0]            progress;
+  logic [NODES-1:0]            head_first_valid;
+  logic [NODES-1:0][7:0]       head_first_seq;
   logic [NODES-1:0][3:0]       tx_valid;
   logic [NODES-1:0][3:0]       tx_ready = '0;
   frame_hdr_t [NODES-1:0][3:0] tx_hdr;
@@ -114,6 +116,8 @@ module rd_engine_tb;
       .abort_status     (abort_status[n]),
       .digest_mismatch  (digest_mismatch[n]),
       .progress         (progress[n]),
+      .head_first_valid (head_first_valid[n]),
+      .head_first_seq   (head_first_seq[n]),
       .tx_valid         (tx_valid[n]),
       .tx_ready         (tx_ready[n]),
       .tx_hdr           (tx_hdr[n]),
@@ -1016,6 +1020,72 @@ module rd_engine_tb;
     check_nodes('1, ST_OK, 1'b1);
   endtask
 
+  // A node whose descriptor has no recursive-doubling part. Its idle engine keeps
+  // the partners' first frames at the head of VC 1 and shows one of them. The
+  // abort that control then raises drops them and every later frame of the
+  // collective, and returns their credits. The partners' aborts end it there.
+  task automatic test_first_foreign();
+    int               odd;
+    int               shown;
+    int               done_odd;
+    int               waiting;
+    logic [NODES-1:0] others;
+    odd      = 5;
+    others   = ~(NODES'(1) << odd);
+    done_odd = done_count[odd];
+    test_name = "first frames of a part left out";
+    new_case(1024, 0, 0);
+    post_to(others, 1024, 0, 0, 0);
+    shown = 0;
+    repeat (2000) begin
+      @(posedge clk);
+      if (head_first_valid[odd] && head_first_seq[odd] == seq_now) shown++;
+    end
+    waiting = 0;
+    for (int d = 0; d < 4; d++) if (rx_valid[odd][d]) waiting++;
+    check(shown > 1000 && waiting > 0,
+          $sformatf("first frame shown for %0d of 2000 cycles, %0d links holding one", shown,
+                    waiting));
+
+    abort_node(odd, 0, ST_DIGEST);
+    repeat (3000) @(posedge clk);
+    for (int d = 0; d < 4; d++)
+      check(wire_queue[odd][d].size() == 0 && !rx_valid[odd][d] && in_flight[odd ^ (1 << d)][d] == 0,
+            $sformatf("link %0d kept %0d beats, %0d frames without credit", d,
+                      wire_queue[odd][d].size(), in_flight[odd ^ (1 << d)][d]));
+    check(!head_first_valid[odd], "first frame still shown after its abort");
+
+    for (int n = 0; n < NODES; n++) if (others[n]) abort_node(n, $urandom_range(0, 100), ST_DIGEST);
+    wait_done(others, 20000);
+    check_nodes(others, ST_DIGEST, 1'b0);
+    check(done_count[odd] == done_odd, "the node without the part completed it");
+    run(1024, 0, 0, 100);
+
+    // the aborted number comes round again after newer collectives and must run
+    begin
+      logic [7:0] foreign;
+      foreign = seq_now - 1'b1;
+      seq_now = foreign + 8'd127;
+      run(512, 0, 0, 100);
+      seq_now = foreign + 8'd254;
+      run(512, 0, 0, 100);
+      run(512, 0, 0, 100);
+      check(done_seq_seen[odd] == foreign, "the reused number was not the aborted one");
+    end
+
+    // The nodes ran 128 or more numbers on the rings since, so the next
+    // collective's first frames look older than the engine's last job. Node 3
+    // posts late and must keep its partners' first frames for it.
+    test_name = "first frames 130 ahead of the last job";
+    seq_now = seq_now + 8'd129;
+    new_case(1024, 0, 0);
+    post_to(~NODES'(16'h0008), 1024, 0, 0, 0);
+    repeat (600) @(posedge clk);
+    post_to(NODES'(16'h0008), 1024, 0, 0, 0);
+    wait_done('1, 30000);
+    check_nodes('1, ST_OK, 1'b1);
+  endtask
+
   // A link session ends while node 5 takes a frame from node 7 on link 1. The port
   // forgets the rest of it, and the link comes back before the abort arrives. Neither
   // end may take more beats from link 1 for this collective, and nothing may look
@@ -1213,6 +1283,7 @@ module rd_engine_tb;
     test_abort_at_start();
     test_aborted_post();
     test_back_to_back();
+    test_first_foreign();
     test_cut_frame();
     test_inject_register();
     test_inject_forwarded();

@@ -50,6 +50,8 @@ module ring_slice_tb;
   logic [7:0]  abort_coll_seq = '0;
   status_e     abort_status = ST_LINK_DOWN;
   logic        digest_mismatch;
+  logic        head_first_valid;
+  logic [7:0]  head_first_seq;
   logic        tx_valid;
   logic        tx_ready = 1'b0;
   frame_hdr_t  tx_hdr;
@@ -836,6 +838,9 @@ module ring_slice_tb;
     reset_tracking();
   endtask
 
+  // cycles from the first frames to the job, random when negative
+  int post_wait = -1;
+
   // A complete job with all checks
   task automatic run_case(input case_t c);
     bit arrived;
@@ -859,7 +864,7 @@ module ring_slice_tb;
     job_over    = 1'b0;
 
     // frames of the new job may arrive before it is posted, and must wait
-    wait_cycles($urandom_range(0, 40));
+    wait_cycles(post_wait >= 0 ? post_wait : $urandom_range(0, 40));
     fork
       begin
         if (c.rd_toggle)
@@ -1036,6 +1041,55 @@ module ring_slice_tb;
             $sformatf("post of an aborted collective completed with %0d", last_status));
     wait_cycles(50);
     check(!rd_req_valid && !tx_valid && !wr_req_valid, "traffic for an aborted collective");
+  endtask
+
+  // A first frame for a part that this node's descriptor left out. The idle slice
+  // keeps it at the head and shows it to control, and control's abort of that
+  // collective drops it with every later frame of it, with no completion.
+  logic [7:0] first_foreign_seq;
+
+  task automatic run_first_foreign();
+    logic [7:0] foreign = 8'(cfg_seq + 2);
+    int done_before = done_count;
+    int shown = 0;
+    test_name = "first frame of a part left out";
+    for (int i = 0; i < 4; i++) begin
+      rx_beat_t entry;
+      entry.hdr   = header(KIND_FIRST, 32, foreign, 0, 0, 0);
+      entry.data  = {$urandom, $urandom};
+      entry.last  = i == 3;
+      entry.first = i == 0;
+      entry.gate  = GATE_NONE;
+      entry.gate_block  = 0;
+      entry.gate_step   = 0;
+      entry.gate_beats  = 0;
+      entry.final_token = 1'b0;
+      rx_queue.push_back(entry);
+    end
+    for (int i = 0; i < 300; i++) begin
+      @(posedge clk);
+      if (head_first_valid) shown++;
+    end
+    check(shown > 200 && head_first_valid && head_first_seq == foreign,
+          $sformatf("first frame shown for %0d of 300 cycles, sequence number %0d", shown,
+                    head_first_seq));
+    check(rx_queue.size() != 0, "first frame of a part left out was dropped before its abort");
+
+    @(negedge clk);
+    abort_coll_seq = foreign;
+    abort_status   = ST_DIGEST;
+    abort_valid    = 1'b1;
+    @(negedge clk);
+    abort_valid = 1'b0;
+    queue_stray(foreign, 3);
+    wait_cycles(300);
+    check(rx_queue.size() == 0, $sformatf("%0d beats of the aborted first frame and its followers never taken",
+                                          rx_queue.size()));
+    check(!head_first_valid, "first frame still shown after its abort");
+    check(done_count == done_before && !tx_valid && !rd_req_valid && !wr_req_valid,
+          "completion or traffic for a part left out");
+    cfg_seq = foreign;
+    first_foreign_seq = foreign;
   endtask
 
   // A first frame with the wrong digest ends the job with a mismatch
@@ -1274,7 +1328,8 @@ module ring_slice_tb;
   endfunction
 
   typedef enum int {
-    RUN_JOB, RUN_PEAK, RUN_ABORT, RUN_IDLE_ABORT, RUN_MISMATCH, RUN_RESET, RUN_CUT
+    RUN_JOB, RUN_PEAK, RUN_ABORT, RUN_IDLE_ABORT, RUN_MISMATCH, RUN_RESET, RUN_CUT, RUN_FIRST,
+    RUN_AFTER_FIRST, RUN_STEP
   } action_e;
 
   typedef struct {
@@ -1433,6 +1488,21 @@ module ring_slice_tb;
     add(RUN_IDLE_ABORT, make_case("abort while idle", 64, 0, 0, 0, 15, 0));
     add(RUN_MISMATCH, make_case("digest mismatch", 4000, 2, 1, 0, 15, 6));
     add(RUN_JOB, make_case("job after mismatch", 700 * 8, 0, 0, 2, 15, 1));
+    add(RUN_FIRST, make_case("first frame of a part left out", 64, 0, 0, 0, 15, 0));
+    add(RUN_JOB, make_case("job after a part left out", 900 * 8, 1, 0, 1, 15, 2));
+    // the aborted number comes round again after a newer job and must run
+    add(RUN_AFTER_FIRST, make_case("job 128 after the part left out", 300 * 8, 0, 0, 0, 15, 3));
+    plan[plan.size() - 1].delay = 128;
+    add(RUN_AFTER_FIRST, make_case("job 255 after the part left out", 300 * 8, 0, 0, 0, 15, 3));
+    plan[plan.size() - 1].delay = 255;
+    add(RUN_AFTER_FIRST, make_case("job 256 after the part left out", 300 * 8, 0, 0, 0, 15, 3));
+    plan[plan.size() - 1].delay = 256;
+
+    // The node ran 128 or more other numbers on other parts since this ring's
+    // last job, so the new job's first frame looks older than that job. It
+    // arrives long before the job and must wait for it.
+    add(RUN_STEP, make_case("first frame 130 ahead of the last job", 500 * 8, 2, 0, 1, 15, 7));
+    plan[plan.size() - 1].delay = 130;
 
     add(RUN_CUT, make_case("frame cut by a session end", (2048 + 900) * 8, 0, 0, 0, 15, 9));
     plan[plan.size() - 1].delay = 3000;
@@ -1502,6 +1572,18 @@ module ring_slice_tb;
         RUN_ABORT:      run_abort(plan[i].job, plan[i].delay);
         RUN_IDLE_ABORT: run_idle_abort();
         RUN_MISMATCH:   run_digest_mismatch();
+        RUN_FIRST:      run_first_foreign();
+        RUN_STEP: begin
+          cfg_seq   = 8'(int'(cfg_seq) + plan[i].delay - 1);
+          post_wait = 300;
+          run_case(plan[i].job);
+          post_wait = -1;
+        end
+        RUN_AFTER_FIRST: begin
+          // configure moves on by one from here
+          cfg_seq = 8'(int'(first_foreign_seq) + plan[i].delay - 1);
+          run_case(plan[i].job);
+        end
         RUN_CUT:        run_cut(plan[i].job, plan[i].delay);
         default:        run_reset(plan[i].job, plan[i].second, plan[i].delay);
       endcase

@@ -70,3 +70,14 @@ simulated in 4,600 s) gave 7 passed, 0 failed:
 
 Both are 0.03 to 0.08 us slower than at 057e43b, which fits the cycles that
 the control unit's and host port's new registers add.
+
+## Rerun on 921db7e, 2026-12-21
+
+`make test_latency_256` (seed 1, 500 ps clock grid, machine shared, 683.4 us
+simulated in 1,426 s at 0.48 us/s) gave 11 passed, 0 failed:
+
+    [37300000] PASS latency idle: 5.553 us from the last input word to the last record against 8 us
+    [199650000] PASS latency behind ring traffic: 5.971 us from the last input word to the last record against 8 us
+
+The cable delay is assumed, as before. The same run on c92dbc9 gave the same
+two figures.

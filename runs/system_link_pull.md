@@ -53,3 +53,31 @@ One seed, no host stalls or bit errors during the pull, one edge of each kind.
     [753260000] PASS link pull, recursive doubling: last record 9.80 us after the pull against 20 us
     system_tb: 785.8 us simulated in 5273.1 s of wall clock, 0.15 us/s
     13 passed, 0 failed
+
+## Two seeds on c92dbc9 and 921db7e, 2026-12-21
+
+`make test_link_pull` with seeds 1 and 2 on the 500 ps clock grid, side by
+side with other runs. On c92dbc9 seed 1 passed (17 passed, 0 failed), but seed
+2 failed:
+
+    [230030000] FAIL link pull, rings 0 and 1: node 0 gave no record
+    [230030000] FAIL link pull, rings 0 and 1: node 1 gave no record
+    [230030000] FAIL link pull, rings 0 and 1: 28 of 32 parts end with a status
+    16 passed, 3 failed
+
+Nodes 0 and 1 are the two ends of the pulled cable. A ring frame whose first
+beat waited in the transmit skid buffer when the link went down was not
+dropped, so the slice never left its stop state (design review row 36). With
+the transmit path fixed, 921db7e passes both seeds:
+
+| Figure | Seed 1 | Seed 2 | Bound |
+|---|---|---|---|
+| Link down reported at both ends, from the pull | 1.00, 0.96 us | 0.97, 0.97 us | 2 us of detection |
+| Last record of the ring parts, from the pull | 12.74 us | 12.74 us | 20 us |
+| Last record of the recursive-doubling part, from its pull | 8.66 us | 8.59 us | 20 us |
+| Link up again at both ends, from the restore | 5.7, 5.8 us | 5.0, 5.5 us | none |
+| Result | 17 passed, 0 failed | 17 passed, 0 failed | |
+| Simulated, wall, rate | 786.7 us, 1,603 s, 0.49 us/s | 786.3 us, 1,594 s, 0.49 us/s | |
+
+The run at 11131f6 took 5,273 s at 0.15 us/s, so the clock grid makes this run
+3.3 times faster. No stalls or bit errors run during the pull.
