@@ -512,8 +512,16 @@ module control_dispatch
   logic [PARTS-1:0] armed;
   logic [PARTS-1:0] watch_fire;
 
+  // The parts' progress pulses come from handshakes far across the die, so
+  // they are registered before the watchdogs use them
+  logic [PARTS-1:0] progress_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) progress_seen <= '0;
+    else        progress_seen <= progress;
+
   assign quiet_now    = quiet[watch_part];
-  assign watch_active = active[watch_part] || progress[watch_part];
+  assign watch_active = active[watch_part] || progress_seen[watch_part];
 
   always_ff @(posedge clk)
     if (watch_sweep) quiet[watch_part] <= watch_active ? 20'd1 : quiet_now + 1'b1;
@@ -809,7 +817,7 @@ module control_dispatch
 
       // watchdogs and other causes of an abort raised here
       for (int p = 0; p < PARTS; p++) begin
-        if (progress[p]) active[p] <= 1'b1;
+        if (progress_seen[p]) active[p] <= 1'b1;
         if (watch_fire[p]) armed[p] <= 1'b0;
         if (!raise_valid[p] && part_busy[p]) begin
           if (watch_fire[p]) begin
