@@ -340,8 +340,77 @@ other clock but `clk_aon` below target.
 | 11131f6, grade 8 seed 2 | -nowidelut, PFUMX | 81.4% | yes | 62.07 |
 | 11131f6, grade 8 seed 3 | -nowidelut, PFUMX | 81.4% | yes | 62.91 |
 
-![Grade 8 seed 2 of 11131f6, routed, by unit](full_pnr_g8.png)
+The picture that this section first showed is replaced by the one of the next
+section.
 
-The picture now shows this run, coloured by unit, with the failing `clk_core`
-path in white from link 0's MAC on the left edge to ring 0's slice in the
-middle. The pictures that the sections above describe are no longer kept.
+## Release run of fb930a7, grade 8, and grade 7
+
+fb930a7 adds a skid buffer on each ring's transmit path, which takes the MAC's
+combinational `tx_ready` off the worst path of 11131f6, and the control
+unit's second area round. The netlist packs to 66,516 TRELLIS_COMB of 83,640
+(79.5%), 42,384 flip-flops and 173 DP16KD. The release target ran from a clean
+clone, with two grade-7 seeds beside it on the same netlist with
+`--timing-allow-fail`, on a machine shared with sixteen-node simulations and
+out-of-context runs (load 13 to 24 on 15 processors):
+
+    make -j4 release-pnr
+    BUILD=build flow/full/pnr.sh 7 1 --timing-allow-fail   (and seed 2)
+
+The placer's `clk_core` estimates were 48.39, 51.82, 46.72 and 46.99 MHz on
+grade 8 seeds 1 to 4 and 44.46 and 45.35 MHz on grade 7 (11131f6: 42.17 to
+47.24 and 36.97 to 41.31). Grade 8 seed 2 finished after 3 h 5 min, placement
+included, and meets
+every clock but `clk_core`:
+
+    result     FAIL
+      clock clk_core at 65.55 MHz, target 75.0075 MHz
+    clk_aon 89.07, clk_host 130.12, clk_tx_l 165.86, clk_tx_r 149.75,
+    clk_rx 157.08, 153.44, 169.43, 171.59 MHz, all pass
+    hold: checked by nextpnr within each clock and between related clocks, no violation
+
+Every crossing is within its bound in routed delays (the largest, `clk_core`
+to the link 0 receive clock, 6.61 ns against 8.00 ns). `clk_core` went from
+62.07 to 65.55 MHz on this seed, and the MAC's `tx_ready` is no longer on the
+worst path. The new worst path is 15.26 ns over 15 logic levels, 12.22 ns of
+it routing:
+
+    clk-to-q  0.40  u_rd ... (a flop of the recursive-doubling engine)
+     routing  ...   the host DMA's read-queue pop (u_host.u_dma.g_read[*].u_out.do_pop)
+     routing  1.30  ring 2's fetch takes the beat (g_ring[2].u_slice.u_fetch.rd_data_ready)
+     routing  1.92  Net progress[2] into the control unit
+     ...      the watchdog's active bit and the abort decision of the dispatcher,
+              ending at u_control.u_core.u_dispatch.raise_status
+
+So a part's progress pulse, which is combinational from its DMA handshake, ran
+across the die into the watchdog logic in the same cycle. 2681178 registers it
+at the control unit.
+
+Grade 8 seeds 1, 3 and 4 had not routed after 3 h 15 min (26,502, 74,915 and
+72,831 arcs left). The two grade-7 seeds were stopped after about 3 h with the
+router no longer gaining (about 52,700 and 108,100 arcs left), to free the
+machine for the next netlist, so grade 7 again has only the placer's
+estimates:
+
+| Clock | Target (MHz) | g7 s1 estimate | g8 s2 routed |
+|---|---|---|---|
+| `clk_core` | 75.0075 | 44.46 | 65.55 |
+| `clk_host` | 100.01 | 85.22 | 130.12 |
+| `clk_tx_l` | 125.0125 | 119.95 | 165.86 |
+| `clk_tx_r` | 125.0125 | 109.67 | 149.75 |
+| `clk_rx` links 0 to 3 | 125.0125 | 79.90, 83.21, 106.36, 140.47 | 157.08, 153.44, 169.43, 171.59 |
+| `clk_aon` | 25.0025 | 60.86 | 89.07 |
+
+`make release-pnr` therefore does not pass on fb930a7 and there is no
+bitstream. `make test-gate` on this netlist gave 9 passed, 0 failed.
+
+| Run | Fill | Routed | clk_core (MHz) |
+|---|---|---|---|
+| 11131f6, grade 8 seeds 1 to 3 | 81.4% | yes | 57.51, 62.07, 62.91 |
+| fb930a7, grade 8 seed 2 | 79.5% | yes | 65.55 |
+| fb930a7, grade 8 seeds 1, 3, 4 | 79.5% | not within 3 h 15 min | |
+
+![Grade 8 seed 2 of fb930a7, routed, by unit](full_pnr_g8.png)
+
+The picture shows this run coloured by unit, with the failing `clk_core` path
+in white between the recursive-doubling engine, the host port, ring 2's slice
+and the control unit.
