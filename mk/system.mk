@@ -97,7 +97,7 @@ SYSTEM_IN_PHASE_PARTS ?= receive receive_left
 system_part_clocks = $(if $(filter $(SYSTEM_IN_PHASE_PARTS),$(1)),$(SYSTEM_IN_PHASE),$(SYSTEM_DRIFT))
 
 .PHONY: test-system test_short_collectives full test-system-full test_rate_1mib test_rate_4mib \
-  test_latency_256 test_link_pull system-speed system-force
+  test_rate_1mib_stress test_latency_256 test_link_pull system-speed system-force
 test: test-system
 full: test-system-full
 
@@ -122,10 +122,14 @@ test_short_collectives: $(foreach part,$(SYSTEM_SHORT_PARTS),$(SYSTEM_LOGS)/shor
 system-force:
 
 # Full-length runs, in word mode
-test-system-full: test_rate_1mib test_rate_4mib test_latency_256 test_link_pull
+test-system-full: test_rate_1mib test_rate_1mib_stress test_rate_4mib test_latency_256 test_link_pull
 
 test_rate_1mib: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
 	@$(call system_run,16-word,$@,43200,+test=rate +bytes=1048576 +timeout_us=4000)
+
+# The same with the CI parts' host stalls and bit errors on every cable
+test_rate_1mib_stress: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
+	@$(call system_run,16-word,$@,43200,+test=rate +bytes=1048576 +timeout_us=4000 +stall_percent=10 +error_interval_ns=20000)
 
 test_rate_4mib: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
 	@$(call system_run,16-word,$@,172800,+test=rate +bytes=4194304 +timeout_us=12000)

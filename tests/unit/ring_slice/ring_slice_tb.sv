@@ -1549,6 +1549,123 @@ module ring_slice_tb;
     end
   endfunction
 
+  // Long jobs
+
+  // The parts of the slice tell each other their progress by a few low bits of
+  // their block counts, so these jobs run well past sixteen blocks, while the
+  // stalls move between the memory and link sides.
+  localparam int STALL_READ     = 1;
+  localparam int STALL_WRITE    = 2;
+  localparam int STALL_RECEIVE  = 4;
+  localparam int STALL_TRANSMIT = 8;
+  localparam int STALL_NONE     = 16;
+  localparam int STALL_PAUSE    = 32;
+
+  // Blocks of a job by the segment cut, worked out apart from the ring model
+  function automatic int cut_blocks(input case_t c);
+    int block_beats = 16 * $countones(4'(c.mask)) * (32 << c.seg_log2);
+    int beats = (c.len + 7) / 8;
+    return (beats + block_beats - 1) / block_beats;
+  endfunction
+
+  // The transmitter is in the own segment of a round and has frames of it left
+  // after the one under way
+  function automatic bit inside_first_segment();
+    return tx_seen_block < blocks && tx_seen_step == 0 && tx_frame_data.size() > 0
+           && tx_seen_beats + 32 < tb_model_segment_beats(tx_seen_block, cfg_position);
+  endfunction
+
+  // Each phase holds one side back for one to four blocks' worth of cycles, long
+  // enough for the part behind it to fall as far behind the fetch as the bank
+  // lets it. A pause stops the link in the middle of the first segment of a round
+  // while everything else runs free, so that the fetch fills both rounds of slots
+  // before the transmitter asks for its next frame. A job with pauses starts with
+  // one, and later ones come at random. This is a process of its own because a
+  // fork in the job tasks gave C++ from Verilator 5.046 that did not compile.
+  int long_sides = 0;
+  int long_segment_beats = 32;
+  int long_phases = 0;
+
+  initial forever begin
+    @(posedge clk);
+    if (long_sides != 0 && !job_over) begin
+      int side;
+      int length;
+      length = $urandom_range(1, 4) * 120 * long_segment_beats;
+      if (long_phases == 0 && (long_sides & STALL_PAUSE) != 0) side = 5;
+      else do side = $urandom_range(0, 5); while (((long_sides >> side) & 1) == 0);
+      long_phases++;
+      read_stall    = side == 0 ? 20 : side >= 4 ? 0 : 3;
+      write_stall   = side == 1 ? 20 : side >= 4 ? 0 : 3;
+      request_stall = side == 1 ? 1000 : side >= 4 ? 0 : 3;
+      rx_stall      = side == 2 ? 20 : side >= 4 ? 0 : 3;
+      tx_stall      = side == 3 ? 20 : side >= 4 ? 0 : 2;
+      if (side == 5) begin
+        while (!job_over && !inside_first_segment()) @(posedge clk);
+        tx_stall = 1 << 30;
+        length = 64 * long_segment_beats + 2000;
+      end
+      for (int i = 0; i < length && !job_over; i++) @(posedge clk);
+    end
+  end
+
+  // A long job that stops moving for 50000 cycles fails then, rather than at its
+  // completion limit
+  int long_idle = 0;
+
+  always @(posedge clk)
+    if (long_sides == 0 || job_over || (tx_valid && tx_ready) || (rx_valid && rx_ready)
+        || (rd_data_valid && rd_data_ready) || (wr_data_valid && wr_data_ready))
+      long_idle <= 0;
+    else if (long_idle == 50000)
+      give_up($sformatf("no transfer at block %0d step %0d beat %0d, %0d to fetch, %0d to write",
+                        tx_seen_block, tx_seen_step, tx_seen_beats, fetch_expect.num(),
+                        write_expect.num()));
+    else long_idle <= long_idle + 1;
+
+  task automatic run_long(input case_t c, input int sides);
+    int failed_before = failed;
+    int start_cycle = cycle;
+    long_sides = sides;
+    long_phases = 0;
+    long_segment_beats = 32 << c.seg_log2;
+    run_case(c);
+    long_sides = 0;
+    {read_stall, write_stall, request_stall, rx_stall, tx_stall} = {32'd3, 32'd3, 32'd3, 32'd3,
+                                                                     32'd2};
+    check(blocks > 16 && blocks == cut_blocks(c),
+          $sformatf("job of %0d blocks, %0d by the segment cut", blocks, cut_blocks(c)));
+    $display("%-48s %s, %0d blocks in %0d cycles", c.name,
+             failed == failed_before ? "ok" : "FAILED", blocks, cycle - start_cycle);
+  endtask
+
+  task automatic run_long_jobs();
+    case_t c;
+
+    c = make_case("long, fp32 sum, 256, mask 0100, short block", (40 * 512 + 77) * 8 - 4, 0, 0,
+                  0, 4, 5);
+    run_long(c, STALL_READ | STALL_WRITE | STALL_RECEIVE | STALL_TRANSMIT | STALL_NONE);
+
+    // w = 20 leaves this ring's sixteen segments of the short block empty
+    c = make_case("long, bf16 max, 256, short block empty here", (33 * 2048 + 20) * 8 - 2, 1, 1,
+                  0, 15, 15);
+    c.real_lane = 1'b1;
+    run_long(c, STALL_READ | STALL_WRITE | STALL_RECEIVE | STALL_TRANSMIT | STALL_NONE);
+
+    c = make_case("long, int32 min, 512, mask 0111, host port slow", (17 * 3072 + 1000) * 8 - 4,
+                  3, 2, 1, 7, 0);
+    run_long(c, STALL_WRITE | STALL_NONE | STALL_PAUSE);
+
+    c = make_case("long, fp16 sum, 1024, exact blocks, link slow", 17 * 8192 * 8, 2, 0, 2, 15, 10);
+    c.real_lane = 1'b1;
+    run_long(c, STALL_RECEIVE | STALL_TRANSMIT | STALL_NONE | STALL_PAUSE);
+
+    c = make_case("long, fp32 max, 512, mask 0101, fetch slow", (19 * 2048 + 333) * 8, 0, 1, 1, 5,
+                  8);
+    c.rd_toggle = 1'b1;
+    run_long(c, STALL_READ | STALL_NONE);
+  endtask
+
   initial begin
     int seed;
     int random_jobs;
@@ -1589,6 +1706,8 @@ module ring_slice_tb;
       endcase
       $display("%-48s %s", plan[i].job.name, failed == failed_before ? "ok" : "FAILED");
     end
+
+    run_long_jobs();
 
     $display("%0d passed, %0d failed", passed, failed);
     ring_slice_tb_exit(failed == 0 && passed > 0 ? 0 : 1);

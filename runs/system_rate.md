@@ -255,3 +255,23 @@ passed (8 passed, 0 failed), clock-offset checks included. The whole command
 took 25 min 25 s of wall clock, of which the model build was the long pole, so
 CI's time is now set by compiling the model and not by simulating it. The
 full-length runs have not been made with the grid.
+
+## Full-length runs on 921db7e with the grid, 2026-12-21
+
+`make test_rate_1mib` with seeds 1 and 2, side by side with the latency and
+link-pull runs, place and route and unit work on the same machine (load 13 to
+24 on 15 processors). Offsets within 40 ppm, 10 ppm wander, no host stalls or
+bit errors:
+
+| Seed | Result | Bus bandwidth | Algorithm bandwidth | Simulated | Wall | Rate |
+|---|---|---|---|---|---|---|
+| 1 | 8 passed, 0 failed | 7.032 Gb/s | 3.750 Gb/s | 2,268.2 us | 4,157 s | 0.55 us/s |
+| 2 | 8 passed, 0 failed | 7.031 Gb/s | 3.750 Gb/s | 2,268.2 us | 4,145 s | 0.55 us/s |
+
+    [2268150000] PASS rate: bus bandwidth 7.032 Gb/s against 6.75 Gb/s
+
+Every result word was checked against the reference model at all sixteen
+nodes. The same run at ac42a55 took 13,382 s at 0.17 us/s, so the clock grid
+made it 3.2 times faster, and the margin over the target is 4.2%, as before.
+At this rate the 4 MiB run would take about four and a half hours, which did
+not fit in the session, so it was not run.
