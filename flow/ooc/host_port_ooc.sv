@@ -139,9 +139,10 @@ module host_port_ooc (
   logic [1:0]   in_valid, in_pop;
   logic [1:0][65:0] in_entry;
   logic [44:0]  request_entry;
-  logic [4:0]   request_free, event_free;
-  logic [68:0]  ring_entry, rd_entry;
-  logic [9:0]   ring_free, rd_free;
+  logic         request_space, event_space;
+  logic [67:0]  ring_entry;
+  logic [65:0]  rd_entry;
+  logic         ring_space, rd_space;
   logic [127:0] event_entry;
   logic         discard_valid, discard_ready, reg_request, reg_answer_valid, reg_answer_ready;
   logic         notice_valid;
@@ -158,10 +159,10 @@ module host_port_ooc (
     .rx_pause(rx_pause_d), .tx_pause_pin(tx_pause_q),
     .core_open(host_ready_d), .rd_active(rd_active_q),
     .in_valid(in_valid), .in_entry(in_entry), .in_pop(in_pop),
-    .request_push(request_push), .request_entry(request_entry), .request_free(request_free),
-    .ring_push(ring_push), .ring_entry(ring_entry), .ring_free(ring_free),
-    .rd_push(rd_push), .rd_entry(rd_entry), .rd_free(rd_free),
-    .event_push(event_push), .event_entry(event_entry), .event_free(event_free),
+    .request_push(request_push), .request_entry(request_entry), .request_space(request_space),
+    .ring_push(ring_push), .ring_entry(ring_entry), .ring_space(ring_space),
+    .rd_push(rd_push), .rd_entry(rd_entry), .rd_space(rd_space),
+    .event_push(event_push), .event_entry(event_entry), .event_space(event_space),
     .discard_valid(discard_valid), .discard_ready(discard_ready), .discard_entry(discard_entry),
     .notice_valid(notice_valid), .notice_entry(notice_entry),
     .reg_request(reg_request), .reg_request_entry(reg_request_entry),
@@ -184,10 +185,10 @@ module host_port_ooc (
     .evt_send(evt_send_q), .evt_data(evt_data_q), .evt_passed(evt_passed_d),
     .evt_passed_kind(evt_passed_kind_d), .evt_passed_seq(evt_passed_seq_d), .counters_clear(counters_clear_q), .host_errors(host_errors_d), .host_error(host_error_d),
     .in_valid(in_valid), .in_entry(in_entry), .in_pop(in_pop),
-    .request_push(request_push), .request_entry(request_entry), .request_free(request_free),
-    .ring_push(ring_push), .ring_entry(ring_entry), .ring_free(ring_free),
-    .rd_push(rd_push), .rd_entry(rd_entry), .rd_free(rd_free),
-    .event_push(event_push), .event_entry(event_entry), .event_free(event_free),
+    .request_push(request_push), .request_entry(request_entry), .request_space(request_space),
+    .ring_push(ring_push), .ring_entry(ring_entry), .ring_space(ring_space),
+    .rd_push(rd_push), .rd_entry(rd_entry), .rd_space(rd_space),
+    .event_push(event_push), .event_entry(event_entry), .event_space(event_space),
     .discard_valid(discard_valid), .discard_ready(discard_ready), .discard_entry(discard_entry),
     .notice_valid(notice_valid), .notice_entry(notice_entry),
     .reg_request(reg_request), .reg_request_entry(reg_request_entry),

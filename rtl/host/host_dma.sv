@@ -64,16 +64,16 @@ module host_dma (
   output logic [1:0]            in_pop,
   output logic                  request_push,
   output logic [44:0]           request_entry,
-  input  logic [4:0]            request_free,
+  input  logic                  request_space,
   output logic                  ring_push,
-  output logic [68:0]           ring_entry,
-  input  logic [9:0]            ring_free,
+  output logic [67:0]           ring_entry,
+  input  logic                  ring_space,
   output logic                  rd_push,
-  output logic [68:0]           rd_entry,
-  input  logic [9:0]            rd_free,
+  output logic [65:0]           rd_entry,
+  input  logic                  rd_space,
   output logic                  event_push,
   output logic [127:0]          event_entry,
-  input  logic [4:0]            event_free,
+  input  logic                  event_space,
   output logic                  discard_valid,
   input  logic                  discard_ready,
   output logic [12:0]           discard_entry,
@@ -125,12 +125,13 @@ module host_dma (
   logic        grant_ring_valid;
   logic        grant_rd;
   logic [2:0]  grant_read;
+  logic        take_valid;
+  logic [2:0]  take_client;
   logic [6:0]  split_words;
   logic        split_known;
   logic        split_step;
   logic [1:0]  track_push;
   logic [1:0]  track_room;
-  logic [1:0][10:0] reserved;
   logic [1:0][10:0] room;
   logic [1:0]  out_push;
   logic [4:0]  fits;
@@ -154,14 +155,24 @@ module host_dma (
   assign grant_rd   = rd_req_valid[4] && track_room[1] && fits[4];
   assign grant_read = grant_rd ? 3'd4 : grant_ring;
 
+  // The grant is registered, so that the clients' ready and the request
+  // multiplexers start at flip-flops. It is made only while the splitter is idle
+  // and not in the cycle after a take, when the room and the trackers can only
+  // grow, so it still holds a cycle later.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      take_valid  <= 1'b0;
+      take_client <= '0;
+    end else begin
+      take_valid  <= split_state == Q_IDLE && rd_req_ready == '0
+                     && (grant_rd || (grant_ring_valid && track_room[0] && fits[grant_ring]));
+      take_client <= grant_read;
+    end
+
   always_comb begin
     rd_req_ready = '0;
-    if (split_state == Q_IDLE && open) begin
-      if (grant_rd)
-        rd_req_ready[4] = 1'b1;
-      else if (grant_ring_valid && track_room[0] && fits[grant_ring])
-        rd_req_ready[grant_ring] = 1'b1;
-    end
+    if (split_state == Q_IDLE && open && take_valid)
+      rd_req_ready[take_client] = rd_req_valid[take_client];
   end
 
   // Words are reserved from the cycle after the take of a read, when the splitter
@@ -170,21 +181,16 @@ module host_dma (
   // piece is reserved, so the count needs no correction when the host side closes.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      took     <= '0;
-      reserved <= '0;
-      room     <= {11'(RD_INBOUND), 11'(RING_INBOUND)};
+      took <= '0;
+      room <= {11'(RD_INBOUND), 11'(RING_INBOUND)};
     end else begin
       took <= {rd_req_ready[4], |rd_req_ready[3:0]};
-      for (int q = 0; q < 2; q++) begin
-        logic [10:0] next;
-        next = 11'(reserved[q] + (took[q] ? 11'(split_left) : 11'd0) - 11'(out_push[q]));
-        reserved[q] <= next;
-        room[q]     <= 11'((q == 1 ? RD_INBOUND : RING_INBOUND) - int'(next));
-      end
+      for (int q = 0; q < 2; q++)
+        room[q] <= 11'(room[q] - (took[q] ? 11'(split_left) : 11'd0) + 11'(out_push[q]));
     end
 
   // while the host side is closed the pieces are only tracked, and filled with poison
-  assign split_step    = split_state == Q_SPLIT && split_known && (!open || request_free != 0);
+  assign split_step    = split_state == Q_SPLIT && split_known && (!open || request_space);
   assign track_push    = {split_step && split_rd, split_step && !split_rd};
   assign request_push  = split_step && open;
   assign request_entry = {split_rd, split_addr[39:3], split_words};
@@ -207,12 +213,12 @@ module host_dma (
       case (split_state)
         Q_IDLE:
           if (|rd_req_ready) begin
-            split_client <= grant_read;
-            split_rd     <= grant_rd;
-            split_addr   <= {rd_req_addr[grant_read][39:3], 3'b000};
-            split_left   <= rd_req_beats[grant_read];
-            split_state  <= rd_req_beats[grant_read] != 0 ? Q_SPLIT : Q_IDLE;
-            if (!grant_rd) ring_turn <= 2'(grant_ring[1:0] + 1'b1);
+            split_client <= take_client;
+            split_rd     <= take_client[2];
+            split_addr   <= {rd_req_addr[take_client][39:3], 3'b000};
+            split_left   <= rd_req_beats[take_client];
+            split_state  <= rd_req_beats[take_client] != 0 ? Q_SPLIT : Q_IDLE;
+            if (!take_client[2]) ring_turn <= 2'(take_client[1:0] + 1'b1);
           end
         Q_SPLIT:
           if (split_step) begin
@@ -227,9 +233,9 @@ module host_dma (
   // ---------------------------------------------------------------------------
   // Read data delivery
   // Each inbound queue has its own tracking queue and a two-entry output stage,
-  // so that a client's ready only moves pointers. Ring words keep request order
-  // among themselves, and a recursive-doubling word goes first whenever client 4
-  // can take it.
+  // so that a client's ready reaches no further than the stage. Ring words keep
+  // request order among themselves, and a recursive-doubling word goes first
+  // whenever client 4 can take it.
 
   logic [1:0]       out_empty;
   logic [1:0][67:0] out_head;
@@ -273,18 +279,19 @@ module host_dma (
     assign in_marker      = in_entry[q][65];
     assign in_last        = in_entry[q][64];
 
-    // the entry is {client, poison, word}; a marker is consumed without a beat
+    // The entry is {client, poison, word}, and a marker is consumed without a beat.
+    // A poisoned word keeps whatever data it has here and is zeroed on the way out.
+    assign out_push_entry = {track_client, head_void || filling, in_entry[q][63:0]};
+
     always_comb begin
-      out_push[q]    = 1'b0;
-      out_push_entry = {track_client, 1'b1, 64'd0};
-      in_pop[q]      = 1'b0;
+      out_push[q] = 1'b0;
+      in_pop[q]   = 1'b0;
       if (!track_empty && !out_full) begin
         if (head_void || filling)
           out_push[q] = 1'b1;
         else if (in_valid[q] && !in_marker) begin
-          out_push[q]    = 1'b1;
-          out_push_entry = {track_client, 1'b0, in_entry[q][63:0]};
-          in_pop[q]      = 1'b1;
+          out_push[q] = 1'b1;
+          in_pop[q]   = 1'b1;
         end
       end
       if (!track_empty && !head_void && !filling && in_valid[q] && in_marker) in_pop[q] = 1'b1;
@@ -313,25 +320,31 @@ module host_dma (
           void_left <= 7'(void_left - 1'b1);
       end
 
-    fifo_small #(.WIDTH(68), .DEPTH(2)) u_out (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .clear    (1'b0),
-      .push     (out_push[q]),
-      .push_data(out_push_entry),
-      .pop      (out_pop[q]),
-      .head     (out_head[q]),
-      .empty    (out_empty[q]),
-      .full     (out_full),
-      .count    ()
-    );
+    // Output stage, a head register and a spare behind it
+    logic [67:0] out_spare;
+    logic [1:0]  out_count;
+
+    assign out_empty[q] = out_count == 2'd0;
+    assign out_full     = out_count == 2'd2;
+
+    always_ff @(posedge clk) begin
+      if (out_push[q]) out_spare <= out_push_entry;
+      if (out_pop[q] && out_full)
+        out_head[q] <= out_spare;
+      else if (out_push[q] && (out_empty[q] || out_pop[q]))
+        out_head[q] <= out_push_entry;
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) out_count <= '0;
+      else        out_count <= 2'(out_count + out_push[q] - out_pop[q]);
   end
 
   assign pick_rd        = !out_empty[1] && rd_data_ready[4];
   assign out_pop[1]     = pick_rd;
   assign out_pop[0]     = !pick_rd && !out_empty[0] && rd_data_ready[out_head[0][67:65]];
-  assign rd_data        = pick_rd ? out_head[1][63:0] : out_head[0][63:0];
   assign rd_data_poison = pick_rd ? out_head[1][64] : out_head[0][64];
+  assign rd_data        = rd_data_poison ? 64'd0 : pick_rd ? out_head[1][63:0] : out_head[0][63:0];
 
   always_comb begin
     rd_data_valid = '0;
@@ -387,7 +400,7 @@ module host_dma (
   assign rd_insert_notice   = event_state == E_PLACE;
 
   assign event_push  = event_state == E_PLACE && !record_ordered && record_send
-                       && event_free != 0 && open;
+                       && event_space && open;
   assign event_entry = record;
 
   // A held record with no writes ahead of it is announced here, one whose writes
@@ -444,7 +457,7 @@ module host_dma (
   // ---------------------------------------------------------------------------
   // Writers
 
-  host_dma_writer #(.CLIENTS(4), .FIRST_PART(0)) u_ring_writer (
+  host_dma_writer #(.CLIENTS(4)) u_ring_writer (
     .clk            (clk),
     .rst_n          (rst_n),
     .open           (open),
@@ -464,11 +477,12 @@ module host_dma (
     .insert_aborted (record_aborted),
     .insert_done    (ring_insert_done),
     .push           (ring_push),
-    .entry          (ring_entry),
-    .free           (ring_free)
+    .entry          (ring_entry[65:0]),
+    .entry_part     (ring_entry[67:66]),
+    .space          (ring_space)
   );
 
-  host_dma_writer #(.CLIENTS(1), .FIRST_PART(4)) u_rd_writer (
+  host_dma_writer #(.CLIENTS(1)) u_rd_writer (
     .clk            (clk),
     .rst_n          (rst_n),
     .open           (open),
@@ -489,7 +503,8 @@ module host_dma (
     .insert_done    (rd_insert_done),
     .push           (rd_push),
     .entry          (rd_entry),
-    .free           (rd_free)
+    .entry_part     (),
+    .space          (rd_space)
   );
 
   // ---------------------------------------------------------------------------
@@ -504,6 +519,9 @@ module host_dma (
   logic [63:0] bus_data;
   logic [1:0]  bus_code;
   logic        unmapped_write;
+  logic        bus_take_write;
+  logic        bus_take_read;
+  logic        bus_clear;
 
   // Register map of the interface specification
   function automatic logic mapped(input logic [11:0] addr);
@@ -530,13 +548,25 @@ module host_dma (
   assign reg_answer_entry = {bus_code, bus_data};
   assign unmapped_write   = bus_state == B_DECODE && bus_write && !mapped(bus_addr);
 
+  // The data register takes write data or read data, and is cleared otherwise
+  assign bus_take_write = bus_state == B_IDLE && reg_request && reg_request_entry[76];
+  assign bus_take_read  = bus_state == B_BUS && reg_rvalid && !bus_write;
+  assign bus_clear      = (bus_state == B_IDLE && reg_request)
+                          || (bus_state == B_DECODE && !mapped(bus_addr))
+                          || (bus_state == B_BUS && reg_rvalid);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) bus_data <= '0;
+    else if (bus_clear)
+      bus_data <= ({64{bus_take_write}} & reg_request_entry[63:0])
+                  | ({64{bus_take_read}} & reg_rdata);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       bus_state <= B_IDLE;
       bus_wait  <= 1'b0;
       bus_write <= 1'b0;
       bus_addr  <= '0;
-      bus_data  <= '0;
       bus_code  <= '0;
     end else
       case (bus_state)
@@ -544,7 +574,6 @@ module host_dma (
           if (reg_request) begin
             bus_write <= reg_request_entry[76];
             bus_addr  <= reg_request_entry[75:64];
-            bus_data  <= reg_request_entry[76] ? reg_request_entry[63:0] : 64'd0;
             bus_wait  <= 1'b0;
             bus_state <= B_DECODE;
           end
@@ -552,7 +581,6 @@ module host_dma (
           if (mapped(bus_addr)) bus_state <= B_BUS;
           else begin
             bus_code  <= CODE_NO_REG;
-            bus_data  <= '0;
             bus_state <= B_ANSWER;
           end
         // every request on the bus, read or write, is answered by one reg_rvalid
@@ -560,7 +588,6 @@ module host_dma (
           bus_wait <= 1'b1;
           if (reg_rvalid) begin
             bus_code  <= CODE_OK;
-            bus_data  <= bus_write ? 64'd0 : reg_rdata;
             bus_state <= B_ANSWER;
           end
         end

@@ -2,7 +2,6 @@
 // records and end markers between them
 module host_dma_writer #(
   parameter int CLIENTS = 4,
-  parameter int FIRST_PART = 0,
   localparam int INDEX_BITS = CLIENTS > 1 ? $clog2(CLIENTS) : 1
 ) (
   input  logic                        clk,
@@ -27,8 +26,9 @@ module host_dma_writer #(
   output logic                        insert_done,
 
   output logic                        push,
-  output logic [68:0]                 entry,
-  input  logic [9:0]                  free
+  output logic [65:0]                 entry,
+  output logic [INDEX_BITS-1:0]       entry_part,
+  input  logic                        space
 );
 
   import ar_pkg::PKT_MEM_WRITE;
@@ -39,6 +39,9 @@ module host_dma_writer #(
 
   write_e                  state;
   logic [INDEX_BITS-1:0]   client;
+  logic [CLIENTS-1:0]      client_hot;
+  logic                    client_valid;
+  logic                    taking;
   logic [INDEX_BITS-1:0]   turn;
   logic [INDEX_BITS-1:0]   grant;
   logic                    grant_valid;
@@ -49,17 +52,31 @@ module host_dma_writer #(
   logic [7:0]              seq;
   logic [1:0]              record_word;
   logic [6:0]              piece_words;
-  logic [2:0]              part;
+
+  logic [INDEX_BITS-1:0]   next_grant;
+  logic                    next_grant_valid;
 
   always_comb begin
-    grant_valid = 1'b0;
-    grant       = '0;
+    next_grant_valid = 1'b0;
+    next_grant       = '0;
     for (int k = CLIENTS - 1; k >= 0; k--)
       if (req_valid[INDEX_BITS'((int'(turn) + k) % CLIENTS)]) begin
-        grant_valid = 1'b1;
-        grant       = INDEX_BITS'((int'(turn) + k) % CLIENTS);
+        next_grant_valid = 1'b1;
+        next_grant       = INDEX_BITS'((int'(turn) + k) % CLIENTS);
       end
   end
+
+  // The grant is registered, so that the request multiplexers start at a
+  // flip-flop. A grant is not used in the cycle after a take, when it may still
+  // name the request just taken.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      grant       <= '0;
+      grant_valid <= 1'b0;
+    end else begin
+      grant       <= next_grant;
+      grant_valid <= next_grant_valid && req_ready == '0;
+    end
 
   // Words of the piece that starts at word, at most 64 and none past a 4 KB boundary.
   // Only a piece in the last 64 words of a page is cut by the boundary.
@@ -79,7 +96,10 @@ module host_dma_writer #(
   logic [6:0] words_now;
   logic [6:0] words_after;
 
-  assign beat        = state == W_DATA && data_valid[client] && data_ready[client];
+  // The client is also kept one-hot, to keep its decode off the beat
+  assign client_valid = |(data_valid & client_hot);
+  assign taking       = state == W_DATA && (!open || space);
+  assign beat         = taking && client_valid;
   assign left_after  = 8'(left - 1'b1);
   assign words_now   = piece(addr[11:3], left);
   assign words_after = piece(9'(addr[11:3] + 1'b1), left_after);
@@ -95,51 +115,63 @@ module host_dma_writer #(
       last_piece  <= beat ? left_after == 8'(words_after) : left == 8'(words_now);
     end
 
-  assign part = 3'(FIRST_PART + int'(client));
+  assign entry_part = client;
 
   // records and markers wait for a packet boundary and go ahead of new writes
   always_comb begin
     req_ready = '0;
-    if (state == W_IDLE && open && !insert && grant_valid) req_ready[grant] = 1'b1;
+    if (state == W_IDLE && open && !insert && grant_valid) req_ready[grant] = req_valid[grant];
   end
 
   // While the host side is closed the beats still owed are taken and dropped
-  always_comb begin
-    data_ready = '0;
-    if (state == W_DATA) data_ready[client] = !open || free != 0;
-  end
+  assign data_ready = taking ? client_hot : '0;
+
+  // Queue entry
+  // The record's first word and the marker take the header's place in the
+  // multiplexer, so that it stays four inputs wide.
+  logic [63:0] header_word;
+  logic [63:0] first_word;
+  logic [63:0] marker_word;
+  logic [63:0] data_word;
+  logic [63:0] small_word;
+  logic [1:0]  word_pick;
+  logic [63:0] entry_word;
+
+  assign header_word = {PKT_MEM_WRITE, seq, 3'b000, piece_words, last_piece ? end_code : 2'b00,
+                        addr};
+  assign first_word  = {PKT_EVENT, insert_record[3:0] == 4'd2 ? 8'd0 : insert_record[31:24],
+                        10'd2, 2'b00, 40'd0};
+  // a marker ends the discard of its parts, and with the notice bit it also stands
+  // for a held record
+  assign marker_word = {40'd0, insert_record[3:0], 3'd0, insert_notice, 3'd0, insert_aborted,
+                        insert_record[31:24]};
+  assign data_word   = data[client];
+
+  assign small_word = state == W_RECORD ? (insert_marker ? marker_word : first_word) : header_word;
+
+  always_comb
+    case (state)
+      W_DATA:   word_pick = 2'd0;
+      W_RECORD: word_pick = insert_marker || record_word == 2'd0 ? 2'd1 : {1'b1, record_word[1]};
+      default:  word_pick = 2'd1;
+    endcase
+
+  assign entry_word = word_pick[1] ? (word_pick[0] ? insert_record[127:64] : insert_record[63:0])
+                                   : (word_pick[0] ? small_word : data_word);
 
   always_comb begin
-    push  = 1'b0;
-    entry = '0;
+    push = 1'b0;
     case (state)
-      W_HEADER: begin
-        push  = open && free != 0 && sized;
-        entry = {part, SIDE_WRITE,
-                 PKT_MEM_WRITE, seq, 3'b000, piece_words, last_piece ? end_code : 2'b00, addr};
-      end
-      W_DATA: begin
-        push  = open && data_valid[client] && free != 0;
-        entry = {part, SIDE_DATA, data[client]};
-      end
-      W_RECORD: begin
-        push = open && free != 0;
-        case (record_word)
-          2'd0: entry = {3'd0, SIDE_RECORD, PKT_EVENT,
-                         insert_record[3:0] == 4'd2 ? 8'd0 : insert_record[31:24],
-                         10'd2, 2'b00, 40'd0};
-          2'd1: entry = {3'd0, SIDE_DATA, insert_record[63:0]};
-          default: entry = {3'd0, SIDE_DATA, insert_record[127:64]};
-        endcase
-        // a marker ends the discard of its parts, and with the notice bit it also
-        // stands for a held record
-        if (insert_marker)
-          entry = {3'd0, SIDE_MARKER, 40'd0, insert_record[3:0], 3'd0, insert_notice,
-                   3'd0, insert_aborted, insert_record[31:24]};
-      end
+      W_HEADER: push = open && space && sized;
+      W_DATA:   push = open && client_valid && space;
+      W_RECORD: push = open && space;
       default: ;
     endcase
   end
+
+  assign entry = {state == W_HEADER ? SIDE_WRITE : state == W_DATA ? SIDE_DATA
+                  : insert_marker ? SIDE_MARKER : record_word == 2'd0 ? SIDE_RECORD : SIDE_DATA,
+                  entry_word};
 
   assign insert_done = state == W_RECORD && (push || !open)
                        && (insert_marker || record_word == 2'd2);
@@ -149,6 +181,7 @@ module host_dma_writer #(
       state       <= W_IDLE;
       turn        <= '0;
       client      <= '0;
+      client_hot  <= '0;
       addr        <= '0;
       left        <= '0;
       words       <= '0;
@@ -162,13 +195,14 @@ module host_dma_writer #(
             record_word <= '0;
             state       <= W_RECORD;
           end else if (|req_ready) begin
-            client   <= grant;
-            turn     <= INDEX_BITS'((int'(grant) + 1) % CLIENTS);
-            addr     <= {req_addr[grant][39:3], 3'b000};
-            left     <= req_beats[grant];
-            end_code <= 2'((4'(req_last_bytes[grant]) + 4'd1) >> 1);
-            seq      <= req_coll_seq[grant];
-            state    <= req_beats[grant] != 0 ? W_HEADER : W_IDLE;
+            client     <= grant;
+            client_hot <= CLIENTS'(1) << grant;
+            turn       <= INDEX_BITS'((int'(grant) + 1) % CLIENTS);
+            addr       <= {req_addr[grant][39:3], 3'b000};
+            left       <= req_beats[grant];
+            end_code   <= 2'((4'(req_last_bytes[grant]) + 4'd1) >> 1);
+            seq        <= req_coll_seq[grant];
+            state      <= req_beats[grant] != 0 ? W_HEADER : W_IDLE;
           end
 
         W_HEADER:
@@ -178,7 +212,7 @@ module host_dma_writer #(
           end
 
         W_DATA:
-          if (data_valid[client] && data_ready[client]) begin
+          if (beat) begin
             addr  <= 40'(addr + 4'd8);
             left  <= 8'(left - 1'b1);
             words <= 7'(words - 1'b1);

@@ -34,18 +34,18 @@ module host_packet (
 
   input  logic         request_push,
   input  logic [44:0]  request_entry,
-  output logic [4:0]   request_free,
+  output logic         request_space,
 
   input  logic         ring_push,
-  input  logic [68:0]  ring_entry,
-  output logic [9:0]   ring_free,
+  input  logic [67:0]  ring_entry,
+  output logic         ring_space,
   input  logic         rd_push,
-  input  logic [68:0]  rd_entry,
-  output logic [9:0]   rd_free,
+  input  logic [65:0]  rd_entry,
+  output logic         rd_space,
 
   input  logic         event_push,
   input  logic [127:0] event_entry,
-  output logic [4:0]   event_free,
+  output logic         event_space,
 
   input  logic         discard_valid,
   output logic         discard_ready,
@@ -187,12 +187,13 @@ module host_packet (
       inbound_entry   <= host_in_entry;
     end
 
-  host_fifo_dc #(.WIDTH(66), .DEPTH(1024), .EBR(1'b1), .WRITE_STAGE(1'b0), .SLOTS(3)) u_inbound (
+  host_fifo_dc #(.WIDTH(66), .DEPTH(1024), .EBR(1'b1), .WRITE_STAGE(1'b0)) u_inbound (
     .wr_clk  (clk_host),
     .wr_rst_n(in_rst_n),
     .wr_push (inbound_push),
     .wr_data (inbound_entry),
     .wr_free (inbound_free),
+    .wr_space(),
     .rd_clk  (clk_core),
     .rd_rst_n(core_in_rst_n),
     .rd_pop  (in_pop[0]),
@@ -201,12 +202,13 @@ module host_packet (
     .rd_count()
   );
 
-  host_fifo_dc #(.WIDTH(66), .DEPTH(512), .EBR(1'b1), .WRITE_STAGE(1'b0), .SLOTS(3)) u_rd_inbound (
+  host_fifo_dc #(.WIDTH(66), .DEPTH(512), .EBR(1'b1), .WRITE_STAGE(1'b0)) u_rd_inbound (
     .wr_clk  (clk_host),
     .wr_rst_n(in_rst_n),
     .wr_push (rd_inbound_push),
     .wr_data (inbound_entry),
     .wr_free (rd_inbound_free),
+    .wr_space(),
     .rd_clk  (clk_core),
     .rd_rst_n(core_in_rst_n),
     .rd_pop  (in_pop[1]),
@@ -302,11 +304,11 @@ module host_packet (
   // X5 read requests)
   logic         ring_valid;
   logic [9:0]   ring_count;
-  logic [68:0]  ring_head;
+  logic [67:0]  ring_head;
   logic         ring_pop;
   logic         rd_valid;
   logic [9:0]   rd_count;
-  logic [68:0]  rd_head;
+  logic [65:0]  rd_head;
   logic         rd_pop;
   logic         event_valid;
   logic [127:0] event_head;
@@ -315,30 +317,30 @@ module host_packet (
   logic [44:0]  request_head;
   logic         request_pop;
 
-  host_fifo_dc #(.WIDTH(69), .DEPTH(512), .EBR(1'b1)) u_ring_queue (
+  host_fifo_dc #(.WIDTH(68), .DEPTH(512), .EBR(1'b1)) u_ring_queue (
     .wr_clk(clk_core), .wr_rst_n(core_out_rst_n), .wr_push(ring_push), .wr_data(ring_entry),
-    .wr_free(ring_free),
+    .wr_free(), .wr_space(ring_space),
     .rd_clk(clk_host), .rd_rst_n(out_rst_n), .rd_pop(ring_pop), .rd_valid(ring_valid), .rd_data(ring_head),
     .rd_count(ring_count)
   );
 
-  host_fifo_dc #(.WIDTH(69), .DEPTH(512), .EBR(1'b1)) u_rd_queue (
+  host_fifo_dc #(.WIDTH(66), .DEPTH(512), .EBR(1'b1)) u_rd_queue (
     .wr_clk(clk_core), .wr_rst_n(core_out_rst_n), .wr_push(rd_push), .wr_data(rd_entry),
-    .wr_free(rd_free),
+    .wr_free(), .wr_space(rd_space),
     .rd_clk(clk_host), .rd_rst_n(out_rst_n), .rd_pop(rd_pop), .rd_valid(rd_valid), .rd_data(rd_head),
     .rd_count(rd_count)
   );
 
-  host_fifo_dc #(.WIDTH(128), .DEPTH(16), .EBR(1'b1), .SLOTS(1)) u_event_queue (
+  host_fifo_dc #(.WIDTH(128), .DEPTH(16), .EBR(1'b1)) u_event_queue (
     .wr_clk(clk_core), .wr_rst_n(core_out_rst_n), .wr_push(event_push), .wr_data(event_entry),
-    .wr_free(event_free),
+    .wr_free(), .wr_space(event_space),
     .rd_clk(clk_host), .rd_rst_n(out_rst_n), .rd_pop(event_pop), .rd_valid(event_valid), .rd_data(event_head),
     .rd_count()
   );
 
   host_fifo_dc #(.WIDTH(45), .DEPTH(16), .EBR(1'b0)) u_request_queue (
     .wr_clk(clk_core), .wr_rst_n(core_out_rst_n), .wr_push(request_push),
-    .wr_data(request_entry), .wr_free(request_free),
+    .wr_data(request_entry), .wr_free(), .wr_space(request_space),
     .rd_clk(clk_host), .rd_rst_n(out_rst_n), .rd_pop(request_pop), .rd_valid(request_valid),
     .rd_data(request_head), .rd_count()
   );

@@ -101,6 +101,7 @@ module host_packet_rx (
   logic       head_rd;
   logic [7:0] head_tag;
   logic [7:0] head_tag_next;
+  logic [7:0] head_tag_after;
   logic [5:0] void_left;
   logic       head_zero;
   logic       head_one;
@@ -108,19 +109,29 @@ module host_packet_rx (
   logic [7:0] head_entry;
   logic [5:0] expect_count_next;
 
-  // The counts move by plain increments chosen late, to keep the parser's pop off
-  // their carry chains
+  // The count one up and one down are kept in registers beside it, so the parser's
+  // pop only picks one and stays off their carry chains
+  logic [5:0] expect_up;
+  logic [5:0] expect_down;
+  logic       expect_some;
+  logic       expect_two;
+
   always_comb
     case ({request_sent, expect_pop})
-      2'b10:   expect_count_next = 6'(expect_count + 1'b1);
-      2'b01:   expect_count_next = 6'(expect_count - 1'b1);
+      2'b10:   expect_count_next = expect_up;
+      2'b01:   expect_count_next = expect_down;
       default: expect_count_next = expect_count;
     endcase
 
   // the head count follows the head, or takes a request sent into an empty queue
-  assign head_load  = expect_pop || (expect_count == 6'd0 && request_sent);
-  assign head_entry = expect_pop && expect_count != 6'd1 ? expect_mem[expect_after]
-                                                         : {request_rd, request_words};
+  // The zero and one flags of both candidates are worked out before the pop picks one
+  logic [7:0] stored_entry;
+  logic       from_store;
+
+  assign stored_entry = expect_mem[expect_after];
+  assign from_store   = expect_pop && (expect_two || !expect_some);
+  assign head_load    = expect_pop || (!expect_some && request_sent);
+  assign head_entry   = from_store ? stored_entry : {request_rd, request_words};
 
   always_ff @(posedge clk)
     if (request_sent) expect_mem[expect_write] <= {request_rd, request_words};
@@ -132,12 +143,17 @@ module host_packet_rx (
       expect_write  <= '0;
       expect_after  <= 5'd1;
       expect_count  <= '0;
+      expect_some   <= 1'b0;
+      expect_two    <= 1'b0;
+      expect_up     <= 6'd1;
+      expect_down   <= 6'h3F;
       head_words    <= '0;
       head_zero     <= 1'b1;
       head_one      <= 1'b0;
       head_rd       <= 1'b0;
       head_tag      <= '0;
       head_tag_next <= 8'd1;
+      head_tag_after <= 8'd2;
       request_tag   <= '0;
     end else begin
       if (request_sent) begin
@@ -147,21 +163,60 @@ module host_packet_rx (
       if (expect_pop) begin
         expect_after  <= 5'(expect_after + 1'b1);
         head_tag      <= head_tag_next;
-        head_tag_next <= 8'(head_tag_next + 1'b1);
+        head_tag_next <= head_tag_after;
+        head_tag_after <= 8'(head_tag_after + 1'b1);
       end
       expect_count <= expect_count_next;
+      // flags for a count of at least one and at least two
+      case ({request_sent, expect_pop})
+        2'b10: begin
+          expect_up   <= 6'(expect_up + 1'b1);
+          expect_down <= expect_count;
+          expect_some <= 1'b1;
+          expect_two  <= expect_some;
+        end
+        2'b01: begin
+          expect_up   <= expect_count;
+          expect_down <= 6'(expect_down - 1'b1);
+          expect_some <= expect_two;
+          expect_two  <= expect_count >= 6'd3;
+        end
+        default: ;
+      endcase
 
       if (head_load) begin
         {head_rd, head_words} <= head_entry;
-        head_zero             <= head_entry[6:0] == 7'd0;
-        head_one              <= head_entry[6:0] == 7'd1;
+        head_zero             <= from_store ? stored_entry[6:0] == 7'd0 : request_words == 7'd0;
+        head_one              <= from_store ? stored_entry[6:0] == 7'd1 : request_words == 7'd1;
       end
+    end
+
+  // An answer's tag is compared in the decode stage with the head tag and the two
+  // after it, and the pop of that cycle picks the result, to keep the compares off
+  // the tag match
+  logic tag_is_head;
+  logic tag_is_next;
+  logic tag_is_after;
+  logic popped;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      tag_is_head  <= 1'b0;
+      tag_is_next  <= 1'b0;
+      tag_is_after <= 1'b0;
+      popped       <= 1'b0;
+    end else begin
+      tag_is_head  <= rx_word[59:52] == head_tag;
+      tag_is_next  <= rx_word[59:52] == head_tag_next;
+      tag_is_after <= rx_word[59:52] == head_tag_after;
+      popped       <= expect_pop;
     end
 
   // Register queue
 
   logic        reg_push;
   logic [75:0] reg_push_entry;
+  logic        write_data;
   logic        reg_push_q;
   logic [75:0] reg_entry_q;
   logic        reg_full;
@@ -211,8 +266,10 @@ module host_packet_rx (
   // Parser state
 
   open_e       open_kind;
+  logic        reading;
   logic        counted;
-  logic [39:0] write_addr;
+  logic [8:0]  write_word;
+  logic        write_ok;
   logic        read_first;
   logic        read_void;
   logic [9:0]  field_left;
@@ -231,7 +288,6 @@ module host_packet_rx (
   logic       void_now;
   logic       take;
   logic       use_word;
-  logic       last_use;
   logic       short_end;
   logic       mismatch;
   logic       old_error;
@@ -244,20 +300,25 @@ module host_packet_rx (
   always_comb begin
     take      = 1'b0;
     use_word  = 1'b0;
-    last_use  = 1'b0;
     short_end = 1'b0;
     mismatch  = 1'b0;
-    if (open_kind == O_READ) begin
+    if (reading) begin
       take      = data && !field_zero;
       use_word  = take && !need_zero;
-      last_use  = use_word && need_one;
       short_end = !need_zero && ((take && field_one && !need_one)
                                  || (read_first && field_zero) || header);
       mismatch  = read_first && field_left != 10'(head_words);
     end
   end
 
-  assign expect_pop = last_use || short_end;
+  // The last word or a short end pops the head request, written flat to keep it
+  // shallow. In a header cycle only a read cut short can end.
+  logic header_pop;
+
+  assign expect_pop = reading && !need_zero
+                      && ((data && !field_zero && (need_one || field_one))
+                          || (read_first && field_zero) || header);
+  assign header_pop = reading && !need_zero;
 
   // One count for the packet being closed or continued, one for a new bad header
   always_comb begin
@@ -277,14 +338,13 @@ module host_packet_rx (
   open_e new_kind;
   logic  lost;
 
-  assign tag_match = expect_pop ? expect_count >= 6'd2 && word[59:52] == head_tag_next
-                                : expect_count != 6'd0 && word[59:52] == head_tag;
+  assign tag_match = header_pop ? expect_two && (popped ? tag_is_after : tag_is_next)
+                                : expect_some && (popped ? tag_is_next : tag_is_head);
 
   always_comb begin
     new_kind       = O_SKIP;
     new_error      = 1'b1;
     reg_push       = 1'b0;
-    reg_push_entry = '0;
     if (is_write) begin
       new_kind  = count_one ? O_REG_WRITE : O_SKIP;
       new_error = !count_one || addr_bad;
@@ -292,9 +352,6 @@ module host_packet_rx (
       new_kind       = count_zero ? O_NONE : O_SKIP;
       new_error      = !count_zero;
       reg_push       = header;
-      reg_push_entry = {1'b0, !count_zero ? CODE_MALFORMED : addr_bad ? CODE_NO_REG
-                              : open ? CODE_OK : CODE_NOT_READY,
-                        word[11:3], 16'd0, word[59:52], word[39:0]};
     end else if (is_answer) begin
       new_kind  = tag_match ? O_READ : O_SKIP;
       new_error = !tag_match;
@@ -302,11 +359,18 @@ module host_packet_rx (
 
     // the data word of a register write, dropped when its address has no register or
     // the core side is in reset
-    if (data && open_kind == O_REG_WRITE) begin
-      reg_push       = write_addr[2:0] == 3'd0 && write_addr[39:12] == '0 && open;
-      reg_push_entry = {1'b1, CODE_OK, write_addr[11:3], word};
-    end
+    if (write_data)
+      reg_push = write_ok && open;
   end
+
+  // A read keeps its tag and address in the low 48 bits of the payload, and its
+  // upper 16 bits are never used
+  assign write_data     = data && open_kind == O_REG_WRITE;
+  assign reg_push_entry = {write_data,
+                           write_data ? CODE_OK : !count_zero ? CODE_MALFORMED
+                           : addr_bad ? CODE_NO_REG : open ? CODE_OK : CODE_NOT_READY,
+                           write_data ? write_word : word[11:3], word[63:48],
+                           write_data ? word[47:40] : word[59:52], word[39:0]};
 
   // A register packet that finds its queue full is lost and counted. The queue
   // count lags the push by a cycle, so one place is kept in hand.
@@ -317,19 +381,9 @@ module host_packet_rx (
   // The head request stays in place until the last push of its answer.
   assign in_rd = head_rd;
 
-  always_comb begin
-    in_push  = 1'b0;
-    in_entry = {2'b00, word};
-    if (!void_now) begin
-      if (use_word) begin
-        in_push  = 1'b1;
-        in_entry = {1'b0, short_end, word};
-      end else if (short_end) begin
-        in_push  = 1'b1;
-        in_entry = {1'b1, 1'b0, 64'd0};
-      end
-    end
-  end
+  // The data of a fill mark is never used
+  assign in_push  = !void_now && (use_word || short_end);
+  assign in_entry = {!use_word, use_word && short_end, word};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -346,8 +400,10 @@ module host_packet_rx (
     if (!rst_n) begin
       open_kind  <= O_NONE;
       counted    <= 1'b0;
-      write_addr <= '0;
+      write_word <= '0;
+      write_ok   <= 1'b0;
       read_first <= 1'b0;
+      reading    <= 1'b0;
       read_void  <= 1'b0;
       field_left <= '0;
       need_left  <= '0;
@@ -359,8 +415,10 @@ module host_packet_rx (
       if (header) begin
         open_kind  <= new_kind;
         counted    <= new_counted;
-        write_addr <= word[39:0];
+        write_word <= word[11:3];
+        write_ok   <= !addr_bad;
         read_first <= new_kind == O_READ;
+        reading    <= new_kind == O_READ;
         field_left <= word[51:42];
         field_zero <= count_zero;
         field_one  <= count_one;

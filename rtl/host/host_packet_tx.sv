@@ -26,14 +26,14 @@ module host_packet_tx (
   input  logic [127:0] event_data,
   output logic         event_pop,
 
-  // result queues, each entry {part, kind, word}
+  // result queues, each entry {kind, word}, ring entries with their part ahead
   input  logic         rd_valid,
   input  logic [9:0]   rd_count,
-  input  logic [68:0]  rd_entry,
+  input  logic [65:0]  rd_entry,
   output logic         rd_pop,
   input  logic         ring_valid,
   input  logic [9:0]   ring_count,
-  input  logic [68:0]  ring_entry,
+  input  logic [67:0]  ring_entry,
   output logic         ring_pop,
 
   // read requests {recursive doubling, address [39:3], words}, and the room left
@@ -82,6 +82,7 @@ module host_packet_tx (
   logic        dropping;
   logic [9:0]  left;
   logic [9:0]  left_next;
+  logic        left_one;
   logic        record_next;
   logic        rd_pop_next;
   logic        ring_pop_next;
@@ -98,14 +99,23 @@ module host_packet_tx (
   logic [7:0]      clear_seq;
   logic [4:0]      clear_mask_q;
   logic [7:0]      clear_seq_q;
+  logic [4:0]      discard_newer;
+  logic            discard_apply;
+  logic [7:0]      discard_apply_seq;
 
-  // Every part is compared and the result picked after, to keep the part's
-  // selection off the carry chain
-  function automatic logic dropped(input logic [4:0] active, input logic [4:0][7:0] seq,
-                                   input logic [2:0] part, input logic [7:0] tag);
-    logic [4:0] hit;
-    for (int p = 0; p < 5; p++) hit[p] = active[p] && 8'(seq[p] - tag) < 8'd128;
-    return part <= 3'd4 && hit[part];
+  // Ring writes belong to parts 0 to 3 and recursive-doubling writes to part 4.
+  // Every ring part is compared and the result picked after, to keep the part's
+  // selection off the carry chain.
+  function automatic logic dropped(input logic active, input logic [7:0] seq,
+                                   input logic [7:0] tag);
+    return active && 8'(seq - tag) < 8'd128;
+  endfunction
+
+  function automatic logic ring_dropped(input logic [4:0] active, input logic [4:0][7:0] seq,
+                                        input logic [1:0] part, input logic [7:0] tag);
+    logic [3:0] hit;
+    for (int p = 0; p < 4; p++) hit[p] = dropped(active[p], seq[p], tag);
+    return hit[part];
   endfunction
 
   // Aborted parts named by a record word 0. Completion, part-abort and late-abort
@@ -130,16 +140,15 @@ module host_packet_tx (
   } head_t;
 
   function automatic head_t look(input logic valid, input logic [9:0] count,
-                                 input logic [2:0] part, input logic [1:0] kind,
-                                 input logic [7:0] tag, input logic [9:0] words,
-                                 input logic notice, input logic notice_free,
-                                 input logic [4:0] active, input logic [4:0][7:0] seq);
+                                 input logic [1:0] kind, input logic drop,
+                                 input logic [9:0] words,
+                                 input logic notice, input logic notice_free);
     head_t head;
     head = '0;
     if (valid)
       case (kind)
         SIDE_WRITE: begin
-          head.quiet = count > words && dropped(active, seq, part, tag);
+          head.quiet = count > words && drop;
           head.send  = count > words && !head.quiet;
           head.words = words;
         end
@@ -164,27 +173,28 @@ module host_packet_tx (
   logic [39:0] cont_addr;
   logic [1:0]  cont_code;
   logic [7:0]  cont_tag;
-  logic [2:0]  cont_part;
+  logic [1:0]  cont_part;
 
   // Evaluation, from registers only
   head_t       rd_look;
   head_t       ring_look;
   logic [9:0]  piece_words;
-  logic [63:0] piece_header;
+  logic [1:0]  piece_code;
   logic        piece_cut;
   logic        request_ready;
 
-  assign rd_look = look(rd_valid, rd_count, rd_entry[68:66], rd_entry[65:64], rd_entry[59:52],
-                        rd_entry[51:42], rd_entry[16], notice_ready, discard_active,
-                        discard_seq);
+  assign rd_look = look(rd_valid, rd_count, rd_entry[65:64],
+                        dropped(discard_active[4], discard_seq[4], rd_entry[59:52]),
+                        rd_entry[51:42], rd_entry[16], notice_ready);
 
   always_comb begin
-    ring_look = look(ring_valid, ring_count, ring_entry[68:66], ring_entry[65:64],
-                     ring_entry[59:52], ring_entry[51:42], ring_entry[16], notice_ready,
-                     discard_active, discard_seq);
+    ring_look = look(ring_valid, ring_count, ring_entry[65:64],
+                     ring_dropped(discard_active, discard_seq, ring_entry[67:66],
+                                  ring_entry[59:52]),
+                     ring_entry[51:42], ring_entry[16], notice_ready);
     if (cont_valid) begin
       ring_look       = '0;
-      ring_look.quiet = dropped(discard_active, discard_seq, cont_part, cont_tag);
+      ring_look.quiet = ring_dropped(discard_active, discard_seq, cont_part, cont_tag);
       ring_look.send  = !ring_look.quiet;
       ring_look.words = cont_words;
     end
@@ -195,13 +205,11 @@ module host_packet_tx (
     if (cont_valid) begin
       piece_cut    = rd_active && cont_words > 10'd16;
       piece_words  = piece_cut ? 10'd16 : cont_words;
-      piece_header = {PKT_MEM_WRITE, cont_tag, piece_words, piece_cut ? 2'b00 : cont_code,
-                      cont_addr};
+      piece_code   = piece_cut ? 2'b00 : cont_code;
     end else begin
       piece_cut    = rd_active && ring_entry[51:42] > 10'd16;
       piece_words  = piece_cut ? 10'd16 : ring_entry[51:42];
-      piece_header = {ring_entry[63:52], piece_words, piece_cut ? 2'b00 : ring_entry[41:40],
-                      ring_entry[39:0]};
+      piece_code   = piece_cut ? 2'b00 : ring_entry[41:40];
     end
   end
 
@@ -241,10 +249,10 @@ module host_packet_tx (
   logic [7:0]  request_tag_seen;
   logic [127:0] event_seen;
   logic [9:0]  piece_words_seen;
-  logic [63:0] piece_header_seen;
+  logic [1:0]  piece_code_seen;
   logic        piece_cut_seen;
   logic [9:0]  piece_words_go;
-  logic [63:0] piece_header_go;
+  logic [1:0]  piece_code_go;
   logic        piece_cut_go;
   logic        seen_valid;
 
@@ -258,10 +266,10 @@ module host_packet_tx (
       request_tag_seen  <= '0;
       event_seen        <= '0;
       piece_words_seen  <= '0;
-      piece_header_seen <= '0;
+      piece_code_seen   <= '0;
       piece_cut_seen    <= 1'b0;
       piece_words_go    <= '0;
-      piece_header_go   <= '0;
+      piece_code_go     <= '0;
       piece_cut_go      <= 1'b0;
     end else begin
       rd_seen           <= rd_look;
@@ -273,12 +281,12 @@ module host_packet_tx (
       // the head record stays put until its second word is taken
       if (!(action == A_STREAM && source == S_EVENT)) event_seen <= event_data;
       piece_words_seen  <= piece_words;
-      piece_header_seen <= piece_header;
+      piece_code_seen   <= piece_code;
       piece_cut_seen    <= piece_cut;
       // the piece as the choice saw it, because rd_active may have moved since
       if (action == A_IDLE) begin
         piece_words_go  <= piece_words_seen;
-        piece_header_go <= piece_header_seen;
+        piece_code_go   <= piece_code_seen;
         piece_cut_go    <= piece_cut_seen;
       end
     end
@@ -289,20 +297,38 @@ module host_packet_tx (
   source_e     pending;
   logic        pending_quiet;
 
+  // One flag per source, so that each pop decodes its own source in parallel
+  logic choosing;
+  logic pick_resp;
+  logic pick_event;
+  logic pick_rd;
+  logic pick_request;
+  logic pick_ring;
+
+  assign choosing     = open && seen_valid;
+  assign pick_resp    = choosing && !pause && resp_valid;
+  assign pick_event   = choosing && !pause && !resp_valid && event_valid_seen;
+  assign pick_rd      = choosing && !(!pause && (resp_valid || event_valid_seen))
+                        && (rd_seen.send && !pause || rd_seen.quiet);
+  assign pick_request = choosing && !pause && !resp_valid && !event_valid_seen
+                        && !(rd_seen.send || rd_seen.quiet) && request_seen;
+  assign pick_ring    = choosing && !(!pause && (resp_valid || event_valid_seen || request_seen))
+                        && !(rd_seen.send && !pause || rd_seen.quiet)
+                        && (ring_seen.send && !pause || ring_seen.quiet);
+
   always_comb begin
     choice       = S_NONE;
     choice_quiet = 1'b0;
-    if (open && seen_valid) begin
-      if (!pause && resp_valid)                             choice = S_RESP;
-      else if (!pause && event_valid_seen)                  choice = S_EVENT;
-      else if (rd_seen.send && !pause || rd_seen.quiet) begin
-        choice       = S_RD;
-        choice_quiet = rd_seen.quiet;
-      end else if (!pause && request_seen)                  choice = S_REQUEST;
-      else if (ring_seen.send && !pause || ring_seen.quiet) begin
-        choice       = S_RING;
-        choice_quiet = ring_seen.quiet;
-      end
+    if (pick_resp)    choice = S_RESP;
+    if (pick_event)   choice = S_EVENT;
+    if (pick_rd) begin
+      choice       = S_RD;
+      choice_quiet = rd_seen.quiet;
+    end
+    if (pick_request) choice = S_REQUEST;
+    if (pick_ring) begin
+      choice       = S_RING;
+      choice_quiet = ring_seen.quiet;
     end
   end
 
@@ -327,14 +353,14 @@ module host_packet_tx (
       go_cont_load   <= 1'b0;
       go_request     <= 1'b0;
     end else begin
-      go_rd_marker   <= go_any && choice == S_RD && rd_seen.marker;
-      go_ring_marker <= go_any && choice == S_RING && ring_seen.marker;
-      go_record      <= go_any && ((choice == S_RD && rd_seen.record)
-                                   || (choice == S_RING && ring_seen.record));
-      go_cont_step   <= go_any && choice == S_RING && cont_valid;
-      go_cont_load   <= go_any && choice == S_RING && !cont_valid && ring_seen.send
+      go_rd_marker   <= go_any && pick_rd && rd_seen.marker;
+      go_ring_marker <= go_any && pick_ring && ring_seen.marker;
+      go_record      <= go_any && ((pick_rd && rd_seen.record)
+                                   || (pick_ring && ring_seen.record));
+      go_cont_step   <= go_any && pick_ring && cont_valid;
+      go_cont_load   <= go_any && pick_ring && !cont_valid && ring_seen.send
                         && piece_cut_seen;
-      go_request     <= go_any && choice == S_REQUEST;
+      go_request     <= go_any && pick_request;
     end
 
   // Sequencer
@@ -363,12 +389,8 @@ module host_packet_tx (
     end else begin
       rd_words_go   <= rd_words;
       ring_words_go <= ring_words;
-      case (choice)
-        S_RESP, S_EVENT: go_stream <= 1'b1;
-        S_RD:            go_stream <= rd_words != 0;
-        S_RING:          go_stream <= ring_words != 0;
-        default:         go_stream <= 1'b0;
-      endcase
+      go_stream     <= pick_resp || pick_event || (pick_rd && rd_words != 0)
+                       || (pick_ring && ring_words != 0);
     end
 
   always_comb
@@ -386,7 +408,8 @@ module host_packet_tx (
     left_next   = left;
     case (action)
       A_IDLE:
-        if (!discard_valid && choice != S_NONE) action_next = A_GO;
+        if (!discard_valid && (pick_resp || pick_event || pick_rd || pick_request || pick_ring))
+          action_next = A_GO;
       A_GO: begin
         source_next = pending;
         left_next   = go_words;
@@ -394,16 +417,115 @@ module host_packet_tx (
       end
       default: begin
         left_next = 10'(left - 1'b1);
-        if (left != 10'd1) action_next = A_STREAM;
+        if (!left_one) action_next = A_STREAM;
       end
     endcase
   end
 
-  assign rd_pop_next    = (action_next == A_GO && choice == S_RD)
-                          || (action_next == A_STREAM && source_next == S_RD);
-  assign ring_pop_next  = (action_next == A_GO && choice == S_RING && !cont_valid)
-                          || (action_next == A_STREAM && source_next == S_RING);
-  assign event_pop_next = action_next == A_STREAM && source_next == S_EVENT && left_next == 10'd1;
+  // The pops are decoded from the present action, not from action_next, to keep
+  // the choice two levels from the pop registers
+  always_comb
+    case (action)
+      A_IDLE: begin
+        rd_pop_next    = !discard_valid && pick_rd;
+        ring_pop_next  = !discard_valid && pick_ring && !cont_valid;
+        event_pop_next = 1'b0;
+      end
+      A_GO: begin
+        rd_pop_next    = go_stream && pending == S_RD;
+        ring_pop_next  = go_stream && pending == S_RING;
+        event_pop_next = 1'b0;
+      end
+      default: begin
+        rd_pop_next    = !left_one && source == S_RD;
+        ring_pop_next  = !left_one && source == S_RING;
+        event_pop_next = left == 10'd2 && source == S_EVENT;
+      end
+    endcase
+
+  // Word of the next cycle
+  // Its source is decoded a cycle ahead into one flag per source, so the word
+  // multiplexer is a plain AND-OR with no decode in front of it, and gives zero
+  // when no word is sent.
+  typedef struct packed {
+    logic resp_header;
+    logic resp_data;
+    logic event_header;
+    logic event_low;
+    logic event_high;
+    logic request;
+    logic rd;
+    logic piece_first;
+    logic piece_cont;
+    logic ring;
+  } word_pick_t;
+
+  word_pick_t word_pick;
+  word_pick_t word_pick_next;
+
+  always_comb begin
+    word_pick_next = '0;
+    case (action)
+      A_IDLE:
+        if (!discard_valid) begin
+          word_pick_next.resp_header  = pick_resp;
+          word_pick_next.event_header = pick_event;
+          word_pick_next.request      = pick_request;
+          word_pick_next.rd           = pick_rd && !rd_seen.marker && !rd_seen.quiet;
+          word_pick_next.piece_first  = pick_ring && !cont_valid && !ring_seen.marker
+                                        && !ring_seen.quiet;
+          word_pick_next.piece_cont   = pick_ring && cont_valid && !ring_seen.quiet;
+        end
+      A_GO:
+        if (go_stream)
+          case (pending)
+            S_RESP:  word_pick_next.resp_data = 1'b1;
+            S_EVENT: word_pick_next.event_low = 1'b1;
+            S_RD:    word_pick_next.rd        = !pending_quiet;
+            S_RING:  word_pick_next.ring      = !pending_quiet;
+            default: ;
+          endcase
+      default:
+        if (!left_one)
+          case (source)
+            S_RESP:  word_pick_next.resp_data = 1'b1;
+            S_EVENT: begin
+              word_pick_next.event_low  = left != 10'd2;
+              word_pick_next.event_high = left == 10'd2;
+            end
+            S_RD:    word_pick_next.rd        = !dropping;
+            S_RING:  word_pick_next.ring      = !dropping;
+            default: ;
+          endcase
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) word_pick <= '0;
+    else        word_pick <= word_pick_next;
+
+  logic [63:0] event_header;
+  logic [63:0] request_header;
+  logic        piece_any;
+
+  assign event_header   = {PKT_EVENT, event_seen[3:0] == 4'd2 ? 8'd0 : event_seen[31:24],
+                           10'd2, 2'b00, 40'd0};
+  assign request_header = {PKT_MEM_RDREQ, request_tag_seen, 3'b000, request_entry_seen[6:0],
+                           2'b00, request_entry_seen[43:7], 3'b000};
+  assign piece_any      = word_pick.piece_first || word_pick.piece_cont;
+
+  assign next_word =
+      ({64{word_pick.resp_header}}  & resp_header)
+    | ({64{word_pick.resp_data}}    & resp_data)
+    | ({64{word_pick.event_header}} & event_header)
+    | ({64{word_pick.event_low}}    & event_seen[63:0])
+    | ({64{word_pick.event_high}}   & event_seen[127:64])
+    | ({64{word_pick.request}}      & request_header)
+    | ({64{word_pick.rd}}           & rd_entry[63:0])
+    | ({64{word_pick.piece_cont}}   & {PKT_MEM_WRITE, cont_tag, 12'd0, cont_addr})
+    | ({64{word_pick.piece_first}}  & {ring_entry[63:52], 12'd0, ring_entry[39:0]})
+    | ({64{piece_any}}              & {12'd0, piece_words_go, piece_code_go, 40'd0})
+    | ({64{word_pick.ring}}         & ring_entry[63:0]);
 
   always_comb begin
     resp_taken    = 1'b0;
@@ -413,7 +535,6 @@ module host_packet_tx (
     request_rd    = request_entry_seen[44];
     next_valid    = 1'b0;
     next_start    = 1'b0;
-    next_word     = '0;
     clear_mask    = '0;
     clear_seq     = '0;
     notice_valid  = 1'b0;
@@ -425,16 +546,11 @@ module host_packet_tx (
         case (source)
           S_RESP: begin
             next_valid = 1'b1;
-            next_word  = resp_data;
             resp_taken = 1'b1;
           end
-          S_EVENT: begin
-            next_valid = 1'b1;
-            next_word  = left == 10'd1 ? event_seen[127:64] : event_seen[63:0];
-          end
+          S_EVENT: next_valid = 1'b1;
           S_RD: begin
             next_valid = !dropping;
-            next_word  = rd_entry[63:0];
             if (record_next) begin
               clear_mask = aborted(rd_entry[63:0]);
               clear_seq  = rd_entry[31:24];
@@ -442,7 +558,6 @@ module host_packet_tx (
           end
           S_RING: begin
             next_valid = !dropping;
-            next_word  = ring_entry[63:0];
             if (record_next) begin
               clear_mask = aborted(ring_entry[63:0]);
               clear_seq  = ring_entry[31:24];
@@ -453,22 +568,9 @@ module host_packet_tx (
 
       A_GO:
         case (pending)
-          S_RESP: begin
+          S_RESP, S_EVENT, S_REQUEST: begin
             next_valid = 1'b1;
             next_start = 1'b1;
-            next_word  = resp_header;
-          end
-          S_EVENT: begin
-            next_valid = 1'b1;
-            next_start = 1'b1;
-            next_word  = {PKT_EVENT, event_seen[3:0] == 4'd2 ? 8'd0 : event_seen[31:24],
-                          10'd2, 2'b00, 40'd0};
-          end
-          S_REQUEST: begin
-            next_valid   = 1'b1;
-            next_start   = 1'b1;
-            next_word    = {PKT_MEM_RDREQ, request_tag_seen, 3'b000, request_entry_seen[6:0],
-                            2'b00, request_entry_seen[43:7], 3'b000};
           end
           S_RD:
             if (go_rd_marker) begin
@@ -479,7 +581,6 @@ module host_packet_tx (
             end else if (!pending_quiet) begin
               next_valid = 1'b1;
               next_start = 1'b1;
-              next_word  = rd_entry[63:0];
             end
           S_RING:
             if (go_ring_marker) begin
@@ -490,7 +591,6 @@ module host_packet_tx (
             end else if (!pending_quiet) begin
               next_valid = 1'b1;
               next_start = 1'b1;
-              next_word  = piece_header_go;
             end
           default: ;
         endcase
@@ -508,6 +608,7 @@ module host_packet_tx (
       source            <= S_NONE;
       dropping          <= 1'b0;
       left              <= '0;
+      left_one          <= 1'b0;
       record_next       <= 1'b0;
       rd_pop            <= 1'b0;
       ring_pop          <= 1'b0;
@@ -524,18 +625,20 @@ module host_packet_tx (
     end else begin
       tx_valid <= next_valid;
       tx_start <= next_start;
-      tx_word  <= next_valid ? next_word : 64'd0;
+      tx_word  <= next_word;
 
       action    <= action_next;
       source    <= source_next;
       left      <= left_next;
+      left_one  <= left_next == 10'd1;
       rd_pop    <= rd_pop_next;
       ring_pop  <= ring_pop_next;
       event_pop <= event_pop_next;
 
       // a choice, made in an idle cycle on a view taken in an idle cycle
-      // a clear is applied a cycle late, and no view taken before it is used
-      seen_valid    <= action == A_IDLE && !discard_valid && clear_mask_q == '0;
+      // clears and new entries are applied a cycle late, and no view taken before
+      // them is used
+      seen_valid    <= action == A_IDLE && !discard_valid && !discard_apply && clear_mask_q == '0;
       if (action == A_IDLE) begin
         pending       <= choice;
         pending_quiet <= choice_quiet;
@@ -548,17 +651,18 @@ module host_packet_tx (
         record_next <= go_record;
       end
 
+      // a write never crosses a 4 KB page, so only the word bits of the address move
       if (go_cont_step) begin
         cont_valid <= !pending_quiet && piece_cut_go;
         cont_words <= 10'(cont_words - piece_words_go);
-        cont_addr  <= 40'(cont_addr + {piece_words_go, 3'b000});
+        cont_addr[11:3] <= 9'(cont_addr[11:3] + piece_words_go[6:0]);
       end else if (go_cont_load) begin
         cont_valid <= 1'b1;
         cont_words <= 10'(ring_seen.words - piece_words_go);
-        cont_addr  <= 40'(ring_entry[39:0] + {piece_words_go, 3'b000});
+        cont_addr  <= {ring_entry[39:12], 9'(ring_entry[11:3] + piece_words_go[6:0]), 3'b000};
         cont_code  <= ring_entry[41:40];
         cont_tag   <= ring_entry[59:52];
-        cont_part  <= ring_entry[68:66];
+        cont_part  <= ring_entry[67:66];
       end
 
       if (!open) cont_valid <= 1'b0;
@@ -575,6 +679,22 @@ module host_packet_tx (
       clear_seq_q  <= clear_seq;
     end
 
+  // A new entry is compared in the cycle it arrives and written in the next. The
+  // marker that ends it is queued only after the entry is acknowledged, so no clear
+  // of the same number can fall between the two cycles.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      discard_newer     <= '0;
+      discard_apply     <= 1'b0;
+      discard_apply_seq <= '0;
+    end else begin
+      for (int p = 0; p < 5; p++)
+        discard_newer[p] <= discard_entry[8+p] && (!discard_active[p]
+                            || 8'(discard_entry[7:0] - discard_seq[p]) inside {[8'd1:8'd127]});
+      discard_apply     <= discard_valid && open;
+      discard_apply_seq <= discard_entry[7:0];
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       discard_active <= '0;
@@ -584,10 +704,9 @@ module host_packet_tx (
     end else begin
       for (int p = 0; p < 5; p++) begin
         if (clear_mask_q[p] && discard_seq[p] == clear_seq_q) discard_active[p] <= 1'b0;
-        if (discard_valid && discard_entry[8+p]
-            && (!discard_active[p] || 8'(discard_entry[7:0] - discard_seq[p]) inside {[8'd1:8'd127]})) begin
+        if (discard_apply && discard_newer[p]) begin
           discard_active[p] <= 1'b1;
-          discard_seq[p]    <= discard_entry[7:0];
+          discard_seq[p]    <= discard_apply_seq;
         end
       end
     end

@@ -1,7 +1,7 @@
 // Entry layouts shared by the two halves of the host port
 package host_pkg;
 
-  // kind of a result queue entry, in bits [65:64], with the part in [68:66]
+  // kind of a result queue entry, in bits [65:64], with the ring part in [67:66]
   localparam logic [1:0] SIDE_DATA   = 2'd0;
   localparam logic [1:0] SIDE_WRITE  = 2'd1;
   localparam logic [1:0] SIDE_RECORD = 2'd2;

@@ -94,16 +94,16 @@ module host_port (
   logic [1:0]       in_pop;
   logic         request_push;
   logic [44:0]  request_entry;
-  logic [4:0]   request_free;
+  logic         request_space;
   logic         ring_push;
-  logic [68:0]  ring_entry;
-  logic [9:0]   ring_free;
+  logic [67:0]  ring_entry;
+  logic         ring_space;
   logic         rd_push;
-  logic [68:0]  rd_entry;
-  logic [9:0]   rd_free;
+  logic [65:0]  rd_entry;
+  logic         rd_space;
   logic         event_push;
   logic [127:0] event_entry;
-  logic [4:0]   event_free;
+  logic         event_space;
   logic         discard_valid;
   logic         discard_ready;
   logic [12:0]  discard_entry;
@@ -136,16 +136,16 @@ module host_port (
     .in_pop           (in_pop),
     .request_push     (request_push),
     .request_entry    (request_entry),
-    .request_free     (request_free),
+    .request_space     (request_space),
     .ring_push        (ring_push),
     .ring_entry       (ring_entry),
-    .ring_free        (ring_free),
+    .ring_space        (ring_space),
     .rd_push          (rd_push),
     .rd_entry         (rd_entry),
-    .rd_free          (rd_free),
+    .rd_space          (rd_space),
     .event_push       (event_push),
     .event_entry      (event_entry),
-    .event_free       (event_free),
+    .event_space       (event_space),
     .discard_valid    (discard_valid),
     .discard_ready    (discard_ready),
     .discard_entry    (discard_entry),
@@ -202,16 +202,16 @@ module host_port (
     .in_pop           (in_pop),
     .request_push     (request_push),
     .request_entry    (request_entry),
-    .request_free     (request_free),
+    .request_space     (request_space),
     .ring_push        (ring_push),
     .ring_entry       (ring_entry),
-    .ring_free        (ring_free),
+    .ring_space        (ring_space),
     .rd_push          (rd_push),
     .rd_entry         (rd_entry),
-    .rd_free          (rd_free),
+    .rd_space          (rd_space),
     .event_push       (event_push),
     .event_entry      (event_entry),
-    .event_free       (event_free),
+    .event_space       (event_space),
     .discard_valid    (discard_valid),
     .discard_ready    (discard_ready),
     .discard_entry    (discard_entry),

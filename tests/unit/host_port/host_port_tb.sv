@@ -534,6 +534,11 @@ module host_port_tb;
   int          ready_percent = 80;
   bit          read_hold [5] = '{default: 1'b0};
   realtime     read_done [5];
+  longint      core_cycle = 0;
+  bit          rate_watch = 1'b0;
+  longint      rate_beats [$];
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
   for (genvar c = 0; c < 5; c++) begin : g_reader
     always @(posedge clk_core or negedge rst_core_n)
@@ -560,6 +565,7 @@ module host_port_tb;
             logic [39:0] addr;
             addr = read_expect[c].pop_front();
             if (read_expect[c].size() == 0) read_done[c] = $realtime;
+            if (c == 0 && rate_watch) rate_beats.push_back(core_cycle);
             if (rd_data_poison) begin
               poisoned[c]++;
               check(poison_budget[c] > 0, $sformatf("client %0d poisoned beat at %0h", c, addr));
@@ -819,10 +825,10 @@ module host_port_tb;
       $display("  client %0d: reads queued %0d expected %0d, writes queued %0d busy %b sent %0d",
                c, read_queue[c].size(), read_expect[c].size(), write_queue[c].size(),
                write_busy[c], write_sent[c]);
-    $display("  ring writer %0d client %0d left %0d words %0d free %0d open %b; rd writer %0d free %0d; wr_data_valid %b ready %b req %b/%b",
+    $display("  ring writer %0d client %0d left %0d words %0d space %b open %b; rd writer %0d space %b; wr_data_valid %b ready %b req %b/%b",
              dut.u_dma.u_ring_writer.state, dut.u_dma.u_ring_writer.client, dut.u_dma.u_ring_writer.left,
-             dut.u_dma.u_ring_writer.words, dut.u_dma.ring_free, dut.u_dma.open, dut.u_dma.u_rd_writer.state,
-             dut.u_dma.rd_free, wr_data_valid, wr_data_ready, wr_req_valid, wr_req_ready);
+             dut.u_dma.u_ring_writer.words, dut.u_dma.ring_space, dut.u_dma.open, dut.u_dma.u_rd_writer.state,
+             dut.u_dma.rd_space, wr_data_valid, wr_data_ready, wr_req_valid, wr_req_ready);
     $display("  dma in_valid %b; rx expect %0d head tag %02x next tag %02x open %0d reserved %0d",
              dut.u_dma.in_valid, dut.u_packet.u_rx.expect_count, dut.u_packet.u_rx.head_tag,
              dut.u_packet.u_rx.request_tag, dut.u_packet.u_rx.open_kind, dut.u_packet.u_rx.reserved);
@@ -1015,6 +1021,38 @@ module host_port_tb;
     read_hold[0] = 1'b0;
     wait_idle();
     check(int'(host_errors) == errors_before, "no host errors with a ring client stalled");
+  endtask
+
+  // Ring read data must reach its client at one word per clk_core cycle, because
+  // the pins deliver it faster than that. Client 0 reads 1020 words with ready held
+  // high and the accelerator answering without gaps. After the first 64 words a
+  // word must arrive on all but a few cycles, which the answers' latency may take.
+  task automatic test_inbound_rate();
+    longint span;
+    int     gap_before;
+    int     ready_before;
+    test_name = "inbound rate";
+    wait_idle();
+    gap_before    = gap_percent;
+    ready_before  = ready_percent;
+    gap_percent   = 0;
+    ready_percent = 100;
+    rate_beats.delete();
+    rate_watch = 1'b1;
+    for (int i = 0; i < 4; i++) queue_read(0, 255);
+    wait (read_queue[0].size() == 0 && !rd_req_valid[0] && read_expect[0].size() == 0);
+    rate_watch = 1'b0;
+    check(rate_beats.size() == 1020,
+          $sformatf("client 0 got %0d of 1020 words", rate_beats.size()));
+    if (rate_beats.size() == 1020) begin
+      span = rate_beats[1019] - rate_beats[64];
+      check(span <= 955 + 32,
+            $sformatf("955 words after the 64th took %0d clk_core cycles", span));
+      $display("[%s] 955 words after the 64th in %0d clk_core cycles", test_name, span);
+    end
+    gap_percent   = gap_before;
+    ready_percent = ready_before;
+    wait_idle();
   endtask
 
   task automatic test_event_bypass();
@@ -1403,6 +1441,7 @@ module host_port_tb;
     test_completion_order();
     test_rd_first();
     test_rd_read_past_ring();
+    test_inbound_rate();
     test_event_bypass();
     test_cut();
     test_discard();

@@ -216,3 +216,187 @@ so the small changes after C are not separated from that noise.
 - The DMA's output stages in registers (run I) saved LUT RAM in a synthesis of
   the DMA alone but not in the whole unit, so they were undone.
 - Hold time, the I/O cells and the crossings are not checked, as before.
+
+## Third area attempt and grade-7 `clk_host`, 2026-12-21
+
+The host files before this work are those of `11131f6`, unchanged up to `c92dbc9`,
+and the flow is the present one (four-input multiplexers mapped to two LUT4 and a
+PFUMX), which is why the "before" row differs from run G above. The changes are in
+the working tree on top of `c92dbc9`. Every grade-7 run used
+
+    make ooc-host BUILD=<folder> HOST_GRADES=7 HOST_SEEDS="1 2 3" HOST_OOC_DIR=<folder>/<run>
+
+and the grade-8 runs were made one seed per call, three calls side by side, to stay
+within four cores. All figures are post-route.
+
+### Causes and fixes
+
+Before, every worst `clk_host` path ran from the registered view of the queue
+heads through the choice (four levels), the next action (two) and the next pop
+(three) into the pop registers, for example seed 1:
+
+    clk-to-q  0.46  0.46 Source u_packet.u_tx.choice_quiet_LUT4_Z_B_TRELLIS_FF_Q.Q
+    setup     0.00  8.22 Source u_packet.u_tx.rd_pop_next_TRELLIS_FF_DI.DI
+    2.33 ns logic, 5.89 ns routing
+
+The choice is now one flag per source, and each pop is decoded from the present
+action rather than from the next one, so the choice is two levels from the pop
+registers. The word multiplexer of the transmit side gets its source a cycle ahead
+as one flag per source and is a plain AND-OR. With those paths gone, the next ones
+were a discard entry's eight-bit compare into the entry enables, and the receive
+parser, where the pop of the open read (five levels) fed the tag match, the head's
+zero and one flags and the error count, for example seed 2 of run 3:
+
+    clk-to-q  0.46  0.46 Source u_packet.u_rx.head_entry_..._TRELLIS_FF_Q.Q
+    logic     0.21  4.81 Source u_packet.u_rx.expect_pop_LUT4_Z.F
+    setup     0.00  8.43 Source u_packet.rx_pause_..._TRELLIS_FF_Q.DI
+    2.33 ns logic, 6.10 ns routing
+
+A new discard entry is now compared in the cycle it arrives and written in the
+next, and no choice is taken on a view from before it. The marker that ends an
+entry is queued only after the entry is acknowledged, so no clear can fall between
+the two cycles. The parser keeps a flag for the open read, writes the pop flat,
+uses a pop of its own in header cycles (where only a read cut short can end),
+keeps the outstanding count one up and one down and its "at least one" and "at
+least two" flags in registers, works out the head's zero and one flags for both
+candidates before the pop picks one, and keeps the register write's address check
+as a flag from its header.
+
+Run 6 had the RTL of run 5 with the transmit word's sources as named wires and no
+change of logic. ABC mapped it a little differently, and seed 2 fell from 139.96 to
+127.10 MHz on the Gray decode of the recursive-doubling queue's write pointer, which
+the running XOR of `to_binary` had chained through nine LUTs. Each binary bit is now
+its own XOR of the Gray bits above it (run 7). Run 7 then missed on a receive path
+through the tag compares (127.39 MHz) and on the DMA's read grant in `clk_core`
+(99.78 MHz). In run 8 the parser compares an answer's tag in the decode stage with
+the head tag and the two after it, and the pop picks the result, and the read grant
+is registered like the write grant, made only while the splitter is idle and not in
+the cycle after a take, when the room and the trackers can only grow. The worst
+grade-7 `clk_host` path left is the register queue's block RAM output straight into
+its head register (seed 1, 141.84 MHz):
+
+    clk-to-q  5.05  5.05 Source u_packet.u_rx.reg_memory.0.1.DOB13
+    setup     0.00  7.05 Source u_packet.u_rx.reg_entry_TRELLIS_FF_Q_67.M
+
+On `clk_core` the worst paths ran from the ring writer's round-robin turn through
+the grant and the request multiplexers (seed 2 of run 2, 97.83 MHz, 74% routing).
+The writer now registers its grant, and does not use it in the cycle after a take,
+so a write request is taken one `clk_core` cycle later. The writers keep their
+client one-hot beside its index and take a registered "space" flag from the queue
+instead of comparing its free count. The read grant of run 8 likewise takes a read
+request one cycle later. The clients' ready now depends only on registers and the
+client's own valid.
+
+### Area
+
+The largest items were the read-ahead slots of the dual-clock queues, the transmit
+word multiplexer, the DMA's output stages in LUT RAM and the writers' entry
+multiplexers. The changes below take out no function, register, status or failure
+rule.
+
+* Each block RAM queue reads into the RAM's own latch and one head register, which
+  stall together, in place of three or four read-ahead registers and a head copy.
+  The RAM output still goes straight to a register, and one word a cycle flows.
+  The pop now reaches the RAM's read enable (three levels), not its address.
+* The free count and the read count are one subtraction each, with the write or
+  the pop as the borrow, and the free count's nonzero flag is a register.
+* The transmit word is an AND-OR of one-hot sources (533 LUTs to 333 in a
+  synthesis of the module alone). The piece header is no longer stored whole. Only
+  its word count and end code are kept from the choice, and the rest comes from the
+  queue head or the continuation registers. A write never crosses a 4 KB page, so
+  the continuation address adds nine bits. Discard entries are compared only for
+  the parts a queue can hold.
+* The DMA's output stages are a head register and a spare in place of LUT RAM,
+  poisoned words are zeroed on the way out instead of on the way in, the register
+  bus data is an AND-OR, and the room of each inbound queue is counted directly.
+* The writers' entry multiplexer is four inputs wide (the record's first word and
+  the marker take the header's place), and only ring entries carry a part, in two
+  bits, so the ring and recursive-doubling queues are 68 and 66 bits wide.
+* The parser no longer zeroes the data of a fill mark or of a register read's
+  unused payload bits.
+
+LUTs by module, counted as nextpnr counts them, from a Yosys run of `host_port`
+with every host module kept whole and mapped as `make ooc-host` maps it (not part
+of the flow):
+
+| Module | Before | After |
+|---|---|---|
+| Transmit side | 1,422 | 1,120 |
+| Receive parser | 553 | 455 |
+| Six dual-clock queues | 1,647 | 800 |
+| DMA (splitter, delivery, records, register bus, HOST_ERRORS) | 1,637 | 1,343 |
+| Two writers | 1,186 | 1,129 |
+| Packet layer, handshakes, error count | 201 | 196 |
+| Total | 6,652 | 5,044 |
+
+Out of context, on the grade-7 seed-1 runs:
+
+| | Before | After (run 8) |
+|---|---|---|
+| TRELLIS_COMB (nextpnr) | 6,744 | 5,230 |
+| TRELLIS_FF (nextpnr) | 5,840 | 5,119 |
+| TRELLIS_RAMW (nextpnr) | 65 | 30 |
+| LUT4 / CCU2C / PFUMX (Yosys) | 4,502 / 663 / 204 | 3,414 / 581 / 331 |
+| TRELLIS_DPR16X4 (Yosys) | 65 | 30 |
+| DP16KD | 17 | 17 |
+
+In the whole netlist `make area` gave 4,773 LUTs, 3,800 flip-flops and 17 EBR for
+the host port on the final working tree (`c92dbc9` with the other units'
+uncommitted changes), against 6,289 LUTs at `11131f6` and the budget of 5,500.
+
+### Runs
+
+| Run | Change | Grade 7 `clk_host` seeds 1 / 2 / 3 (MHz) | Grade 7 `clk_core` (MHz) | TRELLIS_COMB |
+|---|---|---|---|---|
+| before | host files of `11131f6` | 121.70 / 130.86 / 124.89 | 101.56 / 105.65 / 102.74 | 6,744 |
+| 1 | latch and head queues, pops from the present action, one-hot word, writer multiplexer | 135.80 / 127.44 / 126.28 | 105.24 / 103.43 / 99.55 | 5,807 |
+| 2 | one-subtraction counts, space flag, register output stages, discard applied a cycle late, count one up and down | 137.61 / 142.90 / 141.46 | 104.92 / 97.83 / 103.33 | 5,526 |
+| 3 | piece header not stored, poison zeroed on the way out, registered write grant | 127.67 / 118.58 / 129.45 | 105.04 / 102.61 / 105.66 | 5,392 |
+| 4 | room counted directly, parser pop flat, header pop, head flags worked out ahead | 127.94 / 144.91 / 125.98 | 107.17 / 103.67 / 103.81 | 5,248 |
+| 5 | count flags, address check as a flag | 141.74 / 139.96 / 141.78 | 106.21 / 112.40 / 109.29 | 5,232 |
+| 6 | run 5 with the word sources as named wires | 133.19 / 127.10 / 141.54 | 114.51 / 100.39 / 104.95 | 5,224 |
+| 7 | Gray decode as parallel XORs | 139.55 / 127.39 / 144.78 | 104.04 / 108.52 / 99.78 | 5,254 |
+| 8 | tag compares in the decode stage, registered read grant, final RTL | 141.84 / 141.60 / 138.03 | 109.27 / 107.96 / 113.40 | 5,230 |
+
+Grade 8, seeds 1 / 2 / 3:
+
+| Run | `clk_host` (MHz) | `clk_core` (MHz) |
+|---|---|---|
+| before | 150.24 / 151.77 / 146.91 | 120.02 / 115.14 / 122.31 |
+| 5 | 151.19 / 158.18 / 156.99 | 119.35 / 127.93 / 130.50 |
+| 8 | 158.70 / 161.84 / 159.87 | 126.20 / 126.10 / 128.90 |
+
+Run 8 is the result of record. Both clocks meet their targets on all six runs, the
+worst grade-7 seed with 3.8% in hand on `clk_host` and 8.0% on `clk_core`. Runs 2
+to 7 show that placement still moves `clk_host` by 10 to 20 MHz between seeds and
+between small changes, even one that leaves the logic alone, so the margin of run 8
+should not be read too finely.
+
+The unit testbench passes on the final RTL with seed 1 (`make test-host`, 96,280
+checks) and with seeds 2, 3 and 4 (99,893, 99,885 and 95,839 checks). The count
+moves with the seed and with the timing of the RTL, because the traffic is random.
+A new part checks that ring read data reaches its client at one word per
+`clk_core` cycle: 955 words after the 64th took 955 cycles. With the inbound
+queue's read slowed to every other cycle in a scratch copy it failed (2,865 cycles)
+while every other check passed, because only the outbound data checks see a slow
+queue otherwise. `make lint-host`, `make lint` and `make test-fourstate` (7 passed,
+0 failed) pass on the final working tree.
+
+The sixteen-node short parts ran on an export of `c92dbc9` with the final host
+files (`make -j3 test_short_collectives SYSTEM_JOBS=3`, seed 1): 307 passed, 0
+failed, the same count as on the host files of run 5. The gate-level smoke test
+(`make test-gate`, 9 passed, 0 failed) ran on the same export with the host files
+of run 6.
+
+### What failed or stays open
+
+* Hold time, the I/O cells and the routed delays of the crossings are not checked
+  here, as before.
+* The full-length sixteen-node runs were not made on this RTL, so the 1 MiB rate
+  and the 256-byte latency are not shown for it. A write or read request is now
+  taken a `clk_core` cycle later and a discard entry applies a `clk_host` cycle
+  later, both far inside the latency budgets.
+* The request queue (16 entries of 45 bits) is still LUT RAM, 72 of the LUTs. Two
+  DP16KD would take it, and the engine has room for them.
+* The shared `gray_sync` decodes with the same running XOR that run 6 caught here.
+  It carries the host error count into `clk_core` and did not show in these runs.
