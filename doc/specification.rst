@@ -38,7 +38,7 @@ pad nor cut the design to meet either. The measured figures come from ``make
 area``, which synthesizes the whole engine with each unit kept as its own module
 and counts its LUTs as nextpnr does (one per LUT4, two per CCU2C, six per
 TRELLIS_DPR16X4). The first column is the netlist of 057e43b with the flow of
-that time, and the second is 11131f6 with the present flow.
+that time, and the second is 37cf452 with the present flow.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ that time, and the second is 11131f6 with the present flow.
      - Estimate, each
      - Budget, each
      - 057e43b, each
-     - 11131f6, each
+     - 37cf452, each
      - EBR, all
      - Job
    * - Link port (PHY and MAC)
@@ -57,7 +57,7 @@ that time, and the second is 11131f6 with the present flow.
      - 3,400
      - 3,600
      - 4,130
-     - 3,470
+     - 3,466
      - 48
      - lane gearing, training, deskew, framing, CRC-32, replay, credits, loss
        detection
@@ -66,7 +66,7 @@ that time, and the second is 11131f6 with the present flow.
      - 3,300
      - 3,800
      - 5,480
-     - 4,189
+     - 3,093
      - 88
      - segment and step order of one ring, bank addresses, DMA requests,
        status token, 32 KB bank with SECDED
@@ -75,7 +75,7 @@ that time, and the second is 11131f6 with the present flow.
      - 4,500
      - 4,000
      - 4,118
-     - 3,845
+     - 3,854
      - 0
      - 64 bits a cycle in every format and operation
    * - Host port and segment DMA
@@ -83,7 +83,7 @@ that time, and the second is 11131f6 with the present flow.
      - 4,000
      - 5,500
      - 7,009
-     - 6,289
+     - 4,773
      - 17
      - DDR PHY, packet layer, DMA master on accelerator memory, outbound
        queues
@@ -92,7 +92,7 @@ that time, and the second is 11131f6 with the present flow.
      - 2,500
      - 3,000
      - 5,160
-     - 3,945
+     - 3,995
      - 10
      - short collectives on reduce lane 0
    * - Control and link management
@@ -100,8 +100,8 @@ that time, and the second is 11131f6 with the present flow.
      - 2,000
      - 3,500
      - 7,966
-     - 8,074
-     - 6
+     - 6,283
+     - 10
      - registers, descriptor and completion queues, edge table, remembered
        aborts, watchdogs, event flooding
    * - Top level, clocks, resets, multiplexers
@@ -109,22 +109,25 @@ that time, and the second is 11131f6 with the present flow.
      -
      - 600
      - 3,297
-     - 2,210
+     - 2,770
      - 0
-     - ring-to-link crossbar set by the node ID straps, lane sharing
+     - ring-to-link crossbar set by the node ID straps, the rings' transmit
+       paths, lane sharing
    * - Total
      -
      - 53,300
      - 58,200
      - 78,346
-     - 66,542
-     - 169
+     - 59,477
+     - 173
      -
 
 The whole netlist packs somewhat fuller than the sum of its units, because
 nextpnr adds feed cells to carry chains: 78,285 TRELLIS_COMB at 057e43b and
-about 67,900 now (the place-and-route record has the figure of each release
-run). The bar of 62,000 is not met. The differences came from these changes:
+60,395 (72.2%) at 37cf452, within the bar of 62,000 (the place-and-route record
+has the figure of each release run). The sum of the unit budgets, 58,200, is
+still missed by 1,277 LUTs, and the requirements' estimates, 53,300 in all,
+by 6,177. The differences came from three rounds of changes:
 
 * Synthesis runs with ``-nowidelut`` and maps four-input multiplexers to two
   LUT4 and a PFUMX (``flow/full/mux4_map.v``), which Yosys's own mapping does
@@ -134,20 +137,30 @@ run). The bar of 62,000 is not met. The differences came from these changes:
 * Storage moved from LUT RAM to block RAM: the bank readers' beats (6 EBR a
   slice), the recursive-doubling step queues and result queue (6), the host
   port's register and record queues (7), and the control unit's record queue,
-  counter totals and marks (5). The count went from 127 to 169 DP16KD.
+  counter totals, marks and descriptor queue (10 in that unit). The count went
+  from 127 to 173 DP16KD.
 * Counters of up to nine bits count without carry chains in the link ports and
   ring slices, since nextpnr adds two feed cells to every chain. Poison is kept
-  as inverted check bits instead of a slot table, and the link PHY's four eye
-  searches share one datapath.
-* The control unit gained the late-abort and part-abort records with merging,
-  the polled-record hold, room for 52 records and the registered paths that
-  timing needed. These took back what its block-RAM stores saved, so it stays
-  near 8,000. Its one-event sequencer covers the marks RAM only. The descriptor
-  queue, the register read-back, the links' flood bitmap and the counter
-  accumulators are still parallel logic, and that is where the rest of its
-  budget lies.
+  as check bits instead of a slot table, and the link PHY's four eye searches
+  share one datapath.
+* The control unit (8,074 after the first round) accumulates its 23 counters
+  with one adder in turn, hands out each link's edge updates from a scan,
+  answers register reads from a registered OR of one-hot sources, counts its
+  watchdogs in LUT RAM and checks a posted sequence number against the queue
+  over nine cycles. It still holds the late-abort and part-abort records with
+  merging, the polled-record hold, room for 52 records and the first-frame
+  rule, and stays over its budget.
+* The ring slices' parts exchange their progress as 4-bit block laps, compared
+  by the sign of the difference, since no part runs more than two blocks
+  behind the fetch. Slot *k* starts at bank word 64 *k* for every segment
+  size, and the fetch and result writer share one adder each between the
+  request address and the next block address (4,189 to 3,093 each).
+* The host port's block-RAM queues use the RAM's own output register and one
+  head register instead of three or four read-ahead slots, and the transmit
+  word is an AND-OR of one-hot sources (6,289 to 4,773).
 * The top level's crossbar needs a 4:1 multiplexer for every bit of a frame
-  beat and header in each direction of each link, about 1,000 bits, which the
+  beat and header in each direction of each link, about 1,000 bits, and each
+  ring's transmit path adds a two-entry skid buffer (about 540 LUTs), which the
   plan's 600 does not cover.
 
 Multipliers are not used. The units meet at the interfaces below. All of them

@@ -35,8 +35,8 @@ targets:
 |---|---|
 | `make lint` | Verilator `-Wall` lint and a Yosys read of every unit and of the top level |
 | `make test-system` | the sixteen-node short parts alone (CI runs them) |
-| `make test_rate_1mib`, `test_rate_4mib`, `test_latency_256`, `test_link_pull` | the full-length sixteen-node runs, one core and hours each (outside CI) |
-| `make test_ecc`, `test_link_pull_rd`, `test_digest_mismatch`, `test_late_post`, `test_completion_order` | further sixteen-node tests, 15 to 30 minutes each (outside CI) |
+| `make test_rate_1mib`, `test_rate_1mib_stress`, `test_rate_4mib`, `test_latency_256`, `test_link_pull` | the full-length sixteen-node runs, one core and about an hour each, four or more for 4 MiB (outside CI); the stressed rate run adds the CI parts' host stalls and bit errors |
+| `make test_ecc`, `test_link_pull_rd`, `test_digest_mismatch`, `test_late_post`, `test_completion_order` | further sixteen-node tests, 7 to 15 minutes each (outside CI) |
 | `make test-ctrl-rules` | the control unit's record, mark, edge, polled-hold and ECC_INJECT rules, written from the interface specification (CI runs it) |
 | `make area` | synthesis with each unit kept whole, and its LUTs counted as nextpnr counts them |
 | `make coverage`, `make coverage-check` | line coverage of rtl/ over the unit testbenches and the CI parts, and the 90% check (outside CI) |
@@ -61,82 +61,73 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Reduce lane | 10^6 beats against the reference model | 130.07 MHz (aim 100) | 4,067 (4,000) | runs/reduce_lane_ooc.md, 5b0dcaa |
 | Link MAC | 26 checks, two MACs back to back | clk_tx 172.32, clk_rx 177.24, clk_core 136.05 MHz | 2,848 | runs/link_mac_ooc.md, 79f46d7 |
 | Link PHY | 179 checks, bit and word mode | receive 182.72 MHz (aim 166) | 892 (port 3,600 with the MAC) | runs/link_phy_ooc.md, 79f46d7 |
-| Ring slice | 1,180,431 checks, fifteen nodes modelled | 103.42 MHz (aim 100) | 4,588 (3,800) | runs/ring_slice_ooc.md, 4ba48c2 |
-| Recursive doubling | 6,108 checks, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
-| Host port and DMA | 95,141 checks | clk_host 130.43 MHz (aim 133), clk_core 105.66 MHz (aim 100) | 7,027 (5,500) | runs/host_port_ooc.md, 3b7147e |
-| Control | 3,173 checks, and 2,686 rule checks written from the interface specification | 102.13 MHz (aim 100) | 8,334 (3,500) | runs/ctrl_ooc.md, 34e6f0d |
-| Sixteen nodes, short parts | 263 checks in eleven parts, all pass | | | runs/system_short.md, 11131f6 |
+| Ring slice | 1,769,740 checks, fifteen nodes modelled, jobs of up to 41 blocks | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9 |
+| Ring transmit path | about 11.2 million checks, link lost at every offset around a frame boundary | | | `make test-ring-tx-path`, 68e2a00 |
+| Recursive doubling | 6,631 checks, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
+| Host port and DMA | 96,280 checks | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
+| Control | 3,223 checks, and 3,276 rule checks written from the interface specification | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
+| Sixteen nodes, short parts | 307 checks in eleven parts and the bit-cable part, all pass | | | runs/system_rate.md, c92dbc9; CI |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
-| Gate-level smoke test | 9 checks on the synthesized netlist of 057e43b, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
+| Gate-level smoke test | 9 checks on the synthesized netlist of fb930a7, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
 | Reference model | 338 tests, exhaustive 16-bit run outside CI | | | `make test-model` |
 | Pinout | pin check, 17 broken copies fail (14 different faults) | | | `make test-pins` |
 | Murphi models | both pass, planted bugs caught | | | runs/murphi.md |
 
 The unit figures are out of context with the synthesis flow of their run
-(the control unit's with the present one, which maps with `-nowidelut` and
-PFUMX multiplexers). The per-unit figures in the whole netlist are in the
-specification's units table.
+(from the control unit's on, the present one, which maps with `-nowidelut`
+and PFUMX multiplexers). The control unit's figures predate the first-frame
+rule and the registered progress pulses, which add about 170 LUTs. The
+per-unit figures in the whole netlist are in the specification's units table.
 
 Requirements:
 
 | Requirement | State |
 |---|---|
-| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met with one seed on earlier RTL: 7.018 Gb/s with drifting clocks on ac42a55, and 7.031 Gb/s with every clock in phase on 057e43b, every result word checked (runs/system_rate.md). The margin is 4%, set by the host port's result writes (known issue 6). Not repeated on the restructured RTL, and 4 MiB not run (known issue 5) |
-| 256-byte fp32 within 8 us | met on sixteen nodes at 11131f6 (seed 1): 5.523 us idle and 6.004 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 7 passed, 0 failed; runs/system_latency.md). It was 5.495 and 5.921 us at 057e43b |
-| Link loss within 2 us, abort within 20 us | met on sixteen nodes at 11131f6 (seed 1): both ends report the loss 1.00 and 0.84 us after the pull, the last record of the aborted parts 12.56 us after it, the link up again 5.7 and 5.1 us after the restore and the next collective correct, and a recursive-doubling part aborted 9.80 us after a second pull (`make test_link_pull`, 13 passed, 0 failed; runs/system_link_pull.md). Recursive doubling across a pull passed at 057e43b (loss 0.86 and 0.93 us, last record 2.93 us) |
-| Closed on grade 8, then grade 7 | not met. The release run of 11131f6 (81.4% full, no allow-fail) routed grade 8 seeds 1, 2 and 3 with every clock met but `clk_core`, 57.51, 62.07 and 62.91 MHz against 75.0075, on paths from a link MAC's combinational tx_ready through the ring crossbar into a ring slice's transmitter and bank arbitration; hold and every crossing bound pass. Seed 4 and grade 7 seed 2 were stopped to free the machine and grade 7 seed 1 was still routing at the end of the session (runs/full_pnr.md). No bitstream |
-| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 68,112 TRELLIS_COMB after packing (81%) and 169 DP16KD at 11131f6, down from 78,285 at 057e43b (specification, units; known issue 1) |
-| CI within twenty minutes | not shown (known issue 4) |
-| Line coverage of 90% | 98.1% of lines on 88c8320 (`make coverage`, known issue 19) |
+| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 921db7e with drifting clocks, seeds 1 and 2: 7.032 and 7.031 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed each; runs/system_rate.md). The margin is 4%, set by the host port's result writes (known issue 6). The same run with the CI parts' host stalls and bit errors (`make test_rate_1mib_stress`) has no result yet. 4 MiB not run (known issue 5) |
+| 256-byte fp32 within 8 us | met on sixteen nodes at 921db7e (seed 1): 5.553 us idle and 5.971 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md) |
+| Link loss within 2 us, abort within 20 us | met on sixteen nodes at 921db7e, seeds 1 and 2: both ends report the loss 0.96 to 1.00 us after the pull, the last record of the aborted ring parts 12.74 us after it, a recursive-doubling part aborted 8.59 to 8.66 us after a second pull, the link up again 5.0 to 5.8 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). Seed 2 failed on c92dbc9, which led to the fix of review row 36. `make test_link_pull_rd` passed on c92dbc9 (loss 0.93 and 1.00 us, last record 3.19 us) |
+| Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 is placed and routing. No bitstream |
+| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | the fill is met: 60,395 TRELLIS_COMB after packing (72.2%) and 173 DP16KD at 37cf452, from 78,285 at 057e43b. `make area` gives 59,477 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
+| CI within twenty minutes | not shown: `.ci/run` on a clean clone of 37cf452 passed in 22 min 16 s with an empty HOME, on a machine loaded with five place-and-route runs, a synthesis and two sixteen-node simulations (runs/system_rate.md; known issue 4) |
+| Line coverage of 90% | 98.1% of lines on 88c8320 (`make coverage`), not rerun since (known issue 19) |
 
 ## Known issues
 
-1. The whole engine is over the planned fill after a first attempt at it.
-   `make area` on 11131f6 gives
-   66,542 LUTs against the plan's budget of 58,200, and the netlist packs to
-   68,112 TRELLIS_COMB against the bar of 62,000, with 169 DP16KD of 192
-   (specification, units). This round moved storage into block RAM and
-   changed the synthesis flow (from 78,285 TRELLIS_COMB at 057e43b). What is
-   left over is mostly the control unit (8,074 against 3,500), whose one-event
-   sequencer covers only the marks RAM while its descriptor queue, register
-   read-back, flood bitmap and counter accumulators are still parallel logic,
-   and the top level's ring-to-link crossbar (2,210 against 600). The ring
-   slices (4,189 against 3,800), the host port (6,289 against 5,500) and the
-   recursive-doubling engine (3,945 against 3,000) are also over.
-2. The device is not closed on grade 8. On 11131f6 (81.4% full) grade 8 seeds
-   1, 2 and 3 route in one to one and a half hours and meet every clock but
-   `clk_core`: 57.51, 62.07 and 62.91 MHz against 75.0075, hold and every
-   crossing bound met. The worst path (16.11 ns,
-   16 levels, 80% routing) runs from link 0's MAC, whose `tx_ready` is
-   combinational from its link-up level, across the ring-to-link crossbar and
-   through ring 0's transmitter, bank arbiter and result writer. Out of context
-   every unit has registered ports, so none showed it. A register on VC 0's
-   ready at the crossbar (a skid buffer per ring) is the next change. Seed 4
-   and both grade-7 seeds have no result (two were stopped to free the
-   machine, grade 7 seed 1 was still routing at the end of the session), so `make release-pnr` has not passed, there is no bitstream and the
-   grade-7 figures are the placer's estimates only (`clk_core` 37 to 41 MHz;
-   runs/full_pnr.md).
-3. The host port misses 133 MHz for clk_host out of context on grade 7 on two
-   seeds of three (130.43 and 131.56 MHz, 137.55 on the third); clk_core is met
-   on all three (runs/host_port_ooc.md, working tree on top of 271724f). The
-   control unit meets 100 MHz on grade 7 with 2.1% to spare on its worst seed
-   (runs/ctrl_ooc.md).
-4. CI within twenty minutes is not shown. The CI run of a clean clone of
-   46ce6d7 passed in 38 minutes 49 seconds on this machine while six
-   place-and-route runs and three sixteen-node runs shared it, and an earlier
-   run of 88c8320 under load took 52 minutes (runs/system_rate.md). CI now runs
-   eleven sixteen-node parts and a bit-cable model, with its long builds
-   started first; a quiet run is estimated at 17 to 18 minutes for the parts
-   and has not been measured.
-5. The full-length runs of record are not made on one commit. The 256-byte
-   latency and the link pull were rerun on 11131f6 (runs/system_latency.md,
-   runs/system_link_pull.md), but the 1 MiB rate (7.018 Gb/s) is from ac42a55
-   and 057e43b, every run has one seed, and the 4 MiB run has never been made.
-   The system model simulates 0.16 us per second with drifting clocks; a
-   profile shows two thirds of the time in Verilator's own scheduling of about
-   1,200 time steps per node per microsecond, and the cable and oscillator
-   changes gained only 5% (runs/system_rate.md), so 4 MiB still needs about 15
-   hours and the four-hour aim is not met.
+1. The engine is over the LUT estimates. `make area` on 37cf452 gives 59,477
+   LUTs against the requirements' 53,300 and the plan's budget of 58,200,
+   although the netlist packs within the plan's bar (60,395 of 62,000
+   TRELLIS_COMB). The control unit (6,283 against 3,500), the top level
+   (2,770 against 600, the ring-to-link crossbar and the transmit skid
+   buffers) and the recursive-doubling engine (3,995 against 3,000) are over
+   their budgets. Three rounds of area work were made: the synthesis flow and
+   block RAM, the control unit's sequential structures, and the ring slices'
+   block laps with the host port's queues (specification, units).
+2. The device is not closed on grade 8. The best routed figure is `clk_core`
+   at 65.55 MHz against 75.0075 on fb930a7 grade 8 seed 2, with every other
+   clock, hold and every crossing bound met. Its worst path (15.26 ns, 15
+   levels, 80% routing) ran from the host DMA's queue pop through ring 2's
+   fetch handshake and the part's progress pulse into the control unit's
+   watchdog and abort decision, and is registered in 2681178. The other three
+   seeds did not route within 3 h 15 min on a machine loaded to 13 to 26
+   processes on 15 processors, so `make release-pnr` has not passed and there
+   is no bitstream. Grade 7 has only the placer's estimates (runs/full_pnr.md).
+3. The control unit's grade-7 margin is small out of context: 104.58 MHz on
+   its worst seed against 100 (runs/ctrl_ooc.md, fb930a7), measured before the
+   first-frame rule was added. The host port now meets both of its aims
+   (runs/host_port_ooc.md, c1272fe), but its grade-7 `clk_host` moves by 10 to
+   20 MHz between seeds.
+4. CI within twenty minutes is not shown. `.ci/run` on a clean clone of
+   37cf452 passed in 22 min 16 s (1,336 s) while five place-and-route runs, a
+   synthesis and two sixteen-node simulations shared the machine. Its long
+   pole is the sixteen-node model: 13.4 minutes to build (3.8 of them in
+   Verilator's single-threaded conversion), then 5.7 minutes for the eleven
+   short parts side by side and 6.4 for the bit-cable part. A run on a quiet
+   machine has not been made (runs/system_rate.md).
+5. The full-length runs of record are on 921db7e, before the ring slices' and
+   host port's area changes and the first-frame rule (1363cc9 to 37cf452),
+   which CI's short parts cover but no full-length run does. The 4 MiB run has
+   never been made: at the 0.55 us/s of the 1 MiB runs it takes about four and
+   a half hours on a loaded machine, which did not fit in a session.
 6. The bus bandwidth has a small margin. The host port's queues move one
    64-bit word per clk_core cycle, so result writes leave each node at 4.26 Gb/s
    and bound the bus bandwidth at about 8 Gb/s, and the reads of each ring stall
@@ -146,36 +137,27 @@ Requirements:
    256-byte frame per ring step about every 2.5 us and takes about 90 us
    (runs/system_short.md). No target covers this length, but the step time
    is longer than the frame time on the link.
-8. The first-frame rule for a part not run here (design review row 23) is not
-   built: the control unit has no port that tells it such a frame arrived.
-   `make test_digest_mismatch` fails its ring-mask case because of it (32 of 62
-   parts end with status 2 or 7), and is kept as a listed miss.
-9. Design review rows 31 to 34 are open: a descriptor post waits for the control
-   unit's marks sequencer, so after a core reset or during a clearing sweep a
-   register response can start later than the interface specification's 1.28
-   us; the owed late-abort bit of the documents is not built, and about 57
-   unpolled late-abort records would deadlock register access; X29 names a
-   polled record by kind and sequence number, which two held records can share;
-   and a single flip in a word stored poisoned is miscorrected, so the poison is
-   lost. Row 35 is fixed without a test of its same-cycle case.
+8. An older first frame that meets a running part is dropped there without
+   control seeing it (design review row 38): with node 5 posting *c* on rings
+   0 and 1 and *c* + 1 on rings 2 and 3 while the others post *c* on all four,
+   rings 2 and 3 of *c* end by the watchdog instead of with digest mismatch.
+   No test covers it yet. `make test_digest_mismatch` passes its four cases
+   (12 passed, 0 failed on seeds 1 and 2, on 68e2a00 with the first-frame
+   rule before it was committed).
+9. Design review rows 32 and 33 are open: the documents promise an owed
+   late-abort bit that the RTL does not have (since posts no longer wait for
+   the marks sequencer, about 57 unpolled late-abort records no longer block
+   register access, which is reasoned and not run), and X29 names a polled
+   record by kind and sequence number, which two held records can share. Row
+   35 is fixed without a test of its same-cycle case.
 10. The control unit's part-abort and late-abort records are merged only while they wait in
     one of four places; once offered to the host port, a later abort gives a
     second record. Late-abort records share the 64-entry record queue, and the
     specification's limit of 16 is not enforced. A start holds the sequencer
     for up to 128 cycles while marks are cleared (runs/ctrl_ooc.md).
-11. `make test_ecc` on 11131f6 (seed 1): 29 passed, 36 failed. The ring cases
-    pass: double errors injected through ECC_INJECT in reduce-scatter and in
-    all-gather end the two rings with ECC at all sixteen nodes and the others
-    OK with the reference result, and single errors are corrected and counted.
-    The recursive-doubling cases fail: after a double error armed before step 0
-    or in step 1, every node ends with OK, and a single error is not counted in
-    `ECC_CORRECTED[4]`, although the flips were taken (the arm bits cleared).
-    The flipped buffer word is apparently never read back in the system run,
-    while the engine's unit test sees both errors; the cause is not found. The
-    digest-mismatch, late-post, polled-completion-order and recursive-doubling
-    link-pull tests were not run on the present RTL (tests/system/README.rst
-    gives each and its last result). `test_completion_order` passed on RTL
-    without the polled hold, so it has not been shown to catch its fault.
+11. `test_completion_order` passes (9 passed, 0 failed on c92dbc9) but has not
+    been run with the polled-record hold taken out, so it is not shown to catch
+    that fault.
 12. `long_frame_busy` ignores a long ring frame held back by `ring_hold`, and a
     replay of a long frame under the hold is not bounded (specification,
     virtual channels and priority). The recursive-doubling engine drops a
@@ -197,16 +179,17 @@ Requirements:
     with different statuses (specification, failure handling).
 17. Stored poison is counted in ECC_UNCORRECTED at every read in a staging bank
     but only once in the recursive-doubling buffer (specification, ECC, poison
-    and the status token).
+    and the status token). Beyond the code's reach, three flips on a clean word
+    can read as stored poison and two on a poisoned word can lose the poison
+    (review row 40).
 18. nextpnr-ecp5 checks hold only within a clock and between clocks that share a
     driver, at one corner.
 19. Line coverage is 98.1% of the lines that carry a Verilator point (93.4%
     counting branches) over the unit testbenches and the sixteen-node CI parts
     on 88c8320 (`make coverage`); it has not been rerun on the present RTL and
-    leaves out the control rules testbench and the new sixteen-node modes. The
-    four-state run simulates the design as Yosys elaborates it, because Icarus
-    13 cannot read the RTL itself. The gate-level smoke test ran last on the
-    netlist of 057e43b, with a DP16KD model written here.
+    leaves out the control rules testbench, the transmit-path testbench and the
+    new sixteen-node modes. The four-state run simulates the design as Yosys
+    elaborates it, because Icarus 13 cannot read the RTL itself.
 20. PHY training takes about 45 us in the PHY testbench, 4.4 us longer than
     before the eye-search datapath was shared (runs/link_phy_ooc.md).
 21. A build from a working tree whose control unit was halfway through its
@@ -215,3 +198,10 @@ Requirements:
     node. The finished unit passes both, traced and untraced, but the failure
     was not traced to its cause, so a race in the same place may remain
     (runs/system_short.md).
+22. The ring slice's block laps are 4 bits and rely on no part running more
+    than two blocks behind the fetch. `make test-ring` fails with 2-bit laps
+    but not with 3-bit ones, which the worked lead bounds say are equivalent,
+    so a fault that breaks the bound itself is not shown to be caught.
+23. `rtl/lib/gray_sync.sv` decodes Gray counts through a chain of up to nine
+    XORs. It carries the host error count into clk_core and has not shown in a
+    report, but the host port's own decoder needed the same change.

@@ -275,3 +275,22 @@ nodes. The same run at ac42a55 took 13,382 s at 0.17 us/s, so the clock grid
 made it 3.2 times faster, and the margin over the target is 4.2%, as before.
 At this rate the 4 MiB run would take about four and a half hours, which did
 not fit in the session, so it was not run.
+
+## CI on 37cf452, 2026-12-21
+
+A clean clone of 37cf452 ran `.ci/run` with an empty HOME
+(`env -i PATH=$PATH HOME=/tmp/ci-empty-home CI=true bash .ci/run`) and passed
+in 1,336 s (22 min 16 s). The machine was not quiet: five place-and-route
+runs, a per-unit synthesis and two sixteen-node simulations ran beside it, a
+load of 20 to 26 on 15 processors.
+
+| Step | Finished after | Note |
+|---|---|---|
+| synthesis of the whole engine | 11.8 min | packs to 60,395 TRELLIS_COMB |
+| `16-mixed` model build | 15.8 min | Verilator 801 s: conversion 231 s, C++ 557 s at `-j 12` |
+| eleven short parts, side by side | 21.6 min | 0.36 to 0.37 us/s drifting, 0.51 us/s in phase, 307 passed, 0 failed |
+| bit-cable part | 22.3 min | 75.7 us at 0.20 us/s, 8 passed, 0 failed |
+| planted faults | before the parts | 5 caught, 0 missed, 16 gone, not building or equivalent |
+
+The model build and the bit-cable part make up the critical path. The
+twenty-minute aim has not been measured on a quiet machine.
