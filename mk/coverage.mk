@@ -138,8 +138,8 @@ $(COVERAGE_DIR)/system/Vsystem_tb: $$(CELLS_SIM_SOURCES) $$(SYSTEM_DUT_SOURCES) 
 
 $(COVERAGE_DIR)/system-%.dat: $(COVERAGE_DIR)/system/Vsystem_tb
 	$(call coverage_run,timeout $(SYSTEM_SHORT_TIMEOUT) $< +seed=$(SYSTEM_SEED) \
-	  +verilator+seed+$(SYSTEM_SEED) +verilator+rand+reset+2 $(SYSTEM_SHORT_ARGS) $(call system_part_args,$*) \
-	  $(call system_part_clocks,$*))
+	  +verilator+seed+$(SYSTEM_SEED) +verilator+rand+reset+2 $(SYSTEM_GRID) $(SYSTEM_SHORT_ARGS) \
+	  $(call system_part_args,$*) $(call system_part_clocks,$*))
 
 COVERAGE_DATA = $(addprefix $(COVERAGE_DIR)/,ctrl.dat host.dat link_mac.dat link_ram.dat phy.dat rd.dat \
   ring.dat ring_geometry.dat reduce_lane.dat $(foreach part,$(SYSTEM_SHORT_PARTS),system-$(part).dat))
