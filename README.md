@@ -141,9 +141,9 @@ Requirements:
    control seeing it (design review row 38): with node 5 posting *c* on rings
    0 and 1 and *c* + 1 on rings 2 and 3 while the others post *c* on all four,
    rings 2 and 3 of *c* end by the watchdog instead of with digest mismatch.
-   No test covers it yet. `make test_digest_mismatch` passes its four cases
-   (12 passed, 0 failed on seeds 1 and 2, on 68e2a00 with the first-frame
-   rule before it was committed).
+   No test covers it yet. `make test_digest_mismatch` passes its four cases on
+   563b91f (12 passed, 0 failed, seed 1; runs/system_short.md), where c92dbc9,
+   before the first-frame rule, gave 9 passed, 155 failed.
 9. Design review rows 32 and 33 are open: the documents promise an owed
    late-abort bit that the RTL does not have (since posts no longer wait for
    the marks sequencer, about 57 unpolled late-abort records no longer block

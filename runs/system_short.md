@@ -172,3 +172,19 @@ and both ends are up again 5.0 and 5.1 us after the restore. In
 3.10 us of the pull and the late node its record 1.50 us after its post.
 `test_completion_order` was not run with the polled-record hold taken out, so
 it is still not shown to catch that fault.
+
+## Digest mismatch with the first-frame rule, 2026-12-21
+
+`make test_digest_mismatch` (seed 1) on c92dbc9, before the first-frame rule,
+gave 9 passed, 155 failed: the ring-mask case ended the parts that node 5's
+descriptor left out by the watchdog (status 5) at every node. On 563b91f,
+with the rule, it passes (12 passed, 0 failed, 110.2 us simulated in 157 s):
+
+    [36950000] PASS digest mismatch, operation: 64 of 64 parts end with status 2 or 7
+    [44200000] PASS digest mismatch, ring mask: 62 of 62 parts end with status 2 or 7
+    [52050000] PASS digest mismatch, forced algorithm: 61 of 61 parts end with status 2 or 7
+    [62150000] PASS digest mismatch, RD_THRESHOLD: 61 of 61 parts end with status 2 or 7
+
+Each case ends within about 10 us of the one before, well inside the
+100 us watchdog that the test sets. The case of design review row 38, an
+older first frame meeting a running part, is not in this test.
