@@ -642,11 +642,18 @@ and the scan's order of edge versions sound.
        dropped as older. Control never sees it, and rings 2 and 3 of *c* end
        by the watchdog instead of with digest mismatch.
      - Medium
-     - Show an older first frame at a running part to control as well, or
-       build the last row of the head-frame table in the ring slice. Not
-       fixed.
-     - No test yet. The test to write is this case on sixteen nodes, with the
-       upstream node posting *c* 5 us late.
+     - A running ring slice or recursive-doubling link keeps a first frame
+       older than its job at the head and shows it to control, as an idle
+       part does. Control aborts *c* on ring 2 with status 2 and floods it,
+       and the slice drops the frame by the remembered abort while it runs
+       *c* + 1, whose own abort still applies. A frame that control does not
+       abort stays at the head. Fixed.
+     - ``make test-ring`` (seed 1) holds the older first frame in front of
+       a running job, answered after 4 and after 3000 cycles, then completes
+       the job, and aborts a job after such a frame. ``make test-rd`` (seed 1)
+       does the same at node 5 of sixteen engines, answered after 4 and 2000
+       cycles. Both fail with the old rule. The sixteen-node case with the
+       upstream node posting *c* 5 us late has not been run.
    * - 39
      - A counter read returns the events of up to 22 cycles after the
        request, because one adder visits the 23 counters in turn, while the

@@ -1894,19 +1894,31 @@ started at the node when it is the last one started or up to 127 behind it.
 The second row is decided by control, because only control knows which parts
 each started descriptor had. A part that runs nothing on a link (a ring slice
 with no job, or a recursive-doubling link whose step has all its frames) shows
-a first frame waiting at its head to control with its sequence number, and
-the recursive-doubling engine shows the one of the lowest such link. The
+a first frame waiting at its head to control with its sequence number. A part
+that runs a job shows a first frame older than that job in the same way and
+keeps it at the head, where the last row would otherwise drop it. The
+recursive-doubling engine shows the frame of the lowest such link. The
 sequencer reads the marks word of that number. If the number has started here
 and its descriptor does not have the part, control raises the abort exactly as
 for a digest mismatch, which sets the mark and floods the event. The part then
-drops the frame by the first row. A number that has not started yet leaves the
-frame at the head, and control looks at it again after every start, because
-the frame can arrive before its descriptor starts here. Rows 3 to 6 apply as
-before to a part that runs. Take the ring-mask case with node 5 posting rings
-0 and 1 and the others all four. The first ring 2 frame from node 5's upstream
-neighbour waits at node 5's idle ring 2 until node 5 starts the collective.
-Control then aborts ring 2 with status 2, and the flood ends ring 2 at every
-other node.
+drops the frame by the first row, also while it runs a newer job, which goes
+on and can still be aborted for itself. A number that has not started yet
+leaves the frame at the head, and control looks at it again after every start,
+because the frame can arrive before its descriptor starts here. Rows 3 to 6
+apply as before to a part that runs. Take the ring-mask case with node 5
+posting rings 0 and 1 and the others all four. The first ring 2 frame from
+node 5's upstream neighbour waits at node 5's idle ring 2 until node 5 starts
+the collective. Control then aborts ring 2 with status 2, and the flood ends
+ring 2 at every other node. If node 5 has posted *c* + 1 on rings 2 and 3 as
+well, its ring 2 may already run *c* + 1 when that frame arrives. The frame
+then waits in front of the frames of *c* + 1 for the few cycles that the
+sequencer takes, and *c* still ends with status 2 on rings 2 and 3. An older
+first frame that control does not abort stays at the head, and the running
+job then ends by its watchdog (5). Control gives no answer only when the
+descriptor of the older number had the part, and the part then took that
+first frame when it ran the number, unless the vector was empty here. We
+prefer a visible stall in that case of mismatched descriptors to dropping a
+frame that control has not judged.
 
 A part remembers only the latest abort it was told of, and forgets it once it
 takes a job with a newer sequence number. From then on a running job drops

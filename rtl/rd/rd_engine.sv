@@ -642,7 +642,7 @@ module rd_engine (
     );
   end
 
-  // First frames waiting on idle links, the lowest link first
+  // First frames waiting for control, the lowest link first
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       head_first_valid <= 1'b0;

@@ -256,22 +256,26 @@ module rd_link #(
 
   always_comb begin
     logic is_current;
+    logic older_first;
     logic stale;
     logic fits;
-    is_current = head.coll_seq == coll_seq;
-    // an idle link leaves a first frame to control, as the ring slices do
+    is_current  = head.coll_seq == coll_seq;
+    older_first = head.kind == KIND_FIRST && seq_newer(coll_seq, head.coll_seq);
+    // An idle link leaves a first frame to control, as the ring slices do, and
+    // so does a running one when the frame is older than the job.
     stale = (aborted_valid && head.coll_seq == aborted_seq)
-            || (running || stopping ? seq_newer(coll_seq, head.coll_seq) || (is_current && stopping)
+            || (running || stopping ? (seq_newer(coll_seq, head.coll_seq) && !older_first)
+                                      || (is_current && stopping)
                                     : last_valid && !seq_newer(head.coll_seq, last_seq)
                                       && head.kind != KIND_FIRST);
     fits = head.vc == VC_RD && !head.phase && head.step == 4'(STEP)
            && head.frame == expected[5:0] && head.len == {2'b00, expected_beats, 3'b000}
            && (expected == 0 ? head.kind == KIND_FIRST && head.aux == digest
                              : head.kind == KIND_DATA);
-    if (stale)                                 class_now = C_DROP;
-    else if (!running || expected == frames)   class_now = C_WAIT;
-    else if (is_current && fits)               class_now = C_OFFER;
-    else                                       class_now = C_MISMATCH;
+    if (stale)                                                 class_now = C_DROP;
+    else if (!running || expected == frames || older_first)    class_now = C_WAIT;
+    else if (is_current && fits)                               class_now = C_OFFER;
+    else                                                       class_now = C_MISMATCH;
     first_now = class_now == C_WAIT && !stopping && !(running && is_current)
                 && head.kind == KIND_FIRST;
   end
@@ -299,7 +303,8 @@ module rd_link #(
 
   assign frame_taken = rx_state == R_TAKE && rx_valid && rx_ready && rx_last;
 
-  // A first frame waiting while this link is idle, for control to judge
+  // A first frame waiting while this link is idle, or older than the job, for
+  // control to judge
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       head_first     <= 1'b0;

@@ -1,6 +1,7 @@
 // Receive side of a ring slice. Each frame at the head of the receive queue is
 // checked against the step we expect: frames of an aborted or older collective are
-// dropped, newer ones wait, and a frame of ours that does not fit is a mismatch.
+// dropped, newer ones and older first frames wait, and a frame of ours that does
+// not fit is a mismatch.
 // Accepted beats go through the lane with the own copy in reduce-scatter and
 // unchanged in all-gather, and the results are packed into bank words written in
 // place. The count of stored segments and beats tells the transmitter and the
@@ -85,7 +86,7 @@ module ring_rx #(
   output logic                         poison_seen,
   output logic                         idle,
 
-  // first frame waiting at the head while no job runs
+  // first frame waiting at the head, while idle or older than the job
   output logic                         head_first_valid,
   output logic [7:0]                   head_first_seq
 );
@@ -215,13 +216,19 @@ module ring_rx #(
   logic       token_ok;
   logic       at_head;
 
-  assign is_current = running && head_hdr.coll_seq == coll_seq;
+  logic       older_first;
+
+  assign is_current  = running && head_hdr.coll_seq == coll_seq;
+  assign older_first = head_hdr.kind == KIND_FIRST && seq_newer(coll_seq, head_hdr.coll_seq);
   // An idle slice leaves a first frame to control even when it looks older than
   // the slice's last job, because the node may have started other numbers
   // since (ring job 10, recursive doubling 75, ring job 140 makes 140 look
-  // older than 10).
+  // older than 10). A running slice keeps an older first frame too, because
+  // only control knows whether that collective left this ring out, and drops it
+  // once control's abort for it arrives.
   assign drop_head  = (aborted_valid && head_hdr.coll_seq == aborted_seq)
-                      || (running ? seq_newer(coll_seq, head_hdr.coll_seq) || (is_current && stop)
+                      || (running ? (seq_newer(coll_seq, head_hdr.coll_seq) && !older_first)
+                                    || (is_current && stop)
                                   : last_valid && !seq_newer(head_hdr.coll_seq, last_seq)
                                     && head_hdr.kind != KIND_FIRST);
 
@@ -299,8 +306,8 @@ module ring_rx #(
       head_first_valid <= 1'b0;
       head_first_seq   <= '0;
     end else begin
-      head_first_valid <= !running && !start && at_head && !drop_head && head_first
-                          && head_hdr.kind == KIND_FIRST;
+      head_first_valid <= at_head && !drop_head && head_first && head_hdr.kind == KIND_FIRST
+                          && (!running || older_first);
       head_first_seq   <= head_hdr.coll_seq;
     end
 

@@ -1086,6 +1086,69 @@ module rd_engine_tb;
     check_nodes('1, ST_OK, 1'b1);
   endtask
 
+  // Node 5 ran collective c without recursive doubling and runs c + 1 with it,
+  // while the others run c. The partners' first frames of c meet node 5's running
+  // engine, which must keep them at the head and show one to control until the
+  // abort of c arrives, then drop them and go on with c + 1.
+  task automatic test_older_first(input int hold);
+    int               odd;
+    int               shown;
+    int               waiting;
+    int               begin_cycle;
+    logic [7:0]       older;
+    logic [NODES-1:0] others;
+    odd       = 5;
+    others    = ~(NODES'(1) << odd);
+    test_name = $sformatf("older first frames at a running job, answered after %0d cycles", hold);
+    new_case(1024, 0, 0);
+    save_reference();
+    older = seq_now;
+    post_to(others, 1024, 0, 0, 0);
+    new_case(1024, 0, 0);
+    post_to(NODES'(1) << odd, 1024, 0, 0, 0);
+
+    begin_cycle = cycle;
+    while (!(head_first_valid[odd] && head_first_seq[odd] == older) && cycle - begin_cycle < 5000)
+      @(posedge clk);
+    check(head_first_valid[odd] && head_first_seq[odd] == older,
+          "older first frame at the running engine never shown to control");
+    shown = 0;
+    repeat (hold) begin
+      @(posedge clk);
+      if (head_first_valid[odd] && head_first_seq[odd] == older) shown++;
+    end
+    waiting = 0;
+    for (int d = 0; d < 4; d++)
+      if (rx_valid[odd][d] && rx_hdr[odd][d].coll_seq == older) waiting++;
+    check(shown == hold && (hold == 0 || waiting > 0) && done_count[odd] == done_before[odd],
+          $sformatf("older first frame shown for %0d of %0d cycles, %0d links holding one",
+                    shown, hold, waiting));
+
+    // control's abort of c here, then the flood ends c at the others
+    abort_node(odd, 0, ST_DIGEST);
+    abort_seq_for[odd] = older;
+    repeat (300) @(posedge clk);
+    for (int d = 0; d < 4; d++)
+      check(!(rx_valid[odd][d] && rx_hdr[odd][d].coll_seq == older),
+            $sformatf("link %0d still holds a frame of the aborted collective", d));
+    check(done_count[odd] == done_before[odd], "the running job ended on the older abort");
+    for (int n = 0; n < NODES; n++)
+      if (others[n]) begin
+        abort_node(n, $urandom_range(0, 100), ST_DIGEST);
+        abort_seq_for[n] = older;
+      end
+    wait_done(others, 20000);
+    check_nodes(others, ST_DIGEST, 1'b0, 1'b1);
+
+    post_to(others, 1024, 0, 0, 0);
+    wait_done('1, 30000);
+    check_nodes('1, ST_OK, 1'b1);
+    for (int d = 0; d < 4; d++)
+      check(wire_queue[odd][d].size() == 0 && !rx_valid[odd][d] && in_flight[odd ^ (1 << d)][d] == 0,
+            $sformatf("link %0d kept %0d beats, %0d frames without credit", d,
+                      wire_queue[odd][d].size(), in_flight[odd ^ (1 << d)][d]));
+  endtask
+
   // A link session ends while node 5 takes a frame from node 7 on link 1. The port
   // forgets the rest of it, and the link comes back before the abort arrives. Neither
   // end may take more beats from link 1 for this collective, and nothing may look
@@ -1284,6 +1347,8 @@ module rd_engine_tb;
     test_aborted_post();
     test_back_to_back();
     test_first_foreign();
+    test_older_first(4);
+    test_older_first(2000);
     test_cut_frame();
     test_inject_register();
     test_inject_forwarded();

@@ -810,6 +810,7 @@ module ring_slice_tb;
     bit    input_poison;  // the DMA marks the first returned beat as poisoned
     int    stall;
     int    request_stall; // write request stall, 0 for that of the data         // transmit and write stalls, 0 for the default, -1 for none
+    int    older_first;   // cycles until control aborts an older first frame, -1 for none
   } case_t;
 
   // Take a case as the job under test, with its expected error bits
@@ -841,6 +842,55 @@ module ring_slice_tb;
   // cycles from the first frames to the job, random when negative
   int post_wait = -1;
 
+  // First frame of the collective before the job's, which this node ran without
+  // this ring. It is let through once the job transmits, so that it meets a
+  // running slice ahead of the job's own frames.
+  function automatic void queue_older_first(input logic [7:0] seq);
+    for (int i = 0; i < 4; i++) begin
+      rx_beat_t entry;
+      entry.hdr   = header(KIND_FIRST, 32, seq, 0, 0, 0);
+      entry.hdr.aux = 16'($urandom);
+      entry.data  = {$urandom, $urandom};
+      entry.last  = i == 3;
+      entry.first = i == 0;
+      entry.gate  = GATE_TX;
+      entry.gate_block  = 0;
+      entry.gate_step   = 0;
+      entry.gate_beats  = 1;
+      entry.final_token = 1'b0;
+      rx_queue.push_back(entry);
+    end
+  endfunction
+
+  // Control's side of an older first frame: it must be shown and kept at the
+  // head, with the job not ended, until the abort of its collective is given
+  task automatic answer_older_first(input logic [7:0] seq, input int answer_after);
+    int shown = 0;
+    int done_before = done_count;
+    bit kept = 1'b1;
+    while (!job_over && !(head_first_valid && head_first_seq == seq)) @(posedge clk);
+    check(!job_over, "older first frame at the running slice never shown to control");
+    if (job_over) return;
+    for (int i = 0; i < answer_after; i++) begin
+      @(posedge clk);
+      if (head_first_valid && head_first_seq == seq) shown++;
+      if (rx_queue.size() == 0 || rx_queue[0].hdr.coll_seq != seq) kept = 1'b0;
+    end
+    check(kept, "older first frame dropped before control's abort");
+    check(shown == answer_after, $sformatf("older first frame shown for %0d of %0d cycles",
+                                           shown, answer_after));
+    check(done_count == done_before, "job ended while an older first frame waited");
+    @(negedge clk);
+    abort_coll_seq = seq;
+    abort_status   = ST_DIGEST;
+    abort_valid    = 1'b1;
+    @(negedge clk);
+    abort_valid = 1'b0;
+    wait_cycles(20);
+    check(rx_queue.size() == 0 || rx_queue[0].hdr.coll_seq != seq,
+          "older first frame not dropped after its abort");
+  endtask
+
   // A complete job with all checks
   task automatic run_case(input case_t c);
     bit arrived;
@@ -856,6 +906,7 @@ module ring_slice_tb;
       queue_stray(8'(cfg_seq - 40), 2);
     end
     refused = ((cfg_mask >> RING) & 1) == 0;
+    if (c.older_first >= 0) queue_older_first(8'(cfg_seq - 1));
     if (cfg_len != 0 && !refused) begin
       queue_receive_stream(c.poison_frame, 1'b0);
       queue_tokens();
@@ -902,6 +953,9 @@ module ring_slice_tb;
             ecc_inject_request = 1'b0;
           end
         end
+      end
+      begin
+        if (c.older_first >= 0) answer_older_first(8'(cfg_seq - 1), c.older_first);
       end
     join_none
     submit_job();
@@ -962,6 +1016,7 @@ module ring_slice_tb;
     int quiet;
     int done_before;
     configure(c);
+    if (c.older_first >= 0) queue_older_first(8'(cfg_seq - 1));
     if (cfg_len != 0) begin
       queue_receive_stream(-1, 1'b0);
       if (delay >= 0) queue_tokens();
@@ -969,6 +1024,11 @@ module ring_slice_tb;
     tx_checking = 1'b1;
     job_over    = 1'b0;
     done_before = done_count;
+    fork
+      begin
+        if (c.older_first >= 0) answer_older_first(8'(cfg_seq - 1), c.older_first);
+      end
+    join_none
     submit_job();
 
     // a negative delay holds the tokens back and aborts once the data has gone
@@ -1324,6 +1384,7 @@ module ring_slice_tb;
     c.input_poison = 1'b0;
     c.stall = 0;
     c.request_stall = 0;
+    c.older_first = -1;
     return c;
   endfunction
 
@@ -1503,6 +1564,21 @@ module ring_slice_tb;
     // arrives long before the job and must wait for it.
     add(RUN_STEP, make_case("first frame 130 ahead of the last job", 500 * 8, 2, 0, 1, 15, 7));
     plan[plan.size() - 1].delay = 130;
+
+    // The node ran the collective before this job without this ring, and the
+    // upstream node's first frame of it meets the running job. Control answers
+    // as its sequencer would, then only after a long wait, and in the last
+    // case the job itself is aborted after the older frame has gone.
+    c = make_case("older first frame at a running job", 1200 * 8, 0, 0, 0, 15, 5);
+    c.older_first = 4;
+    add(RUN_JOB, c);
+    c = make_case("older first frame kept until its abort", 1200 * 8, 1, 1, 0, 15, 12);
+    c.older_first = 3000;
+    add(RUN_JOB, c);
+    c = make_case("job aborted after an older first frame", (2048 + 900) * 8, 0, 0, 0, 15, 6);
+    c.older_first = 4;
+    add(RUN_ABORT, c);
+    plan[plan.size() - 1].delay = 4000;
 
     add(RUN_CUT, make_case("frame cut by a session end", (2048 + 900) * 8, 0, 0, 0, 15, 9));
     plan[plan.size() - 1].delay = 3000;
