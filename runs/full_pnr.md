@@ -414,3 +414,30 @@ bitstream. `make test-gate` on this netlist gave 9 passed, 0 failed.
 The picture shows this run coloured by unit, with the failing `clk_core` path
 in white between the recursive-doubling engine, the host port, ring 2's slice
 and the control unit.
+
+## Release run of 37cf452, placement
+
+37cf452 adds the ring slices' block laps, the host port's leaner queues, the
+first-frame rule and the registered progress pulses. The netlist packs to
+60,395 TRELLIS_COMB of 83,640 (72.2%) and 173 DP16KD, within the plan's bar of
+62,000. `make -j4 release-pnr` ran from a clean clone with grade 7 seed 1
+beside it (`--timing-allow-fail`), on a machine shared with sixteen-node
+simulations, a coverage run and CI. The placer's estimates, in MHz:
+
+| Clock | Target | g8 s1 | g8 s2 | g8 s3 | g8 s4 | g7 s1 |
+|---|---|---|---|---|---|---|
+| `clk_core` | 75.0075 | 53.80 | 51.88 | 53.61 | 51.07 | 44.97 |
+| `clk_host` | 100.01 | 117.58 | 126.92 | 136.80 | 102.24 | 101.02 |
+| `clk_tx_l` | 125.0125 | 125.13 | 140.37 | 148.10 | 140.37 | 104.00 |
+| `clk_tx_r` | 125.0125 | 146.76 | 145.43 | 150.88 | 144.13 | 104.78 |
+| `clk_rx` link 0 | 125.0125 | 153.75 | 121.20 | 94.28 | 114.32 | 141.88 |
+| `clk_rx` link 1 | 125.0125 | 131.04 | 145.43 | 103.34 | 131.04 | 113.20 |
+| `clk_rx` link 2 | 125.0125 | 158.28 | 166.36 | 183.72 | 154.97 | 143.33 |
+| `clk_rx` link 3 | 125.0125 | 132.31 | 163.32 | 135.65 | 146.95 | 106.62 |
+| `clk_aon` | 25.0025 | 72.17 | 76.62 | 77.36 | 75.55 | 62.36 |
+
+The `clk_core` estimates are 2 to 7 MHz above those of fb930a7, whose seed 2
+routed at 1.26 times its estimate. At that ratio these seeds would route at
+about 64 to 68 MHz, still short of 75.0075, so the release is not expected to
+pass on this netlist. Routing was still running when this record was
+written; no routed figure of 37cf452 exists.
