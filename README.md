@@ -88,7 +88,7 @@ Requirements:
 | Link loss within 2 us, abort within 20 us | met on sixteen nodes at 921db7e, seeds 1 and 2: both ends report the loss 0.96 to 1.00 us after the pull, the last record of the aborted ring parts 12.74 us after it, a recursive-doubling part aborted 8.59 to 8.66 us after a second pull, the link up again 5.0 to 5.8 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). Seed 2 failed on c92dbc9, which led to the fix of review row 36. `make test_link_pull_rd` passed on c92dbc9 (loss 0.93 and 1.00 us, last record 3.19 us) |
 | Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 is placed and routing. No bitstream |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | the fill is met: 60,395 TRELLIS_COMB after packing (72.2%) and 173 DP16KD at 37cf452, from 78,285 at 057e43b. `make area` gives 59,477 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
-| CI within twenty minutes | not shown: `.ci/run` on a clean clone of 37cf452 passed in 22 min 16 s with an empty HOME, on a machine loaded with five place-and-route runs, a synthesis and two sixteen-node simulations (runs/system_rate.md; known issue 4) |
+| CI within twenty minutes | not shown: `.ci/run` with an empty HOME on clean clones passed in 22 min 16 s at 37cf452 and in 29 min 42 s at 46ffb16, both on a machine loaded with place-and-route runs and sixteen-node simulations (runs/system_rate.md; known issue 4) |
 | Line coverage of 90% | 98.1% of lines on 88c8320 (`make coverage`), not rerun since (known issue 19) |
 
 ## Known issues
@@ -118,7 +118,8 @@ Requirements:
    20 MHz between seeds.
 4. CI within twenty minutes is not shown. `.ci/run` on a clean clone of
    37cf452 passed in 22 min 16 s (1,336 s) while five place-and-route runs, a
-   synthesis and two sixteen-node simulations shared the machine. Its long
+   synthesis and two sixteen-node simulations shared the machine, and on
+   46ffb16 in 29 min 42 s with a coverage run's eleven simulations added. Its long
    pole is the sixteen-node model: 13.4 minutes to build (3.8 of them in
    Verilator's single-threaded conversion), then 5.7 minutes for the eleven
    short parts side by side and 6.4 for the bit-cable part. A run on a quiet
@@ -137,13 +138,15 @@ Requirements:
    256-byte frame per ring step about every 2.5 us and takes about 90 us
    (runs/system_short.md). No target covers this length, but the step time
    is longer than the frame time on the link.
-8. An older first frame that meets a running part is dropped there without
-   control seeing it (design review row 38): with node 5 posting *c* on rings
-   0 and 1 and *c* + 1 on rings 2 and 3 while the others post *c* on all four,
-   rings 2 and 3 of *c* end by the watchdog instead of with digest mismatch.
-   No test covers it yet. `make test_digest_mismatch` passes its four cases on
-   563b91f (12 passed, 0 failed, seed 1; runs/system_short.md), where c92dbc9,
-   before the first-frame rule, gave 9 passed, 155 failed.
+8. The case of design review row 38, an older first frame that meets a
+   running part, is handled since 46ffb16 (the part keeps the frame at the head
+   and control judges it) and is covered by unit cases of `make test-ring` and
+   `make test-rd`, but no sixteen-node test posts it. If control gives no
+   answer, which needs descriptors that differ in an empty vector, the part
+   stalls behind the frame and ends by its watchdog. `make test_digest_mismatch`
+   passes its four cases on 563b91f (12 passed, 0 failed, seed 1;
+   runs/system_short.md), where c92dbc9, before the first-frame rule, gave 9
+   passed, 155 failed.
 9. Design review rows 32 and 33 are open: the documents promise an owed
    late-abort bit that the RTL does not have (since posts no longer wait for
    the marks sequencer, about 57 unpolled late-abort records no longer block

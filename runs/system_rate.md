@@ -294,3 +294,9 @@ load of 20 to 26 on 15 processors.
 
 The model build and the bit-cable part make up the critical path. The
 twenty-minute aim has not been measured on a quiet machine.
+
+The same check on 46ffb16 passed in 1,782 s (29 min 42 s), with the five
+place-and-route runs, a coverage run of the eleven short parts and four
+sixteen-node tests on the machine at the same time. It packed to 60,354
+TRELLIS_COMB and its short parts gave 307 passed, 0 failed, and the bit-cable
+part 8 passed, 0 failed.
