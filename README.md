@@ -89,7 +89,7 @@ Requirements:
 | Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 is placed and routing. No bitstream |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | the fill is met: 60,395 TRELLIS_COMB after packing (72.2%) and 173 DP16KD at 37cf452, from 78,285 at 057e43b. `make area` gives 59,477 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
 | CI within twenty minutes | not shown: `.ci/run` with an empty HOME on clean clones passed in 22 min 16 s at 37cf452 and in 29 min 42 s at 46ffb16, both on a machine loaded with place-and-route runs and sixteen-node simulations (runs/system_rate.md; known issue 4) |
-| Line coverage of 90% | 98.1% of lines on 88c8320 (`make coverage`), not rerun since (known issue 19) |
+| Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
 
 ## Known issues
 
@@ -187,12 +187,13 @@ Requirements:
     (review row 40).
 18. nextpnr-ecp5 checks hold only within a clock and between clocks that share a
     driver, at one corner.
-19. Line coverage is 98.1% of the lines that carry a Verilator point (93.4%
-    counting branches) over the unit testbenches and the sixteen-node CI parts
-    on 88c8320 (`make coverage`); it has not been rerun on the present RTL and
-    leaves out the control rules testbench, the transmit-path testbench and the
-    new sixteen-node modes. The four-state run simulates the design as Yosys
-    elaborates it, because Icarus 13 cannot read the RTL itself.
+19. Line coverage is 97.6% of the lines that carry a Verilator point over the
+    unit testbenches and the sixteen-node CI parts on 9759601 (`make
+    coverage`, runs/coverage.md). The set leaves out the control rules and
+    transmit-path testbenches, the bit-cable part and the full-length runs,
+    and the reasons for 83 of the 125 lines never reached have not been
+    examined. The four-state run simulates the design as Yosys elaborates it,
+    because Icarus 13 cannot read the RTL itself.
 20. PHY training takes about 45 us in the PHY testbench, 4.4 us longer than
     before the eye-search datapath was shared (runs/link_phy_ooc.md).
 21. A build from a working tree whose control unit was halfway through its
