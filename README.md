@@ -191,7 +191,7 @@ Requirements:
     unit testbenches and the sixteen-node CI parts on 9759601 (`make
     coverage`, runs/coverage.md). The set leaves out the control rules and
     transmit-path testbenches, the bit-cable part and the full-length runs,
-    and the reasons for 83 of the 125 lines never reached have not been
+    and the reasons for 66 of the 125 lines never reached have not been
     examined. The four-state run simulates the design as Yosys elaborates it,
     because Icarus 13 cannot read the RTL itself.
 20. PHY training takes about 45 us in the PHY testbench, 4.4 us longer than

@@ -24,10 +24,10 @@ The lines never reached, by unit, with the reason where it was read:
 
 | Unit | Lines | Reason |
 |---|---|---|
-| bank | secded72.sv 18-30 | the check-matrix function runs at elaboration only |
-| link | crc32_d16.sv 17-30, crc32_d64.sv 16-29 | the CRC matrix functions run at elaboration only |
-| top | euporie_ar_top.sv 176-186 | the ring-to-link table function runs at elaboration only |
-| ctrl | control_dispatch.sv 701-712 | the first-frame check, which only `make test-ctrl-rules` and `make test_digest_mismatch` reach, and neither is in the coverage set |
+| bank | secded72.sv 18-26, 28-30 | the check-matrix function runs at elaboration only |
+| link | crc32_d16.sv 17-28, 30; crc32_d64.sv 16-27, 29 | the CRC matrix functions run at elaboration only |
+| top | euporie_ar_top.sv 176-184, 186 | the ring-to-link table function runs at elaboration only |
+| ctrl | control_dispatch.sv 701-708, 710-712 | the first-frame check, which only `make test-ctrl-rules` and `make test_digest_mismatch` reach, and neither is in the coverage set |
 | ctrl | control_dispatch.sv 75, 812-814; control_links.sv 502-503, 515; control_records.sv 153-154, 210, 550, 570; control_registers.sv 94, 98, 142-158, 289-291 | not examined |
 | host | host_dma.sv 454, 595, 629-630; host_packet_rx.sv 431; host_packet_tx.sv 486, 595 | not examined |
 | link | link_phy_control.sv 173-176; link_phy_rx.sv 437-438, 475-476, 511-512, 532-533, 542, 560-564, 570, 574 | not examined |
