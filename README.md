@@ -83,7 +83,7 @@ Requirements:
 
 | Requirement | State |
 |---|---|
-| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 921db7e with drifting clocks, seeds 1 and 2: 7.032 and 7.031 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed each; runs/system_rate.md). The margin is 4%, set by the host port's result writes (known issue 6). The same run with the CI parts' host stalls and bit errors (`make test_rate_1mib_stress`) has no result yet. 4 MiB not run (known issue 5) |
+| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 921db7e with drifting clocks, seeds 1 and 2: 7.032 and 7.031 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed each; runs/system_rate.md). The margin is 4%, set by the host port's result writes (known issue 6). With the CI parts' host stalls (10%) and bit errors (every 20 us a cable) the same run gave 7.031 Gb/s on 921db7e (seed 1, the arguments of `make test_rate_1mib_stress`). 4 MiB not run (known issue 5) |
 | 256-byte fp32 within 8 us | met on sixteen nodes at 921db7e (seed 1): 5.553 us idle and 5.971 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md) |
 | Link loss within 2 us, abort within 20 us | met on sixteen nodes at 921db7e, seeds 1 and 2: both ends report the loss 0.96 to 1.00 us after the pull, the last record of the aborted ring parts 12.74 us after it, a recursive-doubling part aborted 8.59 to 8.66 us after a second pull, the link up again 5.0 to 5.8 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). Seed 2 failed on c92dbc9, which led to the fix of review row 36. `make test_link_pull_rd` passed on c92dbc9 (loss 0.93 and 1.00 us, last record 3.19 us) |
 | Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 is placed and routing. No bitstream |

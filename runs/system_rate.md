@@ -300,3 +300,20 @@ place-and-route runs, a coverage run of the eleven short parts and four
 sixteen-node tests on the machine at the same time. It packed to 60,354
 TRELLIS_COMB and its short parts gave 307 passed, 0 failed, and the bit-cable
 part 8 passed, 0 failed.
+
+### With host stalls and bit errors
+
+The model of 921db7e then ran the 1 MiB sum with the CI parts' host stalls and
+bit errors, the arguments that `make test_rate_1mib_stress` now passes (seed 1;
+the target itself was added after 921db7e, so the binary was run directly with
+`+test=rate +bytes=1048576 +timeout_us=4000 +stall_percent=10
++error_interval_ns=20000` and the grid arguments):
+
+    [2271250000] PASS collective 1 (fp32 sum, 1048576 bytes, mask 0000000f, auto, seg 1024): 16 of 16 nodes complete with OK and the reference result
+    [2271250000] PASS rate: bus bandwidth 7.031 Gb/s against 6.75 Gb/s
+    system_tb: 2271.2 us simulated in 4203.8 s of wall clock, 0.54 us/s
+    8 passed, 0 failed
+
+The stalls pause the engine's output to the accelerator 10% of the time, and
+the replays of the bit errors cost the links little, so the bus bandwidth is
+that of the clean runs.
