@@ -314,6 +314,5 @@ the target itself was added after 921db7e, so the binary was run directly with
     system_tb: 2271.2 us simulated in 4203.8 s of wall clock, 0.54 us/s
     8 passed, 0 failed
 
-The bus bandwidth is that of the clean runs to within 0.001 Gb/s, although
-the collective ended 3 us later. How the stalls and the replays shared that
-time was not measured.
+The bus bandwidth is that of the clean runs to within 0.001 Gb/s. How much
+time the stalls and the replays took from the margin was not measured.
