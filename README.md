@@ -66,7 +66,7 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Recursive doubling | 6,631 checks, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
 | Host port and DMA | 96,280 checks | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
 | Control | 3,223 checks, and 3,276 rule checks written from the interface specification | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
-| Sixteen nodes, short parts | 307 checks in eleven parts and the bit-cable part, all pass | | | runs/system_rate.md, c92dbc9; CI |
+| Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass in `.ci/run` | | | runs/system_rate.md, 46ffb16 |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
 | Gate-level smoke test | 9 checks on the synthesized netlist of fb930a7, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
 | Reference model | 338 tests, exhaustive 16-bit run outside CI | | | `make test-model` |
@@ -86,7 +86,7 @@ Requirements:
 | 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 921db7e with drifting clocks, seeds 1 and 2: 7.032 and 7.031 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed each; runs/system_rate.md). The margin is 4%, set by the host port's result writes (known issue 6). With the CI parts' host stalls (10%) and bit errors (every 20 us a cable) the same run gave 7.031 Gb/s on 921db7e (seed 1, the arguments of `make test_rate_1mib_stress`). 4 MiB not run (known issue 5) |
 | 256-byte fp32 within 8 us | met on sixteen nodes at 921db7e (seed 1): 5.553 us idle and 5.971 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md) |
 | Link loss within 2 us, abort within 20 us | met on sixteen nodes at 921db7e, seeds 1 and 2: both ends report the loss 0.96 to 1.00 us after the pull, the last record of the aborted ring parts 12.74 us after it, a recursive-doubling part aborted 8.59 to 8.66 us after a second pull, the link up again 5.0 to 5.8 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). Seed 2 failed on c92dbc9, which led to the fix of review row 36. `make test_link_pull_rd` passed on c92dbc9 (loss 0.93 and 1.00 us, last record 3.19 us) |
-| Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 is placed and routing. No bitstream |
+| Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 (60,395 TRELLIS_COMB) placed with `clk_core` estimates of 51.07 to 53.80 MHz on grade 8 and 44.97 on grade 7, and had not routed when this was written. No bitstream |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | the fill is met: 60,395 TRELLIS_COMB after packing (72.2%) and 173 DP16KD at 37cf452, from 78,285 at 057e43b. `make area` gives 59,477 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
 | CI within twenty minutes | not shown: `.ci/run` with an empty HOME on clean clones passed in 22 min 16 s at 37cf452 and in 29 min 42 s at 46ffb16, both on a machine loaded with place-and-route runs and sixteen-node simulations (runs/system_rate.md; known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
@@ -124,9 +124,11 @@ Requirements:
    Verilator's single-threaded conversion), then 5.7 minutes for the eleven
    short parts side by side and 6.4 for the bit-cable part. A run on a quiet
    machine has not been made (runs/system_rate.md).
-5. The full-length runs of record are on 921db7e, before the ring slices' and
-   host port's area changes and the first-frame rule (1363cc9 to 37cf452),
-   which CI's short parts cover but no full-length run does. The 4 MiB run has
+5. The full-length rate and latency runs of record are on 921db7e, before the
+   ring slices' and host port's area changes and the first-frame rule
+   (1363cc9 to 46ffb16). On 46ffb16 the link pull, late post, digest mismatch
+   and ECC tests pass (runs/system_short.md), and CI's short parts cover the
+   rest. The 4 MiB run has
    never been made: at the 0.55 us/s of the 1 MiB runs it takes about four and
    a half hours on a loaded machine, which did not fit in a session.
 6. The bus bandwidth has a small margin. The host port's queues move one

@@ -188,3 +188,22 @@ with the rule, it passes (12 passed, 0 failed, 110.2 us simulated in 157 s):
 Each case ends within about 10 us of the one before, well inside the
 100 us watchdog that the test sets. The case of design review row 38, an
 older first frame meeting a running part, is not in this test.
+
+## Tests outside CI on 46ffb16, 2026-12-21
+
+After the area changes, the first-frame rule and the fix of review row 38, the
+`16-word` model of 46ffb16 ran four tests outside CI with seed 1, side by side
+with place and route and a coverage run:
+
+| Target | Result | Simulated | Wall |
+|---|---|---|---|
+| `make test_link_pull` | 17 passed, 0 failed | 785.9 us | 1,363 s |
+| `make test_late_post` | 11 passed, 0 failed | 154.9 us | 328 s |
+| `make test_digest_mismatch` | 12 passed, 0 failed | 111.0 us | 234 s |
+| `make test_ecc` | 37 passed, 0 failed | 311.9 us | 553 s |
+
+    [129890000] PASS link pull: node 0 reports link 0 down 0.98 us after the pull
+    [141640000] PASS link pull, rings 0 and 1: last record 12.68 us after the pull against 20 us
+    [753140000] PASS link pull, recursive doubling: last record 8.65 us after the pull against 20 us
+
+The rate and latency runs were not repeated on this commit.
