@@ -111,6 +111,12 @@ Requirements:
    seeds did not route within 3 h 15 min on a machine loaded to 13 to 26
    processes on 15 processors, so `make release-pnr` has not passed and there
    is no bitstream. Grade 7 has only the placer's estimates (runs/full_pnr.md).
+   The release run of 37cf452, packed to 60,395 TRELLIS_COMB, placed with
+   `clk_core` estimates of 51.07 to 53.80 MHz on grade 8 (2 to 7 MHz above
+   fb930a7's) and had not routed when this was written. At fb930a7's ratio of
+   routed to estimated Fmax that points to about 64 to 68 MHz, so further
+   pipelining of cross-unit `clk_core` paths, read from a routed report of
+   this netlist, is still needed.
 3. The control unit's grade-7 margin is small out of context: 104.58 MHz on
    its worst seed against 100 (runs/ctrl_ooc.md, fb930a7), measured before the
    first-frame rule was added. The host port now meets both of its aims
