@@ -61,9 +61,9 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Reduce lane | 10^6 beats against the reference model | 130.07 MHz (aim 100) | 4,067 (4,000) | runs/reduce_lane_ooc.md, 5b0dcaa |
 | Link MAC | 26 checks, two MACs back to back | clk_tx 172.32, clk_rx 177.24, clk_core 136.05 MHz | 2,848 | runs/link_mac_ooc.md, 79f46d7 |
 | Link PHY | 179 checks, bit and word mode | receive 182.72 MHz (aim 166) | 892 (port 3,600 with the MAC) | runs/link_phy_ooc.md, 79f46d7 |
-| Ring slice | 1,769,740 checks, fifteen nodes modelled, jobs of up to 41 blocks | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9 |
+| Ring slice | 1,774,906 checks, fifteen nodes modelled, jobs of up to 41 blocks | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9; checks at 46ffb16 |
 | Ring transmit path | about 11.2 million checks, link lost at every offset around a frame boundary | | | `make test-ring-tx-path`, 68e2a00 |
-| Recursive doubling | 6,631 checks, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
+| Recursive doubling | 6,809 checks, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
 | Host port and DMA | 96,280 checks | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
 | Control | 3,223 checks, and 3,276 rule checks written from the interface specification | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
 | Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass in `.ci/run` | | | runs/system_rate.md, 46ffb16 |
