@@ -86,7 +86,7 @@ Requirements:
 | 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 921db7e with drifting clocks, seeds 1 and 2: 7.032 and 7.031 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed each; runs/system_rate.md). The margin is 4%, set by the host port's result writes (known issue 6). With the CI parts' host stalls (10%) and bit errors (every 20 us a cable) the same run gave 7.031 Gb/s on 921db7e (seed 1, the arguments of `make test_rate_1mib_stress`). 4 MiB not run (known issue 5) |
 | 256-byte fp32 within 8 us | met on sixteen nodes at 921db7e (seed 1): 5.553 us idle and 5.971 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md) |
 | Link loss within 2 us, abort within 20 us | met on sixteen nodes at 921db7e, seeds 1 and 2: both ends report the loss 0.96 to 1.00 us after the pull, the last record of the aborted ring parts 12.74 us after it, a recursive-doubling part aborted 8.59 to 8.66 us after a second pull, the link up again 5.0 to 5.8 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). Seed 2 failed on c92dbc9, which led to the fix of review row 36. `make test_link_pull_rd` passed on c92dbc9 (loss 0.93 and 1.00 us, last record 3.19 us) |
-| Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 (60,395 TRELLIS_COMB) placed with `clk_core` estimates of 51.07 to 53.80 MHz on grade 8 and 44.97 on grade 7, and had not routed when this was written. No bitstream |
+| Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 (60,395 TRELLIS_COMB) placed with `clk_core` estimates of 51.07 to 53.80 MHz on grade 8 and 44.97 on grade 7, and was stopped before any seed had routed. No bitstream |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | the fill is met: 60,395 TRELLIS_COMB after packing (72.2%) and 173 DP16KD at 37cf452, from 78,285 at 057e43b. `make area` gives 59,477 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
 | CI within twenty minutes | not shown: `.ci/run` with an empty HOME on clean clones passed in 22 min 16 s at 37cf452 and in 29 min 42 s at 46ffb16, both on a machine loaded with place-and-route runs and sixteen-node simulations (runs/system_rate.md; known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
@@ -113,7 +113,7 @@ Requirements:
    is no bitstream. Grade 7 has only the placer's estimates (runs/full_pnr.md).
    The release run of 37cf452, packed to 60,395 TRELLIS_COMB, placed with
    `clk_core` estimates of 51.07 to 53.80 MHz on grade 8 (2 to 7 MHz above
-   fb930a7's) and had not routed when this was written. At fb930a7's ratio of
+   fb930a7's) and was stopped before any seed had routed. At fb930a7's ratio of
    routed to estimated Fmax that points to about 64 to 68 MHz, so further
    pipelining of cross-unit `clk_core` paths, read from a routed report of
    this netlist, is still needed.

@@ -439,5 +439,7 @@ simulations, a coverage run and CI. The placer's estimates, in MHz:
 The `clk_core` estimates are 2 to 7 MHz above those of fb930a7, whose seed 2
 routed at 1.26 times its estimate. At that ratio these seeds would route at
 about 64 to 68 MHz, still short of 75.0075, so the release is not expected to
-pass on this netlist. Routing was still running when this record was
-written; no routed figure of 37cf452 exists.
+pass on this netlist. The runs were stopped after about 1 h 40 min of
+routing, to leave the machine quiet for a CI measurement, with 98,334,
+187,671, 218,550 and 207,571 arcs left on grade 8 seeds 1 to 4 and 38,848 on
+grade 7 seed 1. No routed figure of 37cf452 exists.
