@@ -88,7 +88,7 @@ Requirements:
 | Link loss within 2 us, abort within 20 us | met on sixteen nodes at 921db7e, seeds 1 and 2: both ends report the loss 0.96 to 1.00 us after the pull, the last record of the aborted ring parts 12.74 us after it, a recursive-doubling part aborted 8.59 to 8.66 us after a second pull, the link up again 5.0 to 5.8 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). Seed 2 failed on c92dbc9, which led to the fix of review row 36. `make test_link_pull_rd` passed on c92dbc9 (loss 0.93 and 1.00 us, last record 3.19 us) |
 | Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 (60,395 TRELLIS_COMB) placed with `clk_core` estimates of 51.07 to 53.80 MHz on grade 8 and 44.97 on grade 7, and was stopped before any seed had routed. No bitstream |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | the fill is met: 60,395 TRELLIS_COMB after packing (72.2%) and 173 DP16KD at 37cf452, from 78,285 at 057e43b. `make area` gives 59,477 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
-| CI within twenty minutes | not shown: `.ci/run` with an empty HOME on clean clones passed in 22 min 16 s at 37cf452 and in 29 min 42 s at 46ffb16, both on a machine loaded with place-and-route runs and sixteen-node simulations (runs/system_rate.md; known issue 4) |
+| CI within twenty minutes | not met by 45 s: `.ci/run` with an empty HOME on a clean clone of 2b50996 passed in 20 min 45 s on a quiet machine, and in 22 min 16 s (37cf452) and 29 min 42 s (46ffb16) on a loaded one (runs/system_rate.md; known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
 
 ## Known issues
@@ -122,14 +122,13 @@ Requirements:
    first-frame rule was added. The host port now meets both of its aims
    (runs/host_port_ooc.md, c1272fe), but its grade-7 `clk_host` moves by 10 to
    20 MHz between seeds.
-4. CI within twenty minutes is not shown. `.ci/run` on a clean clone of
-   37cf452 passed in 22 min 16 s (1,336 s) while five place-and-route runs, a
-   synthesis and two sixteen-node simulations shared the machine, and on
-   46ffb16 in 29 min 42 s with a coverage run's eleven simulations added. Its long
-   pole is the sixteen-node model: 13.4 minutes to build (3.8 of them in
-   Verilator's single-threaded conversion), then 5.7 minutes for the eleven
-   short parts side by side and 6.4 for the bit-cable part. A run on a quiet
-   machine has not been made (runs/system_rate.md).
+4. CI misses twenty minutes by 45 s. `.ci/run` on a clean clone of 2b50996
+   on a quiet machine passed in 20 min 45 s. Its critical path is the
+   sixteen-node model, ready after 15.0 minutes (Verilator 747 s, of which
+   227 s are its single-threaded conversion), and the bit-cable part after it
+   (344 s at 0.22 us/s), while the eleven short parts end within 5.7 minutes
+   of the build. On a loaded machine the same check took 22 min 16 s
+   (37cf452) and 29 min 42 s (46ffb16) (runs/system_rate.md).
 5. The full-length rate and latency runs of record are on 921db7e, before the
    ring slices' and host port's area changes and the first-frame rule
    (1363cc9 to 46ffb16). On 46ffb16 the link pull, late post, digest mismatch

@@ -316,3 +316,13 @@ the target itself was added after 921db7e, so the binary was run directly with
 
 The bus bandwidth is that of the clean runs to within 0.001 Gb/s. How much
 time the stalls and the replays took from the margin was not measured.
+
+### On a quiet machine, 270d7c2's parent
+
+With every other run stopped (load about 2 before the start), `.ci/run` on a
+clean clone of 2b50996 passed in 1,245 s (20 min 45 s). Synthesis ended after
+12.0 minutes, the `16-mixed` model after 15.0 (Verilator 747 s: conversion
+227 s, C++ 507 s), the eleven short parts ran at 0.47 to 0.48 us/s drifting
+and ended 5.7 minutes later, and the bit-cable part (75.7 us at 0.22 us/s,
+344 s) ended the run. The model build and the bit-cable part are the critical
+path, and the run is 45 s over the twenty-minute aim.
