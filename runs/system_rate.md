@@ -317,7 +317,7 @@ the target itself was added after 921db7e, so the binary was run directly with
 The bus bandwidth is that of the clean runs to within 0.001 Gb/s. How much
 time the stalls and the replays took from the margin was not measured.
 
-### On a quiet machine, 270d7c2's parent
+### On a quiet machine
 
 With every other run stopped (load about 2 before the start), `.ci/run` on a
 clean clone of 2b50996 passed in 1,245 s (20 min 45 s). Synthesis ended after
