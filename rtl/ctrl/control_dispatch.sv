@@ -43,6 +43,8 @@ module control_dispatch
   output logic [PARTS-1:0]          abort_valid,
   output logic [PARTS-1:0][7:0]     abort_coll_seq,
   output status_e [PARTS-1:0]       abort_status,
+  output logic                      mark_clear_valid,
+  output logic [7:0]                mark_clear_seq,
   input  logic [PARTS-1:0]          digest_mismatch,
   input  logic [PARTS-1:0]          progress,
   input  logic [PARTS-1:0]          head_first_valid,
@@ -607,6 +609,8 @@ module control_dispatch
       send_event          <= '0;
       send_links          <= '0;
       abort_coll_seq      <= '0;
+      mark_clear_valid    <= 1'b0;
+      mark_clear_seq      <= '0;
       for (int p = 0; p < PARTS; p++) abort_status[p] <= ST_OK;
       active              <= '1;
       watch_sweep         <= 1'b0;
@@ -620,6 +624,8 @@ module control_dispatch
     end else begin
       abort_valid        <= '0;
       completion_valid   <= 1'b0;
+      mark_clear_valid   <= sweeping || clearing;
+      mark_clear_seq     <= sweep_addr;
       {descriptor_parts, reported_used, reported_ok, marks} <= mark_bits;
       room               <= abort_room;
       send_settling      <= send_valid;

@@ -38,6 +38,8 @@ module rd_engine (
   input  logic [7:0]               abort_coll_seq,
   // plain bits, so that a register can drive it without a cast
   input  logic [2:0]               abort_status,
+  input  logic                     mark_clear_valid,
+  input  logic [7:0]               mark_clear_seq,
   output logic                     digest_mismatch,
   output logic                     progress,
   output logic                     head_first_valid,
@@ -217,6 +219,8 @@ module rd_engine (
       // ring slices
       if (accept && aborted_valid && aborted_distance != '0 && !aborted_distance[7])
         aborted_valid <= 1'b0;
+      if (mark_clear_valid && mark_clear_seq == aborted_seq) aborted_valid <= 1'b0;
+      if (mark_clear_valid && mark_clear_seq == last_seq) last_valid <= 1'b0;
 
       if (abort_valid && !abort_here) begin
         aborted_valid <= 1'b1;

@@ -23,6 +23,8 @@ module ring_slice #(
   input  logic               abort_valid,
   input  logic [7:0]         abort_coll_seq,
   input  logic [2:0]         abort_status,
+  input  logic               mark_clear_valid,
+  input  logic [7:0]         mark_clear_seq,
   output logic               digest_mismatch,
   output logic               head_first_valid,
   output logic [7:0]         head_first_seq,
@@ -202,6 +204,11 @@ module ring_slice #(
       // later at once.
       if (job_valid && job_ready && aborted_valid && seq_newer(job.coll_seq, aborted_seq))
         aborted_valid <= 1'b0;
+
+      // Both memories end with the number's abort mark in control, so a number
+      // that comes round again 256 collectives later starts clean
+      if (mark_clear_valid && mark_clear_seq == aborted_seq) aborted_valid <= 1'b0;
+      if (mark_clear_valid && mark_clear_seq == last_seq) last_valid <= 1'b0;
 
       if (abort_valid && !abort_here) begin
         aborted_valid <= 1'b1;

@@ -245,6 +245,8 @@ module euporie_ar_top
   job_t                        job;
   status_e [PARTS-1:0]         done_status, abort_status;
   logic [PARTS-1:0][7:0]       done_coll_seq, abort_coll_seq;
+  logic                        mark_clear_valid;
+  logic [7:0]                  mark_clear_seq;
   logic [PARTS-1:0]            digest_mismatch, progress, ecc_corrected, ecc_uncorrected;
   logic [PARTS-1:0]            head_first_valid;
   logic [PARTS-1:0][7:0]       head_first_seq;
@@ -283,6 +285,7 @@ module euporie_ar_top
       .job_valid(job_valid[r]), .job_ready(job_ready[r]), .job,
       .done_valid(done_valid[r]), .done_status(done_status[r]), .done_coll_seq(done_coll_seq[r]),
       .abort_valid(abort_valid[r]), .abort_coll_seq(abort_coll_seq[r]),
+      .mark_clear_valid, .mark_clear_seq,
       .abort_status(abort_status[r]), .digest_mismatch(digest_mismatch[r]),
       .head_first_valid(head_first_valid[r]), .head_first_seq(head_first_seq[r]),
       .tx_valid(ring_tx_valid[r]), .tx_ready(ring_tx_ready[r]), .tx_hdr(ring_tx_hdr[r]),
@@ -346,6 +349,7 @@ module euporie_ar_top
     .job_valid(job_valid[4]), .job_ready(job_ready[4]), .job,
     .done_valid(done_valid[4]), .done_status(done_status[4]), .done_coll_seq(done_coll_seq[4]),
     .abort_valid(abort_valid[4]), .abort_coll_seq(abort_coll_seq[4]),
+    .mark_clear_valid, .mark_clear_seq,
     .abort_status(abort_status[4]), .digest_mismatch(digest_mismatch[4]), .progress(progress[4]),
     .head_first_valid(head_first_valid[4]), .head_first_seq(head_first_seq[4]),
     .tx_valid(rdv_tx_valid), .tx_ready(rdv_tx_ready), .tx_hdr(rdv_tx_hdr), .tx_data(rdv_tx_data),
@@ -423,7 +427,8 @@ module euporie_ar_top
     .ecc_inject_request, .ecc_inject_double, .ecc_inject_taken,
     .core_reset_request, .link_retrain, .link_enable,
     .job_valid, .job_ready, .job, .done_valid, .done_status, .done_coll_seq,
-    .abort_valid, .abort_coll_seq, .abort_status, .digest_mismatch, .progress,
+    .abort_valid, .abort_coll_seq, .abort_status, .mark_clear_valid, .mark_clear_seq,
+    .digest_mismatch, .progress,
     .head_first_valid, .head_first_seq,
     .ecc_corrected, .ecc_uncorrected, .host_error,
     .link_up, .link_miscabled, .link_peer, .link_crc_errors, .link_replays,

@@ -63,6 +63,8 @@ module control_tb;
   logic [PARTS-1:0]          abort_valid;
   logic [PARTS-1:0][7:0]     abort_coll_seq;
   status_e [PARTS-1:0]       abort_status;
+  logic                      mark_clear_valid;
+  logic [7:0]                mark_clear_seq;
   logic [PARTS-1:0]          digest_mismatch = '0;
   logic [PARTS-1:0]          progress = '0;
   logic [PARTS-1:0]          ecc_corrected = '0;

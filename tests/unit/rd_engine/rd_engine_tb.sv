@@ -114,6 +114,8 @@ module rd_engine_tb;
       .abort_valid      (abort_valid[n]),
       .abort_coll_seq   (abort_coll_seq[n]),
       .abort_status     (abort_status[n]),
+      .mark_clear_valid (1'b0),
+      .mark_clear_seq   (8'd0),
       .digest_mismatch  (digest_mismatch[n]),
       .progress         (progress[n]),
       .head_first_valid (head_first_valid[n]),

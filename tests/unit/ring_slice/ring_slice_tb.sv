@@ -49,6 +49,8 @@ module ring_slice_tb;
   logic        abort_valid = 1'b0;
   logic [7:0]  abort_coll_seq = '0;
   status_e     abort_status = ST_LINK_DOWN;
+  logic        mark_clear_valid = 1'b0;
+  logic [7:0]  mark_clear_seq = '0;
   logic        digest_mismatch;
   logic        head_first_valid;
   logic [7:0]  head_first_seq;
