@@ -594,13 +594,15 @@ X22, X26, X27 and X30 exist once per link.
    * - X31
      - core
      - aon
-     - core domain in reset, which holds the links in training
+     - core domain in reset, which holds the links in training, set
+       asynchronously so that a reset shorter than a ``clk_aon`` cycle is seen
      - S
      - 1 bit
    * - X32
      - host
      - aon
-     - host domain in reset, which holds the links in training
+     - host domain in reset, which holds the links in training, set
+       asynchronously as X31
      - S
      - 1 bit
    * - X33

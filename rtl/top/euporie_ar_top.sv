@@ -67,15 +67,19 @@ module euporie_ar_top
   sync_2ff #(.WIDTH(4)) node_to_core (.clk(clk_core), .rst_n(rst_core_pll_n), .d(node_id), .q(node_core));
   sync_2ff #(.WIDTH(4)) node_to_aon  (.clk(clk_aon), .rst_n(rst_aon_n), .d(node_id), .q(node_aon));
 
-  // link hold while the core or host domain is in reset
-  logic core_in_reset_aon, host_in_reset_aon;
+  // Link hold while the core or host domain is in reset. Both resets set the
+  // clk_aon side asynchronously, because a short host reset or lock drop leaves
+  // its domain in reset for less than one clk_aon cycle.
+  logic core_out_aon_n, host_out_aon_n, core_in_reset_aon, host_in_reset_aon;
 
-  sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) core_reset_to_aon (
-    .clk(clk_aon), .rst_n(rst_aon_n), .d(!rst_core_n), .q(core_in_reset_aon)
+  reset_sync core_reset_to_aon (
+    .clk(clk_aon), .rst_in_n(rst_aon_n && rst_core_n), .rst_out_n(core_out_aon_n)
   );
-  sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) host_reset_to_aon (
-    .clk(clk_aon), .rst_n(rst_aon_n), .d(!rst_host_n), .q(host_in_reset_aon)
+  reset_sync host_reset_to_aon (
+    .clk(clk_aon), .rst_in_n(rst_aon_n && rst_host_n), .rst_out_n(host_out_aon_n)
   );
+  assign core_in_reset_aon = !core_out_aon_n;
+  assign host_in_reset_aon = !host_out_aon_n;
 
   // link ports
   logic [LINKS-1:0]       link_miscabled_aon, link_enable_aon, link_retrain_aon;

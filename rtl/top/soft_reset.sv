@@ -4,7 +4,9 @@
 // caught in a flip-flop that only the PLL and board resets touch, and clk_aon holds
 // the core reset for HOLD_CYCLES before acknowledging. The hold reaches the core
 // reset synchronizer's asynchronous input, so the core enters reset at once and
-// leaves it synchronously.
+// leaves it synchronously. A lock loss clears the request while the hold
+// counts, and the hold then ends with it, since the lock loss resets the core
+// by itself.
 module soft_reset #(parameter int HOLD_CYCLES = 32) (
   input  logic clk_core,
   input  logic rst_core_pll_n,
@@ -41,6 +43,7 @@ module soft_reset #(parameter int HOLD_CYCLES = 32) (
       end
     end else if (!pending_aon) begin
       count    <= '0;
+      hold     <= 1'b0;
       done_aon <= 1'b0;
     end
 
