@@ -3,13 +3,16 @@ External timing budgets
 =======================
 
 The place-and-route timer judges each clock alone and ignores the pins, so the
-timing of every external interface is budgeted here by hand. A figure marked
-*assumed* is not backed by a measurement or by a document we have checked. The
-accelerator's figures are assumed because the accelerator is not ours. The
-engine's I/O cell figures are assumed as well, because the generic DDR tables of
-the *ECP5 and ECP5-5G Family Data Sheet* (External Switching Characteristics)
-could not be opened while this budget was written, and they must be replaced by
-the data sheet's grade-7 values.
+timing of every external interface, the host port and the four links, is
+budgeted here by hand. A figure marked *assumed* is not backed by a measurement
+or by a document we have checked. The accelerator's figures are assumed because
+the accelerator is not ours. The engine's I/O cell figures are assumed as well,
+because the generic DDR tables of the *ECP5 and ECP5-5G Family Data Sheet*
+(External Switching Characteristics) could not be opened while this budget was
+written, and they must be replaced by the data sheet's grade-7 values. Where the
+*ECP5 and ECP5-5G High-Speed I/O Interface* technical note gives an example
+figure for the same kind of interface at its 400 MHz maximum, the link budget
+uses it and marks it as such.
 
 
 Host port
@@ -134,12 +137,89 @@ engine must keep is that no packet begins later than cycle 8 after the first
 testbench (``make test-host``, seeds 1 to 60, synchronizer delay randomised per
 bit) the latest packet began in cycle 7.
 
-Checked and not checked
------------------------
+Links
+=====
 
-Every figure in the two budgets is arithmetic on assumed values, and no run has
-measured any of them. The testbench models the DDR cells with the latencies of
-the cell models, and its clocks have ideal phases, so it checks the word and bit
-order and the pause count in cycles but not the margins above. Still open are
-the ``CLKOP_FPHASE`` trim for the receive side and the data sheet figures for
-the I/O cells.
+Each link direction carries four LVDS25 data lanes at 500 Mb/s and a forwarded
+250 MHz clock, so one unit interval is 2.0 ns. The transmitter drives data and
+clock through ``ODDRX2F`` cells on the same edge clock and ``CLKDIVF`` output,
+clock edges in line with the data transitions. At the receiver the forwarded
+clock enters on a PCLKT pair and drives the edge clock of the receive bank
+through ``ECLKSYNCB``, and each data lane passes a ``DELAYF`` before its
+``IDDRX2F``. Training sweeps each lane's ``DELAYF``, finds its widest stable
+window and sets the delay in its middle (specification, Training and word
+lock). Every static offset between a lane and the clock, in the cells, the board
+and the cable, is therefore taken out at training, and the budget below holds
+only what training cannot see: what varies from bit to bit, what drifts after
+training, and the receiver's own window.
+
+The ``DELAYF`` range must reach the middle of a window wherever the static
+offset puts it, which needs at least one unit interval. With 128 taps of an
+assumed 25 ps the range is 3.2 ns. Whole bits of lane-to-lane skew are removed
+after the ``IDDRX2F`` by ``ALIGNWD`` and the four-word deskew FIFO of each lane,
+which takes lanes up to three words (24 ns, 48 bit times) apart. Matched cable
+pairs are assumed to stay within 1 ns of each other, far inside that.
+
+.. list-table:: Link receive budget, per unit interval
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Item
+     - ns
+     - Source
+   * - Unit interval at 500 Mb/s
+     - 2.000
+     - clock period
+   * - ``ODDRX2F`` data against forwarded clock at the transmit pins, lane
+       to lane and lane to clock, ±0.16
+     - 0.320
+     - technical note example (aligned transmit at 400 MHz), data sheet to be
+       checked
+   * - Transmit PLL and edge-clock jitter, seen as a change of the unit
+       interval between clock and data, ±0.05
+     - 0.100
+     - assumed
+   * - Duty-cycle error of the forwarded clock through the LVDS output and
+       input buffers, which moves the falling-edge sample against the rising
+       one under a single ``DELAYF`` setting, ±0.05
+     - 0.100
+     - assumed
+   * - Intersymbol interference and crosstalk in board and cable, ±0.125
+     - 0.250
+     - assumed (board and cable)
+   * - Drift of lane against clock after training, temperature and supply,
+       ±0.10
+     - 0.200
+     - assumed
+   * - ``IDDRX2F`` setup 0.32 and hold 0.32 at the pins, edge-clock tree
+       included
+     - 0.640
+     - technical note example (centred receive at 400 MHz), data sheet to be
+       checked
+   * - ``DELAYF`` step that quantizes the chosen sample point, and the
+       window edges found to one tap, ±0.025
+     - 0.050
+     - assumed (25 ps step)
+   * - Left for setup, and the same for hold
+     - 0.170 each
+     -
+
+The two sides of the eye lose the same items, so the sample point sits
+2.000 − 0.320 − 0.100 − 0.100 − 0.250 − 0.200 − 0.640 − 0.050 = 0.340 ns
+inside the eye, 0.170 ns on each side. The budget closes on assumed figures
+only. Its largest items, the ``IDDRX2F`` window and the transmit skew, are the
+technical note's examples for a 400 MHz interface and must be replaced by the
+data sheet's grade-7 values. The training sweep itself measures the open window
+of each lane at bring-up, and a window narrower than 0.64 + 0.45 ns (the
+receiver's own window plus the items that move after training) would leave
+no margin, so the window width found is the figure to read first on a board.
+
+Checked and not checked
+=======================
+
+Every figure in the three budgets is arithmetic on assumed values or on the
+technical note's examples, and no run has measured any of them. The testbenches
+model the DDR cells with the latencies of the cell models, and their clocks have
+ideal phases, so they check the word and bit order, the training and the pause
+count in cycles but not the margins above. Still open are the ``CLKOP_FPHASE``
+trim for the host receive side and the data sheet figures for the I/O cells.

@@ -181,8 +181,10 @@ Requirements:
     not the link MAC's transmitter, and the message model uses 2-bit sequence
     numbers. The link PHY's identity word carries no training id and relies on the
     flush time of its hold and lock states.
-15. The external timing budgets are all assumed figures, and the host PLL's phase
-    trim has not been set from a routed design (review rows 27 and 28). The
+15. The external timing budgets, of the host port and of the links, close only on
+    assumed figures and on the ECP5 high-speed I/O technical note's 400 MHz
+    examples (the link receive eye keeps 0.170 ns a side), and the host PLL's
+    phase trim has not been set from a routed design (review rows 27 and 28). The
     latency budget's 0.100 us for the host PHY, packet layer and crossing is
     below the 149 to 275 ns the host unit test measured for a 16-word answer.
 16. With recursive doubling, a double-bit error in the last step can leave nodes
