@@ -150,8 +150,8 @@ The two reference inputs must come from one oscillator within 50 ppm of
 25 MHz, so that two nodes differ by at most 100 ppm (assumed board figure).
 ``hp_rx_clk`` is free-running and unrelated to the reference. The host domain
 leaves reset only while the host PLL is locked to it, so the accelerator must
-not stop or gate it. ``node_id`` is sampled as the board reset ends, and later
-changes have no effect until the next board reset.
+not stop or gate it. ``node_id`` is read continuously and must not change
+while ``board_reset_n`` is high.
 
 Until configuration ends the device does not drive its outputs. The board
 must pull ``hp_rx_pause`` up and ``hp_tx_ctl`` down, so that the accelerator
@@ -552,7 +552,7 @@ Register fields
    * - [3:0]
      - node_id
      - straps
-     - ``node_id`` as sampled at the end of the board reset.
+     - ``node_id`` as the straps show it.
    * - [11:8]
      - link_up
      - 0
@@ -628,6 +628,8 @@ effect on all nodes as pulling its cable.
      - 100 to 1048575
      - Microseconds. A written value outside the range is stored as the
        nearer limit.
+
+The whole 64-bit value written is compared with each range.
 
 The progress watchdog watches each running part. A part makes progress when it
 sends or receives a frame or receives read data. The watchdog fires between
@@ -720,7 +722,8 @@ For example, an fp32 sum on all four rings with 1024-byte segments and
      - post_dropped
      - RC
      - 0
-     - Set when a post was discarded because ``free`` was zero.
+     - Set when a post was discarded because ``free`` was zero, or because
+       the record queue had no room for a rejected post's record.
 
 .. list-table:: ``EDGE_TABLE[e]``
    :header-rows: 1
@@ -741,7 +744,7 @@ For example, an fp32 sum on all four rings with 1024-byte segments and
    * - [15:8]
      - version
      - 0
-     - Version of the state, as merged between nodes.
+     - Low byte of the version.
    * - [19:16]
      - low_node
      - constant
@@ -750,6 +753,10 @@ For example, an fp32 sum on all four rings with 1024-byte segments and
      - dim
      - constant
      - Dimension d of the edge.
+   * - [47:32]
+     - version
+     - 0
+     - Version of the state, as merged between nodes, all 16 bits.
 
 Edge e joins node low_node and node low_node + 2^d, where d = floor(e/8) and
 the low three bits of e are low_node with bit d removed (the remaining bits
@@ -782,7 +789,9 @@ A write to ``DESC_POST`` takes a copy of ``DESC_SRC``, ``DESC_DST`` and
 Each accepted post holds one slot of ``DESC_STATUS.free`` until its record has
 been delivered, either when the record's last word has left the host port or
 when ``COMPLETION`` has popped it. A post that finds ``free`` at zero is
-discarded without a record and sets ``post_dropped``. Between two posts
+discarded without a record and sets ``post_dropped``. A rejected post holds no
+slot. Its record needs room in the record queue, and a rejected post that finds
+none is discarded without a record and sets ``post_dropped``. Between two posts
 ``free`` can only grow, so the accelerator may post as many descriptors as its
 last read of ``free`` showed.
 
@@ -855,9 +864,12 @@ status 2 at every node instead of waiting for the watchdog. Only the addresses
 may differ between nodes.
 
 All nodes must post their collectives in the same order, with each
-``coll_seq`` 1 to 127 ahead (modulo 256) of the one before, and the values in
-use at all nodes must stay within 128 of each other. The engine does not check
-this, but the abort marks below rely on it.
+``coll_seq`` 1 to 127 ahead (modulo 256) of the one before. A node may lag the
+others, but a ``coll_seq`` posted at one node is at most 127 ahead of the last
+``coll_seq`` posted at every other node. The engine does not check this, but
+the abort marks below rely on it. For example, with *L* the last start at a
+node and the others already at *L* + 100 and *L* + 200, the node takes
+*L* + 200 for an old number and ends it with status 2.
 
 Start
 -----
@@ -1166,11 +1178,11 @@ registers.
      - ``board_reset_n`` low (any width), power-up
      - All domains are in reset. ``hp_rx_pause`` high, ``hp_tx_ctl`` low, all
        inputs ignored, links silent.
-     - Every register at its reset value, straps sampled, links training.
+     - Every register at its reset value, links training.
        ``hp_rx_pause`` falls within 1 ms of ``board_reset_n`` rising, with
        both clocks present.
    * - host
-     - ``hp_reset_n`` low, host PLL out of lock, always-on reset
+     - ``hp_reset_n`` low (any width), host PLL out of lock, always-on reset
      - ``hp_rx_pause`` high, ``hp_tx_ctl`` low on every ``hp_tx_clk`` edge,
        incoming packets ignored. A packet being sent is cut short. The node's
        four links are held in training for longer than the loss-detection
@@ -1180,8 +1192,8 @@ registers.
        edge table and abort marks keep their values. ``hp_rx_pause`` falls
        within 256 ``clk_host`` cycles of the release.
    * - core
-     - ``CONTROL.core_reset``, which holds it for 64 ``clk_aon`` cycles
-       (2.56 us), left PLL out of lock, always-on reset
+     - ``CONTROL.core_reset``, which holds it for 32 ``clk_aon`` cycles
+       (1.28 us), left PLL out of lock (any length), always-on reset
      - ``hp_rx_pause`` high. A packet that still arrives is answered or
        dropped by the host domain (see `Requests that meet`_). The four links
        are held in training as for a host reset.
@@ -1373,7 +1385,8 @@ whatever came before. Each case below is counted once in ``HOST_ERRORS``.
    * - Type 0, 3, 4, 6, 7 or 8 to 15
      - Discarded with all words up to the next header.
    * - Data word with no open packet, or beyond the words count
-     - Discarded.
+     - Discarded. A run of data words with no open packet counts once, up to
+       the next header.
    * - Register write with words other than 1, or cut short by a header
      - Discarded.
    * - Register write to an address with no register

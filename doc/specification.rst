@@ -308,9 +308,10 @@ arrivals read out of the routed design. The *Pin and bank plan* records the
 phase setting and shows from the Trellis database that each transmit PLL
 reaches its side's ``ECLKSYNC`` and that the ``CLKDIVF`` pairing exists.
 
-The UL PLL takes its feedback from ``CLKOP`` through the primary clock tree
-(``FEEDBK_PATH`` set to ``"CLKOP"``), so ``clk_host`` reaches the host I/O
-cells in step with ``hp_rx_clk`` at the pin. ``CLKOP`` has phase 0 and
+The UL PLL takes its feedback from the ``CLKOP`` net (``FEEDBK_PATH`` set to
+``"CLKOP"``). How that feedback compares with ``clk_host`` at the host I/O
+cells, and the ``CLKOP_FPHASE`` trim that makes up the difference, are given
+in the *Timing budget*. ``CLKOP`` has phase 0 and
 ``CLKOS`` follows it by 90 degrees. ``CLKOS`` clocks only the ``ODDRX1F`` that
 forwards ``hp_tx_clk``, which therefore sits in the middle of the data eye.
 The margins of both directions, with the accelerator's figures marked as
@@ -394,7 +395,7 @@ Clock crossings
 
 Here *T* is ``clk_tx_l`` for links 0 and 1 and ``clk_tx_r`` for links 2 and 3,
 *E* is the 250 MHz edge clock of *T*, and *R* is ``clk_rx[d]``. Rows X10 to
-X22, X26, X27 and X30 exist once per link.
+X22, X26, X27, X30 and X37 exist once per link.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +556,9 @@ X22, X26, X27 and X30 exist once per link.
      - 1 bit each
    * - X25
      - pins
-     - core, aon
-     - ``node_id`` straps, static after reset
+     - core, aon, T
+     - ``node_id`` straps, which must not change while ``board_reset_n`` is
+       high
      - S
      - 4 bits
    * - X26
@@ -612,14 +614,39 @@ X22, X26, X27 and X30 exist once per link.
        the core reset for 32 cycles
      - H
      - 1 bit each way
+   * - X34
+     - core
+     - host
+     - ``rd_active``, which gives the recursive-doubling results the next
+       packet boundary
+     - S
+     - 1 bit
+   * - X35
+     - aon
+     - core
+     - microsecond toggle of the timebase
+     - S
+     - 1 bit
+   * - X36
+     - host
+     - core
+     - ``HOST_ERRORS`` count
+     - G
+     - 16 bits
+   * - X37
+     - aon
+     - R
+     - ``send_open``, which lets the receiver take frames once the link is up
+     - S
+     - 1 bit
 
 The received frame buffer (X11) is written a word at a time, but its write
 pointer jumps by a frame when a frame passes its CRC check. We therefore cross
 the count of committed frames, which steps by one, and the reader takes the
-frame's length from the stored header. The control-word count (X17) may step
-on each ``clk_rx`` cycle while ``clk_aon`` samples it five times slower. That
-is safe for a Gray count as long as the skew bound above holds, and
-``clk_aon`` only asks whether the count has changed.
+frame's length from the stored header. The control-word count (X17) steps at
+most once every eight ``clk_rx`` cycles, and ``clk_aon`` runs five times
+slower than ``clk_rx``. That is safe for a Gray count as long as the skew bound
+above holds, and ``clk_aon`` only asks whether the count has changed.
 
 Resets
 ------
@@ -760,7 +787,8 @@ bits [4\ *l*\ +3 : 4\ *l*] of each word, and bit 4\ *l* goes first on the wire
 through an ``ODDRX2F`` like the data. The receiver clocks ``IDDRX2F`` from the
 forwarded clock, sets a ``DELAYF`` on each data lane during training so that
 it samples mid-bit, aligns each lane's nibble with ``ALIGNWD`` and removes
-lane-to-lane skew in a four-word FIFO per lane.
+lane-to-lane skew in a four-word FIFO per lane, so the lanes of a link may
+arrive up to three words apart, whole bits included.
 
 Training and word lock
 ----------------------
@@ -789,20 +817,26 @@ ACK word, so the far end's framing check rejects training as it should.
        window, its nibble aligned, the lanes deskewed on the marker, and 64
        correct words arrive in a row
    * - Identify
-     - identity words {0xB, node ID, 0b00, link number, ready, 0b000}, ready
-       set once this end has seen the peer's identity words
-     - it has received 8 identity words with ready set and the expected
-       identity (node ID xor 2\ :sup:`d`, link *d*) and has sent 16 with ready
-       set, or it receives IDLE after at least one ready identity word
+     - training words with the identity word {0xB, node ID, 0b00, link number,
+       ready, 0b000} in place of the training word two words after each marker
+       (slot 1 of the eight-word cycle), ready set once this end has seen the
+       peer's identity words
+     - it has received 8 equal identity words with ready set and the expected
+       identity (node ID xor 2\ :sup:`d`, link *d*) and has sent ready for 32
+       ``clk_aon`` cycles, or it receives IDLE after a ready identity word. Any
+       other word sends it back to Lock
    * - Up
      - IDLE, frames, ACK groups
      - loss is detected, the retry limit is reached, or a core or host reset
        starts
 
 A wrong peer identity keeps the link in Identify, so a miscabled link is
-reported and never used. Training clears sequence numbers, cumulative
-counters, the replay buffer and the receive buffers at both ends, and credits
-restart full. Frames left in the replay buffer are not resent, because the
+reported and never used. An end entering Up sends IDLE before its first frame
+or ACK group. Training clears sequence numbers, cumulative counters, the
+replay buffer and the receive buffers at both ends. It sets the returned-credit
+counts to zero at both ends, so the sender may again have the slot count of
+frames unreturned on each VC, and the first ACK group after training carries
+credits 0. Frames left in the replay buffer are not resent, because the
 link-down rules below abort all collectives that used the link. Control
 frames lost this way carry nothing that is not repeated, because the table
 exchange after training and the flood over the other links bring the same
@@ -863,11 +897,38 @@ order, so byte 0 of a beat is the low byte of its first word.
      - zero
    * - 15:0
      - aux
-     - digest on kind 1, otherwise zero and reserved for a segment CRC
+     - digest on kind 1, as below on kind 2, otherwise zero and reserved for a
+       segment CRC
+
+The control frames and the status token are sent as follows. Fields not named
+are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Frame
+     - Fields
+   * - Edge update
+     - vc 2, kind 2, step 0, len 0, frame the edge number, phase 1 for up and 0
+       for down, aux the version
+   * - Table part *q*
+     - vc 2, kind 2, step 1, len 32, frame *q*. Payload beat *k* carries edge
+       8\ *q* + 2\ *k* in bits [16:0] and edge 8\ *q* + 2\ *k* + 1 in bits
+       [48:32], each as {up [16], version [15:0]}, and an unknown entry as
+       version 0
+   * - Abort event
+     - vc 2, kind 2, step 2, len 0, coll_seq, frame status × 8 +
+       sub-collective, aux the raising node
+   * - Status token
+     - vc 0, kind 2, len 0, its ring, phase 1, step 15, frame 0 on the
+       collecting pass and 1 on the distributing pass, poison and aux bit 0
+       set for an error
 
 The CRC-32 is the IEEE 802.3 polynomial, reflected, with initial value
 0xFFFFFFFF and a final inversion, over the header (with its sequence number)
-and the payload in wire order. The transmitter computes it as the frame enters
+and the payload in wire order, each 16-bit word taken from bit 0 upward. The
+transmitter computes it as the frame enters
 the replay buffer and stores it there, so a replay buffer error is caught by
 the far end.
 
@@ -945,7 +1006,10 @@ never deltas. crc8 covers the 40 bits before it, MSB first, with polynomial
 0x07 and initial value 0. A group that fails its CRC is dropped. The receiver
 of a group applies a count only when it moves forward, that is when the
 difference modulo 256 is between 1 and 64 for ack_seq, or between 1 and the
-slot count for a credit. A lost group therefore loses nothing.
+slot count for a credit. A lost group therefore loses nothing. Between two
+trainings ack_seq and the credit counts never move back. The last groups
+before a link goes down at a reset may carry restarted counts, and the far
+end ignores them by the same forward-only rule.
 
 The transmitter inserts an ACK group at the next frame boundary whenever its
 acknowledgement, NAK flag or any credit count differs from the last group
@@ -974,9 +1038,11 @@ is go-back-N.
 * A NAK or the replay timer makes the transmitter resend all unacknowledged
   frames in seq order before any new frame.
 * The replay timer runs while frames are unacknowledged and restarts whenever
-  ack_seq moves forward. It is 512 cycles of ``clk_tx`` (4.096 us).
+  ack_seq moves forward and when a replay starts. It is 512 cycles of
+  ``clk_tx`` (4.096 us).
 * A replay after which ack_seq has not moved by the next replay counts as
-  failed. The fourth failed replay in a row takes the link down.
+  failed. The trigger that follows the fourth failed replay in a row takes the
+  link down.
 
 The timer must exceed the worst acknowledgement round trip. Counted from the
 first word of a 256-byte frame, that is the frame (1.080 us), the cable
@@ -1132,10 +1198,11 @@ The models settled these rules, which the sections above follow.
   outstanding is ignored. With a limit of R, R replays in a row without
   progress are allowed and the next trigger takes the link down.
 * Training clears the sender's sequence numbers, replay pointers, retry count
-  and replay buffer, and sets its credit limits to the slot counts. It clears
-  the receiver's expected seq, NAK and ACK state and buffers, and sets its
-  returned-credit counts to the slot counts. Without the receiver's reset,
-  credit ownership breaks.
+  and replay buffer. It clears the receiver's expected seq, NAK and ACK state
+  and buffers. The returned-credit counts restart at zero at both ends, so the
+  sender may again have the slot count of frames unreturned on each VC, and
+  the first ACK group after training carries credits 0. Without the receiver's
+  reset, credit ownership breaks.
 * No frame from before a training may be taken after it. In the model each
   end's training words carry a training id, the second training word echoes
   the peer's id, and an end pairs only on an echo of its current id. The
@@ -1759,9 +1826,10 @@ it with refused (3) and floods an abort.
 The algorithm is resolved from the length, the forced-algorithm field and
 ``RD_THRESHOLD``, never from the table. The first frame a node sends on each
 link for a sub-collective carries a digest in aux. The digest is the CRC-16
-with polynomial 0x1021 and initial value 0xFFFF over length, format,
-operation, resolved algorithm, ring mask, segment size and collective
-sequence number, in that order. A node whose descriptor gives a different
+with polynomial 0x1021, initial value 0xFFFF and no reflection or final
+inversion, over the 52-bit string length[31:0], fmt[1:0], op[1:0], alg[1:0]
+(1 rings, 2 recursive doubling), ring_mask[3:0], seg_size[1:0] and
+coll_seq[7:0], most significant bit first. A node whose descriptor gives a different
 digest sees the mismatch when the first frames meet at a sub-collective that
 both ends run. A different algorithm, ring mask or threshold is not caught
 that way, because the first frames then go to sub-collectives that the
@@ -1802,7 +1870,7 @@ it. A node that aborts a sub-collective floods such an event.
    * - progress watchdog
      - that one
      - watchdog (5)
-   * - invalid descriptor at this node
+   * - invalid descriptor at this node, reasons 1 to 9
      - all five of that sequence number
      - descriptor invalid (6) here, digest mismatch (2) elsewhere
 
@@ -1816,8 +1884,17 @@ start had *p*, the bits of every number from *p* + 128 up to *c* + 128
 (modulo 256) are cleared. These are the numbers that have just left the window
 behind and will next come up ahead. Before the first start after a core reset,
 *p* counts as *c* − 1. The rule relies on every node posting in the same
-order, each sequence number 1 to 127 ahead of the one before, and on the
-numbers in use at all nodes staying within 128 of each other.
+order, each sequence number 1 to 127 ahead of the one before, and on a
+number posted at one node being at most 127 ahead of the last number posted
+at every other node. A node that lags further takes the newer number for an
+old one and aborts it with digest mismatch (2). A post rejected for reason 10
+floods nothing, so the collective of that number goes on at the other nodes.
+
+The ring slices and the recursive-doubling engine remember the last abort
+they were told of and the number of their last job, to drop late frames.
+Control sends each number whose mark it clears to all five, and each forgets
+a remembered number when its mark is cleared, so a number that comes round
+again starts clean there too.
 
 In control the bits sit in one block RAM of 256 words of 20 bits. Beside the
 five abort bits each word holds three more bits per part. Two are set when a

@@ -31,10 +31,12 @@ dedicated input (ball A2), and the PLL output ``clk_host`` clocks an ``IDDRX1F``
 on each of the 33 receive pins. The rising edge captures bits [31:0] and the
 valid bit, the falling edge bits [63:32] and the start bit.
 
-The PLL runs with internal feedback from CLKOP, so CLKOP leaves the PLL in phase
-with the pin clock at the PLL input. The primary clock network then delays
-``clk_host`` on its way to the I/O cells, while the data reach them through the
-input buffers only. We want ``clk_host`` at the capture register to trail the
+The PLL takes its feedback from the ``CLKOP`` net, so ``CLKOP`` is in phase with
+the pin clock where the feedback enters the PLL. The route to the feedback pin
+does not follow the primary clock network to the I/O cells, and that network
+delays ``clk_host`` on its way to the capture registers by a different amount,
+while the data reach them through the input buffers only. The phase at the
+capture registers is therefore not compensated by the feedback. We want ``clk_host`` at the capture register to trail the
 data transitions by the same 2.5 ns as ``hp_rx_clk`` at the pins, and the
 difference between the two insertion delays is trimmed with ``CLKOP_FPHASE`` in
 steps of one eighth of a VCO period (208 ps at 600 MHz). The trim is not made
