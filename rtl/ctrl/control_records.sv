@@ -7,7 +7,9 @@
 // record leaves as an event packet. With it clear, a record that follows
 // result writes or names aborted parts is handed to the host DMA with evt_send
 // low and kept in a small held store until evt_passed names it, and only then
-// can COMPLETION return it. Other records pass the held store at once.
+// can COMPLETION return it. Other records pass the held store at once. A
+// part-abort or late-abort record that passes while an earlier one of its kind
+// and collective waits there for COMPLETION is merged into that one.
 module control_records
   import ar_pkg::*;
   import control_pkg::*;
@@ -175,10 +177,6 @@ module control_records
   logic                             note_any;
   logic [NOTE_W-1:0]                note_first;
   logic                             note_take;
-  logic                             late_any;
-  logic [NOTE_W-1:0]                late_first;
-  logic                             late_take;
-  logic [NOTES-1:0]                 note_late;
 
   always_comb begin
     note_match      = 1'b0;
@@ -198,45 +196,28 @@ module control_records
     end
   end
 
-  // The first place to offer and the first late-abort place are registered,
-  // formed from the places as they will be in the next cycle
+  // The first place to offer is registered, formed from the places as they
+  // will be in the next cycle
   logic [NOTES-1:0] note_used_next;
-  logic [NOTES-1:0] note_late_next;
 
   always_comb begin
     note_used_next = note_used;
-    note_late_next = note_late;
     if (note_take) note_used_next[note_first] = 1'b0;
-    if (late_take) note_used_next[late_first] = 1'b0;
-    if (in_act && !in_match && in_free) begin
-      note_used_next[in_free_place] = 1'b1;
-      note_late_next[in_free_place] = in_word[3:0] == KIND_LATE;
-    end
+    if (in_act && !in_match && in_free) note_used_next[in_free_place] = 1'b1;
     if (host_reset) note_used_next = '0;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      note_late  <= '0;
       note_any   <= 1'b0;
       note_first <= '0;
-      late_any   <= 1'b0;
-      late_first <= '0;
     end else begin
-      note_late <= note_late_next;
-      note_any  <= 1'b0;
-      late_any  <= 1'b0;
-      for (int i = NOTES - 1; i >= 0; i--) begin
-        // in polled mode a late-abort record stays in its place until popped
-        if (note_used_next[i] && (completion_push || !note_late_next[i])) begin
+      note_any <= 1'b0;
+      for (int i = NOTES - 1; i >= 0; i--)
+        if (note_used_next[i]) begin
           note_any   <= 1'b1;
           note_first <= NOTE_W'(i);
         end
-        if (note_used_next[i] && !completion_push && note_late_next[i]) begin
-          late_any   <= 1'b1;
-          late_first <= NOTE_W'(i);
-        end
-      end
     end
 
   // the word a record leaves in its place, merged or new
@@ -246,10 +227,10 @@ module control_records
   assign in_target = in_match ? in_place : in_free_place;
   assign in_result = in_match ? merged(note_words[in_place], in_word) : in_word;
 
-  // No record joins a place in the cycle that COMPLETION pops one. With every
-  // place in use a record that matches none goes to the queue unmerged.
+  // With every place in use a record that matches none goes to the queue, and
+  // merges only once it reaches the held store
   assign note_ready = !in_valid;
-  assign in_act     = in_checked && !late_take;
+  assign in_act     = in_checked;
   assign note_spill = in_act && !in_match && !in_free && !completion_valid && room;
 
   // a push reaches the queue a cycle later, and the room counts it meanwhile
@@ -320,13 +301,20 @@ module control_records
     end
 
   // Held store for polled mode. Each place keeps the kind and sequence number
-  // that evt_passed will name, and the record itself in LUT RAM. Places whose
-  // record has passed wait in order in a small queue of place numbers.
+  // that evt_passed will name, and the record itself in LUT RAM, word 0 apart
+  // from the rest because a merge rewrites only word 0. Places whose record
+  // has passed wait in order in a small queue of place numbers.
+  typedef struct packed {
+    logic              holds_slot;
+    logic [TIME_W-1:0] elapsed;
+  } held_t;
+
   logic [HELD-1:0]        held_used;
   logic [HELD-1:0]        held_passed;
   logic [HELD-1:0][3:0]   held_kind;
   logic [HELD-1:0][7:0]   held_seq;
-  entry_t                 held_store [HELD];
+  held_t                  held_store [HELD];
+  logic [RECORD_W-1:0]    held_word [HELD];
   logic [HELD_W-1:0]      held_free;
   logic                   held_room;
 
@@ -345,7 +333,9 @@ module control_records
     end
 
   // A pass is matched in the cycle after it arrives, and the matched place
-  // moves to the ready queue a cycle later
+  // moves to the ready queue a cycle later. A part-abort or late-abort record
+  // that finds one of its kind and collective already passed is merged into
+  // that one instead, unless COMPLETION pops it in that cycle.
   logic              passed;
   logic [3:0]        passed_kind;
   logic [7:0]        passed_seq;
@@ -353,16 +343,32 @@ module control_records
   logic [HELD_W-1:0] passed_place;
   logic              passed_go;
   logic [HELD_W-1:0] passed_go_place;
+  logic              shown_hit;
+  logic [HELD_W-1:0] shown_place;
+  logic              merge_found;
+  logic [HELD_W-1:0] merge_place;
+  logic              merging;
+  logic              note_unpassed;
 
   always_comb begin
-    passed_hit   = 1'b0;
-    passed_place = '0;
-    for (int i = HELD - 1; i >= 0; i--)
-      if (held_used[i] && !held_passed[i] && held_kind[i] == passed_kind
-          && held_seq[i] == passed_seq) begin
-        passed_hit   = 1'b1;
-        passed_place = HELD_W'(i);
+    passed_hit    = 1'b0;
+    passed_place  = '0;
+    shown_hit     = 1'b0;
+    shown_place   = '0;
+    note_unpassed = 1'b0;
+    for (int i = HELD - 1; i >= 0; i--) begin
+      if (held_used[i] && held_kind[i] == passed_kind && held_seq[i] == passed_seq) begin
+        if (!held_passed[i]) begin
+          passed_hit   = 1'b1;
+          passed_place = HELD_W'(i);
+        end else if (passed_kind inside {KIND_ABORT, KIND_LATE}) begin
+          shown_hit   = 1'b1;
+          shown_place = HELD_W'(i);
+        end
       end
+      if (held_used[i] && !held_passed[i] && held_kind[i] inside {KIND_ABORT, KIND_LATE})
+        note_unpassed = 1'b1;
+    end
   end
 
   // Part-abort and late-abort records always name an aborted part, so only a
@@ -370,28 +376,28 @@ module control_records
   // while the dispatch offers one that could merge into it.
   logic   head_direct;
   logic   note_offer;
+  logic   candidate_note;
   entry_t candidate;
 
-  assign note_offer  = note_any && !in_valid;
-  assign head_direct = !note_any && staged_direct;
-  assign candidate   = note_any ? '{holds_slot: 1'b0, ordered: 1'b0, word: note_words[note_first],
-                                    elapsed: note_times[note_first]}
-                                : staged;
+  assign note_offer     = note_any && !in_valid;
+  assign candidate_note = note_any || staged.word[3:0] inside {KIND_ABORT, KIND_LATE};
+  assign head_direct    = !note_any && staged_direct;
+  assign candidate      = note_any ? '{holds_slot: 1'b0, ordered: 1'b0, word: note_words[note_first],
+                                       elapsed: note_times[note_first]}
+                                   : staged;
 
   logic              hold_take;
   logic              ready_pop;
   logic [HELD_W-1:0] ready_place;
   logic              ready_empty;
-  // the ordered flag of a passed record is no longer needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  entry_t            ready_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
+  held_t               ready_entry;
+  logic [RECORD_W-1:0] ready_word;
 
   fifo_small #(.WIDTH(HELD_W), .DEPTH(HELD)) u_ready (
     .clk      (clk),
     .rst_n    (rst_n),
     .clear    (host_reset),
-    .push     (passed_go || hold_take && head_direct),
+    .push     (passed_go && !merging || hold_take && head_direct),
     .push_data(passed_go ? passed_go_place : held_free),
     .pop      (ready_pop),
     .head     (ready_place),
@@ -401,6 +407,7 @@ module control_records
   );
 
   assign ready_entry = held_store[ready_place];
+  assign ready_word  = held_word[ready_place];
 
   // Link records waiting
   logic [LINKS-1:0]       link_pending;
@@ -445,28 +452,43 @@ module control_records
 
   assign send_take = push_mode && send_free
                      && (pick_link || pick_ready || pick_note || pick_queue);
-  // a direct record goes to the ready queue at once, so it waits for a cycle
-  // in which no record passes
+  // Nothing is taken in a cycle in which a record passes, because a direct
+  // record shares the ready queue with it and a merge shares the store's write.
+  // A part-abort or late-abort record waits while another is in the host DMA,
+  // so that a pass names exactly one place and update_word is that record.
   assign hold_take = !push_mode && (note_any ? note_offer : staged_checked) && held_room
-                     && (head_direct ? !passed_go : send_free);
+                     && !passed_go && (head_direct || send_free)
+                     && !(candidate_note && note_unpassed);
 
   assign note_take   = send_take && pick_note || hold_take && note_any;
   assign staged_take = send_take && pick_queue || hold_take && !note_any;
-  assign poll_take = !push_mode && pop_seen && (pick_link || pick_ready || late_any);
-  assign late_take = poll_take && !pick_link && !pick_ready;
+  assign poll_take   = !push_mode && pop_seen && (pick_link || pick_ready);
 
   assign ready_pop = (send_take || poll_take) && pick_ready;
 
   assign delivered = (evt_valid && evt_ready && evt_send && evt_holds)
                      || (poll_take && pick_ready && ready_entry.holds_slot);
 
-  always_ff @(posedge clk)
-    if (hold_take) held_store[held_free] <= candidate;
+  // merge of a passed record into the one of its kind and collective shown
+  logic [RECORD_W-1:0] update_word;
+
+  assign merging = passed_go && merge_found && held_used[merge_place]
+                   && !(ready_pop && ready_place == merge_place);
+
+  always_ff @(posedge clk) begin
+    if (hold_take) held_store[held_free] <= '{holds_slot: candidate.holds_slot,
+                                              elapsed: candidate.elapsed};
+    if (hold_take)
+      held_word[held_free] <= candidate.word;
+    else if (merging)
+      held_word[merge_place] <= merged(held_word[merge_place], update_word);
+  end
 
   always_comb begin
     held_used_next = held_used;
     if (hold_take) held_used_next[held_free] = 1'b1;
     if (ready_pop) held_used_next[ready_place] = 1'b0;
+    if (merging) held_used_next[passed_go_place] = 1'b0;
     if (host_reset) held_used_next = '0;
   end
 
@@ -495,9 +517,12 @@ module control_records
       in_free_place   <= '0;
       held_kind       <= '0;
       held_seq        <= '0;
+      update_word     <= '0;
       passed          <= 1'b0;
       passed_go       <= 1'b0;
       passed_go_place <= '0;
+      merge_found     <= 1'b0;
+      merge_place     <= '0;
       passed_kind     <= '0;
       passed_seq      <= '0;
       evt_valid       <= 1'b0;
@@ -526,7 +551,7 @@ module control_records
         evt_holds   <= pick_link ? 1'b0 : pick_ready ? ready_entry.holds_slot
                                                      : candidate.holds_slot;
         evt_data    <= pick_link ? {64'd0, link_word}
-                     : pick_ready ? {64'(ready_entry.elapsed), 64'(ready_entry.word)}
+                     : pick_ready ? {64'(ready_entry.elapsed), 64'(ready_word)}
                      : {64'(candidate.elapsed), 64'(candidate.word)};
       end
 
@@ -543,17 +568,17 @@ module control_records
         held_passed[held_free] <= head_direct;
         held_kind[held_free]   <= candidate.word[3:0];
         held_seq[held_free]    <= candidate.word[31:24];
+        if (candidate_note) update_word <= candidate.word;
       end
 
       // part-abort and late-abort records join or open a place
       if (note_take) note_used[note_first] <= 1'b0;
-      if (late_take) note_used[late_first] <= 1'b0;
       if (note_valid && note_ready) begin
         in_valid   <= 1'b1;
         in_word    <= note_word;
         in_elapsed <= note_elapsed;
       end
-      in_checked    <= in_valid && !in_checked && !late_take;
+      in_checked    <= in_valid && !in_checked;
       in_match      <= note_match;
       in_place      <= note_place;
       in_free       <= note_free;
@@ -575,14 +600,16 @@ module control_records
       passed_seq  <= evt_passed_seq;
       passed_go       <= passed && passed_hit;
       passed_go_place <= passed_place;
+      merge_found     <= passed && passed_hit && shown_hit;
+      merge_place     <= shown_place;
       if (passed && passed_hit) held_passed[passed_place] <= 1'b1;
       if (ready_pop) held_used[ready_place] <= 1'b0;
+      if (merging) held_used[passed_go_place] <= 1'b0;
 
       // the word is registered at the pop and read a cycle later
       if (pop_seen)
         pop_word <= push_mode ? '0 : pick_link ? link_word
-                  : pick_ready ? 64'(ready_entry.word)
-                  : late_any ? 64'(note_words[late_first]) : '0;
+                  : pick_ready ? 64'(ready_word) : '0;
       if (poll_take)
         completion_time <= pick_ready ? 64'(ready_entry.elapsed) : '0;
 
