@@ -176,10 +176,17 @@ module control_post
             end
           end
 
+        // The room seen at P_DIGEST can be taken by other records meanwhile. The
+        // post is then dropped, since in polled mode only a COMPLETION read
+        // makes room and that read waits behind this post's answer.
         P_RECORD:
           if (invalid_ready) begin
             done  <= 1'b1;
             state <= P_IDLE;
+          end else if (!invalid_room) begin
+            dropped <= 1'b1;
+            done    <= 1'b1;
+            state   <= P_IDLE;
           end
 
         default: state <= P_IDLE;
