@@ -3,7 +3,8 @@
 // Client reads are cut into requests of at most 64 words inside one 4 KB page.
 // Recursive-doubling answers come back through their own inbound queue, ring
 // answers through the other in request order, and a queue of (client, words) for
-// each routes the inbound words. Writes are cut the same way into packets of the ring queue
+// each routes the inbound words. A client that voids its reads gets none of their
+// words again, wherever they are. Writes are cut the same way into packets of the ring queue
 // (clients 0 to 3) or the recursive-doubling queue (client 4). An ordered record
 // is queued behind the writes already taken and any other record goes to the
 // event queue. A record that names aborted parts first sets discard entries in the
@@ -22,6 +23,7 @@ module host_dma (
   input  logic [4:0]            rd_data_ready,
   output logic [63:0]           rd_data,
   output logic                  rd_data_poison,
+  input  logic [4:0]            rd_void,
 
   // write clients
   input  logic [4:0]            wr_req_valid,
@@ -134,6 +136,8 @@ module host_dma (
   logic [1:0]  track_room;
   logic [1:0][10:0] room;
   logic [1:0]  out_push;
+  logic [1:0]  advance;
+  logic        split_dead;
   logic [4:0]  fits;
   logic [1:0]  took;
 
@@ -186,7 +190,7 @@ module host_dma (
     end else begin
       took <= {rd_req_ready[4], |rd_req_ready[3:0]};
       for (int q = 0; q < 2; q++)
-        room[q] <= 11'(room[q] - (took[q] ? 11'(split_left) : 11'd0) + 11'(out_push[q]));
+        room[q] <= 11'(room[q] - (took[q] ? 11'(split_left) : 11'd0) + 11'(advance[q]));
     end
 
   // while the host side is closed the pieces are only tracked, and filled with poison
@@ -205,6 +209,7 @@ module host_dma (
       split_left   <= '0;
       split_words  <= '0;
       split_known  <= 1'b0;
+      split_dead   <= 1'b0;
     end else begin
       // the size of the next piece is worked out a cycle after each step
       split_words <= piece(split_addr[11:3], split_left);
@@ -217,18 +222,55 @@ module host_dma (
             split_rd     <= take_client[2];
             split_addr   <= {rd_req_addr[take_client][39:3], 3'b000};
             split_left   <= rd_req_beats[take_client];
+            split_dead   <= rd_void[take_client];
             split_state  <= rd_req_beats[take_client] != 0 ? Q_SPLIT : Q_IDLE;
             if (!take_client[2]) ring_turn <= 2'(take_client[1:0] + 1'b1);
           end
-        Q_SPLIT:
+        Q_SPLIT: begin
+          if (rd_void[split_client]) split_dead <= 1'b1;
           if (split_step) begin
             split_addr <= 40'(split_addr + {split_words, 3'b000});
             split_left <= 8'(split_left - split_words);
             if (split_left == 8'(split_words)) split_state <= Q_IDLE;
           end
+        end
         default: split_state <= Q_IDLE;
       endcase
     end
+
+  // ---------------------------------------------------------------------------
+  // Voided reads
+  // A client's pieces leave its tracking queue in request order, so the pieces
+  // void at a pulse are the oldest ones of that client, and a count of them is
+  // enough. Their words are still taken from the inbound queue and dropped, which
+  // keeps the other clients' words in step with their pieces.
+
+  logic [1:0][2:0]  head_client;
+  logic [1:0]       track_pop_any;
+  logic [4:0][6:0]  tracked;
+  logic [4:0][6:0]  dead;
+  logic [4:0]       dead_any;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      tracked <= '0;
+      dead    <= '0;
+    end else
+      for (int c = 0; c < 5; c++) begin
+        logic       pushed;
+        logic       popped;
+        logic [6:0] next;
+        pushed = track_push[c == 4] && split_client == 3'(c);
+        popped = track_pop_any[c == 4] && head_client[c == 4] == 3'(c);
+        next   = 7'(tracked[c] + pushed - popped);
+        tracked[c] <= next;
+        if (rd_void[c]) dead[c] <= next;
+        else dead[c] <= 7'(dead[c] + (pushed && split_dead) - (popped && dead_any[c]));
+      end
+
+  for (genvar c = 0; c < 5; c++) begin : g_dead
+    assign dead_any[c] = dead[c] != 0;
+  end
 
   // ---------------------------------------------------------------------------
   // Read data delivery
@@ -239,7 +281,10 @@ module host_dma (
 
   logic [1:0]       out_empty;
   logic [1:0][67:0] out_head;
+  logic [1:0]       out_head_dead;
   logic [1:0]       out_pop;
+  logic [1:0]       out_live;
+  logic [1:0]       out_drop;
   logic             pick_rd;
 
   for (genvar q = 0; q < 2; q++) begin : g_read
@@ -259,6 +304,7 @@ module host_dma (
     logic [67:0]                out_push_entry;
     logic                       in_marker;
     logic                       in_last;
+    logic                       dead_head;
 
     fifo_small #(.WIDTH(10), .DEPTH(TRACKS)) u_track (
       .clk      (clk),
@@ -275,6 +321,8 @@ module host_dma (
 
     assign track_count    = 7'(count);
     assign track_room[q]  = int'(count) <= TRACKS - MAX_PIECES;
+    assign head_client[q] = track_client;
+    assign dead_head      = dead_any[track_client];
     assign head_void      = void_left != 0;
     assign in_marker      = in_entry[q][65];
     assign in_last        = in_entry[q][64];
@@ -283,21 +331,24 @@ module host_dma (
     // A poisoned word keeps whatever data it has here and is zeroed on the way out.
     assign out_push_entry = {track_client, head_void || filling, in_entry[q][63:0]};
 
+    // a word of a voided piece is dropped here and needs no room in the stage
     always_comb begin
-      out_push[q] = 1'b0;
-      in_pop[q]   = 1'b0;
-      if (!track_empty && !out_full) begin
+      advance[q] = 1'b0;
+      in_pop[q]  = 1'b0;
+      if (!track_empty && (dead_head || !out_full)) begin
         if (head_void || filling)
-          out_push[q] = 1'b1;
+          advance[q] = 1'b1;
         else if (in_valid[q] && !in_marker) begin
-          out_push[q] = 1'b1;
-          in_pop[q]   = 1'b1;
+          advance[q] = 1'b1;
+          in_pop[q]  = 1'b1;
         end
       end
       if (!track_empty && !head_void && !filling && in_valid[q] && in_marker) in_pop[q] = 1'b1;
     end
 
-    assign track_pop = out_push[q] && 7'(delivered + 1'b1) == track_words;
+    assign out_push[q]      = advance[q] && !dead_head;
+    assign track_pop        = advance[q] && 7'(delivered + 1'b1) == track_words;
+    assign track_pop_any[q] = track_pop;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
@@ -309,7 +360,7 @@ module host_dma (
           delivered <= '0;
           filling   <= 1'b0;
         end else begin
-          if (out_push[q]) delivered <= 7'(delivered + 1'b1);
+          if (advance[q]) delivered <= 7'(delivered + 1'b1);
           if (in_pop[q] && (in_marker || in_last)) filling <= 1'b1;
         end
 
@@ -320,12 +371,37 @@ module host_dma (
           void_left <= 7'(void_left - 1'b1);
       end
 
-    // Output stage, a head register and a spare behind it
+    // Output stage, a head register and a spare behind it. A word whose client
+    // voids its reads while it waits here is marked and popped unseen.
     logic [67:0] out_spare;
+    logic        out_spare_dead;
     logic [1:0]  out_count;
+    logic        push_dead;
+    logic        kill_head;
+    logic        kill_spare;
 
     assign out_empty[q] = out_count == 2'd0;
     assign out_full     = out_count == 2'd2;
+    assign push_dead    = rd_void[track_client];
+    assign kill_head    = !out_empty[q] && rd_void[out_head[q][67:65]];
+    assign kill_spare   = out_full && rd_void[out_spare[67:65]];
+    assign out_live[q]  = !out_empty[q] && !out_head_dead[q] && !kill_head;
+    assign out_drop[q]  = !out_empty[q] && out_head_dead[q];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        out_head_dead[q] <= 1'b0;
+        out_spare_dead   <= 1'b0;
+      end else begin
+        if (out_push[q]) out_spare_dead <= push_dead;
+        else if (kill_spare) out_spare_dead <= 1'b1;
+        if (out_pop[q] && out_full)
+          out_head_dead[q] <= out_spare_dead || kill_spare;
+        else if (out_push[q] && (out_empty[q] || out_pop[q]))
+          out_head_dead[q] <= push_dead;
+        else if (kill_head)
+          out_head_dead[q] <= 1'b1;
+      end
 
     always_ff @(posedge clk) begin
       if (out_push[q]) out_spare <= out_push_entry;
@@ -340,16 +416,17 @@ module host_dma (
       else        out_count <= 2'(out_count + out_push[q] - out_pop[q]);
   end
 
-  assign pick_rd        = !out_empty[1] && rd_data_ready[4];
-  assign out_pop[1]     = pick_rd;
-  assign out_pop[0]     = !pick_rd && !out_empty[0] && rd_data_ready[out_head[0][67:65]];
+  assign pick_rd        = out_live[1] && rd_data_ready[4];
+  assign out_pop[1]     = pick_rd || out_drop[1];
+  assign out_pop[0]     = out_drop[0]
+                          || (!pick_rd && out_live[0] && rd_data_ready[out_head[0][67:65]]);
   assign rd_data_poison = pick_rd ? out_head[1][64] : out_head[0][64];
   assign rd_data        = rd_data_poison ? 64'd0 : pick_rd ? out_head[1][63:0] : out_head[0][63:0];
 
   always_comb begin
     rd_data_valid = '0;
-    if (pick_rd)            rd_data_valid[4] = 1'b1;
-    else if (!out_empty[0]) rd_data_valid[out_head[0][67:65]] = 1'b1;
+    if (pick_rd)          rd_data_valid[4] = 1'b1;
+    else if (out_live[0]) rd_data_valid[out_head[0][67:65]] = 1'b1;
   end
 
   // ---------------------------------------------------------------------------

@@ -29,6 +29,7 @@ module host_port (
   input  logic [4:0]            rd_data_ready,
   output logic [63:0]           rd_data,
   output logic                  rd_data_poison,
+  input  logic [4:0]            rd_void,
 
   // write clients
   input  logic [4:0]            wr_req_valid,
@@ -171,6 +172,7 @@ module host_port (
     .rd_data_ready    (rd_data_ready),
     .rd_data          (rd_data),
     .rd_data_poison   (rd_data_poison),
+    .rd_void          (rd_void),
     .wr_req_valid     (wr_req_valid),
     .wr_req_ready     (wr_req_ready),
     .wr_req_addr      (wr_req_addr),

@@ -85,6 +85,7 @@ module rd_engine (
   output logic                     rd_data_ready,
   input  logic [63:0]              rd_data,
   input  logic                     rd_data_poison,
+  output logic                     rd_void,
 
   // DMA write of the results
   output logic                     wr_req_valid,
@@ -340,14 +341,21 @@ module rd_engine (
         requested_beats <= requested_beats + 11'(rd_req_beats);
       end else if (rd_req_valid && stopping) rd_req_valid <= 1'b0;
 
-      outstanding <= outstanding + (rd_req_valid && rd_req_ready ? 11'(rd_req_beats) : 11'd0)
-                                 - 11'(arrival_push);
+      if (rd_void) outstanding <= '0;
+      else outstanding <= outstanding + (rd_req_valid && rd_req_ready ? 11'(rd_req_beats) : 11'd0)
+                                      - 11'(arrival_push);
     end
 
+  // A stop gives up the reads it still owes once its request is withdrawn, so a
+  // read the accelerator never answers cannot hold it. The DMA drops their data.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) rd_void <= 1'b0;
+    else        rd_void <= stopping && !rd_req_valid && outstanding != 0 && !rd_void;
+
   // Fetched beats pass a short queue, so that the DMA sees a registered ready. Lane
-  // results of steps 0 to 2 own the write port, and the queue waits. Data still owed
-  // after a stop is taken and dropped.
-  assign rd_data_ready = live && !arrival_full;
+  // results of steps 0 to 2 own the write port, and the queue waits. Beats already
+  // here at a stop are dropped.
+  assign rd_data_ready = live && !arrival_full && !rd_void;
   assign arrival_push  = rd_data_valid && rd_data_ready;
   assign fetch_take    = running && !arrival_empty && !result_write;
   assign arrival_pop   = fetch_take || (stopping && !arrival_empty);

@@ -43,6 +43,8 @@ module ring_fetch (
 
   // a poisoned beat was taken
   output logic                           poison_taken,
+  // every read still owed is given up
+  output logic                           rd_void,
 
   // segments stored, 16 to a block, in fetch order, with the block's low bits
   output logic [ring_pkg::LAP_W+3:0]     fetched,
@@ -135,9 +137,11 @@ module ring_fetch (
       beats        <= '0;
       in_block     <= '0;
     end else begin
-      // beats requested and not yet returned, which a stop must wait for
-      outstanding <= 10'(outstanding + (rd_req_valid && rd_req_ready ? 10'(rd_req_beats) : 10'd0)
-                         - 10'(rd_data_valid && rd_data_ready));
+      // beats requested and not yet returned
+      if (rd_void) outstanding <= '0;
+      else
+        outstanding <= 10'(outstanding + (rd_req_valid && rd_req_ready ? 10'(rd_req_beats) : 10'd0)
+                           - 10'(rd_data_valid && rd_data_ready));
 
       case (state)
         F_IDLE:
@@ -243,8 +247,15 @@ module ring_fetch (
 
   // A beat that completes a word needs the pending word gone
   assign word_done = fill_beat[0] || fill_last;
-  assign rd_data_ready = stop ? outstanding != 0 : fill_valid && (!write_request || !word_done);
-  assign take = rd_data_valid && rd_data_ready && !stop;
+  assign rd_data_ready = !stop && fill_valid && (!write_request || !word_done);
+  assign take = rd_data_valid && rd_data_ready;
+
+  // A stop does not wait for the reads it still owes, since a read the accelerator
+  // never answers would hold it for good. It voids them once no request is on
+  // offer, and the DMA drops their data from then on.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) rd_void <= 1'b0;
+    else        rd_void <= stop && !rd_req_valid && outstanding != 0 && !rd_void;
 
   // The odd last beat of a segment waits a cycle in low and is written from there,
   // so the lower half of a word always comes from low

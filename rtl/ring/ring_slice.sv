@@ -70,6 +70,7 @@ module ring_slice #(
   output logic               rd_data_ready,
   input  logic [63:0]        rd_data,
   input  logic               rd_data_poison,
+  output logic               rd_void,
 
   // DMA write of the results
   output logic               wr_req_valid,
@@ -419,6 +420,7 @@ module ring_slice #(
     .write_commit    (write_commit[1]),
     .commit_last     (commit_last),
     .poison_taken    (fetch_poison),
+    .rd_void         (rd_void),
     .fetched         (fetched),
     .near_end        (near_end),
     .idle            (fetch_idle)

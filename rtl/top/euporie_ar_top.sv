@@ -262,6 +262,7 @@ module euporie_ar_top
   logic [PARTS-1:0][7:0]       rd_req_beats;
   logic [63:0]                 rd_data;
   logic                        rd_data_poison;
+  logic [PARTS-1:0]            rd_void;
   logic [PARTS-1:0]            wr_req_valid, wr_req_ready, wr_data_valid, wr_data_ready;
   logic [PARTS-1:0][39:0]      wr_req_addr;
   logic [PARTS-1:0][7:0]       wr_req_beats, wr_coll_seq;
@@ -300,7 +301,7 @@ module euporie_ar_top
       .lane_tag, .lane_out_valid, .lane_out_result, .lane_out_poison, .lane_out_tag,
       .rd_req_valid(rd_req_valid[r]), .rd_req_ready(rd_req_ready[r]), .rd_req_addr(rd_req_addr[r]),
       .rd_req_beats(rd_req_beats[r]), .rd_data_valid(rd_data_valid[r]),
-      .rd_data_ready(rd_data_ready[r]), .rd_data, .rd_data_poison,
+      .rd_data_ready(rd_data_ready[r]), .rd_data, .rd_data_poison, .rd_void(rd_void[r]),
       .wr_req_valid(wr_req_valid[r]), .wr_req_ready(wr_req_ready[r]), .wr_req_addr(wr_req_addr[r]),
       .wr_req_beats(wr_req_beats[r]), .wr_req_last_bytes(wr_req_last_bytes[r]),
       .wr_data_valid(wr_data_valid[r]), .wr_data_ready(wr_data_ready[r]), .wr_data(wr_data[r]),
@@ -367,7 +368,7 @@ module euporie_ar_top
     .lane_out_poison(lane0_poison), .lane_out_tag(lane0_tag),
     .rd_req_valid(rd_req_valid[4]), .rd_req_ready(rd_req_ready[4]), .rd_req_addr(rd_req_addr[4]),
     .rd_req_beats(rd_req_beats[4]), .rd_data_valid(rd_data_valid[4]),
-    .rd_data_ready(rd_data_ready[4]), .rd_data, .rd_data_poison,
+    .rd_data_ready(rd_data_ready[4]), .rd_data, .rd_data_poison, .rd_void(rd_void[4]),
     .wr_req_valid(wr_req_valid[4]), .wr_req_ready(wr_req_ready[4]), .wr_req_addr(wr_req_addr[4]),
     .wr_req_beats(wr_req_beats[4]), .wr_req_last_bytes(wr_req_last_bytes[4]),
     .wr_coll_seq(wr_coll_seq[4]),
@@ -406,7 +407,7 @@ module euporie_ar_top
     .hp_rx_data, .hp_rx_ctl, .hp_tx_clk, .hp_tx_data, .hp_tx_ctl, .hp_rx_pause, .hp_tx_pause,
     .host_ready, .rd_active,
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_beats,
-    .rd_data_valid, .rd_data_ready, .rd_data, .rd_data_poison,
+    .rd_data_valid, .rd_data_ready, .rd_data, .rd_data_poison, .rd_void,
     .wr_req_valid, .wr_req_ready, .wr_req_addr, .wr_req_beats, .wr_req_last_bytes, .wr_coll_seq,
     .wr_data_valid, .wr_data_ready, .wr_data,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_rvalid, .reg_rdata,

@@ -87,6 +87,7 @@ module host_port_tb;
   logic [4:0]       rd_data_ready = '0;
   logic [63:0]      rd_data;
   logic             rd_data_poison;
+  logic [4:0]       rd_void = '0;
   logic [4:0]       wr_req_valid = '0;
   logic [4:0]       wr_req_ready;
   logic [4:0][39:0] wr_req_addr = '0;
@@ -299,6 +300,13 @@ module host_port_tb;
   int          latest_header = -1;
   int          pieces_of_16 = 0;
 
+  // Reads the accelerator never answers, by address, and the tags they keep in
+  // use until a host reset
+  bit          lost_read [logic [39:0]];
+  bit          lost_tag [logic [7:0]];
+
+  always @(posedge clk_host) if (!rst_host_n) lost_tag.delete();
+
   // written words: how often each address arrived, and the end code of a word
   // that ended its packet (-1 for any other word)
   int          seen_count [logic [39:0]];
@@ -409,12 +417,16 @@ module host_port_tb;
         check(words >= 10'd1 && words <= 10'd64, $sformatf("read request of %0d words", words));
         check(int'(addr[11:0]) + 8 * int'(words) <= 4096, "read request crosses 4 KB");
         foreach (pending[i]) check(pending[i].tag != tag, "read tag unique among outstanding");
+        check(!lost_tag.exists(tag), $sformatf("tag %02x of an unanswered read used again", tag));
         request.tag   = tag;
         request.addr  = addr;
         request.words = int'(words);
         request.due   = host_cycle + longint'($urandom_range(4, answer_latency));
         if (pending.size() > 0 && pending[$].due > request.due) request.due = pending[$].due;
-        pending.push_back(request);
+        if (lost_read.exists(addr)) begin
+          lost_read.delete(addr);
+          lost_tag[tag] = 1'b1;
+        end else pending.push_back(request);
       end
 
       4'd6: begin
@@ -1315,6 +1327,68 @@ module host_port_tb;
           $sformatf("%0d error pulses, expected %0d", error_pulses - pulses_before, expected));
   endtask
 
+  // A part that ends with reads outstanding pulses rd_void, and none of their
+  // words may reach it afterwards. The client's ready is held low around the
+  // pulse, so no word is taken in the cycle of the pulse itself.
+  task automatic void_reads(input int client);
+    read_hold[client] = 1'b1;
+    core_cycles(2);
+    rd_void[client] <= 1'b1;
+    core_cycles(1);
+    rd_void[client] <= 1'b0;
+    case (client)
+      0:       read_expect[0].delete();
+      1:       read_expect[1].delete();
+      2:       read_expect[2].delete();
+      3:       read_expect[3].delete();
+      default: read_expect[4].delete();
+    endcase
+    core_cycles(2);
+    read_hold[client] = 1'b0;
+  endtask
+
+  // Void reads in three states: answered only after the pulse, already in the
+  // inbound queue behind a client that holds its ready low, and never answered.
+  // The void words must be dropped without a host error, and every other read,
+  // the void clients' next ones included, must arrive whole.
+  task automatic test_read_void();
+    int errors_before;
+    test_name = "void reads";
+    wait_idle();
+    errors_before = int'(host_errors);
+
+    hold_answers = 1'b1;
+    queue_read(1, 32, 1'b1);
+    wait (read_queue[1].size() == 0 && !rd_req_valid[1] && pending.size() == 1);
+    void_reads(1);
+    queue_read(0, 40);
+    queue_read(1, 24, 1'b1);
+    queue_read(4, 16, 1'b1);
+    host_cycles(200);
+    hold_answers = 1'b0;
+    wait_idle();
+
+    read_hold[3] = 1'b1;
+    queue_read(3, 48, 1'b1);
+    wait (read_queue[3].size() == 0 && !rd_req_valid[3] && pending.size() == 0
+          && acc_lengths.size() == 0 && acc_left == 0);
+    host_cycles(100);
+    void_reads(3);
+    for (int c = 0; c < 5; c++) queue_read(c, $urandom_range(8, 64), 1'b1);
+    wait_idle();
+
+    queue_read(2, 20, 1'b1);
+    lost_read[read_queue[2][0].addr] = 1'b1;
+    wait (lost_read.size() == 0 && read_queue[2].size() == 0 && !rd_req_valid[2]);
+    host_cycles(100);
+    void_reads(2);
+    for (int i = 0; i < 3; i++)
+      for (int c = 0; c < 5; c++) queue_read(c, $urandom_range(1, 128));
+    wait_idle();
+    check(int'(host_errors) == errors_before,
+          $sformatf("HOST_ERRORS rose by %0d with void reads", int'(host_errors) - errors_before));
+  endtask
+
   task automatic test_host_reset();
     longint released;
     logic [7:0] tag;
@@ -1448,6 +1522,7 @@ module host_port_tb;
     test_held_records();
     test_rx_pause();
     test_malformed();
+    test_read_void();
     test_host_reset();
     test_core_reset();
 

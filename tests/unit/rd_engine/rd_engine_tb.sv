@@ -39,6 +39,8 @@ module rd_engine_tb;
   logic [NODES-1:0]            abort_valid = '0;
   logic [NODES-1:0][7:0]       abort_coll_seq = '0;
   logic [NODES-1:0][2:0]       abort_status = '0;
+  logic [NODES-1:0]            mark_clear_valid = '0;
+  logic [NODES-1:0][7:0]       mark_clear_seq = '0;
   logic [NODES-1:0]            digest_mismatch;
   logic [NODES-1:0]            progress;
   logic [NODES-1:0]            head_first_valid;
@@ -73,6 +75,7 @@ module rd_engine_tb;
   logic [NODES-1:0]            rd_data_ready;
   logic [NODES-1:0][63:0]      rd_data = '0;
   logic [NODES-1:0]            rd_data_poison = '0;
+  logic [NODES-1:0]            rd_void;
   logic [NODES-1:0]            wr_req_valid;
   logic [NODES-1:0]            wr_req_ready = '0;
   logic [NODES-1:0][39:0]      wr_req_addr;
@@ -114,8 +117,8 @@ module rd_engine_tb;
       .abort_valid      (abort_valid[n]),
       .abort_coll_seq   (abort_coll_seq[n]),
       .abort_status     (abort_status[n]),
-      .mark_clear_valid (1'b0),
-      .mark_clear_seq   (8'd0),
+      .mark_clear_valid (mark_clear_valid[n]),
+      .mark_clear_seq   (mark_clear_seq[n]),
       .digest_mismatch  (digest_mismatch[n]),
       .progress         (progress[n]),
       .head_first_valid (head_first_valid[n]),
@@ -150,6 +153,7 @@ module rd_engine_tb;
       .rd_data_ready    (rd_data_ready[n]),
       .rd_data          (rd_data[n]),
       .rd_data_poison   (rd_data_poison[n]),
+      .rd_void          (rd_void[n]),
       .wr_req_valid     (wr_req_valid[n]),
       .wr_req_ready     (wr_req_ready[n]),
       .wr_req_addr      (wr_req_addr[n]),
@@ -298,6 +302,61 @@ module rd_engine_tb;
         abort_served[n]   <= abort_request[n];
       end
     end
+
+  // Control's abort marks
+  // A start of c after p clears the marks of p + 128 up to c + 128 from the cycle
+  // of the post, and the sweep after a core reset clears all 256, one number a
+  // cycle. The ranges of successive starts meet, so a later start only moves the
+  // end of a range still being cleared.
+
+  int         sweep_left [NODES];
+  bit         clearing [NODES];
+  int         clear_at [NODES];
+  logic [7:0] clear_next [NODES];
+  logic [7:0] clear_end [NODES];
+  bit         marks_started [NODES];
+  logic [7:0] marks_last [NODES];
+
+  initial
+    for (int n = 0; n < NODES; n++) begin
+      sweep_left[n]    = 0;
+      clearing[n]      = 1'b0;
+      marks_started[n] = 1'b0;
+    end
+
+  function automatic void start_marks(input int n, input logic [7:0] seq, input int at);
+    if (!clearing[n]) begin
+      clear_next[n] = 8'((marks_started[n] ? marks_last[n] : 8'(seq - 8'd1)) + 8'd128);
+      clear_at[n]   = at;
+      clearing[n]   = 1'b1;
+    end
+    clear_end[n]     = 8'(seq + 8'd128);
+    marks_started[n] = 1'b1;
+    marks_last[n]    = seq;
+  endfunction
+
+  function automatic bit marks_idle();
+    for (int n = 0; n < NODES; n++) if (sweep_left[n] != 0 || clearing[n]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk)
+    for (int n = 0; n < NODES; n++)
+      if (!rst_n[n]) begin
+        mark_clear_valid[n] <= 1'b0;
+        sweep_left[n]    = 256;
+        clearing[n]      = 1'b0;
+        marks_started[n] = 1'b0;
+      end else if (sweep_left[n] != 0) begin
+        mark_clear_valid[n] <= 1'b1;
+        mark_clear_seq[n]   <= 8'(256 - sweep_left[n]);
+        sweep_left[n]--;
+      end else if (clearing[n] && cycle >= clear_at[n]) begin
+        mark_clear_valid[n] <= 1'b1;
+        mark_clear_seq[n]   <= clear_next[n];
+        if (clear_next[n] == clear_end[n]) clearing[n] = 1'b0;
+        clear_next[n]++;
+      end else mark_clear_valid[n] <= 1'b0;
 
   // Monitors
 
@@ -486,12 +545,14 @@ module rd_engine_tb;
       end
 
   // DMA model: reads answered in request order after a delay, writes recorded a
-  // byte at a time
+  // byte at a time. Nothing comes after a read that is never answered, and after
+  // rd_void no word of an earlier read reaches the engine.
 
   typedef struct packed {
     logic [31:0] at;
     logic [39:0] addr;
     logic [7:0]  beats;
+    logic        lost;
   } read_t;
 
   typedef struct packed {
@@ -507,14 +568,20 @@ module rd_engine_tb;
   logic [63:0] out_data [NODES][BEATS];
   logic [7:0]  out_mask [NODES][BEATS];
   int          poison_beat [NODES];
+  int          read_requests [NODES];
+  int          read_lost [NODES];
+  int          void_count [NODES];
   int          dma_stall = 20;
   bit          wr_hold = 1'b0;
 
   initial
     for (int n = 0; n < NODES; n++) begin
-      read_done[n]   = 0;
-      write_done[n]  = 0;
-      poison_beat[n] = -1;
+      read_done[n]     = 0;
+      write_done[n]    = 0;
+      poison_beat[n]   = -1;
+      read_requests[n] = 0;
+      read_lost[n]     = -1;
+      void_count[n]    = 0;
     end
 
   always @(posedge clk)
@@ -537,13 +604,21 @@ module rd_engine_tb;
             fail($sformatf("node %0d bad read request %h, %0d beats", n, rd_req_addr[n],
                            rd_req_beats[n]));
           read_queue[n].push_back('{at: 32'(cycle + $urandom_range(4, 40)), addr: rd_req_addr[n],
-                                    beats: rd_req_beats[n]});
+                                    beats: rd_req_beats[n],
+                                    lost: read_requests[n] == read_lost[n]});
+          read_requests[n]++;
         end
         rd_req_ready[n] <= $urandom_range(99) >= 30;
 
         taken = rd_data_valid[n] && rd_data_ready[n];
-        if (!rd_data_valid[n] || taken) begin
-          if (read_queue[n].size() > 0 && int'(read_queue[n][0].at) <= cycle
+        if (rd_void[n]) begin
+          read_queue[n].delete();
+          read_done[n] = 0;
+          void_count[n]++;
+          rd_data_valid[n] <= 1'b0;
+        end else if (!rd_data_valid[n] || taken) begin
+          if (read_queue[n].size() > 0 && !read_queue[n][0].lost
+              && int'(read_queue[n][0].at) <= cycle
               && $urandom_range(99) >= dma_stall) begin
             longint offset;
             int     beat;
@@ -643,6 +718,8 @@ module rd_engine_tb;
                       digest: n == odd_node ? ~digest_now : digest_now};
       node_seq[n]    = seq_now;
       post_at[n]     = cycle + $urandom_range(0, skew);
+      start_marks(n, seq_now, post_at[n]);
+      read_requests[n] = 0;
       busy_until[n]  = post_at[n] + ($urandom_range(0, 3) == 0 ? $urandom_range(1, 60) : 0);
       done_before[n] = done_count[n];
       post_request[n]++;
@@ -1079,6 +1156,7 @@ module rd_engine_tb;
     // collective's first frames look older than the engine's last job. Node 3
     // posts late and must keep its partners' first frames for it.
     test_name = "first frames 130 ahead of the last job";
+    for (int n = 0; n < NODES; n++) start_marks(n, seq_now + 8'd65, cycle);
     seq_now = seq_now + 8'd129;
     new_case(1024, 0, 0);
     post_to(~NODES'(16'h0008), 1024, 0, 0, 0);
@@ -1309,6 +1387,106 @@ module rd_engine_tb;
     run(1024, 1, 0, 100);
   endtask
 
+  // Every node hears of an abort of b while idle, and its post of b ends at once.
+  // Collectives b + 100 and b + 215 then start on the rings and clear the mark of
+  // b. When b comes round again it must run, and node 3 posts late, so its
+  // partners' first frames reach it before its job.
+  task automatic test_mark_reuse();
+    logic [7:0] reused;
+    test_name = "aborted number reused after its mark cleared";
+    reused = seq_now + 1'b1;
+    for (int n = 0; n < NODES; n++) begin
+      abort_at[n]         = cycle;
+      abort_seq_for[n]    = reused;
+      abort_status_for[n] = ST_DIGEST;
+      abort_request[n]++;
+    end
+    repeat (4) @(posedge clk);
+    post_all(512, 0, 0, 10);
+    wait_done('1, 2000);
+    check_nodes('1, ST_ABORTED, 1'b0);
+
+    for (int n = 0; n < NODES; n++) begin
+      start_marks(n, reused + 8'd100, cycle);
+      start_marks(n, reused + 8'd215, cycle);
+    end
+    while (!marks_idle()) @(posedge clk);
+
+    seq_now = reused - 1'b1;
+    new_case(1024, 0, 0);
+    post_to(~NODES'(16'h0008), 1024, 0, 0, 0);
+    repeat (600) @(posedge clk);
+    post_to(NODES'(16'h0008), 1024, 0, 0, 0);
+    wait_done('1, 30000);
+    check_nodes('1, ST_OK, 1'b1);
+    if (!all_done('1)) recover();
+  endtask
+
+  // An abort of b heard early, while the nodes' starts are still behind it. The
+  // start of b - 1 clears b + 7 up to b + 127 and leaves the mark of b set, so the
+  // post of b must still end at once.
+  task automatic test_mark_kept();
+    logic [7:0] kept;
+    test_name = "aborted number still marked";
+    kept = seq_now + 8'd121;
+    for (int n = 0; n < NODES; n++) begin
+      abort_at[n]         = cycle;
+      abort_seq_for[n]    = kept;
+      abort_status_for[n] = ST_LINK_DOWN;
+      abort_request[n]++;
+    end
+    repeat (4) @(posedge clk);
+    for (int n = 0; n < NODES; n++) start_marks(n, kept - 1'b1, cycle);
+    while (!marks_idle()) @(posedge clk);
+
+    seq_now = kept - 1'b1;
+    post_all(512, 0, 0, 10);
+    wait_done('1, 2000);
+    check_nodes('1, ST_ABORTED, 1'b0);
+    if (!all_done('1)) recover();
+    run(512, 0, 0, 10);
+  endtask
+
+  // One read request of node 7 is never answered, so the collective stalls until
+  // the watchdog's abort floods. Node 7 must then void its reads and end with
+  // status 5. The parts stop after at most a 64-byte frame or result write under
+  // way, so 600 cycles is generous.
+  localparam int VOID_BOUND = 600;
+
+  task automatic test_unanswered();
+    int node;
+    int voids_before;
+    int waited;
+    int begin_cycle;
+    node = 7;
+    test_name = "read never answered";
+    read_lost[node] = 2;
+    post_all(4096, 0, 0, 100);
+    voids_before = void_count[node];
+    begin_cycle = cycle;
+    while (!(read_queue[node].size() > 0 && read_queue[node][0].lost) && cycle - begin_cycle < 20000)
+      @(posedge clk);
+    check(read_queue[node].size() > 0 && read_queue[node][0].lost,
+          "the lost read reached the head of the answers");
+    repeat (2000) @(posedge clk);
+    check(done_count[node] == done_before[node], "node 7 ended while a read was unanswered");
+
+    for (int n = 0; n < NODES; n++)
+      abort_node(n, n == node ? 0 : $urandom_range(20, 200), ST_WATCHDOG);
+    begin_cycle = cycle;
+    while (done_count[node] == done_before[node] && cycle - begin_cycle < 20000) @(posedge clk);
+    waited = cycle - begin_cycle;
+    check(done_count[node] != done_before[node] && waited <= VOID_BOUND,
+          $sformatf("node 7 ended %0d cycles after its watchdog abort", waited));
+    wait_done('1, 20000);
+    check_nodes('1, ST_WATCHDOG, 1'b0);
+    check(void_count[node] == voids_before + 1,
+          $sformatf("node 7 gave %0d rd_void pulses", void_count[node] - voids_before));
+    read_lost[node] = -1;
+    if (!all_done('1)) recover();
+    run(4096, 0, 0, 100);
+  endtask
+
   task automatic finish();
     $display("%0d passed, %0d failed", passed, failed);
     rd_engine_tb_exit(failed == 0 && passed > 0 ? 0 : 1);
@@ -1347,8 +1525,11 @@ module rd_engine_tb;
     test_reset();
     test_abort_at_start();
     test_aborted_post();
+    test_unanswered();
     test_back_to_back();
     test_first_foreign();
+    test_mark_reuse();
+    test_mark_kept();
     test_older_first(4);
     test_older_first(2000);
     test_cut_frame();

@@ -86,6 +86,7 @@ module ring_slice_tb;
   logic        rd_data_ready;
   logic [63:0] rd_data = '0;
   logic        rd_data_poison = 1'b0;
+  tri0         rd_void;
   logic        wr_req_valid;
   logic        wr_req_ready = 1'b0;
   logic [39:0] wr_req_addr;
@@ -206,12 +207,15 @@ module ring_slice_tb;
   typedef struct {
     longint unsigned beat;
     int              count;
+    bit              lost;
   } request_t;
 
   request_t read_queue [$];
   int       read_sent = 0;
   int       read_beats_returned = 0;
   int       read_poison_beat = -1;   // returned beat of the job that comes poisoned
+  int       read_requests = 0;
+  int       read_lost = -1;          // request of the job that is never answered
   int       read_stall = 3;
   int       write_stall = 3;
   int       request_stall = 3;
@@ -220,8 +224,15 @@ module ring_slice_tb;
   bit       writes_after_done = 1'b0;
   bit       job_over = 1'b1;
 
+  // Reads are answered in request order, so nothing comes after a lost one. After
+  // rd_void no word of an earlier read reaches the slice.
   always @(posedge clk) begin
     if (!rst_n) begin
+      read_queue.delete();
+      read_sent     <= 0;
+      rd_data_valid <= 1'b0;
+      rd_req_ready  <= 1'b0;
+    end else if (rd_void) begin
       read_queue.delete();
       read_sent     <= 0;
       rd_data_valid <= 1'b0;
@@ -238,7 +249,8 @@ module ring_slice_tb;
         end else
           fail($sformatf("read request of %0d beats at beat %0d is no segment still to fetch",
                          rd_req_beats, beat));
-        read_queue.push_back('{beat, int'(rd_req_beats)});
+        read_queue.push_back('{beat, int'(rd_req_beats), read_requests == read_lost});
+        read_requests++;
       end
       rd_req_ready <= $urandom_range(0, read_stall) == 0;
 
@@ -253,7 +265,8 @@ module ring_slice_tb;
         end
         read_sent <= sent;
         if (!rd_data_valid || rd_data_ready) begin
-          if (read_queue.size() > 0 && $urandom_range(0, read_stall) == 0) begin
+          if (read_queue.size() > 0 && !read_queue[0].lost
+              && $urandom_range(0, read_stall) == 0) begin
             automatic longint unsigned beat = read_queue[0].beat + 64'(sent);
             rd_data_valid  <= 1'b1;
             rd_data        <= beat < 64'(W) ? tb_model_source(int'(beat)) : 64'd0;
@@ -287,7 +300,7 @@ module ring_slice_tb;
         check(int'(wr_req_last_bytes) == expected_tail,
               $sformatf("write at beat %0d has last_bytes %0d, expected %0d", beat,
                         wr_req_last_bytes, expected_tail));
-        write_open.push_back('{beat, int'(wr_req_beats)});
+        write_open.push_back('{beat, int'(wr_req_beats), 1'b0});
       end
       wr_req_ready <= $urandom_range(0, request_stall) == 0;
 
@@ -680,6 +693,7 @@ module ring_slice_tb;
   int uncorrected_count = 0;
   int taken_count = 0;
   int mismatch_count = 0;
+  int void_count = 0;
   int done_count = 0;
   status_e last_status;
   logic [7:0] last_done_seq;
@@ -689,12 +703,50 @@ module ring_slice_tb;
     if (ecc_uncorrected) uncorrected_count++;
     if (ecc_inject_taken) taken_count++;
     if (digest_mismatch) mismatch_count++;
+    if (rd_void) void_count++;
     if (done_valid) begin
       done_count++;
       last_status   = done_status;
       last_done_seq = done_coll_seq;
     end
   end
+
+  // Control's abort marks
+  // A start of c after p clears the marks of p + 128 up to c + 128, and the sweep
+  // after a core reset clears all 256, one number a cycle.
+
+  logic [7:0] clear_queue [$];
+  bit         marks_started = 1'b0;
+  logic [7:0] marks_last = '0;
+
+  function automatic void start_marks(input logic [7:0] seq);
+    logic [7:0] number = 8'((marks_started ? marks_last : 8'(seq - 8'd1)) + 8'd128);
+    clear_queue.push_back(number);
+    while (number != 8'(seq + 8'd128)) begin
+      number++;
+      clear_queue.push_back(number);
+    end
+    marks_started = 1'b1;
+    marks_last    = seq;
+  endfunction
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      clear_queue.delete();
+      marks_started = 1'b0;
+      mark_clear_valid <= 1'b0;
+    end else if (clear_queue.size() > 0) begin
+      mark_clear_valid <= 1'b1;
+      mark_clear_seq   <= clear_queue.pop_front();
+    end else mark_clear_valid <= 1'b0;
+
+  always @(posedge rst_n)
+    for (int i = 0; i < 256; i++) clear_queue.push_back(8'(i));
+
+  task automatic wait_marks();
+    while (clear_queue.size() != 0) @(posedge clk);
+    wait_cycles(3);
+  endtask
 
   // Test sequencing
 
@@ -716,6 +768,7 @@ module ring_slice_tb;
     @(negedge clk);
     job       = next;
     job_valid = 1'b1;
+    start_marks(cfg_seq);
     wait_taken();
   endtask
 
@@ -1105,6 +1158,162 @@ module ring_slice_tb;
     check(!rd_req_valid && !tx_valid && !wr_req_valid, "traffic for an aborted collective");
   endtask
 
+  // Another node's abort of b reaches the idle slice, and the post of b here ends
+  // at once. Collectives b + 100 and b + 215 then start on other parts and clear
+  // the mark of b. When b comes round again it must run, and its first frames,
+  // which arrive before the post, must wait for it rather than be dropped.
+  task automatic run_mark_reuse(input case_t c);
+    bit arrived;
+    logic [7:0] reused = 8'(cfg_seq + 1);
+    test_name = c.name;
+    @(negedge clk);
+    abort_coll_seq = reused;
+    abort_status   = ST_DIGEST;
+    abort_valid    = 1'b1;
+    @(negedge clk);
+    abort_valid = 1'b0;
+    wait_cycles(20);
+
+    cfg_seq      = reused;
+    cfg_len      = c.len;
+    cfg_mask     = c.mask;
+    cfg_fmt      = c.fmt;
+    cfg_op       = c.op;
+    cfg_seg_log2 = c.seg_log2;
+    prepare_job();
+    job_over = 1'b0;
+    submit_job();
+    wait_done(100, arrived);
+    job_over = 1'b1;
+    if (arrived)
+      check(last_status == ST_ABORTED && last_done_seq == reused,
+            $sformatf("post of an aborted collective completed with %0d", last_status));
+    wait_cycles(50);
+    check(!rd_req_valid && !tx_valid && !wr_req_valid, "traffic for an aborted collective");
+
+    start_marks(8'(reused + 8'd100));
+    start_marks(8'(reused + 8'd215));
+    wait_marks();
+
+    cfg_seq   = 8'(reused - 1);
+    post_wait = 300;
+    run_case(c);
+    post_wait = -1;
+    drain_upstream(20000);
+  endtask
+
+  // An abort of b heard early, while this node's starts are still behind it. The
+  // start of b - 1 clears b + 7 up to b + 127, which leaves the mark of b set, so
+  // the frames of b are still dropped and its post still ends at once.
+  task automatic run_mark_kept(input case_t c);
+    bit arrived;
+    logic [7:0] kept = 8'(marks_last + 8'd121);
+    test_name = c.name;
+    @(negedge clk);
+    abort_coll_seq = kept;
+    abort_status   = ST_LINK_DOWN;
+    abort_valid    = 1'b1;
+    @(negedge clk);
+    abort_valid = 1'b0;
+
+    start_marks(8'(kept - 1));
+    wait_marks();
+    queue_stray(kept, 3);
+    wait_cycles(300);
+    check(rx_queue.size() == 0, "frames of an aborted collective kept after nearby marks cleared");
+
+    cfg_seq      = kept;
+    cfg_len      = c.len;
+    cfg_mask     = c.mask;
+    cfg_fmt      = c.fmt;
+    cfg_op       = c.op;
+    cfg_seg_log2 = c.seg_log2;
+    prepare_job();
+    job_over = 1'b0;
+    submit_job();
+    wait_done(100, arrived);
+    job_over = 1'b1;
+    if (arrived)
+      check(last_status == ST_ABORTED && last_done_seq == kept,
+            $sformatf("post of a collective still marked completed with %0d", last_status));
+    wait_cycles(50);
+    check(!rd_req_valid && !tx_valid && !wr_req_valid, "traffic for an aborted collective");
+  endtask
+
+  // One read request of the job is never answered, so the fetch stalls until the
+  // watchdog's abort. The slice must then void its reads and end with status 5.
+  // Every other part stops after at most the 32-beat frame or write burst under
+  // way, at one beat in three or four cycles here, so 600 cycles is generous.
+  localparam int VOID_BOUND = 600;
+
+  task automatic run_unanswered(input case_t c, input int lost);
+    bit arrived;
+    int done_before;
+    int voids_before;
+    int waited;
+    int quiet;
+    configure(c);
+    read_requests = 0;
+    read_lost     = lost;
+    queue_receive_stream(-1, 1'b0);
+    queue_tokens();
+    tx_checking  = 1'b1;
+    job_over     = 1'b0;
+    done_before  = done_count;
+    voids_before = void_count;
+    submit_job();
+
+    for (int i = 0; !(read_queue.size() > 0 && read_queue[0].lost && !rd_data_valid); i++) begin
+      if (i == 100000) give_up("the lost read never reached the head of the answers");
+      @(posedge clk);
+    end
+    wait_cycles(2000);
+    check(done_count == done_before, "job ended while a read was unanswered");
+
+    @(negedge clk);
+    abort_coll_seq = cfg_seq;
+    abort_status   = ST_WATCHDOG;
+    abort_valid    = 1'b1;
+    @(negedge clk);
+    abort_valid = 1'b0;
+    arrived = 1'b0;
+    for (waited = 0; waited < 20000 && !arrived; waited++) begin
+      @(posedge clk);
+      #1;
+      arrived = done_count != done_before;
+    end
+    check(arrived && waited <= VOID_BOUND,
+          arrived ? $sformatf("watchdog abort took %0d cycles to complete", waited)
+                  : "no completion after a watchdog abort with a read unanswered");
+    if (arrived)
+      check(last_status == ST_WATCHDOG && last_done_seq == cfg_seq,
+            $sformatf("watchdog abort completed with status %0d", last_status));
+    check(void_count == voids_before + 1,
+          $sformatf("%0d rd_void pulses for a part that ended with a read outstanding",
+                    void_count - voids_before));
+    job_over  = 1'b1;
+    read_lost = -1;
+
+    if (arrived) begin
+      quiet = 1;
+      for (int i = 0; i < 300; i++) begin
+        @(posedge clk);
+        if (tx_valid || rd_req_valid || wr_req_valid) quiet = 0;
+      end
+      check(quiet == 1, "traffic after an aborted job completed");
+      drain_upstream(100000);
+    end else begin
+      // a slice that never ends is taken back by a reset, so the run can go on
+      #3 rst_n = 1'b0;
+      wait_cycles(6);
+      rx_queue.delete();
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_cycles(4);
+    end
+    tx_checking = 1'b0;
+  endtask
+
   // A first frame for a part that this node's descriptor left out. The idle slice
   // keeps it at the head and shows it to control, and control's abort of that
   // collective drops it with every later frame of it, with no completion.
@@ -1138,6 +1347,7 @@ module ring_slice_tb;
     check(rx_queue.size() != 0, "first frame of a part left out was dropped before its abort");
 
     @(negedge clk);
+    start_marks(foreign);
     abort_coll_seq = foreign;
     abort_status   = ST_DIGEST;
     abort_valid    = 1'b1;
@@ -1218,6 +1428,7 @@ module ring_slice_tb;
     job.coll_seq  = cfg_seq;
     job.digest    = cfg_digest;
     job_valid     = 1'b1;
+    start_marks(cfg_seq);
     if (rx_queue.size() != 0) begin
       rx_valid = 1'b1;
       rx_hdr   = rx_queue[0].hdr;
@@ -1392,7 +1603,7 @@ module ring_slice_tb;
 
   typedef enum int {
     RUN_JOB, RUN_PEAK, RUN_ABORT, RUN_IDLE_ABORT, RUN_MISMATCH, RUN_RESET, RUN_CUT, RUN_FIRST,
-    RUN_AFTER_FIRST, RUN_STEP
+    RUN_AFTER_FIRST, RUN_STEP, RUN_MARK_REUSE, RUN_MARK_KEPT, RUN_UNANSWERED
   } action_e;
 
   typedef struct {
@@ -1542,6 +1753,14 @@ module ring_slice_tb;
     add(RUN_ABORT, c);
     plan[plan.size() - 1].delay = -1;
 
+    add(RUN_UNANSWERED, make_case("read never answered", 4096, 0, 0, 0, 4, 9));
+    plan[plan.size() - 1].delay = 3;
+    add(RUN_JOB, make_case("job after an unanswered read", 4096, 0, 0, 0, 4, 9));
+    c = make_case("unanswered first read, 1024, fp16", 4 * 1024, 2, 1, 2, 15, 14);
+    add(RUN_UNANSWERED, c);
+    plan[plan.size() - 1].delay = 0;
+    add(RUN_JOB, make_case("job after an unanswered first read", 3000 * 8, 2, 1, 2, 15, 14));
+
     add(RUN_JOB, make_case("ring left out of the mask", 4096, 0, 0, 0, 11, 4));
 
     c = make_case("job after abort", 2000 * 8, 1, 2, 1, 7, 14);
@@ -1560,6 +1779,13 @@ module ring_slice_tb;
     plan[plan.size() - 1].delay = 255;
     add(RUN_AFTER_FIRST, make_case("job 256 after the part left out", 300 * 8, 0, 0, 0, 15, 3));
     plan[plan.size() - 1].delay = 256;
+
+    // A number aborted here while idle comes round after its mark is cleared, and
+    // one whose mark is still set must not run
+    add(RUN_MARK_REUSE, make_case("aborted number reused after its mark cleared", 4096, 0, 0, 0,
+                                  15, 5));
+    add(RUN_MARK_KEPT, make_case("aborted number still marked", 512, 0, 0, 0, 15, 5));
+    add(RUN_JOB, make_case("job after a marked number", 700 * 8, 0, 0, 0, 15, 5));
 
     // The node ran 128 or more other numbers on other parts since this ring's
     // last job, so the new job's first frame looks older than that job. It
@@ -1769,6 +1995,8 @@ module ring_slice_tb;
         RUN_MISMATCH:   run_digest_mismatch();
         RUN_FIRST:      run_first_foreign();
         RUN_STEP: begin
+          // the other parts started a number half way
+          start_marks(8'(int'(cfg_seq) + plan[i].delay / 2));
           cfg_seq   = 8'(int'(cfg_seq) + plan[i].delay - 1);
           post_wait = 300;
           run_case(plan[i].job);
@@ -1780,6 +2008,9 @@ module ring_slice_tb;
           run_case(plan[i].job);
         end
         RUN_CUT:        run_cut(plan[i].job, plan[i].delay);
+        RUN_MARK_REUSE: run_mark_reuse(plan[i].job);
+        RUN_MARK_KEPT:  run_mark_kept(plan[i].job);
+        RUN_UNANSWERED: run_unanswered(plan[i].job, plan[i].delay);
         default:        run_reset(plan[i].job, plan[i].second, plan[i].delay);
       endcase
       $display("%-48s %s", plan[i].job.name, failed == failed_before ? "ok" : "FAILED");
