@@ -326,8 +326,14 @@ read response carries one of these codes:
      - The read had a nonzero words field. The data word is zero.
 
 Register responses leave in the order of their reads. With no other register
-read outstanding, a response begins within 128 ``clk_host`` cycles of the
-read's header, not counting cycles lost to ``hp_tx_pause``.
+packet waiting ahead of it, a response begins within 128 ``clk_host`` cycles of
+the read's header (136 for a counter read), not counting cycles lost to
+``hp_tx_pause``. Each register
+packet ahead of it adds up to 126 ``clk_host`` cycles, and a write of
+``CONTROL.core_reset`` up to 57, after which the read is answered with code 1.
+A rejected ``DESC_POST`` ahead of it can take longer while the abort flood of an
+earlier rejected post waits for the abort-mark clearing or for room in the
+links' abort queues.
 
 The engine keeps each tag of its memory reads unique among its outstanding
 requests. The accelerator answers each request with a single type-5 packet

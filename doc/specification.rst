@@ -1771,6 +1771,28 @@ waits at most 17 cycles (0.17 us) behind ring results. Read requests come after
 the short results, so a short collective never waits behind the fetch of a
 ring collective.
 
+Register packets cross X28 one at a time. The packet layer sends the next one
+when the answer of the last is back and, for a read, once the transmitter has
+taken its response. A read ahead holds the register queue for up to 4
+``clk_core`` cycles in the request synchronizer and 8 on the register bus, then
+5 ``clk_host`` cycles in the answer synchronizer, 69 while its response waits
+behind a 64-word write and a discard entry, and 4 until the next packet leaves.
+A counter read waits up to 24 more core cycles for the counters' visit, which
+makes it the slowest packet ahead of a read, 36 × 13.33 ns + 78 × 10 ns =
+1.26 us, or 126 ``clk_host`` cycles. A ``DESC_POST`` takes only 13 core cycles
+more than a plain write, and 14 when it is rejected. A counter read with
+nothing ahead takes up to 67 cycles to its answer and may then wait 69 behind
+a write, which is why its own bound is 136 and not 128.
+
+Behind a write of ``CONTROL.core_reset`` the host side answers the read with
+code 1 once the crossings reopen. The core reset reaches the host side at most
+353 ns after the read's header, which is 73 ns to the write's handshake, 4 + 5
+core cycles to the soft-reset request and 4 ``clk_aon`` cycles into the hold.
+The hold lasts 32 ``clk_aon`` cycles (1.28 us), the crossings reopen within
+160 ns with three cycles counted for each reset and two-flop synchronizer on the
+way, and the response leaves 58 ns later. The sum, 1.85 us, is 57 cycles over
+the 128 of a read with nothing ahead.
+
 
 Failure handling
 ================
