@@ -932,9 +932,13 @@ returns word 0 and removes the record, and word 1 is then read from
 16 late-abort records (one of each per descriptor slot) and one link record
 per link, 52 in all. Records can leave in any order, and the ``coll_seq``
 identifies them. A record is released when the engine queues it for
-delivery, and its content is final from then on. With ``completion_push``
-clear, a record that follows result writes reaches ``COMPLETION`` only once
-those writes have left the port (see `Memory ordering`_).
+delivery. A completion or link record is final from then on, but a
+part-abort or late-abort record can still be updated by a later abort of the
+same collective. It is final once ``COMPLETION`` has returned it or, with
+``completion_push`` set, once its packet has started. With
+``completion_push`` clear, a record that follows result writes reaches
+``COMPLETION`` only once those writes have left the port (see `Memory
+ordering`_).
 
 Completion, part-abort and late-abort records share one layout of word 0.
 
@@ -1059,8 +1063,10 @@ discarded, so no write of that part follows it. It shows the status of each
 part that has ended this way, 14 for the other parts in use and 15 for unused
 parts. When another part of the collective ends the same way while the record
 still waits, the waiting record is updated instead of a second one being
-added, so each descriptor slot has at most one part-abort record waiting. Word
-1 counts core cycles as for a completion. The completion record still follows
+added, so each descriptor slot has at most one part-abort record waiting. Once
+the record is final, such a part gives a new record.
+Word 1 counts core cycles as for a completion, and an update keeps the word 1
+of the waiting record. The completion record still follows
 when the last part ends and gives the final status of every part. A part
 refused (3) or aborted earlier (7) at start while the other parts run gives a
 part-abort record too. A collective with a single part never gives one,
@@ -1338,6 +1344,10 @@ Requests that meet
      - Each record is delivered once, by the mode in force when its delivery
        begins. A record that follows writes begins its delivery when it
        gets to the head of its queue.
+   * - An abort of a part and the start of the packet of a part-abort or
+       late-abort record of the same kind and collective
+     - Order free. The packet carries both parts if the abort reaches the
+       port first. Otherwise a second record follows for the later part.
    * - A read of ``COMPLETION`` while writes of a finished collective are
        still queued
      - Returns only records that have reached the queue. That collective's

@@ -429,7 +429,7 @@ X22, X26, X27, X30 and X37 exist once per link.
      - core
      - host
      - events and records released for sending (completions whose parts
-       all aborted, part-abort, late-abort and link records)
+       all aborted and link records)
      - F
      - EBR, 16 records of two 64-bit words
    * - X5
@@ -639,6 +639,20 @@ X22, X26, X27, X30 and X37 exist once per link.
      - ``send_open``, which lets the receiver take frames once the link is up
      - S
      - 1 bit
+   * - X38
+     - core
+     - host
+     - part-abort and late-abort records released for sending, into the
+       slot of the transmit side, which answers once it has taken or merged
+       the record
+     - H
+     - one record of two 64-bit words
+   * - X39
+     - host
+     - core
+     - count of part-abort and late-abort records whose packet has started
+     - G
+     - 4 bits
 
 The received frame buffer (X11) is written a word at a time, but its write
 pointer jumps by a frame when a frame passes its CRC check. We therefore cross
@@ -672,9 +686,10 @@ port accepts a transfer while the logic behind it is in reset.
      - Ports held off
      - Effect on the other nodes and recovery
    * - host
-     - host PHY and packet layer, both sides of X1 to X7, X28 and X29. The
-       core drops the descriptor, completion and event queues and ends the
-       running sub-collectives at this node without a completion.
+     - host PHY and packet layer, both sides of X1 to X7, X28, X29, X38
+       and X39. The core drops the descriptor, completion and event queues
+       and ends the running sub-collectives at this node without a
+       completion.
      - ``hp_rx_pause`` is asserted and packets that start while it is
        asserted are dropped. ``hp_tx_ctl`` stays low.
      - The node holds its four links in training for 4 us, so the other
@@ -1760,7 +1775,8 @@ queue in this order, which is the transmit order of the *Interface
 specification*.
 
 #. The register read response (X28).
-#. Events and records released for sending (X4).
+#. Events and records released for sending, a part-abort or late-abort
+   record in the slot (X38) ahead of the event queue (X4).
 #. Recursive-doubling results and their completions (X3).
 #. Memory read requests (X5).
 #. Ring results and ring completions (X2).
@@ -1946,9 +1962,9 @@ Aborting a sub-collective at a node stops its engine, drops its frames in
 flight by sequence number and returns their credits, frees its bank slots,
 discards its queued result writes and ends it with the status. The other rings
 continue. Once the discard is acknowledged (X6), the node posts a part-abort
-record through the event queue if another sub-collective of the collective is
-still running or still has result writes queued, so that the completion cannot
-be released at once. The accelerator thus learns of the failure within the
+record, which bypasses the result queues, if another sub-collective of the
+collective is still running or still has result writes queued, so that the
+completion cannot be released at once. The accelerator thus learns of the failure within the
 abort budget and not when the slowest ring ends, and the completion record
 still follows when the last sub-collective ends. Take a 1 MiB collective on
 all four rings with edge 0-1 pulled 100 us in. Rings 0 and 1 abort everywhere
@@ -2140,8 +2156,21 @@ accelerator memory, and on success that all of its data has been delivered.
   end marker passes.
 * A completion whose parts have all aborted goes through the event queue,
   which bypasses the result queues. It is queued only after the discard
-  acknowledge, so no write of the collective lands after it. Part-abort
-  records follow the same rule.
+  acknowledge, so no write of the collective lands after it. Part-abort and
+  late-abort records follow the same rule, but go to a slot of their own on
+  the host side (X38) instead of the event queue.
+* In push mode a part-abort or late-abort record waits in that slot until its
+  packet starts, and a later one of the same kind and collective that arrives
+  meanwhile is merged into it, by the rule control uses for its own waiting
+  places. Each record the slot takes counts as started once the packet that
+  carries it has started (X39), and the DMA names it to control on
+  ``evt_passed``. Until control has seen every one of them named, it sends no
+  record of these kinds for another kind or collective, so a later record of
+  the one waiting never queues behind another. Take collective 41 on four
+  rings. Ring 0 aborts while a 64-word ring write is leaving, so its record
+  waits in the slot for up to 0.65 us. Ring 1 aborts a moment later, its
+  record reaches the slot before the write has ended, and one packet reports
+  both rings.
 * In polled mode (``CONTROL.completion_push`` clear) a record that the event
   queue would carry enters the ``COMPLETION`` queue at once. A record that
   would go behind writes is held in control, and a marker for it travels the
@@ -2179,8 +2208,8 @@ Two cases leave nodes with different statuses for one part, and every node
 still learns of the failure. A node that has released its completion record
 with OK (0) for a part and then receives an abort event for it sets the bit,
 forwards the event and posts a late-abort record for that sub-collective and
-sequence number through the event queue. The completion queue keeps room for
-16 late-abort records. When all 16 are waiting, control marks the record as
+sequence number, which bypasses the result queues. The completion queue keeps
+room for 16 late-abort records. When all 16 are waiting, control marks the record as
 owed in a second bit beside the abort bit and queues it as soon as an entry
 frees. An owed record whose number leaves the window is cleared with its abort
 bit.

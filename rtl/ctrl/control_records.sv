@@ -9,7 +9,10 @@
 // low and kept in a small held store until evt_passed names it, and only then
 // can COMPLETION return it. Other records pass the held store at once. A
 // part-abort or late-abort record that passes while an earlier one of its kind
-// and collective waits there for COMPLETION is merged into that one.
+// and collective waits there for COMPLETION is merged into that one. In push
+// mode the host side merges it into one that waits for its packet, so only one
+// collective's part-abort or late-abort records are out at a time, counted
+// until evt_passed names each.
 module control_records
   import ar_pkg::*;
   import control_pkg::*;
@@ -177,6 +180,7 @@ module control_records
   logic                             note_any;
   logic [NOTE_W-1:0]                note_first;
   logic                             note_take;
+  logic [NOTES-1:0]                 note_fit;
 
   always_comb begin
     note_match      = 1'b0;
@@ -197,7 +201,9 @@ module control_records
   end
 
   // The first place to offer is registered, formed from the places as they
-  // will be in the next cycle
+  // will be in the next cycle. A place of the collective whose records are out
+  // goes first, judged from the words as they are now, so a place opened in
+  // the same cycle can be passed over once.
   logic [NOTES-1:0] note_used_next;
 
   always_comb begin
@@ -218,6 +224,8 @@ module control_records
           note_any   <= 1'b1;
           note_first <= NOTE_W'(i);
         end
+      for (int i = NOTES - 1; i >= 0; i--)
+        if (note_used_next[i] && note_fit[i]) note_first <= NOTE_W'(i);
     end
 
   // the word a record leaves in its place, merged or new
@@ -386,6 +394,28 @@ module control_records
                                        elapsed: note_times[note_first]}
                                    : staged;
 
+  // Part-abort and late-abort records sent and not yet named by evt_passed.
+  // While any is out, only records of its kind and collective are sent, so that
+  // a later one reaches the host side while the earlier one can still take it,
+  // and a record of these kinds is held only once none is out.
+  logic [2:0] out_count;
+  logic [3:0] out_kind;
+  logic [7:0] out_seq;
+  logic       note_fits;
+  logic       staged_fits;
+  logic       out_send;
+  logic       out_passed;
+
+  always_comb
+    for (int i = 0; i < NOTES; i++)
+      note_fit[i] = out_count == '0
+                    || note_words[i][3:0] == out_kind && note_words[i][31:24] == out_seq;
+
+  assign note_fits   = !note_unpassed && note_fit[note_first];
+  assign staged_fits = !note_unpassed
+                       && (out_count == '0 || staged.word[3:0] == out_kind
+                                              && staged.word[31:24] == out_seq);
+
   logic              hold_take;
   logic              ready_pop;
   logic [HELD_W-1:0] ready_place;
@@ -446,8 +476,9 @@ module control_records
 
   assign pick_link  = link_pending != '0;
   assign pick_ready = !pick_link && !ready_empty;
-  assign pick_note  = !pick_link && ready_empty && note_offer;
-  assign pick_queue = !pick_link && ready_empty && !note_any && staged_valid;
+  assign pick_note  = !pick_link && ready_empty && note_offer && note_fits;
+  assign pick_queue = !pick_link && ready_empty && !note_any && staged_valid
+                      && (!candidate_note || staged_fits);
   assign send_free  = !evt_valid;
 
   assign send_take = push_mode && send_free
@@ -458,7 +489,11 @@ module control_records
   // so that a pass names exactly one place and update_word is that record.
   assign hold_take = !push_mode && (note_any ? note_offer : staged_checked) && held_room
                      && !passed_go && (head_direct || send_free)
-                     && !(candidate_note && note_unpassed);
+                     && !(candidate_note && (note_unpassed || out_count != '0));
+
+  assign out_send   = send_take && (pick_note || pick_queue) && candidate_note;
+  assign out_passed = passed && out_count != '0 && passed_kind == out_kind
+                      && passed_seq == out_seq;
 
   assign note_take   = send_take && pick_note || hold_take && note_any;
   assign staged_take = send_take && pick_queue || hold_take && !note_any;
@@ -523,6 +558,9 @@ module control_records
       passed_go_place <= '0;
       merge_found     <= 1'b0;
       merge_place     <= '0;
+      out_count       <= '0;
+      out_kind        <= '0;
+      out_seq         <= '0;
       passed_kind     <= '0;
       passed_seq      <= '0;
       evt_valid       <= 1'b0;
@@ -606,6 +644,13 @@ module control_records
       if (ready_pop) held_used[ready_place] <= 1'b0;
       if (merging) held_used[passed_go_place] <= 1'b0;
 
+      // part-abort and late-abort records out in push mode
+      out_count <= 3'(out_count + out_send - out_passed);
+      if (out_send) begin
+        out_kind <= candidate.word[3:0];
+        out_seq  <= candidate.word[31:24];
+      end
+
       // the word is registered at the pop and read a cycle later
       if (pop_seen)
         pop_word <= push_mode ? '0 : pick_link ? link_word
@@ -633,6 +678,7 @@ module control_records
         link_pending <= '0;
         held_used    <= '0;
         note_used    <= '0;
+        out_count    <= '0;
         in_valid     <= 1'b0;
         in_checked   <= 1'b0;
         evt_valid    <= 1'b0;

@@ -7,8 +7,9 @@
 // words again, wherever they are. Writes are cut the same way into packets of the ring queue
 // (clients 0 to 3) or the recursive-doubling queue (client 4). An ordered record
 // is queued behind the writes already taken and any other record goes to the
-// event queue. A record that names aborted parts first sets discard entries in the
-// packet layer, so no write of those parts leaves after it.
+// event queue, except that part-abort and late-abort records go to a slot of their
+// own on the host side. A record that names aborted parts first sets discard
+// entries in the packet layer, so no write of those parts leaves after it.
 module host_dma (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -45,7 +46,8 @@ module host_dma (
   input  logic [63:0]           reg_rdata,
 
   // records, sent as packets or, with evt_send low, only announced on evt_passed
-  // once every write queued before them has left
+  // once every write queued before them has left. A part-abort or late-abort
+  // record that is sent is announced once its packet has started.
   input  logic                  evt_valid,
   output logic                  evt_ready,
   input  logic                  evt_ordered,
@@ -76,6 +78,10 @@ module host_dma (
   output logic                  event_push,
   output logic [127:0]          event_entry,
   input  logic                  event_space,
+  output logic                  note_push,
+  output logic [127:0]          note_entry,
+  input  logic                  note_space,
+  input  logic [3:0]            note_final,
   output logic                  discard_valid,
   input  logic                  discard_ready,
   output logic [12:0]           discard_entry,
@@ -440,6 +446,7 @@ module host_dma (
   logic         record_send;
   logic [4:0]   record_aborted;
   logic         record_rd;
+  logic         record_note;
   logic [1:0]   marks_left;
   logic         ring_insert_done;
   logic         rd_insert_done;
@@ -477,17 +484,50 @@ module host_dma (
   assign rd_insert_notice   = event_state == E_PLACE;
 
   assign event_push  = event_state == E_PLACE && !record_ordered && record_send
-                       && event_space && open;
+                       && !record_note && event_space && open;
   assign event_entry = record;
+  assign note_entry  = record;
 
   // A held record with no writes ahead of it is announced here, one whose writes
-  // are queued comes back from the packet layer as its marker passes.
-  logic direct_notice;
+  // are queued comes back from the packet layer as its marker passes. Each sent
+  // part-abort or late-abort record is announced as the final count steps, by
+  // the kind and collective of those out, so one of another kind or collective
+  // waits until all are announced. Control sends none such meanwhile.
+  logic       direct_notice;
+  logic [3:0] notes_sent;
+  logic [3:0] notes_passed;
+  logic       note_passed;
+  logic [3:0] note_kind;
+  logic [7:0] note_seq;
+
+  assign note_push = event_state == E_PLACE && !record_ordered && record_send && record_note
+                     && note_space && open
+                     && (notes_sent == notes_passed
+                         || record[3:0] == note_kind && record[31:24] == note_seq);
 
   assign direct_notice   = event_state == E_NOTICE && !notice_valid;
-  assign evt_passed      = notice_valid || direct_notice;
-  assign evt_passed_kind = notice_valid ? notice_entry[11:8] : record[3:0];
-  assign evt_passed_seq  = notice_valid ? notice_entry[7:0] : record[31:24];
+  assign note_passed     = open && notes_passed != note_final && !notice_valid
+                           && event_state != E_NOTICE;
+  assign evt_passed      = notice_valid || direct_notice || note_passed;
+  assign evt_passed_kind = notice_valid ? notice_entry[11:8] : direct_notice ? record[3:0] : note_kind;
+  assign evt_passed_seq  = notice_valid ? notice_entry[7:0] : direct_notice ? record[31:24] : note_seq;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      notes_sent   <= '0;
+      notes_passed <= '0;
+      note_kind    <= '0;
+      note_seq     <= '0;
+    end else begin
+      if (!open)            notes_passed <= note_final;
+      else if (note_passed) notes_passed <= 4'(notes_passed + 1'b1);
+      if (!open)          notes_sent <= note_final;
+      else if (note_push) notes_sent <= 4'(notes_sent + 1'b1);
+      if (note_push) begin
+        note_kind <= record[3:0];
+        note_seq  <= record[31:24];
+      end
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -496,6 +536,7 @@ module host_dma (
       record_ordered <= 1'b0;
       record_aborted <= '0;
       record_rd      <= 1'b0;
+      record_note    <= 1'b0;
       record_send    <= 1'b1;
       marks_left     <= '0;
     end else if (!open) event_state <= E_IDLE;
@@ -508,6 +549,7 @@ module host_dma (
             record_send    <= evt_send;
             record_aborted <= aborted(evt_data[63:0]);
             record_rd      <= evt_data[41:40] == 2'd2;
+            record_note    <= evt_data[3:0] inside {4'd3, 4'd4};
             event_state    <= aborted(evt_data[63:0]) != 0 ? E_DISCARD : E_PLACE;
           end
         E_DISCARD: if (discard_ready) event_state <= E_ACK;
@@ -517,7 +559,7 @@ module host_dma (
           if (record_ordered) begin
             if ((record_rd && rd_insert_done) || (!record_rd && ring_insert_done))
               event_state <= E_IDLE;
-          end else if (event_push || !record_send) begin
+          end else if (event_push || note_push || !record_send) begin
             marks_left  <= {record_aborted[4], |record_aborted[3:0]};
             event_state <= !record_send ? E_NOTICE : record_aborted != 0 ? E_MARK : E_IDLE;
           end

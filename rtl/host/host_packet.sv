@@ -4,7 +4,8 @@
 // cross one at a time through handshakes, so the host side always knows which
 // access the core holds and answers it with "not ready" if the core resets. Read
 // data, results, records and read requests cross through dual-clock FIFOs, read
-// data for recursive doubling in its own queue beside the ring one. Both
+// data for recursive doubling in its own queue beside the ring one, and
+// part-abort and late-abort records one at a time through a handshake. Both
 // sides of every crossing are reset together and keep their ports shut until each
 // has seen the other out of reset.
 module host_packet (
@@ -46,6 +47,12 @@ module host_packet (
   input  logic         event_push,
   input  logic [127:0] event_entry,
   output logic         event_space,
+
+  // part-abort and late-abort records, and the count of them that are final
+  input  logic         note_push,
+  input  logic [127:0] note_entry,
+  output logic         note_space,
+  output logic [3:0]   note_final,
 
   input  logic         discard_valid,
   output logic         discard_ready,
@@ -378,6 +385,67 @@ module host_packet (
     .dst_data (notice_entry)
   );
 
+  // Part-abort and late-abort records (X38). The record is held from the flip of
+  // the request until the host side answers, which it does only once the slot
+  // can take the record, so the slot never has to refuse one.
+  logic         note_request;
+  logic         note_request_seen;
+  logic         note_answer;
+  logic         note_answer_seen;
+  logic [127:0] note_held;
+  logic         note_take;
+  logic         note_waiting;
+
+  always_ff @(posedge clk_core or negedge core_out_rst_n)
+    if (!core_out_rst_n) begin
+      note_request <= 1'b0;
+      note_held    <= '0;
+    end else if (note_push && note_space) begin
+      note_request <= !note_request;
+      note_held    <= note_entry;
+    end
+
+  assign note_space = note_request == note_answer_seen;
+
+  sync_2ff u_note_answer (
+    .clk(clk_core), .rst_n(core_out_rst_n), .d(note_answer), .q(note_answer_seen)
+  );
+  sync_2ff u_note_request (
+    .clk(clk_host), .rst_n(out_rst_n), .d(note_request), .q(note_request_seen)
+  );
+
+  always_ff @(posedge clk_host or negedge out_rst_n)
+    if (!out_rst_n)     note_answer <= 1'b0;
+    else if (note_take) note_answer <= !note_answer;
+
+  // Records taken and records final (X39). A record is final once the packet
+  // that carries it has started, so the count moves only while the slot is
+  // empty, and at most every other cycle for the Gray crossing.
+  logic [3:0] notes_taken;
+  logic [3:0] notes_final;
+  logic       note_step;
+
+  always_ff @(posedge clk_host or negedge out_rst_n)
+    if (!out_rst_n) begin
+      notes_taken <= '0;
+      notes_final <= '0;
+      note_step   <= 1'b0;
+    end else begin
+      notes_taken <= 4'(notes_taken + note_take);
+      note_step   <= !note_step;
+      if (note_step && notes_final != notes_taken && !note_waiting)
+        notes_final <= 4'(notes_final + 1'b1);
+    end
+
+  gray_sync #(.WIDTH(4)) u_note_final (
+    .src_clk  (clk_host),
+    .src_rst_n(out_rst_n),
+    .src_count(notes_final),
+    .dst_clk  (clk_core),
+    .dst_rst_n(core_out_rst_n),
+    .dst_count(note_final)
+  );
+
   // Transmit sequencer
 
   host_packet_tx u_tx (
@@ -393,6 +461,10 @@ module host_packet (
     .event_valid  (event_valid),
     .event_data   (event_head),
     .event_pop    (event_pop),
+    .note_valid   (note_request_seen != note_answer),
+    .note_data    (note_held),
+    .note_take    (note_take),
+    .note_waiting (note_waiting),
     .rd_valid     (rd_valid),
     .rd_count     (rd_count),
     .rd_entry     (rd_head),

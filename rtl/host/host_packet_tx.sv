@@ -5,7 +5,9 @@
 // read requests and ring results, and a result packet starts only with all its
 // words queued. Writes of an aborted part are dropped at the head of their queue,
 // ring writes go in pieces of 16 words while recursive doubling runs, and a record
-// held for COMPLETION passes as a marker that is only announced to the core. What
+// held for COMPLETION passes as a marker that is only announced to the core. A
+// part-abort or late-abort record waits in a slot of its own, where a later one of
+// the same kind and collective is merged into it until its packet starts. What
 // each queue head allows is registered, chosen from in the next cycle and acted on
 // in the one after, so packets are two idle cycles apart.
 module host_packet_tx (
@@ -25,6 +27,12 @@ module host_packet_tx (
   input  logic         event_valid,
   input  logic [127:0] event_data,
   output logic         event_pop,
+
+  // part-abort and late-abort records, taken into the slot or merged there
+  input  logic         note_valid,
+  input  logic [127:0] note_data,
+  output logic         note_take,
+  output logic         note_waiting,
 
   // result queues, each entry {kind, word}, ring entries with their part ahead
   input  logic         rd_valid,
@@ -128,6 +136,23 @@ module host_packet_tx (
       mask[p] = status != 4'd0 && status < 4'd14;
     end
     return word0[3:0] inside {4'd1, 4'd3, 4'd4} ? mask : 5'd0;
+  endfunction
+
+  // Status fields of a later part-abort or late-abort record replace those of the
+  // waiting one, except where the later one says 14 or 15, and the summary is
+  // formed again
+  function automatic logic [63:0] merged(input logic [63:0] waiting, input logic [63:0] later);
+    logic [63:0] word;
+    logic [3:0]  status;
+    word = later;
+    word[35:32] = '0;
+    for (int p = 0; p < 5; p++)
+      if (later[4 + 4*p +: 4] >= 4'd14) word[4 + 4*p +: 4] = waiting[4 + 4*p +: 4];
+    for (int p = 0; p < 5; p++) begin
+      status = word[4 + 4*p +: 4];
+      if (status != 4'd0 && status < 4'd14) word[35:32] = status;
+    end
+    return word;
   endfunction
 
   // What a result queue could do at its head: send, drop quietly, or pass a marker
@@ -245,9 +270,12 @@ module host_packet_tx (
   head_t       ring_seen;
   logic        request_seen;
   logic        event_valid_seen;
+  logic        note_seen;
+  logic        event_note_go;
   logic [44:0] request_entry_seen;
   logic [7:0]  request_tag_seen;
   logic [127:0] event_seen;
+  logic [127:0] note_slot;
   logic [9:0]  piece_words_seen;
   logic [1:0]  piece_code_seen;
   logic        piece_cut_seen;
@@ -262,6 +290,8 @@ module host_packet_tx (
       ring_seen         <= '0;
       request_seen      <= 1'b0;
       event_valid_seen  <= 1'b0;
+      note_seen         <= 1'b0;
+      event_note_go     <= 1'b0;
       request_entry_seen <= '0;
       request_tag_seen  <= '0;
       event_seen        <= '0;
@@ -275,16 +305,20 @@ module host_packet_tx (
       rd_seen           <= rd_look;
       ring_seen         <= ring_look;
       request_seen      <= request_ready;
-      event_valid_seen  <= event_valid;
+      event_valid_seen  <= event_valid || note_waiting;
+      note_seen         <= note_waiting;
       request_entry_seen <= request_entry;
       request_tag_seen  <= request_tag;
-      // the head record stays put until its second word is taken
-      if (!(action == A_STREAM && source == S_EVENT)) event_seen <= event_data;
+      // The record stays put until its second word is taken. The slot goes
+      // ahead of the queue, and the source chosen is kept until the start.
+      if (!(action == A_STREAM && source == S_EVENT))
+        event_seen <= (action == A_IDLE ? note_seen : event_note_go) ? note_slot : event_data;
       piece_words_seen  <= piece_words;
       piece_code_seen   <= piece_code;
       piece_cut_seen    <= piece_cut;
       // the piece as the choice saw it, because rd_active may have moved since
       if (action == A_IDLE) begin
+        event_note_go   <= note_seen;
         piece_words_go  <= piece_words_seen;
         piece_code_go   <= piece_code_seen;
         piece_cut_go    <= piece_cut_seen;
@@ -439,7 +473,7 @@ module host_packet_tx (
       default: begin
         rd_pop_next    = !left_one && source == S_RD;
         ring_pop_next  = !left_one && source == S_RING;
-        event_pop_next = left == 10'd2 && source == S_EVENT;
+        event_pop_next = left == 10'd2 && source == S_EVENT && !event_note_go;
       end
     endcase
 
@@ -666,6 +700,31 @@ module host_packet_tx (
       end
 
       if (!open) cont_valid <= 1'b0;
+    end
+
+  // Slot of the part-abort or late-abort record. The packet starts in the go
+  // cycle, which takes nothing, so a record that comes later is sent on its own.
+  logic note_same;
+  logic note_start;
+
+  assign note_same    = note_data[3:0] == note_slot[3:0] && note_data[31:24] == note_slot[31:24];
+  assign note_start   = action == A_GO && pending == S_EVENT && event_note_go;
+  assign note_take    = open && note_valid && !note_start && (!note_waiting || note_same);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      note_waiting <= 1'b0;
+      note_slot    <= '0;
+    end else if (!open) begin
+      note_waiting <= 1'b0;
+    end else begin
+      if (note_start) note_waiting <= 1'b0;
+      if (note_take) begin
+        note_waiting    <= 1'b1;
+        note_slot[63:0] <= note_waiting ? merged(note_slot[63:0], note_data[63:0])
+                                        : note_data[63:0];
+        if (!note_waiting) note_slot[127:64] <= note_data[127:64];
+      end
     end
 
   // Entries clear when their part's end passes, and a new entry wins over a clear.

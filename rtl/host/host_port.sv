@@ -105,6 +105,10 @@ module host_port (
   logic         event_push;
   logic [127:0] event_entry;
   logic         event_space;
+  logic         note_push;
+  logic [127:0] note_entry;
+  logic         note_space;
+  logic [3:0]   note_final;
   logic         discard_valid;
   logic         discard_ready;
   logic [12:0]  discard_entry;
@@ -147,6 +151,10 @@ module host_port (
     .event_push       (event_push),
     .event_entry      (event_entry),
     .event_space       (event_space),
+    .note_push        (note_push),
+    .note_entry       (note_entry),
+    .note_space       (note_space),
+    .note_final       (note_final),
     .discard_valid    (discard_valid),
     .discard_ready    (discard_ready),
     .discard_entry    (discard_entry),
@@ -214,6 +222,10 @@ module host_port (
     .event_push       (event_push),
     .event_entry      (event_entry),
     .event_space       (event_space),
+    .note_push        (note_push),
+    .note_entry       (note_entry),
+    .note_space       (note_space),
+    .note_final       (note_final),
     .discard_valid    (discard_valid),
     .discard_ready    (discard_ready),
     .discard_entry    (discard_entry),

@@ -1,4 +1,4 @@
-// Control unit testbench for the record, abort-mark, first-frame, edge-table, polled-hold and ECC injection rules
+// Control unit testbench for the record, abort-mark, first-frame, edge-table, forwarding, polled-hold, pushed-record and ECC injection rules
 `timescale 1ns / 1ps
 
 module control_rules_tb;
@@ -58,13 +58,13 @@ module control_rules_tb;
   logic [63:0]               reg_rdata;
   logic                      reg_error;
   logic                      evt_valid;
-  logic                      evt_ready = 1'b0;
+  logic                      evt_ready;
   logic                      evt_ordered;
   logic [127:0]              evt_data;
   logic                      evt_send;
-  logic                      evt_passed = 1'b0;
-  logic [3:0]                evt_passed_kind = '0;
-  logic [7:0]                evt_passed_seq = '0;
+  logic                      evt_passed;
+  logic [3:0]                evt_passed_kind;
+  logic [7:0]                evt_passed_seq;
   logic                      core_reset_request;
   logic [LINKS-1:0]          link_retrain;
   logic [LINKS-1:0]          link_enable;
@@ -255,10 +255,11 @@ module control_rules_tb;
         head_drop[p] = 3;
     end
 
-  // Host DMA. With evt_send high a record leaves as a packet. With it low only
-  // the record's notice comes back on evt_passed, at once for a record that
-  // follows no writes, and for one that does when its marker reaches the head
-  // of its result queue (ring or recursive doubling), which a test can hold.
+  // Host DMA model. With evt_send high a record leaves as a packet. With it
+  // low only the record's notice comes back on evt_passed, at once for a
+  // record that follows no writes, and for one that does when its marker
+  // reaches the head of its result queue (ring or recursive doubling), which a
+  // test can hold.
 
   typedef struct packed {
     logic        ordered;
@@ -277,12 +278,18 @@ module control_rules_tb;
   record_t handed [$];
   notice_t markers [2][$];
   notice_t notices [$];
+  notice_t passed_log [$];
   bit      hold_records = 1'b0;
   bit      hold_markers = 1'b0;
   int      notice_gap = 0;
 
+  logic       model_ready = 1'b0;
+  logic       model_passed = 1'b0;
+  logic [3:0] model_passed_kind = '0;
+  logic [7:0] model_passed_seq = '0;
+
   always @(posedge clk) begin
-    evt_passed <= 1'b0;
+    model_passed <= 1'b0;
     if (evt_valid && evt_ready) begin
       record_t record;
       notice_t notice;
@@ -290,11 +297,14 @@ module control_rules_tb;
                  word0: evt_data[63:0], at: cycle};
       notice = '{kind: evt_data[3:0], seq: evt_data[31:24]};
       handed.push_back(record);
-      if (evt_send) records.push_back(record);
-      else if (evt_ordered) markers[evt_data[41:40] == 2'd2 ? 1 : 0].push_back(notice);
+      if (evt_send) begin
+        records.push_back(record);
+        // a sent part-abort or late-abort record is announced as its packet starts
+        if (evt_data[3:0] inside {4'd3, 4'd4}) notices.push_back(notice);
+      end else if (evt_ordered) markers[evt_data[41:40] == 2'd2 ? 1 : 0].push_back(notice);
       else notices.push_back(notice);
     end
-    evt_ready <= !hold_records && ($urandom_range(3) != 0);
+    model_ready <= !hold_records && ($urandom_range(3) != 0);
 
     if (!hold_markers)
       for (int q = 0; q < 2; q++)
@@ -303,9 +313,10 @@ module control_rules_tb;
     else if (notices.size() != 0 && rst_n) begin
       notice_t notice;
       notice = notices.pop_front();
-      evt_passed      <= 1'b1;
-      evt_passed_kind <= notice.kind;
-      evt_passed_seq  <= notice.seq;
+      model_passed      <= 1'b1;
+      model_passed_kind <= notice.kind;
+      model_passed_seq  <= notice.seq;
+      passed_log.push_back(notice);
       notice_gap      = 2;
     end
     if (!rst_n || host_reset) begin
@@ -320,15 +331,143 @@ module control_rules_tb;
     if (markers[q].size() != 0) notices.push_back(markers[q].pop_front());
   endtask
 
-  // Neighbours: every link takes frames with random stalls and delivers the
-  // frames queued for it
+  // Host port in place of the model, for cases that judge the packets at the
+  // pins. Every signal between control and the host side is chosen here.
+
+  logic clk_host = 1'b0;
+  logic clk_host_90 = 1'b0;
+
+  initial begin #2.9; forever begin clk_host = 1'b1; #5; clk_host = 1'b0; #5; end end
+  initial begin #5.4; forever begin clk_host_90 = 1'b1; #5; clk_host_90 = 1'b0; #5; end end
+
+  logic rst_host_n;
+
+  reset_sync u_host_reset (.clk(clk_host), .rst_in_n(rst_n), .rst_out_n(rst_host_n));
+
+  bit          host_attached = 1'b0;
+  logic        hp_tx_clk;
+  logic [31:0] hp_tx_data;
+  logic        hp_tx_ctl;
+  logic        hp_tx_pause = 1'b0;
+  logic        host_ready;
+  logic        port_evt_ready;
+  logic        port_evt_passed;
+  logic [3:0]  port_evt_passed_kind;
+  logic [7:0]  port_evt_passed_seq;
+
+  assign evt_ready       = host_attached ? port_evt_ready : model_ready;
+  assign evt_passed      = host_attached ? port_evt_passed : model_passed;
+  assign evt_passed_kind = host_attached ? port_evt_passed_kind : model_passed_kind;
+  assign evt_passed_seq  = host_attached ? port_evt_passed_seq : model_passed_seq;
+
+  host_port u_host (
+    .clk_host         (clk_host),
+    .clk_host_90      (clk_host_90),
+    .rst_host_n       (rst_host_n),
+    .clk_core         (clk),
+    .rst_core_n       (rst_n),
+    .hp_rx_data       ('0),
+    .hp_rx_ctl        (1'b0),
+    .hp_tx_clk        (hp_tx_clk),
+    .hp_tx_data       (hp_tx_data),
+    .hp_tx_ctl        (hp_tx_ctl),
+    .hp_rx_pause      (),
+    .hp_tx_pause      (hp_tx_pause),
+    .host_ready       (host_ready),
+    .rd_active        (1'b0),
+    .rd_req_valid     ('0),
+    .rd_req_ready     (),
+    .rd_req_addr      ('0),
+    .rd_req_beats     ('0),
+    .rd_data_valid    (),
+    .rd_data_ready    ('0),
+    .rd_data          (),
+    .rd_data_poison   (),
+    .wr_req_valid     ('0),
+    .wr_req_ready     (),
+    .wr_req_addr      ('0),
+    .wr_req_beats     ('0),
+    .wr_req_last_bytes('0),
+    .wr_coll_seq      ('0),
+    .wr_data_valid    ('0),
+    .wr_data_ready    (),
+    .wr_data          ('0),
+    .reg_valid        (),
+    .reg_write        (),
+    .reg_addr         (),
+    .reg_wdata        (),
+    .reg_rvalid       (1'b0),
+    .reg_rdata        ('0),
+    .evt_valid        (host_attached && evt_valid),
+    .evt_ready        (port_evt_ready),
+    .evt_ordered      (evt_ordered),
+    .evt_send         (evt_send),
+    .evt_data         (evt_data),
+    .evt_passed       (port_evt_passed),
+    .evt_passed_kind  (port_evt_passed_kind),
+    .evt_passed_seq   (port_evt_passed_seq),
+    .counters_clear   (1'b0),
+    .host_errors      (),
+    .host_error       ()
+  );
+
+  // Accelerator: type-7 packets as they leave the pins
+
+  typedef struct packed {
+    logic [63:0] header;
+    logic [63:0] word0;
+    logic [63:0] word1;
+  } event_t;
+
+  event_t      events [$];
+  event_t      arriving;
+  logic [31:0] low_half;
+  logic        low_valid;
+  int          words_left = 0;
+  int          word_index = 0;
+
+  always @(posedge hp_tx_clk) begin
+    low_half  = hp_tx_data;
+    low_valid = hp_tx_ctl;
+  end
+
+  always @(negedge hp_tx_clk)
+    if (!rst_host_n) words_left = 0;
+    else if (low_valid) begin
+      logic [63:0] word;
+      word = {hp_tx_data, low_half};
+      if (hp_tx_ctl) begin
+        arriving   = '{header: word, word0: '0, word1: '0};
+        word_index = 0;
+        case (word[63:60])
+          4'd3:    words_left = 1;
+          4'd6:    words_left = int'(word[51:42]);
+          4'd7:    words_left = 2;
+          default: words_left = 0;
+        endcase
+        check(word[63:60] inside {4'd3, 4'd4, 4'd6, 4'd7},
+              $sformatf("packet of type %0d from the host port", word[63:60]));
+      end else if (words_left > 0) begin
+        if (word_index == 0) arriving.word0 = word;
+        else                 arriving.word1 = word;
+        word_index++;
+        words_left--;
+        if (words_left == 0 && arriving.header[63:60] == 4'd7) events.push_back(arriving);
+      end
+    end
+
+  // Neighbours: every link takes frames with random stalls, or none with
+  // tx_steady, and delivers the frames queued for it. A frame is offered no
+  // earlier than ready_at, the cycle its last word has come off the wire.
 
   typedef struct packed {
     frame_hdr_t       hdr;
     logic [3:0][63:0] data;
     logic [2:0]       beats;
+    longint           ready_at;
   } frame_t;
 
+  bit     tx_steady = 1'b0;
   frame_t sent [LINKS][$];
   frame_t to_send [LINKS][$];
   frame_t building [LINKS];
@@ -354,14 +493,15 @@ module control_rules_tb;
         end
       end
       if (!link_up[d]) building[d] = '0;
-      ctrl_tx_ready[d] <= link_up[d] && $urandom_range(4) != 0;
+      ctrl_tx_ready[d] <= link_up[d] && (tx_steady || $urandom_range(4) != 0);
 
       if (rx_busy[d] && ctrl_rx_valid[d] && ctrl_rx_ready[d]) begin
         rx_beat[d]++;
         if (rx_beat[d] == int'(sending[d].beats)) rx_busy[d] = 1'b0;
       end
       if (!link_up[d]) rx_busy[d] = 1'b0;
-      if (!rx_busy[d] && to_send[d].size() != 0 && link_up[d]) begin
+      if (!rx_busy[d] && to_send[d].size() != 0 && link_up[d]
+          && to_send[d][0].ready_at <= cycle) begin
         sending[d] = to_send[d].pop_front();
         rx_busy[d] = 1'b1;
         rx_beat[d] = 0;
@@ -1622,6 +1762,537 @@ module control_rules_tb;
     end_test();
   endtask
 
+  // Forwarding of edge updates and abort events
+
+  // The specification's loss-and-abort budget gives a node 2.376 us from an
+  // update's last word in to the forwarded first word out. The receive path
+  // (0.150) ends where the link port offers the frame on ctrl_rx, and the
+  // crossing into clk_tx (0.150) and the frames on the wire (1.976) start once
+  // ctrl_tx offers its first beat, so control keeps only the forwarding
+  // decision, 0.100 us or 7.5 cycles at 75 MHz. A beat seen at edge m was
+  // launched at edge m - 1, so a forward seen within 8 edges of the frame's last
+  // beat has spent at most 7 cycles (93 ns) inside control.
+  localparam int FORWARD_LIMIT = 8;
+
+  // A 32-byte table part is 23 words at 125 MHz and an update or abort 7 words
+  localparam int TABLE_WIRE  = 14;
+  localparam int UPDATE_WIRE = 5;
+
+  frame_hdr_t watch_hdr;
+  int         watch_link = -1;
+  longint     watch_arrived;
+  longint     watch_accepted;
+  longint     watch_offered [LINKS];
+  int         worst_accepted;
+  int         worst_arrived;
+
+  function automatic bit same_message(input frame_hdr_t a, input frame_hdr_t b);
+    return a.vc == b.vc && a.kind == b.kind && a.step == b.step && a.coll_seq == b.coll_seq
+           && a.phase == b.phase && a.frame == b.frame && a.aux == b.aux;
+  endfunction
+
+  always @(posedge clk)
+    if (watch_link >= 0) begin
+      if (ctrl_rx_valid[watch_link] && ctrl_rx_ready[watch_link] && ctrl_rx_last[watch_link]
+          && same_message(ctrl_rx_hdr[watch_link], watch_hdr) && watch_accepted < 0)
+        watch_accepted = cycle;
+      for (int d = 0; d < LINKS; d++)
+        if (ctrl_tx_valid[d] && same_message(ctrl_tx_hdr[d], watch_hdr) && watch_offered[d] < 0)
+          watch_offered[d] = cycle;
+    end
+
+  // The table as the node should hold it
+  bit known_up [EDGES];
+  int known_version [EDGES];
+
+  function automatic frame_t known_part(input int part);
+    frame_t frame = control_frame(MSG_TABLE);
+    frame.hdr.len   = 9'd32;
+    frame.hdr.frame = 6'(part);
+    frame.beats     = 3'd4;
+    for (int b = 0; b < 4; b++) begin
+      int e = 8 * part + 2 * b;
+      frame.data[b] = {15'd0, known_up[e + 1], 16'(known_version[e + 1]),
+                       15'd0, known_up[e], 16'(known_version[e])};
+    end
+    return frame;
+  endfunction
+
+  task automatic expect_known_table(input string what);
+    logic [63:0] value;
+    int          wrong = 0;
+    for (int e = 0; e < EDGES; e++) begin
+      read_reg(REG_EDGE_TABLE + 12'(8 * e), value);
+      if (value[1:0] != (known_up[e] ? 2'd2 : 2'd1) || value[15:8] != 8'(known_version[e])) begin
+        wrong++;
+        check(1'b0, $sformatf("%s: EDGE_TABLE[%0d] reads state %0d version %0d, expected %0d and %0d",
+                              what, e, value[1:0], value[15:8], known_up[e] ? 2 : 1,
+                              known_version[e] & 255));
+      end
+    end
+    check(wrong == 0, $sformatf("%s: every table entry applied", what));
+  endtask
+
+  // Four table parts on every link, starting within a frame of each other,
+  // then `delay` cycles after the last part on one link an edge update or an
+  // abort event on the same link
+  task automatic forward_trial(input bit abort, input bit tables, input bit changed,
+                               input int trial);
+    frame_t message;
+    int     link = $urandom_range(LINKS - 1);
+    int     delay = $urandom_range(30);
+    int     target = -1;
+    longint start;
+    longint last_part;
+    bit     all_offered;
+    string  what;
+
+    wait_cycles(1125);
+
+    if (changed) begin
+      int version = 0;
+      foreach (known_version[e]) if (known_version[e] > version) version = known_version[e];
+      for (int e = 0; e < EDGES; e++) begin
+        known_up[e]      = 1'b1;
+        known_version[e] = version + 1;
+      end
+    end
+
+    start     = cycle + 2;
+    last_part = start;
+    if (tables)
+      for (int d = 0; d < LINKS; d++) begin
+        longint first = start + longint'($urandom_range(TABLE_WIRE - 1));
+        for (int q = 0; q < 4; q++) begin
+          frame_t frame = known_part(q);
+          frame.ready_at = first + TABLE_WIRE * (q + 1);
+          to_send[d].push_back(frame);
+          if (d == link) last_part = frame.ready_at;
+        end
+      end
+
+    if (abort) begin
+      message = abort_frame(trial % PARTS, 100 + trial, ST_LINK_DOWN, 9);
+      what = $sformatf("abort of part %0d of %0d", trial % PARTS, 100 + trial);
+    end else begin
+      // a remote edge that is up goes down
+      while (target < 0 || edge_index(node_id, 2'(target / 8)) == 5'(target) || !known_up[target])
+        target = $urandom_range(EDGES - 1);
+      known_up[target] = 1'b0;
+      known_version[target]++;
+      message = edge_frame(target, 1'b0, known_version[target]);
+      what = $sformatf("edge %0d down at %0d", target, known_version[target]);
+    end
+    what = $sformatf("%s on link %0d", what, link);
+    if (!tables)      what = {what, ", no tables ahead"};
+    else if (changed) what = $sformatf("%s, %0d cycles after changed tables", what, delay);
+    else              what = $sformatf("%s, %0d cycles after unchanged tables", what, delay);
+    message.ready_at = tables ? last_part + UPDATE_WIRE + delay : start;
+
+    watch_hdr       = message.hdr;
+    watch_arrived   = message.ready_at + 1;
+    watch_accepted  = -1;
+    for (int d = 0; d < LINKS; d++) watch_offered[d] = -1;
+    watch_link      = link;
+    to_send[link].push_back(message);
+
+    all_offered = 1'b0;
+    while (!all_offered && cycle < message.ready_at + 2000) begin
+      @(posedge clk);
+      all_offered = 1'b1;
+      for (int d = 0; d < LINKS; d++) if (d != link && watch_offered[d] < 0) all_offered = 1'b0;
+    end
+    while (to_send[0].size() + to_send[1].size() + to_send[2].size() + to_send[3].size() != 0
+           && cycle < start + 4000)
+      @(posedge clk);
+    wait_cycles(800);
+    watch_link = -1;
+
+    check(watch_accepted >= 0, $sformatf("%s: taken from the link", what));
+    for (int d = 0; d < LINKS; d++) begin
+      if (d == link) begin
+        check(watch_offered[d] < 0, $sformatf("%s: not sent back", what));
+        continue;
+      end
+      check(watch_offered[d] >= 0, $sformatf("%s: forwarded on link %0d", what, d));
+      if (watch_offered[d] < 0 || watch_accepted < 0) continue;
+      check(watch_offered[d] - watch_accepted <= FORWARD_LIMIT,
+            $sformatf("%s: offered on link %0d %0d cycles after its last beat was taken, limit %0d",
+                      what, d, watch_offered[d] - watch_accepted, FORWARD_LIMIT));
+      // Counted again from the first edge at which the port could offer the
+      // frame, because a frame left in the port behind table parts that
+      // control has not taken waits behind table entries just the same.
+      check(watch_offered[d] - watch_arrived <= FORWARD_LIMIT,
+            $sformatf("%s: offered on link %0d %0d cycles after it reached the port, limit %0d",
+                      what, d, watch_offered[d] - watch_arrived, FORWARD_LIMIT));
+      if (watch_offered[d] - watch_accepted > worst_accepted)
+        worst_accepted = int'(watch_offered[d] - watch_accepted);
+      if (watch_offered[d] - watch_arrived > worst_arrived)
+        worst_arrived = int'(watch_offered[d] - watch_arrived);
+    end
+    expect_known_table(what);
+  endtask
+
+  task automatic start_forwarding();
+    fresh_unit(5);
+    tx_steady       = 1'b1;
+    worst_accepted  = 0;
+    worst_arrived   = 0;
+    for (int e = 0; e < EDGES; e++) begin
+      known_up[e]      = 1'b1;
+      known_version[e] = 5;
+    end
+    expect_known_table("after bring-up");
+  endtask
+
+  task automatic end_forwarding();
+    tx_steady = 1'b0;
+    $display("  worst forward %0d cycles after the last beat was taken, %0d after arrival at the port",
+             worst_accepted, worst_arrived);
+  endtask
+
+  task automatic test_forward_idle();
+    begin_test("edge update and abort event forwarded with no tables ahead");
+    start_forwarding();
+    for (int trial = 0; trial < 4; trial++) forward_trial(trial % 2 == 1, 1'b0, 1'b0, trial);
+    end_forwarding();
+    end_test();
+  endtask
+
+  task automatic test_forward_behind_tables();
+    begin_test("edge update and abort event behind four neighbours' tables");
+    start_forwarding();
+    for (int trial = 0; trial < 16; trial++)
+      forward_trial(trial % 2 == 1, 1'b1, trial % 4 >= 2, 4 + trial);
+    end_forwarding();
+    end_test();
+  endtask
+
+  // Part-abort record after its handover in polled mode
+
+  function automatic int handed_count(input int seq, input logic [3:0] kind);
+    int n = 0;
+    foreach (handed[i])
+      if (!handed[i].send && handed[i].word0[3:0] == kind && handed[i].word0[31:24] == 8'(seq)) n++;
+    return n;
+  endfunction
+
+  function automatic int passed_count(input int seq, input logic [3:0] kind);
+    int n = 0;
+    foreach (passed_log[i]) if (passed_log[i].kind == kind && passed_log[i].seq == 8'(seq)) n++;
+    return n;
+  endfunction
+
+  // Summary of a record word: the first status other than 0, 14 and 15
+  function automatic logic [63:0] summarized(input logic [63:0] word);
+    logic [63:0] result = word;
+    result[35:32] = '0;
+    for (int ring = 3; ring >= 0; ring--) begin
+      logic [3:0] status = word[(5 - ring) * 4 +: 4];
+      if (status != 4'd0 && status < 4'd14) result[35:32] = status;
+    end
+    return result;
+  endfunction
+
+  // Ring a ends by a lost link and 150 to 600 cycles later ring b by a watchdog,
+  // both from abort events of other nodes, while rings c and d run on. The host
+  // does not read COMPLETION until the collective has completed, except when
+  // read_first asks for the first record before the second abort. With held,
+  // the host DMA leaves the first record offered and untaken until then.
+  task automatic part_abort_pair(input int seq, input bit held, input bit read_first);
+    logic [63:0] value, time_word;
+    logic [63:0] popped [$];
+    logic [63:0] popped_time [$];
+    logic [63:0] expected, completion, second;
+    int          a = $urandom_range(3);
+    int          b = (a + 1 + $urandom_range(2)) % 4;
+    int          gap = $urandom_range(150, 600);
+    int          n = 0;
+    int          waited;
+    longint      first_abort;
+    string       what;
+
+    what = $sformatf("%0d, ring %0d then ring %0d %0d cycles later", seq, a, b, gap);
+    if (held)       what = {what, ", first record held at the host DMA"};
+    if (read_first) what = {what, ", first record read in between"};
+    for (int r = 0; r < 4; r++) run_cycles[r] = 0;
+    post_rings(seq, 4'b1111, 32768);
+    for (int r = 0; r < 4; r++) wait_dispatch(r, seq);
+    handed.delete();
+    passed_log.delete();
+    hold_records = held;
+
+    to_send[$urandom_range(LINKS - 1)].push_back(abort_frame(a, seq, ST_LINK_DOWN, 6));
+    first_abort = cycle;
+    expected = with_status(record_word(RECORD_PART_ABORT, seq, 14, 14, 14, 14, 15, 1, 1), a, 1);
+
+    // the first record must have left control's merge places before the second abort
+    waited = 0;
+    if (held) begin
+      while (!(evt_valid && !evt_send && evt_data[63:0] == expected) && waited < 600) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(evt_valid && !evt_send && evt_data[63:0] == expected,
+            $sformatf("%s: first record offered to the host DMA", what));
+    end else begin
+      while ((handed_count(seq, RECORD_PART_ABORT) == 0 || passed_count(seq, RECORD_PART_ABORT) == 0)
+             && waited < 600) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(handed_count(seq, RECORD_PART_ABORT) == 1 && passed_count(seq, RECORD_PART_ABORT) == 1,
+            $sformatf("%s: first record handed over and passed, %0d handed, %0d passed", what,
+                      handed_count(seq, RECORD_PART_ABORT), passed_count(seq, RECORD_PART_ABORT)));
+      foreach (handed[i])
+        if (handed[i].word0[3:0] == RECORD_PART_ABORT && handed[i].word0[31:24] == 8'(seq))
+          check(handed[i].word0 == expected,
+                $sformatf("%s: first record handed over as 0x%016x, expected 0x%016x", what,
+                          handed[i].word0, expected));
+    end
+    if (read_first) begin
+      pop_record(200, value, time_word);
+      check(value == expected, $sformatf("%s: first record read as 0x%016x, expected 0x%016x",
+                                         what, value, expected));
+      check(time_word != '0, $sformatf("%s: word 1 of the first record", what));
+    end
+
+    while (cycle < first_abort + gap) @(posedge clk);
+    to_send[$urandom_range(LINKS - 1)].push_back(abort_frame(b, seq, ST_WATCHDOG, 7));
+    wait_cycles(200);
+    hold_records = 1'b0;
+
+    // rings c and d end, then the host reads everything
+    for (int r = 0; r < 4; r++) if (r != a && r != b) finish_now[r] = 1'b1;
+    waited = 0;
+    while (passed_count(seq, RECORD_COMPLETION) == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(100);
+    for (int i = 0; i < 10; i++) begin
+      read_reg(REG_COMPLETION, value);
+      if (value == '0) break;
+      read_reg(REG_COMPLETION_TIME, time_word);
+      popped.push_back(value);
+      popped_time.push_back(time_word);
+    end
+
+    completion = summarized(with_status(with_status(
+        record_word(RECORD_COMPLETION, seq, 0, 0, 0, 0, 15, 0, 1), a, 1), b, 5));
+    foreach (popped[i])
+      if (popped[i][3:0] == RECORD_PART_ABORT && popped[i][31:24] == 8'(seq)) n++;
+    if (read_first) begin
+      // the second record reports ring b, and may repeat ring a
+      second = summarized(with_status(
+          record_word(RECORD_PART_ABORT, seq, 14, 14, 14, 14, 15, 0, 1), b, 5));
+      check(n == 1, $sformatf("%s: %0d part-abort records after the first was read, expected one",
+                              what, n));
+      foreach (popped[i])
+        if (popped[i][3:0] == RECORD_PART_ABORT && popped[i][31:24] == 8'(seq))
+          check(popped[i] == second || popped[i] == summarized(with_status(second, a, 1)),
+                $sformatf("%s: second part-abort record 0x%016x, expected 0x%016x or ring %0d as 1",
+                          what, popped[i], second, a));
+    end else begin
+      expected = summarized(with_status(expected, b, 5));
+      check(n == 1, $sformatf("%s: %0d part-abort records, expected one naming both rings", what, n));
+      foreach (popped[i])
+        if (popped[i][3:0] == RECORD_PART_ABORT && popped[i][31:24] == 8'(seq))
+          check(popped[i] == expected,
+                $sformatf("%s: part-abort record 0x%016x, expected 0x%016x", what, popped[i],
+                          expected));
+    end
+    foreach (popped[i])
+      if (popped[i][3:0] == RECORD_PART_ABORT)
+        check(popped_time[i] != '0, $sformatf("%s: word 1 of the part-abort record", what));
+    check(popped.size() == n + 1, $sformatf("%s: %0d records read, expected %0d", what,
+                                            popped.size(), n + 1));
+    foreach (popped[i])
+      if (popped[i][3:0] == RECORD_COMPLETION)
+        check(popped[i] == completion, $sformatf("%s: completion 0x%016x, expected 0x%016x", what,
+                                                 popped[i], completion));
+    for (int r = 0; r < 4; r++) run_cycles[r] = 40;
+    wait_idle_engines();
+  endtask
+
+  task automatic test_part_abort_handover();
+    begin_test("part-abort record updated after its handover");
+    fresh_unit(5);
+    write_reg(REG_CONTROL, CONTROL_POLLED);
+    for (int i = 0; i < 3; i++) part_abort_pair(160 + i, 1'b0, 1'b0);
+    for (int i = 0; i < 2; i++) part_abort_pair(163 + i, 1'b1, 1'b0);
+    for (int i = 0; i < 2; i++) part_abort_pair(165 + i, 1'b0, 1'b1);
+    expect_reg(REG_DESC_STATUS, 64'd16, "all slots back");
+    write_reg(REG_CONTROL, CONTROL_PUSH);
+    end_test();
+  endtask
+
+  // Part-abort record in push mode, judged at the host port's pins. The model
+  // above cannot tell when a record's packet begins, so these cases run with
+  // the host port attached.
+
+  // The accelerator holds hp_tx_pause for 1 us at most (74 whole core
+  // cycles), and the engine may still begin a header up to 9 host cycles
+  // after it rises
+  localparam int PAUSE_LIMIT  = 74;
+  localparam int PAUSE_SETTLE = 12;
+
+  // Part b must end at least this long before the pause falls, so that the
+  // update has time to reach a record waiting in the host port
+  localparam int UPDATE_MARGIN = 16;
+
+  function automatic int events_of(input int seq, input logic [3:0] kind);
+    int n = 0;
+    foreach (events[i]) if (events[i].word0[3:0] == kind && events[i].word0[31:24] == 8'(seq)) n++;
+    return n;
+  endfunction
+
+  // Ring a ends by a lost link and ring b by a watchdog, both from abort
+  // events of other nodes, while rings c and d run on. With started_first ring
+  // b's abort comes once ring a's record packet has begun at the pins.
+  // Otherwise it comes as soon as ring a's record has been handed to the host
+  // port, which hp_tx_pause keeps from starting the packet until well after
+  // part b has ended.
+  task automatic part_abort_push(input int seq, input bit started_first);
+    logic [63:0] first, second, completion, value;
+    int          a = $urandom_range(3);
+    int          b = (a + 1 + $urandom_range(2)) % 4;
+    int          n;
+    int          waited;
+    longint      paused_at;
+    longint      handed_at;
+    longint      ended_at = -1;
+    longint      resumed_at;
+    string       what;
+
+    what = $sformatf("%0d, ring %0d then ring %0d", seq, a, b);
+    what = {what, started_first ? " after the first packet began"
+                                : " while the first record waits"};
+    for (int r = 0; r < 4; r++) run_cycles[r] = 0;
+    post_rings(seq, 4'b1111, 32768);
+    for (int r = 0; r < 4; r++) wait_dispatch(r, seq);
+    records.delete();
+    events.delete();
+
+    if (!started_first) begin
+      hp_tx_pause = 1'b1;
+      paused_at = cycle;
+      wait_cycles(PAUSE_SETTLE);
+    end
+
+    to_send[$urandom_range(LINKS - 1)].push_back(abort_frame(a, seq, ST_LINK_DOWN, 6));
+    first = with_status(record_word(RECORD_PART_ABORT, seq, 14, 14, 14, 14, 15, 1, 1), a, 1);
+
+    waited = 0;
+    while (count_records(seq, RECORD_PART_ABORT) == 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    handed_at = cycle;
+    check(count_records(seq, RECORD_PART_ABORT) == 1,
+          $sformatf("%s: first record handed to the host port", what));
+    if (started_first) begin
+      waited = 0;
+      while (events_of(seq, RECORD_PART_ABORT) == 0 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(events_of(seq, RECORD_PART_ABORT) == 1,
+            $sformatf("%s: first record packet began", what));
+    end
+
+    to_send[$urandom_range(LINKS - 1)].push_back(abort_frame(b, seq, ST_WATCHDOG, 7));
+    waited = 0;
+    while (abort_count(b, seq, ST_WATCHDOG) == 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    while (busy[b] && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!busy[b]) ended_at = cycle;
+    check(ended_at >= 0, $sformatf("%s: part %0d ended by the abort", what, b));
+
+    if (!started_first) begin
+      while (cycle < paused_at + PAUSE_LIMIT) @(posedge clk);
+      hp_tx_pause = 1'b0;
+      resumed_at = cycle;
+      check(events_of(seq, RECORD_PART_ABORT) == 0,
+            $sformatf("%s: no record packet began under hp_tx_pause", what));
+      check(ended_at >= 0 && ended_at + UPDATE_MARGIN <= resumed_at,
+            $sformatf("%s: part %0d ended %0d cycles after the handover, %0d before resuming",
+                      what, b, ended_at - handed_at, resumed_at - ended_at));
+    end
+
+    // rings c and d end, and the completion follows
+    wait_cycles(100);
+    for (int r = 0; r < 4; r++) if (r != a && r != b) finish_now[r] = 1'b1;
+    waited = 0;
+    while (events_of(seq, RECORD_COMPLETION) == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(100);
+
+    completion = summarized(with_status(with_status(
+        record_word(RECORD_COMPLETION, seq, 0, 0, 0, 0, 15, 0, 1), a, 1), b, 5));
+    n = events_of(seq, RECORD_PART_ABORT);
+    if (started_first) begin
+      second = summarized(with_status(
+          record_word(RECORD_PART_ABORT, seq, 14, 14, 14, 14, 15, 0, 1), b, 5));
+      check(n == 2, $sformatf("%s: %0d part-abort record packets, expected two", what, n));
+      if (n == 2) begin
+        check(events[0].word0 == first,
+              $sformatf("%s: first part-abort record 0x%016x, expected 0x%016x", what,
+                        events[0].word0, first));
+        check(events[1].word0 == second || events[1].word0 == summarized(with_status(second, a, 1)),
+              $sformatf("%s: second part-abort record 0x%016x, expected 0x%016x or ring %0d as 1",
+                        what, events[1].word0, second, a));
+      end
+    end else begin
+      first = summarized(with_status(first, b, 5));
+      check(n == 1, $sformatf("%s: %0d part-abort record packets, expected one naming both rings",
+                              what, n));
+      if (n >= 1)
+        check(events[0].word0 == first, $sformatf("%s: part-abort record 0x%016x, expected 0x%016x",
+                                                  what, events[0].word0, first));
+    end
+    check(events.size() == n + 1, $sformatf("%s: %0d record packets, expected %0d", what,
+                                            events.size(), n + 1));
+    foreach (events[i]) begin
+      check(events[i].header == {4'd7, 8'(seq), 10'd2, 42'd0},
+            $sformatf("%s: record packet header 0x%016x", what, events[i].header));
+      check(events[i].word1 != '0, $sformatf("%s: word 1 of record packet %0d", what, i));
+    end
+    if (events.size() == n + 1)
+      check(events[n].word0 == completion, $sformatf("%s: completion 0x%016x, expected 0x%016x",
+                                                     what, events[n].word0, completion));
+    read_reg(REG_COMPLETION, value);
+    check(value == '0, $sformatf("%s: COMPLETION empty in push mode", what));
+    for (int r = 0; r < 4; r++) run_cycles[r] = 40;
+    wait_idle_engines();
+  endtask
+
+  task automatic test_part_abort_push();
+    int waited = 0;
+    begin_test("part-abort record in push mode at the host port");
+    fresh_unit(5);
+    write_reg(REG_CONTROL, CONTROL_PUSH);
+    while (!host_ready && waited < TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(host_ready, "host port ready");
+    host_attached = 1'b1;
+    for (int i = 0; i < 4; i++) part_abort_push(170 + i, 1'b0);
+    for (int i = 0; i < 2; i++) part_abort_push(174 + i, 1'b1);
+    expect_reg(REG_DESC_STATUS, 64'd16, "all slots back");
+    wait_cycles(20);
+    host_attached = 1'b0;
+    end_test();
+  endtask
+
   // Sequence
 
   initial begin
@@ -1649,6 +2320,10 @@ module control_rules_tb;
     test_first_frame_window();
     test_first_frame_recursive_doubling();
     test_first_frame_held();
+    test_forward_idle();
+    test_forward_behind_tables();
+    test_part_abort_handover();
+    test_part_abort_push();
 
     $display("%0d passed, %0d failed", passed, failed);
     control_tb_exit(failed == 0 && passed > 0 ? 0 : 1);

@@ -231,7 +231,8 @@ module control_tb;
   bit      hold_records = 1'b0;
 
   // A record taken with evt_send low is only announced back on evt_passed,
-  // after a random delay standing for the writes ahead of it
+  // after a random delay standing for the writes ahead of it. A part-abort or
+  // late-abort record that is sent is announced too, as its packet starts.
   logic [11:0] notices [$];
   int          notice_wait = 0;
 
@@ -240,7 +241,7 @@ module control_tb;
       if (evt_send)
         records.push_back('{ordered: evt_ordered, word1: evt_data[127:64], word0: evt_data[63:0],
                             at: cycle});
-      else
+      if (!evt_send || evt_data[3:0] inside {4'd3, 4'd4})
         notices.push_back({evt_data[3:0], evt_data[31:24]});
     end
     evt_ready  <= !hold_records && ($urandom_range(3) != 0);

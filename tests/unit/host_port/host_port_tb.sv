@@ -730,13 +730,17 @@ module host_port_tb;
   // ---------------------------------------------------------------------------
   // Records
 
-  // Every record taken with evt_send low is announced on evt_passed exactly once,
-  // with its own kind and sequence number, and no other record is announced
+  // Every record taken with evt_send low, and every part-abort or late-abort
+  // record sent, is announced on evt_passed exactly once, with its own kind and
+  // sequence number, and no other record is announced. The first cycles before
+  // the core reset takes hold are not judged, since the state starts random.
   logic [11:0] held_expected[$];
+  bit          core_started = 1'b0;
 
   always @(posedge clk_core) begin
-    if (evt_valid && evt_ready && !evt_send) held_expected.push_back({evt_data[3:0], evt_data[31:24]});
-    if (evt_passed) begin
+    if (evt_valid && evt_ready && (!evt_send || evt_data[3:0] inside {4'd3, 4'd4}))
+      held_expected.push_back({evt_data[3:0], evt_data[31:24]});
+    if (evt_passed && core_started) begin
       int found;
       found = -1;
       foreach (held_expected[i])
@@ -1504,7 +1508,8 @@ module host_port_tb;
       writes_done[c] = 0;
     end
     #200;
-    core_reset = 1'b0;
+    core_reset   = 1'b0;
+    core_started = 1'b1;
     #50;
     host_reset = 1'b0;
     wait (!hp_rx_pause);

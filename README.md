@@ -160,11 +160,15 @@ Requirements:
    register access, which is reasoned and not run), and X29 names a polled
    record by kind and sequence number, which two held records can share. Row
    35 is fixed without a test of its same-cycle case.
-10. The control unit's part-abort and late-abort records are merged only while they wait in
-    one of four places; once offered to the host port, a later abort gives a
-    second record. Late-abort records share the 64-entry record queue, and the
-    specification's limit of 16 is not enforced. A start holds the sequencer
-    for up to 128 cycles while marks are cleared (runs/ctrl_ooc.md).
+10. Part-abort and late-abort records merge in the control unit's four
+    waiting places, in the held store for `COMPLETION` and, in push mode, in
+    the host side's slot until their packet starts. When all four places are in
+    use, a record of a fifth collective goes to the record queue and can merge
+    only after it leaves the queue, and while one collective's records are in
+    the slot those of the others wait in control. Late-abort records share the
+    64-entry record queue, and the specification's limit of 16 is not enforced.
+    A start holds the sequencer for up to 128 cycles while marks are cleared
+    (runs/ctrl_ooc.md).
 11. `test_completion_order` passes (9 passed, 0 failed on c92dbc9) but has not
     been run with the polled-record hold taken out, so it is not shown to catch
     that fault.
