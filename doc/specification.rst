@@ -2310,10 +2310,10 @@ Loss and abort
    * - Detection, 38-cycle framing window and three ``clk_aon`` cycles of
        synchronizer
      - 1.64
-   * - Flood, 4 hops of 2.474 (frames the control frame waits for 1.976, the
+   * - Flood, 4 hops of 2.801 (frames the control frame waits for 1.976, the
        8-byte control frame 0.088, crossing into ``clk_tx`` 0.150, cable
-       0.010, receive 0.150, forwarding decision 0.100)
-     - 9.90
+       0.010, receive 0.150, forwarding decision 0.427)
+     - 11.20
    * - Abort in the engines, discard handshake, part-abort record queued
      - 0.50
    * - Part-abort record on the host port (crossing 0.05, a 64-word write in
@@ -2321,7 +2321,7 @@ Loss and abort
        assumed, record 0.03)
      - 1.75
    * - Total against 20 us
-     - 13.79
+     - 15.09
 
 Loss is detected within 1.64 us against the 2 us limit. A stopped clock is seen
 sooner, after 16 cycles plus synchronizer (0.76 us). A node is at most three
@@ -2339,6 +2339,19 @@ and four 64-byte frames may follow (4 × 0.344 = 1.376 us), 1.976 us in all,
 which is the figure in the table. The 20 us limit is for the status of the
 aborted rings, and the part-abort record gives it while the other rings run
 on.
+
+The forwarding decision is counted in ``clk_core`` cycles from the edge update
+reaching the head of VC 2 to its first beat offered on the last of three links.
+Each link writes received table parts at a beat a cycle into a copy of the
+neighbour's table, which is merged behind the updates, so the update waits only
+for the beats of one table part delivered just before it (4 cycles). It is then
+registered and chosen (2), waits for the one stored entry the edge table may
+have started (3), is decided (5) and is loaded on the three links (6). Up to
+three beats of a table part that this node is already sending on a link go
+first (12). That is 32 cycles, or 0.427 us. Each change of an own link or other
+update taken first adds 4 cycles. Stored entries take 4 cycles each, so all
+four neighbours' tables (128 entries) are merged within about 1,200 cycles
+(16 us), far inside the millisecond between exchanges.
 
 Bandwidth
 ---------

@@ -1,7 +1,8 @@
 // Table of the 32 cube edges with their versions. Changes of the node's own
-// links and entries received from the neighbours are applied one at a time,
-// taken, read, compared, decided and written in five cycles, so a merge always
-// sees the entry as last written.
+// links and entries received from the neighbours are applied one at a time in
+// four stages (read, compare, decide, write). The next operation is taken
+// while the one before is written, so its read still sees the entry as last
+// written, and an operation starts every four cycles.
 // Every change is handed to the link side for flooding, and an own link that a
 // merge would contradict is rewritten with its true state at the merged
 // version plus one.
@@ -211,11 +212,10 @@ module control_edge_table
         apply_entry <= written;
         apply_links <= targets;
         apply_down  <= op_local.up && op_local.version != '0 && !written.up;
-        if (!write) busy <= 1'b0;
+        busy        <= 1'b0;
       end
 
       if (apply) begin
-        busy             <= 1'b0;
         edge_up[op_edge] <= apply_entry.up;
         if (op_is_own) table_link_up[op_edge[4:3]] <= apply_entry.up;
         flood_valid      <= apply_links != '0;

@@ -3,8 +3,10 @@
 // parts (after training and every millisecond). One shared sender fills the
 // links' one-beat output registers in turn, aborts first. It is a pipeline that
 // picks a link, reads the table entries the link needs and loads the link, so
-// up to three links are served at once. One receiver takes the links' frames
-// in turn and hands their edge entries and abort events on, a beat at a time.
+// up to three links are served at once. Each link receives a beat a cycle.
+// Table parts go straight into a copy of the neighbour's table, which a scan
+// merges behind the edge updates, so an update or abort event never waits
+// behind table entries.
 module control_links
   import ar_pkg::*;
   import control_pkg::*;
@@ -397,123 +399,196 @@ module control_links
       end
     end
 
-  // Receiver. A beat is taken from the link only while the beat register is
-  // free or moving on, and it is decoded from that register a cycle later, so
-  // the receive ready of the links never depends on the consumers or on the
-  // decode in the same cycle.
+  // Receiver. Each link takes a beat a cycle. Table beats are written at once
+  // into a copy of that neighbour's table, while an edge update or an abort
+  // event waits in the link's beat register for the edge table or dispatch.
+  // The receive ready of a link depends only on that register and on the
+  // link's event hold, never on the consumers in the same cycle.
 
-  typedef enum logic [1:0] {HOLD_NONE, HOLD_EVENT, HOLD_EDGE, HOLD_PAIR} hold_e;
+  logic [LINKS-1:0]       rx_control;
+  logic [LINKS-1:0]       rx_table;
+  logic [LINKS-1:0]       rx_take;
+  logic [LINKS-1:0][1:0]  rx_count;
 
-  logic        rx_busy;
-  logic [1:0]  rx_link;
-  logic [1:0]  rx_beat;
-  logic [1:0]  rx_next;
-  logic        take;
+  always_comb
+    for (int d = 0; d < LINKS; d++) begin
+      rx_control[d] = rx_hdr[d].vc == VC_CTRL && rx_hdr[d].kind == KIND_EVENT;
+      rx_table[d]   = rx_control[d] && rx_hdr[d].step == MSG_TABLE;
+      rx_take[d]    = rx_valid[d] && rx_ready[d];
+    end
 
-  // Beat as taken
-  logic        beat_valid;
-  logic        beat_open;
-  logic [1:0]  beat_link;
-  logic [1:0]  beat_index;
-  edge_t [1:0] beat_entries;
-  logic        beat_control;
+  // Beat register, for updates and events only
+  logic [LINKS-1:0]       beat_update;
+  logic [LINKS-1:0]       beat_event;
+  logic [LINKS-1:0][5:0]  beat_frame;
+  logic [LINKS-1:0][7:0]  beat_seq;
+  logic [LINKS-1:0]       beat_phase;
+  logic [LINKS-1:0][15:0] beat_aux;
+  logic [LINKS-1:0]       beat_open;
+  logic                   update_valid;
+  logic [1:0]             update_link;
+  logic [1:0]             update_pointer;
+  logic [LINKS-1:0]       event_held;
+  abort_t [LINKS-1:0]     event_hold;
 
-  // only the fields that control messages use are read
-  /* verilator lint_off UNUSEDSIGNAL */
-  frame_hdr_t  beat_hdr;
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign beat_open = ~beat_update & ~(beat_event & event_held);
+  assign rx_ready  = link_up & beat_open;
 
-  hold_e       hold;
-  logic [1:0]  hold_link;
-  abort_t      hold_event;
-  logic [4:0]  hold_edge;
-  edge_t [1:0] hold_entries;
-  logic        hold_half;
-  logic        handed;
+  always_ff @(posedge clk)
+    for (int d = 0; d < LINKS; d++)
+      if (rx_take[d]) begin
+        beat_frame[d] <= rx_hdr[d].frame;
+        beat_seq[d]   <= rx_hdr[d].coll_seq;
+        beat_phase[d] <= rx_hdr[d].phase;
+        beat_aux[d]   <= rx_hdr[d].aux;
+      end
 
-  assign beat_open    = !beat_valid || hold == HOLD_NONE;
-  assign take         = rx_busy && rx_valid[rx_link] && link_up[rx_link] && beat_open;
-  assign beat_control = beat_hdr.vc == VC_CTRL && beat_hdr.kind == KIND_EVENT;
+  // Stored table parts. A part that arrives again before its entries were
+  // merged overwrites them, which loses nothing because a neighbour's entries
+  // only ever move forward. Any write marks the whole copy for the scan. A
+  // reset does not clear the block RAM, so the scan skips a part that has not
+  // arrived whole since reset.
+  logic [LINKS-1:0]        stored_changed;
+  logic [LINKS-1:0][3:0]   stored_whole;
+  edge_t [LINKS-1:0][1:0]  stored;
+  edge_t [1:0]             stored_entries;
+  logic                    scan_active;
+  logic                    scan_fetch;
+  logic                    scan_skip;
+  logic                    scan_next;
+  logic [1:0]              scan_link;
+  logic [3:0]              scan_pair;
+  logic                    scan_half;
+  logic                    scan_valid;
+  logic                    scan_taken;
+  logic [LINKS-1:0]        scan_collides;
 
-  always_comb begin
-    rx_ready = '0;
-    rx_ready[rx_link] = take;
+  for (genvar d = 0; d < LINKS; d++) begin : g_tables
+    (* ram_style = "block", no_rw_check *) edge_t [1:0] pairs [EDGES/2];
+    logic [3:0] write_pair;
+
+    assign write_pair       = {rx_hdr[d].frame[1:0], rx_count[d]};
+    assign scan_collides[d] = rx_take[d] && rx_table[d] && write_pair == scan_pair;
+
+    always_ff @(posedge clk)
+      if (rx_take[d] && rx_table[d])
+        pairs[write_pair] <= {rx_data[d][32 +: $bits(edge_t)], rx_data[d][0 +: $bits(edge_t)]};
+
+    always_ff @(posedge clk)
+      if (scan_fetch) stored[d] <= scan_link == 2'(d) ? pairs[scan_pair] : '0;
   end
 
-  assign event_valid = hold == HOLD_EVENT;
-  assign event_out   = hold_event;
-  assign event_link  = hold_link;
-  assign merge_valid = hold == HOLD_EDGE || hold == HOLD_PAIR;
-  assign merge_edge  = hold == HOLD_PAIR ? {hold_edge[4:1], hold_half} : hold_edge;
-  assign merge_entry = hold_entries[hold == HOLD_PAIR && hold_half];
-  assign merge_link  = hold_link;
-  assign handed      = (event_valid && event_ready)
-                       || (merge_valid && merge_ready && (hold != HOLD_PAIR || hold_half));
+  // Only the copy being scanned is read, and the others' outputs are cleared, so
+  // an OR selects the pair
+  always_comb begin
+    stored_entries = '0;
+    for (int d = 0; d < LINKS; d++) stored_entries |= stored[d];
+  end
 
-  // the beat register loads whenever it is open, and is marked valid only on a take
-  always_ff @(posedge clk)
-    if (beat_open) begin
-      beat_link  <= rx_link;
-      beat_index <= rx_beat;
-      beat_hdr   <= rx_hdr[rx_link];
-      beat_entries <= {rx_data[rx_link][32 +: $bits(edge_t)], rx_data[rx_link][0 +: $bits(edge_t)]};
+  // A block RAM read of the word written in the same cycle is undefined, so
+  // such a fetch is repeated
+  assign scan_fetch = scan_active && !scan_valid;
+  assign scan_skip  = scan_fetch && !stored_whole[scan_link][scan_pair[3:2]];
+  assign scan_taken = scan_valid && merge_ready && !update_valid;
+  assign scan_next  = scan_skip || (scan_taken && scan_half);
+
+  // Edge updates go to the edge table ahead of stored entries. The choice of
+  // link is registered to keep the round robin off the path into the edge
+  // table, and is a cycle late after each change.
+  assign update_valid = beat_update[update_link];
+
+  always_comb begin
+    merge_valid = update_valid || scan_valid;
+    if (update_valid) begin
+      merge_edge  = beat_frame[update_link][4:0];
+      merge_entry = '{up: beat_phase[update_link], version: beat_aux[update_link]};
+      merge_link  = update_link;
+    end else begin
+      merge_edge  = {scan_pair, scan_half};
+      merge_entry = stored_entries[scan_half];
+      merge_link  = scan_link;
     end
+  end
+
+  // Abort events, one hold per link, chosen like the updates
+  logic [1:0] event_pointer;
+
+  assign event_valid = event_held[event_link];
+  assign event_out   = event_hold[event_link];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      rx_busy      <= 1'b0;
-      rx_link      <= '0;
-      rx_beat      <= '0;
-      rx_next      <= '0;
-      beat_valid   <= 1'b0;
-      hold         <= HOLD_NONE;
-      hold_link    <= '0;
-      hold_event   <= '0;
-      hold_edge    <= '0;
-      hold_entries <= '0;
-      hold_half    <= 1'b0;
+      rx_count       <= '0;
+      beat_update    <= '0;
+      beat_event     <= '0;
+      update_pointer <= '0;
+      update_link    <= '0;
+      stored_changed <= '0;
+      stored_whole   <= '0;
+      scan_active    <= 1'b0;
+      scan_valid     <= 1'b0;
+      scan_link      <= '0;
+      scan_pair      <= '0;
+      scan_half      <= 1'b0;
+      event_held     <= '0;
+      event_hold     <= '0;
+      event_pointer  <= '0;
+      event_link     <= '0;
     end else begin
-      // frames
-      if (!rx_busy) begin
-        if (rx_valid != '0) begin
-          rx_busy <= 1'b1;
-          rx_link <= next_link(rx_valid, rx_next);
-          rx_beat <= '0;
-          rx_next <= next_link(rx_valid, rx_next) + 1'b1;
-        end
-      end else if (!link_up[rx_link]) begin
-        rx_busy <= 1'b0;
-      end else if (take) begin
-        rx_beat <= rx_beat + 1'b1;
-        if (rx_last[rx_link]) rx_busy <= 1'b0;
-      end
+      // beats
+      for (int d = 0; d < LINKS; d++) begin
+        if (!link_up[d])
+          rx_count[d] <= '0;
+        else if (rx_take[d])
+          rx_count[d] <= rx_last[d] ? '0 : rx_count[d] + 1'b1;
 
-      if (beat_open) beat_valid <= take;
-
-      // what the beats carry
-      if (merge_valid && merge_ready && hold == HOLD_PAIR && !hold_half) hold_half <= 1'b1;
-      if (handed) hold <= HOLD_NONE;
-      if (beat_valid && hold == HOLD_NONE) begin
-        hold_link    <= beat_link;
-        hold_half    <= 1'b0;
-        hold_event   <= '{part: beat_hdr.frame[2:0], coll_seq: beat_hdr.coll_seq,
-                          status: status_e'(beat_hdr.frame[5:3]), origin: beat_hdr.aux[3:0]};
-        hold_entries <= beat_entries;
-        if (!beat_control)
-          hold <= HOLD_NONE;
-        else if (beat_hdr.step == MSG_ABORT && beat_hdr.frame[2:0] <= 3'(PART_RD))
-          hold <= HOLD_EVENT;
-        else if (beat_hdr.step == MSG_EDGE) begin
-          hold         <= HOLD_EDGE;
-          hold_edge    <= beat_hdr.frame[4:0];
-          hold_entries <= {2{beat_hdr.phase, beat_hdr.aux}};
-        end else if (beat_hdr.step == MSG_TABLE) begin
-          hold      <= HOLD_PAIR;
-          hold_edge <= {beat_hdr.frame[1:0], beat_index, 1'b0};
-        end else
+        if (beat_open[d]) begin
+          beat_update[d] <= rx_take[d] && rx_control[d] && rx_hdr[d].step == MSG_EDGE;
           // anything else on VC 2 is dropped
-          hold <= HOLD_NONE;
+          beat_event[d]  <= rx_take[d] && rx_control[d] && rx_hdr[d].step == MSG_ABORT
+                            && rx_hdr[d].frame[2:0] <= 3'(PART_RD);
+        end
       end
+
+      update_link <= next_link(beat_update, update_pointer);
+      if (merge_ready && update_valid) begin
+        beat_update[update_link] <= 1'b0;
+        update_pointer           <= update_link + 1'b1;
+      end
+
+      // scan of the stored copies, one pair at a time
+      if (!scan_active && stored_changed != '0) begin
+        scan_active <= 1'b1;
+        scan_link   <= next_link(stored_changed, scan_link + 1'b1);
+        stored_changed[next_link(stored_changed, scan_link + 1'b1)] <= 1'b0;
+      end
+      if (scan_fetch && !scan_skip) scan_valid <= !scan_collides[scan_link];
+      if (scan_taken) scan_half <= !scan_half;
+      if (scan_next) begin
+        scan_valid <= 1'b0;
+        scan_pair  <= scan_pair + 1'b1;
+        if (scan_pair == 4'(EDGES/2 - 1)) scan_active <= 1'b0;
+      end
+
+      // a write in the cycle that starts a scan of its copy leaves it marked
+      for (int d = 0; d < LINKS; d++)
+        if (rx_take[d] && rx_table[d]) begin
+          stored_changed[d] <= 1'b1;
+          if (rx_last[d] && rx_count[d] == 2'd3) stored_whole[d][rx_hdr[d].frame[1:0]] <= 1'b1;
+        end
+
+      // events
+      event_link <= next_link(event_held, event_pointer);
+      if (event_valid && event_ready) begin
+        event_held[event_link] <= 1'b0;
+        event_pointer          <= event_link + 1'b1;
+      end
+      for (int d = 0; d < LINKS; d++)
+        if (beat_event[d] && !event_held[d]) begin
+          event_held[d] <= 1'b1;
+          event_hold[d] <= '{part: beat_frame[d][2:0], coll_seq: beat_seq[d],
+                             status: status_e'(beat_frame[d][5:3]), origin: beat_aux[d][3:0]};
+        end
     end
 
 endmodule
