@@ -727,8 +727,8 @@ port accepts a transfer while the logic behind it is in reset.
      - Comes only from ``board_reset_n``. The node restarts as at power-up,
        and its neighbours see its links drop.
 
-The 4 us training hold is 100 cycles of ``clk_aon``. It is 2.4 times the
-worst loss detection at the far end (1.64 us, derived under `Loss and abort`_),
+The 4 us training hold is 100 cycles of ``clk_aon``. It is 2.1 times the
+worst loss detection at the far end (1.88 us, derived under `Loss and abort`_),
 so the far end always sees the loss. Each reset alone is tested in
 mid-traffic, with an access in the first cycle after the reset ends.
 
@@ -1048,8 +1048,10 @@ is go-back-N.
 * The receiver accepts a frame only if its CRC is good, its seq is the next
   expected and a slot is free. A frame with a bad header or CRC, or 1 to 127
   ahead of the expected seq, is dropped and sets NAK in the next ACK group,
-  once for each expected seq. A duplicate with a good CRC (1 to 128 behind) is
-  dropped and answered with an ACK group, never with a NAK.
+  once for each expected seq. A word between frames that is not IDLE, START or
+  ACK is taken as a damaged START word and sets NAK in the same way. A
+  duplicate with a good CRC (1 to 128 behind) is dropped and answered with an
+  ACK group, never with a NAK.
 * A NAK or the replay timer makes the transmitter resend all unacknowledged
   frames in seq order before any new frame.
 * The replay timer runs while frames are unacknowledged and restarts whenever
@@ -1058,6 +1060,14 @@ is go-back-N.
 * A replay after which ack_seq has not moved by the next replay counts as
   failed. The trigger that follows the fourth failed replay in a row takes the
   link down.
+
+After a frame that fails its header check or its CRC, and after a damaged
+START word, the receiver cannot trust the frame's length. It discards every
+word up to the next IDLE or START without checking them. An ACK word met while
+discarding is skipped too, because it may be payload and the 8-bit check of
+its group is too weak to reject a group made of payload. A skipped group is
+lost like one that fails its check. Each session starts in the same state, so
+the far end's last training words are dropped quietly.
 
 The timer must exceed the worst acknowledgement round trip. Counted from the
 first word of a 256-byte frame, that is the frame (1.080 us), the cable
@@ -1175,8 +1185,20 @@ judged in ``clk_aon``, because ``clk_rx`` itself may be gone.
   (1.52 us). A healthy link shows a control word at least every 135 words
   (1.08 us), the longest frame.
 
-An end that declares loss sends training words, which the far end's framing
-check rejects, so both ends see the loss. Acknowledgement stalls are left to
+Bad words between frames and failed frames take no part in loss detection.
+While the receiver discards after a failed frame, a control word is due at the
+next IDLE or START. A frame whose len was corrupted upward can be read past
+its real end and swallow the next START, so a failed frame counts as a control
+word at its end if an IDLE, START or ACK word appeared anywhere in it. The
+longest gap that one bit error can then cause is 143 words (1.144 us), from
+the ACK word before a frame with a damaged START to the START after that frame
+and the ACK group that follows it.
+
+An end that declares loss stops its forwarded clock for 28 cycles of
+``clk_aon`` (1.12 us) and then sends training words. The far end's clock watch
+sees the stop within 0.64 us plus one divider toggle and the synchronizer,
+about 0.88 us after the first end declared the loss, so both ends see it well
+inside 2 us without waiting for the framing window. Acknowledgement stalls are left to
 the replay timer and the retry limit. After a loss, the link controller pulses
 the receive reset and the link retrains on its own, with no register access.
 
@@ -2307,13 +2329,15 @@ Loss and abort
 
    * - Item
      - Time (us)
-   * - Detection, 38-cycle framing window and three ``clk_aon`` cycles of
-       synchronizer
-     - 1.64
-   * - Flood, 4 hops of 2.801 (frames the control frame waits for 1.976, the
-       8-byte control frame 0.088, crossing into ``clk_tx`` 0.150, cable
-       0.010, receive 0.150, forwarding decision 0.427)
-     - 11.20
+   * - Detection, 38-cycle framing window, the receive path and the
+       heartbeat's step, three ``clk_aon`` cycles of synchronizer and the
+       ``link_up`` register
+     - 1.88
+   * - Flood, 4 hops of 3.665 (frames the control frame waits for 1.976, this
+       node's own table parts already queued on VC 2 0.864, the 8-byte control
+       frame 0.088, crossing into ``clk_tx`` 0.150, cable 0.010, receive 0.150,
+       forwarding decision 0.427)
+     - 14.66
    * - Abort in the engines, discard handshake, part-abort record queued
      - 0.50
    * - Part-abort record on the host port (crossing 0.05, a 64-word write in
@@ -2321,12 +2345,14 @@ Loss and abort
        assumed, record 0.03)
      - 1.75
    * - Total against 20 us
-     - 15.09
+     - 18.79
 
-Loss is detected within 1.64 us against the 2 us limit. A stopped clock is seen
-sooner, after 16 cycles plus synchronizer (0.76 us). A node is at most three
-hops from the nearer end of a lost edge. We count four hops from the end that
-detects first, because the other end may detect up to 1.64 us later, and three
+Loss is detected within 1.88 us against the 2 us limit. The link port and PHY
+testbenches measure 1.71 to 1.86 us from the last control word. A stopped
+clock is seen sooner, after 16 cycles plus synchronizer (0.76 us), and the far
+end of a loss sees the first end's clock stop about 0.88 us after it. A node is
+at most three hops from the nearer end of a lost edge. We count four hops from
+the end that detects first, because the other end may detect later, and three
 hops from it end at about the same time. The watchdog path has the same flood
 and record items without the detection.
 
@@ -2336,7 +2362,9 @@ recursive-doubling collective at the node, nothing goes ahead and the frame on
 the wire is at most a 256-byte ring frame with its ACK group (1.112 us). With
 one running, ring frames are at most 128 bytes (0.600 us with the ACK group)
 and four 64-byte frames may follow (4 × 0.344 = 1.376 us), 1.976 us in all,
-which is the figure in the table. The 20 us limit is for the status of the
+which is the figure in the table. This node's own table parts already handed
+to VC 2 go out first as well, at most four of 27 words (0.864 us). The 20 us
+limit is for the status of the
 aborted rings, and the part-abort record gives it while the other rings run
 on.
 

@@ -46,6 +46,27 @@ $(PHY_TB_BIN): $(PHY_SOURCES) $(PHY_CELLS) $(PHY_TB_SRCS)
 test-phy: $(PHY_TB_BIN)
 	timeout $(PHY_TB_TIMEOUT) $(PHY_TB_BIN) +verilator+seed+$(PHY_TB_SEED)
 
+# The PHY and MAC of two nodes on a word-mode cable, for single bit errors and
+# lost links
+LINK_PORT_TB_DIR ?= $(BUILD)/link_port_tb
+LINK_PORT_SOURCES := $(PHY_SOURCES) $(filter-out $(PHY_SOURCES),$(LINK_MAC_SOURCES))
+LINK_PORT_TB_SRCS := tests/unit/link_phy/link_phy_cable.sv tests/unit/link_phy/link_port_tb.sv \
+  tests/unit/link_phy/link_phy_tb_exit.cpp
+LINK_PORT_TB_BIN := $(LINK_PORT_TB_DIR)/obj/Vlink_port_tb
+
+.PHONY: test-link-port
+test: test-link-port
+
+$(LINK_PORT_TB_BIN): $(LINK_PORT_SOURCES) $(PHY_CELLS) $(LINK_PORT_TB_SRCS)
+	@mkdir -p $(LINK_PORT_TB_DIR)
+	verilator --binary --timing --timescale 1ps/1ps -O2 -j 4 -Wno-fatal +define+AR_SIM_SYNC_JITTER \
+	  --top-module link_port_tb --Mdir $(LINK_PORT_TB_DIR)/obj -o Vlink_port_tb \
+	  $(PHY_CELLS) $(LINK_PORT_SOURCES) $(abspath $(LINK_PORT_TB_SRCS)) > $(LINK_PORT_TB_DIR)/build.log 2>&1 \
+	  || { cat $(LINK_PORT_TB_DIR)/build.log; exit 1; }
+
+test-link-port: $(LINK_PORT_TB_BIN)
+	timeout $(PHY_TB_TIMEOUT) $(LINK_PORT_TB_BIN) +verilator+seed+$(PHY_TB_SEED)
+
 # The receive, transmit and always-on logic are timed one clock at a time.
 ooc-phy:
 	BUILD=$(BUILD) flow/ooc/run.sh -u link_phy_rx -t link_phy_rx -f $(PHY_MHZ) \

@@ -1,11 +1,13 @@
 // Receiver of the link MAC in clk_rx: deframes link words, checks and stores
 // frames, and takes in the far end's ACK groups.
 //
-// Between frames every word must be IDLE, START or the ACK word, else
-// word_error is raised. A frame is written into the next free slot of its VC
-// as it arrives, header first, and is committed if its CRC passes and its seq
-// is the one expected. A failed frame, or one ahead of the expected seq, asks
-// for a NAK once per expected seq, and a duplicate asks for an ACK group.
+// A frame is written into the next free slot of its VC as it arrives, header
+// first, and is committed if its CRC passes and its seq is the one expected. A
+// failed frame, one ahead of the expected seq, or a word between frames other
+// than IDLE, START or ACK (word_error) asks for a NAK once per expected seq,
+// and a duplicate asks for an ACK group. After a failed frame or a word error
+// we discard words up to the next IDLE or START, because the frame's true end
+// is not known.
 module link_mac_rx
   import ar_pkg::LW_IDLE, ar_pkg::LW_START, ar_pkg::LW_ACK;
   import link_mac_pkg::*;
@@ -54,6 +56,7 @@ module link_mac_rx
   logic [7:0]  frame_seq;
   logic [8:0]  frame_len;
   logic        frame_header_ok;
+  logic        frame_control_seen;
   logic        frame_accept;
   logic        frame_behind;
   logic [7:0]  frame_ahead;
@@ -67,6 +70,13 @@ module link_mac_rx
   logic        outcome_valid;
   logic        outcome_crc_ok;
   logic        nak_armed;
+
+  // Discard up to the next IDLE or START. A session starts discarding, so
+  // the far end's last training words raise no word error and no NAK.
+  logic        discarding;
+  logic        discard_now;
+
+  assign discard_now = discarding || (outcome_valid && !outcome_crc_ok);
 
   // ACK group
   logic [15:7] group_word1;
@@ -140,6 +150,8 @@ module link_mac_rx
       beat_index      <= '0;
       outcome_valid   <= 1'b0;
       outcome_crc_ok  <= 1'b0;
+      discarding      <= 1'b1;
+      frame_control_seen <= 1'b0;
       group_word1     <= '0;
       group_word2     <= '0;
       group_crc       <= '0;
@@ -162,20 +174,39 @@ module link_mac_rx
       group_valid   <= group_checked && group_crc == group_sent;
       ram_wr_en     <= '0;
 
+      // A frame read with a corrupted len may have run past its real end and
+      // swallowed the next START. A failed frame that held an IDLE, START or
+      // ACK word therefore counts as a control word, so that the framing
+      // window cannot run out behind it.
+      if (outcome_valid && !outcome_crc_ok) begin
+        discarding <= 1'b1;
+        if (frame_control_seen) control_word <= 1'b1;
+      end
+
+      if (word_in && state != S_BETWEEN && state != S_ACK && (is_idle || is_start || is_ack))
+        frame_control_seen <= 1'b1;
+
       if (word_in)
         case (state)
           S_BETWEEN: begin
             index <= '0;
             if (is_idle) begin
               control_word <= 1'b1;
+              discarding   <= 1'b0;
             end else if (is_start) begin
-              control_word <= 1'b1;
-              state        <= S_HEADER;
+              control_word       <= 1'b1;
+              discarding         <= 1'b0;
+              frame_control_seen <= 1'b0;
+              state              <= S_HEADER;
+            end else if (discard_now) begin
+              // An ACK word here may be payload, and the 8-bit check of its
+              // group is too weak to trust, so it is skipped with the rest.
             end else if (is_ack) begin
               control_word <= 1'b1;
               state        <= S_ACK;
             end else begin
               word_error <= 1'b1;
+              discarding <= 1'b1;
             end
           end
 
@@ -218,7 +249,6 @@ module link_mac_rx
                 ram_wr_beat         <= '0;
                 ram_wr_data         <= {word, beat_words};
                 if (!frame_header_ok) begin
-                  // length unknown, so resume the word check at once
                   state          <= S_BETWEEN;
                   outcome_valid  <= 1'b1;
                   outcome_crc_ok <= 1'b0;
@@ -307,6 +337,11 @@ module link_mac_rx
         end
         if (!outcome_crc_ok)
           crc_error_count <= crc_error_count + 4'd1;
+      end else if (word_error) begin
+        // the word may have been a frame's START
+        if (nak_armed)
+          nak_count <= nak_count + 4'd1;
+        nak_armed <= 1'b0;
       end
     end
 

@@ -45,7 +45,7 @@ module link_phy
   input  logic [15:0] cable_rx_word
 );
 
-  logic send_train, send_ready, send_open;
+  logic send_train, send_ready, send_open, send_quiet;
   logic rx_run;
 
   // Transmit
@@ -57,9 +57,17 @@ module link_phy
     .tx_open, .tx_word, .line_word(line_tx)
   );
 
+  logic quiet_tx, clock_on;
+
+  sync_2ff u_quiet (.clk(clk_tx), .rst_n(rst_tx_n), .d(send_quiet), .q(quiet_tx));
+
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n) clock_on <= 1'b1;
+    else           clock_on <= !quiet_tx;
+
   ODDRX2F u_clock_out (
     .SCLK(clk_tx), .ECLK(eclk_tx), .RST(!rst_tx_n),
-    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(lnk_tx_clk)
+    .D0(clock_on), .D1(1'b0), .D2(clock_on), .D3(1'b0), .Q(lnk_tx_clk)
   );
 
   // Receive clock
@@ -122,14 +130,13 @@ module link_phy
   logic [3:0] peer_node;
   logic [1:0] peer_link;
   logic [2:0] heartbeat;
-  logic       framing_lost;
 
   link_phy_rx #(.WORD_MODE(WORD_MODE)) u_rx (
     .clk(clk_rx), .rst_n(rst_rx_n),
     .line_word(line_rx), .delay_load_n, .delay_move, .align_word,
-    .send_open, .rx_open, .rx_word, .rx_word_valid, .word_error, .control_word,
+    .send_open, .rx_open, .rx_word, .rx_word_valid, .control_word,
     .locked, .peer_seen, .peer_ready, .peer_open, .peer_node, .peer_link,
-    .heartbeat, .framing_lost
+    .heartbeat
   );
 
   // Crossings into clk_aon, cleared with the receive domain
@@ -154,10 +161,10 @@ module link_phy
   // Link controller
   link_phy_control #(.LINK(LINK)) u_control (
     .clk(clk_aon), .rst_n(rst_aon_n), .node_id, .hold,
-    .divider_msb(divider[4]), .heartbeat(heartbeat_aon), .framing_lost,
+    .divider_msb(divider[4]), .heartbeat(heartbeat_aon),
     .status_valid, .status, .rx_run,
     .tx_running(rst_tx_n), .retry_limit,
-    .send_train, .send_ready, .send_open,
+    .send_train, .send_ready, .send_open, .send_quiet,
     .link_up, .miscabled
   );
 

@@ -4,7 +4,8 @@
 // our identity, then the MAC's words. The received clock is judged from its
 // free-running divider, and the receive domain stays in reset until the divider
 // has toggled 16 times in a row. When an open link is declared down we pulse the
-// receive reset and send training, so the far end sees the loss and both retrain.
+// receive reset, stop the forwarded clock for QUIET_CYCLES and send training, so
+// the far end sees the loss by its clock watch and both retrain.
 module link_phy_control
   import link_phy_pkg::plus_one;
 #(
@@ -14,7 +15,8 @@ module link_phy_control
   parameter int FRAMING_WINDOW  = 38,
   parameter int HOLD_CYCLES     = 100,
   parameter int RESTART_CYCLES  = 4,
-  parameter int READY_CYCLES    = 32
+  parameter int READY_CYCLES    = 32,
+  parameter int QUIET_CYCLES    = 28
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -24,7 +26,6 @@ module link_phy_control
   // receive side
   input  logic       divider_msb,
   input  logic [2:0] heartbeat,
-  input  logic       framing_lost,
   input  logic       status_valid,
   input  logic [9:0] status,
   output logic       rx_run,
@@ -35,6 +36,7 @@ module link_phy_control
   output logic       send_train,
   output logic       send_ready,
   output logic       send_open,
+  output logic       send_quiet,
 
   output logic       link_up,
   output logic       miscabled
@@ -43,12 +45,12 @@ module link_phy_control
   typedef enum logic [1:0] {L_HOLD, L_LOCK, L_IDENTIFY, L_UP} link_e;
 
   // Levels from other domains
-  logic divider_now, hold_now, framing_now, tx_now, retry_now;
+  logic divider_now, hold_now, tx_now, retry_now;
 
-  sync_2ff #(.WIDTH(5)) u_levels (
+  sync_2ff #(.WIDTH(4)) u_levels (
     .clk, .rst_n,
-    .d({divider_msb, hold, framing_lost, tx_running, retry_limit}),
-    .q({divider_now, hold_now, framing_now, tx_now, retry_now})
+    .d({divider_msb, hold, tx_running, retry_limit}),
+    .q({divider_now, hold_now, tx_now, retry_now})
   );
 
   // Received clock watch
@@ -125,7 +127,18 @@ module link_phy_control
   logic [5:0] ready_timer;
   logic       down;
 
-  assign down = clock_lost || !tx_now || holding || retry_now || framing_now || window_out;
+  assign down = clock_lost || !tx_now || holding || retry_now || window_out;
+
+  // Clock stop after leaving Up. Without it the far end would only see the
+  // training words through its framing window, close to the 2 us limit.
+  logic [4:0] quiet_timer;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                   quiet_timer <= '0;
+    else if (state == L_UP && down) quiet_timer <= 5'(QUIET_CYCLES);
+    else if (quiet_timer != '0)   quiet_timer <= quiet_timer - 5'd1;
+
+  assign send_quiet = quiet_timer != '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -208,8 +221,8 @@ module link_phy_control
 `ifdef AR_TRACE_EDGES
   always_ff @(posedge clk)
     if (rst_n && $time > 0 && state == L_UP && down)
-      $display("[%0t] %m: down, clock %0d tx %0d hold %0d retry %0d framing %0d window %0d", $time,
-               clock_lost, tx_now, holding, retry_now, framing_now, window_out);
+      $display("[%0t] %m: down, clock %0d tx %0d hold %0d retry %0d window %0d", $time,
+               clock_lost, tx_now, holding, retry_now, window_out);
 `endif
 
 endmodule

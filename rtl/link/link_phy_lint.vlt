@@ -11,6 +11,9 @@ lint_off -rule UNUSEDSIGNAL -file "*/link_phy.sv" -match "*lnk_rx_data*"
 lint_off -rule UNUSEDSIGNAL -file "*/link_phy.sv" -match "*delay_*"
 lint_off -rule UNUSEDSIGNAL -file "*/link_phy.sv" -match "*align_word*"
 
+// Word errors take no part in loss detection, so the MAC's flag is not read
+lint_off -rule UNUSEDSIGNAL -file "*/link_phy.sv" -match "*word_error*"
+
 // The receive reset request releases clk_rx through a synchronizer and is read
 // as a level in clk_aon
 lint_off -rule SYNCASYNCNET -file "*/link_phy.sv" -match "*rx_run*"

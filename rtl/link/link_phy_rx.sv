@@ -18,8 +18,7 @@ module link_phy_rx
   parameter int MAX_EDGE       = 40,
   parameter int ALIGN_ROUNDS   = 5,
   parameter int VERIFY_WORDS   = 64,
-  parameter int OPEN_WAIT      = 1024,
-  parameter int ERROR_RUN      = 64
+  parameter int OPEN_WAIT      = 1024
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,7 +34,6 @@ module link_phy_rx
   output logic        rx_open,
   output logic [15:0] rx_word,
   output logic        rx_word_valid,
-  input  logic        word_error,
   input  logic        control_word,
 
   // status for the link controller
@@ -45,8 +43,7 @@ module link_phy_rx
   output logic        peer_open,
   output logic [3:0]  peer_node,
   output logic [1:0]  peer_link,
-  output logic [2:0]  heartbeat,
-  output logic        framing_lost
+  output logic [2:0]  heartbeat
 );
 
   typedef enum logic [4:0] {
@@ -616,26 +613,6 @@ module link_phy_rx
       if (seen || control_word) heartbeat <= heartbeat + 3'd1;
     end else if (control_word) begin
       seen <= 1'b1;
-    end
-
-  // A run of word errors with no valid control word between them
-  logic       armed;
-  logic [6:0] error_run;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      armed        <= 1'b0;
-      error_run    <= '0;
-      framing_lost <= 1'b0;
-    end else if (!rx_open) begin
-      armed     <= 1'b0;
-      error_run <= '0;
-    end else if (control_word) begin
-      armed     <= 1'b1;
-      error_run <= '0;
-    end else if (word_error && armed) begin
-      error_run <= 7'(plus_one(16'(error_run)));
-      if (error_run == 7'(ERROR_RUN - 1)) framing_lost <= 1'b1;
     end
 
 endmodule

@@ -444,8 +444,10 @@ module link_phy_tb;
     check(detected(1, DETECT_LIMIT_NS) && detected(3, DETECT_LIMIT_NS),
           $sformatf("receive clock: B detects in %0.3f us", down_ns[1] / 1000.0));
     #((start + 2_000.0 - now_ns()) * 1ns);
-    check(!rst_rx_n[1] && !rst_rx_n[3] && rst_rx_n[0] && rst_rx_n[2],
-          "receive clock: B's receive domain is in reset and A's is not");
+    // B stops its forwarded clock once it declares the loss, so A's receive
+    // domain is held in reset as well
+    check(!rst_rx_n[1] && !rst_rx_n[3] && !rst_rx_n[0] && !rst_rx_n[2],
+          "receive clock: B's receive domain is in reset, and A's after B's clock stop");
     pull_clock[0] = 1'b0;
     release_ns = now_ns();
     while (!rst_rx_n[1] && now_ns() - release_ns < 10_000.0) #(10ns);

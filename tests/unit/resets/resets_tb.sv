@@ -15,8 +15,8 @@ module resets_tb;
   // the interface allows after the release.
   localparam longint CORE_RELEASE_PS = 32 * 40000 + 4 * 40000 + 2 * 13334 + 256 * 10000;
 
-  // Training must outlast the far end's loss detection (1.64 us in the specification)
-  localparam longint LOSS_WINDOW_PS = 1640000;
+  // Training must outlast the far end's loss detection (1.88 us in the specification)
+  localparam longint LOSS_WINDOW_PS = 1880000;
 
   // Time for a host reset to show on the transmit pins. The level crosses into
   // clk_aon twice and into clk_tx once, so 1 us leaves ample margin.
@@ -116,23 +116,24 @@ module resets_tb;
   assign lnk_rx_data = '0;
 
   // training seen on the transmit word
-  // A link counts as training after one whole training cycle of eight words
-  // (sixteen samples on the falling edges of the forwarded clock).
+  // A link counts as training after one whole training cycle of eight words,
+  // sampled on clk_tx because the forwarded clock stops for a while when a link
+  // leaves Up.
   int training_samples [4];
   bit training [4];
 
   for (genvar d = 0; d < 4; d++) begin : g_watch
     initial training_samples[d] = 0;
 
-    always @(negedge lnk_tx_clk[d]) begin
+    always @(negedge clk_tx[d]) begin
       logic [15:0] word;
       word = cable_tx_word[16*d +: 16];
       if (word == 16'h1111 || word == 16'h7777 || is_identity(word)) begin
-        if (training_samples[d] < 16) training_samples[d]++;
+        if (training_samples[d] < 8) training_samples[d]++;
       end else begin
         training_samples[d] = 0;
       end
-      training[d] = training_samples[d] >= 16;
+      training[d] = training_samples[d] >= 8;
     end
   end
 
