@@ -1861,6 +1861,12 @@ A received entry is merged as follows.
    actual state, the node writes the actual state with the merged version + 1
    and floods it.
 
+A change is flooded on every live link except the one its entry came from,
+because the neighbour there already holds it. A send of that edge still
+waiting on that link is dropped for the same reason, since a send carries the
+entry as it is when sent. Changes by rule 4 and by the node's own links go on
+every live link.
+
 Rule 4 keeps stale versions from holding a working link down. Suppose the
 cable between nodes 0 and 1 is pulled, every node holds that edge down at
 version 9, and boards 0 and 1 are then power-cycled, so their tables restart

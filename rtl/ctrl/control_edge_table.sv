@@ -34,7 +34,7 @@ module control_edge_table
   output logic [3:0]           rings_up,
   output logic                 all_up,
 
-  // a changed entry, to be sent on flood_links
+  // a changed entry, to be sent on flood_links, which can be empty
   output logic                 flood_valid,
   output logic [4:0]           flood_edge,
   output logic [LINKS-1:0]     flood_links,
@@ -218,7 +218,7 @@ module control_edge_table
       if (apply) begin
         edge_up[op_edge] <= apply_entry.up;
         if (op_is_own) table_link_up[op_edge[4:3]] <= apply_entry.up;
-        flood_valid      <= apply_links != '0;
+        flood_valid      <= 1'b1;
         flood_edge       <= op_edge;
         flood_links      <= apply_links;
         if (apply_down)

@@ -185,6 +185,10 @@ module control_links
   // change is sent even when it arrives while its edge is being sent. The
   // scan first clears the RAM after a reset, and it waits while a flood uses
   // the write port.
+  // A send reads the entry as it is when loaded, so a live link left out of a
+  // flood drops its mark or held copy of that edge, even one being read.
+  // Otherwise an older change still waiting there would go out with the entry
+  // that the neighbour on that link has just sent us.
   logic [LINKS-1:0]      edge_waiting;
   logic [LINKS-1:0][4:0] edge_next;
   logic [4:0]            scan_edge;
@@ -192,6 +196,9 @@ module control_links
   logic [LINKS-1:0]      mark_seen;
   logic [LINKS-1:0]      edge_loaded;
   logic [LINKS-1:0]      flood_take;
+  logic [LINKS-1:0]      flood_source;
+  logic [LINKS-1:0]      edge_dropped;
+  logic [LINKS-1:0]      edge_due;
   logic [LINKS-1:0]      scan_take;
   logic [LINKS-1:0]      mark_write;
   logic [LINKS-1:0]      mark_data;
@@ -217,12 +224,12 @@ module control_links
     for (int d = 0; d < LINKS; d++) begin
       wants[d] = link_up[d] && !out_valid[d]
                  && !(reading.valid && reading.link == 2'(d)) && !(grant.valid && grant.link == 2'(d))
-                 && (more[d] || abort_waiting[d] || edge_waiting[d] || table_pending[d] != '0);
+                 && (more[d] || abort_waiting[d] || edge_due[d] || table_pending[d] != '0);
       link_part[d] = '0;
       for (int q = 3; q >= 0; q--)
         if (table_pending[d][q]) link_part[d] = 2'(q);
       link_load[d] = more[d] ? LOAD_BEAT : abort_waiting[d] ? LOAD_ABORT
-                   : edge_waiting[d] ? LOAD_EDGE : LOAD_TABLE;
+                   : edge_due[d] ? LOAD_EDGE : LOAD_TABLE;
       case (link_load[d])
         LOAD_BEAT: link_pair[d] = {out_part[d], out_beat[d]};
         LOAD_EDGE: link_pair[d] = edge_next[d][4:1];
@@ -239,12 +246,15 @@ module control_links
   always_comb
     for (int d = 0; d < LINKS; d++) begin
       edge_loaded[d] = loading && grant.load == LOAD_EDGE && grant.link == 2'(d);
-      flood_take[d]  = flood_valid && flood_links[d] && link_up[d]
-                       && (!edge_waiting[d] || edge_loaded[d]);
-      scan_take[d]   = !flood_valid && !mark_sweep && mark_seen[d] && link_up[d] && !edge_waiting[d];
-      mark_write[d]  = flood_valid ? flood_links[d] && link_up[d]
-                     : mark_sweep || mark_seen[d] && (scan_take[d] || !link_up[d]);
-      mark_data[d]   = flood_valid && !flood_take[d];
+      flood_take[d]   = flood_valid && flood_links[d] && link_up[d]
+                        && (!edge_waiting[d] || edge_loaded[d]);
+      flood_source[d] = flood_valid && !flood_links[d] && link_up[d];
+      edge_dropped[d] = flood_source[d] && edge_waiting[d] && edge_next[d] == flood_edge;
+      edge_due[d]     = edge_waiting[d] && !edge_dropped[d];
+      scan_take[d]    = !flood_valid && !mark_sweep && mark_seen[d] && link_up[d] && !edge_waiting[d];
+      mark_write[d]   = flood_valid ? link_up[d]
+                      : mark_sweep || mark_seen[d] && (scan_take[d] || !link_up[d]);
+      mark_data[d]    = flood_valid && flood_links[d] && !flood_take[d];
     end
 
   always_comb begin
@@ -335,9 +345,10 @@ module control_links
         reading_pair        <= link_pair[pick];
       end
 
-      // read
+      // read, which sees a flood's entry already written
       grant   <= reading;
       fetched <= send_entries;
+      if (reading.load == LOAD_EDGE && edge_dropped[reading.link]) grant.valid <= 1'b0;
 
       // load
       if (loading) begin
@@ -375,7 +386,7 @@ module control_links
         if (scan_edge == 5'(EDGES - 1)) mark_sweep <= 1'b0;
       end
       for (int d = 0; d < LINKS; d++) begin
-        if (edge_loaded[d]) edge_waiting[d] <= 1'b0;
+        if (edge_loaded[d] || edge_dropped[d]) edge_waiting[d] <= 1'b0;
         if (scan_take[d]) begin
           edge_waiting[d] <= 1'b1;
           edge_next[d]    <= scan_edge;
