@@ -588,6 +588,11 @@ module control_links
           if (rx_last[d] && rx_count[d] == 2'd3) stored_whole[d][rx_hdr[d].frame[1:0]] <= 1'b1;
         end
 
+      // A copy left from before a link went down is not merged, because the
+      // neighbour may have reset since and sends its whole table at link-up
+      for (int d = 0; d < LINKS; d++)
+        if (!link_up[d]) stored_whole[d] <= '0;
+
       // events
       event_link <= next_link(event_held, event_pointer);
       if (event_valid && event_ready) begin
