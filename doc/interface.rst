@@ -882,7 +882,9 @@ Start
 
 Descriptors start in posting order. A descriptor starts when it is at the head
 of the queue and all its parts are free, so two collectives run together only
-when they have no part in common. The response to ``DESC_POST`` means that the
+when they have no part in common. It also waits while a collective whose
+``coll_seq`` is 128 or more behind its own is still running, because its start
+would clear that collective's abort marks. The response to ``DESC_POST`` means that the
 descriptor is queued, not that it has started. A start waits while the marks
 that the previous start left behind are cleared, up to 132 ``clk_core`` cycles
 (1.76 us). At the start each part is handled in this order:

@@ -279,7 +279,18 @@ module control_dispatch
   logic       can_start_seen;
   logic [1:0] head_settle;
 
-  assign can_start_now = queue_count != '0 && !dispatching && !host_reset
+  // A start that would put a running collective 128 or more behind it waits,
+  // because the start clears that collective's marks and the engines' memory
+  // of its aborts
+  logic window_full;
+
+  always_comb begin
+    window_full = 1'b0;
+    for (int i = 0; i < PARTS; i++)
+      if (entry_valid[i] && 8'(head.coll_seq - entry_seq[i]) >= 8'd128) window_full = 1'b1;
+  end
+
+  assign can_start_now = queue_count != '0 && !dispatching && !host_reset && !window_full
                          && (head_parts & part_busy) == '0
                          && (head_parts & ~job_ready) == '0
                          && (head_parts & raise_valid) == '0;

@@ -162,31 +162,27 @@ module control_post
             done    <= 1'b1;
             state   <= P_IDLE;
           end else begin
-            state <= P_QUEUE;
+            state <= failed != '0 ? P_RECORD : P_QUEUE;
           end
         end
 
-        P_QUEUE:
-          if (post_ready) begin
-            if (failed == '0) begin
-              done  <= 1'b1;
-              state <= P_IDLE;
-            end else begin
-              state <= P_RECORD;
-            end
-          end
-
-        // The room seen at P_DIGEST can be taken by other records meanwhile. The
-        // post is then dropped, since in polled mode only a COMPLETION read
-        // makes room and that read waits behind this post's answer.
+        // An invalid post's record goes before its flood. The room seen at
+        // P_DIGEST can be taken by other records meanwhile, and the post is then
+        // dropped with nothing flooded, since in polled mode only a COMPLETION
+        // read makes room and that read waits behind this post's answer.
         P_RECORD:
           if (invalid_ready) begin
-            done  <= 1'b1;
-            state <= P_IDLE;
+            state <= P_QUEUE;
           end else if (!invalid_room) begin
             dropped <= 1'b1;
             done    <= 1'b1;
             state   <= P_IDLE;
+          end
+
+        P_QUEUE:
+          if (post_ready) begin
+            done  <= 1'b1;
+            state <= P_IDLE;
           end
 
         default: state <= P_IDLE;
