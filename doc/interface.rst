@@ -1382,8 +1382,14 @@ Requests that meet
      - The recursive-doubling results leave first at the next packet
        boundary.
    * - A memory read that the accelerator does not answer
-     - The part stalls until its watchdog ends it with status 5. The tag stays
-       in use until a host reset.
+     - The part stalls until its watchdog ends it with status 5. Once an answer
+       to a later request arrives, the read is lost. Its part gets no more read
+       data until it ends, other reads go on, and the answer does not count in
+       ``HOST_ERRORS``. The tag stays in use until a host reset. Up to 8 lost
+       tags are held. Beyond that, or if answers that pass over requests come
+       faster than they are recorded (four waiting, one request recorded per
+       ``clk_host`` cycle), the engine sends no memory read request until a
+       host reset.
    * - A read of ``EDGE_TABLE[e]`` during a merge
      - Returns the whole entry before or after the merge.
 
@@ -1411,8 +1417,10 @@ whatever came before. Each case below is counted once in ``HOST_ERRORS``.
      - Ignored.
    * - Register read with nonzero words
      - Answered with code 3. Its data words are discarded.
-   * - Memory read data with a tag that is not outstanding
-     - Discarded with its words.
+   * - Memory read data with a tag that is not outstanding, a lost tag
+       included
+     - Discarded with its words. An answer to a later outstanding request is
+       not malformed (see `Requests that meet`_).
    * - Memory read data with words different from the request, or cut short by
        a header
      - The first words up to the requested count are used. Missing words are

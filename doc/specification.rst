@@ -1792,6 +1792,32 @@ room of a queue only shrinks when a request is sent, and the unit testbench
 fails if an answer word ever finds its queue full. The recursive-doubling
 engine reads 128 words at a time, so its queue holds four of its reads.
 
+The accelerator answers in request order, so an answer to a later request
+means that every request before it will never be answered. The packet layer
+finds an answer's place in its queue of outstanding requests from the distance
+between the answer's tag and the next tag to be handed out. It drops the
+requests that the answer passes over, and puts a skip mark holding their count
+into each inbound queue that had some, ahead of the answer's words. Requests
+still outstanding from before the core side last opened are void and left out
+of the count, because the DMA no longer tracks them. The DMA takes the lost pieces out of its
+tracking queue at the mark and frees their room. A client that has lost a piece
+gets no read data from then until it voids its reads (``rd_void``), because it
+would otherwise take a later piece's words in place of the lost ones. Its part
+stalls and ends by its watchdog with status 5, and every other read goes on.
+Suppose ring 2 has a read out with tag 0x41, recursive doubling one with 0x42,
+and the next answer carries 0x43. One skip mark with a count of 1 goes into each
+inbound queue, ring 2 and the recursive-doubling engine stall, and the words of
+0x43 reach their client as usual.
+
+Lost tags are held until a host reset, so a late answer is discarded and never
+taken for a new request. When the tag count reaches a held tag, a placeholder
+takes its place in the queue instead of a request and is dropped when it gets
+to the head. The packet layer records the requests passed over one per
+``clk_host`` cycle, returns their reserved inbound room and holds their tags,
+and sends no new request while it does so. It holds 8 lost tags and four skips
+waiting to be recorded. Past either limit it sends no memory read request until
+a host reset, which is safe because no tag can then be handed out again.
+
 At each packet boundary the packet layer sends from the first non-empty
 queue in this order, which is the transmit order of the *Interface
 specification*.

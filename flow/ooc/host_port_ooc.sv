@@ -29,6 +29,7 @@ module host_port_ooc (
   input  logic [4:0]   rd_data_ready,
   output logic [63:0]  rd_data,
   output logic         rd_data_poison,
+  input  logic [4:0]   rd_void,
   input  logic [4:0]   wr_req_valid,
   output logic [4:0]   wr_req_ready,
   input  logic [199:0] wr_req_addr,
@@ -79,7 +80,7 @@ module host_port_ooc (
   logic         counters_clear_q, evt_passed_d;
   logic [3:0]   evt_passed_kind_d;
   logic [7:0]   evt_passed_seq_d;
-  logic [4:0]   rd_req_valid_q, rd_data_ready_q, wr_req_valid_q, wr_data_valid_q;
+  logic [4:0]   rd_req_valid_q, rd_data_ready_q, rd_void_q, wr_req_valid_q, wr_data_valid_q;
   logic [199:0] rd_req_addr_q, wr_req_addr_q;
   logic [39:0]  rd_req_beats_q, wr_req_beats_q, wr_coll_seq_q;
   logic [14:0]  wr_req_last_bytes_q;
@@ -100,6 +101,7 @@ module host_port_ooc (
     rd_req_addr_q       <= rd_req_addr;
     rd_req_beats_q      <= rd_req_beats;
     rd_data_ready_q     <= rd_data_ready;
+    rd_void_q           <= rd_void;
     wr_req_valid_q      <= wr_req_valid;
     wr_req_addr_q       <= wr_req_addr;
     wr_req_beats_q      <= wr_req_beats;
@@ -175,6 +177,7 @@ module host_port_ooc (
     .rd_req_valid(rd_req_valid_q), .rd_req_ready(rd_req_ready_d), .rd_req_addr(rd_req_addr_q),
     .rd_req_beats(rd_req_beats_q), .rd_data_valid(rd_data_valid_d),
     .rd_data_ready(rd_data_ready_q), .rd_data(rd_data_d), .rd_data_poison(rd_data_poison_d),
+    .rd_void(rd_void_q),
     .wr_req_valid(wr_req_valid_q), .wr_req_ready(wr_req_ready_d), .wr_req_addr(wr_req_addr_q),
     .wr_req_beats(wr_req_beats_q), .wr_req_last_bytes(wr_req_last_bytes_q),
     .wr_coll_seq(wr_coll_seq_q), .wr_data_valid(wr_data_valid_q),

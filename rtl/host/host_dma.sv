@@ -4,7 +4,8 @@
 // Recursive-doubling answers come back through their own inbound queue, ring
 // answers through the other in request order, and a queue of (client, words) for
 // each routes the inbound words. A client that voids its reads gets none of their
-// words again, wherever they are. Writes are cut the same way into packets of the ring queue
+// words again, wherever they are, and a client with a lost piece gets none from
+// then until it voids its reads. Writes are cut the same way into packets of the ring queue
 // (clients 0 to 3) or the recursive-doubling queue (client 4). An ordered record
 // is queued behind the writes already taken and any other record goes to the
 // event queue, except that part-abort and late-abort records go to a slot of their
@@ -143,6 +144,7 @@ module host_dma (
   logic [1:0][10:0] room;
   logic [1:0]  out_push;
   logic [1:0]  advance;
+  logic [1:0][6:0] lost_words;
   logic        split_dead;
   logic [4:0]  fits;
   logic [1:0]  took;
@@ -196,7 +198,8 @@ module host_dma (
     end else begin
       took <= {rd_req_ready[4], |rd_req_ready[3:0]};
       for (int q = 0; q < 2; q++)
-        room[q] <= 11'(room[q] - (took[q] ? 11'(split_left) : 11'd0) + 11'(advance[q]));
+        room[q] <= 11'(room[q] - (took[q] ? 11'(split_left) : 11'd0) + 11'(advance[q])
+                       + 11'(lost_words[q]));
     end
 
   // while the host side is closed the pieces are only tracked, and filled with poison
@@ -253,9 +256,12 @@ module host_dma (
 
   logic [1:0][2:0]  head_client;
   logic [1:0]       track_pop_any;
+  logic [1:0]       lost_pop;
   logic [4:0][6:0]  tracked;
   logic [4:0][6:0]  dead;
   logic [4:0]       dead_any;
+  logic [4:0]       blocked;
+  logic [4:0]       dropping;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -276,7 +282,21 @@ module host_dma (
 
   for (genvar c = 0; c < 5; c++) begin : g_dead
     assign dead_any[c] = dead[c] != 0;
+    assign dropping[c] = dead_any[c] || blocked[c];
   end
+
+  // Lost pieces
+  // A piece that the accelerator will never answer leaves its tracking queue at a
+  // skip mark. Its client is then blocked, and its words are dropped like void
+  // ones until its next rd_void, because the client would take the words of its
+  // later pieces in place of the lost one. A piece already void needs no block.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) blocked <= '0;
+    else
+      for (int c = 0; c < 5; c++)
+        if (rd_void[c]) blocked[c] <= 1'b0;
+        else if (lost_pop[c == 4] && head_client[c == 4] == 3'(c) && !dead_any[c])
+          blocked[c] <= 1'b1;
 
   // ---------------------------------------------------------------------------
   // Read data delivery
@@ -311,6 +331,9 @@ module host_dma (
     logic                       in_marker;
     logic                       in_last;
     logic                       dead_head;
+    logic                       in_skip;
+    logic [4:0]                 lost_left;
+    logic                       lost_waiting;
 
     fifo_small #(.WIDTH(10), .DEPTH(TRACKS)) u_track (
       .clk      (clk),
@@ -328,32 +351,38 @@ module host_dma (
     assign track_count    = 7'(count);
     assign track_room[q]  = int'(count) <= TRACKS - MAX_PIECES;
     assign head_client[q] = track_client;
-    assign dead_head      = dead_any[track_client];
+    assign dead_head      = dropping[track_client];
     assign head_void      = void_left != 0;
     assign in_marker      = in_entry[q][65];
     assign in_last        = in_entry[q][64];
+    assign in_skip        = in_marker && in_last;
 
     // The entry is {client, poison, word}, and a marker is consumed without a beat.
     // A poisoned word keeps whatever data it has here and is zeroed on the way out.
     assign out_push_entry = {track_client, head_void || filling, in_entry[q][63:0]};
 
-    // a word of a voided piece is dropped here and needs no room in the stage
+    // A word of a voided piece is dropped here and needs no room in the stage. A
+    // skip mark is taken like a fill mark, and the pieces it counts then leave one
+    // a cycle, after the fill if it asks for one.
     always_comb begin
       advance[q] = 1'b0;
       in_pop[q]  = 1'b0;
       if (!track_empty && (dead_head || !out_full)) begin
         if (head_void || filling)
           advance[q] = 1'b1;
-        else if (in_valid[q] && !in_marker) begin
+        else if (!lost_waiting && in_valid[q] && !in_marker) begin
           advance[q] = 1'b1;
           in_pop[q]  = 1'b1;
         end
       end
-      if (!track_empty && !head_void && !filling && in_valid[q] && in_marker) in_pop[q] = 1'b1;
+      if (!track_empty && !lost_waiting && !head_void && !filling && in_valid[q] && in_marker)
+        in_pop[q] = 1'b1;
     end
 
+    assign lost_pop[q]      = lost_waiting && !track_empty && !head_void && !filling;
+    assign lost_words[q]    = lost_pop[q] ? track_words : 7'd0;
     assign out_push[q]      = advance[q] && !dead_head;
-    assign track_pop        = advance[q] && 7'(delivered + 1'b1) == track_words;
+    assign track_pop        = (advance[q] && 7'(delivered + 1'b1) == track_words) || lost_pop[q];
     assign track_pop_any[q] = track_pop;
 
     always_ff @(posedge clk or negedge rst_n)
@@ -361,13 +390,29 @@ module host_dma (
         delivered <= '0;
         filling   <= 1'b0;
         void_left <= '0;
+        lost_left <= '0;
+        lost_waiting <= 1'b0;
       end else begin
         if (track_pop) begin
           delivered <= '0;
           filling   <= 1'b0;
         end else begin
           if (advance[q]) delivered <= 7'(delivered + 1'b1);
-          if (in_pop[q] && (in_marker || in_last)) filling <= 1'b1;
+          if (in_pop[q] && in_skip) filling <= in_entry[q][5];
+          else if (in_pop[q] && (in_marker || in_last)) filling <= 1'b1;
+        end
+
+        // The count of a skip mark, cleared with the inbound queue when the host side
+        // closes. A mark never counts zero pieces.
+        if (!open) begin
+          lost_left    <= '0;
+          lost_waiting <= 1'b0;
+        end else if (in_pop[q] && in_skip) begin
+          lost_left    <= in_entry[q][4:0];
+          lost_waiting <= 1'b1;
+        end else if (lost_pop[q]) begin
+          lost_left    <= 5'(lost_left - 1'b1);
+          lost_waiting <= lost_left != 5'd1;
         end
 
         // pieces tracked while the host side is closed will get no answer

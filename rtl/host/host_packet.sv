@@ -126,9 +126,8 @@ module host_packet (
 
   // Receive parser
 
-  logic        host_in_push;
-  logic        host_in_rd;
-  logic [65:0] host_in_entry;
+  logic [1:0]       host_in_push;
+  logic [1:0][65:0] host_in_entry;
   logic        reg_pop;
   logic        reg_valid;
   logic [75:0] reg_entry;
@@ -150,7 +149,6 @@ module host_packet (
     .rx_start     (rx_start),
     .rx_word      (rx_word),
     .in_push      (host_in_push),
-    .in_rd        (host_in_rd),
     .in_entry     (host_in_entry),
     .reg_pop      (reg_pop),
     .reg_valid    (reg_valid),
@@ -178,20 +176,24 @@ module host_packet (
   logic [10:0] inbound_free;
   logic [9:0]  rd_inbound_free;
 
-  // one register stage between the parser and the block RAM write ports
+  // One register stage between the parser and the block RAM write ports. Both
+  // queues see the same data word, so only the marks are kept twice.
   logic        inbound_push;
   logic        rd_inbound_push;
   logic [65:0] inbound_entry;
+  logic [7:0]  rd_inbound_marks;
 
   always_ff @(posedge clk_host or negedge in_rst_n)
     if (!in_rst_n) begin
-      inbound_push    <= 1'b0;
-      rd_inbound_push <= 1'b0;
-      inbound_entry   <= '0;
+      inbound_push     <= 1'b0;
+      rd_inbound_push  <= 1'b0;
+      inbound_entry    <= '0;
+      rd_inbound_marks <= '0;
     end else begin
-      inbound_push    <= host_in_push && open && !host_in_rd;
-      rd_inbound_push <= host_in_push && open && host_in_rd;
-      inbound_entry   <= host_in_entry;
+      inbound_push     <= host_in_push[0] && open;
+      rd_inbound_push  <= host_in_push[1] && open;
+      inbound_entry    <= host_in_entry[0];
+      rd_inbound_marks <= {host_in_entry[1][65:64], host_in_entry[1][5:0]};
     end
 
   host_fifo_dc #(.WIDTH(66), .DEPTH(1024), .EBR(1'b1), .WRITE_STAGE(1'b0)) u_inbound (
@@ -213,7 +215,7 @@ module host_packet (
     .wr_clk  (clk_host),
     .wr_rst_n(in_rst_n),
     .wr_push (rd_inbound_push),
-    .wr_data (inbound_entry),
+    .wr_data ({rd_inbound_marks[7:6], inbound_entry[63:6], rd_inbound_marks[5:0]}),
     .wr_free (rd_inbound_free),
     .wr_space(),
     .rd_clk  (clk_core),
