@@ -2300,6 +2300,145 @@ module control_rules_tb;
     end_test();
   endtask
 
+  // Start held while a collective 128 behind runs
+
+  bit         offer_watch = 1'b0;
+  int         offers = 0;
+  bit         clear_watch = 1'b0;
+  logic [7:0] clear_watch_seq = '0;
+  int         clear_hits = 0;
+
+  always @(posedge clk) begin
+    if (offer_watch && job_valid != '0) offers++;
+    if (clear_watch && mark_clear_valid && mark_clear_seq == clear_watch_seq) clear_hits++;
+  end
+
+  // A collective that leaves rings 2 and 3 alone, its kind chosen by its number
+  task automatic post_beside(input int seq);
+    case (seq % 4)
+      0: begin
+        post_rings(seq, 4'b0011, 8192);
+        expect_record(seq, RECORD_COMPLETION,
+                      record_word(RECORD_COMPLETION, seq, 0, 0, 15, 15, 15, 0, 1), 1'b1,
+                      $sformatf("%0d on rings 0 and 1", seq));
+        check(dispatch_count(0, seq) == 1 && dispatch_count(1, seq) == 1,
+              $sformatf("%0d dispatched to rings 0 and 1", seq));
+      end
+      1: begin
+        post(0, 1 << 25, 256, post_value(0, 0, 4'b0000, 2, 0, seq));
+        expect_record(seq, RECORD_COMPLETION,
+                      record_word(RECORD_COMPLETION, seq, 15, 15, 15, 15, 0, 0, 2), 1'b1,
+                      $sformatf("%0d by recursive doubling", seq));
+        check(dispatch_count(PART_RD, seq) == 1,
+              $sformatf("%0d dispatched to recursive doubling", seq));
+      end
+      2: begin
+        post_rings(seq, 4'b0010, 0);
+        expect_record(seq, RECORD_COMPLETION,
+                      record_word(RECORD_COMPLETION, seq, 15, 0, 15, 15, 15, 0, 1), 1'b0,
+                      $sformatf("empty post of %0d", seq));
+      end
+      default: begin
+        post_rings(seq, 4'b0001, 4096);
+        expect_record(seq, RECORD_COMPLETION,
+                      record_word(RECORD_COMPLETION, seq, 0, 15, 15, 15, 15, 0, 1), 1'b1,
+                      $sformatf("%0d on ring 0", seq));
+        check(dispatch_count(0, seq) == 1, $sformatf("%0d dispatched to ring 0", seq));
+      end
+    endcase
+  endtask
+
+  task automatic test_start_window();
+    record_t record;
+    bit      found;
+    int      flooded;
+    begin_test("start held while a collective 128 behind runs");
+    fresh_unit(5);
+
+    // 200 holds rings 2 and 3
+    run_cycles[2] = 0;
+    run_cycles[3] = 0;
+    post_rings(200, 4'b1100, 8192);
+    wait_dispatch(2, 200);
+    wait_dispatch(3, 200);
+    clear_hits      = 0;
+    clear_watch_seq = 8'd200;
+    clear_watch     = 1'b1;
+
+    // 201 to 71 start beside it
+    for (int k = 1; k < 128; k++) post_beside((200 + k) % 256);
+    check(busy[2] && busy[3] && busy_seq[2] == 8'd200 && busy_seq[3] == 8'd200,
+          "200 still runs on rings 2 and 3 after 127 later starts");
+
+    // 72 waits, and 73 behind it. The start of 73 would clear the mark of 200
+    // as well (p + 128 is 200), so the abort below comes after both.
+    clear_logs();
+    offers      = 0;
+    offer_watch = 1'b1;
+    post_rings(72, 4'b0011, 8192);
+    post(0, 1 << 25, 256, post_value(0, 0, 4'b0000, 2, 0, 73));
+    wait_cycles(1000);
+    check(offers == 0 && dispatches.size() == 0,
+          $sformatf("72 and 73 wait behind 200 with no job offered, %0d cycles of offers", offers));
+    check(records_of(72) == 0 && records_of(73) == 0, "no record of 72 or 73 while they wait");
+
+    // another node aborts ring 2 of 200 meanwhile
+    to_send[1].push_back(abort_frame(2, 200, ST_LINK_DOWN, 9));
+    wait_record(200, RECORD_PART_ABORT, 1, 400, record, found);
+    if (found)
+      check(record.word0 == record_word(RECORD_PART_ABORT, 200, 15, 15, 1, 14, 15, 1, 1),
+            $sformatf("part-abort record of 200 0x%016x, expected 0x%016x", record.word0,
+                      record_word(RECORD_PART_ABORT, 200, 15, 15, 1, 14, 15, 1, 1)));
+    wait_cycles(200);
+    check(abort_count(2, 200, ST_LINK_DOWN) == 1 && !busy[2] && busy[3],
+          "ring 2 of 200 ended by the abort while ring 3 runs on");
+    for (int d = 0; d < LINKS; d++)
+      check(count_aborts(d, 2, 200, ST_LINK_DOWN) == (d == 1 ? 0 : 1),
+            $sformatf("abort of ring 2 of 200 flooded on link %0d %0d times", d,
+                      count_aborts(d, 2, 200, ST_LINK_DOWN)));
+
+    // a second copy finds the mark set
+    to_send[2].push_back(abort_frame(2, 200, ST_LINK_DOWN, 5));
+    wait_cycles(400);
+    flooded = 0;
+    for (int d = 0; d < LINKS; d++) flooded += count_seq_aborts(d, 2, 200);
+    check(flooded == 3 && part_aborts(2, 200) == 1,
+          $sformatf("second abort of ring 2 of 200 ignored, %0d floods and %0d aborts in all",
+                    flooded, part_aborts(2, 200)));
+    check(offers == 0 && dispatches.size() == 0, "72 and 73 still wait while ring 3 of 200 runs");
+    check(clear_hits == 0, $sformatf("marks of 200 cleared %0d times while it ran", clear_hits));
+
+    // 72 starts once 200 has ended
+    offer_watch   = 1'b0;
+    clear_watch   = 1'b0;
+    finish_now[3] = 1'b1;
+    expect_record(200, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 200, 15, 15, 1, 0, 15, 1, 1), 1'b1,
+                  "completion of 200");
+    wait_dispatch(0, 72);
+    wait_dispatch(1, 72);
+    wait_dispatch(PART_RD, 73);
+    expect_record(72, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 72, 0, 0, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 72");
+    expect_record(73, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 73, 15, 15, 15, 15, 0, 0, 2), 1'b1,
+                  "completion of 73");
+
+    // The starts of 72 and 73 cleared the mark of 200, so 200 runs again after
+    // 74 to 199
+    run_cycles[2] = 40;
+    run_cycles[3] = 40;
+    clear_logs();
+    for (int k = 130; k < 256; k++) post_beside((200 + k) % 256);
+    post_rings(200, 4'b1100, 8192);
+    expect_record(200, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 200, 15, 15, 0, 0, 15, 0, 1), 1'b1,
+                  "200 again runs both rings");
+    check(dispatch_count(2, 200) == 1 && dispatch_count(3, 200) == 1,
+          "200 again dispatched to rings 2 and 3");
+    end_test();
+  endtask
+
   // Sequence
 
   initial begin
@@ -2331,6 +2470,7 @@ module control_rules_tb;
     test_forward_behind_tables();
     test_part_abort_handover();
     test_part_abort_push();
+    test_start_window();
 
     $display("%0d passed, %0d failed", passed, failed);
     control_tb_exit(failed == 0 && passed > 0 ? 0 : 1);
