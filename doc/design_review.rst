@@ -43,6 +43,28 @@ testbenches before they were fixed. The review found the descriptor queue's
 read latency, the counter pipeline, the duplicate check, the watchdog sweep
 and the scan's order of edge versions sound.
 
+The next round was reviewed in the same way. It covered the abort-mark clear
+sent to the ring slices and the recursive-doubling engine, the link hold on
+short host resets and left-PLL lock drops, the voiding of reads that a
+stopping part still owes (``rd_void``), the merging of part-abort and
+late-abort records in the held store and in the transmit slot (X38, X39), the
+per-link copies of the neighbours' tables, the receive discard rule and the
+clock stop after leaving Up, and the register response bounds and link timing
+budgets. Rows 41 to 45 come from that reading. Row 44 was reproduced with
+``make test-ctrl-rules`` at seed 2 and row 42 with ``make test-host``, and
+nothing else was run. The review found these sound: an abort and the clear of
+its mark never reach an engine in one cycle, a host reset of a few nanoseconds
+holds the links, and a lock loss ends a soft reset's hold cleanly. The host
+DMA's count of void pieces holds when the void meets a word arriving, a piece
+being split or a word in the output stage. The merges hold against a
+``COMPLETION`` pop, a packet start and a mode change with a record out, and
+the edge table's overlapped write is seen by the next read. One bit error in
+any word of a frame or ACK group leaves at most 143 words without a control
+word, and two ends that lose a link together do not stop each other's clocks
+again. The forwarding decision (32 cycles, 0.427 us), the loss-and-abort total
+(18.79 us), the register bounds (126, 57 and 136 cycles) and the host and link
+eye budgets add up from their parts.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 33 8 31 24
@@ -671,3 +693,93 @@ and the scan's order of edge versions sound.
      - Low
      - None. SECDED promises neither case.
      - None needed.
+   * - 41
+     - A part can run while 128 later numbers start, and its mark is then
+       cleared under it. Take collective 10, 4 MiB on rings 2 and 3 (about
+       17.5 ms), and recursive-doubling collectives 11 to 138 behind it
+       (about 1 ms). The start of 138 clears 9 to 10 and sends 10 to the
+       slices. A cable of ring 2 is then pulled, ring 2 of 10 aborts with
+       status 1, and the mark of 10 and the slice's remembered abort and
+       last job are set again. The next clear of 10 comes only at the next
+       start of 138, after 10 has been used again, so ring 2 of the new 10
+       ends at once with status 7. A node that started 138 only after the abort
+       event reached it has the mark cleared and runs the new 10, and its
+       ring 2 then ends by its watchdog (5).
+     - Medium
+     - A descriptor waits at the head while a running collective is 128 or
+       more behind it, as the interface specification now says under Start.
+       Fixed.
+     - ``make test-ctrl-rules``, start window case (unit level).
+   * - 42
+     - A memory read that the accelerator never answers still stops every
+       later read. The ring slice voids it and ends with status 5, but its
+       piece waits at the head of the tracking queue, and the packet layer
+       matches answers only against the oldest tag. Ring 1's answer to tag
+       8 behind a lost tag 7 is discarded as an error, and so is every later
+       answer of either queue. All later parts that read then end by their
+       watchdogs until a host reset, which the interface specification does
+       not say. A change that takes reads skipped by a later answer as lost
+       must compare the tag with the whole outstanding range (up to 32), not
+       only with the oldest, and must end each skipped piece in the queue of
+       its own request (ring or recursive doubling). That piece must be filled
+       with poisoned words for a live client, which then ends with status 4,
+       or dropped for a voided one, with the room returned. The answer's own
+       words must follow those markers. The interface specification must say
+       that a skipped request is never answered later, because a late answer
+       could match a reused tag, and that the last read before a quiet period
+       stays outstanding until a later answer arrives.
+     - Medium
+     - Reads skipped by a later answer are taken as lost, each in its own
+       queue, and their tags are held until a host reset. Fixed.
+     - ``make test-host``, void reads, which fails 2 checks (308,667 passed),
+       with the traffic not drained and ``HOST_ERRORS`` up by 24 (unit
+       level).
+   * - 43
+     - A failed frame that held an IDLE, START or ACK word anywhere counts as
+       a control word at its end, and that can put the loss past 2 us. Take
+       an fp16 vector filled with 199.5 (0x5A3C, the IDLE word) on 256-byte
+       ring frames, with one data lane of a link stuck 48 ns after a frame's
+       START, and the clock still running. The receiver reads the frame to
+       its length, 1.03 us after the fault, fails its CRC and counts a
+       control word because the first payload word matched IDLE. Nothing
+       valid follows, so the window runs out 1.88 us later and the loss is
+       declared about 2.9 us after the fault. In random data about one
+       256-byte frame in 170 holds such a word.
+     - Medium
+     - Open. Listed in the known issues. A cable pull stops the received
+       clock and is seen by the clock watch in 0.76 us, so the case needs a
+       lane stuck with its clock running and such a word before the fault.
+     - None yet. The stuck-lane cases of ``make test-phy`` and ``make
+       test-link-port`` cut a frame whose payload holds no control word.
+   * - 44
+     - An edge update is offered back on the link it came from. Edge 13
+       down at version 12 arrived on link 3, 22 cycles after four
+       neighbours' tables that changed every entry, and control also offered
+       it on link 3. The far end drops it by its version, so the cost is one
+       more control frame on that link. An older change of the edge still
+       waiting on link 3 was loaded after the update arrived and carried the
+       new entry.
+     - Low
+     - A change is flooded on every live link except its source, and a send
+       of that edge still waiting on the source link is dropped. Fixed.
+     - ``make test-ctrl-rules`` with ``CTRL_RULES_SEED=2``, the case behind
+       four neighbours' tables, 5,415 passed and 1 failed before the fix,
+       and seeds 1 to 8 pass after it (unit level).
+   * - 45
+     - A rejected post that is dropped at the record step has already been
+       queued with its flood. In polled mode a post with reason 1 to 9 finds
+       room at the digest step, and a completion takes the last room before
+       the record step. The post is dropped and sets ``post_dropped``, but the
+       other fifteen nodes end all five parts of its number with digest
+       mismatch (2), and this node marks the number aborted, so posting it
+       again here ends every part with status 7. Had the room been gone a
+       cycle earlier, nothing would be flooded and the others would run the
+       number into their watchdogs. The accelerator sees only
+       ``post_dropped`` in both cases and cannot tell whether the number may
+       be posted again.
+     - Low
+     - An invalid post's record now goes before its flood, so a post dropped
+       for want of room floods nothing, and ``post_dropped`` always means the
+       number may be posted again. Fixed.
+     - None yet. The room has to go in the cycles between the two steps,
+       which no testbench arranges.
