@@ -30,6 +30,7 @@ CHECKS = [
     ("rtl/link/link_mac", "test-link-mac"),
     ("rtl/ring/", "test-ring"),
     ("rtl/ctrl/", "test-ctrl"),
+    ("rtl/host/", "test-host"),
 ]
 
 # fault operators: name, pattern, replacement (Python regex on one line)
