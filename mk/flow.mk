@@ -12,12 +12,13 @@ full: release-pnr
 
 # The netlist follows the content of its inputs and not their dates, so a fresh
 # checkout or a touched file does not cost a fourteen-minute synthesis. The
-# stamp is rewritten only when the hash changes.
+# stamp is rewritten only when the hash changes, through a file of this make's
+# own, so two makes started side by side do not trip over each other.
 $(FLOW_DIR)/synth.sha256: FORCE
 	@mkdir -p $(@D)
 	@test -s rtl/files.f || { echo "synth: rtl/files.f is missing or empty"; exit 1; }
-	@{ yosys -V && sha256sum rtl/files.f flow/full/synth.sh $(FLOW_SOURCES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { yosys -V && sha256sum rtl/files.f flow/full/synth.sh $(FLOW_SOURCES); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_NETLIST): $(FLOW_DIR)/synth.sha256
 	BUILD=$(BUILD) flow/full/synth.sh || { rm -f $@; exit 1; }
