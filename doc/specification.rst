@@ -163,6 +163,14 @@ by 6,177. The differences came from three rounds of changes:
   ring's transmit path adds a two-entry skid buffer (about 540 LUTs), which the
   plan's 600 does not cover.
 
+The mends that followed 37cf452 took the engine to 61,295 LUTs at 0d777da
+(``make area``), packed to 62,283 TRELLIS_COMB and 177 DP16KD, 283 over the
+bar. The host port grew to 6,107 (voiding a stopped part's reads, the
+push-mode record slot and the tags of lost reads), the control unit to 6,669
+with four more EBR (a copy of each neighbour's table parts and record merging
+where records wait), the ring slices to 3,120 each and the recursive-doubling
+engine to 4,031.
+
 Multipliers are not used. The units meet at the interfaces below. All of them
 run on ``clk_core`` except where a crossing is named, and the crossings are
 listed under `Clock crossings`_.

@@ -37,7 +37,8 @@ targets:
 | `make test-system` | the sixteen-node short parts alone (CI runs them) |
 | `make test_rate_1mib`, `test_rate_1mib_stress`, `test_rate_4mib`, `test_latency_256`, `test_link_pull` | the full-length sixteen-node runs, one core and about an hour each, four or more for 4 MiB (outside CI); the stressed rate run adds the CI parts' host stalls and bit errors |
 | `make test_ecc`, `test_link_pull_rd`, `test_digest_mismatch`, `test_late_post`, `test_completion_order` | further sixteen-node tests, 7 to 15 minutes each (outside CI) |
-| `make test-ctrl-rules` | the control unit's record, mark, edge, polled-hold and ECC_INJECT rules, written from the interface specification (CI runs it) |
+| `make test-ctrl-rules` | the control unit's record, mark, edge, forwarding, start-window, polled-hold and ECC_INJECT rules, written from the interface specification, with the host port for the push-mode records (CI runs it) |
+| `make test-link-port`, `make test-resets` | one bit error on a link between two nodes' PHY and MAC, and the short-reset and lock-loss cases on one top (CI runs both) |
 | `make area` | synthesis with each unit kept whole, and its LUTs counted as nextpnr counts them |
 | `make coverage`, `make coverage-check` | line coverage of rtl/ over the unit testbenches and the CI parts, and the 90% check (outside CI) |
 | `make test-fourstate`, `make test-gate` | four-state reset run in Icarus (CI runs it), and the smoke test on the synthesized netlist (outside CI, 15 minutes beyond synthesis) |
@@ -60,12 +61,14 @@ Every figure names its run record in `runs/` and the commit it was made from.
 |---|---|---|---|---|
 | Reduce lane | 10^6 beats against the reference model | 130.07 MHz (aim 100) | 4,067 (4,000) | runs/reduce_lane_ooc.md, 5b0dcaa |
 | Link MAC | 26 checks, two MACs back to back | clk_tx 172.32, clk_rx 177.24, clk_core 136.05 MHz | 2,848 | runs/link_mac_ooc.md, 79f46d7 |
-| Link PHY | 179 checks, bit and word mode | receive 182.72 MHz (aim 166) | 892 (port 3,600 with the MAC) | runs/link_phy_ooc.md, 79f46d7 |
-| Ring slice | 1,774,906 checks, fifteen nodes modelled, jobs of up to 41 blocks | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9; checks at 46ffb16 |
+| Link PHY | 179 checks, bit and word mode, seeds 1 to 3 at 7086ab0 | receive 182.72 MHz (aim 166) | 892 (port 3,600 with the MAC) | runs/link_phy_ooc.md, 79f46d7 |
+| Ring slice | 1,785,733 checks, fifteen nodes modelled, jobs of up to 41 blocks | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9; checks at 0d777da |
+| Link port | 37 checks, PHY and MAC of two nodes on a word cable, one bit flipped in a header, START, CRC or control frame, lanes stuck, clock stopped | | | `make test-link-port`, 7086ab0 |
+| Reset cases | 43 checks, a soft reset meeting a left-PLL lock loss and host resets of 2 to 20 ns on one top in Icarus | | | tests/unit/resets/README.rst, `make test-resets`, 7086ab0 |
 | Ring transmit path | about 11.2 million checks, link lost at every offset around a frame boundary | | | `make test-ring-tx-path`, 68e2a00 |
-| Recursive doubling | 6,809 checks, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
-| Host port and DMA | 96,280 checks | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
-| Control | 3,223 checks, and 3,276 rule checks written from the interface specification | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
+| Recursive doubling | 7,053 checks at 0d777da, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
+| Host port and DMA | 105,247 checks at 0d777da | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
+| Control | 3,223 checks, and 8,508 rule checks written from the interface specification, the push-mode cases beside the real host port (6d9d628) | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
 | Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass in `.ci/run` | | | runs/system_rate.md, 46ffb16 |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
 | Gate-level smoke test | 9 checks on the synthesized netlist of fb930a7, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
@@ -84,24 +87,29 @@ Requirements:
 | Requirement | State |
 |---|---|
 | 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 921db7e with drifting clocks, seeds 1 and 2: 7.032 and 7.031 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed each; runs/system_rate.md). The margin is 4%, set by the host port's result writes (known issue 6). With the CI parts' host stalls (10%) and bit errors (every 20 us a cable) the same run gave 7.031 Gb/s on 921db7e (seed 1, the arguments of `make test_rate_1mib_stress`). 4 MiB not run (known issue 5) |
-| 256-byte fp32 within 8 us | met on sixteen nodes at 921db7e (seed 1): 5.553 us idle and 5.971 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md) |
-| Link loss within 2 us, abort within 20 us | met on sixteen nodes at 921db7e, seeds 1 and 2: both ends report the loss 0.96 to 1.00 us after the pull, the last record of the aborted ring parts 12.74 us after it, a recursive-doubling part aborted 8.59 to 8.66 us after a second pull, the link up again 5.0 to 5.8 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). Seed 2 failed on c92dbc9, which led to the fix of review row 36. `make test_link_pull_rd` passed on c92dbc9 (loss 0.93 and 1.00 us, last record 3.19 us) |
+| 256-byte fp32 within 8 us | met on sixteen nodes at 0d777da (seed 1): 5.564 us idle and 6.077 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
+| Link loss within 2 us, abort within 20 us | met in every run, with one reasoned case that misses the 2 us (known issue 24). On sixteen nodes at 0d777da, seeds 1 and 2: both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
 | Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 (60,395 TRELLIS_COMB) placed with `clk_core` estimates of 51.07 to 53.80 MHz on grade 8 and 44.97 on grade 7, and was stopped before any seed had routed. No bitstream |
-| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | the fill is met: 60,395 TRELLIS_COMB after packing (72.2%) and 173 DP16KD at 37cf452, from 78,285 at 057e43b. `make area` gives 59,477 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
+| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 0d777da packs to 62,283 TRELLIS_COMB (74.5%) and 177 DP16KD, 283 over the plan's bar, after this round's mends added 1,818 LUTs (37cf452 packed to 60,395). `make area` gives 61,295 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
 | CI within twenty minutes | not met by 45 s: `.ci/run` with an empty HOME on a clean clone of 2b50996 passed in 20 min 45 s on a quiet machine, and in 22 min 16 s (37cf452) and 29 min 42 s (46ffb16) on a loaded one (runs/system_rate.md; known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
 
 ## Known issues
 
-1. The engine is over the LUT estimates. `make area` on 37cf452 gives 59,477
-   LUTs against the requirements' 53,300 and the plan's budget of 58,200,
-   although the netlist packs within the plan's bar (60,395 of 62,000
-   TRELLIS_COMB). The control unit (6,283 against 3,500), the top level
-   (2,770 against 600, the ring-to-link crossbar and the transmit skid
-   buffers) and the recursive-doubling engine (3,995 against 3,000) are over
-   their budgets. Three rounds of area work were made: the synthesis flow and
-   block RAM, the control unit's sequential structures, and the ring slices'
-   block laps with the host port's queues (specification, units).
+1. The engine is over the LUT estimates, and now over the plan's fill bar.
+   `make area` on 0d777da gives 61,295 LUTs against the requirements' 53,300
+   and the plan's budget of 58,200, and the netlist packs to 62,283
+   TRELLIS_COMB, 283 over the plan's bar of 62,000 (60,395 at 37cf452). The
+   mends of this round added 1,818 LUTs, most of them in the host port (4,773
+   to 6,107: voiding a stopped part's reads, the push-mode record slot and
+   the lost-read tags) and the control unit (6,283 to 6,669: per-link table
+   copies and record merging). The control unit (against 3,500), the top level
+   (2,775 against 600, the ring-to-link crossbar and the transmit skid
+   buffers), the host port (against 5,500) and the recursive-doubling engine
+   (4,031 against 3,000) are over their budgets. Three rounds of area work
+   were made before this one: the synthesis flow and block RAM, the control
+   unit's sequential structures, and the ring slices' block laps with the
+   host port's queues (specification, units).
 2. The device is not closed on grade 8. The best routed figure is `clk_core`
    at 65.55 MHz against 75.0075 on fb930a7 grade 8 seed 2, with every other
    clock, hold and every crossing bound met. Its worst path (15.26 ns, 15
@@ -222,3 +230,30 @@ Requirements:
 23. `rtl/lib/gray_sync.sv` decodes Gray counts through a chain of up to nine
     XORs. It carries the host error count into clk_core and has not shown in a
     report, but the host port's own decoder needed the same change.
+24. A failed frame that held an IDLE, START or ACK word anywhere counts as a
+    control word at its end (design review row 43). A data lane stuck while
+    its clock runs, just after such a word in a 256-byte frame, is then
+    declared lost about 2.9 us after the fault instead of within 2 us. A cable
+    pull stops the received clock and is seen in 0.76 us, so the case needs a
+    stuck lane and a control-valued payload word (about one 256-byte frame in
+    170 of random data) before the fault. No test covers it.
+25. The host port holds at most 8 tags of reads the accelerator skipped, with
+    4 skips waiting to be recorded; past that no memory read is sent until a
+    host reset, and every part that reads ends by its watchdog. The case of a
+    lost read whose client has not yet voided it was checked only in a scratch
+    copy of the host port testbench, and the over-limit stop, a skip past
+    reads voided by a core reset and a read cut short by a skipping answer are
+    not exercised. Out of context the host port's `clk_core` reaches 96.15 MHz
+    on grade 7 (seed 1), 3.9% short of the aim of 100.
+26. An edge update that meets neighbours' tables with changes waits behind the
+    updates their merge floods on, 4 cycles for each of up to 31 edges; abort
+    events go ahead of every update, so the abort budget (18.79 us against 20,
+    specification, loss and abort) holds. That budget now counts the node's
+    own table parts already on VC 2 and leaves 1.2 us.
+27. In push mode, while one collective's part-abort record waits in the host
+    side's slot during a long `hp_tx_pause`, the records of other collectives
+    wait in the control unit, and the record queue behind them.
+28. Seventeen of the first twenty-one planted faults no longer match their
+    lines after this round's changes. Thirteen rows were drawn against the
+    changed RTL (tests/cases/mutants.tsv), the host port now among the units
+    checked, and five of them are examined as equivalent.

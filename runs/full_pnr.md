@@ -443,3 +443,40 @@ pass on this netlist. The runs were stopped after about 1 h 40 min of
 routing, to leave the machine quiet for a CI measurement, with 98,334,
 187,671, 218,550 and 207,571 arcs left on grade 8 seeds 1 to 4 and 38,848 on
 grade 7 seed 1. No routed figure of 37cf452 exists.
+
+## Grade 8 of f98ddd3, routed
+
+f98ddd3 is the RTL of 37cf452 with the later control fixes (46ffb16,
+2681178). Its netlist was synthesized in a clean clone (`make synth`, about
+8 min) and placed and routed on grade 8, seeds 1 and 2 side by side, with
+`make pnr GRADE=8 SEED="1 2" -j2 PNR_OPTIONS=--timing-allow-fail`, on a
+machine running eight unit-level simulations at the same time. It packs to
+60,354 TRELLIS_COMB and 173 DP16KD.
+
+Seed 1 placed in about 35 min and routed 270,151 arcs in 2,774 s (router1).
+Every clock but one meets its target:
+
+| Clock | Target | Placer's estimate | Routed |
+|---|---|---|---|
+| `clk_core` | 75.0075 | 53.61 | 77.75 pass |
+| `clk_host` | 100.01 | 123.05 | 135.59 pass |
+| `clk_tx_l` | 125.0125 | 136.80 | 164.96 pass |
+| `clk_tx_r` | 125.0125 | 117.81 | 155.64 pass |
+| `clk_rx` link 0 | 125.0125 | 81.43 | 123.06 FAIL |
+| `clk_rx` link 1 | 125.0125 | 93.14 | 128.78 pass |
+| `clk_rx` link 2 | 125.0125 | 129.08 | 143.41 pass |
+| `clk_rx` link 3 | 125.0125 | 156.74 | 162.21 pass |
+| `clk_aon` | 25.0025 | 75.48 | 99.30 pass |
+
+Hold within each clock and between related clocks passes, and so does every
+crossing bound (`scripts/flow_report.py`, largest 5.84 ns against 8.00). The
+placer's `clk_core` estimate was 1.45 times too low here, far more than the
+1.26 of fb930a7, so the estimates of 37cf452 above said little. The failing
+path of link 0's receive clock (8.13 ns, 0.94 ns of logic) runs from the MAC's
+receive state through the write enable of the VC 0 receive buffer, whose logic
+was placed beside its block RAM 42 columns away, and back to the buffer's slot
+register. The worst `clk_core` path (12.86 ns, 10.85 ns routing) runs from the
+control unit's record output through the host port's event queue to ring 3's
+result writer. Seed 2 had 218,000 arcs left after 63 min of routing and was
+stopped, because the RTL had moved on. No bitstream was made, and this RTL
+is not the one of the release below.

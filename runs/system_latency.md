@@ -81,3 +81,10 @@ simulated in 1,426 s at 0.48 us/s) gave 11 passed, 0 failed:
 
 The cable delay is assumed, as before. The same run on c92dbc9 gave the same
 two figures.
+
+On 0d777da (clean clone, 16-word model, seed 1, machine shared with six
+place-and-route seeds, 675.9 us simulated in 986 s at 0.69 us/s)
+`make test_latency_256` gave 11 passed, 0 failed:
+
+    PASS latency idle: 5.564 us from the last input word to the last record against 8 us
+    PASS latency behind ring traffic: 6.077 us from the last input word to the last record against 8 us

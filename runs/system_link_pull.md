@@ -81,3 +81,27 @@ the transmit path fixed, 921db7e passes both seeds:
 
 The run at 11131f6 took 5,273 s at 0.15 us/s, so the clock grid makes this run
 3.3 times faster. No stalls or bit errors run during the pull.
+
+## 0d777da
+
+0d777da carries this round's link and control mends: a failed frame no longer
+raises word errors that take the link down, an end leaving Up stops its
+forwarded clock, edge updates and abort events no longer wait behind the
+neighbours' table frames, and an update is never sent back on its own link.
+`make test_link_pull` ran in a clean clone on the 16-word model, seeds 1 and 2
+side by side, on a machine that was also placing and routing six seeds:
+
+| Figure | Seed 1 | Seed 2 | Bound |
+|---|---|---|---|
+| Link down reported at both ends, from the pull | 0.97, 0.94 us | 0.91, 0.96 us | 2 us of detection |
+| Last record of the ring parts, from the pull | 3.80 us | 3.79 us | 20 us |
+| Last record of the recursive-doubling part, from its pull | 3.20 us | 3.15 us | 20 us |
+| Link up again at both ends, from the restore | 5.7, 5.0 us | 4.9, 5.6 us | none |
+| Result | 17 passed, 0 failed | 17 passed, 0 failed | |
+| Simulated, wall, rate | 773.4 us, 1,125 s, 0.69 us/s | 773.2 us, 1,113 s, 0.69 us/s | |
+
+The last record moved from 12.74 us to 3.80 us. On 921db7e the abort events
+flooded behind the neighbours' table frames at every hop, and now they pass
+them. `make test_link_pull_rd` on the same build gave 19 passed, 0 failed,
+with the loss reported 0.94 and 0.97 us after the pull and the last record
+3.21 us after it.

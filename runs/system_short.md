@@ -207,3 +207,8 @@ with place and route and a coverage run:
     [753140000] PASS link pull, recursive doubling: last record 8.65 us after the pull against 20 us
 
 The rate and latency runs were not repeated on this commit.
+
+On 0d777da, in the clean clone of the full-length runs (16-word model, seed 1),
+`make test_ecc` gave 37 passed, `make test_digest_mismatch` 12 passed,
+`make test_late_post` 11 passed, `make test_completion_order` 9 passed and
+`make test_link_pull_rd` 19 passed, each with 0 failed.
