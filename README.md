@@ -69,9 +69,9 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Recursive doubling | 7,053 checks at 0d777da, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
 | Host port and DMA | 105,247 checks at 0d777da | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
 | Control | 3,223 checks, and 8,508 rule checks written from the interface specification, the push-mode cases beside the real host port (6d9d628) | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
-| Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass in `.ci/run` | | | runs/system_rate.md, 46ffb16 |
+| Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass in `.ci/run` | | | runs/system_rate.md, 0d777da |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
-| Gate-level smoke test | 9 checks on the synthesized netlist of fb930a7, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
+| Gate-level smoke test | 9 checks on the synthesized netlist of 0d777da, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
 | Reference model | 338 tests, exhaustive 16-bit run outside CI | | | `make test-model` |
 | Pinout | pin check, 17 broken copies fail (14 different faults) | | | `make test-pins` |
 | Murphi models | both pass, planted bugs caught | | | runs/murphi.md |
@@ -86,12 +86,12 @@ Requirements:
 
 | Requirement | State |
 |---|---|
-| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 921db7e with drifting clocks, seeds 1 and 2: 7.032 and 7.031 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed each; runs/system_rate.md). The margin is 4%, set by the host port's result writes (known issue 6). With the CI parts' host stalls (10%) and bit errors (every 20 us a cable) the same run gave 7.031 Gb/s on 921db7e (seed 1, the arguments of `make test_rate_1mib_stress`). 4 MiB not run (known issue 5) |
+| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 0d777da with drifting clocks, seed 1: 7.029 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
 | 256-byte fp32 within 8 us | met on sixteen nodes at 0d777da (seed 1): 5.564 us idle and 6.077 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
 | Link loss within 2 us, abort within 20 us | met in every run, with one reasoned case that misses the 2 us (known issue 24). On sixteen nodes at 0d777da, seeds 1 and 2: both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
-| Closed on grade 8, then grade 7 | not met. The release run of fb930a7 routed grade 8 seed 2 with every clock met but `clk_core`, 65.55 MHz against 75.0075 (62.07 on the same seed at 11131f6); hold and every crossing bound pass. Seeds 1, 3 and 4 had not routed after 3 h 15 min on a loaded machine, and grade 7 has placer estimates only (`clk_core` 44.46 and 45.35 MHz). The worst path, a part's progress pulse into the control unit's watchdogs, is registered in 2681178 (runs/full_pnr.md). A release run of 37cf452 (60,395 TRELLIS_COMB) placed with `clk_core` estimates of 51.07 to 53.80 MHz on grade 8 and 44.97 on grade 7, and was stopped before any seed had routed. No bitstream |
+| Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 0d777da, grade 8 seed 3 meets every clock (`clk_core` 79.97 MHz against 75.0075), hold and crossing bound, and its bitstream packs; the committed seed 1 misses `clk_core` by 0.28 MHz (74.73) and link 0's receive clock (114.56 against 125.01), and seeds 2 and 4 did not route, so `make release-pnr` does not pass. Grade 7 seed 1 routed at `clk_core` 63.82 MHz, `clk_tx_l` 123.82 and link 1's receive clock 105.91 (runs/full_pnr.md; known issue 2) |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 0d777da packs to 62,283 TRELLIS_COMB (74.5%) and 177 DP16KD, 283 over the plan's bar, after this round's mends added 1,818 LUTs (37cf452 packed to 60,395). `make area` gives 61,295 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
-| CI within twenty minutes | not met by 45 s: `.ci/run` with an empty HOME on a clean clone of 2b50996 passed in 20 min 45 s on a quiet machine, and in 22 min 16 s (37cf452) and 29 min 42 s (46ffb16) on a loaded one (runs/system_rate.md; known issue 4) |
+| CI within twenty minutes | not shown on a quiet machine for this round: `.ci/run` with an empty HOME passed on a clean clone of 0d777da in 19 min 17 s and of b91b786 in 29 min 47 s, both on a machine shared with place-and-route seeds and sixteen-node runs; 2b50996 took 20 min 45 s on a quiet one (runs/system_rate.md; known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
 
 ## Known issues
@@ -110,40 +110,39 @@ Requirements:
    were made before this one: the synthesis flow and block RAM, the control
    unit's sequential structures, and the ring slices' block laps with the
    host port's queues (specification, units).
-2. The device is not closed on grade 8. The best routed figure is `clk_core`
-   at 65.55 MHz against 75.0075 on fb930a7 grade 8 seed 2, with every other
-   clock, hold and every crossing bound met. Its worst path (15.26 ns, 15
-   levels, 80% routing) ran from the host DMA's queue pop through ring 2's
-   fetch handshake and the part's progress pulse into the control unit's
-   watchdog and abort decision, and is registered in 2681178. The other three
-   seeds did not route within 3 h 15 min on a machine loaded to 13 to 26
-   processes on 15 processors, so `make release-pnr` has not passed and there
-   is no bitstream. Grade 7 has only the placer's estimates (runs/full_pnr.md).
-   The release run of 37cf452, packed to 60,395 TRELLIS_COMB, placed with
-   `clk_core` estimates of 51.07 to 53.80 MHz on grade 8 (2 to 7 MHz above
-   fb930a7's) and was stopped before any seed had routed. At fb930a7's ratio of
-   routed to estimated Fmax that points to about 64 to 68 MHz, so further
-   pipelining of cross-unit `clk_core` paths, read from a routed report of
-   this netlist, is still needed.
+2. The device is not closed by the release rule. In the release run of
+   0d777da (runs/full_pnr.md), grade 8 seed 3 meets every clock, hold and
+   crossing bound (`clk_core` 79.97 MHz) and packs a bitstream, but the
+   committed seed 1 misses `clk_core` by 0.28 MHz and link 0's receive clock
+   at 114.56 MHz, and seeds 2 and 4 did not route in two hours on a shared
+   machine, so `make release-pnr` does not pass. The worst `clk_core` paths
+   run from a ring slice's result request through the host port's queue
+   handshake (80% routing), and link 0's receive clock fails where the
+   frame-accept decision drives a receive buffer's write enable 30 to 40
+   columns away; a register on each is the next step. Grade 7 seed 1 routed
+   at 63.82 MHz `clk_core`, 123.82 `clk_tx_l` and 105.91 on link 1's receive
+   clock, so grade 7 needs about 18% more on `clk_core`, and seed 2 did not
+   route.
 3. The control unit's grade-7 margin is small out of context: 104.58 MHz on
-   its worst seed against 100 (runs/ctrl_ooc.md, fb930a7), measured before the
-   first-frame rule was added. The host port now meets both of its aims
-   (runs/host_port_ooc.md, c1272fe), but its grade-7 `clk_host` moves by 10 to
-   20 MHz between seeds.
-4. CI misses twenty minutes by 45 s. `.ci/run` on a clean clone of 2b50996
-   on a quiet machine passed in 20 min 45 s. Its critical path is the
-   sixteen-node model, ready after 15.0 minutes (Verilator 747 s, of which
-   227 s are its single-threaded conversion), and the bit-cable part after it
-   (344 s at 0.22 us/s), while the eleven short parts end within 5.7 minutes
-   of the build. On a loaded machine the same check took 22 min 16 s
-   (37cf452) and 29 min 42 s (46ffb16) (runs/system_rate.md).
-5. The full-length rate and latency runs of record are on 921db7e, before the
-   ring slices' and host port's area changes and the first-frame rule
-   (1363cc9 to 46ffb16). On 46ffb16 the link pull, late post, digest mismatch
-   and ECC tests pass (runs/system_short.md), and CI's short parts cover the
-   rest. The 4 MiB run has
-   never been made: at the 0.55 us/s of the 1 MiB runs it takes about four and
-   a half hours on a loaded machine, which did not fit in a session.
+   its worst seed against 100 (runs/ctrl_ooc.md, fb930a7), and 102.62 and
+   107.86 MHz (seeds 1 and 2) with the per-link table copies of 511fd11,
+   measured with `flow/ooc/run.sh` before the later control changes and not
+   recorded in runs/. The host port's `clk_core` reaches 96.15 MHz on grade 7
+   with the lost-read tags (0d777da, seed 1, aim 100; 104.60 on grade 8), and
+   its grade-7 `clk_host` moves by 10 to 20 MHz between seeds
+   (runs/host_port_ooc.md, c1272fe).
+4. CI within twenty minutes is not shown for this round. `.ci/run` on a
+   clean clone of 0d777da took 19 min 17 s and of b91b786 29 min 47 s, both
+   beside place-and-route seeds and sixteen-node runs, and no quiet machine
+   was left for a measurement. On a quiet machine 2b50996 took 20 min 45 s,
+   with the sixteen-node model (15.0 minutes) and the bit-cable part (344 s)
+   on the critical path. This round added the link port, reset and larger
+   control rule testbenches and thirteen planted faults (runs/system_rate.md).
+5. The 4 MiB run has never been made: at 0.60 us/s it takes about four
+   hours, which did not fit in a session beside the place-and-route runs. The
+   full-length runs of 0d777da are one seed each for rate and latency and two
+   for the link pull (runs/system_rate.md, runs/system_latency.md,
+   runs/system_link_pull.md).
 6. The bus bandwidth has a small margin. The host port's queues move one
    64-bit word per clk_core cycle, so result writes leave each node at 4.26 Gb/s
    and bound the bus bandwidth at about 8 Gb/s, and the reads of each ring stall

@@ -409,11 +409,7 @@ bitstream. `make test-gate` on this netlist gave 9 passed, 0 failed.
 | fb930a7, grade 8 seed 2 | 79.5% | yes | 65.55 |
 | fb930a7, grade 8 seeds 1, 3, 4 | 79.5% | not within 3 h 15 min | |
 
-![Grade 8 seed 2 of fb930a7, routed, by unit](full_pnr_g8.png)
-
-The picture shows this run coloured by unit, with the failing `clk_core` path
-in white between the recursive-doubling engine, the host port, ring 2's slice
-and the control unit.
+The placement picture of this run was replaced by that of 0d777da below.
 
 ## Release run of 37cf452, placement
 
@@ -480,3 +476,56 @@ control unit's record output through the host port's event queue to ring 3's
 result writer. Seed 2 had 218,000 arcs left after 63 min of routing and was
 stopped, because the RTL had moved on. No bitstream was made, and this RTL
 is not the one of the release below.
+
+## Release run of 0d777da, grade 8, and grade 7
+
+0d777da holds every RTL mend of this round. In a clean clone, `make synth`
+and then `make -j4 release-pnr` with `make pnr GRADE=7 SEED="1 2" -j2` beside
+it, on a machine that was also running sixteen-node simulations and CI. The
+first release make stopped at once on a race of the two makes over the
+synthesis stamp (fixed in 121358f) and was started again on the same netlist.
+It packs to 62,283 TRELLIS_COMB (74.5%) and 177 DP16KD. Placement took about
+15 minutes a seed, routing 277,200 to 277,600 arcs far longer than for
+f98ddd3. Routed, in MHz:
+
+| Clock | Target | g8 s1 | g8 s3 | g7 s1 |
+|---|---|---|---|---|
+| `clk_core` | 75.0075 | 74.73 FAIL | 79.97 | 63.82 FAIL |
+| `clk_host` | 100.01 | 115.94 | 113.90 | 109.57 |
+| `clk_tx_l` | 125.0125 | 154.58 | 153.44 | 123.82 FAIL |
+| `clk_tx_r` | 125.0125 | 160.75 | 154.61 | 149.54 |
+| `clk_rx` link 0 | 125.0125 | 114.56 FAIL | 129.47 | 125.55 |
+| `clk_rx` link 1 | 125.0125 | 172.56 | 142.82 | 105.91 FAIL |
+| `clk_rx` link 2 | 125.0125 | 165.13 | 180.93 | 134.73 |
+| `clk_rx` link 3 | 125.0125 | 163.00 | 155.84 | 140.98 |
+| `clk_aon` | 25.0025 | 105.04 | 110.85 | 89.51 |
+| Router1 time | | 7,800 s | 5,413 s | 7,206 s |
+
+Hold within each clock and between related clocks and every crossing bound
+pass on all three (largest 6.27 ns against 10.00, `clk_core` to `clk_host`
+on seed 3). The placer's `clk_core` estimates were 55.06, 59.21, 57.52 and
+56.41 on grade 8 seeds 1 to 4 and 44.88 and 51.62 on grade 7.
+
+Grade 8 seed 3 meets every clock, hold and crossing (`release.status` pass),
+and its configuration packs to a bitstream with `ecppack` (kept in the build
+folder). The committed seed 1 misses `clk_core` by 0.28 MHz and link 0's
+receive clock at 114.56 MHz, so `make release-pnr` does not pass. Seed 2 had
+53,569 arcs left after 7,600 s of routing and seed 4 230,861 after 3,786 s with
+no progress, and both were stopped; grade 7 seed 2 had 41,370 left after 8,196
+s and was stopped. `make test-gate` on this netlist gave 9 passed, 0 failed.
+
+The worst `clk_core` paths (12.50 ns on seed 3, 13.38 on seed 1, 15.67 on
+grade 7) run from the control unit or a ring slice's result writer request
+through the host port's queue handshake into the slice's write count, about
+80% routing. Link 0's receive clock fails on seed 1 of both f98ddd3 and
+0d777da: the frame-accept decision (sequence distance, CRC, slot room) drives
+the write enable of a receive buffer whose block RAM sits 30 to 40 columns
+away. A register between the accept decision and the buffer's write port, and
+one between the ring slices' result requests and the host port, are the next
+changes for closure; grade 7 needs more, about 18% on `clk_core`.
+
+![Grade 8 seed 3 of 0d777da, routed, by unit](full_pnr_g8.png)
+
+The picture shows seed 3 coloured by unit. No path fails, so none is drawn in
+white.
+

@@ -326,3 +326,24 @@ clean clone of 2b50996 passed in 1,245 s (20 min 45 s). Synthesis ended after
 and ended 5.7 minutes later, and the bit-cable part (75.7 us at 0.22 us/s,
 344 s) ended the run. The model build and the bit-cable part are the critical
 path, and the run is 45 s over the twenty-minute aim.
+
+## 0d777da
+
+`make test_rate_1mib` (seed 1) on 0d777da, in a clean clone on the 16-word
+model, with six place-and-route seeds and further sixteen-node tests on the
+same machine: 2,262.2 us simulated in 3,743 s (0.60 us/s), 8 passed, 0 failed.
+
+    PASS rate: bus bandwidth 7.029 Gb/s against 6.75 Gb/s
+
+That is 921db7e's figure less 0.003 Gb/s, so this round's mends (voided
+reads, lost-read tags, the record slot) cost the rate nothing measurable.
+`make test_rate_1mib_stress` (seed 1, 10% host stalls and a bit error every
+20 us on a cable) on the same build gave 7.030 Gb/s, 8 passed, 0 failed
+(2,263.9 us simulated in 3,929 s).
+
+`.ci/run` on a clean clone of 0d777da passed in 1,157 s (19 min 17 s) on a
+machine also running synthesis, six place-and-route seeds and the planted-fault
+runs.
+The same check on a clean clone of b91b786, which adds only tests, documents
+and thirteen planted faults, passed in 1,787 s (29 min 47 s) while six
+place-and-route seeds and four sixteen-node runs shared the machine.
