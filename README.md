@@ -91,7 +91,7 @@ Requirements:
 | Link loss within 2 us, abort within 20 us | met in every run, with one reasoned case that misses the 2 us (known issue 24). On sixteen nodes at 0d777da, seeds 1 and 2: both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
 | Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 0d777da, grade 8 seed 3 meets every clock (`clk_core` 79.97 MHz against 75.0075), hold and crossing bound, and its bitstream packs; the committed seed 1 misses `clk_core` by 0.28 MHz (74.73) and link 0's receive clock (114.56 against 125.01), and seeds 2 and 4 did not route, so `make release-pnr` does not pass. Grade 7 seed 1 routed at `clk_core` 63.82 MHz, `clk_tx_l` 123.82 and link 1's receive clock 105.91 (runs/full_pnr.md; known issue 2) |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 0d777da packs to 62,283 TRELLIS_COMB (74.5%) and 177 DP16KD, 283 over the plan's bar, after this round's mends added 1,818 LUTs (37cf452 packed to 60,395). `make area` gives 61,295 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
-| CI within twenty minutes | not shown on a quiet machine for this round: `.ci/run` with an empty HOME passed on a clean clone of 0d777da in 19 min 17 s and of b91b786 in 29 min 47 s, both on a machine shared with place-and-route seeds and sixteen-node runs; 2b50996 took 20 min 45 s on a quiet one (runs/system_rate.md; known issue 4) |
+| CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da) and 29 min 47 s (b91b786) (known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
 
 ## Known issues
@@ -131,13 +131,11 @@ Requirements:
    with the lost-read tags (0d777da, seed 1, aim 100; 104.60 on grade 8), and
    its grade-7 `clk_host` moves by 10 to 20 MHz between seeds
    (runs/host_port_ooc.md, c1272fe).
-4. CI within twenty minutes is not shown for this round. `.ci/run` on a
-   clean clone of 0d777da took 19 min 17 s and of b91b786 29 min 47 s, both
-   beside place-and-route seeds and sixteen-node runs, and no quiet machine
-   was left for a measurement. On a quiet machine 2b50996 took 20 min 45 s,
-   with the sixteen-node model (15.0 minutes) and the bit-cable part (344 s)
-   on the critical path. This round added the link port, reset and larger
-   control rule testbenches and thirteen planted faults (runs/system_rate.md).
+4. CI meets twenty minutes only on a quiet machine. `.ci/run` on a clean
+   clone of f27842d passed in 14 min 25 s on a newly booted machine with
+   nothing else running, package installs included. Beside place-and-route
+   seeds and sixteen-node runs it took 19 min 17 s (0d777da) and 29 min 47 s
+   (b91b786), so a loaded machine takes it past the aim (runs/system_rate.md).
 5. The 4 MiB run has never been made: at 0.60 us/s it takes about four
    hours, which did not fit in a session beside the place-and-route runs. The
    full-length runs of 0d777da are one seed each for rate and latency and two

@@ -347,3 +347,8 @@ runs.
 The same check on a clean clone of b91b786, which adds only tests, documents
 and thirteen planted faults, passed in 1,787 s (29 min 47 s) while six
 place-and-route seeds and four sixteen-node runs shared the machine.
+
+`.ci/run` with an empty HOME on a clean clone of f27842d, which has the RTL
+and tests of b91b786, passed in 865 s (14 min 25 s, 09:49:45 to 10:04:10 UTC
+on 2026-12-22) on a newly booted machine of 15 cores with nothing else
+running, its package installs included.
