@@ -333,7 +333,9 @@ packet ahead of it adds up to 126 ``clk_host`` cycles, and a write of
 ``CONTROL.core_reset`` up to 57, after which the read is answered with code 1.
 A rejected ``DESC_POST`` ahead of it can take longer while the abort flood of an
 earlier rejected post waits for the abort-mark clearing or for room in the
-links' abort queues.
+links' abort queues. A ``DESC_POST`` ahead of it that comes while the abort
+marks of the previous post are being cleared (see `Start`_) waits up to 127
+``clk_core`` cycles longer.
 
 The engine keeps each tag of its memory reads unique among its outstanding
 requests. The accelerator answers each request with a single type-5 packet
@@ -862,8 +864,8 @@ compared. A node that receives a first frame for a ``coll_seq`` it has
 already started, for a part that its own descriptor does not have, therefore
 ends that part with status 2 and floods an abort as well. Such a frame waits
 while the node has not yet started its ``coll_seq``, and the check is made
-again at every start. A ``coll_seq`` counts as started when it is the one last
-started or up to 127 behind it. The node's own record shows 15 for the part,
+again at every start. A ``coll_seq`` counts as started unless it lies after
+the one last started and at most 127 beyond the last one posted here. The node's own record shows 15 for the part,
 since its descriptor does not use it. For example, if node 5 holds
 ``RD_THRESHOLD`` 8192 and the others 4096, a 6000-byte automatic sum ends with
 status 2 at every node instead of waiting for the watchdog. Only the addresses
@@ -873,21 +875,25 @@ All nodes must post their collectives in the same order, with each
 ``coll_seq`` 1 to 127 ahead (modulo 256) of the one before. A node may lag the
 others, but a ``coll_seq`` posted at one node is at most 127 ahead of the last
 ``coll_seq`` posted at every other node. The engine does not check this, but
-the abort marks below rely on it. For example, with *L* the last start at a
-node and the others already at *L* + 100 and *L* + 200, the node takes
-*L* + 200 for an old number and ends it with status 2.
+the abort marks below rely on it. For example, a node that still runs *L*
+with *L* + 100 and *L* + 200 queued behind it holds a first frame of *L* + 200
+at the head until *L* + 200 starts there. With more than 128 numbers between
+a queued or running collective and the last post, a number 256 beyond it may
+already run at other nodes. The engine then treats the newer one as the live
+number. The older collective may lose its abort mark, an abort of the newer
+one also ends it, and first frames sent for it to parts that it does not have
+wait instead of ending it with status 2.
 
 Start
 -----
 
 Descriptors start in posting order. A descriptor starts when it is at the head
 of the queue and all its parts are free, so two collectives run together only
-when they have no part in common. It also waits while a collective whose
-``coll_seq`` is 128 or more behind its own is still running, because its start
-would clear that collective's abort marks. The response to ``DESC_POST`` means that the
+when they have no part in common. The response to ``DESC_POST`` means that the
 descriptor is queued, not that it has started. A start waits while the marks
-that the previous start left behind are cleared, up to 132 ``clk_core`` cycles
-(1.76 us). At the start each part is handled in this order:
+that a post left to clear are cleared, one value a ``clk_core`` cycle (1.69 us
+after a post 127 ahead of the one before). At the start each part is handled
+in this order:
 
 #. When ``DESC_LEN`` is zero the part ends with status 0 and sends nothing.
 #. A part with an abort mark for its ``coll_seq`` (see below) ends at once
@@ -900,20 +906,26 @@ that the previous start left behind are cleared, up to 132 ``clk_core`` cycles
 The node keeps an abort mark for each part and ``coll_seq``. Every abort of a
 part sets its mark, whether the node raised it, received it from another node
 or applied it from the mark itself at start (status 7). An abort whose mark is
-already set is ignored and not passed on. When a descriptor with ``coll_seq``
-c starts and the previous start at the node had p, the marks of every value
-from p + 128 up to c + 128 (modulo 256) are cleared. These values have just
-left the window of 255 values around the last start and will next come up as
-new ones. Before the first start after a core reset, p counts as c − 1. Marks
-survive a host reset and are cleared by a core reset.
+already set is ignored and not passed on. When a ``DESC_POST`` with
+``coll_seq`` c is queued or rejected with a flood, and the last such post at
+the node had p, the marks of every value from p + 128 up to c + 127 (modulo
+256) are cleared. These values have just come within 127 of the last post,
+where other nodes may run them, and were last used 256 values earlier. The
+first post after a core reset clears nothing, and neither does a post that is
+not 1 to 127 ahead of p. A post waits while the marks of the previous one are
+being cleared. Marks survive a host reset and are cleared by a core reset.
+Until the first start after a core reset no ``coll_seq`` counts as started.
 
 For example, fifteen nodes abort collective 41 on rings 0 and 1 after link 0-1
 drops, while node 9 has not yet posted it. Node 9 marks the aborts. When it
 posts 41 later, rings 0 and 1 end at once with status 7, and rings 2 and 3 run
 with the fifteen nodes, which have been waiting for node 9. In a second
-example a node posts 41 (aborted on ring 0), 141, 0 and 41 again. The start of
-141 clears 169 to 13 and the start of 0 clears 13 to 128, so the second 41 runs
-normally.
+example a node posts 41 (aborted on ring 0), 141, 0 and 41 again. The post of
+141 clears 169 to 12 and the post of 0 clears 13 to 127, so the second 41 runs
+normally. In a third, a node runs *L* with *L* + 100 and *L* + 200 queued when
+an abort of *L* + 200 on ring 2 arrives. The post of *L* + 100 cleared the
+mark of *L* + 200 before any node could run it, and no later post reaches it,
+so *L* + 200 ends ring 2 with status 7 at its start and runs its other rings.
 
 
 Completion records
@@ -1149,6 +1161,8 @@ been handled. On that basis the engine keeps these rules.
   reports have been discarded. Writes of the collective's other parts may
   still follow it.
 * Writes of an aborted part that left before the abort stay written.
+* A memory read request of an aborted part may still leave after its record,
+  and its answer is discarded.
 * Recursive-doubling results use a separate outbound queue, which is served
   ahead of ring results at packet boundaries. A recursive-doubling completion
   follows its writes in that queue, and a ring completion follows its writes

@@ -855,7 +855,10 @@ ACK word, so the far end's framing check rejects training as it should.
 
 A wrong peer identity keeps the link in Identify, so a miscabled link is
 reported and never used. An end entering Up sends IDLE before its first frame
-or ACK group. Training clears sequence numbers, cumulative counters, the
+or ACK group. The far end takes frames only once its own link controller is Up
+and its MAC has left reset, which can be some hundreds of nanoseconds after
+that IDLE, so a frame sent earlier may be dropped and comes back by replay.
+Training clears sequence numbers, cumulative counters, the
 replay buffer and the receive buffers at both ends. It sets the returned-credit
 counts to zero at both ends, so the sender may again have the slot count of
 frames unreturned on each VC, and the first ACK group after training carries
@@ -1196,11 +1199,15 @@ judged in ``clk_aon``, because ``clk_rx`` itself may be gone.
 Bad words between frames and failed frames take no part in loss detection.
 While the receiver discards after a failed frame, a control word is due at the
 next IDLE or START. A frame whose len was corrupted upward can be read past
-its real end and swallow the next START, so a failed frame counts as a control
-word at its end if an IDLE, START or ACK word appeared anywhere in it. The
-longest gap that one bit error can then cause is 143 words (1.144 us), from
-the ACK word before a frame with a damaged START to the START after that frame
-and the ACK group that follows it.
+its real end and swallow the next START, so an IDLE, START or ACK word inside a
+frame counts as a control word when it arrives, whether the frame passes or
+not. The longest gap that one bit error can then cause is 143 words
+(1.144 us), from the ACK word before a frame with a damaged START to the START
+after that frame and the ACK group that follows it. Each of the three control
+words has both bit values on every lane, so no stuck lane forms one, and a
+lane stuck in mid-frame is declared lost 1.52 us after the last control word
+before the fault, however many control-valued payload words the frame held
+before it.
 
 An end that declares loss stops its forwarded clock for 28 cycles of
 ``clk_aon`` (1.12 us) and then sends training words. The far end's clock watch
@@ -1978,17 +1985,28 @@ Each node keeps one bit per sub-collective and sequence number (5 × 256 bits
 in control). Every abort sets the bit, whether the node raised it, received it
 in an event or applied it from the bit itself at the start of a part (status
 7 below). An event whose bit is already set is neither applied nor forwarded
-again. The bits cover a window of 255 sequence numbers around the last one
-started. When a descriptor with sequence number *c* starts and the previous
-start had *p*, the bits of every number from *p* + 128 up to *c* + 128
-(modulo 256) are cleared. These are the numbers that have just left the window
-behind and will next come up ahead. Before the first start after a core reset,
-*p* counts as *c* − 1. The rule relies on every node posting in the same
-order, each sequence number 1 to 127 ahead of the one before, and on a
-number posted at one node being at most 127 ahead of the last number posted
-at every other node. A node that lags further takes the newer number for an
-old one and aborts it with digest mismatch (2). A post rejected for reason 10
-floods nothing, so the collective of that number goes on at the other nodes.
+again. The bits are anchored on the last number posted here, *P*, counting
+posts that are queued and posts rejected with a flood. Other nodes may
+already run any number up to *P* + 127, so those bits must hold only aborts
+of the coming use of each number. When a post of *c* follows a post of *p*,
+the bits of every number from *p* + 128 up to *c* + 127 (modulo 256) are
+cleared, because these numbers have just come within reach of other nodes
+and were last used 256 numbers earlier. The first post after a core reset
+clears nothing, since the whole RAM has just been swept, and neither does a
+post that is not 1 to 127 ahead of *p*. Until the first start after a core
+reset no number counts as started. The rule relies on every node
+posting in the same order, each sequence number 1 to 127 ahead of the one
+before, and on a number posted at one node being at most 127 ahead of the
+last number posted at every other node. A node that lags further takes the
+newer number for an old one and aborts it with digest mismatch (2). A post
+rejected for reason 10 floods nothing, so the collective of that number goes
+on at the other nodes.
+
+Anchoring on the last start instead fails once posts queue behind a running
+collective. Take a node that runs *L* with *L* + 100 and *L* + 200 queued. The
+other nodes may run *L* + 200, which is 56 behind *L* modulo 256. A window
+around *L* would count it as started, and the start of *L* + 100 would clear
+its bit.
 
 The ring slices and the recursive-doubling engine remember the last abort
 they were told of and the number of their last job, to drop late frames.
@@ -2006,19 +2024,22 @@ below reads it. A single sequencer carries out every operation on this RAM,
 one at a time: an abort received or raised here, a start, the noting of a
 release and the check of a first frame at an idle part. It reads the word,
 registers it and decides in the fourth cycle, so an abort and a start of the
-same part are always seen in one order. The clearing at a start then sweeps
-its range, one number a cycle, while the sequencer waits. Events come
-microseconds apart, so a sweep of up to 128 cycles costs nothing. After a core
-reset the whole RAM is swept once (256 cycles, 3.41 us) before the sequencer
-takes any operation. A post does not go through the sequencer, because queuing
-a descriptor reads no mark. A post during a sweep is therefore queued and
-answered at once, and only its start waits.
+same part are always seen in one order. The clearing after a post sweeps its
+range, one number a cycle, once the sequencer has finished its operation, and
+no operation starts until it ends. Events come microseconds apart, so a sweep of up to 127 cycles costs
+nothing. After a core reset the whole RAM is swept once (256 cycles, 3.41 us)
+before the sequencer takes any operation. A post does not go through the
+sequencer, because queuing a descriptor reads no mark. A post during a sweep
+is therefore queued and answered at once, and only its start waits. A post
+that comes while the previous post's range is still being cleared waits for
+the end of it, which keeps the sequencer's longest wait at 127 cycles
+(1.69 us).
 
-Clearing a single number at each start is not enough. Take posts 41 (aborted
-on ring 0), 141, 0 and 41 again. Clearing only *c* + 128 would clear 13, 128
-and 169 but never 41, so the second 41 would end with status 7 without
-running. With the range rule the start of 141 clears 169 to 13 and the start
-of 0 clears 13 to 128, which includes 41.
+Clearing a single number at each post is not enough. Take posts 41 (aborted
+on ring 0), 141, 0 and 41 again. Clearing only *c* + 127 would clear 168, 12
+and 127 but never 41, so the second 41 would end with status 7 without
+running. With the range rule the post of 141 clears 169 to 12 and the post of
+0 clears 13 to 127, which includes 41.
 
 Aborting a sub-collective at a node stops its engine, drops its frames in
 flight by sequence number and returns their credits, frees its bank slots,
@@ -2044,7 +2065,10 @@ the retry (42) with a stale collective.
 A ring engine compares the frame at the head of its receive queue with what it
 expects, taking the first row that applies. The recursive-doubling engine
 applies the same rules to VC 1 of each link. Here a sequence number has been
-started at the node when it is the last one started or up to 127 behind it.
+started at the node unless it lies after the last one started and at most
+127 beyond the last one posted. With more than 128 numbers between the last
+start and the last post, the last start itself is such a number, since
+another node may run the number 256 beyond it.
 
 .. list-table::
    :header-rows: 1

@@ -105,10 +105,15 @@ module control_dispatch
   logic       sweeping;
   logic [7:0] sweep_addr;
 
-  // A start of c clears the marks from the previous start plus 128 up to
-  // c + 128, one a cycle through the same address
+  // A post of c clears the marks from the previous post plus 128 up to
+  // c + 127, one a cycle through the sweep address. These numbers have just
+  // come within 127 ahead of the last post, where other nodes may already run
+  // them, so their marks must be fresh before any event for them is applied.
+  logic       posted;
+  logic [7:0] posted_seq;
   logic       clearing;
   logic [7:0] clear_end;
+  logic       clear_write;
   logic       started;
   logic [7:0] started_seq;
 
@@ -279,18 +284,7 @@ module control_dispatch
   logic       can_start_seen;
   logic [1:0] head_settle;
 
-  // A start that would put a running collective 128 or more behind it waits,
-  // because the start clears that collective's marks and the engines' memory
-  // of its aborts
-  logic window_full;
-
-  always_comb begin
-    window_full = 1'b0;
-    for (int i = 0; i < PARTS; i++)
-      if (entry_valid[i] && 8'(head.coll_seq - entry_seq[i]) >= 8'd128) window_full = 1'b1;
-  end
-
-  assign can_start_now = queue_count != '0 && !dispatching && !host_reset && !window_full
+  assign can_start_now = queue_count != '0 && !dispatching && !host_reset
                          && (head_parts & part_busy) == '0
                          && (head_parts & ~job_ready) == '0
                          && (head_parts & raise_valid) == '0;
@@ -303,8 +297,9 @@ module control_dispatch
                         && !late_valid;
   // Queuing a post reads no marks, so it does not wait for the sequencer, and a
   // post during the sweep after a core reset is answered at once. Only its
-  // start waits.
-  assign take_post    = !host_reset && post_valid
+  // start waits. A post waits while the marks of the previous one are being
+  // cleared, which keeps the sequencer's longest wait at 127 cycles.
+  assign take_post    = !host_reset && post_valid && !clearing
                         && (post_run || !post_flood || !invalid_pending);
   assign take_raise   = idle && !take_post && raise_valid != '0 && room_local;
   assign take_invalid = idle && !take_post && raise_valid == '0 && invalid_pending && room_local;
@@ -323,7 +318,8 @@ module control_dispatch
   logic [2:0]            first_part;
   logic                  op_first;
   logic                  first_window;
-  logic [7:0]            first_distance;
+  logic [7:0]            first_ahead;
+  logic [8:0]            first_limit;
 
   always_comb
     for (int p = 0; p < PARTS; p++)
@@ -331,7 +327,14 @@ module control_dispatch
                          && !(first_seen[p] && first_seen_seq[p] == head_first_seq[p]);
 
   assign first_part   = lowest_part(first_pending);
-  assign first_distance = started_seq - head_first_seq[first_part];
+  // A number counts as started unless it lies after the last start and no
+  // more than 127 beyond the last post, where it may still start here. With
+  // more than 128 posts' worth of numbers waiting, the last start itself is
+  // such a number.
+  assign first_ahead = op_seq - started_seq;
+
+  // the sequencer's own writes go first
+  assign clear_write = clearing && stage == OP_NONE;
   assign take_first   = idle && !take_post && !take_raise && !take_invalid && !take_event
                         && !take_ok && !take_start && first_pending != '0 && room_local;
 
@@ -369,7 +372,7 @@ module control_dispatch
     mark_read       = 1'b0;
     mark_read_addr  = '0;
 
-    if (sweeping || clearing) begin
+    if (sweeping || clear_write) begin
       mark_write      = 1'b1;
       mark_write_addr = sweep_addr;
     end
@@ -578,10 +581,13 @@ module control_dispatch
       note_valid          <= 1'b0;
       note_word           <= '0;
       note_elapsed        <= '0;
+      posted              <= 1'b0;
+      posted_seq          <= '0;
       clearing            <= 1'b0;
       clear_end           <= '0;
       started             <= 1'b0;
       started_seq         <= '0;
+      first_limit         <= '0;
       room                <= '0;
       send_settling       <= 1'b0;
       raise_valid         <= '0;
@@ -635,7 +641,7 @@ module control_dispatch
     end else begin
       abort_valid        <= '0;
       completion_valid   <= 1'b0;
-      mark_clear_valid   <= sweeping || clearing;
+      mark_clear_valid   <= sweeping || clear_write;
       mark_clear_seq     <= sweep_addr;
       {descriptor_parts, reported_used, reported_ok, marks} <= mark_bits;
       room               <= abort_room;
@@ -654,9 +660,24 @@ module control_dispatch
       if (sweeping) begin
         sweep_addr <= sweep_addr + 1'b1;
         if (sweep_addr == 8'hFF) sweeping <= 1'b0;
-      end else if (clearing) begin
+      end else if (clear_write) begin
         sweep_addr <= sweep_addr + 1'b1;
         if (sweep_addr == clear_end) clearing <= 1'b0;
+      end
+      first_limit   <= 9'(8'(posted_seq - started_seq)) + 9'd127;
+
+      // Each post of a queued or flooded number becomes the last post, and one
+      // rejected as in use does not. Nothing is cleared for the first post
+      // after a core reset or during the sweep, because no mark has been set
+      // since the sweep began, nor for a post out of order.
+      if (take_post && (post_run || post_flood)) begin
+        posted     <= 1'b1;
+        posted_seq <= post_descriptor.coll_seq;
+        if (posted && !sweeping && 8'(post_descriptor.coll_seq - posted_seq - 8'd1) < 8'd127) begin
+          clearing   <= 1'b1;
+          clear_end  <= post_descriptor.coll_seq + 8'd127;
+          sweep_addr <= posted_seq + 8'd128;
+        end
       end
 
       // posts
@@ -723,8 +744,6 @@ module control_dispatch
         op_local     <= 1'b1;
         op_links     <= link_up;
         op_first     <= 1'b1;
-        // the last start and the 127 numbers behind it count as started
-        first_window <= started && first_distance < 8'd128;
         first_seen[first_part]     <= 1'b1;
         first_seen_seq[first_part] <= head_first_seq[first_part];
       end
@@ -732,6 +751,9 @@ module control_dispatch
       // a frame that left the head is forgotten
       for (int p = 0; p < PARTS; p++)
         if (!head_first_valid[p]) first_seen[p] <= 1'b0;
+
+      if (stage == OP_EVENT_WAIT)
+        first_window <= started && {first_ahead == '0, first_ahead} > first_limit;
 
       // last cycle of an event: apply it where it is new
       send_valid <= event_new && (op_links & link_up) != '0;
@@ -777,9 +799,6 @@ module control_dispatch
       // last cycle of a start
       if (stage == OP_START && !host_reset) begin
         first_seen               <= '0;
-        clearing                 <= 1'b1;
-        sweep_addr               <= (started ? started_seq : op_seq - 8'd1) + 8'd128;
-        clear_end                <= op_seq + 8'd128;
         started                  <= 1'b1;
         started_seq              <= op_seq;
         entry_reported[start_entry] <= '0;

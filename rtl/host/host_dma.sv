@@ -148,6 +148,7 @@ module host_dma (
   logic        split_dead;
   logic [4:0]  fits;
   logic [1:0]  took;
+  logic [4:0]  rd_take;
 
   always_comb begin
     grant_ring_valid = 1'b0;
@@ -176,16 +177,19 @@ module host_dma (
       take_valid  <= 1'b0;
       take_client <= '0;
     end else begin
-      take_valid  <= split_state == Q_IDLE && rd_req_ready == '0
+      take_valid  <= split_state == Q_IDLE && rd_take == '0
                      && (grant_rd || (grant_ring_valid && track_room[0] && fits[grant_ring]));
       take_client <= grant_read;
     end
 
+  // Ready does not look at valid, which keeps the clients' request registers
+  // off this path. A client holds its request until it is taken or withdrawn,
+  // so a grant made from it a cycle earlier still fits.
   always_comb begin
     rd_req_ready = '0;
-    if (split_state == Q_IDLE && open && take_valid)
-      rd_req_ready[take_client] = rd_req_valid[take_client];
+    if (split_state == Q_IDLE && open && take_valid) rd_req_ready[take_client] = 1'b1;
   end
+  assign rd_take = rd_req_ready & rd_req_valid;
 
   // Words are reserved from the cycle after the take of a read, when the splitter
   // holds its size, until each word is handed to its client, poisoned words
@@ -196,7 +200,7 @@ module host_dma (
       took <= '0;
       room <= {11'(RD_INBOUND), 11'(RING_INBOUND)};
     end else begin
-      took <= {rd_req_ready[4], |rd_req_ready[3:0]};
+      took <= {rd_take[4], |rd_take[3:0]};
       for (int q = 0; q < 2; q++)
         room[q] <= 11'(room[q] - (took[q] ? 11'(split_left) : 11'd0) + 11'(advance[q])
                        + 11'(lost_words[q]));
@@ -226,7 +230,7 @@ module host_dma (
 
       case (split_state)
         Q_IDLE:
-          if (|rd_req_ready) begin
+          if (|rd_take) begin
             split_client <= take_client;
             split_rd     <= take_client[2];
             split_addr   <= {rd_req_addr[take_client][39:3], 3'b000};

@@ -55,6 +55,7 @@ module host_dma_writer #(
 
   logic [INDEX_BITS-1:0]   next_grant;
   logic                    next_grant_valid;
+  logic                    take;
 
   always_comb begin
     next_grant_valid = 1'b0;
@@ -75,7 +76,7 @@ module host_dma_writer #(
       grant_valid <= 1'b0;
     end else begin
       grant       <= next_grant;
-      grant_valid <= next_grant_valid && req_ready == '0;
+      grant_valid <= next_grant_valid && !take;
     end
 
   // Words of the piece that starts at word, at most 64 and none past a 4 KB boundary.
@@ -117,11 +118,14 @@ module host_dma_writer #(
 
   assign entry_part = client;
 
-  // records and markers wait for a packet boundary and go ahead of new writes
+  // Records and markers wait for a packet boundary and go ahead of new writes.
+  // Ready does not look at valid, which keeps the clients' request registers off
+  // this path, and a client holds its request until it is taken or withdrawn.
   always_comb begin
     req_ready = '0;
-    if (state == W_IDLE && open && !insert && grant_valid) req_ready[grant] = req_valid[grant];
+    if (state == W_IDLE && open && !insert && grant_valid) req_ready[grant] = 1'b1;
   end
+  assign take = |(req_ready & req_valid);
 
   // While the host side is closed the beats still owed are taken and dropped
   assign data_ready = taking ? client_hot : '0;
@@ -194,7 +198,7 @@ module host_dma_writer #(
           if (insert && open) begin
             record_word <= '0;
             state       <= W_RECORD;
-          end else if (|req_ready) begin
+          end else if (take) begin
             client     <= grant;
             client_hot <= CLIENTS'(1) << grant;
             turn       <= INDEX_BITS'((int'(grant) + 1) % CLIENTS);

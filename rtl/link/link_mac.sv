@@ -216,6 +216,26 @@ module link_mac
     .ram_wr_beat(receive_wr_beat), .ram_wr_data(receive_wr_data)
   );
 
+  // One more register in front of the buffers' write port, whose block RAMs
+  // sit far from the receiver. A frame is committed at least three cycles after
+  // its last beat is written, so the delay is never seen by the egress.
+  logic [2:0]  buffer_wr_en;
+  logic        buffer_wr_header;
+  logic [3:0]  buffer_wr_slot;
+  logic [4:0]  buffer_wr_beat;
+  logic [63:0] buffer_wr_data;
+
+  always_ff @(posedge clk_rx or negedge rx_n)
+    if (!rx_n) buffer_wr_en <= '0;
+    else       buffer_wr_en <= receive_wr_en;
+
+  always_ff @(posedge clk_rx) begin
+    buffer_wr_header <= receive_wr_header;
+    buffer_wr_slot   <= receive_wr_slot;
+    buffer_wr_beat   <= receive_wr_beat;
+    buffer_wr_data   <= receive_wr_data;
+  end
+
   // Receive buffers and egress, one per VC. Payload slots fill the lower
   // half of each buffer and the headers sit at the start of the upper half.
   for (genvar v = 0; v < 3; v++) begin : g_receive
@@ -229,9 +249,9 @@ module link_mac
     logic [63:0]          rd_data;
 
     ram_sdp_dc #(.WIDTH(64), .DEPTH(DEPTH)) u_buffer (
-      .wr_clk(clk_rx), .wr_en(receive_wr_en[v]),
-      .wr_addr({receive_wr_header, receive_wr_slot, receive_wr_beat[BEAT_BITS-1:0]}),
-      .wr_data(receive_wr_data),
+      .wr_clk(clk_rx), .wr_en(buffer_wr_en[v]),
+      .wr_addr({buffer_wr_header, buffer_wr_slot, buffer_wr_beat[BEAT_BITS-1:0]}),
+      .wr_data(buffer_wr_data),
       .rd_clk(clk_core), .rd_en, .rd_addr, .rd_data
     );
 

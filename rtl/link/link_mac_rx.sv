@@ -56,7 +56,6 @@ module link_mac_rx
   logic [7:0]  frame_seq;
   logic [8:0]  frame_len;
   logic        frame_header_ok;
-  logic        frame_control_seen;
   logic        frame_accept;
   logic        frame_behind;
   logic [7:0]  frame_ahead;
@@ -151,7 +150,6 @@ module link_mac_rx
       outcome_valid   <= 1'b0;
       outcome_crc_ok  <= 1'b0;
       discarding      <= 1'b1;
-      frame_control_seen <= 1'b0;
       group_word1     <= '0;
       group_word2     <= '0;
       group_crc       <= '0;
@@ -174,17 +172,15 @@ module link_mac_rx
       group_valid   <= group_checked && group_crc == group_sent;
       ram_wr_en     <= '0;
 
-      // A frame read with a corrupted len may have run past its real end and
-      // swallowed the next START. A failed frame that held an IDLE, START or
-      // ACK word therefore counts as a control word, so that the framing
-      // window cannot run out behind it.
-      if (outcome_valid && !outcome_crc_ok) begin
+      if (outcome_valid && !outcome_crc_ok)
         discarding <= 1'b1;
-        if (frame_control_seen) control_word <= 1'b1;
-      end
 
+      // A frame read with a corrupted len may have run past its real end and
+      // swallowed the next START. An IDLE, START or ACK word inside a frame
+      // therefore counts as a control word where it arrives, so that the
+      // framing window cannot run out behind it. No stuck lane forms one.
       if (word_in && state != S_BETWEEN && state != S_ACK && (is_idle || is_start || is_ack))
-        frame_control_seen <= 1'b1;
+        control_word <= 1'b1;
 
       if (word_in)
         case (state)
@@ -194,10 +190,9 @@ module link_mac_rx
               control_word <= 1'b1;
               discarding   <= 1'b0;
             end else if (is_start) begin
-              control_word       <= 1'b1;
-              discarding         <= 1'b0;
-              frame_control_seen <= 1'b0;
-              state              <= S_HEADER;
+              control_word <= 1'b1;
+              discarding   <= 1'b0;
+              state        <= S_HEADER;
             end else if (discard_now) begin
               // An ACK word here may be payload, and the 8-bit check of its
               // group is too weak to trust, so it is skipped with the rest.
