@@ -1205,9 +1205,9 @@ not. The longest gap that one bit error can then cause is 143 words
 (1.144 us), from the ACK word before a frame with a damaged START to the START
 after that frame and the ACK group that follows it. Each of the three control
 words has both bit values on every lane, so no stuck lane forms one, and a
-lane stuck in mid-frame is declared lost 1.52 us after the last control word
-before the fault, however many control-valued payload words the frame held
-before it.
+lane stuck in mid-frame is declared lost within the 1.88 us of `Loss and
+abort`_ from the last control word before the fault, however many
+control-valued payload words the frame held before it.
 
 An end that declares loss stops its forwarded clock for 28 cycles of
 ``clk_aon`` (1.12 us) and then sends training words. The far end's clock watch

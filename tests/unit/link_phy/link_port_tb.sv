@@ -8,6 +8,7 @@ module link_port_tb;
   localparam int REPORT_LIMIT = 30;
   localparam real TRAIN_LIMIT_NS = 500_000.0;
   localparam real DETECT_LIMIT_NS = 2000.0;
+  localparam real STUCK_WATCH_NS = 20_000.0;
   localparam real FRAMING_WINDOW_NS = 1520.0;
   localparam real HIT_LIMIT_NS = 50_000.0;
   localparam real DRAIN_LIMIT_NS = 1_000_000.0;
@@ -18,6 +19,9 @@ module link_port_tb;
   localparam logic [15:0] LEN_BIT_7 = 16'h0004;
   localparam logic [15:0] START_BIT = 16'h0020;
   localparam logic [15:0] CRC_BIT = 16'h0001;
+
+  // ring payload whose every word reads as IDLE
+  localparam logic [63:0] IDLE_BEAT = {4{LW_IDLE}};
 
   // Results
   int passed = 0;
@@ -160,8 +164,10 @@ module link_port_tb;
     );
   end
 
-  // Cables, with one flipped word at a time and pulls
+  // Cables, with one flipped word at a time, stuck lanes and pulls
   logic [15:0] flip [2] = '{16'h0, 16'h0};
+  logic [15:0] stuck_mask [2] = '{16'h0, 16'h0};
+  logic        stuck_level [2] = '{1'b0, 1'b0};
   logic        pull_clock [2] = '{1'b0, 1'b0};
   logic        pull_data [2] = '{1'b0, 1'b0};
   logic        pull_level [2] = '{1'b0, 1'b0};
@@ -172,7 +178,8 @@ module link_port_tb;
       .LANE2_PS(1500.0), .LANE3_PS(1500.0)
     ) u_cable (
       .pull_clock(pull_clock[d]), .pull_data(pull_data[d]), .pull_level(pull_level[d]),
-      .tx_clk(tx_clk_pin[d]), .tx_data(tx_data_pin[d]), .tx_word(cable_tx[d] ^ flip[d]),
+      .tx_clk(tx_clk_pin[d]), .tx_data(tx_data_pin[d]),
+      .tx_word((cable_tx[d] ^ flip[d]) & ~stuck_mask[d] | {16{stuck_level[d]}} & stuck_mask[d]),
       .rx_clk(rx_clk_pin[1-d]), .rx_data(rx_data_pin[1-d]), .rx_word(cable_rx[1-d])
     );
   end
@@ -187,6 +194,13 @@ module link_port_tb;
   logic [63:0] hit_header [2];
   logic [15:0] hit_word [2];
 
+  // A lane stuck from the second payload word of a long ring frame
+  bit          stick_armed [2] = '{1'b0, 1'b0};
+  int          stick_lane [2] = '{0, 0};
+  real         stuck_ns [2] = '{-1.0, -1.0};
+  logic [63:0] stuck_header [2];
+  logic [15:0] stuck_after_word [2];
+
   for (genvar d = 0; d < 2; d++) begin : g_wire
     typedef enum {W_BETWEEN, W_HEADER, W_PAYLOAD, W_CRC, W_GROUP} wire_e;
     wire_e       state = W_BETWEEN;
@@ -194,6 +208,7 @@ module link_port_tb;
     int          words = 0;
     logic [15:0] first = '0;
     logic [63:0] header = '0;
+    logic [15:0] previous = '0;
     bit          capture = 1'b0;
 
     always @(posedge clk_tx[d]) begin
@@ -246,6 +261,13 @@ module link_port_tb;
           end
 
           W_PAYLOAD: begin
+            if (count == 1 && stick_armed[d] && long_ring) begin
+              stick_armed[d] = 1'b0;
+              stuck_mask[d] <= 16'hF << (4 * stick_lane[d]);
+              stuck_ns[d] = now_ns();
+              stuck_header[d] = header;
+              stuck_after_word[d] = previous;
+            end
             count++;
             if (count == words) begin
               count = 0;
@@ -275,6 +297,7 @@ module link_port_tb;
         fault[d] = FAULT_NONE;
       end
       flip[d] <= mask;
+      previous = word;
     end
   end
 
@@ -331,6 +354,7 @@ module link_port_tb;
     int         beats;
     frame_hdr_t header;
     int         epoch;
+    bit         idle_payload;
   } frame_t;
 
   frame_t pending [2][3][$];
@@ -338,6 +362,12 @@ module link_port_tb;
   int delivered [2][3];
   int lost [2][3];
   int quota [2][3];
+  bit idle_fill [2] = '{1'b0, 1'b0};
+
+  function automatic logic [63:0] beat_data(input int source, input int vc, input int id, input int beat,
+                                            input bit idle_payload);
+    return idle_payload ? IDLE_BEAT : payload(source, vc, id, beat);
+  endfunction
 
   // once both sessions are down, every frame not yet being delivered is gone
   initial forever begin
@@ -358,6 +388,7 @@ module link_port_tb;
       int next_id = 0;
       int beat = 0;
       bit active = 1'b0;
+      bit idle_payload = 1'b0;
       frame_hdr_t header;
 
       initial accepted[n][v] = 0;
@@ -374,6 +405,7 @@ module link_port_tb;
               record.beats = MAX_BEATS[v];
               record.header = header;
               record.epoch = session_drops;
+              record.idle_payload = idle_payload;
               pending[n][v].push_back(record);
               accepted[n][v]++;
               next_id++;
@@ -392,6 +424,7 @@ module link_port_tb;
           if (!active && accepted[n][v] < quota[n][v]) begin
             active = 1'b1;
             beat = 0;
+            idle_payload = idle_fill[n] && v == 0;
             header = frame_hdr_t'({$urandom, $urandom});
             header.vc = 2'(v);
             header.kind = kind_e'($urandom_range(2));
@@ -403,7 +436,7 @@ module link_port_tb;
           tx_valid[n][v] <= active;
           tx_last[n][v]  <= beat == MAX_BEATS[v] - 1;
           tx_hdr[n][v]   <= beat == MAX_BEATS[v] - 1 ? header : frame_hdr_t'({$urandom, $urandom});
-          tx_data[n][v]  <= payload(n, v, next_id, beat);
+          tx_data[n][v]  <= beat_data(n, v, next_id, beat, idle_payload);
         end
     end
   end
@@ -450,7 +483,7 @@ module link_port_tb;
               beat = 0;
             end
             if (current.id >= 0) begin
-              if (rx_data[n][v] !== payload(SOURCE, v, current.id, beat))
+              if (rx_data[n][v] !== beat_data(SOURCE, v, current.id, beat, current.idle_payload))
                 error($sformatf("VC %0d from node %0d: frame %0d beat %0d data %h",
                                 v, SOURCE, current.id, beat, rx_data[n][v]));
               if (rx_last[n][v] != (beat == current.beats - 1))
@@ -643,6 +676,63 @@ module link_port_tb;
     recover(name, errors_before, delivered_before);
   endtask
 
+  // One data lane from A stuck at a level in mid-frame, in a stream of ring
+  // frames whose payload words all read as IDLE, with the clock running. B
+  // must declare the loss within 2 us of the first stuck word, whatever IDLE
+  // words the frame carried before it.
+  task automatic stuck_lane(input string name, input logic level);
+    int  errors_before;
+    int  delivered_before;
+    real start;
+    real fault_ns;
+
+    if (!all_up()) wait_up({name, "_start"});
+    errors_before = errors;
+    delivered_before = frames_delivered();
+    idle_fill = '{1'b1, 1'b1};
+    add_frames(1000, 0);
+    #(10us);
+
+    stick_lane[0] = $urandom_range(3);
+    stuck_level[0] = level;
+    stuck_ns[0] = -1.0;
+    down_ns[0] = -1.0;
+    down_ns[1] = -1.0;
+    stick_armed[0] = 1'b1;
+    start = now_ns();
+    while (stuck_ns[0] < 0.0 && now_ns() - start < HIT_LIMIT_NS) #(5ns);
+    stick_armed[0] = 1'b0;
+    fault_ns = stuck_ns[0];
+    check({name, "_after_an_idle_payload_word"},
+          fault_ns >= 0.0 && stuck_header[0][63:62] == 2'd0 && stuck_header[0][51:43] == 9'd256
+          && stuck_after_word[0] == LW_IDLE,
+          $sformatf("lane %0d stuck at %0d after word %h of frame %h", stick_lane[0], level,
+                    stuck_after_word[0], stuck_header[0]));
+
+    // Timed from the load of the first stuck word into the cable register,
+    // 16 ns before its first bit would leave, so the figure errs long.
+    if (fault_ns >= 0.0)
+      while ((down_ns[0] < 0.0 || down_ns[1] < 0.0) && now_ns() - fault_ns < STUCK_WATCH_NS) #(5ns);
+    check({name, "_b_detects"},
+          fault_ns >= 0.0 && down_ns[1] >= fault_ns && down_ns[1] - fault_ns < DETECT_LIMIT_NS,
+          down_ns[1] < 0.0 ? $sformatf("not within %0.1f us", STUCK_WATCH_NS / 1000.0)
+                           : $sformatf("in %0.3f us, %0.3f us after its last control word",
+                                       (down_ns[1] - fault_ns) / 1000.0,
+                                       (down_ns[1] - last_control_ns[1]) / 1000.0));
+    check({name, "_b_waits_for_the_framing_window"},
+          down_ns[1] >= 0.0 && down_ns[1] - last_control_ns[1] >= FRAMING_WINDOW_NS,
+          $sformatf("%0.3f us after its last control word", (down_ns[1] - last_control_ns[1]) / 1000.0));
+    check({name, "_a_detects"},
+          down_ns[0] >= 0.0 && down_ns[0] - last_control_ns[0] < DETECT_LIMIT_NS,
+          $sformatf("%0.3f us after its last control word, %0.3f us after B",
+                    (down_ns[0] - last_control_ns[0]) / 1000.0, (down_ns[0] - down_ns[1]) / 1000.0));
+
+    #(2us);
+    stuck_mask[0] = '0;
+    idle_fill = '{1'b0, 1'b0};
+    recover(name, errors_before, delivered_before);
+  endtask
+
   initial begin
     bit done;
     int errors_before;
@@ -674,6 +764,8 @@ module link_port_tb;
     // Lost links
     lose_link("stuck_lanes_busy", 1'b1, 1'b0);
     lose_link("stuck_lanes_idle", 1'b0, 1'b0);
+    stuck_lane("mid_frame_lane_stuck_at_0", 1'b0);
+    stuck_lane("mid_frame_lane_stuck_at_1", 1'b1);
     lose_link("receive_clock", 1'b1, 1'b1);
 
     check("no_errors_overall", errors == 0, $sformatf("%0d errors", errors));
