@@ -65,6 +65,19 @@ again. The forwarding decision (32 cycles, 0.427 us), the loss-and-abort total
 (18.79 us), the register bounds (126, 57 and 136 cycles) and the host and link
 eye budgets add up from their parts.
 
+The abort marks were then moved from the last start to the last post as their
+anchor, after a number posted behind a running collective and 128 or more
+ahead of the last start was taken for an old one (row 46). The change was
+reviewed in the same way, from the requirements, the plan and the changed
+sections of both specifications alone, with posts queued 1, 127, 128, 129, 200
+and 255 ahead of the last start, numbers at the wrap, host and core resets
+between posts, rejected posts, aborts that arrive before the node's own post,
+late aborts and posts during a clearing. Rows 47 to 52 come from that reading,
+and nothing was run for it. The review found these sound: the examples of 41,
+141, 0 and 41 and of *L*, *L* + 100 and *L* + 200, a node 127 ahead, the
+boundary at exactly 128 queued, flooded and in-use rejections, a host reset
+between posts and an abort waiting behind a clearing.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 33 8 31 24
@@ -424,7 +437,8 @@ eye budgets add up from their parts.
      - One rule in both documents. A bit per part and sequence number is set
        by every abort, raised, received or remembered. Each start of c clears
        the whole range that leaves the window, from the last start plus 128
-       up to c + 128, modulo 256.
+       up to c + 128, modulo 256. Superseded by row 46, which clears the
+       range at each post.
      - ``make test-ctrl``, remembered aborts, mark of 200 cleared by the post
        of 72, which checks one cleared value only.
        ``make test-ctrl-rules``, remembered-abort marks, the posts 41 (aborted
@@ -746,11 +760,15 @@ eye budgets add up from their parts.
        declared about 2.9 us after the fault. In random data about one
        256-byte frame in 170 holds such a word.
      - Medium
-     - Open. Listed in the known issues. A cable pull stops the received
-       clock and is seen by the clock watch in 0.76 us, so the case needs a
-       lane stuck with its clock running and such a word before the fault.
-     - None yet. The stuck-lane cases of ``make test-phy`` and ``make
-       test-link-port`` cut a frame whose payload holds no control word.
+     - An IDLE, START or ACK word inside a frame counts as a control word
+       when it arrives, whether the frame passes or fails, so the window
+       restarts before the fault and not at the frame's end. No stuck lane
+       forms a control word. Fixed.
+     - ``make test-link-port``, a lane stuck at 0 and at 1 from the second
+       payload word of a 256-byte ring frame of IDLE-valued words: loss
+       declared 1.757 to 1.858 us after the fault on seeds 1 to 6 (49
+       passed, 0 failed each), and 2.818 to 2.917 us with 2 failed on the
+       receiver of 32c3d98, seeds 1 to 5 (unit level).
    * - 44
      - An edge update is offered back on the link it came from. Edge 13
        down at version 12 arrived on link 3, 22 cycles after four
@@ -783,3 +801,86 @@ eye budgets add up from their parts.
        number may be posted again. Fixed.
      - None yet. The room has to go in the cycles between the two steps,
        which no testbench arranges.
+   * - 46
+     - A number posted behind a running collective is taken for an old one.
+       Every node posts *L* (16 KB, ring rL), *L* + 100 (ring rL) and
+       *L* + 200 (ring rB). A node still running *L* gets the first frame of
+       *L* + 200 from an upstream node that has finished *L*. Counted from
+       the last start, *L* + 200 is 56 behind it, so control aborts it with
+       status 2 everywhere. An abort of *L* + 200 that arrives while *L* runs
+       is cleared by the start of *L* + 100, and *L* + 200 then runs into its
+       watchdog.
+     - High
+     - The marks are anchored on the last post. Each post of c after a post
+       of p clears p + 128 to c + 127, starts clear nothing, and a number
+       counts as started unless it lies after the last start and at most 127
+       beyond the last post. Fixed.
+     - ``make test-ctrl-rules``, first frame of a collective queued 200
+       ahead (L = 10, 44, 100, 170 and 240) and abort of a collective queued
+       200 ahead (L = 30, 90 and 160): 252 and 195 passed, 0 failed, and 15
+       and 9 failed on the control unit of 32c3d98 (unit level). The
+       sixteen-node cases are in ``make test_queued_ahead``.
+   * - 47
+     - A late or repeated abort can arrive after the number has been cleared
+       for its next use. A node completes 41 and starts 141, and its post of
+       0 (115 ahead of 141, legal) clears 41 while another node still runs
+       41 and then aborts it. The abort is taken for the next 41, gives no
+       late-abort record and ends that 41 with status 7. A second copy of one
+       flood that arrives after a post 200 ahead does the same.
+     - High
+     - None in this change. The event carries no anchor of its sender, so
+       the receiver cannot tell the two uses apart. A fix needs the sender's
+       last post, or wider numbers, in abort events and first frames. Listed
+       in the known issues. It needs posts that run 129 numbers ahead of a
+       collective still running elsewhere, which steps of 1 between posts
+       cannot reach through a queue of 16.
+     - None. No testbench makes a node post 129 ahead of a collective that
+       another node still runs.
+   * - 48
+     - The documents did not say which numbers count as started after a core
+       reset. Counted from zero, a first frame of 200 from nodes that kept
+       200 queued would end it with status 2 just before the reset node
+       posts it again.
+     - Medium
+     - No number counts as started until the first start after a core
+       reset, and both documents say so.
+     - None for the reset itself. ``make test-ctrl-rules``, abort marks
+       cleared at posts, checks that the first post after a core reset
+       clears nothing (unit level).
+   * - 49
+     - Two posts 127 apart within a microsecond extended one clearing to 254
+       numbers, which holds the sequencer for 3.4 us, so an abort flood
+       could wait that long at every node it passes.
+     - Medium
+     - A post waits while the previous post's range is being cleared, so
+       the sequencer waits at most 127 cycles (1.69 us).
+     - ``make test-ctrl-rules``, abort marks cleared at posts: three posts
+       back to back (101, 201 and 211) are answered after 18, 128 and 101
+       cycles and clear 102 to 82 (unit level).
+   * - 50
+     - A post that is not 1 to 127 ahead of the last one was said not to
+       move it, but the interface specification named the last such post as
+       p, so a post of 200 after 0 and then 50 cleared 72 to 177, marks that
+       other nodes may need.
+     - Low
+     - Every queued or flooded post becomes the last post, and only a post 1
+       to 127 ahead of the one before clears anything.
+     - ``make test-ctrl-rules``, start beside a running collective 128
+       behind: the post of 72 after 200 leaves the mark of 200, and the post
+       of 73 clears it once (unit level).
+   * - 51
+     - A post of a number in use here that also breaks one of rules 1 to 9
+       is rejected with a flood, so it aborts the collective of that number
+       at every node, which reason 10 is meant to avoid.
+     - Low
+     - None in this change, since the order of the post checks is outside
+       it. Listed in the known issues.
+     - None.
+   * - 52
+     - With more than 128 numbers between a running collective and the last
+       post, an abort of the number 256 beyond it also ends the running one.
+       The interface specification mentioned only the lost mark and waiting
+       first frames.
+     - Low
+     - The interface specification says it.
+     - None, documents only.

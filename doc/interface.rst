@@ -865,7 +865,8 @@ already started, for a part that its own descriptor does not have, therefore
 ends that part with status 2 and floods an abort as well. Such a frame waits
 while the node has not yet started its ``coll_seq``, and the check is made
 again at every start. A ``coll_seq`` counts as started unless it lies after
-the one last started and at most 127 beyond the last one posted here. The node's own record shows 15 for the part,
+the one last started and at most 127 beyond the last one posted here. The
+node's own record shows 15 for the part,
 since its descriptor does not use it. For example, if node 5 holds
 ``RD_THRESHOLD`` 8192 and the others 4096, a 6000-byte automatic sum ends with
 status 2 at every node instead of waiting for the watchdog. Only the addresses
@@ -880,9 +881,10 @@ with *L* + 100 and *L* + 200 queued behind it holds a first frame of *L* + 200
 at the head until *L* + 200 starts there. With more than 128 numbers between
 a queued or running collective and the last post, a number 256 beyond it may
 already run at other nodes. The engine then treats the newer one as the live
-number. The older collective may lose its abort mark, an abort of the newer
-one also ends it, and first frames sent for it to parts that it does not have
-wait instead of ending it with status 2.
+number. The older collective may lose its abort mark, and first frames sent
+for it to parts that it does not have wait instead of ending it with status
+2. An abort of the newer one also ends the older one, and its mark then ends
+that part of the newer one with status 7 at its start.
 
 Start
 -----
@@ -912,7 +914,8 @@ the node had p, the marks of every value from p + 128 up to c + 127 (modulo
 256) are cleared. These values have just come within 127 of the last post,
 where other nodes may run them, and were last used 256 values earlier. The
 first post after a core reset clears nothing, and neither does a post that is
-not 1 to 127 ahead of p. A post waits while the marks of the previous one are
+not 1 to 127 ahead of p, though it becomes the last post all the same. A post
+waits while the marks of the previous one are
 being cleared. Marks survive a host reset and are cleared by a core reset.
 Until the first start after a core reset no ``coll_seq`` counts as started.
 

@@ -1983,24 +1983,24 @@ it. A node that aborts a sub-collective floods such an event.
 
 Each node keeps one bit per sub-collective and sequence number (5 × 256 bits
 in control). Every abort sets the bit, whether the node raised it, received it
-in an event or applied it from the bit itself at the start of a part (status
-7 below). An event whose bit is already set is neither applied nor forwarded
+in an event or applied it from the bit itself at the start of a part (status 7
+below). An event whose bit is already set is neither applied nor forwarded
 again. The bits are anchored on the last number posted here, *P*, counting
-posts that are queued and posts rejected with a flood. Other nodes may
-already run any number up to *P* + 127, so those bits must hold only aborts
-of the coming use of each number. When a post of *c* follows a post of *p*,
-the bits of every number from *p* + 128 up to *c* + 127 (modulo 256) are
-cleared, because these numbers have just come within reach of other nodes
-and were last used 256 numbers earlier. The first post after a core reset
-clears nothing, since the whole RAM has just been swept, and neither does a
-post that is not 1 to 127 ahead of *p*. Until the first start after a core
-reset no number counts as started. The rule relies on every node
+posts that are queued and posts rejected with a flood. Other nodes may already
+run any number up to *P* + 127, so those bits must hold only aborts of the
+coming use of each number. When a post of *c* follows a post of *p*, the bits
+of every number from *p* + 128 up to *c* + 127 (modulo 256) are cleared,
+because these numbers have just come within reach of other nodes and were last
+used 256 numbers earlier. The first post after a core reset clears nothing,
+since the whole RAM has just been swept, and neither does a post that is not 1
+to 127 ahead of *p*, though it becomes *P* all the same. Until the first start
+after a core reset no number counts as started. The rule relies on every node
 posting in the same order, each sequence number 1 to 127 ahead of the one
-before, and on a number posted at one node being at most 127 ahead of the
-last number posted at every other node. A node that lags further takes the
-newer number for an old one and aborts it with digest mismatch (2). A post
-rejected for reason 10 floods nothing, so the collective of that number goes
-on at the other nodes.
+before, and on a number posted at one node being at most 127 ahead of the last
+number posted at every other node. A node that lags further takes the newer
+number for an old one and aborts it with digest mismatch (2). A post rejected
+for reason 10 floods nothing, so the collective of that number goes on at the
+other nodes.
 
 Anchoring on the last start instead fails once posts queue behind a running
 collective. Take a node that runs *L* with *L* + 100 and *L* + 200 queued. The
@@ -2026,14 +2026,14 @@ release and the check of a first frame at an idle part. It reads the word,
 registers it and decides in the fourth cycle, so an abort and a start of the
 same part are always seen in one order. The clearing after a post sweeps its
 range, one number a cycle, once the sequencer has finished its operation, and
-no operation starts until it ends. Events come microseconds apart, so a sweep of up to 127 cycles costs
-nothing. After a core reset the whole RAM is swept once (256 cycles, 3.41 us)
-before the sequencer takes any operation. A post does not go through the
-sequencer, because queuing a descriptor reads no mark. A post during a sweep
-is therefore queued and answered at once, and only its start waits. A post
-that comes while the previous post's range is still being cleared waits for
-the end of it, which keeps the sequencer's longest wait at 127 cycles
-(1.69 us).
+no operation starts until it ends. Events come microseconds apart, so a sweep
+of up to 127 cycles costs nothing. After a core reset the whole RAM is swept
+once (256 cycles, 3.41 us) before the sequencer takes any operation. A post
+does not go through the sequencer, because queuing a descriptor reads no mark.
+A post during a sweep is therefore queued and answered at once, and only its
+start waits. A post that comes while the previous post's range is still being
+cleared waits for the end of it, which keeps the sequencer's longest wait at
+127 cycles (1.69 us).
 
 Clearing a single number at each post is not enough. Take posts 41 (aborted
 on ring 0), 141, 0 and 41 again. Clearing only *c* + 127 would clear 168, 12

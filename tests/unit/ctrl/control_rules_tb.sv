@@ -892,20 +892,42 @@ module control_rules_tb;
     end_test();
   endtask
 
-  // Remembered-abort marks
+  // Abort marks cleared at posts
+
+  // Back-to-back DESC_POST writes of the descriptor in place, each with its
+  // response time in cycles
+  task automatic timed_posts(input int seqs [$], output int latencies [$]);
+    latencies.delete();
+    foreach (seqs[i]) begin
+      longint issued;
+      logic [63:0] rdata;
+      bit          error;
+      issued = cycle;
+      access(1'b1, REG_DESC_POST, post_value(0, 0, 4'b0001, 1, 0, seqs[i]), rdata, error);
+      check(!error, $sformatf("post of %0d flagged as no register", seqs[i]));
+      latencies.push_back(int'(cycle - issued));
+    end
+  endtask
 
   task automatic test_marks();
     record_t record;
     bit      found;
-    begin_test("remembered-abort marks");
+    int      latencies [$];
+    begin_test("abort marks cleared at posts");
     fresh_unit(5);
 
-    // first start after the reset, c = 10, counts p as 9 and clears 137 to 138
+    // the first post after the reset clears nothing
     set_marks(4, '{136, 137, 138, 139});
     post_rings(10, 4'b0001, 0);
     expect_record(10, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 10, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 10");
-    probe_marks(4, '{136, 137, 138, 139}, '{0, 1, 1, 0}, "first start 10");
+    probe_marks(4, '{136, 137, 138, 139}, '{0, 0, 0, 0}, "first post 10");
+
+    // 11 after 10 clears 138 alone
+    post_rings(11, 4'b0001, 0);
+    expect_record(11, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 11, 0, 15, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 11");
+    probe_marks(4, '{137, 138, 139}, '{0, 1, 0}, "post of 11 after 10");
 
     // posts 41 (aborted on ring 0), 43, 141, 0 and 41 again
     set_marks(0, '{41});
@@ -947,19 +969,71 @@ module control_rules_tb;
                   1'b1, "41 again after 43, 141 and 0 runs normally");
     check(dispatch_count(0, 41) == 1, "41 again is dispatched to ring 0");
 
-    // the whole range from p + 128 to c + 128: p = 41, c = 97 clears 169 to 225
-    set_marks(3, '{168, 169, 170, 200, 225, 226});
+    // 97 after 41 clears 169 to 224
+    set_marks(3, '{168, 169, 170, 200, 224, 225});
     post_rings(97, 4'b0001, 0);
     expect_record(97, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 97, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 97");
-    probe_marks(3, '{168, 169, 170, 200, 225, 226}, '{0, 1, 1, 1, 1, 0}, "start of 97 after 41");
+    probe_marks(3, '{168, 169, 170, 200, 224, 225}, '{0, 1, 1, 1, 1, 0}, "post of 97 after 41");
 
-    // across the wrap: p = 97, c = 200 clears 225 to 72
-    set_marks(1, '{224, 225, 255, 0, 72, 73});
+    // 200 after 97 clears 225 to 71 across the wrap
+    set_marks(1, '{224, 225, 255, 0, 71, 72});
     post_rings(200, 4'b0001, 0);
     expect_record(200, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 200, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 200");
-    probe_marks(1, '{224, 225, 255, 0, 72, 73}, '{0, 1, 1, 1, 1, 0}, "start of 200 after 97");
+    probe_marks(1, '{224, 225, 255, 0, 71, 72}, '{0, 1, 1, 1, 1, 0}, "post of 200 after 97");
+
+    // 150 is behind 200, so it clears nothing, and 201 clears from 150 + 128
+    set_marks(2, '{21, 22, 50, 71, 72, 73});
+    post_rings(150, 4'b0001, 0);
+    expect_record(150, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 150, 0, 15, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 150");
+    probe_marks(2, '{21, 22, 50, 71, 72, 73}, '{0, 0, 0, 0, 0, 0}, "post of 150 behind 200");
+    post_rings(201, 4'b0001, 0);
+    expect_record(201, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 201, 0, 15, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 201");
+    probe_marks(2, '{21, 22, 50, 71, 72, 73}, '{0, 1, 1, 1, 1, 0}, "post of 201 after 150");
+
+    // A start clears nothing. 230 is queued behind 202, and its post clears 74
+    // to 101 before the marks below are set.
+    clear_logs();
+    run_cycles[0] = 0;
+    post_rings(202, 4'b0001, 8192);
+    wait_dispatch(0, 202);
+    run_cycles[0] = 40;
+    post_rings(230, 4'b0001, 8192);
+    wait_cycles(300);
+    set_marks(3, '{74, 90, 101, 102});
+    check(dispatch_count(0, 230) == 0, "230 still queued behind 202");
+    finish_now[0] = 1'b1;
+    expect_record(202, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 202, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 202");
+    expect_record(230, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 230, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 230");
+    probe_marks(3, '{74, 90, 101, 102}, '{0, 0, 0, 0}, "start of 230 after 202");
+
+    // Posts of 101, 201 and 211 back to back clear 102 to 82. The second and
+    // third wait while the range of the one before is cleared.
+    set_marks(4, '{82, 83, 101, 102, 200, 2});
+    write_reg(REG_DESC_SRC, 64'd0);
+    write_reg(REG_DESC_DST, 64'(1 << 24));
+    write_reg(REG_DESC_LEN, 64'd0);
+    timed_posts('{101, 201, 211}, latencies);
+    $display("  post responses after %0d, %0d and %0d cycles", latencies[0], latencies[1],
+             latencies[2]);
+    check(latencies[1] >= latencies[0] + 64 && latencies[1] <= latencies[0] + 127,
+          $sformatf("post of 201 behind the clearing of 127 answered after %0d cycles, the first after %0d",
+                    latencies[1], latencies[0]));
+    check(latencies[2] >= latencies[0] + 40 && latencies[2] <= latencies[0] + 127,
+          $sformatf("post of 211 behind the clearing of 100 answered after %0d cycles, the first after %0d",
+                    latencies[2], latencies[0]));
+    foreach (latencies[i]) begin
+      int seq = i == 0 ? 101 : i == 1 ? 201 : 211;
+      expect_record(seq, RECORD_COMPLETION,
+                    record_word(RECORD_COMPLETION, seq, 0, 15, 15, 15, 15, 0, 1), 1'b0,
+                    $sformatf("empty post of %0d", seq));
+    end
+    probe_marks(4, '{82, 83, 101, 102, 200, 2}, '{1, 0, 0, 1, 1, 1}, "posts of 101, 201 and 211");
     end_test();
   endtask
 
@@ -1688,20 +1762,66 @@ module control_rules_tb;
     expect_record(71, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 71, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 71");
 
-    // 200 is 127 behind 71, still started here
+    // with 71 last started and posted, 72 to 198 wait and 199 to 71 count as started
     clear_logs();
+    raise_first(1, 198, 1'b0);
+    expect_no_first_abort(1, 198, 400, "127 ahead of the last start and post");
+    drop_first(1);
+    raise_first(4, 72, 1'b0);
+    expect_no_first_abort(4, 72, 400, "1 ahead of the last start and post");
+    drop_first(4);
+    raise_first(2, 199, 1'b0);
+    expect_first_abort(2, 199, "128 ahead of the last start and post");
+    drop_first(2);
     raise_first(3, 200, 1'b0);
     expect_first_abort(3, 200, "127 behind the last start");
     drop_first(3);
+    raise_first(1, 71, 1'b0);
+    expect_first_abort(1, 71, "the last start, on a part it does not have");
+    drop_first(1);
 
-    // 128 behind 72, out of the window
-    post_rings(72, 4'b0001, 0);
-    expect_record(72, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 72, 0, 15, 15, 15, 15, 0, 1),
-                  1'b0, "empty post of 72");
+    // with 72 running and 172 queued, 73 to 43 wait and 44 to 72 count as started
+    run_cycles[0] = 0;
+    post_rings(72, 4'b0001, 8192);
+    wait_dispatch(0, 72);
+    post_rings(172, 4'b0001, 512);
     clear_logs();
-    raise_first(2, 200, 1'b0);
-    expect_no_first_abort(2, 200, 400, "128 behind the last start");
+    raise_first(2, 43, 1'b0);
+    expect_no_first_abort(2, 43, 400, "127 beyond the last post, 29 behind the last start");
     drop_first(2);
+    raise_first(4, 200, 1'b0);
+    expect_no_first_abort(4, 200, 400, "128 ahead of the last start, 28 beyond the last post");
+    drop_first(4);
+    raise_first(3, 44, 1'b0);
+    expect_first_abort(3, 44, "128 beyond the last post");
+    drop_first(3);
+    raise_first(1, 72, 1'b0);
+    expect_first_abort(1, 72, "the running collective, on a part it does not have");
+    drop_first(1);
+
+    // With 16 queued as well, 200 numbers lie between the last start and the
+    // last post, so no number counts as started, not even the running 72
+    post_rings(16, 4'b0001, 512);
+    clear_logs();
+    raise_first(2, 72, 1'b0);
+    expect_no_first_abort(2, 72, 400, "the last start, 200 behind the last post");
+    raise_first(4, 50, 1'b0);
+    expect_no_first_abort(4, 50, 400, "22 behind the last start, 34 ahead of the last post");
+
+    // the frames are judged again at the starts of 172 and 16, and still wait
+    run_cycles[0] = 40;
+    finish_now[0] = 1'b1;
+    expect_record(72, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 72, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 72");
+    expect_record(172, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 172, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 172");
+    expect_record(16, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 16, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 16");
+    expect_no_first_abort(2, 72, 400, "72 after the start of 16, 56 ahead of it");
+    expect_no_first_abort(4, 50, 0, "50 after the start of 16, 34 ahead of it");
+    check(head_first_valid[2] && head_first_valid[4], "both frames still wait at the head");
+    drop_first(2);
+    drop_first(4);
     end_test();
   endtask
 
@@ -2300,18 +2420,14 @@ module control_rules_tb;
     end_test();
   endtask
 
-  // Start held while a collective 128 behind runs
+  // Start beside a running collective 128 behind
 
-  bit         offer_watch = 1'b0;
-  int         offers = 0;
   bit         clear_watch = 1'b0;
   logic [7:0] clear_watch_seq = '0;
   int         clear_hits = 0;
 
-  always @(posedge clk) begin
-    if (offer_watch && job_valid != '0) offers++;
+  always @(posedge clk)
     if (clear_watch && mark_clear_valid && mark_clear_seq == clear_watch_seq) clear_hits++;
-  end
 
   // A collective that leaves rings 2 and 3 alone, its kind chosen by its number
   task automatic post_beside(input int seq);
@@ -2348,11 +2464,22 @@ module control_rules_tb;
     endcase
   endtask
 
+  // Cycle of the first dispatch of a collective to a part, or -1
+  function automatic longint dispatch_at(input int part, input int seq);
+    foreach (dispatches[i])
+      if (dispatches[i].part == 3'(part) && dispatches[i].job.coll_seq == 8'(seq))
+        return dispatches[i].at;
+    return -1;
+  endfunction
+
   task automatic test_start_window();
     record_t record;
     bit      found;
     int      flooded;
-    begin_test("start held while a collective 128 behind runs");
+    longint  posted;
+    longint  delay;
+    int      beside [4] = '{201, 250, 40, 71};
+    begin_test("start beside a running collective 128 behind");
     fresh_unit(5);
 
     // 200 holds rings 2 and 3
@@ -2361,28 +2488,42 @@ module control_rules_tb;
     post_rings(200, 4'b1100, 8192);
     wait_dispatch(2, 200);
     wait_dispatch(3, 200);
+
+    // 201, 250, 40 and 71 run beside it
+    foreach (beside[k]) post_beside(beside[k]);
+    check(busy[2] && busy[3] && busy_seq[2] == 8'd200 && busy_seq[3] == 8'd200,
+          "200 still runs on rings 2 and 3 after 71 is posted");
+
+    // 72 and 73 start at once, 128 and 129 ahead of the running 200
+    clear_logs();
     clear_hits      = 0;
     clear_watch_seq = 8'd200;
     clear_watch     = 1'b1;
-
-    // 201 to 71 start beside it
-    for (int k = 1; k < 128; k++) post_beside((200 + k) % 256);
-    check(busy[2] && busy[3] && busy_seq[2] == 8'd200 && busy_seq[3] == 8'd200,
-          "200 still runs on rings 2 and 3 after 127 later starts");
-
-    // 72 waits, and 73 behind it. The start of 73 would clear the mark of 200
-    // as well (p + 128 is 200), so the abort below comes after both.
-    clear_logs();
-    offers      = 0;
-    offer_watch = 1'b1;
+    posted = cycle;
     post_rings(72, 4'b0011, 8192);
+    wait_dispatch(0, 72);
+    wait_dispatch(1, 72);
+    delay = dispatch_at(0, 72) < 0 ? -1 : dispatch_at(0, 72) - posted;
+    check(delay >= 0 && delay < 200, $sformatf("72 started %0d cycles after its post began", delay));
+    check(clear_hits == 0, "the post of 72 leaves the mark of 200");
+    posted = cycle;
     post(0, 1 << 25, 256, post_value(0, 0, 4'b0000, 2, 0, 73));
-    wait_cycles(1000);
-    check(offers == 0 && dispatches.size() == 0,
-          $sformatf("72 and 73 wait behind 200 with no job offered, %0d cycles of offers", offers));
-    check(records_of(72) == 0 && records_of(73) == 0, "no record of 72 or 73 while they wait");
+    wait_dispatch(PART_RD, 73);
+    delay = dispatch_at(PART_RD, 73) < 0 ? -1 : dispatch_at(PART_RD, 73) - posted;
+    check(delay >= 0 && delay < 200, $sformatf("73 started %0d cycles after its post began", delay));
+    expect_record(72, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 72, 0, 0, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 72 while 200 runs");
+    expect_record(73, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 73, 15, 15, 15, 15, 0, 0, 2), 1'b1,
+                  "completion of 73 while 200 runs");
+    check(clear_hits == 1, $sformatf("the post of 73 clears the mark of 200 once, %0d times seen",
+                                     clear_hits));
+    clear_watch = 1'b0;
+    check(busy[2] && busy[3] && busy_seq[2] == 8'd200 && busy_seq[3] == 8'd200,
+          "200 still runs on rings 2 and 3 after 72 and 73 ended");
 
-    // another node aborts ring 2 of 200 meanwhile
+    // An abort of ring 2 of 200 is now taken as one of the coming 200, 127
+    // ahead of the last post. It still ends the running part.
     to_send[1].push_back(abort_frame(2, 200, ST_LINK_DOWN, 9));
     wait_record(200, RECORD_PART_ABORT, 1, 400, record, found);
     if (found)
@@ -2405,37 +2546,143 @@ module control_rules_tb;
     check(flooded == 3 && part_aborts(2, 200) == 1,
           $sformatf("second abort of ring 2 of 200 ignored, %0d floods and %0d aborts in all",
                     flooded, part_aborts(2, 200)));
-    check(offers == 0 && dispatches.size() == 0, "72 and 73 still wait while ring 3 of 200 runs");
-    check(clear_hits == 0, $sformatf("marks of 200 cleared %0d times while it ran", clear_hits));
 
-    // 72 starts once 200 has ended
-    offer_watch   = 1'b0;
-    clear_watch   = 1'b0;
+    // a first frame of 200 at idle ring 1 waits for the coming 200
+    raise_first(1, 200, 1'b0);
+    expect_no_first_abort(1, 200, 400, "200 beside the running 200, 127 ahead of the last post");
+    drop_first(1);
+
     finish_now[3] = 1'b1;
     expect_record(200, RECORD_COMPLETION,
                   record_word(RECORD_COMPLETION, 200, 15, 15, 1, 0, 15, 1, 1), 1'b1,
                   "completion of 200");
-    wait_dispatch(0, 72);
-    wait_dispatch(1, 72);
-    wait_dispatch(PART_RD, 73);
-    expect_record(72, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 72, 0, 0, 15, 15, 15, 0, 1),
-                  1'b1, "completion of 72");
-    expect_record(73, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 73, 15, 15, 15, 15, 0, 0, 2), 1'b1,
-                  "completion of 73");
 
-    // The starts of 72 and 73 cleared the mark of 200, so 200 runs again after
-    // 74 to 199
+    // No post after 73 reaches 200 again, so the next 200 ends ring 2 with status 7
     run_cycles[2] = 40;
     run_cycles[3] = 40;
+    post_beside(199);
     clear_logs();
-    for (int k = 130; k < 256; k++) post_beside((200 + k) % 256);
     post_rings(200, 4'b1100, 8192);
     expect_record(200, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 200, 15, 15, 0, 0, 15, 0, 1), 1'b1,
-                  "200 again runs both rings");
-    check(dispatch_count(2, 200) == 1 && dispatch_count(3, 200) == 1,
-          "200 again dispatched to rings 2 and 3");
+                  record_word(RECORD_COMPLETION, 200, 15, 15, 7, 0, 15, 7, 1), 1'b1,
+                  "the next 200 ends ring 2 with status 7");
+    check(dispatch_count(2, 200) == 0 && dispatch_count(3, 200) == 1,
+          "the next 200 dispatched to ring 3 only");
+    end_test();
+  endtask
+
+  // Collectives queued 100 and 200 ahead of the running one
+
+  // L holds ring 0 while A = L + 100 on ring 0 and B = L + 200 on `b_rings`
+  // are posted behind it
+  task automatic post_queued(input int l, input int b_rings);
+    run_cycles[0] = 0;
+    post_rings(l, 4'b0001, 16384);
+    wait_dispatch(0, l);
+    run_cycles[0] = 40;
+    post_rings((l + 100) % 256, 4'b0001, 512);
+    post_rings((l + 200) % 256, b_rings, 512);
+  endtask
+
+  function automatic int flood_total(input int part, input int seq);
+    int n = 0;
+    for (int d = 0; d < LINKS; d++) n += count_seq_aborts(d, part, seq);
+    return n;
+  endfunction
+
+  task automatic test_queued_first_frame();
+    int running [5] = '{10, 44, 100, 170, 240};
+    begin_test("first frame of a collective queued 200 ahead");
+    fresh_unit(5);
+
+    foreach (running[k]) begin
+      int l = running[k];
+      int a = (l + 100) % 256;
+      int b = (l + 200) % 256;
+      clear_logs();
+      post_queued(l, 4'b0100);
+
+      // the first frame of B waits at idle ring 2 while L runs
+      raise_first(2, b, 1'b0);
+      wait_cycles(500);
+      check(busy[0] && busy_seq[0] == 8'(l), $sformatf("L = %0d still runs", l));
+      check(head_first_valid[2] && dispatch_count(2, b) == 0,
+            $sformatf("L = %0d: first frame of %0d waits at the head of ring 2", l, b));
+      check(part_aborts(2, b) == 0 && flood_total(2, b) == 0,
+            $sformatf("L = %0d: %0d aborts and %0d floods of ring 2 of %0d while L runs", l,
+                      part_aborts(2, b), flood_total(2, b), b));
+
+      // B takes the frame when it starts
+      finish_now[0] = 1'b1;
+      expect_record(l, RECORD_COMPLETION, record_word(RECORD_COMPLETION, l, 0, 15, 15, 15, 15, 0, 1),
+                    1'b1, $sformatf("completion of L = %0d", l));
+      expect_record(a, RECORD_COMPLETION, record_word(RECORD_COMPLETION, a, 0, 15, 15, 15, 15, 0, 1),
+                    1'b1, $sformatf("completion of A = %0d", a));
+      expect_record(b, RECORD_COMPLETION, record_word(RECORD_COMPLETION, b, 15, 15, 0, 15, 15, 0, 1),
+                    1'b1, $sformatf("completion of B = %0d", b));
+      check(dispatch_count(2, b) == 1 && !head_first_valid[2],
+            $sformatf("L = %0d: ring 2 took the frame with the job of %0d", l, b));
+      wait_cycles(100);
+      check(aborts.size() == 0 && flood_total(2, b) == 0 && records.size() == 3,
+            $sformatf("L = %0d: %0d aborts, %0d floods of ring 2 of %0d and %0d records", l,
+                      aborts.size(), flood_total(2, b), b, records.size()));
+      drop_first(2);
+    end
+    end_test();
+  endtask
+
+  task automatic test_queued_abort();
+    record_t record;
+    bit      found;
+    int      running [3] = '{30, 90, 160};
+    begin_test("abort of a collective queued 200 ahead");
+    fresh_unit(5);
+
+    foreach (running[k]) begin
+      int l = running[k];
+      int a = (l + 100) % 256;
+      int b = (l + 200) % 256;
+      clear_logs();
+      post_queued(l, 4'b1100);
+      wait_cycles(200);
+
+      // another node aborts ring 2 of B while L runs
+      to_send[1].push_back(abort_frame(2, b, ST_LINK_DOWN, 9));
+      wait_cycles(200);
+      check(abort_count(2, b, ST_LINK_DOWN) == 1,
+            $sformatf("L = %0d: abort of ring 2 of %0d applied %0d times", l, b,
+                      abort_count(2, b, ST_LINK_DOWN)));
+      for (int d = 0; d < LINKS; d++)
+        check(count_aborts(d, 2, b, ST_LINK_DOWN) == (d == 1 ? 0 : 1),
+              $sformatf("L = %0d: abort of ring 2 of %0d flooded on link %0d %0d times", l, b, d,
+                        count_aborts(d, 2, b, ST_LINK_DOWN)));
+      to_send[3].push_back(abort_frame(2, b, ST_LINK_DOWN, 7));
+      wait_cycles(200);
+      check(flood_total(2, b) == 3 && part_aborts(2, b) == 1,
+            $sformatf("L = %0d: second copy ignored, %0d floods and %0d aborts in all", l,
+                      flood_total(2, b), part_aborts(2, b)));
+      check(busy[0] && busy_seq[0] == 8'(l), $sformatf("L = %0d still runs", l));
+
+      // at its start B ends ring 2 with status 7 and runs ring 3
+      run_cycles[3] = 0;
+      finish_now[0] = 1'b1;
+      expect_record(l, RECORD_COMPLETION, record_word(RECORD_COMPLETION, l, 0, 15, 15, 15, 15, 0, 1),
+                    1'b1, $sformatf("completion of L = %0d", l));
+      expect_record(a, RECORD_COMPLETION, record_word(RECORD_COMPLETION, a, 0, 15, 15, 15, 15, 0, 1),
+                    1'b1, $sformatf("completion of A = %0d", a));
+      wait_dispatch(3, b);
+      wait_record(b, RECORD_PART_ABORT, 1, 1000, record, found);
+      if (found)
+        check(record.word0 == record_word(RECORD_PART_ABORT, b, 15, 15, 7, 14, 15, 7, 1),
+              $sformatf("L = %0d: part-abort record of %0d 0x%016x", l, b, record.word0));
+      run_cycles[3] = 40;
+      finish_now[3] = 1'b1;
+      expect_record(b, RECORD_COMPLETION, record_word(RECORD_COMPLETION, b, 15, 15, 7, 0, 15, 7, 1),
+                    1'b1, $sformatf("completion of B = %0d", b));
+      check(dispatch_count(2, b) == 0 && dispatch_count(3, b) == 1,
+            $sformatf("L = %0d: %0d runs ring 3 only", l, b));
+      check(flood_total(2, b) == 3, $sformatf("L = %0d: status 7 at the start floods nothing", l));
+    end
     end_test();
   endtask
 
@@ -2471,6 +2718,8 @@ module control_rules_tb;
     test_part_abort_handover();
     test_part_abort_push();
     test_start_window();
+    test_queued_first_frame();
+    test_queued_abort();
 
     $display("%0d passed, %0d failed", passed, failed);
     control_tb_exit(failed == 0 && passed > 0 ? 0 : 1);

@@ -1014,16 +1014,22 @@ module control_tb;
     to_send[2].push_back(abort_frame(1, 43, ST_LINK_DOWN, 2));
     expect_completion(43, completion(43, 1, 1, 15, 15, 15, 1, 0, 1), 1'b0, "all parts aborted");
 
-    // posting c forgets the marks of c + 128
+    // a post of c after 43 clears the marks up to c + 127
     to_send[1].push_back(abort_frame(2, 200, ST_LINK_DOWN, 5));
     wait_cycles(60);
     run_cycles[0] = 40;
     run_cycles[1] = 40;
     post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 72));
     expect_completion(72, completion(72, 0, 15, 15, 15, 15, 0, 0, 1), 1'b0, "post of 72");
+    to_send[3].push_back(abort_frame(2, 200, ST_LINK_DOWN, 6));
+    wait_cycles(60);
+    check(count_aborts(0, 2, 200, ST_LINK_DOWN) == 1 && abort_count(2, 200, ST_LINK_DOWN) == 1,
+          "mark of 200 kept after the post of 72");
+    post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 73));
+    expect_completion(73, completion(73, 0, 15, 15, 15, 15, 0, 0, 1), 1'b0, "post of 73");
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0100, 1, 0, 200));
     expect_completion(200, completion(200, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1,
-                      "mark of 200 cleared by the post of 72");
+                      "mark of 200 cleared by the post of 73");
     wait_idle_engines();
   endtask
 
