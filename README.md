@@ -63,12 +63,12 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Link MAC | 26 checks, two MACs back to back | clk_tx 172.32, clk_rx 177.24, clk_core 136.05 MHz | 2,848 | runs/link_mac_ooc.md, 79f46d7 |
 | Link PHY | 179 checks, bit and word mode, seeds 1 to 3 at 7086ab0 | receive 182.72 MHz (aim 166) | 892 (port 3,600 with the MAC) | runs/link_phy_ooc.md, 79f46d7 |
 | Ring slice | 1,785,733 checks, fifteen nodes modelled, jobs of up to 41 blocks | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9; checks at 0d777da |
-| Link port | 37 checks, PHY and MAC of two nodes on a word cable, one bit flipped in a header, START, CRC or control frame, lanes stuck, clock stopped | | | `make test-link-port`, 7086ab0 |
+| Link port | 49 checks, PHY and MAC of two nodes on a word cable, one bit flipped in a header, START, CRC or control frame, lanes stuck, one lane stuck in mid-frame, clock stopped | | | `make test-link-port`, de5fa58 |
 | Reset cases | 43 checks, a soft reset meeting a left-PLL lock loss and host resets of 2 to 20 ns on one top in Icarus | | | tests/unit/resets/README.rst, `make test-resets`, 7086ab0 |
 | Ring transmit path | about 11.2 million checks, link lost at every offset around a frame boundary | | | `make test-ring-tx-path`, 68e2a00 |
 | Recursive doubling | 7,053 checks at 0d777da, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
 | Host port and DMA | 105,247 checks at 0d777da | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
-| Control | 3,223 checks, and 8,508 rule checks written from the interface specification, the push-mode cases beside the real host port (6d9d628) | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
+| Control | 3,235 checks, and 6,214 rule checks written from the interface specification (de5fa58), the push-mode cases beside the real host port (6d9d628) | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
 | Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass in `.ci/run` | | | runs/system_rate.md, 0d777da |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
 | Gate-level smoke test | 9 checks on the synthesized netlist of 0d777da, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
@@ -88,7 +88,7 @@ Requirements:
 |---|---|
 | 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 0d777da with drifting clocks, seed 1: 7.029 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
 | 256-byte fp32 within 8 us | met on sixteen nodes at 0d777da (seed 1): 5.564 us idle and 6.077 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
-| Link loss within 2 us, abort within 20 us | met in every run, with one reasoned case that misses the 2 us (known issue 24). On sixteen nodes at 0d777da, seeds 1 and 2: both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
+| Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes at 0d777da, seeds 1 and 2: both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
 | Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 0d777da, grade 8 seed 3 meets every clock (`clk_core` 79.97 MHz against 75.0075), hold and crossing bound, and its bitstream packs; the committed seed 1 misses `clk_core` by 0.28 MHz (74.73) and link 0's receive clock (114.56 against 125.01), and seeds 2 and 4 did not route, so `make release-pnr` does not pass. Grade 7 seed 1 routed at `clk_core` 63.82 MHz, `clk_tx_l` 123.82 and link 1's receive clock 105.91 (runs/full_pnr.md; known issue 2) |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 0d777da packs to 62,283 TRELLIS_COMB (74.5%) and 177 DP16KD, 283 over the plan's bar, after this round's mends added 1,818 LUTs (37cf452 packed to 60,395). `make area` gives 61,295 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
 | CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da) and 29 min 47 s (b91b786) (known issue 4) |
@@ -172,8 +172,8 @@ Requirements:
     only after it leaves the queue, and while one collective's records are in
     the slot those of the others wait in control. Late-abort records share the
     64-entry record queue, and the specification's limit of 16 is not enforced.
-    A start holds the sequencer for up to 128 cycles while marks are cleared
-    (runs/ctrl_ooc.md).
+    A post's clearing of abort marks holds the sequencer for up to 127
+    cycles.
 11. `test_completion_order` passes (9 passed, 0 failed on c92dbc9) but has not
     been run with the polled-record hold taken out, so it is not shown to catch
     that fault.
@@ -227,13 +227,15 @@ Requirements:
 23. `rtl/lib/gray_sync.sv` decodes Gray counts through a chain of up to nine
     XORs. It carries the host error count into clk_core and has not shown in a
     report, but the host port's own decoder needed the same change.
-24. A failed frame that held an IDLE, START or ACK word anywhere counts as a
-    control word at its end (design review row 43). A data lane stuck while
-    its clock runs, just after such a word in a 256-byte frame, is then
-    declared lost about 2.9 us after the fault instead of within 2 us. A cable
-    pull stops the received clock and is seen in 0.76 us, so the case needs a
-    stuck lane and a control-valued payload word (about one 256-byte frame in
-    170 of random data) before the fault. No test covers it.
+24. An abort of a number's earlier use can arrive after the node has cleared
+    that number's mark for its next use (design review row 47). A node that
+    completes 41, starts 141 and posts 0 clears 41, and an abort of 41 that
+    another node raises later, or a late copy of one flood, is taken for the
+    next 41, gives no late-abort record and ends that 41 with status 7. It
+    needs posts 129 numbers ahead of a collective still running elsewhere,
+    which steps of 1 cannot reach through a queue of 16. A mend needs the
+    sender's last post, or wider numbers, in abort events and first frames.
+    No test covers it.
 25. The host port holds at most 8 tags of reads the accelerator skipped, with
     4 skips waiting to be recorded; past that no memory read is sent until a
     host reset, and every part that reads ends by its watchdog. The case of a
@@ -254,3 +256,7 @@ Requirements:
     lines after this round's changes. Thirteen rows were drawn against the
     changed RTL (tests/cases/mutants.tsv), the host port now among the units
     checked, and five of them are examined as equivalent.
+29. A post of a number in use here that also breaks one of rules 1 to 9 is
+    rejected with a flood and aborts that collective at every node (design
+    review row 51). Reason 10 floods nothing, but the checks meet rule 1 to 9
+    first.
