@@ -167,6 +167,24 @@ test_digest_mismatch: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
 test_late_post: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
 	@$(call system_run,16-word,$@,7200,+test=late_post +timeout_us=600)
 
+# Posts queued behind a long collective, and a data lane stuck in mid-frame.
+# SYSTEM_FAULT_MODEL=16-mixed runs them on the mixed model.
+SYSTEM_FAULT_MODEL ?= 16-word
+.PHONY: test_queued_ahead test_queued_ahead_abort test_stuck_lane test_stuck_lane_one
+test-system-full: test_queued_ahead test_queued_ahead_abort test_stuck_lane test_stuck_lane_one
+
+test_queued_ahead: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=queued_ahead +timeout_us=800)
+
+test_queued_ahead_abort: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=queued_ahead_abort +timeout_us=800)
+
+test_stuck_lane: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=stuck_lane +stuck_value=0 +timeout_us=600)
+
+test_stuck_lane_one: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=stuck_lane +stuck_value=1 +timeout_us=600)
+
 test_completion_order: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
 	@$(call system_run,16-word,$@,7200,+test=completion_order +stall_percent=10 +timeout_us=600)
 

@@ -21,7 +21,14 @@ module accelerator (
   input  logic        hp_tx_ctl,
   output logic        hp_tx_pause,
 
-  output logic        hp_reset_n
+  output logic        hp_reset_n,
+
+  // Pattern collective
+  input  int          pattern_seq,
+  input  longint      pattern_dst,
+  input  longint      pattern_length,
+  output int          pattern_once [4],
+  output int          pattern_faults
 );
 
   import system_pkg::*;
@@ -55,6 +62,37 @@ module accelerator (
 
   bit trace = 1'b0;
   bit trace_links = 1'b0;
+
+  // Pattern collective: writes per destination byte, and the bytes written
+  // exactly once in each quarter of the vector
+  localparam longint PATTERN_WORD = 64'h5A3C_5A3C_5A3C_5A3C;
+  byte unsigned pattern_writes [longint];
+
+  initial begin
+    pattern_once = '{0, 0, 0, 0};
+    pattern_faults = 0;
+  end
+
+  function automatic void pattern_write(input longint address, input longint data, input int bytes);
+    longint offset;
+    int quarter;
+    for (int k = 0; k < bytes; k++) begin
+      offset = address + 64'(k) - pattern_dst;
+      if (offset < 0 || offset >= pattern_length || data[8*k +: 8] != PATTERN_WORD[8*k +: 8]) begin
+        pattern_faults++;
+        continue;
+      end
+      quarter = int'(offset * 4 / pattern_length);
+      if (!pattern_writes.exists(offset)) begin
+        pattern_writes[offset] = 1;
+        pattern_once[quarter]++;
+      end else begin
+        if (pattern_writes[offset] == 1) pattern_once[quarter]--;
+        pattern_writes[offset]++;
+        pattern_faults++;
+      end
+    end
+  endfunction
 
   initial begin
     trace = $test$plusargs("trace_host");
@@ -162,6 +200,7 @@ module accelerator (
         if (out_read_data && out_index > 0) begin
           void'(tb_mem_read(node, out_address + 64'(8 * (out_index - 1)), $time + quarter_ps, data));
           word = data;
+          if (pattern_seq >= 0 && tb_source_coll_seq(node, out_address) == pattern_seq) word = PATTERN_WORD;
         end
         out_index++;
         if (out_read_data && out_index == out_words.size()) tag_open[out_tag] = 1'b0;
@@ -307,6 +346,7 @@ module accelerator (
         for (int i = 0; i < words; i++) begin
           bytes = i == words - 1 && code != 0 ? 2 * code : 8;
           status |= tb_mem_write(node, address + 64'(8 * i), in_words[1 + i], bytes, tag);
+          if (tag == pattern_seq) pattern_write(address + 64'(8 * i), in_words[1 + i], bytes);
         end
         if (status[0]) fault($sformatf("write of %0d words at %h leaves the destination", words, address));
         if (status[1]) fault($sformatf("write at %h with tag %0d, which is not the collective of that destination",

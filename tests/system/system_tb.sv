@@ -35,6 +35,20 @@ module system_tb;
   logic [3:0]  far_data [4 * NODES];
   logic [15:0] far_word [4 * NODES];
 
+  // Pattern collective of the accelerators
+  int     pattern_seq = -1;
+  longint pattern_length = 0;
+  longint pattern_dst [NODES];
+  int     pattern_once [NODES][4];
+  int     pattern_faults [NODES];
+
+  // Stuck data lane, per cable
+  bit     lane_stuck_armed [4 * NODES];
+  bit     lane_stuck_on [4 * NODES];
+  int     lane_stuck_lane = 0;
+  bit     lane_stuck_value = 1'b0;
+  longint lane_stuck_ps = 0;
+
   for (genvar n = 0; n < NODES; n++) begin : g_node
     oscillator #(.PERIOD_PS(40000.0)) u_reference (
       .kind(0), .index(n), .clk(ref_clk[n]), .clk_90()
@@ -49,7 +63,9 @@ module system_tb;
       .hp_rx_clk(hp_rx_clk[n]), .hp_rx_data(hp_rx_data[n]), .hp_rx_ctl(hp_rx_ctl[n]),
       .hp_rx_pause(hp_rx_pause[n]),
       .hp_tx_clk(hp_tx_clk[n]), .hp_tx_data(hp_tx_data[n]), .hp_tx_ctl(hp_tx_ctl[n]),
-      .hp_tx_pause(hp_tx_pause[n]), .hp_reset_n(hp_reset_n[n])
+      .hp_tx_pause(hp_tx_pause[n]), .hp_reset_n(hp_reset_n[n]),
+      .pattern_seq, .pattern_dst(pattern_dst[n]), .pattern_length, .pattern_once(pattern_once[n]),
+      .pattern_faults(pattern_faults[n])
     );
 
     // Link hooks of the engine
@@ -121,6 +137,34 @@ module system_tb;
         assign lanes = from_bits ? lnk_tx_data[n][4*d +: 4] : lanes_converted;
         assign word = from_bits ? word_converted : cable_tx_word[n][16*d +: 16];
 
+        // An armed stuck lane takes hold on the word after the first payload
+        // word of the next 256-byte frame, on word-mode cables only. The line
+        // word sampled on a clk_tx edge is the one sent in the cycle before it.
+        logic [15:0] word_sent;
+        logic [15:0] stuck_mask;
+`ifndef AR_SYSTEM_STUB
+        int     stuck_header_words = 0;
+        longint stuck_header = 0;
+        bit     stuck_payload_next = 1'b0;
+
+        always @(posedge link_clk_tx[d])
+          if (!lane_stuck_armed[4 * n + d]) begin
+            stuck_header_words = 0;
+            stuck_payload_next = 1'b0;
+          end else if (!lane_stuck_on[4 * n + d]) begin
+            if (stuck_payload_next) begin
+              lane_stuck_on[4 * n + d] = 1'b1;
+              lane_stuck_ps = $time;
+            end else if (stuck_header_words > 0) begin
+              stuck_header = {stuck_header[47:0], word};
+              stuck_header_words--;
+              stuck_payload_next = stuck_header_words == 0 && stuck_header[51:43] == 9'd256;
+            end else if (word == 16'hC3A5) stuck_header_words = 4;
+          end
+`endif
+        assign stuck_mask = lane_stuck_on[4 * n + d] ? 16'hF << (4 * lane_stuck_lane) : 16'h0;
+        assign word_sent = (word & ~stuck_mask) | (lane_stuck_value ? stuck_mask : 16'h0);
+
         // With both modes possible at the receiver, both cables are built and
         // the one not in use sees no clock and draws no bit errors.
         logic        word_clk, bits_clk;
@@ -130,7 +174,7 @@ module system_tb;
         if (WORD_MODE) begin : g_word_cable
           cable #(.WORD_MODE(1'b1)) u_cable (
             .index(4 * n + d), .active(!to_bits), .tx_clk(lnk_tx_clk[n][d] && !to_bits), .tx_data(4'b0),
-            .tx_word(word), .rx_clk(word_clk), .rx_data(), .rx_word(word_data)
+            .tx_word(word_sent), .rx_clk(word_clk), .rx_data(), .rx_word(word_data)
           );
         end else begin : g_no_word_cable
           assign word_clk = 1'b0;
@@ -180,6 +224,7 @@ module system_tb;
           header_words--;
           if (header_words == 0) begin
             frame_sent(n, header_value);
+            frame_seen(n, header_value);
             words_left = int'(header_value[51:43]) / 2 + 2;
           end
         end else if (words_left > 0) words_left--;
@@ -598,6 +643,7 @@ module system_tb;
   `include "test_ecc.svh"
   `include "test_agreement.svh"
   `include "test_completion_order.svh"
+  `include "test_queued_ahead.svh"
 
   task automatic finish();
 `ifdef AR_SYSTEM_STUB
@@ -664,6 +710,9 @@ module system_tb;
       "digest_mismatch":   test_digest_mismatch();
       "late_post":         test_late_post();
       "completion_order":  test_completion_order();
+      "queued_ahead":      test_queued_ahead(1'b0);
+      "queued_ahead_abort": test_queued_ahead(1'b1);
+      "stuck_lane":        test_stuck_lane();
       "bit_cable":         test_bit_cable();
       "idle":              idle_run();
       default:             error($sformatf("no test called %s", test));
