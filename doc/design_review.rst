@@ -768,7 +768,11 @@ between posts and an abort waiting behind a clearing.
        payload word of a 256-byte ring frame of IDLE-valued words: loss
        declared 1.757 to 1.858 us after the fault on seeds 1 to 6 (49
        passed, 0 failed each), and 2.818 to 2.917 us with 2 failed on the
-       receiver of 32c3d98, seeds 1 to 5 (unit level).
+       receiver of 32c3d98, seeds 1 to 5 (unit level). ``make
+       test_stuck_lane`` and ``make test_stuck_lane_one`` on sixteen nodes:
+       the receiving end stops its forwarded clock 1.798 and 1.875 us after
+       the first stuck bit (seeds 1 and 2, 9 passed, 0 failed each), and
+       2.878 and 2.859 us with 1 failed on 32c3d98.
    * - 44
      - An edge update is offered back on the link it came from. Edge 13
        down at version 12 arrived on link 3, 22 cycles after four
@@ -818,8 +822,11 @@ between posts and an abort waiting behind a clearing.
      - ``make test-ctrl-rules``, first frame of a collective queued 200
        ahead (L = 10, 44, 100, 170 and 240) and abort of a collective queued
        200 ahead (L = 30, 90 and 160): 252 and 195 passed, 0 failed, and 15
-       and 9 failed on the control unit of 32c3d98 (unit level). The
-       sixteen-node cases are in ``make test_queued_ahead``.
+       and 9 failed on the control unit of 32c3d98 (unit level). ``make
+       test_queued_ahead`` and ``make test_queued_ahead_abort`` on sixteen
+       nodes: 11 and 13 passed, 0 failed on seeds 1 to 4. On 32c3d98 seeds
+       2 to 4 fail (18 and 1 checks), and seed 1 fails only the check that
+       the timing came about.
    * - 47
      - A late or repeated abort can arrive after the number has been cleared
        for its next use. A node completes 41 and starts 141, and its post of
