@@ -88,3 +88,11 @@ place-and-route seeds, 675.9 us simulated in 986 s at 0.69 us/s)
 
     PASS latency idle: 5.564 us from the last input word to the last record against 8 us
     PASS latency behind ring traffic: 6.077 us from the last input word to the last record against 8 us
+
+On de5fa58 (clean clone, 16-word model, seed 1, machine shared with five
+place-and-route seeds, 675.9 us simulated in 957 s at 0.71 us/s)
+`make test_latency_256` gave 11 passed, 0 failed, the same figures as
+0d777da:
+
+    PASS latency idle: 5.564 us from the last input word to the last record against 8 us
+    PASS latency behind ring traffic: 6.077 us from the last input word to the last record against 8 us

@@ -105,3 +105,9 @@ flooded behind the neighbours' table frames at every hop, and now they pass
 them. `make test_link_pull_rd` on the same build gave 19 passed, 0 failed,
 with the loss reported 0.94 and 0.97 us after the pull and the last record
 3.21 us after it.
+
+On de5fa58 (clean clone, 16-word model, seed 1, 773.0 us simulated in
+1,095 s) `make test_link_pull` gave 17 passed, 0 failed: link 0 reported down
+0.97 and 0.91 us after the pull, the last record of rings 0 and 1 3.80 us
+after it, the link up again 5.7 and 5.8 us after the restore, and the last
+recursive-doubling record 3.04 us after the second pull. Seed 2 was not run.
