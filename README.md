@@ -255,7 +255,11 @@ Requirements:
 28. Seventeen of the first twenty-one planted faults no longer match their
     lines after this round's changes. Thirteen rows were drawn against the
     changed RTL (tests/cases/mutants.tsv), the host port now among the units
-    checked, and five of them are examined as equivalent.
+    checked, and five of them are examined as equivalent. On 138677d `.ci/run` reports
+    11 caught, 0 missed and 23 gone, not building or equivalent. The script
+    finds a row's line by its number, so a row whose line has only moved
+    counts as gone (row 34, moved by the host port's request handshake change
+    in de5fa58).
 29. A post of a number in use here that also breaks one of rules 1 to 9 is
     rejected with a flood and aborts that collective at every node (design
     review row 51). Reason 10 floods nothing, but the checks meet rule 1 to 9

@@ -529,3 +529,56 @@ changes for closure; grade 7 needs more, about 18% on `clk_core`.
 The picture shows seed 3 coloured by unit. No path fails, so none is drawn in
 white.
 
+
+## Release run of de5fa58, grade 8, and grade 7
+
+de5fa58 adds the mends of the abort-mark anchor and the in-frame control
+words, and the two registers named above: the host port's read and write
+request ready no longer depends on the client's valid, and the link receive
+buffers' write port has a register of its own. In a clean clone, `make synth`
+(about 9 minutes) and then `make -k -j4 release-pnr` with `make pnr GRADE=7
+SEED=1` beside it, on a machine that also ran four sixteen-node runs, the
+sixteen-node test builds and `.ci/run`. It packs to 62,369 TRELLIS_COMB
+(74.6%) and 177 DP16KD. Routed, in MHz:
+
+| Clock | Target | g8 s1 | g8 s2 | g8 s3 | g8 s4 | g7 s1 |
+|---|---|---|---|---|---|---|
+| `clk_core` | 75.0075 | 74.50 FAIL | 74.05 FAIL | 76.16 | 81.07 | 66.07 FAIL |
+| `clk_host` | 100.01 | 117.91 | 124.21 | 123.18 | 125.16 | 106.44 |
+| `clk_tx_l` | 125.0125 | 146.54 | 144.89 | 165.29 | 156.42 | 134.05 |
+| `clk_tx_r` | 125.0125 | 146.39 | 169.38 | 164.58 | 150.72 | 137.76 |
+| `clk_rx` link 0 | 125.0125 | 141.12 | 133.83 | 127.06 | 148.79 | 124.04 FAIL |
+| `clk_rx` link 1 | 125.0125 | 138.20 | 134.48 | 143.27 | 167.45 | 118.75 FAIL |
+| `clk_rx` link 2 | 125.0125 | 176.90 | 166.89 | 159.82 | 159.03 | 153.80 |
+| `clk_rx` link 3 | 125.0125 | 161.60 | 158.70 | 162.50 | 174.28 | 144.51 |
+| `clk_aon` | 25.0025 | 89.84 | 89.15 | 80.45 | 83.74 | 71.51 |
+| Router1 time | | 7,529 s | 2,952 s | 2,960 s | 4,509 s | 7,796 s |
+
+Every seed routed. Hold within each clock and between related clocks and all
+41 crossing bounds pass on every run (largest 6.24 ns against 10.00,
+`clk_core` to `clk_host` on seed 4). Seeds 3 and 4 meet every clock
+(`release.status` pass), but the committed seed 1 misses `clk_core` by 0.51
+MHz, so `make release-pnr` ends with "the committed seed 1 fails" and no
+bitstream was packed in this run. The placer's `clk_core` estimates were
+51.91, 48.90, 50.58 and 56.42 on grade 8 and 45.87 on grade 7.
+
+    clk_core: 13.42 ns, 7 logic levels, 1.78 ns logic, 11.64 ns routing, g_link[0].u_mac -> g_ring_tx[2].u_path
+
+The two registers did what they were for. The host port's request handshake
+no longer shows among the worst paths, and link 0's receive clock, which
+failed on seed 1 of f98ddd3 and 0d777da, now has 141.12 MHz there. The worst
+`clk_core` path of seeds 1, 2 and 3 is now the next one along the ring's
+transmit side: a register of a link MAC's ingress stage, its combinational
+`tx_ready` (placed beside the MAC at the die's edge, 59 columns from that
+register) and back across the die to the enable of a ring transmit path's
+skid buffer output, 88% routing. On grade 7 the same ingress path (15.13 ns)
+is the worst, and links 0 and 1 miss their receive clocks in the MAC's
+receive state. A registered ready between each link MAC and the ring
+transmit paths is the next change for closure. It was not made in this
+round.
+
+![Grade 8 seed 1 of de5fa58, routed, by unit](full_pnr_g8.png)
+
+The picture shows the committed seed 1 coloured by unit, with its failing
+`clk_core` path in white from link 0's MAC (lower left) to ring 2's transmit
+path and back.
