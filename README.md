@@ -71,7 +71,7 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Control | 3,235 checks, and 6,214 rule checks written from the interface specification (de5fa58), the push-mode cases beside the real host port (6d9d628) | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
 | Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass in `.ci/run` | | | runs/system_rate.md, 0d777da |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
-| Gate-level smoke test | 9 checks on the synthesized netlist of 0d777da, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
+| Gate-level smoke test | 9 checks on the synthesized netlist of de5fa58, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
 | Reference model | 338 tests, exhaustive 16-bit run outside CI | | | `make test-model` |
 | Pinout | pin check, 17 broken copies fail (14 different faults) | | | `make test-pins` |
 | Murphi models | both pass, planted bugs caught | | | runs/murphi.md |
@@ -86,12 +86,12 @@ Requirements:
 
 | Requirement | State |
 |---|---|
-| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 0d777da with drifting clocks, seed 1: 7.029 Gb/s, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
-| 256-byte fp32 within 8 us | met on sixteen nodes at 0d777da (seed 1): 5.564 us idle and 6.077 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
-| Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes at 0d777da, seeds 1 and 2: both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
-| Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 0d777da, grade 8 seed 3 meets every clock (`clk_core` 79.97 MHz against 75.0075), hold and crossing bound, and its bitstream packs; the committed seed 1 misses `clk_core` by 0.28 MHz (74.73) and link 0's receive clock (114.56 against 125.01), and seeds 2 and 4 did not route, so `make release-pnr` does not pass. Grade 7 seed 1 routed at `clk_core` 63.82 MHz, `clk_tx_l` 123.82 and link 1's receive clock 105.91 (runs/full_pnr.md; known issue 2) |
-| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 0d777da packs to 62,283 TRELLIS_COMB (74.5%) and 177 DP16KD, 283 over the plan's bar, after this round's mends added 1,818 LUTs (37cf452 packed to 60,395). `make area` gives 61,295 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
-| CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da) and 29 min 47 s (b91b786) (known issue 4) |
+| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on de5fa58 and on 0d777da with drifting clocks, seed 1: 7.029 Gb/s each, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
+| 256-byte fp32 within 8 us | met on sixteen nodes at de5fa58 and 0d777da (seed 1): 5.564 us idle and 6.077 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
+| Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
+| Closed on grade 8, then grade 7 | not met by the release rule. In the release run of de5fa58, all four grade-8 seeds route, seeds 3 and 4 meet every clock (`clk_core` 76.16 and 81.07 MHz against 75.0075), hold and crossing bound, but the committed seed 1 misses `clk_core` by 0.51 MHz (74.50) and seed 2 by 0.96, so `make release-pnr` does not pass. Grade 7 seed 1 routed at `clk_core` 66.07 MHz and link 0 and 1 receive clocks 124.04 and 118.75 (runs/full_pnr.md; known issue 2). On 0d777da seed 3 met every clock and its bitstream packed, and seed 1 missed by 0.28 MHz |
+| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: de5fa58 packs to 62,369 TRELLIS_COMB (74.6%) and 177 DP16KD, 369 over the plan's bar (0d777da 62,283), after this round's mends added 1,818 LUTs (37cf452 packed to 60,395). `make area` gives 61,295 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
+| CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d) (known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
 
 ## Known issues
@@ -99,7 +99,8 @@ Requirements:
 1. The engine is over the LUT estimates, and now over the plan's fill bar.
    `make area` on 0d777da gives 61,295 LUTs against the requirements' 53,300
    and the plan's budget of 58,200, and the netlist packs to 62,283
-   TRELLIS_COMB, 283 over the plan's bar of 62,000 (60,395 at 37cf452). The
+   TRELLIS_COMB, 283 over the plan's bar of 62,000 (60,395 at 37cf452).
+   de5fa58 packs to 62,369, and `make area` was not rerun on it. The
    mends of this round added 1,818 LUTs, most of them in the host port (4,773
    to 6,107: voiding a stopped part's reads, the push-mode record slot and
    the lost-read tags) and the control unit (6,283 to 6,669: per-link table
@@ -111,18 +112,19 @@ Requirements:
    unit's sequential structures, and the ring slices' block laps with the
    host port's queues (specification, units).
 2. The device is not closed by the release rule. In the release run of
-   0d777da (runs/full_pnr.md), grade 8 seed 3 meets every clock, hold and
-   crossing bound (`clk_core` 79.97 MHz) and packs a bitstream, but the
-   committed seed 1 misses `clk_core` by 0.28 MHz and link 0's receive clock
-   at 114.56 MHz, and seeds 2 and 4 did not route in two hours on a shared
-   machine, so `make release-pnr` does not pass. The worst `clk_core` paths
-   run from a ring slice's result request through the host port's queue
-   handshake (80% routing), and link 0's receive clock fails where the
-   frame-accept decision drives a receive buffer's write enable 30 to 40
-   columns away; a register on each is the next step. Grade 7 seed 1 routed
-   at 63.82 MHz `clk_core`, 123.82 `clk_tx_l` and 105.91 on link 1's receive
-   clock, so grade 7 needs about 18% more on `clk_core`, and seed 2 did not
-   route.
+   de5fa58 (runs/full_pnr.md) every grade-8 seed routes and seeds 3 and 4
+   meet every clock, hold and crossing bound (`clk_core` 76.16 and 81.07
+   MHz), but the committed seed 1 misses `clk_core` by 0.51 MHz (74.50) and
+   seed 2 by 0.96, so `make release-pnr` does not pass. The registers added
+   for 0d777da's worst paths (host port request handshake, link receive
+   buffer write port) took those paths out. The worst `clk_core` path is now
+   a link MAC ingress's combinational `tx_ready`, placed at the die's edge,
+   into a ring transmit path's skid buffer in the middle (88% routing). A
+   registered ready there is the next step, not made. Grade 7 seed 1 routed
+   at 66.07 MHz `clk_core` (63.82 on 0d777da), with link 0 and 1 receive
+   clocks at 124.04 and 118.75, so grade 7 needs about 14% more on
+   `clk_core`. Two attempts (0d777da, de5fa58) have missed the committed
+   seed.
 3. The control unit's grade-7 margin is small out of context: 104.58 MHz on
    its worst seed against 100 (runs/ctrl_ooc.md, fb930a7), and 102.62 and
    107.86 MHz (seeds 1 and 2) with the per-link table copies of 511fd11,
