@@ -137,7 +137,8 @@ Requirements:
    clone of f27842d passed in 14 min 25 s on a newly booted machine with
    nothing else running, package installs included. Beside place-and-route
    seeds and sixteen-node runs it took 19 min 17 s (0d777da) and 29 min 47 s
-   (b91b786), so a loaded machine takes it past the aim (runs/system_rate.md).
+   (b91b786), and 25 min 10 s (138677d), so a loaded machine takes it past
+   the aim (runs/system_rate.md).
 5. The 4 MiB run has never been made: at 0.60 us/s it takes about four
    hours, which did not fit in a session beside the place-and-route runs. The
    full-length runs of 0d777da are one seed each for rate and latency and two

@@ -352,3 +352,19 @@ place-and-route seeds and four sixteen-node runs shared the machine.
 and tests of b91b786, passed in 865 s (14 min 25 s, 09:49:45 to 10:04:10 UTC
 on 2026-12-22) on a newly booted machine of 15 cores with nothing else
 running, its package installs included.
+
+## de5fa58
+
+`make test_rate_1mib` (seed 1) on de5fa58, in a clean clone on the 16-word
+model, beside five place-and-route seeds and two further sixteen-node runs:
+2,262.2 us simulated in 3,306 s (0.68 us/s), 8 passed, 0 failed.
+
+    PASS rate: bus bandwidth 7.029 Gb/s against 6.75 Gb/s
+
+The host port's request ready no longer waits for the client's valid, which
+cost the rate nothing measurable. The stress run was not repeated.
+
+`.ci/run` with an empty HOME on a clean clone of 138677d passed in 1,510 s
+(25 min 10 s) while four place-and-route seeds and two sixteen-node runs
+shared the machine. Its planted faults gave 11 caught, 0 missed and 23 gone,
+not building or equivalent.
