@@ -860,7 +860,10 @@ between posts and an abort waiting behind a clearing.
        could wait that long at every node it passes.
      - Medium
      - A post waits while the previous post's range is being cleared, so
-       the sequencer waits at most 127 cycles (1.69 us).
+       the sequencer waits at most 127 cycles (1.69 us). Such a post, and a
+       register read behind it, can then take up to 127 ``clk_core`` cycles
+       longer than row 31's bound, which the interface specification's
+       response times now state.
      - ``make test-ctrl-rules``, abort marks cleared at posts: three posts
        back to back (101, 201 and 211) are answered after 18, 128 and 101
        cycles and clear 102 to 82 (unit level).
