@@ -91,7 +91,7 @@ Requirements:
 | Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
 | Closed on grade 8, then grade 7 | not met by the release rule. In the release run of de5fa58, all four grade-8 seeds route, seeds 3 and 4 meet every clock (`clk_core` 76.16 and 81.07 MHz against 75.0075), hold and crossing bound, but the committed seed 1 misses `clk_core` by 0.51 MHz (74.50) and seed 2 by 0.96, so `make release-pnr` does not pass. Grade 7 seed 1 routed at `clk_core` 66.07 MHz and link 0 and 1 receive clocks 124.04 and 118.75 (runs/full_pnr.md; known issue 2). On 0d777da seed 3 met every clock and its bitstream packed, and seed 1 missed by 0.28 MHz |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: de5fa58 packs to 62,369 TRELLIS_COMB (74.6%) and 177 DP16KD, 369 over the plan's bar (0d777da 62,283), after this round's mends added 1,818 LUTs (37cf452 packed to 60,395). `make area` gives 61,295 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
-| CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d) (known issue 4) |
+| CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d), and 50784f7 took 20 min 0 s with nothing else running (known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
 
 ## Known issues
@@ -138,7 +138,10 @@ Requirements:
    nothing else running, package installs included. Beside place-and-route
    seeds and sixteen-node runs it took 19 min 17 s (0d777da) and 29 min 47 s
    (b91b786), and 25 min 10 s (138677d), so a loaded machine takes it past
-   the aim (runs/system_rate.md).
+   the aim (runs/system_rate.md). A clean clone of 50784f7 took 1,200 s (20
+   min 0 s) with nothing else running, 335 s more than f27842d. Whether the
+   sixteen-node testbench's new stuck-lane process on every cable's transmit
+   clock accounts for it has not been measured.
 5. The 4 MiB run has never been made: at 0.60 us/s it takes about four
    hours, which did not fit in a session beside the place-and-route runs. The
    full-length runs of 0d777da are one seed each for rate and latency and two

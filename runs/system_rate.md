@@ -368,3 +368,9 @@ cost the rate nothing measurable. The stress run was not repeated.
 (25 min 10 s) while four place-and-route seeds and two sixteen-node runs
 shared the machine. Its planted faults gave 11 caught, 0 missed and 23 gone,
 not building or equivalent.
+
+`.ci/run` with an empty HOME on a clean clone of 50784f7 (the tests and
+documents of this round on de5fa58) passed in 1,200 s (20 min 0 s) with no
+other job on the machine, 335 s more than f27842d. The sixteen-node
+testbench now runs a stuck-lane process on every cable's transmit clock,
+which may account for part of it, but its cost was not measured.
