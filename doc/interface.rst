@@ -332,10 +332,12 @@ the read's header (136 for a counter read), not counting cycles lost to
 packet ahead of it adds up to 126 ``clk_host`` cycles, and a write of
 ``CONTROL.core_reset`` up to 57, after which the read is answered with code 1.
 A rejected ``DESC_POST`` ahead of it can take longer while the abort flood of an
-earlier rejected post waits for the abort-mark clearing or for room in the
-links' abort queues. A ``DESC_POST`` ahead of it that comes while the abort
-marks of the previous post are being cleared (see `Start`_) waits up to 127
-``clk_core`` cycles longer.
+earlier rejected post waits for the abort-mark sweep or for room in the
+links' abort queues. A ``DESC_POST`` ahead of it that comes while the sweep of
+the previous post runs (see `Start`_) waits up to 260 ``clk_core`` cycles
+longer, and up to 131 when posts are 1 to 127 apart. After a core reset, every
+``DESC_POST`` after the first waits until the node has its neighbours' count
+(see `Resets`_).
 
 The engine keeps each tag of its memory reads unique among its outstanding
 requests. The accelerator answers each request with a single type-5 packet
@@ -860,12 +862,14 @@ fields, with the algorithm as chosen. A node that finds a digest different from
 its own ends the part with status 2 and floods an abort, so the other nodes end
 it too. A different ``alg``, ``ring_mask`` or ``RD_THRESHOLD`` sends the first
 frames to parts that the receiving node does not run, where no digest is
-compared. A node that receives a first frame for a ``coll_seq`` it has
+compared. A node that receives a first frame for a collective it has
 already started, for a part that its own descriptor does not have, therefore
 ends that part with status 2 and floods an abort as well. Such a frame waits
-while the node has not yet started its ``coll_seq``, and the check is made
-again at every start. A ``coll_seq`` counts as started unless it lies after
-the one last started and at most 127 beyond the last one posted here. The
+while the node has not yet started the collective, and the check is made again
+at every start. The frame carries the collective number (see below), and a
+collective counts as started when its count is not beyond that of the last
+start here. A first frame of a started collective that this node did not run
+is dropped. The
 node's own record shows 15 for the part,
 since its descriptor does not use it. For example, if node 5 holds
 ``RD_THRESHOLD`` 8192 and the others 4096, a 6000-byte automatic sum ends with
@@ -875,16 +879,29 @@ may differ between nodes.
 All nodes must post their collectives in the same order, with each
 ``coll_seq`` 1 to 127 ahead (modulo 256) of the one before. A node may lag the
 others, but a ``coll_seq`` posted at one node is at most 127 ahead of the last
-``coll_seq`` posted at every other node. The engine does not check this, but
-the abort marks below rely on it. For example, a node that still runs *L*
-with *L* + 100 and *L* + 200 queued behind it holds a first frame of *L* + 200
-at the head until *L* + 200 starts there. With more than 128 numbers between
-a queued or running collective and the last post, a number 256 beyond it may
-already run at other nodes. The engine then treats the newer one as the live
-number. The older collective may lose its abort mark, and first frames sent
-for it to parts that it does not have wait instead of ending it with status
-2. An abort of the newer one also ends the older one, and its mark then ends
-that part of the newer one with status 7 at its start.
+``coll_seq`` posted at every other node. A post counts from the time the
+engine has queued it, within the register response bound of its write. Until every node has posted once, no node posts more than 127 beyond the
+first collective. The engine does not check these rules, but it relies on them
+to tell apart the uses of one ``coll_seq``, which can be live in the cube at the
+same time. It also relies on the numbers between the oldest collective still
+queued or running at any node and the last post spanning fewer than 3,968.
+Collectives that start and end beside a long one stretch that span, so the
+rule limits, for example, a run of short collectives beside a 1 MiB ring
+collective to 31 posts 127 apart or 3,967 posts 1 apart.
+
+Each node counts its posts. Every post that gets a record, queued or rejected,
+advances the count by its distance from the previous one, which is 256 for a
+post of the same ``coll_seq``. The first post after a core reset starts
+the count at its ``coll_seq``. Because every node posts the same order, every
+node gives a collective the same count, and its low 13 bits, the collective
+number, name that use of the ``coll_seq`` in every frame. Abort events carry
+all 20 bits. For example, every node posts *C*, *C* + 100 and *C* + 200, and
+then *C* again, which has the count *C* + 256. An abort of the first *C* that
+arrives after that still gives a late-abort record for it, and the second *C*
+runs normally. A node that runs *L* with *L* + 100 and *L* + 200 queued holds
+a first frame of *L* + 200 at the head until *L* + 200 starts there, and an
+abort of *L* + 256, which other nodes may already run, neither ends *L* nor is
+lost.
 
 Start
 -----
@@ -893,42 +910,49 @@ Descriptors start in posting order. A descriptor starts when it is at the head
 of the queue and all its parts are free, so two collectives run together only
 when they have no part in common. The response to ``DESC_POST`` means that the
 descriptor is queued, not that it has started. A start waits while the marks
-that a post left to clear are cleared, one value a ``clk_core`` cycle (1.69 us
-after a post 127 ahead of the one before). At the start each part is handled
-in this order:
+that a post left to sweep are swept, one ``coll_seq`` a ``clk_core`` cycle
+(1.72 us after a post 127 ahead of the one before). At the start each part is
+handled in this order:
 
 #. When ``DESC_LEN`` is zero the part ends with status 0 and sends nothing.
-#. A part with an abort mark for its ``coll_seq`` (see below) ends at once
-   with status 7 and sends nothing.
+#. A part with an abort mark for its use of the ``coll_seq`` (see below) ends
+   at once with status 7 and sends nothing.
 #. A ring part whose cycle has an edge that is not up in the edge table, or a
    recursive-doubling part while any edge is not up, ends with status 3. The
    node floods an abort for it, so the nodes running it end with status 3.
 #. Otherwise the part runs.
 
-The node keeps an abort mark for each part and ``coll_seq``. Every abort of a
-part sets its mark, whether the node raised it, received it from another node
-or applied it from the mark itself at start (status 7). An abort whose mark is
-already set is ignored and not passed on. When a ``DESC_POST`` with
-``coll_seq`` c is queued or rejected with a flood, and the last such post at
-the node had p, the marks of every value from p + 128 up to c + 127 (modulo
-256) are cleared. These values have just come within 127 of the last post,
-where other nodes may run them, and were last used 256 values earlier. The
-first post after a core reset clears nothing, and neither does a post that is
-not 1 to 127 ahead of p, though it becomes the last post all the same. A post
-waits while the marks of the previous one are
-being cleared. Marks survive a host reset and are cleared by a core reset.
-Until the first start after a core reset no ``coll_seq`` counts as started.
+The node keeps an abort mark for each part and use. Every abort of a part sets
+its mark, whether the node raised it, received it from another node or applied
+it from the mark itself at start (status 7). An abort whose mark is already set
+is ignored and not passed on. An abort names its use by the count, so it never
+marks another use of the same ``coll_seq``. A queued descriptor keeps the
+marks of its own use. For each ``coll_seq`` the node also keeps the latest use
+that it has started or received an abort for, which holds the aborts that
+arrive before the post and the results needed for late-abort records, and the
+marks and results of the use 256 before it. An abort of an older use is
+ignored, and an abort of a use more than 384 numbers behind the last post
+never displaces a kept one. A post sweeps the ``coll_seq`` values whose next
+use it has just brought within 127 of itself and drops what it kept for a use
+two or more uses old, unless that use is queued, or started and not yet
+released, here. Marks survive a host reset
+and are cleared by a core reset. Until the first start after a core reset no
+``coll_seq`` counts as started.
 
 For example, fifteen nodes abort collective 41 on rings 0 and 1 after link 0-1
 drops, while node 9 has not yet posted it. Node 9 marks the aborts. When it
 posts 41 later, rings 0 and 1 end at once with status 7, and rings 2 and 3 run
 with the fifteen nodes, which have been waiting for node 9. In a second
-example a node posts 41 (aborted on ring 0), 141, 0 and 41 again. The post of
-141 clears 169 to 12 and the post of 0 clears 13 to 127, so the second 41 runs
-normally. In a third, a node runs *L* with *L* + 100 and *L* + 200 queued when
-an abort of *L* + 200 on ring 2 arrives. The post of *L* + 100 cleared the
-mark of *L* + 200 before any node could run it, and no later post reaches it,
-so *L* + 200 ends ring 2 with status 7 at its start and runs its other rings.
+example a node posts 41 (aborted on ring 0), 141, 0 and 41 again. The second
+41 has the count 297, not 41, so it runs normally. In a third, a node runs *L*
+with *L* + 100 and *L* + 200 queued when an abort of *L* + 200 on ring 2
+arrives. It marks the queued *L* + 200, which ends ring 2 with status 7 at its
+start and runs its other rings.
+
+A node whose count was reset takes the count of its neighbours (see
+`Resets`_). Until it has, it starts nothing and floods no abort. Aborts that it
+receives meanwhile are kept under the neighbours' numbers, which become its
+own.
 
 
 Completion records
@@ -1103,9 +1127,9 @@ receives an abort for that part from another node, sends a late-abort record
 the other parts in use, and its word 1 is zero. A late abort of another part
 of the same collective updates the record while it waits. The queue keeps 16
 entries for late-abort records. When all 16 are waiting, the engine keeps a
-further late abort and queues its record as soon as an entry frees. Such a
-record is lost only if its ``coll_seq`` leaves the window of abort marks
-before an entry frees.
+further late abort and queues its record as soon as an entry frees. A late
+abort is recognized as long as the last post is at most 384 numbers beyond the
+collective, and later while the node still keeps it (see `Start`_).
 
 The accelerator must treat a late-abort record as a failure of the collective.
 Its own results of the part are complete, but the nodes that reported the
@@ -1229,7 +1253,7 @@ registers.
        dropped by the host domain (see `Requests that meet`_). The four links
        are held in training as for a host reset.
      - Every register at its reset value, queues and abort marks empty, edge
-       table unknown. ``hp_rx_pause`` falls within 256 ``clk_host`` cycles of
+       table unknown, count of posts restarted. ``hp_rx_pause`` falls within 256 ``clk_host`` cycles of
        the release. The abort marks are cleared during the first 256
        ``clk_core`` cycles (3.41 us) after the release. A ``DESC_POST`` in
        that time is answered as at any other time, and the descriptor starts
@@ -1286,6 +1310,20 @@ registers.
      - training pattern
      - held low
 
+After a core reset the node takes its neighbours' count of posts (see
+`Agreement between nodes`_) from the headers of their table parts. Its first
+post asks every neighbour to send its table parts at once, and later posts
+wait until the node has the count. Once every link has answered, or after two
+table-exchange periods (1 to 2 ms), the node takes the count of the answer
+from the neighbour that has had a count longest, moved by the nearest multiple
+of 256. When no neighbour that has posted answers, as after power-up, it keeps
+its own. A node that no link answered asks again once a neighbour with a
+count appears. Until it has a count
+it starts no descriptor and floods no abort. A host reset keeps the count.
+After any reset the accelerator goes on with the common order, and retries a
+collective lost in the reset under a new ``coll_seq``, as for any other
+failure.
+
 ``hp_tx_clk`` runs whenever the host PLL is locked, through a host reset too.
 During a core reset the host domain still answers the packets that arrive, as
 given under `Requests that meet`_. ``hp_rx_pause`` stays high until the host
@@ -1314,8 +1352,9 @@ can be taken for a new request with the same tag.
        reads empty.
    * - core
      - A post in the first cycle in which ``hp_rx_pause`` is low.
-     - Accepted. Its parts are refused with status 3 until the edge table has
-       learned their edges.
+     - Accepted. It starts once the node has taken its neighbours' count, and
+       its parts are refused with status 3 until the edge table has learned
+       their edges.
    * - transmit side or receive d
      - A read of ``NODE``, or a post that needs the link.
      - ``link_up`` shows the link down until training ends. The post is

@@ -903,7 +903,7 @@ order, so byte 0 of a beat is the low byte of its first word.
      - ring number
    * - 40:33
      - coll_seq
-     - collective sequence number
+     - collective number, bits 7:0 (the descriptor's ``coll_seq``)
    * - 32
      - phase
      - 0 reduce-scatter, 1 all-gather (recursive doubling leaves it 0)
@@ -919,8 +919,8 @@ order, so byte 0 of a beat is the low byte of its first word.
      - poison
      - the frame carries data derived from an uncorrectable error
    * - 20:16
-     - reserved
-     - zero
+     - seq_high
+     - collective number, bits 12:8
    * - 15:0
      - aux
      - digest on kind 1, as below on kind 2, otherwise zero and reserved for a
@@ -942,10 +942,17 @@ are zero.
      - vc 2, kind 2, step 1, len 32, frame *q*. Payload beat *k* carries edge
        8\ *q* + 2\ *k* in bits [16:0] and edge 8\ *q* + 2\ *k* + 1 in bits
        [48:32], each as {up [16], version [15:0]}, and an unknown entry as
-       version 0
+       version 0. The header carries the sender's count of posts: bits 7:0 in
+       coll_seq, 12:8 in seq_high and 19:13 in aux [15:9], with aux [8] set
+       once the sender has taken its neighbours' count, aux [7] once it has
+       posted, aux [6] to ask for the receiver's table parts, and aux [5:0] its
+       age. Phase is 1 on the parts of a table loaded after a part with aux
+       [6] set arrived on the link, until that table has been loaded, and 0
+       otherwise
    * - Abort event
-     - vc 2, kind 2, step 2, len 0, coll_seq, frame status × 8 +
-       sub-collective, aux the raising node
+     - vc 2, kind 2, step 2, len 0, frame status × 8 + sub-collective. The
+       aborted use's count has bits 7:0 in coll_seq, 12:8 in seq_high and
+       19:13 in aux [15:9], and aux [3:0] is the raising node
    * - Status token
      - vc 0, kind 2, len 0, its ring, phase 1, step 15, frame 0 on the
        collecting pass and 1 on the distributing pass, poison and aux bit 0
@@ -1981,65 +1988,108 @@ it. A node that aborts a sub-collective floods such an event.
      - all five of that sequence number
      - descriptor invalid (6) here, digest mismatch (2) elsewhere
 
-Each node keeps one bit per sub-collective and sequence number (5 × 256 bits
-in control). Every abort sets the bit, whether the node raised it, received it
-in an event or applied it from the bit itself at the start of a part (status 7
-below). An event whose bit is already set is neither applied nor forwarded
-again. The bits are anchored on the last number posted here, *P*, counting
-posts that are queued and posts rejected with a flood. Other nodes may already
-run any number up to *P* + 127, so those bits must hold only aborts of the
-coming use of each number. When a post of *c* follows a post of *p*, the bits
-of every number from *p* + 128 up to *c* + 127 (modulo 256) are cleared,
-because these numbers have just come within reach of other nodes and were last
-used 256 numbers earlier. The first post after a core reset clears nothing,
-since the whole RAM has just been swept, and neither does a post that is not 1
-to 127 ahead of *p*, though it becomes *P* all the same. Until the first start
-after a core reset no number counts as started. The rule relies on every node
-posting in the same order, each sequence number 1 to 127 ahead of the one
-before, and on a number posted at one node being at most 127 ahead of the last
-number posted at every other node. A node that lags further takes the newer
-number for an old one and aborts it with digest mismatch (2). A post rejected
-for reason 10 floods nothing, so the collective of that number goes on at the
-other nodes.
+Every node counts its posts, and all nodes post the same order, so a use of a
+sequence number has the same 20-bit count at every node. Every post of *c*
+that gets a record, queued or rejected, advances the count by its distance from
+the previous post *p*, that is (*c* − *p*) modulo 256, or 256 when *c* equals
+*p*. A post rejected for reason 10 counts too, so that a node where the number
+is still in use keeps the same count as the others, but it floods nothing, and
+the collective of that number goes on at the other nodes. Frames carry the low 13
+bits of the count, the collective number, and abort events all 20 bits. The
+uses that one node holds lie between the oldest collective queued or running
+there and 127 beyond its last post, and a kept use is dropped 640 behind
+(below). The interface limits that span to 3,968 numbers, so 13 bits tell the
+uses apart. A full queue alone spans 16 × 127 + 127 = 2,159, but collectives
+that start and end on other parts while one runs on stretch the span further. A
+received event is read against the count of the last post here and dropped
+when it is more than 127 ahead or more than 3,968 behind, where its low 13
+bits could name another use. Before its first post a node takes every event as
+within reach. A misread of the 20 bits would need the node to
+post more than 4,000 times during one event's flight, which takes over 80 us
+at one register write per 20 ns on the host port.
 
-Anchoring on the last start instead fails once posts queue behind a running
-collective. Take a node that runs *L* with *L* + 100 and *L* + 200 queued. The
-other nodes may run *L* + 200, which is 56 behind *L* modulo 256. A window
-around *L* would count it as started, and the start of *L* + 100 would clear
-its bit.
+The marks name a use by its number. Every abort sets the mark of its part,
+whether the node raised it, received it in an event or applied it from the
+mark at the start of a part (status 7 below). An event whose mark is already
+set is neither applied nor forwarded again. An event is looked for in the
+part that runs or ran its use, until its completion is released, then among
+the queued descriptors and then in the marks word of its sequence number in
+control (below), so an abort of the collective started here ends it even when
+a later use of its number has taken the word. An event for a use older than
+the two in the word is dropped, and one more than 384 numbers behind the last
+post never takes a word over.
+
+A core reset restarts the count, so the node takes its neighbours' count
+again. Every table part carries the sender's count, whether the sender has
+posted and has a count, its age and a request bit, and phase marks a part
+loaded after a request arrived on its link as an answer. The age counts the
+milliseconds since the node took its count, its own or a neighbour's, plus the
+age of a count it took, and saturates at 63. A node without a count accepts
+its first post, which sets its own count, and holds later posts. The post
+sends its table parts on every live link with the request bit set, and each
+neighbour answers with its own parts. Every answer was made after the node's
+count stopped moving, and the posting rules keep two nodes' counts at one
+instant within 127, so the nearest multiple of 256 to the difference is exact.
+Once every link has answered, or after two exchange periods, the node takes
+the count of the oldest answer from a node that has a count and has posted,
+moved by that multiple, together with its age. When no such node answers, as
+after power-up, it keeps its own count, and if no link answered at all it asks
+again once a part from a node with a count arrives. A move of the count waits
+until every part started here has ended, since their jobs carry numbers under
+the old count. Until it has a count the
+node starts nothing and raises no abort, and it keeps the events that it
+receives under their own numbers, which become its own. Two neighbours reset
+together both take the count of an older third.
 
 The ring slices and the recursive-doubling engine remember the last abort
-they were told of and the number of their last job, to drop late frames.
-Control sends each number whose mark it clears to all five, and each forgets
-a remembered number when its mark is cleared, so a number that comes round
-again starts clean there too.
+they were told of and the number of their last job, to drop late frames, all
+as 13-bit numbers. Control sends every sequence number that a post sweeps
+(below) to all five with the number of its next use, and each forgets a
+remembered number with the same low 8 bits that is 512 or more behind it, so
+no remembered number comes round to a later use in a 13-bit compare.
 
-In control the bits sit in one block RAM of 256 words of 20 bits. Beside the
-five abort bits each word holds three more bits per part. Two are set when a
-completion is released, one for the parts it used and one for those that ended
-with status 0. An abort that finds the second set gives a late-abort record,
-and the first gives the parts that the record marks with 14. The third is set
-at the start for the parts that the descriptor has, and the first-frame rule
-below reads it. A single sequencer carries out every operation on this RAM,
-one at a time: an abort received or raised here, a start, the noting of a
-release and the check of a first frame at an idle part. It reads the word,
-registers it and decides in the fourth cycle, so an abort and a start of the
-same part are always seen in one order. The clearing after a post sweeps its
-range, one number a cycle, once the sequencer has finished its operation, and
-no operation starts until it ends. Events come microseconds apart, so a sweep
-of up to 127 cycles costs nothing. After a core reset the whole RAM is swept
-once (256 cycles, 3.41 us) before the sequencer takes any operation. A post
-does not go through the sequencer, because queuing a descriptor reads no mark.
-A post during a sweep is therefore queued and answered at once, and only its
-start waits. A post that comes while the previous post's range is still being
-cleared waits for the end of it, which keeps the sequencer's longest wait at
-127 cycles (1.69 us).
+In control each queued descriptor keeps its number and five marks in
+flip-flops. Other uses sit in block RAM, 256 words of 42 bits, one word per
+sequence number, each holding one use of it and what is left of the use 256
+before it: a valid bit, bits 12:8 of the number as a tag, and for each part
+the abort mark and three more bits, then for the earlier use a valid bit and
+for each part its mark and the first two of those bits. Two
+are set when a completion is released, one for the parts it used and one for
+those that ended with status 0. An abort that finds the second set gives a
+late-abort record, and the first gives the parts that the record marks with
+14. The third is set at the start for the parts that the descriptor has, and
+the first-frame rule below reads it. A start writes the word for its use with
+the marks of its slot and those that the word already held for it, unless the
+word holds a newer use. A start or event for a newer use than the word's takes
+the word over, keeps the word's use as the earlier one when it is exactly 256
+before, and moves the marks of a word's use that is still queued here to its
+slot. A single sequencer carries
+out every operation on this RAM, one at a time: an abort received or raised
+here, a start, the noting of a release and the check of a first frame at an
+idle part. It reads the word, registers it and decides in the fourth cycle, so
+an abort and a start of the same part are always seen in one order. After a
+core reset the whole RAM is swept once (256 cycles, 3.41 us) before the
+sequencer takes any operation. A post does not go through the sequencer,
+because queuing a descriptor reads no mark. A post during that sweep is
+therefore queued and answered at once, and only its start waits.
 
-Clearing a single number at each post is not enough. Take posts 41 (aborted
-on ring 0), 141, 0 and 41 again. Clearing only *c* + 127 would clear 168, 12
-and 127 but never 41, so the second 41 would end with status 7 without
-running. With the range rule the post of 141 clears 169 to 12 and the post of
-0 clears 13 to 127, which includes 41.
+Posts keep every tag within reach of a 13-bit compare. When a post of *c*
+follows a post of *p*, the numbers from *p* + 128 to *c* + 127 have a new next
+use, and a sweep reads each of their words, one a cycle once the sequencer is
+idle, and empties a word whose use is 512 or more behind that next use, unless
+its sequence number is queued, or started and not yet released, here. A kept
+use is therefore at most 384 behind the last post after the sweep and 640
+before the next sweep of its number, and a queued or started one at most
+2,032. Both the next post and every start wait for the sweep, which keeps the
+sequencer's longest wait at 129 cycles (1.72 us) for posts 1 to 127 apart.
+
+Take posts 41 (aborted on ring 0), 141, 0 and 41 again, with the counts 41,
+141, 256 and 297. The second 41 is another use, so the mark of the first does
+not end it. Or take a node that completes *C*, posts *C* + 100 and *C* + 200
+with empty vectors and then receives an abort of *C* from a node that ran it
+late. The word of *C* still holds the first use with its status-0 bits, so the
+node gives a late-abort record, and the second *C*, with the count *C* + 256,
+starts clean.
 
 Aborting a sub-collective at a node stops its engine, drops its frames in
 flight by sequence number and returns their credits, frees its bank slots,
@@ -2064,11 +2114,9 @@ the retry (42) with a stale collective.
 
 A ring engine compares the frame at the head of its receive queue with what it
 expects, taking the first row that applies. The recursive-doubling engine
-applies the same rules to VC 1 of each link. Here a sequence number has been
-started at the node unless it lies after the last one started and at most
-127 beyond the last one posted. With more than 128 numbers between the last
-start and the last post, the last start itself is such a number, since
-another node may run the number 256 beyond it.
+applies the same rules to VC 1 of each link. Frames carry 13-bit collective numbers, and
+every comparison below is made on them. A collective has been started at the
+node when its number is not beyond that of the last start.
 
 .. list-table::
    :header-rows: 1
@@ -2100,10 +2148,13 @@ with no job, or a recursive-doubling link whose step has all its frames) shows
 a first frame waiting at its head to control with its sequence number. A part
 that runs a job shows a first frame older than that job in the same way and
 keeps it at the head, where the last row would otherwise drop it. The
-recursive-doubling engine shows the frame of the lowest such link. The
-sequencer reads the marks word of that number. If the number has started here
-and its descriptor does not have the part, control raises the abort exactly as
-for a digest mismatch, which sets the mark and floods the event. The part then
+recursive-doubling engine shows the frame of the lowest such link. The sequencer reads the marks word of that number. If the collective has
+started here and its descriptor does not have the part, control raises the
+abort exactly as for a digest mismatch, which sets the mark and floods the
+event. A started collective whose use is not the one in the word, because
+this node never ran it or a later use has taken the word, and a number more
+than 127 ahead of the last post or more than 3,968 behind it, are dropped by
+telling the part, with no event. The part then
 drops the frame by the first row, also while it runs a newer job, which goes
 on and can still be aborted for itself. A number that has not started yet
 leaves the frame at the head, and control looks at it again after every start,
@@ -2125,10 +2176,9 @@ frame that control has not judged.
 
 A part remembers only the latest abort it was told of, and forgets it once it
 takes a job with a newer sequence number. From then on a running job drops
-the older frames. A first frame of a started number whose mark is set, which
+the older frames. A first frame of a started collective whose mark is set, which
 can still turn up at the idle part, makes control tell the part of the abort
-again, with no second event. Kept longer, the abort would end the reuse of the
-number 256 collectives later at once with status 7.
+again, with no second event.
 
 An idle part never drops a first frame for being older than its own last job,
 because the part's last job says little about the node, which may have
@@ -2294,11 +2344,9 @@ Two cases leave nodes with different statuses for one part, and every node
 still learns of the failure. A node that has released its completion record
 with OK (0) for a part and then receives an abort event for it sets the bit,
 forwards the event and posts a late-abort record for that sub-collective and
-sequence number, which bypasses the result queues. The completion queue keeps
-room for 16 late-abort records. When all 16 are waiting, control marks the record as
-owed in a second bit beside the abort bit and queues it as soon as an entry
-frees. An owed record whose number leaves the window is cleared with its abort
-bit.
+sequence number, which bypasses the result queues. The completion queue keeps room for 16 late-abort records. When all 16 are
+waiting, the record waits in control, which holds its sequencer until an entry
+frees.
 
 * A link lost during the distributing pass completes some nodes with the
   token's status and the rest with link down (1).

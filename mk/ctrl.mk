@@ -43,3 +43,28 @@ ooc-ctrl:
 	  -g "$(CTRL_GRADES)" -s "$(CTRL_SEEDS)" $(filter-out rtl/ctrl/control_unit.sv,$(CTRL_SOURCES))
 	BUILD=$(BUILD) flow/ooc/run.sh -u control_timebase -t control_timebase -c clk_aon \
 	  -f $(CTRL_MHZ) -g "$(CTRL_GRADES)" -s "$(CTRL_SEEDS)" rtl/ctrl/control_timebase.sv
+
+# Link unit testbench, built from the link module alone
+CTRL_LINKS_TB_DIR ?= $(BUILD)/ctrl_links_tb
+CTRL_LINKS_TB_SEED ?= 1
+CTRL_LINKS_TB_RTL ?= rtl/pkg/ar_pkg.sv rtl/ctrl/control_pkg.sv rtl/lib/fifo_small.sv rtl/ctrl/control_links.sv
+CTRL_LINKS_TB_SRCS := tests/unit/ctrl/control_links_tb.sv tests/unit/ctrl/control_tb_exit.cc
+CTRL_LINKS_TB_BIN := $(CTRL_LINKS_TB_DIR)/obj/Vcontrol_links_tb
+
+.PHONY: test-ctrl-links
+test: test-ctrl-links
+
+$(CTRL_LINKS_TB_BIN): $(CTRL_LINKS_TB_RTL) $(CTRL_LINKS_TB_SRCS)
+	@mkdir -p $(CTRL_LINKS_TB_DIR)
+	verilator --binary --timing -O2 -j 2 -Wno-fatal --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique \
+	  --top-module control_links_tb --Mdir $(CTRL_LINKS_TB_DIR)/obj -o Vcontrol_links_tb \
+	  $(abspath $(CTRL_LINKS_TB_RTL) $(CTRL_LINKS_TB_SRCS)) > $(CTRL_LINKS_TB_DIR)/build.log 2>&1 \
+	  || { cat $(CTRL_LINKS_TB_DIR)/build.log; exit 1; }
+
+# A crash, a run past two minutes or any failed check fails the target
+test-ctrl-links: $(CTRL_LINKS_TB_BIN)
+	timeout 120 $(CTRL_LINKS_TB_BIN) +seed=$(CTRL_LINKS_TB_SEED) +verilator+seed+$(CTRL_LINKS_TB_SEED) \
+	  +verilator+rand+reset+2 > $(CTRL_LINKS_TB_DIR)/run.log 2>&1; status=$$?; \
+	cat $(CTRL_LINKS_TB_DIR)/run.log; \
+	test $$status -eq 0 && tail -n 1 $(CTRL_LINKS_TB_DIR)/run.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'

@@ -42,16 +42,16 @@ module control_core
   output job_t                      job,
   input  logic [PARTS-1:0]          done_valid,
   input  status_e [PARTS-1:0]       done_status,
-  input  logic [PARTS-1:0][7:0]     done_coll_seq,
+  input  coll_num_t [PARTS-1:0]     done_coll_seq,
   output logic [PARTS-1:0]          abort_valid,
-  output logic [PARTS-1:0][7:0]     abort_coll_seq,
+  output coll_num_t [PARTS-1:0]     abort_coll_seq,
   output status_e [PARTS-1:0]       abort_status,
   output logic                      mark_clear_valid,
-  output logic [7:0]                mark_clear_seq,
+  output coll_num_t                 mark_clear_seq,
   input  logic [PARTS-1:0]          digest_mismatch,
   input  logic [PARTS-1:0]          progress,
   input  logic [PARTS-1:0]          head_first_valid,
-  input  logic [PARTS-1:0][7:0]     head_first_seq,
+  input  coll_num_t [PARTS-1:0]     head_first_seq,
   input  logic [PARTS-1:0]          ecc_corrected,
   input  logic [PARTS-1:0]          ecc_uncorrected,
   input  logic                      host_error,
@@ -259,6 +259,12 @@ module control_core
   logic              note_ready;
   logic [RECORD_W-1:0] note_word;
   logic [TIME_W-1:0] note_elapsed;
+  logic              count_in_valid;
+  logic [1:0]        count_in_link;
+  count_info_t       count_in;
+  logic              exchange_tick;
+  count_info_t       count_out;
+  logic              count_request;
 
   control_dispatch u_dispatch (
     .clk                (clk),
@@ -311,7 +317,13 @@ module control_core
     .note_valid         (note_valid),
     .note_ready         (note_ready),
     .note_word          (note_word),
-    .note_elapsed       (note_elapsed)
+    .note_elapsed       (note_elapsed),
+    .count_in_valid     (count_in_valid),
+    .count_in_link      (count_in_link),
+    .count_in           (count_in),
+    .exchange_tick      (exchange_tick),
+    .count_out          (count_out),
+    .count_request      (count_request)
   );
 
   // Records
@@ -408,6 +420,12 @@ module control_core
     .event_ready (event_ready),
     .event_out   (event_in),
     .event_link  (event_link),
+    .count_out   (count_out),
+    .count_request(count_request),
+    .count_in_valid(count_in_valid),
+    .count_in_link(count_in_link),
+    .count_in    (count_in),
+    .exchange_tick(exchange_tick),
     .tx_valid    (ctrl_tx_valid),
     .tx_ready    (ctrl_tx_ready),
     .tx_hdr      (ctrl_tx_hdr),

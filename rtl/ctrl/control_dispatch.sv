@@ -1,12 +1,12 @@
-// Descriptor queue, abort marks and the five parts. Every operation on the
-// abort marks (applying an abort event, noting a part reported with status 0,
-// starting the head descriptor, judging a first frame at an idle part) goes
-// through one sequencer, which picks the
-// operation, reads the marks, registers them and decides in the fourth cycle,
-// so an abort and a start of the same part are always seen in one order. A
-// started collective keeps a table entry, indexed by its lowest part, until all
-// its parts have ended, and then its completion record is released. Part-abort
-// and late-abort records leave through a one-record note port.
+// Descriptor queue, abort marks and the five parts. Every post advances a
+// 20-bit count, and a collective is known by the low 13 bits of its count, so
+// two uses of one coll_seq are told apart. Every operation on the abort marks
+// (applying an abort event, noting a part reported with status 0, starting the
+// head descriptor, judging a first frame at an idle part) goes through one
+// sequencer, which reads the marks word, registers it and decides in the
+// fourth cycle, so an abort and a start of the same part are always seen in one
+// order. A started collective keeps a table entry, indexed by its lowest part,
+// until all its parts have ended, and then its completion record is released.
 module control_dispatch
   import ar_pkg::*;
   import control_pkg::*;
@@ -39,17 +39,28 @@ module control_dispatch
   output job_t                      job,
   input  logic [PARTS-1:0]          done_valid,
   input  status_e [PARTS-1:0]       done_status,
-  input  logic [PARTS-1:0][7:0]     done_coll_seq,
+  input  coll_num_t [PARTS-1:0]     done_coll_seq,
   output logic [PARTS-1:0]          abort_valid,
-  output logic [PARTS-1:0][7:0]     abort_coll_seq,
+  output coll_num_t [PARTS-1:0]     abort_coll_seq,
   output status_e [PARTS-1:0]       abort_status,
   output logic                      mark_clear_valid,
-  output logic [7:0]                mark_clear_seq,
+  output coll_num_t                 mark_clear_seq,
   input  logic [PARTS-1:0]          digest_mismatch,
   input  logic [PARTS-1:0]          progress,
   input  logic [PARTS-1:0]          head_first_valid,
-  input  logic [PARTS-1:0][7:0]     head_first_seq,
+  input  coll_num_t [PARTS-1:0]     head_first_seq,
   input  logic [PARTS-1:0]          down_parts,
+
+  // count of posts, exchanged with the neighbours in table parts. The
+  // request bit is the links' business.
+  input  logic                      count_in_valid,
+  input  logic [1:0]                count_in_link,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  count_info_t               count_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                      exchange_tick,
+  output count_info_t               count_out,
+  output logic                      count_request,
 
   // abort events received and to send
   input  logic                      event_valid,
@@ -78,19 +89,28 @@ module control_dispatch
     return '0;
   endfunction
 
-  // Abort marks, one bit per part and sequence number. Beside each, for late
-  // aborts, a bit set when the part was reported here with status 0 and a bit
-  // set when the released collective used the part, and a bit set at the start
-  // when the descriptor has the part.
+  // 20-bit count of a 13-bit number near the last post
+  function automatic logic [19:0] count_of(input coll_num_t number, input logic [19:0] last);
+    coll_num_t ahead;
+    ahead = number - last[NUM_W-1:0];
+    return last + {{(20-NUM_W){ahead[NUM_W-1]}}, ahead};
+  endfunction
+
+  // Abort marks, one word per coll_seq for the use of it in the word's tag:
+  // one mark bit per part and, for late aborts, a bit set when the part was
+  // reported here with status 0 and a bit set when the released collective used
+  // the part, and a bit set at the start when the descriptor has the part. The
+  // marks and late-abort bits of the use 256 before it stay beside them.
+  localparam int WORD_W = 1 + (NUM_W - 8) + 4 * PARTS + 1 + 3 * PARTS;
 
   logic                 mark_write;
   logic [7:0]           mark_write_addr;
-  logic [4*PARTS-1:0]   mark_write_data;
+  logic [WORD_W-1:0]    mark_write_data;
   logic                 mark_read;
   logic [7:0]           mark_read_addr;
-  logic [4*PARTS-1:0]   mark_bits;
+  logic [WORD_W-1:0]    mark_bits;
 
-  ram_sdp #(.WIDTH(4 * PARTS), .DEPTH(256)) u_marks (
+  ram_sdp #(.WIDTH(WORD_W), .DEPTH(256)) u_marks (
     .clk         (clk),
     .write_enable(mark_write),
     .write_addr  (mark_write_addr),
@@ -101,21 +121,31 @@ module control_dispatch
   );
 
   // The marks sit in block RAM, which a reset does not clear, so they are
-  // swept after every core reset before the sequencer takes any operation.
+  // swept after every core reset, and after the count is moved to a
+  // neighbour's, before the sequencer takes any operation.
   logic       sweeping;
   logic [7:0] sweep_addr;
 
-  // A post of c clears the marks from the previous post plus 128 up to
-  // c + 127, one a cycle through the sweep address. These numbers have just
-  // come within 127 ahead of the last post, where other nodes may already run
-  // them, so their marks must be fresh before any event for them is applied.
-  logic       posted;
-  logic [7:0] posted_seq;
-  logic       clearing;
-  logic [7:0] clear_end;
-  logic       clear_write;
-  logic       started;
-  logic [7:0] started_seq;
+  // Count of posts. Each post of a queued or flooded number advances it by
+  // the distance from the previous post.
+  logic        posted;
+  logic [19:0] count;
+  logic        synced;
+  logic [5:0]  age;
+
+  // A post sweeps the numbers whose next use has just come within 127 of it,
+  // reading each word three cycles ahead of its write. A word 512 or more
+  // behind that use is dropped, unless its number is queued or started here,
+  // which keeps every tag within reach of a 13-bit compare.
+  logic             clearing;
+  coll_num_t        clear_number;
+  coll_num_t        clear_last;
+  logic             clear_read;
+  logic [1:0]       clear_pipe;
+  coll_num_t [1:0]  clear_pipe_number;
+  logic             clear_live;
+  logic             started;
+  coll_num_t        started_seq;
 
   // Descriptor queue. The head stays in place, and drives the job port, until
   // every engine of a start has taken its job. The queue sits in block RAM,
@@ -130,27 +160,35 @@ module control_dispatch
   logic [SLOTS-1:0]      queue_held;
   logic [7:0]            queue_seq_even [SLOTS/2];
   logic [7:0]            queue_seq_odd [SLOTS/2];
+
+  // Each queued use keeps its number and the aborts received for it
+  coll_num_t [SLOTS-1:0]        slot_number;
+  logic [SLOTS-1:0][PARTS-1:0]  slot_marks;
   descriptor_t           queue_out;
+  // the head's number comes from its slot, which a move of the count updates
+  /* verilator lint_off UNUSEDSIGNAL */
   descriptor_t           head;
+  /* verilator lint_on UNUSEDSIGNAL */
+  coll_num_t             head_number;
   logic                  dispatching;
 
   assign job  = '{src: head.src, dst: head.dst, len: head.len, fmt: head.fmt, op: head.op,
-                  seg_log2: head.seg_log2, ring_mask: head.ring_mask, coll_seq: head.coll_seq,
+                  seg_log2: head.seg_log2, ring_mask: head.ring_mask, coll_seq: head_number,
                   digest: head.digest};
 
   // Started collectives and their parts
 
   logic [PARTS-1:0]             entry_valid;
-  logic [PARTS-1:0][7:0]        entry_seq;
+  coll_num_t [PARTS-1:0]        entry_seq;
   logic [PARTS-1:0]             entry_rd;
   logic [PARTS-1:0][PARTS-1:0]  entry_parts;
 
   logic [PARTS-1:0]             part_busy;
-  logic [PARTS-1:0][7:0]        part_seq;
+  coll_num_t [PARTS-1:0]        part_seq;
   logic [PARTS-1:0]             part_running;
   logic [PARTS-1:0][3:0]        part_status;
   logic [PARTS-1:0]             part_wrote;
-  logic [PARTS-1:0][7:0]        last_seq;
+  coll_num_t [PARTS-1:0]        last_seq;
   logic [PARTS-1:0]             last_valid;
   logic [PARTS-1:0]             last_ok;
   logic [PARTS-1:0]             last_rd;
@@ -181,7 +219,7 @@ module control_dispatch
         check_hit = 1'b1;
     end else
       for (int i = 0; i < PARTS; i++)
-        if (entry_valid[i] && entry_seq[i] == check_seq) check_hit = 1'b1;
+        if (entry_valid[i] && entry_seq[i][7:0] == check_seq) check_hit = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -213,7 +251,7 @@ module control_dispatch
   logic [PARTS-1:0]      raise_valid;
   status_e [PARTS-1:0]   raise_status;
   logic                  invalid_pending;
-  logic [7:0]            invalid_seq;
+  coll_num_t             invalid_seq;
   logic [2:0]            invalid_part;
   logic [2:0]            raise_part;
 
@@ -226,17 +264,23 @@ module control_dispatch
   } op_e;
 
   op_e              stage;
-  logic [7:0]       op_seq;
+  coll_num_t        op_seq;
+  logic             word_valid;
+  logic [NUM_W-9:0] word_tag;
   logic [4:0]       marks;
   logic [4:0]       reported_ok;
   logic [4:0]       reported_used;
   logic [4:0]       descriptor_parts;
+  logic             prev_valid;
+  logic [4:0]       prev_used;
+  logic [4:0]       prev_ok;
+  logic [4:0]       prev_marks;
   logic             op_ok;
 
   // parts of a released collective that ended with status 0, waiting for the
   // sequencer to note them
   logic             ok_valid;
-  logic [7:0]       ok_seq;
+  coll_num_t        ok_seq;
   logic [PARTS-1:0] ok_parts;
   logic [PARTS-1:0] ok_used;
   logic             take_ok;
@@ -256,6 +300,7 @@ module control_dispatch
   logic             take_start;
   logic             take_first;
   logic             can_start;
+  logic             may_act;
 
   // the head as taken for a start, registered because the queue is LUT RAM
   logic [PARTS-1:0]  start_parts;
@@ -263,6 +308,7 @@ module control_dispatch
   logic              start_rd;
   logic              start_empty;
   logic [TIME_W-1:0] start_time;
+  logic [PARTS-1:0]  start_slot_marks;
 
   assign head_parts     = head.rd ? PARTS'(5'b10000) : {1'b0, head.ring_mask};
   // The room of the abort queues is registered, which cuts the path from the
@@ -291,79 +337,169 @@ module control_dispatch
   assign can_start     = can_start_seen && head_settle == '0 && !dispatching && !host_reset
                          && queue_count != '0;
 
+  // A node without a count starts nothing and raises nothing, since its
+  // numbers could name other uses elsewhere
+  assign may_act = synced;
+
   // the push of an event goes out a cycle after its decision, and the next
   // operation waits for it, so its room check sees the queues as they are
-  assign idle         = stage == OP_NONE && !sweeping && !clearing && !send_valid && !send_settling
-                        && !late_valid;
+  assign idle         = stage == OP_NONE && !sweeping && !clearing && clear_pipe == '0
+                        && !send_valid && !send_settling && !late_valid;
   // Queuing a post reads no marks, so it does not wait for the sequencer, and a
   // post during the sweep after a core reset is answered at once. Only its
-  // start waits. A post waits while the marks of the previous one are being
-  // cleared, which keeps the sequencer's longest wait at 127 cycles.
-  assign take_post    = !host_reset && post_valid && !clearing
+  // start waits. A post waits while the previous one's sweep runs, which keeps
+  // the sequencer's longest wait at 256 cycles.
+  assign take_post    = !host_reset && post_valid && !clearing && (synced || !posted)
                         && (post_run || !post_flood || !invalid_pending);
-  assign take_raise   = idle && !take_post && raise_valid != '0 && room_local;
-  assign take_invalid = idle && !take_post && raise_valid == '0 && invalid_pending && room_local;
+  assign take_raise   = idle && !take_post && raise_valid != '0 && room_local && may_act;
+  assign take_invalid = idle && !take_post && raise_valid == '0 && invalid_pending && room_local
+                        && may_act;
   assign take_event   = idle && !take_post && !take_raise && !take_invalid
                         && event_valid && room_received;
   assign take_ok      = idle && !take_post && !take_raise && !take_invalid && !take_event
                         && ok_valid;
   assign take_start   = idle && !take_post && !take_raise && !take_invalid && !take_event
-                        && !ok_valid && raise_valid == '0 && !invalid_pending && can_start;
+                        && !ok_valid && raise_valid == '0 && !invalid_pending && can_start && may_act;
 
   // First frames waiting at idle parts. Each is judged once, and again after
   // every start, because a frame can arrive before its collective starts here.
-  logic [PARTS-1:0]      first_seen;
-  logic [PARTS-1:0][7:0] first_seen_seq;
-  logic [PARTS-1:0]      first_pending;
-  logic [2:0]            first_part;
-  logic                  op_first;
-  logic                  first_window;
-  logic [7:0]            first_ahead;
-  logic [8:0]            first_limit;
+  logic [PARTS-1:0]        first_seen;
+  coll_num_t [PARTS-1:0]   first_seen_seq;
+  logic [PARTS-1:0]        first_pending;
+  logic [2:0]              first_part;
+  logic                    op_first;
 
   always_comb
     for (int p = 0; p < PARTS; p++)
       first_pending[p] = head_first_valid[p]
                          && !(first_seen[p] && first_seen_seq[p] == head_first_seq[p]);
 
-  assign first_part   = lowest_part(first_pending);
-  // A number counts as started unless it lies after the last start and no
-  // more than 127 beyond the last post, where it may still start here. With
-  // more than 128 posts' worth of numbers waiting, the last start itself is
-  // such a number.
-  assign first_ahead = op_seq - started_seq;
+  assign first_part = lowest_part(first_pending);
 
   // the sequencer's own writes go first
-  assign clear_write = clearing && stage == OP_NONE;
-  assign take_first   = idle && !take_post && !take_raise && !take_invalid && !take_event
-                        && !take_ok && !take_start && first_pending != '0 && room_local;
+  assign clear_read = clearing && stage == OP_NONE;
+  assign take_first = idle && !take_post && !take_raise && !take_invalid && !take_event
+                      && !take_ok && !take_start && first_pending != '0 && room_local && synced;
 
   assign post_ready  = take_post;
   assign event_ready = take_event;
 
+  // number of a post, from the distance to the previous one
+  logic [8:0]  post_step;
+  logic [19:0] post_count;
+
+  assign post_step  = post_descriptor.coll_seq[7:0] == count[7:0] ? 9'd256
+                    : 9'(8'(post_descriptor.coll_seq[7:0] - count[7:0]));
+  assign post_count = posted ? count + 20'(post_step) : {12'd0, post_descriptor.coll_seq[7:0]};
+
   always_ff @(posedge clk) begin
     if (take_post && post_run) begin
       queue[queue_write]     <= post_descriptor;
-      if (queue_write[0]) queue_seq_odd[queue_write[3:1]] <= post_descriptor.coll_seq;
-      else                queue_seq_even[queue_write[3:1]] <= post_descriptor.coll_seq;
+      if (queue_write[0]) queue_seq_odd[queue_write[3:1]] <= post_descriptor.coll_seq[7:0];
+      else                queue_seq_even[queue_write[3:1]] <= post_descriptor.coll_seq[7:0];
     end
-    queue_out <= queue[queue_read];
-    head      <= queue_out;
+    queue_out   <= queue[queue_read];
+    head        <= queue_out;
+    head_number <= slot_number[queue_read];
   end
 
-  // An event is new when its mark was clear. A first frame raises one only for
-  // a started sequence number whose descriptor here does not have the part. A
-  // first frame of a started number that is already marked is dropped by
-  // telling the part of the abort again.
+  // How an operation's number stands to the use in its marks word, and to
+  // the queued uses. The slot compare and the reach checks are registered in
+  // the wait cycle.
+  logic       word_same;
+  logic       word_behind;
+  logic       op_slot_hit;
+  logic [3:0] op_slot;
+  logic       op_valid;
+  logic       op_reach;
+
+  logic       word_prev;
+  logic       word_next;
+  logic [3*PARTS:0] taken_prev;
+
+  assign word_same   = word_valid && word_tag == op_seq[NUM_W-1:8];
+  assign word_behind = !word_valid || num_newer(op_seq, {word_tag, op_seq[7:0]});
+  assign word_prev   = word_valid && prev_valid && op_seq[NUM_W-1:8] == word_tag - 1'b1;
+  assign word_next   = word_valid && op_seq[NUM_W-1:8] == word_tag + 1'b1;
+  // a use that takes the word keeps the one just before it
+  assign taken_prev  = word_next ? {1'b1, reported_used, reported_ok, marks} : '0;
+
+  // An event is new when the use it names has no mark yet: a part running that
+  // use, a queued use, or the use in the marks word, which a newer use takes
+  // over. Events for older uses, or too far behind the last post to hold a
+  // word, are dropped. A first frame raises one only for a started use whose
+  // descriptor here does not have the part. A first frame of a started use
+  // that is already marked, or that this node never ran, is dropped by telling
+  // the part.
   logic event_new;
   logic event_here;
+  logic apply_here;
+  logic apply_slot;
+  logic apply_word;
+  logic apply_prev;
+  logic first_started;
   logic first_foreign;
   logic first_again;
+  logic first_drop;
+  logic late_abort;
+  logic [2:0] op_part;
 
-  assign first_foreign = op_first && first_window && !descriptor_parts[op_event.part];
-  assign event_new     = stage == OP_EVENT && !op_ok && !marks[op_event.part]
-                         && (!op_first || first_foreign);
-  assign first_again   = stage == OP_EVENT && op_first && first_window && marks[op_event.part];
+  assign op_part    = op_event.part;
+  assign event_here = part_busy[op_part] && part_seq[op_part] == op_seq;
+  assign apply_here = event_here && (word_same ? !marks[op_part] : part_status[op_part] == '0);
+  assign apply_slot = !event_here && op_slot_hit && !slot_marks[op_slot][op_part];
+  assign apply_word = !event_here && !op_slot_hit
+                      && (word_same ? !marks[op_part] : word_behind && op_reach);
+  assign apply_prev = !event_here && !op_slot_hit && word_prev && !prev_marks[op_part];
+
+  assign first_started = started && !num_newer(op_seq, started_seq);
+  assign first_foreign = op_first && op_valid && first_started && word_same
+                         && !descriptor_parts[op_part] && !marks[op_part];
+  assign first_again   = stage == OP_EVENT && op_first && op_valid && first_started && word_same
+                         && marks[op_part];
+  assign first_drop    = stage == OP_EVENT && op_first && (!op_valid || first_started && !word_same);
+
+  assign event_new  = stage == OP_EVENT && !op_ok
+                      && (op_first ? first_foreign
+                                   : op_valid && (apply_here || apply_slot || apply_word || apply_prev));
+  assign late_abort = event_new && !op_local && !event_here && !op_slot_hit
+                      && (word_same && (reported_ok[op_part]
+                                        || last_valid[op_part] && last_ok[op_part]
+                                           && last_seq[op_part] == op_seq)
+                          || apply_prev && prev_ok[op_part]);
+
+  // A newer use that takes a word moves the marks of a queued older use into
+  // its slot, since that use can still start here
+  logic [SLOTS-1:0] op_slot_low;
+  logic             evict_hit;
+  logic [3:0]       evict_slot;
+
+  always_comb begin
+    evict_hit  = 1'b0;
+    evict_slot = '0;
+    for (int i = 0; i < SLOTS; i++)
+      if (op_slot_low[i] && slot_number[i][NUM_W-1:8] == word_tag) begin
+        evict_hit  = 1'b1;
+        evict_slot = 4'(i);
+      end
+  end
+
+  // marks of the head at its start
+  logic [PARTS-1:0] start_marks;
+  assign start_marks = (word_same ? marks : word_prev ? prev_marks : '0) | start_slot_marks;
+
+  // the post sweep's decision on the word read two cycles before
+  logic clear_drop;
+  assign clear_drop = clear_pipe[1] && word_valid && !clear_live
+                      && num_stale({word_tag, clear_pipe_number[1][7:0]}, clear_pipe_number[1]);
+
+  always_comb begin
+    clear_live = 1'b0;
+    for (int i = 0; i < SLOTS; i++)
+      if (queue_held[i] && slot_number[i][7:0] == clear_pipe_number[1][7:0]) clear_live = 1'b1;
+    for (int i = 0; i < PARTS; i++)
+      if (entry_valid[i] && entry_seq[i][7:0] == clear_pipe_number[1][7:0]) clear_live = 1'b1;
+  end
 
   always_comb begin
     mark_write      = 1'b0;
@@ -372,33 +508,53 @@ module control_dispatch
     mark_read       = 1'b0;
     mark_read_addr  = '0;
 
-    if (sweeping || clear_write) begin
+    if (sweeping) begin
       mark_write      = 1'b1;
       mark_write_addr = sweep_addr;
+    end else if (clear_drop) begin
+      mark_write      = 1'b1;
+      mark_write_addr = clear_pipe_number[1][7:0];
     end
 
     if (stage == OP_EVENT_READ || stage == OP_START_READ) begin
       mark_read      = 1'b1;
-      mark_read_addr = op_seq;
+      mark_read_addr = op_seq[7:0];
+    end else if (clear_read) begin
+      mark_read      = 1'b1;
+      mark_read_addr = clear_number[7:0];
     end
 
     if (stage == OP_EVENT && op_ok) begin
+      mark_write      = word_same || word_prev;
+      mark_write_addr = op_seq[7:0];
+      mark_write_data = word_same
+                      ? {1'b1, word_tag, descriptor_parts, reported_used | ok_used,
+                         reported_ok | ok_parts, marks, prev_valid, prev_used, prev_ok, prev_marks}
+                      : {1'b1, word_tag, descriptor_parts, reported_used, reported_ok, marks,
+                         1'b1, prev_used | ok_used, prev_ok | ok_parts, prev_marks};
+    end else if (event_new && apply_prev) begin
       mark_write      = 1'b1;
-      mark_write_addr = op_seq;
-      mark_write_data = {descriptor_parts, reported_used | ok_used, reported_ok | ok_parts, marks};
-    end else if (event_new) begin
+      mark_write_addr = op_seq[7:0];
+      mark_write_data = {1'b1, word_tag, descriptor_parts, reported_used, reported_ok, marks,
+                         1'b1, prev_used, prev_ok, prev_marks | (PARTS'(1) << op_part)};
+    end else if (event_new && (word_same || apply_word)) begin
       mark_write      = 1'b1;
-      mark_write_addr = op_event.coll_seq;
-      mark_write_data = {descriptor_parts, reported_used, reported_ok,
-                         marks | (PARTS'(1) << op_event.part)};
-    end else if (stage == OP_START && !host_reset) begin
+      mark_write_addr = op_seq[7:0];
+      mark_write_data = word_same ? {1'b1, word_tag, descriptor_parts, reported_used, reported_ok,
+                                     marks | (PARTS'(1) << op_part),
+                                     prev_valid, prev_used, prev_ok, prev_marks}
+                                  : {1'b1, op_seq[NUM_W-1:8], PARTS'(0), PARTS'(0), PARTS'(0),
+                                     PARTS'(1) << op_part, taken_prev};
+    end else if (stage == OP_START && !host_reset && (word_same || word_behind)) begin
       mark_write      = 1'b1;
-      mark_write_addr = op_seq;
-      mark_write_data = {start_parts, reported_used, reported_ok, marks};
+      mark_write_addr = op_seq[7:0];
+      mark_write_data = word_same
+                      ? {1'b1, op_seq[NUM_W-1:8], start_parts, reported_used, reported_ok,
+                         start_marks, prev_valid, prev_used, prev_ok, prev_marks}
+                      : {1'b1, op_seq[NUM_W-1:8], start_parts, PARTS'(0), PARTS'(0), start_marks,
+                         taken_prev};
     end
   end
-
-  assign event_here = part_busy[op_event.part] && part_seq[op_event.part] == op_event.coll_seq;
 
   // Start decisions for the head descriptor
   logic [PARTS-1:0]      healthy;
@@ -415,7 +571,7 @@ module control_dispatch
       start_status[p] = 4'd0;
       if (start_empty)
         start_status[p] = 4'(ST_OK);
-      else if (marks[p])
+      else if (start_marks[p])
         start_status[p] = 4'(ST_ABORTED);
       else if (!healthy[p]) begin
         start_status[p] = 4'(ST_REFUSED);
@@ -505,8 +661,10 @@ module control_dispatch
   logic [PARTS-1:0] late_parts;
   logic             late_rd;
 
-  assign late_parts = reported_ok[op_event.part] ? reported_used : last_parts[op_event.part];
-  assign late_rd    = reported_ok[op_event.part] ? reported_used[PART_RD] : last_rd[op_event.part];
+  assign late_parts = !word_same ? prev_used
+                    : reported_ok[op_event.part] ? reported_used : last_parts[op_event.part];
+  assign late_rd    = !word_same ? prev_used[PART_RD]
+                    : reported_ok[op_event.part] ? reported_used[PART_RD] : last_rd[op_event.part];
 
   always_comb
     for (int p = 0; p < PARTS; p++)
@@ -547,6 +705,59 @@ module control_dispatch
       watch_fire[p] = watch_sweep && watch_part == 3'(p) && !watch_active && quiet_now >= watchdog_us
                       && part_running[p] && armed[p];
 
+  // Taking the neighbours' count. A node without one holds every post after
+  // its first, asks its neighbours for their table parts and collects the
+  // answers, which were all made after its count stopped moving, so the two
+  // counts are at most 127 apart and the nearest multiple of 256 between them
+  // is exact. It decides once every link has answered or two exchange periods
+  // have passed, taking the count of the oldest answer from a node that has a
+  // count and has posted, or keeping its own when none has.
+  logic [LINKS-1:0] answered;
+  logic             best_valid;
+  logic [5:0]       best_age;
+  logic [19:0]      best_count;
+  logic [1:0]       wait_ticks;
+  logic             alone;
+  logic             resync;
+  logic             better;
+  logic [19:0]      count_distance;
+  logic [19:0]      move;
+  logic             may_move;
+  logic             decide;
+
+  assign better         = count_in_valid && count_in.answer && count_in.synced && count_in.posted
+                          && (!best_valid || count_in.age > best_age);
+  assign count_distance = best_count - count;
+  assign move           = count_distance - {{12{count_distance[7]}}, count_distance[7:0]};
+  assign may_move       = stage == OP_NONE && !clearing && clear_pipe == '0 && !sweeping
+                          && entry_valid == '0 && !dispatching;
+  // Moving the count needs every started part ended, since their jobs carry
+  // numbers under the old count
+  assign decide         = !synced && posted && (answered == '1 || wait_ticks == 2'd2)
+                          && (!best_valid || move == '0 || may_move);
+
+  assign count_out = '{synced: synced, posted: posted, request: !synced && posted, answer: 1'b0,
+                       age: age, value: count};
+
+  // the operation's number against the last post and the queued uses
+  coll_num_t   op_ahead;
+  logic [19:0] op_distance;
+  logic        slot_hit;
+  logic [3:0]  slot_index;
+
+  assign op_ahead    = op_seq - count[NUM_W-1:0];
+  assign op_distance = op_event.coll_seq - count;
+
+  always_comb begin
+    slot_hit   = 1'b0;
+    slot_index = '0;
+    for (int i = 0; i < SLOTS; i++)
+      if (queue_held[i] && slot_number[i] == op_seq) begin
+        slot_hit   = 1'b1;
+        slot_index = 4'(i);
+      end
+  end
+
   logic host_reset_seen;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -582,12 +793,26 @@ module control_dispatch
       note_word           <= '0;
       note_elapsed        <= '0;
       posted              <= 1'b0;
-      posted_seq          <= '0;
+      count               <= '0;
+      synced              <= 1'b0;
+      age                 <= '0;
+      answered            <= '0;
+      best_valid          <= 1'b0;
+      best_age            <= '0;
+      best_count          <= '0;
+      wait_ticks          <= '0;
+      alone               <= 1'b0;
+      resync              <= 1'b0;
+      count_request       <= 1'b0;
       clearing            <= 1'b0;
-      clear_end           <= '0;
+      clear_number        <= '0;
+      clear_last          <= '0;
+      clear_pipe          <= '0;
+      clear_pipe_number   <= '0;
+      slot_number         <= '0;
+      slot_marks          <= '0;
       started             <= 1'b0;
       started_seq         <= '0;
-      first_limit         <= '0;
       room                <= '0;
       send_settling       <= 1'b0;
       raise_valid         <= '0;
@@ -597,6 +822,11 @@ module control_dispatch
       invalid_part        <= '0;
       stage               <= OP_NONE;
       op_seq              <= '0;
+      op_slot_hit         <= 1'b0;
+      op_slot             <= '0;
+      op_slot_low         <= '0;
+      op_valid            <= 1'b0;
+      op_reach            <= 1'b0;
       can_start_seen      <= 1'b0;
       head_settle         <= '0;
       start_parts         <= '0;
@@ -604,13 +834,19 @@ module control_dispatch
       start_rd            <= 1'b0;
       start_empty         <= 1'b0;
       start_time          <= '0;
+      start_slot_marks    <= '0;
+      word_valid          <= 1'b0;
+      word_tag            <= '0;
       marks               <= '0;
+      prev_valid          <= 1'b0;
+      prev_used           <= '0;
+      prev_ok             <= '0;
+      prev_marks          <= '0;
       reported_ok         <= '0;
       reported_used       <= '0;
       descriptor_parts    <= '0;
       op_ok               <= 1'b0;
       op_first            <= 1'b0;
-      first_window        <= 1'b0;
       first_seen          <= '0;
       first_seen_seq      <= '0;
       ok_valid            <= 1'b0;
@@ -641,9 +877,11 @@ module control_dispatch
     end else begin
       abort_valid        <= '0;
       completion_valid   <= 1'b0;
-      mark_clear_valid   <= sweeping || clear_write;
-      mark_clear_seq     <= sweep_addr;
-      {descriptor_parts, reported_used, reported_ok, marks} <= mark_bits;
+      count_request      <= 1'b0;
+      mark_clear_valid   <= clear_pipe[1];
+      mark_clear_seq     <= clear_pipe_number[1];
+      {word_valid, word_tag, descriptor_parts, reported_used, reported_ok, marks,
+       prev_valid, prev_used, prev_ok, prev_marks} <= mark_bits;
       room               <= abort_room;
       send_settling      <= send_valid;
       can_start_seen     <= can_start_now;
@@ -660,23 +898,32 @@ module control_dispatch
       if (sweeping) begin
         sweep_addr <= sweep_addr + 1'b1;
         if (sweep_addr == 8'hFF) sweeping <= 1'b0;
-      end else if (clear_write) begin
-        sweep_addr <= sweep_addr + 1'b1;
-        if (sweep_addr == clear_end) clearing <= 1'b0;
       end
-      first_limit   <= 9'(8'(posted_seq - started_seq)) + 9'd127;
 
-      // Each post of a queued or flooded number becomes the last post, and one
-      // rejected as in use does not. Nothing is cleared for the first post
-      // after a core reset or during the sweep, because no mark has been set
-      // since the sweep began, nor for a post out of order.
-      if (take_post && (post_run || post_flood)) begin
-        posted     <= 1'b1;
-        posted_seq <= post_descriptor.coll_seq;
-        if (posted && !sweeping && 8'(post_descriptor.coll_seq - posted_seq - 8'd1) < 8'd127) begin
-          clearing   <= 1'b1;
-          clear_end  <= post_descriptor.coll_seq + 8'd127;
-          sweep_addr <= posted_seq + 8'd128;
+      clear_pipe           <= {clear_pipe[0], clear_read};
+      clear_pipe_number[0] <= clear_number;
+      clear_pipe_number[1] <= clear_pipe_number[0];
+      if (clear_read) begin
+        clear_number <= clear_number + 1'b1;
+        if (clear_number == clear_last) clearing <= 1'b0;
+      end
+
+      // Every post that gets a record advances the count, and the first after
+      // a core reset starts it. Nothing is swept for that post or during the
+      // sweep after a reset, because every word is being emptied anyway.
+      if (take_post) begin
+        posted <= 1'b1;
+        count  <= post_count;
+        if (!synced) begin
+          count_request <= 1'b1;
+          answered      <= '0;
+          best_valid    <= 1'b0;
+          wait_ticks    <= '0;
+        end
+        if (posted && !sweeping) begin
+          clearing     <= 1'b1;
+          clear_number <= count[NUM_W-1:0] + NUM_W'(128);
+          clear_last   <= post_count[NUM_W-1:0] + NUM_W'(127);
         end
       end
 
@@ -684,13 +931,57 @@ module control_dispatch
       if (take_post) begin
         if (post_run) begin
           if (queue_write == queue_read) head_settle <= 2'd3;
-          queue_held[queue_write] <= 1'b1;
-          queue_write             <= queue_write + 1'b1;
-          queue_count             <= queue_count + 1'b1;
+          queue_held[queue_write]  <= 1'b1;
+          slot_number[queue_write] <= post_count[NUM_W-1:0];
+          slot_marks[queue_write]  <= '0;
+          queue_write              <= queue_write + 1'b1;
+          queue_count              <= queue_count + 1'b1;
         end else if (post_flood) begin
           invalid_pending <= 1'b1;
-          invalid_seq     <= post_descriptor.coll_seq;
+          invalid_seq     <= post_count[NUM_W-1:0];
           invalid_part    <= '0;
+        end
+      end
+
+      // count exchange
+      if (exchange_tick && synced && age != '1) age <= age + 1'b1;
+      if (exchange_tick && !synced && posted && wait_ticks != 2'd2) wait_ticks <= wait_ticks + 1'b1;
+      if (count_in_valid && !synced && posted && count_in.answer) begin
+        answered[count_in_link] <= 1'b1;
+        if (better) begin
+          best_valid <= 1'b1;
+          best_age   <= count_in.age;
+          best_count <= count_in.value;
+        end
+      end
+
+      // A node that heard from no neighbour keeps its own count, and asks again
+      // once a neighbour with a count appears
+      if (count_in_valid && synced && alone && count_in.synced && count_in.posted) begin
+        synced        <= 1'b0;
+        resync        <= 1'b1;
+        count_request <= 1'b1;
+        answered      <= '0;
+        best_valid    <= 1'b0;
+        wait_ticks    <= '0;
+      end
+
+      if (decide) begin
+        synced <= 1'b1;
+        resync <= 1'b0;
+        alone  <= answered == '0;
+        if (best_valid) begin
+          age         <= best_age;
+          count       <= count + move;
+          started_seq <= started_seq + move[NUM_W-1:0];
+          invalid_seq <= invalid_seq + move[NUM_W-1:0];
+          for (int i = 0; i < SLOTS; i++) slot_number[i] <= slot_number[i] + move[NUM_W-1:0];
+          // words and parts' last jobs written under the old count go
+          if (resync && move != '0) begin
+            sweeping   <= 1'b1;
+            sweep_addr <= '0;
+            last_valid <= '0;
+          end
         end
       end
 
@@ -707,7 +998,7 @@ module control_dispatch
       if (take_raise || take_invalid || take_event || take_start || take_ok) op_first <= 1'b0;
       if (take_raise) begin
         stage    <= OP_EVENT_READ;
-        op_event <= '{part: raise_part, coll_seq: part_seq[raise_part],
+        op_event <= '{part: raise_part, coll_seq: count_of(part_seq[raise_part], count),
                       status: raise_status[raise_part], origin: node_id};
         op_seq   <= part_seq[raise_part];
         op_local <= 1'b1;
@@ -715,7 +1006,7 @@ module control_dispatch
         raise_valid[raise_part] <= 1'b0;
       end else if (take_invalid) begin
         stage        <= OP_EVENT_READ;
-        op_event     <= '{part: invalid_part, coll_seq: invalid_seq, status: ST_DIGEST,
+        op_event     <= '{part: invalid_part, coll_seq: count_of(invalid_seq, count), status: ST_DIGEST,
                           origin: node_id};
         op_seq       <= invalid_seq;
         op_local     <= 1'b1;
@@ -725,7 +1016,7 @@ module control_dispatch
       end else if (take_event) begin
         stage    <= OP_EVENT_READ;
         op_event <= event_in;
-        op_seq   <= event_in.coll_seq;
+        op_seq   <= event_in.coll_seq[NUM_W-1:0];
         op_local <= 1'b0;
         op_links <= received_links;
       end else if (take_ok) begin
@@ -734,11 +1025,12 @@ module control_dispatch
         op_ok    <= 1'b1;
         ok_valid <= 1'b0;
       end else if (take_start) begin
-        stage  <= OP_START_READ;
-        op_seq <= head.coll_seq;
+        stage            <= OP_START_READ;
+        op_seq           <= slot_number[queue_read];
+        start_slot_marks <= slot_marks[queue_read];
       end else if (take_first) begin
         stage        <= OP_EVENT_READ;
-        op_event     <= '{part: first_part, coll_seq: head_first_seq[first_part],
+        op_event     <= '{part: first_part, coll_seq: count_of(head_first_seq[first_part], count),
                           status: ST_DIGEST, origin: node_id};
         op_seq       <= head_first_seq[first_part];
         op_local     <= 1'b1;
@@ -752,37 +1044,50 @@ module control_dispatch
       for (int p = 0; p < PARTS; p++)
         if (!head_first_valid[p]) first_seen[p] <= 1'b0;
 
-      if (stage == OP_EVENT_WAIT)
-        first_window <= started && {first_ahead == '0, first_ahead} > first_limit;
+      // Reach of the operation's number. A received count is read against the
+      // last post and dropped beyond 127 ahead or 3968 behind, where its low 13
+      // bits could name another use. A node that has not yet taken its
+      // neighbours' count keeps received events under their own numbers, which
+      // become its own when it takes the count.
+      if (stage == OP_EVENT_WAIT) begin
+        op_valid <= op_first ? !posted || ($signed(op_ahead) <= 127 && $signed(op_ahead) >= -3968)
+                  : op_local || !synced || !posted
+                    || ($signed(op_distance) <= 127 && $signed(op_distance) >= -3968);
+        op_reach    <= !synced || !posted || $signed(op_ahead) >= -384;
+        op_slot_hit <= slot_hit;
+        op_slot     <= slot_index;
+        for (int i = 0; i < SLOTS; i++)
+          op_slot_low[i] <= queue_held[i] && slot_number[i][7:0] == op_seq[7:0];
+      end
 
       // last cycle of an event: apply it where it is new
       send_valid <= event_new && (op_links & link_up) != '0;
       send_event <= op_event;
       send_links <= op_links;
       if (event_new) begin
-        abort_valid[op_event.part]    <= 1'b1;
-        abort_coll_seq[op_event.part] <= op_event.coll_seq;
-        abort_status[op_event.part]   <= op_event.status;
-        if (event_here) begin
-          if (part_status[op_event.part] == '0)
-            part_status[op_event.part] <= 4'(op_event.status);
-        end else if (!op_local && (reported_ok[op_event.part]
-                                   || last_valid[op_event.part] && last_ok[op_event.part]
-                                      && last_seq[op_event.part] == op_event.coll_seq)) begin
-          // the part was reported here with status 0, so a late-abort record follows
-          late_valid <= 1'b1;
-          late_word  <= RECORD_W'(record_word(KIND_LATE, op_event.coll_seq, late_status,
-                                              4'(op_event.status), 4'd0,
-                                              late_rd ? 2'd2 : 2'd1));
-        end
+        abort_valid[op_part]    <= 1'b1;
+        abort_coll_seq[op_part] <= op_seq;
+        abort_status[op_part]   <= op_event.status;
+        if (apply_here && part_status[op_part] == '0) part_status[op_part] <= 4'(op_event.status);
+        if (apply_slot) slot_marks[op_slot][op_part] <= 1'b1;
+        if (apply_word && word_valid && !word_same && evict_hit)
+          slot_marks[evict_slot] <= slot_marks[evict_slot] | marks;
+      end
+
+      // the part was reported here with status 0, so a late-abort record follows
+      if (late_abort) begin
+        late_valid <= 1'b1;
+        late_word  <= RECORD_W'(record_word(KIND_LATE, op_seq[7:0], late_status,
+                                            4'(op_event.status), 4'd0,
+                                            late_rd ? 2'd2 : 2'd1));
       end
 
       // The part remembers only its latest abort, so it is told again and
       // drops the frame. Nothing is flooded.
-      if (first_again) begin
-        abort_valid[op_event.part]    <= 1'b1;
-        abort_coll_seq[op_event.part] <= op_event.coll_seq;
-        abort_status[op_event.part]   <= ST_DIGEST;
+      if (first_again || first_drop) begin
+        abort_valid[op_part]    <= 1'b1;
+        abort_coll_seq[op_part] <= op_seq;
+        abort_status[op_part]   <= ST_DIGEST;
       end
 
       // watchdog sweep, ahead of a start that marks its part active
@@ -881,7 +1186,7 @@ module control_dispatch
           if (release_parts[p]) last_ok[p] <= part_status[p] == '0;
         end
         completion_valid   <= 1'b1;
-        completion_word    <= RECORD_W'(record_word(KIND_COMPLETION, entry_seq[release_entry],
+        completion_word    <= RECORD_W'(record_word(KIND_COMPLETION, entry_seq[release_entry][7:0],
                                                     release_status, release_summary, 4'd0,
                                                     entry_rd[release_entry] ? 2'd2 : 2'd1));
         completion_elapsed <= elapsed;
@@ -894,7 +1199,7 @@ module control_dispatch
       if (!scan_found && scan_hit && !releasing) begin
         entry_reported[scan] <= entry_reported[scan] | scan_bad;
         scan_found   <= 1'b1;
-        scan_word    <= RECORD_W'(record_word(KIND_ABORT, entry_seq[scan], scan_status,
+        scan_word    <= RECORD_W'(record_word(KIND_ABORT, entry_seq[scan][7:0], scan_status,
                                               scan_summary, 4'd0, entry_rd[scan] ? 2'd2 : 2'd1));
         scan_elapsed <= elapsed;
       end

@@ -6,7 +6,8 @@
 // up to three links are served at once. Each link receives a beat a cycle.
 // Table parts go straight into a copy of the neighbour's table, which a scan
 // merges behind the edge updates, so an update or abort event never waits
-// behind table entries.
+// behind table entries. Every table part header also carries the sender's
+// post count state, which is handed to dispatch as the part arrives.
 module control_links
   import ar_pkg::*;
   import control_pkg::*;
@@ -33,6 +34,17 @@ module control_links
   input  abort_t                       send_event,
   input  logic [LINKS-1:0]             send_links,
   output logic [LINKS-1:0]             abort_room,
+
+  // post count state, sent in every table part and taken from received ones.
+  // Each link marks its own answers.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  count_info_t                  count_out,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                         count_request,
+  output logic                         count_in_valid,
+  output logic [1:0]                   count_in_link,
+  output count_info_t                  count_in,
+  output logic                         exchange_tick,
 
   // received entries and events
   output logic                         merge_valid,
@@ -89,6 +101,8 @@ module control_links
       end
     end
 
+  assign exchange_tick = exchange;
+
   // Work waiting on each link
 
   logic [LINKS-1:0]              was_up;
@@ -97,6 +111,8 @@ module control_links
   logic [LINKS-1:0]              abort_full;
   abort_t [LINKS-1:0]            abort_head;
   logic [LINKS-1:0]              abort_pop;
+  logic [LINKS-1:0]              part_request;
+  logic [LINKS-1:0]              answer_pending;
 
   for (genvar d = 0; d < LINKS; d++) begin : g_aborts
     fifo_small #(.WIDTH(ABORT_W), .DEPTH(ABORT_DEPTH)) u_aborts (
@@ -121,6 +137,7 @@ module control_links
   logic [LINKS-1:0][3:0]         out_step;
   logic [LINKS-1:0]              out_table;
   logic [LINKS-1:0][7:0]         out_seq;
+  logic [LINKS-1:0][4:0]         out_seq_high;
   logic [LINKS-1:0]              out_phase;
   logic [LINKS-1:0][5:0]         out_frame;
   logic [LINKS-1:0][15:0]        out_aux;
@@ -136,6 +153,7 @@ module control_links
       tx_hdr[d].kind     = KIND_EVENT;
       tx_hdr[d].len      = out_table[d] ? 9'(TABLE_FRAME_BYTES) : '0;
       tx_hdr[d].coll_seq = out_seq[d];
+      tx_hdr[d].seq_high = out_seq_high[d];
       tx_hdr[d].phase    = out_phase[d];
       tx_hdr[d].step     = out_step[d];
       tx_hdr[d].frame    = out_frame[d];
@@ -263,10 +281,12 @@ module control_links
   end
 
   // What a load writes, formed once for the granted link. A further beat of
-  // a table frame only replaces the entries.
+  // a table frame only replaces the entries, so every beat of a part carries
+  // the count state taken when the part was loaded.
   logic [3:0]  load_step;
   logic        load_table;
   logic [7:0]  load_seq;
+  logic [4:0]  load_seq_high;
   logic        load_phase;
   logic [5:0]  load_frame;
   logic [15:0] load_aux;
@@ -277,30 +297,36 @@ module control_links
   assign load_abort = abort_head[grant.link];
   assign load_edge  = fetched[grant.edge_number[0]];
 
+  // A 20-bit count goes out as coll_seq, seq_high and aux[15:9]
   always_comb begin
-    load_step    = MSG_TABLE;
-    load_table   = 1'b1;
-    load_seq     = '0;
-    load_phase   = 1'b0;
-    load_frame   = {4'd0, grant.part};
-    load_aux     = '0;
-    load_entries = fetched;
+    load_step     = MSG_TABLE;
+    load_table    = 1'b1;
+    load_seq      = count_out.value[7:0];
+    load_seq_high = count_out.value[12:8];
+    load_phase    = answer_pending[grant.link];
+    load_frame    = {4'd0, grant.part};
+    load_aux      = {count_out.value[19:13], count_out.synced, count_out.posted,
+                     count_out.request, count_out.age};
+    load_entries  = fetched;
     case (grant.load)
       LOAD_ABORT: begin
-        load_step    = MSG_ABORT;
-        load_table   = 1'b0;
-        load_seq     = load_abort.coll_seq;
-        load_frame   = {load_abort.status, load_abort.part};
-        load_aux     = {12'd0, load_abort.origin};
-        load_entries = '0;
+        load_step     = MSG_ABORT;
+        load_table    = 1'b0;
+        load_seq      = load_abort.coll_seq[7:0];
+        load_seq_high = load_abort.coll_seq[12:8];
+        load_frame    = {load_abort.status, load_abort.part};
+        load_aux      = {load_abort.coll_seq[19:13], 5'd0, load_abort.origin};
+        load_entries  = '0;
       end
       LOAD_EDGE: begin
-        load_step    = MSG_EDGE;
-        load_table   = 1'b0;
-        load_phase   = load_edge.up;
-        load_frame   = {1'b0, grant.edge_number};
-        load_aux     = load_edge.version;
-        load_entries = '0;
+        load_step     = MSG_EDGE;
+        load_table    = 1'b0;
+        load_seq      = '0;
+        load_seq_high = '0;
+        load_phase    = load_edge.up;
+        load_frame    = {1'b0, grant.edge_number};
+        load_aux      = load_edge.version;
+        load_entries  = '0;
       end
       default: ;
     endcase
@@ -314,10 +340,12 @@ module control_links
       scan_edge      <= '0;
       mark_sweep     <= 1'b1;
       table_pending  <= '0;
+      answer_pending <= '0;
       out_valid      <= '0;
       out_step       <= '0;
       out_table      <= '0;
       out_seq        <= '0;
+      out_seq_high   <= '0;
       out_phase      <= '0;
       out_frame      <= '0;
       out_aux        <= '0;
@@ -356,12 +384,13 @@ module control_links
         more[grant.link]        <= 1'b0;
         out_entries[grant.link] <= load_entries;
         if (grant.load != LOAD_BEAT) begin
-          out_step[grant.link]  <= load_step;
-          out_table[grant.link] <= load_table;
-          out_seq[grant.link]   <= load_seq;
-          out_phase[grant.link] <= load_phase;
-          out_frame[grant.link] <= load_frame;
-          out_aux[grant.link]   <= load_aux;
+          out_step[grant.link]     <= load_step;
+          out_table[grant.link]    <= load_table;
+          out_seq[grant.link]      <= load_seq;
+          out_seq_high[grant.link] <= load_seq_high;
+          out_phase[grant.link]    <= load_phase;
+          out_frame[grant.link]    <= load_frame;
+          out_aux[grant.link]      <= load_aux;
         end
         if (grant.load == LOAD_TABLE) begin
           out_beat[grant.link] <= '0;
@@ -399,7 +428,12 @@ module control_links
 
       // new work
       for (int d = 0; d < LINKS; d++) begin
-        if ((link_up[d] && !was_up[d]) || exchange) table_pending[d] <= '1;
+        if ((link_up[d] && !was_up[d]) || exchange || count_request || part_request[d])
+          table_pending[d] <= '1;
+        // Parts loaded after a request arrived are marked as answers to it,
+        // until the whole table has gone out
+        if (part_request[d])              answer_pending[d] <= 1'b1;
+        else if (table_pending[d] == '0) answer_pending[d] <= 1'b0;
         // a link that drops loses the frame it was sending
         if (!link_up[d]) begin
           edge_waiting[d]   <= 1'b0;
@@ -420,19 +454,22 @@ module control_links
   logic [LINKS-1:0]       rx_table;
   logic [LINKS-1:0]       rx_take;
   logic [LINKS-1:0][1:0]  rx_count;
+  logic [LINKS-1:0]       part_end;
 
   always_comb
     for (int d = 0; d < LINKS; d++) begin
-      rx_control[d] = rx_hdr[d].vc == VC_CTRL && rx_hdr[d].kind == KIND_EVENT;
-      rx_table[d]   = rx_control[d] && rx_hdr[d].step == MSG_TABLE;
-      rx_take[d]    = rx_valid[d] && rx_ready[d];
+      rx_control[d]   = rx_hdr[d].vc == VC_CTRL && rx_hdr[d].kind == KIND_EVENT;
+      rx_table[d]     = rx_control[d] && rx_hdr[d].step == MSG_TABLE;
+      rx_take[d]      = rx_valid[d] && rx_ready[d];
+      part_end[d]     = rx_take[d] && rx_table[d] && rx_last[d];
+      part_request[d] = part_end[d] && rx_hdr[d].aux[6];
     end
 
   // Beat register, for updates and events only
   logic [LINKS-1:0]       beat_update;
   logic [LINKS-1:0]       beat_event;
   logic [LINKS-1:0][5:0]  beat_frame;
-  logic [LINKS-1:0][7:0]  beat_seq;
+  logic [LINKS-1:0][12:0] beat_seq;
   logic [LINKS-1:0]       beat_phase;
   logic [LINKS-1:0][15:0] beat_aux;
   logic [LINKS-1:0]       beat_open;
@@ -449,7 +486,7 @@ module control_links
     for (int d = 0; d < LINKS; d++)
       if (rx_take[d]) begin
         beat_frame[d] <= rx_hdr[d].frame;
-        beat_seq[d]   <= rx_hdr[d].coll_seq;
+        beat_seq[d]   <= {rx_hdr[d].seq_high, rx_hdr[d].coll_seq};
         beat_phase[d] <= rx_hdr[d].phase;
         beat_aux[d]   <= rx_hdr[d].aux;
       end
@@ -602,8 +639,49 @@ module control_links
       for (int d = 0; d < LINKS; d++)
         if (beat_event[d] && !event_held[d]) begin
           event_held[d] <= 1'b1;
-          event_hold[d] <= '{part: beat_frame[d][2:0], coll_seq: beat_seq[d],
-                             status: status_e'(beat_frame[d][5:3]), origin: beat_aux[d][3:0]};
+          event_hold[d] <= '{part:     beat_frame[d][2:0],
+                             coll_seq: {beat_aux[d][15:9], beat_seq[d]},
+                             status:   status_e'(beat_frame[d][5:3]),
+                             origin:   beat_aux[d][3:0]};
+        end
+    end
+
+  // Count state of received table parts, one hold per link, handed on one a
+  // cycle in turn. A part is four beats, so a link ends a part at most every
+  // fourth cycle, and by then its hold has been handed on.
+  logic [LINKS-1:0]        count_held;
+  count_info_t [LINKS-1:0] count_hold;
+  logic [1:0]              count_pointer;
+  logic [1:0]              count_pick;
+
+  assign count_pick = next_link(count_held, count_pointer);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      count_held     <= '0;
+      count_hold     <= '0;
+      count_pointer  <= '0;
+      count_in_valid <= 1'b0;
+      count_in_link  <= '0;
+      count_in       <= '0;
+    end else begin
+      count_in_valid <= count_held != '0;
+      count_in_link  <= count_pick;
+      count_in       <= count_hold[count_pick];
+      if (count_held != '0) begin
+        count_held[count_pick] <= 1'b0;
+        count_pointer          <= count_pick + 1'b1;
+      end
+
+      for (int d = 0; d < LINKS; d++)
+        if (part_end[d]) begin
+          count_held[d] <= 1'b1;
+          count_hold[d] <= '{synced:  rx_hdr[d].aux[8],
+                             posted:  rx_hdr[d].aux[7],
+                             request: rx_hdr[d].aux[6],
+                             answer:  rx_hdr[d].phase,
+                             age:     rx_hdr[d].aux[5:0],
+                             value:   {rx_hdr[d].aux[15:9], rx_hdr[d].seq_high, rx_hdr[d].coll_seq}};
         end
     end
 

@@ -64,14 +64,25 @@ package control_pkg;
     logic [15:0] version;
   } edge_t;
 
-  // An abort event: sub-collective, collective sequence number, status and the
-  // node that raised it
+  // An abort event: sub-collective, the 20-bit count of the aborted use, status
+  // and the node that raised it
   typedef struct packed {
-    logic [2:0] part;
-    logic [7:0] coll_seq;
-    status_e    status;
-    logic [3:0] origin;
+    logic [2:0]  part;
+    logic [19:0] coll_seq;
+    status_e     status;
+    logic [3:0]  origin;
   } abort_t;
+
+  // A node's count of its posts, as its table parts carry it. An answer is a
+  // part sent after a request arrived on its link.
+  typedef struct packed {
+    logic        synced;
+    logic        posted;
+    logic        request;
+    logic        answer;
+    logic [5:0]  age;
+    logic [19:0] value;
+  } count_info_t;
 
   typedef struct packed {
     logic [39:0]       src;
@@ -82,7 +93,7 @@ package control_pkg;
     logic [1:0]        seg_log2;
     logic [3:0]        ring_mask;
     logic              rd;
-    logic [7:0]        coll_seq;
+    coll_num_t         coll_seq;
     logic [15:0]       digest;
     logic [TIME_W-1:0] post_time;
   } descriptor_t;

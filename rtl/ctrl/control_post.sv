@@ -154,7 +154,7 @@ module control_post
         P_DIGEST: begin
           post_descriptor <= '{src: source[39:0], dst: target[39:0], len: length[31:0],
                                fmt: fmt, op: op, seg_log2: seg_size, ring_mask: ring_mask,
-                               rd: rd, coll_seq: coll_seq, digest: digest, post_time: stamp};
+                               rd: rd, coll_seq: coll_num_t'(coll_seq), digest: digest, post_time: stamp};
           // a post that finds no free slot, or an invalid one that finds no room
           // for its record, is discarded without a record
           if (free == '0 || (failed != '0 && !invalid_room)) begin

@@ -20,6 +20,11 @@ package ar_pkg;
   localparam logic [15:0] LW_START = 16'hC3A5;
   localparam logic [15:0] LW_ACK   = 16'h96E1;
 
+  // Collective numbers: the low 13 bits of a node's count of its posts. The
+  // low 8 bits are the descriptor's coll_seq.
+  localparam int NUM_W = 13;
+  typedef logic [NUM_W-1:0] coll_num_t;
+
   localparam int RING_FRAME_BYTES = 256;
   localparam int RING_FRAME_CUT_BYTES = 128;
   localparam int RD_FRAME_BYTES = 64;
@@ -43,7 +48,7 @@ package ar_pkg;
     logic [3:0]  step;
     logic [5:0]  frame;
     logic        poison;
-    logic [4:0]  reserved;
+    logic [4:0]  seq_high;
     logic [15:0] aux;
   } frame_hdr_t;
 
@@ -56,7 +61,7 @@ package ar_pkg;
     logic [1:0]  op;
     logic [1:0]  seg_log2;
     logic [3:0]  ring_mask;
-    logic [7:0]  coll_seq;
+    coll_num_t   coll_seq;
     logic [15:0] digest;
   } job_t;
 
@@ -124,6 +129,27 @@ package ar_pkg;
       4'b0100: return 2'd2;
       default: return 2'd3;
     endcase
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic coll_num_t hdr_number(input frame_hdr_t hdr);
+    return {hdr.seq_high, hdr.coll_seq};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // a is 1 to 4095 numbers ahead of b
+  function automatic logic num_newer(input coll_num_t a, input coll_num_t b);
+    coll_num_t diff;
+    diff = a - b;
+    return diff != '0 && !diff[NUM_W-1];
+  endfunction
+
+  // A remembered number is stale once the swept window use of its coll_seq is
+  // 512 or more beyond it
+  function automatic logic num_stale(input coll_num_t remembered, input coll_num_t window);
+    logic [4:0] uses;
+    uses = window[12:8] - remembered[12:8];
+    return remembered[7:0] == window[7:0] && uses >= 5'd2;
   endfunction
 
 endpackage

@@ -33,17 +33,17 @@ module rd_engine (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                     done_valid,
   output ar_pkg::status_e          done_status,
-  output logic [7:0]               done_coll_seq,
+  output ar_pkg::coll_num_t        done_coll_seq,
   input  logic                     abort_valid,
-  input  logic [7:0]               abort_coll_seq,
+  input  ar_pkg::coll_num_t        abort_coll_seq,
   // plain bits, so that a register can drive it without a cast
   input  logic [2:0]               abort_status,
   input  logic                     mark_clear_valid,
-  input  logic [7:0]               mark_clear_seq,
+  input  ar_pkg::coll_num_t        mark_clear_seq,
   output logic                     digest_mismatch,
   output logic                     progress,
   output logic                     head_first_valid,
-  output logic [7:0]               head_first_seq,
+  output ar_pkg::coll_num_t        head_first_seq,
 
   // link transmit, VC 1 of links 0 to 3
   output logic [3:0]               tx_valid,
@@ -138,7 +138,7 @@ module rd_engine (
   logic [39:0] job_dst;
   logic [1:0]  job_fmt;
   logic [1:0]  job_op;
-  logic [7:0]  job_seq;
+  coll_num_t   job_seq;
   logic [15:0] job_digest;
   logic [10:0] total_beats;
   logic [10:0] last_beat;
@@ -149,9 +149,9 @@ module rd_engine (
   status_e     stop_status;
   logic        result_poison;
   logic        aborted_valid;
-  logic [7:0]  aborted_seq;
+  coll_num_t   aborted_seq;
   logic        last_valid;
-  logic [7:0]  last_seq;
+  coll_num_t   last_seq;
 
   logic        accept;
   logic        job_invalid;
@@ -182,8 +182,6 @@ module rd_engine (
                        || (abort_valid && abort_coll_seq == job.coll_seq);
   assign start       = state[1];
 
-  logic [7:0] aborted_distance;
-  assign aborted_distance = job.coll_seq - aborted_seq;
   assign abort_here  = abort_valid && abort_coll_seq == job_seq && (running || start);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -216,12 +214,10 @@ module rd_engine (
       done_valid      <= 1'b0;
       digest_mismatch <= 1'b0;
 
-      // an abort remembered for an older collective is forgotten as in the
-      // ring slices
-      if (accept && aborted_valid && aborted_distance != '0 && !aborted_distance[7])
-        aborted_valid <= 1'b0;
-      if (mark_clear_valid && mark_clear_seq == aborted_seq) aborted_valid <= 1'b0;
-      if (mark_clear_valid && mark_clear_seq == last_seq) last_valid <= 1'b0;
+      // remembered numbers are forgotten as in the ring slices
+      if (accept && aborted_valid && num_newer(job.coll_seq, aborted_seq)) aborted_valid <= 1'b0;
+      if (mark_clear_valid && num_stale(aborted_seq, mark_clear_seq)) aborted_valid <= 1'b0;
+      if (mark_clear_valid && num_stale(last_seq, mark_clear_seq)) last_valid <= 1'b0;
 
       if (abort_valid && !abort_here) begin
         aborted_valid <= 1'b1;
@@ -591,7 +587,7 @@ module rd_engine (
   logic [3:0]        frame_sent;
   logic [3:0]        frame_taken;
   logic [3:0]        link_first;
-  logic [3:0][7:0]   link_first_seq;
+  coll_num_t [3:0]   link_first_seq;
 
   for (genvar d = 0; d < 4; d++) begin : g_link
     rd_link #(.STEP(d)) u_link (
@@ -859,7 +855,7 @@ module rd_engine (
   assign result_pop    = write_state == W_DATA && load_left != 0 && !result_empty
                          && (!wr_data_valid || wr_data_ready);
   assign request_beats = write_frame == last_frame ? last_beats : 4'd8;
-  assign wr_coll_seq   = job_seq;
+  assign wr_coll_seq   = job_seq[7:0];
 
   // The queue's RAM output register is the write data port. An entry is read
   // only once the count shows it, so never in the cycle it is written.

@@ -17,15 +17,15 @@ module rd_link #(
   input  logic               running,
   input  logic               stopping,
   input  logic               link_up,
-  input  logic [7:0]         coll_seq,
+  input  ar_pkg::coll_num_t  coll_seq,
   input  logic [15:0]        digest,
   input  logic [7:0]         frames,
   input  logic [7:0]         last_frame,
   input  logic [3:0]         last_beats,
   input  logic               aborted_valid,
-  input  logic [7:0]         aborted_seq,
+  input  ar_pkg::coll_num_t  aborted_seq,
   input  logic               last_valid,
-  input  logic [7:0]         last_seq,
+  input  ar_pkg::coll_num_t  last_seq,
 
   // this step's partial into the queue
   input  logic [7:0]         avail,
@@ -55,7 +55,7 @@ module rd_link #(
   output logic               mismatch,
   output logic               lost,
   output logic               head_first,
-  output logic [7:0]         head_first_seq,
+  output ar_pkg::coll_num_t  head_first_seq,
 
   // status
   output logic [7:0]         sent,
@@ -81,13 +81,6 @@ module rd_link #(
   import ar_pkg::*;
 
   localparam int DEPTH = 16;
-
-  // Serial-number order of collective sequence numbers
-  function automatic logic seq_newer(input logic [7:0] a, input logic [7:0] b);
-    logic [7:0] diff;
-    diff = a - b;
-    return diff != 0 && !diff[7];
-  endfunction
 
   function automatic logic [3:0] frame_beats(input logic [7:0] frame);
     return frame == last_frame ? last_beats : 4'd8;
@@ -210,12 +203,12 @@ module rd_link #(
         tx_hdr.seq        <= '0;
         tx_hdr.len        <= {2'b00, tx_size, 3'b000};
         tx_hdr.ring       <= '0;
-        tx_hdr.coll_seq   <= coll_seq;
+        tx_hdr.coll_seq   <= coll_seq[7:0];
         tx_hdr.phase      <= 1'b0;
         tx_hdr.step       <= 4'(STEP);
         tx_hdr.frame      <= tx_frame[5:0];
         tx_hdr.poison     <= (tx_loaded != 0 && tx_poison) || tx_head[64] || filler;
-        tx_hdr.reserved   <= '0;
+        tx_hdr.seq_high   <= coll_seq[12:8];
         tx_hdr.aux        <= tx_frame == 0 ? digest : 16'd0;
         tx_poison         <= (tx_loaded != 0 && tx_poison) || tx_head[64] || filler;
         if (!filler) tx_ptr <= tx_ptr + 1'b1;
@@ -247,11 +240,14 @@ module rd_link #(
   logic       taking;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  // the link sequence number and the reserved bits are the port's
+  // the link sequence number is the port's
   frame_hdr_t head;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  coll_num_t  head_number;
+
   assign head           = rx_hdr;
+  assign head_number    = hdr_number(head);
   assign expected_beats = frame_beats(expected);
 
   always_comb begin
@@ -259,14 +255,14 @@ module rd_link #(
     logic older_first;
     logic stale;
     logic fits;
-    is_current  = head.coll_seq == coll_seq;
-    older_first = head.kind == KIND_FIRST && seq_newer(coll_seq, head.coll_seq);
+    is_current  = head_number == coll_seq;
+    older_first = head.kind == KIND_FIRST && num_newer(coll_seq, head_number);
     // An idle link leaves a first frame to control, as the ring slices do, and
     // so does a running one when the frame is older than the job.
-    stale = (aborted_valid && head.coll_seq == aborted_seq)
-            || (running || stopping ? (seq_newer(coll_seq, head.coll_seq) && !older_first)
+    stale = (aborted_valid && head_number == aborted_seq)
+            || (running || stopping ? (num_newer(coll_seq, head_number) && !older_first)
                                       || (is_current && stopping)
-                                    : last_valid && !seq_newer(head.coll_seq, last_seq)
+                                    : last_valid && !num_newer(head_number, last_seq)
                                       && head.kind != KIND_FIRST);
     fits = head.vc == VC_RD && !head.phase && head.step == 4'(STEP)
            && head.frame == expected[5:0] && head.len == {2'b00, expected_beats, 3'b000}
@@ -311,7 +307,7 @@ module rd_link #(
       head_first_seq <= '0;
     end else begin
       head_first     <= live && link_up && !start && rx_state == R_LOOK && rx_valid && first_now;
-      head_first_seq <= head.coll_seq;
+      head_first_seq <= head_number;
     end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -78,11 +78,4 @@ package ring_pkg;
     return value ^ borrow;
   endfunction
 
-  // Serial-number order of collective sequence numbers
-  function automatic logic seq_newer(input logic [7:0] a, input logic [7:0] b);
-    logic [7:0] diff;
-    diff = a - b;
-    return diff != 0 && !diff[7];
-  endfunction
-
 endpackage

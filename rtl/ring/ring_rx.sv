@@ -17,7 +17,7 @@ module ring_rx #(
   input  logic                         start,
   input  logic                         stop,
   input  logic                         running,
-  input  logic [7:0]                   coll_seq,
+  input  ar_pkg::coll_num_t            coll_seq,
   input  logic [15:0]                  digest,
   input  logic [1:0]                   fmt,
   input  logic [1:0]                   op,
@@ -29,9 +29,9 @@ module ring_rx #(
 
   // collectives whose frames are dropped
   input  logic                         aborted_valid,
-  input  logic [7:0]                   aborted_seq,
+  input  ar_pkg::coll_num_t            aborted_seq,
   input  logic                         last_valid,
-  input  logic [7:0]                   last_seq,
+  input  ar_pkg::coll_num_t            last_seq,
 
   input  logic                         rx_link_up,
   input  logic                         rx_valid,
@@ -88,7 +88,7 @@ module ring_rx #(
 
   // first frame waiting at the head, while idle or older than the job
   output logic                         head_first_valid,
-  output logic [7:0]                   head_first_seq
+  output ar_pkg::coll_num_t            head_first_seq
 );
 
   import ar_pkg::*;
@@ -118,7 +118,7 @@ module ring_rx #(
   logic        push_open;
   logic        header_held;
   /* verilator lint_off UNUSEDSIGNAL */
-  // the link sequence number and the reserved bits are not ours to check
+  // the link sequence number is not ours to check
   frame_hdr_t  head_hdr;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] head_data;
@@ -217,19 +217,20 @@ module ring_rx #(
   logic       at_head;
 
   logic       older_first;
+  coll_num_t  head_number;
 
-  assign is_current  = running && head_hdr.coll_seq == coll_seq;
-  assign older_first = head_hdr.kind == KIND_FIRST && seq_newer(coll_seq, head_hdr.coll_seq);
+  assign head_number = hdr_number(head_hdr);
+  assign is_current  = running && head_number == coll_seq;
+  assign older_first = head_hdr.kind == KIND_FIRST && num_newer(coll_seq, head_number);
   // An idle slice leaves a first frame to control even when it looks older than
-  // the slice's last job, because the node may have started other numbers
-  // since (ring job 10, recursive doubling 75, ring job 140 makes 140 look
-  // older than 10). A running slice keeps an older first frame too, because
+  // the slice's last job, because control judges it against every number the
+  // node has started. A running slice keeps an older first frame too, because
   // only control knows whether that collective left this ring out, and drops it
   // once control's abort for it arrives.
-  assign drop_head  = (aborted_valid && head_hdr.coll_seq == aborted_seq)
-                      || (running ? (seq_newer(coll_seq, head_hdr.coll_seq) && !older_first)
+  assign drop_head  = (aborted_valid && head_number == aborted_seq)
+                      || (running ? (num_newer(coll_seq, head_number) && !older_first)
                                     || (is_current && stop)
-                                  : last_valid && !seq_newer(head_hdr.coll_seq, last_seq)
+                                  : last_valid && !num_newer(head_number, last_seq)
                                     && head_hdr.kind != KIND_FIRST);
 
   assign head_beats = head_hdr.len[8:3];
@@ -308,7 +309,7 @@ module ring_rx #(
     end else begin
       head_first_valid <= at_head && !drop_head && head_first && head_hdr.kind == KIND_FIRST
                           && (!running || older_first);
-      head_first_seq   <= head_hdr.coll_seq;
+      head_first_seq   <= head_number;
     end
 
   // Registered for timing. The frame stays at the head until the slice stops the

@@ -19,15 +19,15 @@ module ring_slice #(
   input  ar_pkg::job_t       job,
   output logic               done_valid,
   output ar_pkg::status_e    done_status,
-  output logic [7:0]         done_coll_seq,
+  output ar_pkg::coll_num_t  done_coll_seq,
   input  logic               abort_valid,
-  input  logic [7:0]         abort_coll_seq,
+  input  ar_pkg::coll_num_t  abort_coll_seq,
   input  logic [2:0]         abort_status,
   input  logic               mark_clear_valid,
-  input  logic [7:0]         mark_clear_seq,
+  input  ar_pkg::coll_num_t  mark_clear_seq,
   output logic               digest_mismatch,
   output logic               head_first_valid,
-  output logic [7:0]         head_first_seq,
+  output ar_pkg::coll_num_t  head_first_seq,
 
   // link transmit, VC 0
   output logic               tx_valid,
@@ -106,7 +106,7 @@ module ring_slice #(
   logic [39:0]   job_dst;
   logic [1:0]    job_fmt;
   logic [1:0]    job_op;
-  logic [7:0]    job_seq;
+  coll_num_t     job_seq;
   logic [15:0]   job_digest;
   logic [31:0]   job_len;
   logic [1:0]    job_seg_log2;
@@ -120,9 +120,9 @@ module ring_slice #(
   logic          final_error;
   status_e       stop_status;
   logic          aborted_valid;
-  logic [7:0]    aborted_seq;
+  coll_num_t     aborted_seq;
   logic          last_valid;
-  logic [7:0]    last_seq;
+  coll_num_t     last_seq;
 
   geometry_t     geometry;
   logic [3:0]    fetch_short_segment;
@@ -201,15 +201,15 @@ module ring_slice #(
 
       // An abort remembered for an older collective is forgotten once a newer
       // job is taken, since the rules for older frames drop its frames from
-      // then on. Kept, it would end the reuse of its number 256 collectives
-      // later at once.
-      if (job_valid && job_ready && aborted_valid && seq_newer(job.coll_seq, aborted_seq))
+      // then on
+      if (job_valid && job_ready && aborted_valid && num_newer(job.coll_seq, aborted_seq))
         aborted_valid <= 1'b0;
 
-      // Both memories end with the number's abort mark in control, so a number
-      // that comes round again 256 collectives later starts clean
-      if (mark_clear_valid && mark_clear_seq == aborted_seq) aborted_valid <= 1'b0;
-      if (mark_clear_valid && mark_clear_seq == last_seq) last_valid <= 1'b0;
+      // Both numbers are forgotten once control's sweep passes a use of their
+      // coll_seq 512 or more ahead, well before a 13-bit comparison with them
+      // could wrap
+      if (mark_clear_valid && num_stale(aborted_seq, mark_clear_seq)) aborted_valid <= 1'b0;
+      if (mark_clear_valid && num_stale(last_seq, mark_clear_seq)) last_valid <= 1'b0;
 
       if (abort_valid && !abort_here) begin
         aborted_valid <= 1'b1;

@@ -11,7 +11,7 @@ module ring_tx #(
   input  logic                         rst_n,
   input  logic                         start,
   input  logic                         stop,
-  input  logic [7:0]                   coll_seq,
+  input  ar_pkg::coll_num_t            coll_seq,
   input  logic [15:0]                  digest,
   /* verilator lint_off UNUSEDSIGNAL */
   // each part of the slice reads only the fields it needs
@@ -162,8 +162,8 @@ module ring_tx #(
       tx_hdr.vc       <= VC_RING;
       tx_hdr.seq      <= '0;
       tx_hdr.ring     <= 2'(RING);
-      tx_hdr.coll_seq <= coll_seq;
-      tx_hdr.reserved <= '0;
+      tx_hdr.coll_seq <= coll_seq[7:0];
+      tx_hdr.seq_high <= coll_seq[12:8];
     end
 
     if (load_token) begin

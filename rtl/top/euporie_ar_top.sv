@@ -248,12 +248,12 @@ module euporie_ar_top
   logic [PARTS-1:0]            job_valid, job_ready, done_valid, abort_valid;
   job_t                        job;
   status_e [PARTS-1:0]         done_status, abort_status;
-  logic [PARTS-1:0][7:0]       done_coll_seq, abort_coll_seq;
+  coll_num_t [PARTS-1:0]       done_coll_seq, abort_coll_seq;
   logic                        mark_clear_valid;
-  logic [7:0]                  mark_clear_seq;
+  coll_num_t                   mark_clear_seq;
   logic [PARTS-1:0]            digest_mismatch, progress, ecc_corrected, ecc_uncorrected;
   logic [PARTS-1:0]            head_first_valid;
-  logic [PARTS-1:0][7:0]       head_first_seq;
+  coll_num_t [PARTS-1:0]       head_first_seq;
   logic [PARTS-1:0]            ecc_inject_request, ecc_inject_taken;
   logic                        ecc_inject_double;
 
@@ -314,7 +314,7 @@ module euporie_ar_top
     // the collective sequence number of the job it took for its result writes.
     always_ff @(posedge clk_core or negedge rst_core_n)
       if (!rst_core_n)                       wr_coll_seq[r] <= '0;
-      else if (job_valid[r] && job_ready[r]) wr_coll_seq[r] <= job.coll_seq;
+      else if (job_valid[r] && job_ready[r]) wr_coll_seq[r] <= job.coll_seq[7:0];
     assign progress[r]    = ring_tx_valid[r] && ring_tx_ready[r] || ring_rx_valid[r] && ring_rx_ready[r]
                          || rd_data_valid[r] && rd_data_ready[r] || wr_data_valid[r] && wr_data_ready[r];
 

@@ -35,16 +35,16 @@ module rd_engine_tb;
   job_t [NODES-1:0]            job = '0;
   logic [NODES-1:0]            done_valid;
   status_e [NODES-1:0]         done_status;
-  logic [NODES-1:0][7:0]       done_coll_seq;
+  coll_num_t [NODES-1:0]       done_coll_seq;
   logic [NODES-1:0]            abort_valid = '0;
-  logic [NODES-1:0][7:0]       abort_coll_seq = '0;
+  coll_num_t [NODES-1:0]       abort_coll_seq = '0;
   logic [NODES-1:0][2:0]       abort_status = '0;
   logic [NODES-1:0]            mark_clear_valid = '0;
-  logic [NODES-1:0][7:0]       mark_clear_seq = '0;
+  coll_num_t [NODES-1:0]       mark_clear_seq = '0;
   logic [NODES-1:0]            digest_mismatch;
   logic [NODES-1:0]            progress;
   logic [NODES-1:0]            head_first_valid;
-  logic [NODES-1:0][7:0]       head_first_seq;
+  coll_num_t [NODES-1:0]       head_first_seq;
   logic [NODES-1:0][3:0]       tx_valid;
   logic [NODES-1:0][3:0]       tx_ready = '0;
   frame_hdr_t [NODES-1:0][3:0] tx_hdr;
@@ -242,7 +242,7 @@ module rd_engine_tb;
   // Collective under test
 
   int          length_now = 0;
-  logic [7:0]  seq_now = '0;
+  coll_num_t   seq_now = '0;
   logic [39:0] src [NODES];
   logic [39:0] dst [NODES];
   int          busy_until [NODES];
@@ -271,7 +271,7 @@ module rd_engine_tb;
   int   abort_request [NODES];
   int   abort_served [NODES];
   int   abort_at [NODES];
-  logic [7:0] abort_seq_for [NODES];
+  coll_num_t  abort_seq_for [NODES];
   status_e abort_status_for [NODES];
 
   initial
@@ -304,18 +304,18 @@ module rd_engine_tb;
     end
 
   // Control's abort marks
-  // A start of c after p clears the marks of p + 128 up to c + 128 from the cycle
-  // of the post, and the sweep after a core reset clears all 256, one number a
-  // cycle. The ranges of successive starts meet, so a later start only moves the
-  // end of a range still being cleared.
+  // A start of c after p sweeps the window uses p + 128 up to c + 127 from the
+  // cycle of the post, and the sweep after a core reset clears all 256 words, one
+  // number a cycle. The ranges of successive starts meet, so a later start only
+  // moves the end of a range still being swept.
 
   int         sweep_left [NODES];
   bit         clearing [NODES];
   int         clear_at [NODES];
-  logic [7:0] clear_next [NODES];
-  logic [7:0] clear_end [NODES];
+  coll_num_t  clear_next [NODES];
+  coll_num_t  clear_end [NODES];
   bit         marks_started [NODES];
-  logic [7:0] marks_last [NODES];
+  coll_num_t  marks_last [NODES];
 
   initial
     for (int n = 0; n < NODES; n++) begin
@@ -324,13 +324,13 @@ module rd_engine_tb;
       marks_started[n] = 1'b0;
     end
 
-  function automatic void start_marks(input int n, input logic [7:0] seq, input int at);
+  function automatic void start_marks(input int n, input coll_num_t seq, input int at);
     if (!clearing[n]) begin
-      clear_next[n] = 8'((marks_started[n] ? marks_last[n] : 8'(seq - 8'd1)) + 8'd128);
+      clear_next[n] = (marks_started[n] ? marks_last[n] : seq - 13'd1) + 13'd128;
       clear_at[n]   = at;
       clearing[n]   = 1'b1;
     end
-    clear_end[n]     = 8'(seq + 8'd128);
+    clear_end[n]     = seq + 13'd127;
     marks_started[n] = 1'b1;
     marks_last[n]    = seq;
   endfunction
@@ -349,7 +349,7 @@ module rd_engine_tb;
         marks_started[n] = 1'b0;
       end else if (sweep_left[n] != 0) begin
         mark_clear_valid[n] <= 1'b1;
-        mark_clear_seq[n]   <= 8'(256 - sweep_left[n]);
+        mark_clear_seq[n]   <= coll_num_t'(256 - sweep_left[n]);
         sweep_left[n]--;
       end else if (clearing[n] && cycle >= clear_at[n]) begin
         mark_clear_valid[n] <= 1'b1;
@@ -362,7 +362,7 @@ module rd_engine_tb;
 
   int      done_count [NODES];
   status_e done_seen [NODES];
-  logic [7:0] done_seq_seen [NODES];
+  coll_num_t done_seq_seen [NODES];
   int      mismatch_count [NODES];
   int      corrected_count [NODES];
   int      uncorrected_count [NODES];
@@ -397,7 +397,7 @@ module rd_engine_tb;
       if (verbose && digest_mismatch[n])
         for (int d = 0; d < 4; d++)
           $display("cycle %0d: node %0d mismatch, link %0d head %h (seq %0d frame %0d step %0d) running %0d",
-                   cycle, n, d, rx_hdr[n][d], rx_hdr[n][d].coll_seq, rx_hdr[n][d].frame,
+                   cycle, n, d, rx_hdr[n][d], hdr_number(rx_hdr[n][d]), rx_hdr[n][d].frame,
                    rx_hdr[n][d].step, seq_now);
       if (ecc_corrected[n]) corrected_count[n]++;
       if (ecc_uncorrected[n]) uncorrected_count[n]++;
@@ -481,7 +481,8 @@ module rd_engine_tb;
   function automatic void check_header(input int n, input int d, input frame_hdr_t hdr,
                                        input int beats);
     bit good;
-    good = hdr.vc == VC_RD && hdr.seq == 0 && hdr.ring == 0 && !hdr.phase && hdr.reserved == 0
+    good = hdr.vc == VC_RD && hdr.seq == 0 && hdr.ring == 0 && !hdr.phase
+           && hdr_number(hdr) == node_seq[n]
            && hdr.step == 4'(d) && int'(hdr.len) == beats * 8 && beats >= 1 && beats <= 8
            && (hdr.kind == KIND_FIRST || (hdr.kind == KIND_DATA && hdr.aux == 0));
     if (!good)
@@ -639,7 +640,7 @@ module rd_engine_tb;
 
         // writes
         if (wr_req_valid[n] && wr_req_ready[n]) begin
-          if (wr_coll_seq[n] != node_seq[n])
+          if (wr_coll_seq[n] != node_seq[n][7:0])
             fail($sformatf("node %0d write tagged %0d during %0d", n, wr_coll_seq[n],
                            node_seq[n]));
           write_queue[n].push_back('{addr: wr_req_addr[n], beats: wr_req_beats[n],
@@ -691,7 +692,7 @@ module rd_engine_tb;
 
   // A new case for every node, then posts to some or all of them
   logic [15:0] digest_now = '0;
-  logic [7:0]  node_seq [NODES];
+  coll_num_t   node_seq [NODES];
 
   initial
     for (int n = 0; n < NODES; n++) node_seq[n] = '0;
@@ -762,7 +763,7 @@ module rd_engine_tb;
   // Every listed node completed once with the status, and on OK wrote the result
   logic [63:0] saved_result [BEATS];
   int          saved_length;
-  logic [7:0]  saved_seq;
+  coll_num_t   saved_seq;
 
   task automatic save_reference();
     for (int b = 0; b < (length_now + 7) / 8; b++) saved_result[b] = tb_rd_result(b);
@@ -773,7 +774,7 @@ module rd_engine_tb;
   task automatic check_nodes(input logic [NODES-1:0] nodes, input status_e status,
                              input bit data, input bit saved = 1'b0);
     int         length;
-    logic [7:0] seq;
+    coll_num_t  seq;
     length = saved ? saved_length : length_now;
     seq    = saved ? saved_seq : seq_now;
     for (int n = 0; n < NODES; n++)
@@ -1083,7 +1084,7 @@ module rd_engine_tb;
     waiting = 1'b0;
     repeat (2000) begin
       @(posedge clk);
-      if (rx_valid[0][0] && rx_hdr[0][0].coll_seq == seq_now && rx_hdr[0][0].kind == KIND_FIRST)
+      if (rx_valid[0][0] && hdr_number(rx_hdr[0][0]) == seq_now && rx_hdr[0][0].kind == KIND_FIRST)
         waiting = 1'b1;
     end
     check(waiting, "node 0 saw the next collective's first frame on link 0");
@@ -1140,24 +1141,23 @@ module rd_engine_tb;
     check(done_count[odd] == done_odd, "the node without the part completed it");
     run(1024, 0, 0, 100);
 
-    // the aborted number comes round again after newer collectives and must run
+    // the aborted coll_seq comes round again after newer collectives and must run
     begin
-      logic [7:0] foreign;
-      foreign = seq_now - 1'b1;
-      seq_now = foreign + 8'd127;
+      coll_num_t foreign;
+      foreign = seq_now - 13'd1;
+      seq_now = foreign + 13'd127;
       run(512, 0, 0, 100);
-      seq_now = foreign + 8'd254;
+      seq_now = foreign + 13'd254;
       run(512, 0, 0, 100);
       run(512, 0, 0, 100);
-      check(done_seq_seen[odd] == foreign, "the reused number was not the aborted one");
+      check(done_seq_seen[odd] == foreign + 13'd256, "the reused coll_seq was not the aborted one's");
     end
 
-    // The nodes ran 128 or more numbers on the rings since, so the next
-    // collective's first frames look older than the engine's last job. Node 3
-    // posts late and must keep its partners' first frames for it.
+    // The nodes ran 128 or more numbers on the rings since the engine's last
+    // job. Node 3 posts late and must keep its partners' first frames for it.
     test_name = "first frames 130 ahead of the last job";
-    for (int n = 0; n < NODES; n++) start_marks(n, seq_now + 8'd65, cycle);
-    seq_now = seq_now + 8'd129;
+    for (int n = 0; n < NODES; n++) start_marks(n, seq_now + 13'd65, cycle);
+    seq_now = seq_now + 13'd129;
     new_case(1024, 0, 0);
     post_to(~NODES'(16'h0008), 1024, 0, 0, 0);
     repeat (600) @(posedge clk);
@@ -1175,7 +1175,7 @@ module rd_engine_tb;
     int               shown;
     int               waiting;
     int               begin_cycle;
-    logic [7:0]       older;
+    coll_num_t        older;
     logic [NODES-1:0] others;
     odd       = 5;
     others    = ~(NODES'(1) << odd);
@@ -1199,7 +1199,7 @@ module rd_engine_tb;
     end
     waiting = 0;
     for (int d = 0; d < 4; d++)
-      if (rx_valid[odd][d] && rx_hdr[odd][d].coll_seq == older) waiting++;
+      if (rx_valid[odd][d] && hdr_number(rx_hdr[odd][d]) == older) waiting++;
     check(shown == hold && (hold == 0 || waiting > 0) && done_count[odd] == done_before[odd],
           $sformatf("older first frame shown for %0d of %0d cycles, %0d links holding one",
                     shown, hold, waiting));
@@ -1209,7 +1209,7 @@ module rd_engine_tb;
     abort_seq_for[odd] = older;
     repeat (300) @(posedge clk);
     for (int d = 0; d < 4; d++)
-      check(!(rx_valid[odd][d] && rx_hdr[odd][d].coll_seq == older),
+      check(!(rx_valid[odd][d] && hdr_number(rx_hdr[odd][d]) == older),
             $sformatf("link %0d still holds a frame of the aborted collective", d));
     check(done_count[odd] == done_before[odd], "the running job ended on the older abort");
     for (int n = 0; n < NODES; n++)
@@ -1387,35 +1387,64 @@ module rd_engine_tb;
     run(1024, 1, 0, 100);
   endtask
 
-  // Every node hears of an abort of b while idle, and its post of b ends at once.
-  // Collectives b + 100 and b + 215 then start on the rings and clear the mark of
-  // b. When b comes round again it must run, and node 3 posts late, so its
-  // partners' first frames reach it before its job.
-  task automatic test_mark_reuse();
-    logic [7:0] reused;
-    test_name = "aborted number reused after its mark cleared";
-    reused = seq_now + 1'b1;
+  // Every node hears of an abort of b while idle
+  task automatic abort_idle(input coll_num_t seq, input status_e status);
     for (int n = 0; n < NODES; n++) begin
       abort_at[n]         = cycle;
-      abort_seq_for[n]    = reused;
-      abort_status_for[n] = ST_DIGEST;
+      abort_seq_for[n]    = seq;
+      abort_status_for[n] = status;
       abort_request[n]++;
     end
     repeat (4) @(posedge clk);
+  endtask
+
+  // Partners' first frames of the collective under way held at node 3, idle
+  function automatic int first_frames_held();
+    int held = 0;
+    for (int d = 0; d < 4; d++)
+      if (rx_valid[3][d] && hdr_number(rx_hdr[3][d]) == seq_now && rx_hdr[3][d].kind == KIND_FIRST)
+        held++;
+    return held;
+  endfunction
+
+  // Every node hears of an abort of b while idle, and its post of b ends at once.
+  // Collectives up to b + 384 then start on the rings, so that the sweep passes
+  // b + 256 and b + 511 and the engine still remembers b. The next start sweeps
+  // b + 512, which makes both of its numbers stale. When the 13-bit number b
+  // comes round again 8192 later it must run, and node 3 posts late, so its
+  // partners' first frames reach it before its job.
+  task automatic test_mark_reuse();
+    coll_num_t reused;
+    test_name = "aborted number reused 8192 later";
+    reused = seq_now + 13'd1;
+    abort_idle(reused, ST_DIGEST);
     post_all(512, 0, 0, 10);
     wait_done('1, 2000);
     check_nodes('1, ST_ABORTED, 1'b0);
 
     for (int n = 0; n < NODES; n++) begin
-      start_marks(n, reused + 8'd100, cycle);
-      start_marks(n, reused + 8'd215, cycle);
+      start_marks(n, reused + 13'd200, cycle);
+      start_marks(n, reused + 13'd384, cycle);
     end
     while (!marks_idle()) @(posedge clk);
+    repeat (2) @(posedge clk);
+    check(g_node[0].u_engine.aborted_valid && g_node[0].u_engine.aborted_seq == reused
+          && g_node[0].u_engine.last_valid && g_node[0].u_engine.last_seq == reused,
+          "node 0 forgot its numbers before a use 512 ahead was swept");
+    for (int n = 0; n < NODES; n++) start_marks(n, reused + 13'd385, cycle);
+    while (!marks_idle()) @(posedge clk);
+    repeat (2) @(posedge clk);
+    check(!g_node[0].u_engine.aborted_valid && !g_node[0].u_engine.last_valid,
+          "node 0 kept its numbers after a use 512 ahead was swept");
+    for (int ahead = 585; ahead < 8192; ahead += 200)
+      for (int n = 0; n < NODES; n++) start_marks(n, reused + 13'(ahead), cycle);
+    while (!marks_idle()) @(posedge clk);
 
-    seq_now = reused - 1'b1;
+    seq_now = reused - 13'd1;
     new_case(1024, 0, 0);
     post_to(~NODES'(16'h0008), 1024, 0, 0, 0);
     repeat (600) @(posedge clk);
+    check(first_frames_held() > 0, "node 3 dropped its partners' first frames");
     post_to(NODES'(16'h0008), 1024, 0, 0, 0);
     wait_done('1, 30000);
     check_nodes('1, ST_OK, 1'b1);
@@ -1423,28 +1452,48 @@ module rd_engine_tb;
   endtask
 
   // An abort of b heard early, while the nodes' starts are still behind it. The
-  // start of b - 1 clears b + 7 up to b + 127 and leaves the mark of b set, so the
+  // start of b - 1 sweeps b + 7 up to b + 126, no use of b's coll_seq, so the
   // post of b must still end at once.
   task automatic test_mark_kept();
-    logic [7:0] kept;
+    coll_num_t kept;
     test_name = "aborted number still marked";
-    kept = seq_now + 8'd121;
-    for (int n = 0; n < NODES; n++) begin
-      abort_at[n]         = cycle;
-      abort_seq_for[n]    = kept;
-      abort_status_for[n] = ST_LINK_DOWN;
-      abort_request[n]++;
-    end
-    repeat (4) @(posedge clk);
-    for (int n = 0; n < NODES; n++) start_marks(n, kept - 1'b1, cycle);
+    kept = seq_now + 13'd121;
+    abort_idle(kept, ST_LINK_DOWN);
+    for (int n = 0; n < NODES; n++) start_marks(n, kept - 13'd1, cycle);
     while (!marks_idle()) @(posedge clk);
 
-    seq_now = kept - 1'b1;
+    seq_now = kept - 13'd1;
     post_all(512, 0, 0, 10);
     wait_done('1, 2000);
     check_nodes('1, ST_ABORTED, 1'b0);
     if (!all_done('1)) recover();
     run(512, 0, 0, 10);
+  endtask
+
+  // Two uses of one coll_seq, 256 apart. Every node hears of the abort of n while
+  // idle, and its post of n ends at once. The nodes then post the same coll_seq
+  // again, which is n + 256, and node 3 posts late. Its partners' first frames
+  // must wait for its job, and the collective must run everywhere although the
+  // abort of n is still remembered.
+  task automatic test_number_apart();
+    coll_num_t aborted;
+    test_name = "numbers 256 apart, the first aborted";
+    aborted = seq_now + 13'd1;
+    abort_idle(aborted, ST_LINK_DOWN);
+    post_all(512, 0, 0, 10);
+    wait_done('1, 2000);
+    check_nodes('1, ST_ABORTED, 1'b0);
+
+    seq_now = aborted + 13'd255;
+    new_case(2048, 1, 0);
+    post_to(~NODES'(16'h0008), 2048, 1, 0, 0);
+    repeat (600) @(posedge clk);
+    check(first_frames_held() > 0, "node 3 dropped its partners' first frames");
+    post_to(NODES'(16'h0008), 2048, 1, 0, 0);
+    wait_done('1, 30000);
+    check_nodes('1, ST_OK, 1'b1);
+    check(seq_now[7:0] == aborted[7:0] && seq_now != aborted, "the two uses share their coll_seq");
+    if (!all_done('1)) recover();
   endtask
 
   // One read request of node 7 is never answered, so the collective stalls until
@@ -1530,6 +1579,7 @@ module rd_engine_tb;
     test_first_foreign();
     test_mark_reuse();
     test_mark_kept();
+    test_number_apart();
     test_older_first(4);
     test_older_first(2000);
     test_cut_frame();

@@ -45,15 +45,15 @@ module ring_slice_tb;
   job_t        job = '0;
   logic        done_valid;
   status_e     done_status;
-  logic [7:0]  done_coll_seq;
+  coll_num_t   done_coll_seq;
   logic        abort_valid = 1'b0;
-  logic [7:0]  abort_coll_seq = '0;
+  coll_num_t   abort_coll_seq = '0;
   status_e     abort_status = ST_LINK_DOWN;
   logic        mark_clear_valid = 1'b0;
-  logic [7:0]  mark_clear_seq = '0;
+  coll_num_t   mark_clear_seq = '0;
   logic        digest_mismatch;
   logic        head_first_valid;
-  logic [7:0]  head_first_seq;
+  coll_num_t   head_first_seq;
   logic        tx_valid;
   logic        tx_ready = 1'b0;
   frame_hdr_t  tx_hdr;
@@ -141,7 +141,7 @@ module ring_slice_tb;
   int              cfg_seg_log2;
   int              cfg_mask;
   int              cfg_position;
-  logic [7:0]      cfg_seq = 8'd10;
+  coll_num_t       cfg_seq = 13'd10;
   logic [15:0]     cfg_digest;
   longint unsigned cfg_src;
   longint unsigned cfg_dst;
@@ -170,8 +170,8 @@ module ring_slice_tb;
   endfunction
 
   // Any value serves as the digest, since the slice only compares it
-  function automatic logic [15:0] digest_of(input logic [7:0] seq);
-    return {seq, 8'(cfg_len ^ (cfg_fmt << 2) ^ (cfg_op << 4) ^ (cfg_mask << 4))} ^ 16'h5A00;
+  function automatic logic [15:0] digest_of(input coll_num_t seq);
+    return {seq[7:0], 8'(cfg_len ^ (cfg_fmt << 2) ^ (cfg_op << 4) ^ (cfg_mask << 4))} ^ 16'h5A00;
   endfunction
 
   // Set up the model, the expected requests and the result memory of a job
@@ -457,7 +457,7 @@ module ring_slice_tb;
     end
   end
 
-  function automatic frame_hdr_t header(input kind_e kind, input int len, input logic [7:0] seq,
+  function automatic frame_hdr_t header(input kind_e kind, input int len, input coll_num_t seq,
                                         input int phase, input int step, input int frame);
     frame_hdr_t hdr;
     hdr.vc       = VC_RING;
@@ -465,12 +465,12 @@ module ring_slice_tb;
     hdr.seq      = 8'($urandom);
     hdr.len      = 9'(len);
     hdr.ring     = 2'(RING);
-    hdr.coll_seq = seq;
+    hdr.coll_seq = seq[7:0];
     hdr.phase    = 1'(phase);
     hdr.step     = 4'(step);
     hdr.frame    = 6'(frame);
     hdr.poison   = 1'b0;
-    hdr.reserved = '0;
+    hdr.seq_high = seq[12:8];
     hdr.aux      = '0;
     return hdr;
   endfunction
@@ -541,7 +541,7 @@ module ring_slice_tb;
   endfunction
 
   // Frames of another collective, for the dropping rules
-  function automatic void queue_stray(input logic [7:0] seq, input int frames);
+  function automatic void queue_stray(input coll_num_t seq, input int frames);
     for (int f = 0; f < frames; f++) begin
       int m = $urandom_range(0, 3) * 2;
       frame_hdr_t hdr = header(KIND_DATA, m * 8, seq, 0, 3, 1);
@@ -604,8 +604,7 @@ module ring_slice_tb;
       fail("frame transmitted while no job is checked");
       return;
     end
-    check(hdr.vc == VC_RING && hdr.seq == 0 && hdr.reserved == 0 && hdr.ring == 2'(RING)
-          && hdr.coll_seq == cfg_seq,
+    check(hdr.vc == VC_RING && hdr.seq == 0 && hdr.ring == 2'(RING) && hdr_number(hdr) == cfg_seq,
           $sformatf("frame header %h has wrong constant fields", hdr));
     check(int'(hdr.len) == beats_sent * 8 || (hdr.len == 0 && beats_sent == 1),
           $sformatf("frame len %0d with %0d beats", hdr.len, beats_sent));
@@ -696,7 +695,7 @@ module ring_slice_tb;
   int void_count = 0;
   int done_count = 0;
   status_e last_status;
-  logic [7:0] last_done_seq;
+  coll_num_t last_done_seq;
 
   always @(posedge clk) begin
     if (ecc_corrected) corrected_count++;
@@ -712,19 +711,18 @@ module ring_slice_tb;
   end
 
   // Control's abort marks
-  // A start of c after p clears the marks of p + 128 up to c + 128, and the sweep
-  // after a core reset clears all 256, one number a cycle.
+  // A start of c after p sweeps the window uses p + 128 up to c + 127, and the
+  // sweep after a core reset clears all 256 words, one number a cycle.
 
-  logic [7:0] clear_queue [$];
-  bit         marks_started = 1'b0;
-  logic [7:0] marks_last = '0;
+  coll_num_t clear_queue [$];
+  bit        marks_started = 1'b0;
+  coll_num_t marks_last = '0;
 
-  function automatic void start_marks(input logic [7:0] seq);
-    logic [7:0] number = 8'((marks_started ? marks_last : 8'(seq - 8'd1)) + 8'd128);
-    clear_queue.push_back(number);
-    while (number != 8'(seq + 8'd128)) begin
-      number++;
+  function automatic void start_marks(input coll_num_t seq);
+    coll_num_t number = (marks_started ? marks_last : seq - 13'd1) + 13'd128;
+    while (number != seq + 13'd128) begin
       clear_queue.push_back(number);
+      number++;
     end
     marks_started = 1'b1;
     marks_last    = seq;
@@ -741,7 +739,7 @@ module ring_slice_tb;
     end else mark_clear_valid <= 1'b0;
 
   always @(posedge rst_n)
-    for (int i = 0; i < 256; i++) clear_queue.push_back(8'(i));
+    for (int i = 0; i < 256; i++) clear_queue.push_back(coll_num_t'(i));
 
   task automatic wait_marks();
     while (clear_queue.size() != 0) @(posedge clk);
@@ -782,7 +780,7 @@ module ring_slice_tb;
     @(negedge clk);
     job_valid = 1'b0;
     // the slice must have taken what it needs of the job
-    job = job_t'(146'({$urandom, $urandom, $urandom, $urandom, $urandom}));
+    job = job_t'($bits(job_t)'({$urandom, $urandom, $urandom, $urandom, $urandom}));
   endtask
 
   // Returns 1 if done came within the limit
@@ -877,7 +875,7 @@ module ring_slice_tb;
     cfg_seg_log2   = c.seg_log2;
     cfg_mask       = c.mask;
     cfg_position   = c.position;
-    cfg_seq        = 8'(cfg_seq + 1);
+    cfg_seq        = cfg_seq + 13'd1;
     cfg_double     = c.inject == 2 || c.inject == 4;
     cfg_errors     = cfg_double || c.poison_frame >= 0 || c.input_poison;
     read_beats_returned = 0;
@@ -900,7 +898,7 @@ module ring_slice_tb;
   // First frame of the collective before the job's, which this node ran without
   // this ring. It is let through once the job transmits, so that it meets a
   // running slice ahead of the job's own frames.
-  function automatic void queue_older_first(input logic [7:0] seq);
+  function automatic void queue_older_first(input coll_num_t seq);
     for (int i = 0; i < 4; i++) begin
       rx_beat_t entry;
       entry.hdr   = header(KIND_FIRST, 32, seq, 0, 0, 0);
@@ -919,7 +917,7 @@ module ring_slice_tb;
 
   // Control's side of an older first frame: it must be shown and kept at the
   // head, with the job not ended, until the abort of its collective is given
-  task automatic answer_older_first(input logic [7:0] seq, input int answer_after);
+  task automatic answer_older_first(input coll_num_t seq, input int answer_after);
     int shown = 0;
     int done_before = done_count;
     bit kept = 1'b1;
@@ -929,7 +927,7 @@ module ring_slice_tb;
     for (int i = 0; i < answer_after; i++) begin
       @(posedge clk);
       if (head_first_valid && head_first_seq == seq) shown++;
-      if (rx_queue.size() == 0 || rx_queue[0].hdr.coll_seq != seq) kept = 1'b0;
+      if (rx_queue.size() == 0 || hdr_number(rx_queue[0].hdr) != seq) kept = 1'b0;
     end
     check(kept, "older first frame dropped before control's abort");
     check(shown == answer_after, $sformatf("older first frame shown for %0d of %0d cycles",
@@ -941,8 +939,12 @@ module ring_slice_tb;
     abort_valid    = 1'b1;
     @(negedge clk);
     abort_valid = 1'b0;
-    wait_cycles(20);
-    check(rx_queue.size() == 0 || rx_queue[0].hdr.coll_seq != seq,
+
+    // The upstream model offers each remaining beat of the frame after a random
+    // stall, so the drop is given 200 cycles rather than the few it takes
+    for (int i = 0; i < 200 && rx_queue.size() != 0 && hdr_number(rx_queue[0].hdr) == seq; i++)
+      @(posedge clk);
+    check(rx_queue.size() == 0 || hdr_number(rx_queue[0].hdr) != seq,
           "older first frame not dropped after its abort");
   endtask
 
@@ -957,11 +959,11 @@ module ring_slice_tb;
     expect_ecc = final_expected;
 
     if (c.strays) begin
-      queue_stray(8'(cfg_seq - 1), 3);
-      queue_stray(8'(cfg_seq - 40), 2);
+      queue_stray(cfg_seq - 13'd1, 3);
+      queue_stray(cfg_seq - 13'd40, 2);
     end
     refused = ((cfg_mask >> RING) & 1) == 0;
-    if (c.older_first >= 0) queue_older_first(8'(cfg_seq - 1));
+    if (c.older_first >= 0) queue_older_first(cfg_seq - 13'd1);
     if (cfg_len != 0 && !refused) begin
       queue_receive_stream(c.poison_frame, 1'b0);
       queue_tokens();
@@ -969,8 +971,15 @@ module ring_slice_tb;
     tx_checking = 1'b1;
     job_over    = 1'b0;
 
-    // frames of the new job may arrive before it is posted, and must wait
-    wait_cycles(post_wait >= 0 ? post_wait : $urandom_range(0, 40));
+    // Frames of the new job may arrive before it is posted, and must wait. The
+    // idle slice takes at most the two beats its buffer holds.
+    begin
+      int queued = rx_queue.size();
+      wait_cycles(post_wait >= 0 ? post_wait : $urandom_range(0, 40));
+      if (post_wait >= 0 && !c.strays && c.older_first < 0)
+        check(rx_queue.size() + 2 >= queued,
+              $sformatf("%0d beats of the job taken before its post", queued - rx_queue.size()));
+    end
     fork
       begin
         if (c.rd_toggle)
@@ -1010,7 +1019,7 @@ module ring_slice_tb;
         end
       end
       begin
-        if (c.older_first >= 0) answer_older_first(8'(cfg_seq - 1), c.older_first);
+        if (c.older_first >= 0) answer_older_first(cfg_seq - 13'd1, c.older_first);
       end
     join_none
     submit_job();
@@ -1071,7 +1080,7 @@ module ring_slice_tb;
     int quiet;
     int done_before;
     configure(c);
-    if (c.older_first >= 0) queue_older_first(8'(cfg_seq - 1));
+    if (c.older_first >= 0) queue_older_first(cfg_seq - 13'd1);
     if (cfg_len != 0) begin
       queue_receive_stream(-1, 1'b0);
       if (delay >= 0) queue_tokens();
@@ -1081,7 +1090,7 @@ module ring_slice_tb;
     done_before = done_count;
     fork
       begin
-        if (c.older_first >= 0) answer_older_first(8'(cfg_seq - 1), c.older_first);
+        if (c.older_first >= 0) answer_older_first(cfg_seq - 13'd1, c.older_first);
       end
     join_none
     submit_job();
@@ -1129,7 +1138,7 @@ module ring_slice_tb;
   // later post of it completes at once without traffic
   task automatic run_idle_abort();
     bit arrived;
-    logic [7:0] aborted = 8'(cfg_seq + 1);
+    coll_num_t aborted = cfg_seq + 13'd1;
     test_name = "abort while idle";
     @(negedge clk);
     abort_coll_seq = aborted;
@@ -1158,23 +1167,20 @@ module ring_slice_tb;
     check(!rd_req_valid && !tx_valid && !wr_req_valid, "traffic for an aborted collective");
   endtask
 
-  // Another node's abort of b reaches the idle slice, and the post of b here ends
-  // at once. Collectives b + 100 and b + 215 then start on other parts and clear
-  // the mark of b. When b comes round again it must run, and its first frames,
-  // which arrive before the post, must wait for it rather than be dropped.
-  task automatic run_mark_reuse(input case_t c);
-    bit arrived;
-    logic [7:0] reused = 8'(cfg_seq + 1);
-    test_name = c.name;
+  // Another node's abort reaches the idle slice
+  task automatic abort_idle(input coll_num_t seq, input status_e status);
     @(negedge clk);
-    abort_coll_seq = reused;
-    abort_status   = ST_DIGEST;
+    abort_coll_seq = seq;
+    abort_status   = status;
     abort_valid    = 1'b1;
     @(negedge clk);
     abort_valid = 1'b0;
-    wait_cycles(20);
+  endtask
 
-    cfg_seq      = reused;
+  // The post of a collective whose abort the slice remembers ends at once
+  task automatic post_aborted(input case_t c, input coll_num_t seq);
+    bit arrived;
+    cfg_seq      = seq;
     cfg_len      = c.len;
     cfg_mask     = c.mask;
     cfg_fmt      = c.fmt;
@@ -1186,16 +1192,40 @@ module ring_slice_tb;
     wait_done(100, arrived);
     job_over = 1'b1;
     if (arrived)
-      check(last_status == ST_ABORTED && last_done_seq == reused,
-            $sformatf("post of an aborted collective completed with %0d", last_status));
+      check(last_status == ST_ABORTED && last_done_seq == seq,
+            $sformatf("post of aborted collective %0d completed with %0d", seq, last_status));
     wait_cycles(50);
     check(!rd_req_valid && !tx_valid && !wr_req_valid, "traffic for an aborted collective");
+  endtask
 
-    start_marks(8'(reused + 8'd100));
-    start_marks(8'(reused + 8'd215));
+  // Another node's abort of b reaches the idle slice, and the post of b here ends
+  // at once. Other parts then start numbers up to b + 384, so that control's
+  // sweep passes b + 256 and b + 511 but not b + 512, and the frames of b must
+  // still be dropped. The next start sweeps b + 512, which makes both numbers
+  // stale. When the 13-bit number b comes round again 8192 later, it must run,
+  // and its first frames, which arrive before the post, must wait for it.
+  task automatic run_mark_reuse(input case_t c);
+    coll_num_t reused = cfg_seq + 13'd1;
+    test_name = c.name;
+    abort_idle(reused, ST_DIGEST);
+    wait_cycles(20);
+    post_aborted(c, reused);
+
+    start_marks(reused + 13'd200);
+    start_marks(reused + 13'd384);
     wait_marks();
+    queue_stray(reused, 3);
+    wait_cycles(300);
+    check(rx_queue.size() == 0, "frames of an aborted collective kept before its number was stale");
+    check(dut.aborted_valid && dut.aborted_seq == reused && dut.last_valid && dut.last_seq == reused,
+          "numbers forgotten before a use 512 ahead was swept");
 
-    cfg_seq   = 8'(reused - 1);
+    start_marks(reused + 13'd385);
+    wait_marks();
+    check(!dut.aborted_valid && !dut.last_valid, "numbers kept after a use 512 ahead was swept");
+    for (int ahead = 585; ahead < 8192; ahead += 200) start_marks(reused + 13'(ahead));
+    wait_marks();
+    cfg_seq   = reused - 13'd1;
     post_wait = 300;
     run_case(c);
     post_wait = -1;
@@ -1203,41 +1233,40 @@ module ring_slice_tb;
   endtask
 
   // An abort of b heard early, while this node's starts are still behind it. The
-  // start of b - 1 clears b + 7 up to b + 127, which leaves the mark of b set, so
-  // the frames of b are still dropped and its post still ends at once.
+  // start of b - 1 sweeps b + 7 up to b + 126, no use of b's coll_seq, so the
+  // frames of b are still dropped and its post still ends at once.
   task automatic run_mark_kept(input case_t c);
-    bit arrived;
-    logic [7:0] kept = 8'(marks_last + 8'd121);
+    coll_num_t kept = marks_last + 13'd121;
     test_name = c.name;
-    @(negedge clk);
-    abort_coll_seq = kept;
-    abort_status   = ST_LINK_DOWN;
-    abort_valid    = 1'b1;
-    @(negedge clk);
-    abort_valid = 1'b0;
+    abort_idle(kept, ST_LINK_DOWN);
 
-    start_marks(8'(kept - 1));
+    start_marks(kept - 13'd1);
     wait_marks();
     queue_stray(kept, 3);
     wait_cycles(300);
     check(rx_queue.size() == 0, "frames of an aborted collective kept after nearby marks cleared");
+    post_aborted(c, kept);
+  endtask
 
-    cfg_seq      = kept;
-    cfg_len      = c.len;
-    cfg_mask     = c.mask;
-    cfg_fmt      = c.fmt;
-    cfg_op       = c.op;
-    cfg_seg_log2 = c.seg_log2;
-    prepare_job();
-    job_over = 1'b0;
-    submit_job();
-    wait_done(100, arrived);
-    job_over = 1'b1;
-    if (arrived)
-      check(last_status == ST_ABORTED && last_done_seq == kept,
-            $sformatf("post of a collective still marked completed with %0d", last_status));
-    wait_cycles(50);
-    check(!rd_req_valid && !tx_valid && !wr_req_valid, "traffic for an aborted collective");
+  // Two uses of one coll_seq, 256 apart. The abort of n reaches the idle slice and
+  // its post of n ends at once. The node then posts the same coll_seq again,
+  // which is n + 256. Its first frames arrive before the post and must wait, and
+  // the job must run although the abort of n is still remembered.
+  task automatic run_number_apart(input case_t c);
+    coll_num_t aborted = cfg_seq + 13'd1;
+    test_name = c.name;
+    abort_idle(aborted, ST_LINK_DOWN);
+    queue_stray(aborted, 2);
+    wait_cycles(200);
+    check(rx_queue.size() == 0, "frames of an aborted collective were not dropped");
+    post_aborted(c, aborted);
+
+    cfg_seq   = aborted + 13'd255;
+    post_wait = 300;
+    run_case(c);
+    post_wait = -1;
+    check(last_done_seq == aborted + 13'd256 && last_done_seq[7:0] == aborted[7:0],
+          "the second use did not complete with its own number");
   endtask
 
   // One read request of the job is never answered, so the fetch stalls until the
@@ -1317,10 +1346,10 @@ module ring_slice_tb;
   // A first frame for a part that this node's descriptor left out. The idle slice
   // keeps it at the head and shows it to control, and control's abort of that
   // collective drops it with every later frame of it, with no completion.
-  logic [7:0] first_foreign_seq;
+  coll_num_t first_foreign_seq;
 
   task automatic run_first_foreign();
-    logic [7:0] foreign = 8'(cfg_seq + 2);
+    coll_num_t foreign = cfg_seq + 13'd2;
     int done_before = done_count;
     int shown = 0;
     test_name = "first frame of a part left out";
@@ -1603,7 +1632,7 @@ module ring_slice_tb;
 
   typedef enum int {
     RUN_JOB, RUN_PEAK, RUN_ABORT, RUN_IDLE_ABORT, RUN_MISMATCH, RUN_RESET, RUN_CUT, RUN_FIRST,
-    RUN_AFTER_FIRST, RUN_STEP, RUN_MARK_REUSE, RUN_MARK_KEPT, RUN_UNANSWERED
+    RUN_AFTER_FIRST, RUN_STEP, RUN_MARK_REUSE, RUN_MARK_KEPT, RUN_UNANSWERED, RUN_NUMBER_APART
   } action_e;
 
   typedef struct {
@@ -1780,16 +1809,19 @@ module ring_slice_tb;
     add(RUN_AFTER_FIRST, make_case("job 256 after the part left out", 300 * 8, 0, 0, 0, 15, 3));
     plan[plan.size() - 1].delay = 256;
 
-    // A number aborted here while idle comes round after its mark is cleared, and
-    // one whose mark is still set must not run
-    add(RUN_MARK_REUSE, make_case("aborted number reused after its mark cleared", 4096, 0, 0, 0,
-                                  15, 5));
+    // A number aborted here while idle comes round 8192 later, after control's
+    // sweep has made it stale, and one whose abort was heard early must not run
+    add(RUN_MARK_REUSE, make_case("aborted number reused 8192 later", 4096, 0, 0, 0, 15, 5));
     add(RUN_MARK_KEPT, make_case("aborted number still marked", 512, 0, 0, 0, 15, 5));
     add(RUN_JOB, make_case("job after a marked number", 700 * 8, 0, 0, 0, 15, 5));
 
+    // the same coll_seq posted twice in a row gives numbers 256 apart
+    add(RUN_NUMBER_APART, make_case("numbers 256 apart, the first aborted", 2500 * 8, 0, 0, 0,
+                                    15, 9));
+
     // The node ran 128 or more other numbers on other parts since this ring's
-    // last job, so the new job's first frame looks older than that job. It
-    // arrives long before the job and must wait for it.
+    // last job. The new job's first frame arrives long before the job and must
+    // wait for it.
     add(RUN_STEP, make_case("first frame 130 ahead of the last job", 500 * 8, 2, 0, 1, 15, 7));
     plan[plan.size() - 1].delay = 130;
 
@@ -1996,20 +2028,21 @@ module ring_slice_tb;
         RUN_FIRST:      run_first_foreign();
         RUN_STEP: begin
           // the other parts started a number half way
-          start_marks(8'(int'(cfg_seq) + plan[i].delay / 2));
-          cfg_seq   = 8'(int'(cfg_seq) + plan[i].delay - 1);
+          start_marks(coll_num_t'(int'(cfg_seq) + plan[i].delay / 2));
+          cfg_seq   = coll_num_t'(int'(cfg_seq) + plan[i].delay - 1);
           post_wait = 300;
           run_case(plan[i].job);
           post_wait = -1;
         end
         RUN_AFTER_FIRST: begin
           // configure moves on by one from here
-          cfg_seq = 8'(int'(first_foreign_seq) + plan[i].delay - 1);
+          cfg_seq = coll_num_t'(int'(first_foreign_seq) + plan[i].delay - 1);
           run_case(plan[i].job);
         end
         RUN_CUT:        run_cut(plan[i].job, plan[i].delay);
         RUN_MARK_REUSE: run_mark_reuse(plan[i].job);
         RUN_MARK_KEPT:  run_mark_kept(plan[i].job);
+        RUN_NUMBER_APART: run_number_apart(plan[i].job);
         RUN_UNANSWERED: run_unanswered(plan[i].job, plan[i].delay);
         default:        run_reset(plan[i].job, plan[i].second, plan[i].delay);
       endcase
