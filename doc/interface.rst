@@ -337,7 +337,9 @@ links' abort queues. A ``DESC_POST`` ahead of it that comes while the sweep of
 the previous post runs (see `Start`_) waits up to 260 ``clk_core`` cycles
 longer, and up to 131 when posts are 1 to 127 apart. After a core reset, every
 ``DESC_POST`` after the first waits until the node has its neighbours' count
-(see `Resets`_).
+(see `Resets`_), and so does every ``DESC_POST`` while a node that no link
+answered asks again. A move of the count also waits for the parts started
+under the old count to end.
 
 The engine keeps each tag of its memory reads unique among its outstanding
 requests. The accelerator answers each request with a single type-5 packet
@@ -1313,13 +1315,13 @@ registers.
 After a core reset the node takes its neighbours' count of posts (see
 `Agreement between nodes`_) from the headers of their table parts. Its first
 post asks every neighbour to send its table parts at once, and later posts
-wait until the node has the count. Once every link has answered, or after two
+wait until the node has the count. Once all four links have answered, or after two
 table-exchange periods (1 to 2 ms), the node takes the count of the answer
 from the neighbour that has had a count longest, moved by the nearest multiple
 of 256. When no neighbour that has posted answers, as after power-up, it keeps
 its own. A node that no link answered asks again once a neighbour with a
 count appears. Until it has a count
-it starts no descriptor and floods no abort. A host reset keeps the count.
+it starts no descriptor and floods no abort of its own. A host reset keeps the count.
 After any reset the accelerator goes on with the common order, and retries a
 collective lost in the reset under a new ``coll_seq``, as for any other
 failure.

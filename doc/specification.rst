@@ -2037,8 +2037,10 @@ after power-up, it keeps its own count, and if no link answered at all it asks
 again once a part from a node with a count arrives. A move of the count waits
 until every part started here has ended, since their jobs carry numbers under
 the old count. Until it has a count the
-node starts nothing and raises no abort, and it keeps the events that it
-receives under their own numbers, which become its own. Two neighbours reset
+node starts nothing and raises no abort of its own, though it passes on those
+it receives, and it keeps them under their own numbers, which become its own.
+Every link counts for the answers, so a link that is down makes the node wait
+the two exchange periods. Two neighbours reset
 together both take the count of an older third.
 
 The ring slices and the recursive-doubling engine remember the last abort

@@ -437,6 +437,7 @@ module control_dispatch
   logic apply_slot;
   logic apply_word;
   logic apply_prev;
+  logic slot_match;
   logic first_started;
   logic first_foreign;
   logic first_again;
@@ -447,10 +448,13 @@ module control_dispatch
   assign op_part    = op_event.part;
   assign event_here = part_busy[op_part] && part_seq[op_part] == op_seq;
   assign apply_here = event_here && (word_same ? !marks[op_part] : part_status[op_part] == '0);
-  assign apply_slot = !event_here && op_slot_hit && !slot_marks[op_slot][op_part];
-  assign apply_word = !event_here && !op_slot_hit
+  // Before the count is taken the slots hold provisional numbers, and events
+  // under the neighbours' numbers go to the words only
+  assign slot_match = op_slot_hit && synced;
+  assign apply_slot = !event_here && slot_match && !slot_marks[op_slot][op_part];
+  assign apply_word = !event_here && !slot_match
                       && (word_same ? !marks[op_part] : word_behind && op_reach);
-  assign apply_prev = !event_here && !op_slot_hit && word_prev && !prev_marks[op_part];
+  assign apply_prev = !event_here && !slot_match && word_prev && !prev_marks[op_part];
 
   assign first_started = started && !num_newer(op_seq, started_seq);
   assign first_foreign = op_first && op_valid && first_started && word_same
@@ -462,7 +466,7 @@ module control_dispatch
   assign event_new  = stage == OP_EVENT && !op_ok
                       && (op_first ? first_foreign
                                    : op_valid && (apply_here || apply_slot || apply_word || apply_prev));
-  assign late_abort = event_new && !op_local && !event_here && !op_slot_hit
+  assign late_abort = event_new && !op_local && !event_here && !slot_match
                       && (word_same && (reported_ok[op_part]
                                         || last_valid[op_part] && last_ok[op_part]
                                            && last_seq[op_part] == op_seq)
@@ -1070,7 +1074,7 @@ module control_dispatch
         abort_status[op_part]   <= op_event.status;
         if (apply_here && part_status[op_part] == '0) part_status[op_part] <= 4'(op_event.status);
         if (apply_slot) slot_marks[op_slot][op_part] <= 1'b1;
-        if (apply_word && word_valid && !word_same && evict_hit)
+        if (apply_word && word_valid && !word_same && evict_hit && synced)
           slot_marks[evict_slot] <= slot_marks[evict_slot] | marks;
       end
 

@@ -1,4 +1,4 @@
-// Control unit testbench for the record, abort-mark, first-frame, edge-table, forwarding, polled-hold, pushed-record and ECC injection rules
+// Control unit testbench for the record, abort-mark, first-frame, count, edge-table, forwarding, polled-hold, pushed-record and ECC injection rules
 `timescale 1ns / 1ps
 
 module control_rules_tb;
@@ -73,12 +73,12 @@ module control_rules_tb;
   job_t                      job;
   logic [PARTS-1:0]          done_valid = '0;
   status_e [PARTS-1:0]       done_status;
-  logic [PARTS-1:0][7:0]     done_coll_seq = '0;
+  coll_num_t [PARTS-1:0]     done_coll_seq = '0;
   logic [PARTS-1:0]          abort_valid;
-  logic [PARTS-1:0][7:0]     abort_coll_seq;
+  coll_num_t [PARTS-1:0]     abort_coll_seq;
   status_e [PARTS-1:0]       abort_status;
   logic                      mark_clear_valid;
-  logic [7:0]                mark_clear_seq;
+  coll_num_t                 mark_clear_seq;
   logic [PARTS-1:0]          digest_mismatch = '0;
   logic [PARTS-1:0]          progress = '0;
   logic [PARTS-1:0]          ecc_corrected = '0;
@@ -103,7 +103,7 @@ module control_rules_tb;
   logic [LINKS-1:0][63:0]    ctrl_rx_data = '0;
   logic [LINKS-1:0]          ctrl_rx_last = '0;
   logic [PARTS-1:0]          head_first_valid = '0;
-  logic [PARTS-1:0][7:0]     head_first_seq = '0;
+  coll_num_t [PARTS-1:0]     head_first_seq = '0;
 
   initial for (int p = 0; p < PARTS; p++) done_status[p] = ST_OK;
 
@@ -145,6 +145,13 @@ module control_rules_tb;
   endfunction
 
   function automatic void end_test();
+    check(abort_headers_wrong == 0,
+          $sformatf("%0d abort events sent with aux [8:4] not zero", abort_headers_wrong));
+    check(answers_unasked == 0,
+          $sformatf("%0d table parts sent as answers (phase 1) with no request on their link",
+                    answers_unasked));
+    abort_headers_wrong = 0;
+    answers_unasked = 0;
     $display("%s %s: %0d passed, %0d failed", test_failed == 0 && test_passed > 0 ? "PASS" : "FAIL",
              test_name, test_passed, test_failed);
   endfunction
@@ -155,7 +162,7 @@ module control_rules_tb;
   int               run_cycles [PARTS];
   status_e          end_status [PARTS];
   bit               busy [PARTS];
-  logic [7:0]       busy_seq [PARTS];
+  coll_num_t        busy_seq [PARTS];
   int               countdown [PARTS];
   int               abort_countdown [PARTS];
   status_e          abort_with [PARTS];
@@ -169,13 +176,16 @@ module control_rules_tb;
 
   typedef struct packed {
     logic [2:0] part;
-    logic [7:0] coll_seq;
+    coll_num_t  coll_seq;
     status_e    status;
     longint     at;
   } abort_log_t;
 
   dispatch_t  dispatches [$];
   abort_log_t aborts [$];
+  coll_num_t  clears [$];
+
+  always @(posedge clk) if (mark_clear_valid) clears.push_back(mark_clear_seq);
 
   initial
     for (int p = 0; p < PARTS; p++) begin
@@ -383,6 +393,7 @@ module control_rules_tb;
     .rd_data_ready    ('0),
     .rd_data          (),
     .rd_data_poison   (),
+    .rd_void          ('0),
     .wr_req_valid     ('0),
     .wr_req_ready     (),
     .wr_req_addr      ('0),
@@ -521,13 +532,75 @@ module control_rules_tb;
     return frame;
   endfunction
 
+  // Count of posts, as the unit should keep it: the count of the last post and
+  // of the latest post of each coll_seq, or -1. Every post that gets a record
+  // counts, a rejected one too.
+
+  localparam int COUNT_MASK = 32'hFFFFF;
+
+  int model_count = 0;
+  bit model_posted = 1'b0;
+  int latest_use [256];
+
+  initial foreach (latest_use[i]) latest_use[i] = -1;
+
+  function automatic void model_reset();
+    model_count  = 0;
+    model_posted = 1'b0;
+    foreach (latest_use[i]) latest_use[i] = -1;
+  endfunction
+
+  function automatic void note_post(input int seq);
+    int step;
+    if (!model_posted) model_count = seq & 255;
+    else begin
+      step = (seq - model_count) & 255;
+      if (step == 0) step = 256;
+      model_count = (model_count + step) & COUNT_MASK;
+    end
+    model_posted = 1'b1;
+    latest_use[seq & 255] = model_count;
+  endfunction
+
+  // The use of seq from 128 behind to 127 ahead of the last post
+  function automatic int window_use(input int seq);
+    int base = (model_count - 128) & COUNT_MASK;
+    if (!model_posted) return seq & 255;
+    return (base + ((seq - base) & 255)) & COUNT_MASK;
+  endfunction
+
+  // The latest posted use of seq, else its use in the window
+  function automatic int use_of(input int seq);
+    return latest_use[seq & 255] >= 0 ? latest_use[seq & 255] : window_use(seq);
+  endfunction
+
+  function automatic bit same_count(input int a, input int b);
+    return ((a ^ b) & COUNT_MASK) == 0;
+  endfunction
+
+  function automatic bit same_number(input coll_num_t a, input int b);
+    return a == coll_num_t'(b);
+  endfunction
+
+  function automatic int event_count(input frame_hdr_t hdr);
+    return int'({hdr.aux[15:9], hdr.seq_high, hdr.coll_seq});
+  endfunction
+
+  // Abort event for the use with 20-bit count `count`
+  function automatic frame_t abort_event(input int part, input int count, input status_e status,
+                                         input int origin);
+    logic [19:0] value = 20'(count);
+    frame_t      frame = control_frame(MSG_ABORT);
+    frame.hdr.coll_seq = value[7:0];
+    frame.hdr.seq_high = value[12:8];
+    frame.hdr.frame    = {status, 3'(part)};
+    frame.hdr.aux      = {value[19:13], 5'd0, 4'(origin)};
+    return frame;
+  endfunction
+
   function automatic frame_t abort_frame(input int part, input int seq, input status_e status,
                                          input int origin);
-    frame_t frame = control_frame(MSG_ABORT);
-    frame.hdr.coll_seq = 8'(seq);
-    frame.hdr.frame    = {status, 3'(part)};
-    frame.hdr.aux      = 16'(origin);
-    return frame;
+    return abort_event(part, use_of(seq), status, origin);
   endfunction
 
   function automatic frame_t edge_frame(input int index, input bit up, input int version);
@@ -538,7 +611,28 @@ module control_rules_tb;
     return frame;
   endfunction
 
-  // A table part with every edge at the same state and version
+  // Count state in a table part header
+  typedef struct packed {
+    logic        synced;
+    logic        posted;
+    logic        request;
+    logic [5:0]  age;
+    logic [19:0] value;
+  } count_state_t;
+
+  function automatic void put_count(inout frame_t frame, input count_state_t state);
+    frame.hdr.coll_seq = state.value[7:0];
+    frame.hdr.seq_high = state.value[12:8];
+    frame.hdr.aux      = {state.value[19:13], state.synced, state.posted, state.request, state.age};
+  endfunction
+
+  function automatic count_state_t header_count(input frame_hdr_t hdr);
+    return '{synced: hdr.aux[8], posted: hdr.aux[7], request: hdr.aux[6], age: hdr.aux[5:0],
+             value: {hdr.aux[15:9], hdr.seq_high, hdr.coll_seq}};
+  endfunction
+
+  // A table part with every edge at the same state and version, from a
+  // neighbour that has not posted
   function automatic frame_t table_frame(input int part, input bit up, input int version);
     frame_t frame = control_frame(MSG_TABLE);
     frame.hdr.len   = 9'd32;
@@ -549,25 +643,110 @@ module control_rules_tb;
     return frame;
   endfunction
 
-  function automatic int count_aborts(input int d, input int part, input int seq,
-                                      input status_e status);
+  function automatic frame_t counted_table_frame(input int part, input bit up, input int version,
+                                                 input count_state_t state);
+    frame_t frame = table_frame(part, up, version);
+    put_count(frame, state);
+    return frame;
+  endfunction
+
+  // Abort events sent on link d for a use, with a status or any (-1)
+  function automatic int count_events(input int d, input int part, input int count,
+                                      input int status);
     int n = 0;
     foreach (sent[d][i])
       if (sent[d][i].hdr.step == MSG_ABORT && sent[d][i].hdr.frame[2:0] == 3'(part)
-          && sent[d][i].hdr.coll_seq == 8'(seq) && sent[d][i].hdr.frame[5:3] == status
+          && same_count(event_count(sent[d][i].hdr), count)
+          && (status < 0 || sent[d][i].hdr.frame[5:3] == 3'(status))
           && sent[d][i].hdr.vc == VC_CTRL && sent[d][i].hdr.kind == KIND_EVENT)
         n++;
     return n;
   endfunction
 
-  function automatic int count_seq_aborts(input int d, input int part, input int seq);
-    int n = 0;
-    foreach (sent[d][i])
-      if (sent[d][i].hdr.step == MSG_ABORT && sent[d][i].hdr.frame[2:0] == 3'(part)
-          && sent[d][i].hdr.coll_seq == 8'(seq))
-        n++;
-    return n;
+  function automatic int count_aborts(input int d, input int part, input int seq,
+                                      input status_e status);
+    return count_events(d, part, use_of(seq), int'(status));
   endfunction
+
+  function automatic int count_seq_aborts(input int d, input int part, input int seq);
+    return count_events(d, part, use_of(seq), -1);
+  endfunction
+
+  // Every abort event and table part as it leaves the unit. A part marked as
+  // an answer must follow a request on its link. A request allows a few more
+  // than four, because one that arrives while the table goes out reloads it.
+  int     abort_headers_wrong = 0;
+  int     answers_unasked = 0;
+  int     answer_allowance [LINKS];
+  longint answer_taken [LINKS];
+
+  initial
+    for (int d = 0; d < LINKS; d++) begin
+      answer_allowance[d] = 0;
+      answer_taken[d]     = -1;
+    end
+
+  always @(posedge clk)
+    for (int d = 0; d < LINKS; d++) begin
+      if (ctrl_tx_valid[d] && ctrl_tx_ready[d] && ctrl_tx_last[d] && ctrl_tx_hdr[d].vc == VC_CTRL
+          && ctrl_tx_hdr[d].kind == KIND_EVENT) begin
+        if (ctrl_tx_hdr[d].step == MSG_ABORT && ctrl_tx_hdr[d].aux[8:4] != '0) abort_headers_wrong++;
+        if (ctrl_tx_hdr[d].step == MSG_TABLE && ctrl_tx_hdr[d].phase) begin
+          if (answer_allowance[d] == 0) answers_unasked++;
+          else answer_allowance[d]--;
+        end
+      end
+      if (ctrl_rx_valid[d] && ctrl_rx_ready[d] && ctrl_rx_last[d] && ctrl_rx_hdr[d].vc == VC_CTRL
+          && ctrl_rx_hdr[d].step == MSG_TABLE) begin
+        if (ctrl_rx_hdr[d].aux[6]) answer_allowance[d] = 8;
+        if (ctrl_rx_hdr[d].phase && answer_taken[d] < 0) answer_taken[d] = cycle;
+      end
+      if (!rst_n) answer_allowance[d] = 0;
+    end
+
+  // Neighbours. Each holds the count state that its table parts carry and,
+  // unless the test answers by hand, answers a request with its whole table
+  // marked as an answer. A burst of request parts gets one answer.
+  count_state_t neighbour_count [LINKS];
+  bit           auto_answer [LINKS];
+  int           answer_version = 5;
+  int           requests_seen [LINKS];
+  longint       answered_until [LINKS];
+
+  function automatic void neighbours_reset();
+    for (int d = 0; d < LINKS; d++) begin
+      neighbour_count[d] = '0;
+      auto_answer[d]     = 1'b1;
+      requests_seen[d]   = 0;
+      answered_until[d]  = 0;
+    end
+  endfunction
+
+  initial neighbours_reset();
+
+  function automatic frame_t answer_part(input int d, input int part);
+    frame_t frame = counted_table_frame(part, 1'b1, answer_version, neighbour_count[d]);
+    frame.hdr.phase = 1'b1;
+    return frame;
+  endfunction
+
+  // The first part of the answer is taken at answer_taken
+  function automatic void answer(input int d);
+    answer_taken[d] = -1;
+    for (int q = 0; q < 4; q++) to_send[d].push_back(answer_part(d, q));
+  endfunction
+
+  always @(posedge clk)
+    for (int d = 0; d < LINKS; d++)
+      if (ctrl_tx_valid[d] && ctrl_tx_ready[d] && ctrl_tx_last[d] && ctrl_tx_hdr[d].vc == VC_CTRL
+          && ctrl_tx_hdr[d].kind == KIND_EVENT && ctrl_tx_hdr[d].step == MSG_TABLE
+          && ctrl_tx_hdr[d].aux[6]) begin
+        requests_seen[d]++;
+        if (auto_answer[d] && cycle >= answered_until[d]) begin
+          answer(d);
+          answered_until[d] = cycle + 200;
+        end
+      end
 
   function automatic void clear_logs();
     for (int d = 0; d < LINKS; d++) sent[d].delete();
@@ -635,6 +814,7 @@ module control_rules_tb;
     write_reg(REG_DESC_DST, 64'(dst));
     write_reg(REG_DESC_LEN, 64'(len));
     write_reg(REG_DESC_POST, value);
+    note_post(int'(value[23:16]));
   endtask
 
   // Ring collective of `len` bytes fp32 sum on the rings of `mask`
@@ -717,28 +897,43 @@ module control_rules_tb;
     if (value != '0) read_reg(REG_COMPLETION_TIME, time_word);
   endtask
 
-  function automatic int dispatch_count(input int part, input int seq);
+  // Jobs and aborts given to a part for a use, named by its count
+  function automatic int dispatch_number(input int part, input int count);
     int n = 0;
     foreach (dispatches[i])
-      if (dispatches[i].part == 3'(part) && dispatches[i].job.coll_seq == 8'(seq)) n++;
+      if (dispatches[i].part == 3'(part) && same_number(dispatches[i].job.coll_seq, count)) n++;
     return n;
   endfunction
 
-  function automatic int abort_count(input int part, input int seq, input status_e status);
+  function automatic int abort_number(input int part, input int count, input int status);
     int n = 0;
     foreach (aborts[i])
-      if (aborts[i].part == 3'(part) && aborts[i].coll_seq == 8'(seq) && aborts[i].status == status)
+      if (aborts[i].part == 3'(part) && same_number(aborts[i].coll_seq, count)
+          && (status < 0 || aborts[i].status == status_e'(status)))
         n++;
     return n;
   endfunction
 
-  task automatic wait_dispatch(input int part, input int seq);
+  function automatic int dispatch_count(input int part, input int seq);
+    return dispatch_number(part, use_of(seq));
+  endfunction
+
+  function automatic int abort_count(input int part, input int seq, input status_e status);
+    return abort_number(part, use_of(seq), int'(status));
+  endfunction
+
+  task automatic wait_dispatch_number(input int part, input int count);
     int waited = 0;
-    while (dispatch_count(part, seq) == 0 && waited < TIMEOUT) begin
+    while (dispatch_number(part, count) == 0 && waited < TIMEOUT) begin
       @(posedge clk);
       waited++;
     end
-    check(dispatch_count(part, seq) == 1, $sformatf("part %0d of collective %0d started", part, seq));
+    check(dispatch_number(part, count) == 1,
+          $sformatf("part %0d of the use with count %0d started once", part, count));
+  endtask
+
+  task automatic wait_dispatch(input int part, input int seq);
+    wait_dispatch_number(part, use_of(seq));
   endtask
 
   task automatic wait_idle_engines();
@@ -752,20 +947,24 @@ module control_rules_tb;
   // Resets and bring-up
 
   // Own links up, then every edge learned up at `version` from neighbour 0,
-  // until NODE shows rd_up
+  // until NODE shows rd_up. The parts are not answers, so they give the unit
+  // no count. Its first post asks for one.
   task automatic bring_up(input int version);
     logic [63:0] value = '0;
     longint      started;
+    answer_version = version;
     link_up = '1;
     wait_cycles(20);
-    for (int q = 0; q < 4; q++) to_send[0].push_back(table_frame(q, 1'b1, version));
+    for (int q = 0; q < 4; q++)
+      to_send[0].push_back(counted_table_frame(q, 1'b1, version, neighbour_count[0]));
     started = cycle;
     while (!value[20] && cycle < started + TIMEOUT) read_reg(REG_NODE, value);
     wait_cycles(600);
     check(value[20], "edge table came up");
   endtask
 
-  task automatic fresh_unit(input int version);
+  // Core reset with every link down
+  task automatic reset_unit();
     link_up = '0;
     head_first_valid = '0;
     head_first_seq = '0;
@@ -775,7 +974,10 @@ module control_rules_tb;
     end
     hold_records = 1'b0;
     hold_markers = 1'b0;
+    for (int d = 0; d < LINKS; d++) to_send[d].delete();
+    neighbours_reset();
     rst_n = 1'b0;
+    model_reset();
     wait_cycles(5);
     @(negedge clk);
     rst_n = 1'b1;
@@ -785,32 +987,54 @@ module control_rules_tb;
       end_status[p] = ST_OK;
       finish_now[p] = 1'b0;
     end
+  endtask
+
+  task automatic fresh_unit(input int version);
+    reset_unit();
     bring_up(version);
     clear_logs();
   endtask
 
-  // Sets the abort marks of `part` at every value, each confirmed by its flood
-  task automatic set_marks(input int part, input int values [$]);
+  // Sets the abort marks of `part` for the uses with the given counts, each
+  // confirmed by its flood
+  task automatic set_marks_counts(input int part, input int counts [$]);
     clear_logs();
-    foreach (values[i]) to_send[1].push_back(abort_frame(part, values[i], ST_LINK_DOWN, 9));
-    wait_cycles(60 * values.size() + 100);
-    foreach (values[i])
-      check(count_seq_aborts(0, part, values[i]) == 1,
-            $sformatf("mark of part %0d at %0d set and flooded once", part, values[i]));
+    foreach (counts[i]) to_send[1].push_back(abort_event(part, counts[i], ST_LINK_DOWN, 9));
+    wait_cycles(60 * counts.size() + 100);
+    foreach (counts[i])
+      check(count_events(0, part, counts[i], -1) == 1,
+            $sformatf("mark of part %0d at count %0d (coll_seq %0d) set and flooded once", part,
+                      counts[i], counts[i] & 255));
+  endtask
+
+  // The marks of the uses in the window of the last post
+  task automatic set_marks(input int part, input int values [$]);
+    int counts [$];
+    foreach (values[i]) counts.push_back(window_use(values[i]));
+    set_marks_counts(part, counts);
   endtask
 
   // Probes the marks of `part`: a repeated abort is flooded only if its mark was clear
+  task automatic probe_marks_counts(input int part, input int counts [$], input bit cleared [$],
+                                    input string what);
+    clear_logs();
+    foreach (counts[i]) to_send[1].push_back(abort_event(part, counts[i], ST_LINK_DOWN, 9));
+    wait_cycles(60 * counts.size() + 100);
+    foreach (counts[i]) begin
+      int n = count_events(0, part, counts[i], -1);
+      check(n == (cleared[i] ? 1 : 0),
+            $sformatf("%s: mark of part %0d at count %0d (coll_seq %0d) %s, probe flooded %0d times",
+                      what, part, counts[i], counts[i] & 255,
+                      cleared[i] ? "should be clear" : "should be kept", n));
+    end
+  endtask
+
+  // Probes the uses in the window of the last post
   task automatic probe_marks(input int part, input int values [$], input bit cleared [$],
                              input string what);
-    clear_logs();
-    foreach (values[i]) to_send[1].push_back(abort_frame(part, values[i], ST_LINK_DOWN, 9));
-    wait_cycles(60 * values.size() + 100);
-    foreach (values[i]) begin
-      int n = count_seq_aborts(0, part, values[i]);
-      check(n == (cleared[i] ? 1 : 0),
-            $sformatf("%s: mark of part %0d at %0d %s, probe flooded %0d times", what, part,
-                      values[i], cleared[i] ? "should be cleared" : "should be kept", n));
-    end
+    int counts [$];
+    foreach (values[i]) counts.push_back(window_use(values[i]));
+    probe_marks_counts(part, counts, cleared, what);
   endtask
 
   // Late-abort record
@@ -905,40 +1129,69 @@ module control_rules_tb;
       issued = cycle;
       access(1'b1, REG_DESC_POST, post_value(0, 0, 4'b0001, 1, 0, seqs[i]), rdata, error);
       check(!error, $sformatf("post of %0d flagged as no register", seqs[i]));
+      note_post(seqs[i]);
       latencies.push_back(int'(cycle - issued));
     end
+  endtask
+
+  // Numbers swept since watch_sweep: those whose window use entered
+  // [p + 128, c + 127], with p and c the counts of the posts before and after
+  int sweep_from;
+
+  function automatic void watch_sweep();
+    clears.delete();
+    sweep_from = model_count;
+  endfunction
+
+  task automatic expect_swept(input string what);
+    int expected [$];
+    int seen [$];
+    int wrong = 0;
+    wait_cycles(300);
+    for (int n = sweep_from + 128; n <= model_count + 127; n++) expected.push_back(n & 8191);
+    foreach (clears[i]) seen.push_back(int'(clears[i]));
+    expected.sort();
+    seen.sort();
+    if (seen.size() == expected.size())
+      foreach (seen[i]) if (seen[i] != expected[i]) wrong++;
+    check(seen.size() == expected.size() && wrong == 0,
+          $sformatf("%s: %0d numbers swept to the engines (%0d differ), expected %0d to %0d modulo 8192 once each",
+                    what, seen.size(), wrong, (sweep_from + 128) & 8191, (model_count + 127) & 8191));
   endtask
 
   task automatic test_marks();
     record_t record;
     bit      found;
     int      latencies [$];
-    begin_test("abort marks cleared at posts");
+    begin_test("abort marks kept per use, numbers swept at posts");
     fresh_unit(5);
 
-    // the first post after the reset clears nothing
-    set_marks(4, '{136, 137, 138, 139});
+    // marks of 136 and 137 ahead of the first post and of 138 and 139 behind it
     post_rings(10, 4'b0001, 0);
     expect_record(10, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 10, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 10");
-    probe_marks(4, '{136, 137, 138, 139}, '{0, 0, 0, 0}, "first post 10");
+    set_marks(4, '{136, 137, 138, 139});
 
-    // 11 after 10 clears 138 alone
+    // 11 after 10 sweeps 138 alone. 138 then names the use ahead, which the
+    // mark of the use behind does not cover.
+    watch_sweep();
     post_rings(11, 4'b0001, 0);
     expect_record(11, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 11, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 11");
-    probe_marks(4, '{137, 138, 139}, '{0, 1, 0}, "post of 11 after 10");
+    expect_swept("post of 11 after 10");
+    probe_marks(4, '{136, 137, 138, 139}, '{0, 0, 1, 0}, "post of 11 after 10");
 
     // posts 41 (aborted on ring 0), 43, 141, 0 and 41 again
     set_marks(0, '{41});
     set_marks(2, '{43});
     clear_logs();
     run_cycles[1] = 300;
+    watch_sweep();
     post_rings(41, 4'b0011, 8192);
     expect_record(41, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 41, 7, 0, 15, 15, 15, 7, 1),
                   1'b1, "late post of 41, ring 0 aborted earlier");
     check(dispatch_count(0, 41) == 0 && dispatch_count(1, 41) == 1, "41 runs ring 1 only");
-    wait_cycles(100);
+    expect_swept("post of 41 after 11");
     for (int d = 0; d < LINKS; d++)
       check(count_seq_aborts(d, 0, 41) == 0, $sformatf("status 7 floods nothing on link %0d", d));
     run_cycles[1] = 40;
@@ -946,6 +1199,7 @@ module control_rules_tb;
     // a single part aborted earlier completes at once, without a job
     clear_logs();
     run_cycles[2] = 0;
+    watch_sweep();
     post_rings(43, 4'b0100, 8192);
     wait_record(43, RECORD_COMPLETION, 1, 400, record, found);
     if (found) begin
@@ -955,47 +1209,76 @@ module control_rules_tb;
     end
     check(dispatch_count(2, 43) == 0, "no job for a part aborted earlier");
     check(count_records(43, RECORD_PART_ABORT) == 0, "a single part gives no part-abort record");
+    expect_swept("post of 43 after 41");
     run_cycles[2] = 40;
 
+    watch_sweep();
     post_rings(141, 4'b0001, 0);
     expect_record(141, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 141, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 141");
+    expect_swept("post of 141 after 43");
+    watch_sweep();
     post_rings(0, 4'b0001, 0);
     expect_record(0, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 0, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 0");
+    expect_swept("post of 0 after 141");
+
+    // The second 41 has the count 297, so the mark of the first does not end
+    // it, and a late abort of the first is older than the use it finds
     clear_logs();
+    run_cycles[0] = 0;
+    watch_sweep();
     post_rings(41, 4'b0001, 8192);
+    check(model_count == 297, $sformatf("testbench count %0d after 41, 141, 0 and 41", model_count));
+    wait_dispatch_number(0, 297);
+    to_send[1].push_back(abort_event(0, 41, ST_LINK_DOWN, 9));
+    wait_cycles(300);
+    check(busy[0] && abort_number(0, 41, -1) == 0 && abort_number(0, 297, -1) == 0,
+          "an abort of the first 41 leaves the second running");
+    check(floods_of(41) == 0, $sformatf("an abort of the first 41 flooded %0d times, expected none",
+                                        floods_of(41)));
+    run_cycles[0] = 40;
+    finish_now[0] = 1'b1;
     expect_record(41, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 41, 0, 15, 15, 15, 15, 0, 1),
                   1'b1, "41 again after 43, 141 and 0 runs normally");
     check(dispatch_count(0, 41) == 1, "41 again is dispatched to ring 0");
+    expect_swept("post of 41 after 0");
 
-    // 97 after 41 clears 169 to 224
+    // 97 after 41 sweeps 169 to 224, whose marks belong to the uses behind
     set_marks(3, '{168, 169, 170, 200, 224, 225});
+    watch_sweep();
     post_rings(97, 4'b0001, 0);
     expect_record(97, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 97, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 97");
+    expect_swept("post of 97 after 41");
     probe_marks(3, '{168, 169, 170, 200, 224, 225}, '{0, 1, 1, 1, 1, 0}, "post of 97 after 41");
 
-    // 200 after 97 clears 225 to 71 across the wrap
+    // 200 after 97 sweeps 225 to 71 across the wrap
     set_marks(1, '{224, 225, 255, 0, 71, 72});
+    watch_sweep();
     post_rings(200, 4'b0001, 0);
     expect_record(200, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 200, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 200");
+    expect_swept("post of 200 after 97");
     probe_marks(1, '{224, 225, 255, 0, 71, 72}, '{0, 1, 1, 1, 1, 0}, "post of 200 after 97");
 
-    // 150 is behind 200, so it clears nothing, and 201 clears from 150 + 128
+    // 150 after 200 advances the count by 206 and sweeps 72 to 21. The probes
+    // set the marks of the new uses, and 201 then sweeps 22 to 72.
     set_marks(2, '{21, 22, 50, 71, 72, 73});
+    watch_sweep();
     post_rings(150, 4'b0001, 0);
     expect_record(150, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 150, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 150");
-    probe_marks(2, '{21, 22, 50, 71, 72, 73}, '{0, 0, 0, 0, 0, 0}, "post of 150 behind 200");
+    expect_swept("post of 150 after 200");
+    probe_marks(2, '{21, 22, 50, 71, 72, 73}, '{1, 0, 0, 0, 1, 1}, "post of 150 after 200");
+    watch_sweep();
     post_rings(201, 4'b0001, 0);
     expect_record(201, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 201, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 201");
+    expect_swept("post of 201 after 150");
     probe_marks(2, '{21, 22, 50, 71, 72, 73}, '{0, 1, 1, 1, 1, 0}, "post of 201 after 150");
 
-    // A start clears nothing. 230 is queued behind 202, and its post clears 74
-    // to 101 before the marks below are set.
+    // A start changes no mark. 230 is queued behind 202.
     clear_logs();
     run_cycles[0] = 0;
     post_rings(202, 4'b0001, 8192);
@@ -1012,20 +1295,21 @@ module control_rules_tb;
                   1'b1, "completion of 230");
     probe_marks(3, '{74, 90, 101, 102}, '{0, 0, 0, 0}, "start of 230 after 202");
 
-    // Posts of 101, 201 and 211 back to back clear 102 to 82. The second and
-    // third wait while the range of the one before is cleared.
+    // Posts of 101, 201 and 211 back to back sweep 102 to 82. The second and
+    // third wait while the numbers of the one before are swept.
     set_marks(4, '{82, 83, 101, 102, 200, 2});
     write_reg(REG_DESC_SRC, 64'd0);
     write_reg(REG_DESC_DST, 64'(1 << 24));
     write_reg(REG_DESC_LEN, 64'd0);
+    watch_sweep();
     timed_posts('{101, 201, 211}, latencies);
     $display("  post responses after %0d, %0d and %0d cycles", latencies[0], latencies[1],
              latencies[2]);
-    check(latencies[1] >= latencies[0] + 64 && latencies[1] <= latencies[0] + 127,
-          $sformatf("post of 201 behind the clearing of 127 answered after %0d cycles, the first after %0d",
+    check(latencies[1] >= latencies[0] + 64 && latencies[1] <= latencies[0] + 131,
+          $sformatf("post of 201 behind the sweep of 127 answered after %0d cycles, the first after %0d",
                     latencies[1], latencies[0]));
-    check(latencies[2] >= latencies[0] + 40 && latencies[2] <= latencies[0] + 127,
-          $sformatf("post of 211 behind the clearing of 100 answered after %0d cycles, the first after %0d",
+    check(latencies[2] >= latencies[0] + 40 && latencies[2] <= latencies[0] + 131,
+          $sformatf("post of 211 behind the sweep of 100 answered after %0d cycles, the first after %0d",
                     latencies[2], latencies[0]));
     foreach (latencies[i]) begin
       int seq = i == 0 ? 101 : i == 1 ? 201 : 211;
@@ -1033,6 +1317,7 @@ module control_rules_tb;
                     record_word(RECORD_COMPLETION, seq, 0, 15, 15, 15, 15, 0, 1), 1'b0,
                     $sformatf("empty post of %0d", seq));
     end
+    expect_swept("posts of 101, 201 and 211 after 230");
     probe_marks(4, '{82, 83, 101, 102, 200, 2}, '{1, 0, 0, 1, 1, 1}, "posts of 101, 201 and 211");
     end_test();
   endtask
@@ -1409,7 +1694,7 @@ module control_rules_tb;
                   1'b1, "second of two back to back");
     check(dispatch_count(4, 68) == 1 && dispatch_count(4, 69) == 1, "both dispatched once");
     foreach (aborts[i])
-      check(aborts[i].coll_seq != 8'd68 && aborts[i].coll_seq != 8'd69,
+      check(aborts[i].coll_seq[7:0] != 8'd68 && aborts[i].coll_seq[7:0] != 8'd69,
             $sformatf("abort of %0d for part %0d", aborts[i].coll_seq, aborts[i].part));
     for (int d = 0; d < LINKS; d++)
       check(count_seq_aborts(d, 4, 68) == 0 && count_seq_aborts(d, 4, 69) == 0,
@@ -1585,12 +1870,17 @@ module control_rules_tb;
 
   // First frames of parts not run here
 
-  task automatic raise_first(input int part, input int seq, input bit kept);
+  // A first frame of the use with count `count` at the head of an idle part
+  task automatic raise_first_number(input int part, input int count, input bit kept);
     @(posedge clk);
     head_kept[part] = kept;
     head_drop[part] = 0;
-    head_first_seq[part]   <= 8'(seq);
+    head_first_seq[part]   <= coll_num_t'(count);
     head_first_valid[part] <= 1'b1;
+  endtask
+
+  task automatic raise_first(input int part, input int seq, input bit kept);
+    raise_first_number(part, use_of(seq), kept);
   endtask
 
   task automatic drop_first(input int part);
@@ -1600,21 +1890,23 @@ module control_rules_tb;
   endtask
 
   function automatic int part_aborts(input int part, input int seq);
-    int n = 0;
-    foreach (aborts[i]) if (aborts[i].part == 3'(part) && aborts[i].coll_seq == 8'(seq)) n++;
-    return n;
+    return abort_number(part, use_of(seq), -1);
   endfunction
 
   // Abort events with status 2 that name this node as their origin
-  function automatic int count_raised(input int d, input int part, input int seq);
+  function automatic int count_raised_number(input int d, input int part, input int count);
     int n = 0;
     foreach (sent[d][i])
       if (sent[d][i].hdr.vc == VC_CTRL && sent[d][i].hdr.kind == KIND_EVENT
           && sent[d][i].hdr.step == MSG_ABORT && sent[d][i].hdr.frame[2:0] == 3'(part)
-          && sent[d][i].hdr.frame[5:3] == ST_DIGEST && sent[d][i].hdr.coll_seq == 8'(seq)
-          && sent[d][i].hdr.aux == 16'(node_id))
+          && sent[d][i].hdr.frame[5:3] == ST_DIGEST && same_count(event_count(sent[d][i].hdr), count)
+          && sent[d][i].hdr.aux[3:0] == node_id)
         n++;
     return n;
+  endfunction
+
+  function automatic int count_raised(input int d, input int part, input int seq);
+    return count_raised_number(d, part, use_of(seq));
   endfunction
 
   function automatic int records_of(input int seq);
@@ -1623,34 +1915,79 @@ module control_rules_tb;
   endfunction
 
   // One pulse with status 2 to the part and one event on every live link
-  task automatic check_first_abort(input int part, input int seq, input string what);
-    check(abort_count(part, seq, ST_DIGEST) == 1 && part_aborts(part, seq) == 1,
-          $sformatf("%s: part %0d of %0d aborted %0d times with status 2, %0d times in all", what,
-                    part, seq, abort_count(part, seq, ST_DIGEST), part_aborts(part, seq)));
+  task automatic check_first_abort_number(input int part, input int count, input string what);
+    check(abort_number(part, count, ST_DIGEST) == 1 && abort_number(part, count, -1) == 1,
+          $sformatf("%s: part %0d of count %0d aborted %0d times with status 2, %0d times in all",
+                    what, part, count, abort_number(part, count, ST_DIGEST),
+                    abort_number(part, count, -1)));
     for (int d = 0; d < LINKS; d++)
-      check(count_raised(d, part, seq) == 1 && count_seq_aborts(d, part, seq) == 1,
-            $sformatf("%s: abort of part %0d of %0d flooded on link %0d %0d times, %0d from here with status 2",
-                      what, part, seq, d, count_seq_aborts(d, part, seq), count_raised(d, part, seq)));
+      check(count_raised_number(d, part, count) == 1 && count_events(d, part, count, -1) == 1,
+            $sformatf("%s: abort of part %0d of count %0d flooded on link %0d %0d times, %0d from here with status 2",
+                      what, part, count, d, count_events(d, part, count, -1),
+                      count_raised_number(d, part, count)));
   endtask
 
-  task automatic expect_first_abort(input int part, input int seq, input string what);
+  task automatic check_first_abort(input int part, input int seq, input string what);
+    check_first_abort_number(part, use_of(seq), what);
+  endtask
+
+  task automatic expect_first_abort_number(input int part, input int count, input string what);
     int waited = 0;
-    while (part_aborts(part, seq) == 0 && waited < 500) begin
+    while (abort_number(part, count, -1) == 0 && waited < 500) begin
       @(posedge clk);
       waited++;
     end
     wait_cycles(300);
-    check_first_abort(part, seq, what);
+    check_first_abort_number(part, count, what);
+  endtask
+
+  task automatic expect_first_abort(input int part, input int seq, input string what);
+    expect_first_abort_number(part, use_of(seq), what);
+  endtask
+
+  // Abort events of any part sent for a use
+  function automatic int floods_of(input int count);
+    int n = 0;
+    for (int d = 0; d < LINKS; d++)
+      for (int part = 0; part < PARTS; part++) n += count_events(d, part, count, -1);
+    return n;
+  endfunction
+
+  task automatic expect_no_first_abort_number(input int part, input int count, input int cycles,
+                                              input string what);
+    int flooded = 0;
+    wait_cycles(cycles);
+    for (int d = 0; d < LINKS; d++) flooded += count_events(d, part, count, -1);
+    check(abort_number(part, count, -1) == 0 && flooded == 0,
+          $sformatf("%s: part %0d of count %0d aborted %0d times and flooded %0d times, expected neither",
+                    what, part, count, abort_number(part, count, -1), flooded));
   endtask
 
   task automatic expect_no_first_abort(input int part, input int seq, input int cycles,
                                        input string what);
-    int flooded = 0;
-    wait_cycles(cycles);
-    for (int d = 0; d < LINKS; d++) flooded += count_seq_aborts(d, part, seq);
-    check(part_aborts(part, seq) == 0 && flooded == 0,
-          $sformatf("%s: part %0d of %0d aborted %0d times and flooded %0d times, expected neither",
-                    what, part, seq, part_aborts(part, seq), flooded));
+    expect_no_first_abort_number(part, use_of(seq), cycles, what);
+  endtask
+
+  // The part is told to drop the frame (an abort of its number, any status),
+  // and nothing is flooded or recorded
+  task automatic expect_first_dropped(input int part, input int count, input string what);
+    int waited = 0;
+    int records_before = records.size();
+    int told_before = abort_number(part, count, -1);
+    int floods_before = floods_of(count);
+    while (abort_number(part, count, -1) == told_before && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(300);
+    check(abort_number(part, count, -1) - told_before == 1,
+          $sformatf("%s: part %0d told %0d times to drop the first frame of count %0d, expected once",
+                    what, part, abort_number(part, count, -1) - told_before, count));
+    check(floods_of(count) == floods_before,
+          $sformatf("%s: %0d abort events flooded for count %0d", what,
+                    floods_of(count) - floods_before, count));
+    check(!head_first_valid[part], $sformatf("%s: the frame left the head of part %0d", what, part));
+    check(records.size() == records_before, $sformatf("%s: no record", what));
   endtask
 
   task automatic test_first_frame_not_run();
@@ -1762,51 +2099,58 @@ module control_rules_tb;
     expect_record(71, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 71, 0, 15, 15, 15, 15, 0, 1),
                   1'b0, "empty post of 71");
 
-    // with 71 last started and posted, 72 to 198 wait and 199 to 71 count as started
+    // With 71 (count 327) last started and posted, 328 to 454 wait, and 199
+    // (never run here) and 455 (128 ahead) are dropped without an event
     clear_logs();
-    raise_first(1, 198, 1'b0);
-    expect_no_first_abort(1, 198, 400, "127 ahead of the last start and post");
+    raise_first_number(1, 454, 1'b0);
+    expect_no_first_abort_number(1, 454, 400, "127 ahead of the last start and post");
     drop_first(1);
-    raise_first(4, 72, 1'b0);
-    expect_no_first_abort(4, 72, 400, "1 ahead of the last start and post");
+    raise_first_number(4, 328, 1'b0);
+    expect_no_first_abort_number(4, 328, 400, "1 ahead of the last start and post");
     drop_first(4);
-    raise_first(2, 199, 1'b0);
-    expect_first_abort(2, 199, "128 ahead of the last start and post");
+    raise_first_number(2, 455, 1'b0);
+    expect_first_dropped(2, 455, "128 ahead of the last start and post");
     drop_first(2);
-    raise_first(3, 200, 1'b0);
-    expect_first_abort(3, 200, "127 behind the last start");
+    raise_first_number(2, 199, 1'b0);
+    expect_first_dropped(2, 199, "128 behind the last start, a number not run here");
+    drop_first(2);
+    raise_first_number(3, 200, 1'b0);
+    expect_first_abort_number(3, 200, "127 behind the last start");
     drop_first(3);
-    raise_first(1, 71, 1'b0);
-    expect_first_abort(1, 71, "the last start, on a part it does not have");
+    raise_first_number(1, 327, 1'b0);
+    expect_first_abort_number(1, 327, "the last start, on a part it does not have");
     drop_first(1);
 
-    // with 72 running and 172 queued, 73 to 43 wait and 44 to 72 count as started
+    // with 72 (328) running and 172 (428) queued, 329 to 555 wait
     run_cycles[0] = 0;
     post_rings(72, 4'b0001, 8192);
     wait_dispatch(0, 72);
     post_rings(172, 4'b0001, 512);
     clear_logs();
-    raise_first(2, 43, 1'b0);
-    expect_no_first_abort(2, 43, 400, "127 beyond the last post, 29 behind the last start");
+    raise_first_number(2, 555, 1'b0);
+    expect_no_first_abort_number(2, 555, 400, "127 beyond the last post, 29 behind the last start");
     drop_first(2);
-    raise_first(4, 200, 1'b0);
-    expect_no_first_abort(4, 200, 400, "128 ahead of the last start, 28 beyond the last post");
+    raise_first_number(4, 456, 1'b0);
+    expect_no_first_abort_number(4, 456, 400, "128 ahead of the last start, 28 beyond the last post");
     drop_first(4);
-    raise_first(3, 44, 1'b0);
-    expect_first_abort(3, 44, "128 beyond the last post");
+    raise_first_number(3, 556, 1'b0);
+    expect_first_dropped(3, 556, "128 beyond the last post");
     drop_first(3);
-    raise_first(1, 72, 1'b0);
-    expect_first_abort(1, 72, "the running collective, on a part it does not have");
+    raise_first_number(1, 328, 1'b0);
+    expect_first_abort_number(1, 328, "the running collective, on a part it does not have");
     drop_first(1);
 
-    // With 16 queued as well, 200 numbers lie between the last start and the
-    // last post, so no number counts as started, not even the running 72
+    // With 16 (528) queued as well, 200 numbers lie between the last start and
+    // the last post. The running 72 still counts as started.
     post_rings(16, 4'b0001, 512);
     clear_logs();
-    raise_first(2, 72, 1'b0);
-    expect_no_first_abort(2, 72, 400, "the last start, 200 behind the last post");
-    raise_first(4, 50, 1'b0);
-    expect_no_first_abort(4, 50, 400, "22 behind the last start, 34 ahead of the last post");
+    raise_first_number(2, 328, 1'b0);
+    expect_first_abort_number(2, 328, "the running collective, 200 behind the last post");
+    drop_first(2);
+    raise_first_number(2, 584, 1'b0);
+    expect_no_first_abort_number(2, 584, 400, "256 ahead of the last start, 56 ahead of the last post");
+    raise_first_number(4, 562, 1'b0);
+    expect_no_first_abort_number(4, 562, 400, "234 ahead of the last start, 34 ahead of the last post");
 
     // the frames are judged again at the starts of 172 and 16, and still wait
     run_cycles[0] = 40;
@@ -1817,8 +2161,8 @@ module control_rules_tb;
                   1'b1, "completion of 172");
     expect_record(16, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 16, 0, 15, 15, 15, 15, 0, 1),
                   1'b1, "completion of 16");
-    expect_no_first_abort(2, 72, 400, "72 after the start of 16, 56 ahead of it");
-    expect_no_first_abort(4, 50, 0, "50 after the start of 16, 34 ahead of it");
+    expect_no_first_abort_number(2, 584, 400, "584 after the start of 16, 56 ahead of it");
+    expect_no_first_abort_number(4, 562, 0, "562 after the start of 16, 34 ahead of it");
     check(head_first_valid[2] && head_first_valid[4], "both frames still wait at the head");
     drop_first(2);
     drop_first(4);
@@ -1909,6 +2253,7 @@ module control_rules_tb;
 
   function automatic bit same_message(input frame_hdr_t a, input frame_hdr_t b);
     return a.vc == b.vc && a.kind == b.kind && a.step == b.step && a.coll_seq == b.coll_seq
+           && a.seq_high == b.seq_high
            && a.phase == b.phase && a.frame == b.frame && a.aux == b.aux;
   endfunction
 
@@ -2423,7 +2768,7 @@ module control_rules_tb;
   // Start beside a running collective 128 behind
 
   bit         clear_watch = 1'b0;
-  logic [7:0] clear_watch_seq = '0;
+  coll_num_t  clear_watch_seq = '0;
   int         clear_hits = 0;
 
   always @(posedge clk)
@@ -2467,7 +2812,7 @@ module control_rules_tb;
   // Cycle of the first dispatch of a collective to a part, or -1
   function automatic longint dispatch_at(input int part, input int seq);
     foreach (dispatches[i])
-      if (dispatches[i].part == 3'(part) && dispatches[i].job.coll_seq == 8'(seq))
+      if (dispatches[i].part == 3'(part) && same_number(dispatches[i].job.coll_seq, use_of(seq)))
         return dispatches[i].at;
     return -1;
   endfunction
@@ -2489,15 +2834,16 @@ module control_rules_tb;
     wait_dispatch(2, 200);
     wait_dispatch(3, 200);
 
-    // 201, 250, 40 and 71 run beside it
+    // 201, 250, 40 and 71 (count 327) run beside it
     foreach (beside[k]) post_beside(beside[k]);
-    check(busy[2] && busy[3] && busy_seq[2] == 8'd200 && busy_seq[3] == 8'd200,
+    check(busy[2] && busy[3] && busy_seq[2] == 13'd200 && busy_seq[3] == 13'd200,
           "200 still runs on rings 2 and 3 after 71 is posted");
 
-    // 72 and 73 start at once, 128 and 129 ahead of the running 200
+    // 72 and 73 start at once, 128 and 129 ahead of the running 200. The post
+    // of 73 sweeps the next use of 200, 456, and the post of 72 does not.
     clear_logs();
     clear_hits      = 0;
-    clear_watch_seq = 8'd200;
+    clear_watch_seq = 13'd456;
     clear_watch     = 1'b1;
     posted = cycle;
     post_rings(72, 4'b0011, 8192);
@@ -2505,7 +2851,7 @@ module control_rules_tb;
     wait_dispatch(1, 72);
     delay = dispatch_at(0, 72) < 0 ? -1 : dispatch_at(0, 72) - posted;
     check(delay >= 0 && delay < 200, $sformatf("72 started %0d cycles after its post began", delay));
-    check(clear_hits == 0, "the post of 72 leaves the mark of 200");
+    check(clear_hits == 0, "the post of 72 does not sweep 200");
     posted = cycle;
     post(0, 1 << 25, 256, post_value(0, 0, 4'b0000, 2, 0, 73));
     wait_dispatch(PART_RD, 73);
@@ -2516,40 +2862,55 @@ module control_rules_tb;
     expect_record(73, RECORD_COMPLETION,
                   record_word(RECORD_COMPLETION, 73, 15, 15, 15, 15, 0, 0, 2), 1'b1,
                   "completion of 73 while 200 runs");
-    check(clear_hits == 1, $sformatf("the post of 73 clears the mark of 200 once, %0d times seen",
+    check(clear_hits == 1, $sformatf("the post of 73 sweeps 200 with its next use 456 once, %0d times seen",
                                      clear_hits));
     clear_watch = 1'b0;
-    check(busy[2] && busy[3] && busy_seq[2] == 8'd200 && busy_seq[3] == 8'd200,
+    check(busy[2] && busy[3] && busy_seq[2] == 13'd200 && busy_seq[3] == 13'd200,
           "200 still runs on rings 2 and 3 after 72 and 73 ended");
 
-    // An abort of ring 2 of 200 is now taken as one of the coming 200, 127
-    // ahead of the last post. It still ends the running part.
-    to_send[1].push_back(abort_frame(2, 200, ST_LINK_DOWN, 9));
+    // An abort of ring 2 of the coming 200 (456, 127 ahead of the last post)
+    // takes the word of 200 and leaves the running use alone
+    to_send[1].push_back(abort_event(2, 456, ST_LINK_DOWN, 9));
+    wait_cycles(300);
+    check(busy[2] && busy[3] && same_number(busy_seq[2], 200) && abort_number(2, 200, -1) == 0,
+          "an abort of the coming 200 leaves the running 200 on ring 2");
+    for (int d = 0; d < LINKS; d++)
+      check(count_events(d, 2, 456, ST_LINK_DOWN) == (d == 1 ? 0 : 1),
+            $sformatf("abort of ring 2 of 456 flooded on link %0d %0d times", d,
+                      count_events(d, 2, 456, ST_LINK_DOWN)));
+    check(count_records(200, RECORD_PART_ABORT) == 0, "no record for an abort of the coming 200");
+
+    // an abort of ring 2 of the running 200 ends it
+    to_send[1].push_back(abort_event(2, 200, ST_LINK_DOWN, 9));
     wait_record(200, RECORD_PART_ABORT, 1, 400, record, found);
     if (found)
       check(record.word0 == record_word(RECORD_PART_ABORT, 200, 15, 15, 1, 14, 15, 1, 1),
             $sformatf("part-abort record of 200 0x%016x, expected 0x%016x", record.word0,
                       record_word(RECORD_PART_ABORT, 200, 15, 15, 1, 14, 15, 1, 1)));
     wait_cycles(200);
-    check(abort_count(2, 200, ST_LINK_DOWN) == 1 && !busy[2] && busy[3],
+    check(abort_number(2, 200, ST_LINK_DOWN) == 1 && !busy[2] && busy[3],
           "ring 2 of 200 ended by the abort while ring 3 runs on");
     for (int d = 0; d < LINKS; d++)
-      check(count_aborts(d, 2, 200, ST_LINK_DOWN) == (d == 1 ? 0 : 1),
+      check(count_events(d, 2, 200, ST_LINK_DOWN) == (d == 1 ? 0 : 1),
             $sformatf("abort of ring 2 of 200 flooded on link %0d %0d times", d,
-                      count_aborts(d, 2, 200, ST_LINK_DOWN)));
+                      count_events(d, 2, 200, ST_LINK_DOWN)));
 
-    // a second copy finds the mark set
-    to_send[2].push_back(abort_frame(2, 200, ST_LINK_DOWN, 5));
+    // a second copy finds ring 2 of 200 already ended
+    to_send[2].push_back(abort_event(2, 200, ST_LINK_DOWN, 5));
     wait_cycles(400);
     flooded = 0;
-    for (int d = 0; d < LINKS; d++) flooded += count_seq_aborts(d, 2, 200);
-    check(flooded == 3 && part_aborts(2, 200) == 1,
+    for (int d = 0; d < LINKS; d++) flooded += count_events(d, 2, 200, -1);
+    check(flooded == 3 && abort_number(2, 200, -1) == 1,
           $sformatf("second abort of ring 2 of 200 ignored, %0d floods and %0d aborts in all",
-                    flooded, part_aborts(2, 200)));
+                    flooded, abort_number(2, 200, -1)));
 
-    // a first frame of 200 at idle ring 1 waits for the coming 200
-    raise_first(1, 200, 1'b0);
-    expect_no_first_abort(1, 200, 400, "200 beside the running 200, 127 ahead of the last post");
+    // A first frame of the coming 200 at idle ring 1 waits for it. One of the
+    // running 200 is dropped without an event, because 456 holds the word.
+    raise_first_number(1, 456, 1'b0);
+    expect_no_first_abort_number(1, 456, 400, "456 beside the running 200, 127 ahead of the last post");
+    drop_first(1);
+    raise_first_number(1, 200, 1'b0);
+    expect_first_dropped(1, 200, "the running 200, its word taken by 456");
     drop_first(1);
 
     finish_now[3] = 1'b1;
@@ -2557,12 +2918,13 @@ module control_rules_tb;
                   record_word(RECORD_COMPLETION, 200, 15, 15, 1, 0, 15, 1, 1), 1'b1,
                   "completion of 200");
 
-    // No post after 73 reaches 200 again, so the next 200 ends ring 2 with status 7
+    // the next 200 (456) takes the mark of its ring 2 and ends it with status 7
     run_cycles[2] = 40;
     run_cycles[3] = 40;
     post_beside(199);
     clear_logs();
     post_rings(200, 4'b1100, 8192);
+    check(model_count == 456, $sformatf("testbench count %0d at the next 200", model_count));
     expect_record(200, RECORD_COMPLETION,
                   record_word(RECORD_COMPLETION, 200, 15, 15, 7, 0, 15, 7, 1), 1'b1,
                   "the next 200 ends ring 2 with status 7");
@@ -2605,7 +2967,7 @@ module control_rules_tb;
       // the first frame of B waits at idle ring 2 while L runs
       raise_first(2, b, 1'b0);
       wait_cycles(500);
-      check(busy[0] && busy_seq[0] == 8'(l), $sformatf("L = %0d still runs", l));
+      check(busy[0] && same_number(busy_seq[0], use_of(l)), $sformatf("L = %0d still runs", l));
       check(head_first_valid[2] && dispatch_count(2, b) == 0,
             $sformatf("L = %0d: first frame of %0d waits at the head of ring 2", l, b));
       check(part_aborts(2, b) == 0 && flood_total(2, b) == 0,
@@ -2661,7 +3023,7 @@ module control_rules_tb;
       check(flood_total(2, b) == 3 && part_aborts(2, b) == 1,
             $sformatf("L = %0d: second copy ignored, %0d floods and %0d aborts in all", l,
                       flood_total(2, b), part_aborts(2, b)));
-      check(busy[0] && busy_seq[0] == 8'(l), $sformatf("L = %0d still runs", l));
+      check(busy[0] && same_number(busy_seq[0], use_of(l)), $sformatf("L = %0d still runs", l));
 
       // at its start B ends ring 2 with status 7 and runs ring 3
       run_cycles[3] = 0;
@@ -2686,12 +3048,929 @@ module control_rules_tb;
     end_test();
   endtask
 
-  // Sequence
+  // Uses of one coll_seq live together
+
+  // Count state in the last table part the unit sent on link d, with the
+  // number of parts sent since the log was cleared
+  function automatic int own_tables(input int d, output count_state_t state);
+    int n = 0;
+    state = '0;
+    foreach (sent[d][i])
+      if (sent[d][i].hdr.vc == VC_CTRL && sent[d][i].hdr.kind == KIND_EVENT
+          && sent[d][i].hdr.step == MSG_TABLE) begin
+        n++;
+        state = header_count(sent[d][i].hdr);
+      end
+    return n;
+  endfunction
+
+  // Parts 0 to 3 seen among the answers (phase 1) sent on link d
+  function automatic logic [3:0] answer_parts(input int d);
+    logic [3:0] parts = '0;
+    foreach (sent[d][i])
+      if (sent[d][i].hdr.vc == VC_CTRL && sent[d][i].hdr.kind == KIND_EVENT
+          && sent[d][i].hdr.step == MSG_TABLE && sent[d][i].hdr.phase && sent[d][i].hdr.frame < 4)
+        parts[sent[d][i].hdr.frame[1:0]] = 1'b1;
+    return parts;
+  endfunction
+
+  // Asks for the unit's table on link d with a table part whose request bit
+  // is set, from a neighbour that has posted but has no count yet. The unit
+  // answers with its four parts marked as answers.
+  task automatic ask_tables(input int d, input int version, output count_state_t state);
+    count_state_t asking = '{synced: 1'b0, posted: 1'b1, request: 1'b1, age: 6'd0, value: 20'd0};
+    int           waited = 0;
+    sent[d].delete();
+    to_send[d].push_back(counted_table_frame(0, 1'b1, version, asking));
+    while (answer_parts(d) != '1 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    check(own_tables(d, state) >= 4 && answer_parts(d) == '1,
+          $sformatf("a request on link %0d answered with four table parts, %0d seen, parts %b marked as answers",
+                    d, own_tables(d, state), answer_parts(d)));
+  endtask
+
+  // DESC_POST of an automatic fp32 sum on the rings of `mask`, whose response
+  // may be held. It is awaited in the background for up to `limit` cycles and
+  // its cycle left in post_answered_at. The caller notes the post.
+  longint post_answered_at = -1;
+
+  task automatic post_held(input int seq, input int mask, input longint len, input int limit);
+    write_reg(REG_DESC_SRC, 64'd0);
+    write_reg(REG_DESC_DST, 64'(1 << 24));
+    write_reg(REG_DESC_LEN, 64'(len));
+    post_answered_at = -1;
+    @(posedge clk);
+    reg_valid <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr  <= REG_DESC_POST;
+    reg_wdata <= post_value(0, 0, mask, 1, 0, seq);
+    @(posedge clk);
+    reg_valid <= 1'b0;
+    fork
+      begin
+        int waited = 0;
+        while (!reg_rvalid && waited < limit) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (reg_rvalid) post_answered_at = cycle;
+      end
+    join_none
+  endtask
+
+  task automatic wait_post_answer(input int limit, input string what);
+    int waited = 0;
+    while (post_answered_at < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(post_answered_at >= 0, $sformatf("%s: DESC_POST answered within %0d cycles", what, limit));
+  endtask
+
+  // The first job given to a part since the logs were cleared, -1 when none
+  // comes within `limit` cycles
+  task automatic first_job(input int part, input int limit, output int number, output longint at);
+    int waited = 0;
+    number = -1;
+    at     = -1;
+    while (number < 0 && waited < limit) begin
+      foreach (dispatches[i])
+        if (number < 0 && dispatches[i].part == 3'(part)) begin
+          number = int'(dispatches[i].job.coll_seq);
+          at     = dispatches[i].at;
+        end
+      if (number < 0) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+  endtask
+
+  function automatic bit requests_on_every_link(input int requests_before [LINKS]);
+    for (int d = 0; d < LINKS; d++) if (requests_seen[d] <= requests_before[d]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string state_text(input count_state_t state);
+    return $sformatf("synced %0d posted %0d request %0d age %0d count %0d", state.synced,
+                     state.posted, state.request, state.age, state.value);
+  endfunction
+
+  task automatic test_late_abort_after_moving_on();
+    record_t record;
+    bit      found;
+    begin_test("late abort of C after C + 100 and C + 200, then C again");
+    fresh_unit(5);
+
+    // C = 30 completes with 0 on ring 1, and 130 and 230 follow empty
+    post_rings(30, 4'b0010, 8192);
+    expect_record(30, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 30, 15, 0, 15, 15, 15, 0, 1),
+                  1'b1, "completion of C");
+    post_rings(130, 4'b0010, 0);
+    expect_record(130, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 130, 15, 0, 15, 15, 15, 0, 1), 1'b0, "empty C + 100");
+    post_rings(230, 4'b0010, 0);
+    expect_record(230, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 230, 15, 0, 15, 15, 15, 0, 1), 1'b0, "empty C + 200");
+
+    // a node that ran C late aborts it on ring 1
+    clear_logs();
+    to_send[3].push_back(abort_event(1, 30, ST_LINK_DOWN, 6));
+    wait_record(30, RECORD_LATE_ABORT, 1, 400, record, found);
+    if (found)
+      check(record.word0 == record_word(RECORD_LATE_ABORT, 30, 15, 1, 15, 15, 15, 1, 1),
+            $sformatf("late-abort record of C 0x%016x, expected 0x%016x", record.word0,
+                      record_word(RECORD_LATE_ABORT, 30, 15, 1, 15, 15, 15, 1, 1)));
+    wait_cycles(200);
+    for (int d = 0; d < LINKS; d++)
+      check(count_events(d, 1, 30, ST_LINK_DOWN) == (d == 3 ? 0 : 1),
+            $sformatf("late abort of C forwarded on link %0d %0d times", d,
+                      count_events(d, 1, 30, ST_LINK_DOWN)));
+
+    // C again has the count 286 and runs
+    clear_logs();
+    post_rings(30, 4'b0010, 8192);
+    check(model_count == 286, $sformatf("testbench count %0d at C again", model_count));
+    wait_dispatch_number(1, 286);
+    expect_record(30, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 30, 15, 0, 15, 15, 15, 0, 1),
+                  1'b1, "C again runs ring 1");
+    check(abort_number(1, 286, -1) == 0, "C again is not aborted");
+    end_test();
+  endtask
+
+  task automatic test_late_abort_beside_next_use();
+    record_t record;
+    bit      found;
+    begin_test("late abort of C after C + 100, C + 200 and C again, which runs");
+    fresh_unit(5);
+
+    post_rings(30, 4'b0010, 8192);
+    expect_record(30, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 30, 15, 0, 15, 15, 15, 0, 1),
+                  1'b1, "completion of C");
+    post_rings(130, 4'b0010, 0);
+    expect_record(130, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 130, 15, 0, 15, 15, 15, 0, 1), 1'b0, "empty C + 100");
+    post_rings(230, 4'b0010, 0);
+    expect_record(230, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 230, 15, 0, 15, 15, 15, 0, 1), 1'b0, "empty C + 200");
+
+    // C again (286) runs ring 1 when the abort of the first C arrives
+    run_cycles[1] = 0;
+    post_rings(30, 4'b0010, 8192);
+    check(model_count == 286, $sformatf("testbench count %0d at C again", model_count));
+    wait_dispatch_number(1, 286);
+    wait_cycles(200);
+    clear_logs();
+    to_send[3].push_back(abort_event(1, 30, ST_LINK_DOWN, 6));
+    wait_record(30, RECORD_LATE_ABORT, 1, 400, record, found);
+    if (found) begin
+      check(record.word0 == record_word(RECORD_LATE_ABORT, 30, 15, 1, 15, 15, 15, 1, 1),
+            $sformatf("late-abort record of the first C 0x%016x, expected 0x%016x", record.word0,
+                      record_word(RECORD_LATE_ABORT, 30, 15, 1, 15, 15, 15, 1, 1)));
+      check(record.word1 == '0, "late-abort word 1 is zero");
+    end
+    wait_cycles(200);
+    check(count_records(30, RECORD_PART_ABORT) == 0 && count_records(30, RECORD_COMPLETION) == 0,
+          "no other record of C");
+    for (int d = 0; d < LINKS; d++)
+      check(count_events(d, 1, 30, ST_LINK_DOWN) == (d == 3 ? 0 : 1),
+            $sformatf("late abort of the first C forwarded on link %0d %0d times", d,
+                      count_events(d, 1, 30, ST_LINK_DOWN)));
+    run_cycles[1] = 40;
+    finish_now[1] = 1'b1;
+    expect_record(30, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 30, 15, 0, 15, 15, 15, 0, 1),
+                  1'b1, "C again completes with 0");
+    end_test();
+  endtask
+
+  task automatic test_late_abort_far_behind();
+    record_t record;
+    bit      found;
+    int      seq;
+    int      steps [4] = '{127, 127, 127, 119};
+    begin_test("late abort of a collective that completed 500 behind the last post");
+    fresh_unit(5);
+
+    // C = 20 runs ring 0 while empty posts on ring 1 take the count to 520
+    run_cycles[0] = 0;
+    post_rings(20, 4'b0001, 8192);
+    wait_dispatch(0, 20);
+    foreach (steps[k]) begin
+      seq = (model_count + steps[k]) & 255;
+      post_rings(seq, 4'b0010, 0);
+      expect_record(seq, RECORD_COMPLETION,
+                    record_word(RECORD_COMPLETION, seq, 15, 0, 15, 15, 15, 0, 1), 1'b0,
+                    $sformatf("empty post %0d (%0d)", seq, model_count));
+    end
+    check(model_count == 520, $sformatf("testbench count %0d, expected 520", model_count));
+    run_cycles[0] = 40;
+    finish_now[0] = 1'b1;
+    expect_record(20, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 20, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "C completes with 0");
+    wait_cycles(100);
+
+    clear_logs();
+    to_send[2].push_back(abort_event(0, 20, ST_LINK_DOWN, 6));
+    wait_record(20, RECORD_LATE_ABORT, 1, 400, record, found);
+    if (found)
+      check(record.word0 == record_word(RECORD_LATE_ABORT, 20, 1, 15, 15, 15, 15, 1, 1),
+            $sformatf("late-abort record of C 0x%016x", record.word0));
+    wait_cycles(200);
+    for (int d = 0; d < LINKS; d++)
+      check(count_events(d, 0, 20, ST_LINK_DOWN) == (d == 2 ? 0 : 1),
+            $sformatf("late abort of C forwarded on link %0d %0d times", d,
+                      count_events(d, 0, 20, ST_LINK_DOWN)));
+    end_test();
+  endtask
+
+  task automatic test_late_copy_of_flood();
+    begin_test("second copy of an abort flood after C + 100 and C + 200");
+    fresh_unit(5);
+
+    // C = 50 on ring 2 ends by an abort from link 1
+    run_cycles[2] = 0;
+    post_rings(50, 4'b0100, 8192);
+    wait_dispatch(2, 50);
+    to_send[1].push_back(abort_event(2, 50, ST_LINK_DOWN, 6));
+    expect_record(50, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 50, 15, 15, 1, 15, 15, 1, 1),
+                  1'b0, "C ended by the abort");
+    run_cycles[2] = 40;
+    post_rings(150, 4'b0100, 0);
+    expect_record(150, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 150, 15, 15, 0, 15, 15, 0, 1), 1'b0, "empty C + 100");
+    post_rings(250, 4'b0100, 0);
+    expect_record(250, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 250, 15, 15, 0, 15, 15, 0, 1), 1'b0, "empty C + 200");
+
+    // the same event again, on another link
+    clear_logs();
+    to_send[3].push_back(abort_event(2, 50, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    check(floods_of(50) == 0, $sformatf("second copy of the abort of C forwarded %0d times",
+                                        floods_of(50)));
+    check(records.size() == 0, $sformatf("%0d records for the second copy", records.size()));
+
+    // C again (306) runs
+    post_rings(50, 4'b0100, 8192);
+    wait_dispatch_number(2, 306);
+    expect_record(50, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 50, 15, 15, 0, 15, 15, 0, 1),
+                  1'b1, "C again runs ring 2");
+    end_test();
+  endtask
+
+  // L runs ring 0 with L + 100 on ring 0 and L + 200 on ring 2 queued
+  task automatic post_queued_beside(input int l);
+    run_cycles[0] = 0;
+    post_rings(l, 4'b0001, 16384);
+    wait_dispatch(0, l);
+    run_cycles[0] = 40;
+    post_rings((l + 100) % 256, 4'b0001, 512);
+    post_rings((l + 200) % 256, 4'b0100, 512);
+    wait_cycles(300);
+  endtask
+
+  task automatic test_abort_of_running_behind_queue();
+    int l = 60;
+    begin_test("abort of a running L with L + 100 and L + 200 queued, then L again");
+    fresh_unit(5);
+
+    post_queued_beside(l);
+    clear_logs();
+    to_send[1].push_back(abort_event(0, l, ST_LINK_DOWN, 6));
+    expect_record(l, RECORD_COMPLETION, record_word(RECORD_COMPLETION, l, 1, 15, 15, 15, 15, 1, 1),
+                  1'b0, "L ended by the abort");
+    expect_record(l + 100, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, l + 100, 0, 15, 15, 15, 15, 0, 1), 1'b1,
+                  "L + 100 runs after L");
+    expect_record((l + 200) % 256, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, (l + 200) % 256, 15, 15, 0, 15, 15, 0, 1), 1'b1,
+                  "L + 200 runs");
+
+    // L again, 56 ahead of L + 200
+    clear_logs();
+    post_rings(l, 4'b0001, 8192);
+    check(model_count == l + 256, $sformatf("testbench count %0d at L again", model_count));
+    wait_dispatch_number(0, l + 256);
+    expect_record(l, RECORD_COMPLETION, record_word(RECORD_COMPLETION, l, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "L again runs ring 0");
+    end_test();
+  endtask
+
+  task automatic test_abort_of_next_use();
+    int      l = 70;
+    record_t record;
+    bit      found;
+    begin_test("abort of L + 256 while L runs with L + 100 and L + 200 queued");
+    fresh_unit(5);
+
+    post_queued_beside(l);
+    clear_logs();
+    to_send[1].push_back(abort_event(0, l + 256, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    check(busy[0] && same_number(busy_seq[0], l) && abort_number(0, l, -1) == 0,
+          "an abort of L + 256 leaves L running");
+    for (int d = 0; d < LINKS; d++)
+      check(count_events(d, 0, l + 256, ST_LINK_DOWN) == (d == 1 ? 0 : 1),
+            $sformatf("abort of L + 256 forwarded on link %0d %0d times", d,
+                      count_events(d, 0, l + 256, ST_LINK_DOWN)));
+    check(records.size() == 0, $sformatf("%0d records for an abort of L + 256", records.size()));
+    finish_now[0] = 1'b1;
+    expect_record(l, RECORD_COMPLETION, record_word(RECORD_COMPLETION, l, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "L completes");
+    expect_record(l + 100, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, l + 100, 0, 15, 15, 15, 15, 0, 1), 1'b1,
+                  "L + 100 completes");
+    expect_record((l + 200) % 256, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, (l + 200) % 256, 15, 15, 0, 15, 15, 0, 1), 1'b1,
+                  "L + 200 completes");
+
+    // L + 256 ends ring 0 with status 7 at its start and runs ring 1
+    clear_logs();
+    post_rings(l, 4'b0011, 8192);
+    check(model_count == l + 256, $sformatf("testbench count %0d at L + 256", model_count));
+    wait_record(l, RECORD_COMPLETION, 1, 4000, record, found);
+    if (found)
+      check(record.word0 == record_word(RECORD_COMPLETION, l, 7, 0, 15, 15, 15, 7, 1),
+            $sformatf("completion of L + 256 0x%016x, expected 0x%016x", record.word0,
+                      record_word(RECORD_COMPLETION, l, 7, 0, 15, 15, 15, 7, 1)));
+    check(dispatch_number(0, l + 256) == 0 && dispatch_number(1, l + 256) == 1,
+          "L + 256 dispatched to ring 1 only");
+    end_test();
+  endtask
+
+  task automatic test_first_frame_old_use();
+    int x = 391;
+    begin_test("first frames of an older use of a queued coll_seq");
+    fresh_unit(5);
+
+    // X = 135 has the count 391
+    post_rings(10, 4'b0010, 0);
+    post_rings(137, 4'b0010, 0);
+    post_rings(8, 4'b0010, 0);
+    run_cycles[0] = 0;
+    post_rings(135, 4'b0001, 8192);
+    check(model_count == x, $sformatf("testbench count %0d at X", model_count));
+    wait_dispatch_number(0, x);
+
+    // a first frame of X at idle ring 2, which X's descriptor lacks
+    clear_logs();
+    raise_first_number(2, x, 1'b0);
+    expect_first_abort_number(2, x, "first frame of X at ring 2");
+    drop_first(2);
+    check(busy[0] && abort_number(0, x, -1) == 0, "ring 0 of X runs on");
+    run_cycles[0] = 40;
+    finish_now[0] = 1'b1;
+    expect_record(135, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 135, 0, 15, 15, 15, 15, 0, 1), 1'b1, "completion of X");
+
+    // X + 100 runs ring 1, X + 200 and X + 256 on ring 3 wait behind it
+    run_cycles[1] = 0;
+    post_rings(235, 4'b0010, 8192);
+    wait_dispatch_number(1, x + 100);
+    post_rings(79, 4'b0010, 512);
+    post_rings(135, 4'b1000, 8192);
+    check(model_count == x + 256, $sformatf("testbench count %0d at X + 256", model_count));
+    wait_cycles(300);
+
+    // a first frame of X at idle ring 3 names the older use
+    clear_logs();
+    raise_first_number(3, x, 1'b0);
+    expect_first_abort_number(3, x, "first frame of X at ring 3 with X + 256 queued");
+    drop_first(3);
+    check(abort_number(3, x + 256, -1) == 0 && floods_of(x + 256) == 0,
+          "X + 256 neither aborted nor flooded");
+
+    // X + 256 runs ring 3 once X + 100 and X + 200 have ended
+    run_cycles[1] = 40;
+    finish_now[1] = 1'b1;
+    wait_dispatch_number(3, x + 256);
+    expect_record(135, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 135, 15, 15, 15, 0, 15, 0, 1), 1'b1,
+                  "X + 256 runs ring 3");
+    end_test();
+  endtask
+
+  task automatic test_count_after_core_reset();
+    count_state_t state;
+    int           seqs [5] = '{10, 137, 8, 135, 6};
+    int           requests_before [LINKS];
+    begin_test("count taken from a neighbour after a core reset");
+    fresh_unit(5);
+
+    // No count before the first post, then its own: 10, 137, 264, 391 and 518
+    ask_tables(2, 5, state);
+    check(!state.synced && !state.posted && !state.request,
+          $sformatf("before its first post the unit sends %s", state_text(state)));
+    foreach (seqs[i]) begin
+      post_rings(seqs[i], 4'b0001, 0);
+      expect_record(seqs[i], RECORD_COMPLETION,
+                    record_word(RECORD_COMPLETION, seqs[i], 0, 15, 15, 15, 15, 0, 1), 1'b0,
+                    $sformatf("empty post of %0d", seqs[i]));
+    end
+    ask_tables(2, 5, state);
+    check(state.synced && state.posted && !state.request && state.value == 20'd518,
+          $sformatf("after five posts the unit sends %s, expected count 518", state_text(state)));
+
+    // A core reset restarts the count. Neighbour 0 has had a count for 20 ms
+    // and stands at 650, 5 past the use that the next post names. Neighbour 1
+    // has posted without a count, and 2 and 3 have not posted.
+    reset_unit();
+    neighbour_count[0] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd20, value: 20'd650};
+    neighbour_count[1] = '{synced: 1'b0, posted: 1'b1, request: 1'b0, age: 6'd0, value: 20'd140};
+    for (int d = 0; d < LINKS; d++) auto_answer[d] = 1'b0;
+    bring_up(5);
+    clear_logs();
+
+    // The first post sets the count at 133 and asks on every link
+    foreach (requests_before[d]) requests_before[d] = requests_seen[d];
+    run_cycles[0] = 0;
+    post_rings(133, 4'b1001, 8192);
+    wait_cycles(400);
+    check(requests_on_every_link(requests_before), "the first post asks on every link");
+    for (int d = 0; d < LINKS; d++) begin
+      int n = own_tables(d, state);
+      check(n >= 1 && !state.synced && state.posted && state.request && state.value == 20'd133,
+            $sformatf("after its first post the unit sent %0d table parts on link %0d, the last with %s",
+                      n, d, state_text(state)));
+    end
+
+    // An abort received meanwhile is kept under its own number, 645, which
+    // names this post on ring 3
+    to_send[1].push_back(abort_event(3, 645, ST_LINK_DOWN, 6));
+    wait_cycles(300);
+    $display("  an abort received before the count forwarded %0d times", floods_of(645));
+
+    // The second post waits for the count, which waits for every link
+    post_held(140, 4'b0100, 0, 4 * TIMEOUT);
+    wait_cycles(600);
+    check(post_answered_at < 0 && dispatches.size() == 0,
+          $sformatf("no answer yet: second post answered at %0d, %0d jobs started", post_answered_at,
+                    dispatches.size()));
+    answer(0);
+    answer(1);
+    answer(2);
+    wait_cycles(600);
+    check(post_answered_at < 0 && dispatches.size() == 0,
+          $sformatf("links 0 to 2 answered: second post answered at %0d, %0d jobs started",
+                    post_answered_at, dispatches.size()));
+
+    // Link 3 answers, and the count moves by 512, the multiple of 256 nearest
+    // to the difference from neighbour 0
+    answer(3);
+    wait_post_answer(TIMEOUT, "second post");
+    wait_dispatch_number(0, 645);
+    check(answer_taken[3] >= 0 && post_answered_at > answer_taken[3],
+          $sformatf("second post answered at cycle %0d, after the answer of link 3 at %0d",
+                    post_answered_at, answer_taken[3]));
+    check(dispatch_number(0, 133) == 0, "the first post did not start under its own count");
+    check(dispatch_number(3, 645) == 0, "ring 3 of 645, aborted before the count, did not start");
+    model_count = 645;
+    latest_use[133] = 645;
+    note_post(140);
+    expect_record(133, RECORD_PART_ABORT,
+                  record_word(RECORD_PART_ABORT, 133, 14, 15, 15, 7, 15, 7, 1), 1'b0,
+                  "ring 3 ends with status 7 at the start");
+    expect_record(140, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 140, 15, 15, 0, 15, 15, 0, 1), 1'b0,
+                  "empty post of 140 (652)");
+    ask_tables(2, 5, state);
+    check(state.synced && state.posted && !state.request && state.value == 20'd652
+          && state.age inside {6'd20, 6'd21},
+          $sformatf("after the move the unit sends %s, expected count 652 and age 20", state_text(state)));
+    finish_now[0] = 1'b1;
+    run_cycles[0] = 40;
+    expect_record(133, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 133, 0, 15, 15, 7, 15, 7, 1), 1'b1,
+                  "completion of 133 under the moved count");
+
+    // an abort raised now carries the moved count
+    clear_logs();
+    raise_first_number(2, 645, 1'b0);
+    expect_first_abort_number(2, 645, "first frame of 645 at ring 2 after the move");
+    drop_first(2);
+
+    // a first frame of the unmoved 133, 512 behind, is dropped without an event
+    raise_first_number(1, 133, 1'b0);
+    expect_first_dropped(1, 133, "first frame of the unmoved 133");
+    drop_first(1);
+
+    // After another reset the unit is 100 ahead of a neighbour with a count,
+    // whose 216 moves its own 60 by 256
+    reset_unit();
+    neighbour_count[2] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd33, value: 20'd216};
+    bring_up(5);
+    clear_logs();
+    post_rings(60, 4'b0001, 8192);
+    wait_dispatch_number(0, 316);
+    check(dispatch_number(0, 60) == 0, "60 did not start under its own count");
+    model_count = 316;
+    latest_use[60] = 316;
+    ask_tables(1, 5, state);
+    check(state.synced && state.value == 20'd316 && state.age inside {6'd33, 6'd34},
+          $sformatf("after a move of 256 the unit sends %s, expected count 316 and age 33",
+                    state_text(state)));
+    expect_record(60, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 60, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 60 under the moved count");
+    end_test();
+  endtask
+
+  // Before the count a post's number is the unit's own, 133, which in the
+  // neighbours' numbers is a use 512 before the one it becomes (645)
+  task automatic test_count_older_abort_before_count();
+    begin_test("abort of an older use received before the count");
+    reset_unit();
+    neighbour_count[0] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd20, value: 20'd650};
+    for (int d = 0; d < LINKS; d++) auto_answer[d] = 1'b0;
+    bring_up(5);
+    clear_logs();
+
+    run_cycles[0] = 0;
+    post_rings(133, 4'b0001, 8192);
+    wait_cycles(300);
+    to_send[2].push_back(abort_event(0, 133, ST_LINK_DOWN, 6));
+    wait_cycles(300);
+    $display("  an abort of 133 received before the count forwarded %0d times", floods_of(133));
+    for (int d = 0; d < LINKS; d++) answer(d);
+    model_count = 645;
+    latest_use[133] = 645;
+    wait_dispatch_number(0, 645);
+    wait_cycles(100);
+    check(busy[0] && abort_number(0, 645, -1) == 0, "645 runs ring 0 after an abort of 133");
+    finish_now[0] = 1'b1;
+    run_cycles[0] = 40;
+    expect_record(133, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 133, 0, 15, 15, 15, 15, 0, 1), 1'b1,
+                  "completion of 133 as 645");
+    end_test();
+  endtask
+
+  task automatic test_count_oldest_answer();
+    count_state_t state;
+    int           number;
+    longint       at;
+    begin_test("count of the oldest answer from a neighbour that has posted");
+    fresh_unit(5);
+    for (int d = 0; d < LINKS; d++) auto_answer[d] = 1'b0;
+
+    // own count 20
+    post_rings(20, 4'b0001, 8192);
+    wait_cycles(300);
+
+    // A part that is not an answer, from the oldest neighbour, counts for
+    // nothing. The answers come younger (10), older (30), from a neighbour
+    // that has not posted (50) and in between (20).
+    to_send[2].push_back(counted_table_frame(0, 1'b1, 5,
+        '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd60, value: 20'd789}));
+    wait_cycles(200);
+    neighbour_count[0] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd10, value: 20'd279};
+    answer(0);
+    wait_cycles(200);
+    neighbour_count[1] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd30, value: 20'd530};
+    answer(1);
+    wait_cycles(200);
+    neighbour_count[3] = '{synced: 1'b1, posted: 1'b0, request: 1'b0, age: 6'd50, value: 20'd1044};
+    answer(3);
+    wait_cycles(300);
+    check(dispatches.size() == 0, "nothing started while link 2 has not answered");
+    neighbour_count[2] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd20, value: 20'd788};
+    answer(2);
+
+    // 530 with age 30 moves 20 by 512
+    first_job(0, TIMEOUT, number, at);
+    check(number == 532, $sformatf("20 started as %0d, expected 532 from the answer of age 30", number));
+    model_count = 532;
+    latest_use[20] = 532;
+    ask_tables(3, 5, state);
+    check(state.synced && state.posted && state.value == 20'd532 && state.age inside {6'd30, 6'd31},
+          $sformatf("the unit sends %s, expected count 532 and age 30", state_text(state)));
+    expect_record(20, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 20, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 20 under the taken count");
+    end_test();
+  endtask
+
+  // One exchange period of the unit, 1000 us of core cycles
+  localparam int EXCHANGE_CYCLES = 75000;
+
+  task automatic test_count_no_answer();
+    count_state_t state;
+    int           number;
+    longint       at;
+    longint       posted_at;
+    int           requests_before [LINKS];
+    begin_test("own count kept when no link answers for two exchange periods, then asked again");
+    fresh_unit(5);
+    for (int d = 0; d < LINKS; d++) auto_answer[d] = 1'b0;
+
+    post_rings(200, 4'b0001, 8192);
+    posted_at = cycle;
+    post_held(201, 4'b0010, 0, 2 * EXCHANGE_CYCLES + 2000);
+    first_job(0, 2 * EXCHANGE_CYCLES + 2000, number, at);
+    $display("  first job %0d cycles (%0d us) after the first post, second post answered after %0d",
+             at - posted_at, (at - posted_at) / 75, post_answered_at - posted_at);
+    check(at >= posted_at + EXCHANGE_CYCLES - 100 && at <= posted_at + 2 * EXCHANGE_CYCLES + 400,
+          $sformatf("first job %0d cycles after the post, expected 1 to 2 exchange periods",
+                    at - posted_at));
+    check(number == 200, $sformatf("200 started as %0d, expected its own count 200", number));
+    check(post_answered_at >= posted_at + EXCHANGE_CYCLES - 100,
+          $sformatf("second post answered %0d cycles after the first, expected one exchange period or more",
+                    post_answered_at - posted_at));
+    wait_post_answer(1000, "second post");
+    note_post(201);
+    ask_tables(2, 5, state);
+    check(state.synced && state.posted && !state.request && state.value == 20'd201,
+          $sformatf("after two periods with no answer the unit sends %s, expected count 201",
+                    state_text(state)));
+    expect_record(200, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 200, 0, 15, 15, 15, 15, 0, 1), 1'b1, "completion of 200");
+    expect_record(201, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 201, 15, 0, 15, 15, 15, 0, 1), 1'b0, "empty post of 201");
+
+    // A part from a neighbour with a count, 256 + 4 ahead, makes it ask again,
+    // and the answers move it to 457
+    foreach (requests_before[d]) requests_before[d] = requests_seen[d];
+    for (int d = 0; d < LINKS; d++) auto_answer[d] = 1'b1;
+    neighbour_count[2] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd12, value: 20'd461};
+    to_send[2].push_back(counted_table_frame(0, 1'b1, 5, neighbour_count[2]));
+    wait_cycles(800);
+    check(requests_on_every_link(requests_before),
+          "after no answer, a part from a neighbour with a count makes it ask again");
+    ask_tables(1, 5, state);
+    check(state.synced && state.posted && !state.request && state.value == 20'd457
+          && state.age inside {6'd12, 6'd13},
+          $sformatf("after the answers the unit sends %s, expected count 457 and age 12", state_text(state)));
+    model_count = 457;
+    latest_use[201] = 457;
+    post_rings(202, 4'b0001, 8192);
+    wait_dispatch_number(0, 458);
+    expect_record(202, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 202, 0, 15, 15, 15, 15, 0, 1), 1'b1, "completion of 202 (458)");
+    end_test();
+  endtask
+
+  task automatic test_count_asks_again();
+    count_state_t state;
+    int           requests_before [LINKS];
+    begin_test("own count kept, then taken from a neighbour that has one");
+    fresh_unit(5);
+
+    // A rejected post with a flood counts. Neighbours without a count answer,
+    // so the unit keeps its own and does not ask again later.
+    post(0, 1 << 24, 8192, post_value(0, 3, 4'b0001, 1, 0, 10));
+    expect_record(10, RECORD_COMPLETION, 64'h0000_0016_0AFF_FFF1, 1'b0, "post of 10 with op 3");
+    ask_tables(2, 5, state);
+    check(state.synced && state.posted && !state.request && state.value == 20'd10,
+          $sformatf("after the rejected post the unit sends %s", state_text(state)));
+
+    // neither a part from a neighbour that has posted without a count nor one
+    // from a neighbour with a count makes a unit that was answered ask again
+    foreach (requests_before[d]) requests_before[d] = requests_seen[d];
+    to_send[3].push_back(counted_table_frame(0, 1'b1, 5,
+        '{synced: 1'b0, posted: 1'b1, request: 1'b0, age: 6'd0, value: 20'd140}));
+    to_send[1].push_back(counted_table_frame(0, 1'b1, 5,
+        '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd7, value: 20'd9482}));
+    wait_cycles(800);
+    for (int d = 0; d < LINKS; d++)
+      check(requests_seen[d] == requests_before[d],
+            $sformatf("%0d requests on link %0d from a unit that its neighbours answered",
+                      requests_seen[d] - requests_before[d], d));
+
+    // A unit that no link answers keeps its own count after two exchange
+    // periods, and then asks again on a part from a neighbour with a count
+    fresh_unit(5);
+    for (int d = 0; d < LINKS; d++) auto_answer[d] = 1'b0;
+    post(0, 1 << 24, 8192, post_value(0, 3, 4'b0001, 1, 0, 10));
+    expect_record(10, RECORD_COMPLETION, 64'h0000_0016_0AFF_FFF1, 1'b0, "post of 10 with op 3 again");
+    wait_cycles(2 * EXCHANGE_CYCLES + 2000);
+    for (int d = 0; d < LINKS; d++) auto_answer[d] = 1'b1;
+    foreach (requests_before[d]) requests_before[d] = requests_seen[d];
+
+    // A part from a neighbour with a count, 37 x 256 ahead, makes it ask
+    // again, and the answers move it to 9482
+    neighbour_count[1] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd7, value: 20'd9482};
+    to_send[1].push_back(counted_table_frame(0, 1'b1, 5, neighbour_count[1]));
+    wait_cycles(800);
+    check(requests_on_every_link(requests_before), "a part from a neighbour with a count makes it ask again");
+    ask_tables(2, 5, state);
+    check(state.synced && state.posted && !state.request && state.value == 20'd9482
+          && state.age inside {6'd7, 6'd8},
+          $sformatf("after the answers the unit sends %s, expected count 9482 and age 7", state_text(state)));
+    model_count = 9482;
+    latest_use[10] = 9482;
+
+    // 11 follows as 9483, and its aborts carry all 20 bits
+    run_cycles[0] = 0;
+    post_rings(11, 4'b0001, 8192);
+    wait_dispatch_number(0, 9483);
+    clear_logs();
+    raise_first_number(2, 9483, 1'b0);
+    expect_first_abort_number(2, 9483, "first frame of 9483 at ring 2");
+    drop_first(2);
+    finish_now[0] = 1'b1;
+    run_cycles[0] = 40;
+    expect_record(11, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 11, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 11");
+    end_test();
+  endtask
+
+  task automatic test_count_rejected_post();
+    begin_test("a post rejected for a number in use counts");
+    fresh_unit(5);
+
+    // 0 runs ring 0 and 100 follows empty
+    run_cycles[0] = 0;
+    post_rings(0, 4'b0001, 16384);
+    wait_dispatch(0, 0);
+    post_rings(100, 4'b0010, 0);
+    expect_record(100, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 100, 15, 0, 15, 15, 15, 0, 1), 1'b0, "empty post of 100");
+
+    // 0 again is rejected for reason 10, floods nothing and counts 256
+    clear_logs();
+    post_rings(0, 4'b0001, 16384);
+    expect_record(0, RECORD_COMPLETION, 64'h0000_00A6_00FF_FFF1, 1'b0, "0 again rejected with reason 10");
+    check(model_count == 256, $sformatf("testbench count %0d after 0, 100 and 0", model_count));
+    wait_cycles(300);
+    check(floods_of(0) == 0 && floods_of(256) == 0,
+          $sformatf("the rejection flooded %0d events", floods_of(0) + floods_of(256)));
+
+    // 150 follows as 406, where it would be 150 had the rejection not counted
+    run_cycles[2] = 0;
+    post_rings(150, 4'b0100, 8192);
+    check(model_count == 406, $sformatf("testbench count %0d at 150", model_count));
+    wait_dispatch_number(2, 406);
+    check(dispatch_number(2, 150) == 0, "150 not started as 150");
+
+    clear_logs();
+    to_send[1].push_back(abort_event(2, 150, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    check(busy[2] && abort_number(2, 406, -1) == 0 && records.size() == 0,
+          "an abort of 150 that leaves out the rejection misses 406");
+    to_send[1].push_back(abort_event(2, 406, ST_LINK_DOWN, 6));
+    expect_record(150, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 150, 15, 15, 1, 15, 15, 1, 1), 1'b0,
+                  "an abort of 406 ends 150");
+    check(abort_number(2, 406, ST_LINK_DOWN) == 1, "406 aborted once with status 1");
+    run_cycles[2] = 40;
+
+    // the rejected use is not the running one, which completes with 0
+    to_send[3].push_back(abort_event(0, 256, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    clear_logs();
+    run_cycles[0] = 40;
+    finish_now[0] = 1'b1;
+    expect_record(0, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 0, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "the first 0 completes");
+    end_test();
+  endtask
+
+  task automatic test_events_beyond_reach();
+    int seq;
+    begin_test("abort events beyond reach of the last post");
+    fresh_unit(5);
+
+    // X = 137 runs ring 0 and Y = 138 ring 2
+    post_rings(10, 4'b0010, 0);
+    run_cycles[0] = 0;
+    run_cycles[2] = 0;
+    post_rings(137, 4'b0001, 8192);
+    post_rings(138, 4'b0100, 8192);
+    wait_dispatch(0, 137);
+    wait_dispatch(2, 138);
+
+    // counts 8192 from X name it in 13 bits only
+    clear_logs();
+    to_send[1].push_back(abort_event(0, 137 + 8192, ST_LINK_DOWN, 6));
+    to_send[2].push_back(abort_event(0, (137 - 8192) & COUNT_MASK, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    check(busy[0] && abort_number(0, 137, -1) == 0, "X runs on after events 8192 ahead and behind");
+    check(floods_of(137 + 8192) == 0 && floods_of((137 - 8192) & COUNT_MASK) == 0,
+          "events 8192 ahead and behind are not forwarded");
+
+    // 127 ahead of the last post is taken, 128 ahead is not
+    to_send[1].push_back(abort_event(3, 138 + 127, ST_LINK_DOWN, 6));
+    to_send[1].push_back(abort_event(3, 138 + 128, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    check(count_events(0, 3, 265, ST_LINK_DOWN) == 1, "an event 127 ahead is forwarded");
+    check(count_events(0, 3, 266, -1) == 0, "an event 128 ahead is not forwarded");
+
+    // once the count is 265, 266 is in reach and its mark proves to be clear
+    post_rings(9, 4'b0010, 0);
+    expect_record(9, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 9, 15, 0, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 9 (265)");
+    clear_logs();
+    to_send[1].push_back(abort_event(3, 266, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    check(count_events(0, 3, 266, ST_LINK_DOWN) == 1, "the event once 128 ahead was not marked");
+
+    // 31 more posts take the count to 4106, 3969 past X and 3968 past Y
+    for (int k = 0; k < 31; k++) begin
+      seq = (model_count + (k == 30 ? 31 : 127)) & 255;
+      post_rings(seq, 4'b0010, 0);
+      expect_record(seq, RECORD_COMPLETION,
+                    record_word(RECORD_COMPLETION, seq, 15, 0, 15, 15, 15, 0, 1), 1'b0,
+                    $sformatf("empty post %0d (%0d)", seq, model_count));
+    end
+    check(model_count == 4106, $sformatf("testbench count %0d, expected 4106", model_count));
+    clear_logs();
+    to_send[1].push_back(abort_event(0, 137, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    check(busy[0] && abort_number(0, 137, -1) == 0 && floods_of(137) == 0,
+          "an event of X, 3969 behind the last post, is neither applied nor forwarded");
+    to_send[1].push_back(abort_event(2, 138, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    check(abort_number(2, 138, ST_LINK_DOWN) == 1 && !busy[2],
+          "an event of Y, 3968 behind the last post, ends Y");
+    for (int d = 0; d < LINKS; d++)
+      check(count_events(d, 2, 138, ST_LINK_DOWN) == (d == 1 ? 0 : 1),
+            $sformatf("the event of Y forwarded on link %0d %0d times", d,
+                      count_events(d, 2, 138, ST_LINK_DOWN)));
+    expect_record(138, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 138, 15, 15, 1, 15, 15, 1, 1), 1'b0, "Y ended with 1");
+    finish_now[0] = 1'b1;
+    expect_record(137, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 137, 0, 15, 15, 15, 15, 0, 1), 1'b1, "X completes");
+    for (int p = 0; p < PARTS; p++) run_cycles[p] = 40;
+    end_test();
+  endtask
+
+  task automatic test_number_wrap();
+    int seq;
+    begin_test("a use 8192 after a marked one starts clean");
+    fresh_unit(5);
+
+    // the use 100 of coll_seq 100 is aborted on ring 0 before it is posted
+    post_rings(10, 4'b0010, 0);
+    expect_record(10, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 10, 15, 0, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 10");
+    set_marks_counts(0, '{100});
+
+    // 65 posts 127 apart, none of coll_seq 100, take the count to 8265
+    for (int k = 0; k < 65; k++) begin
+      seq = (model_count + 127) & 255;
+      post_rings(seq, 4'b0010, 0);
+      expect_record(seq, RECORD_COMPLETION,
+                    record_word(RECORD_COMPLETION, seq, 15, 0, 15, 15, 15, 0, 1), 1'b0,
+                    $sformatf("empty post %0d (%0d)", seq, model_count));
+    end
+    check(model_count == 8265, $sformatf("testbench count %0d, expected 8265", model_count));
+
+    // 100 as 8292 has the 13-bit number of the aborted use and runs
+    clear_logs();
+    run_cycles[0] = 0;
+    post_rings(100, 4'b0001, 8192);
+    wait_dispatch_number(0, 8292);
+    raise_first_number(2, 8292, 1'b0);
+    expect_first_abort_number(2, 8292, "first frame of 8292 at ring 2");
+    drop_first(2);
+    run_cycles[0] = 40;
+    finish_now[0] = 1'b1;
+    expect_record(100, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 100, 0, 15, 15, 15, 15, 0, 1), 1'b1,
+                  "100 as 8292 runs ring 0");
+    end_test();
+  endtask
+
+  task automatic test_marks_before_first_post();
+    begin_test("aborts received before the first post");
+    fresh_unit(5);
+
+    // The other nodes post 10, 100 and 200 and abort 100 on ring 0 and 200 on
+    // ring 1 before this node has posted
+    set_marks_counts(0, '{100});
+    set_marks_counts(1, '{200});
+    post_rings(10, 4'b0001, 0);
+    expect_record(10, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 10, 0, 15, 15, 15, 15, 0, 1),
+                  1'b0, "empty post of 10");
+    post_rings(100, 4'b1001, 8192);
+    expect_record(100, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 100, 7, 15, 15, 0, 15, 7, 1), 1'b1,
+                  "100 ends ring 0 with status 7");
+    post_rings(200, 4'b1010, 8192);
+    expect_record(200, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 200, 15, 7, 15, 0, 15, 7, 1), 1'b1,
+                  "200 ends ring 1 with status 7");
+    end_test();
+  endtask
+
+  // Sequence, or with +test=NAME the tests whose task name contains NAME
+
+  string only = "";
+
+  function automatic bit selected(input string name);
+    if (only == "") return 1'b1;
+    for (int i = 0; i + only.len() <= name.len(); i++)
+      if (name.substr(i, i + only.len() - 1) == only) return 1'b1;
+    return 1'b0;
+  endfunction
 
   initial begin
     int unsigned seed;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("test=%s", only));
 
     wait_cycles(5);
     rst_aon_n = 1'b1;
@@ -2700,26 +3979,42 @@ module control_rules_tb;
     rst_n = 1'b1;
     wait_cycles(50);
 
-    test_ecc_inject();
-    test_late_abort();
-    test_marks();
-    test_queue_depth();
-    test_local_edges();
-    test_part_records();
-    test_polled_hold();
-    test_first_frame_not_run();
-    test_first_frame_before_start();
-    test_first_frame_own_part();
-    test_first_frame_window();
-    test_first_frame_recursive_doubling();
-    test_first_frame_held();
-    test_forward_idle();
-    test_forward_behind_tables();
-    test_part_abort_handover();
-    test_part_abort_push();
-    test_start_window();
-    test_queued_first_frame();
-    test_queued_abort();
+    if (selected("test_ecc_inject")) test_ecc_inject();
+    if (selected("test_late_abort")) test_late_abort();
+    if (selected("test_marks")) test_marks();
+    if (selected("test_queue_depth")) test_queue_depth();
+    if (selected("test_local_edges")) test_local_edges();
+    if (selected("test_part_records")) test_part_records();
+    if (selected("test_polled_hold")) test_polled_hold();
+    if (selected("test_first_frame_not_run")) test_first_frame_not_run();
+    if (selected("test_first_frame_before_start")) test_first_frame_before_start();
+    if (selected("test_first_frame_own_part")) test_first_frame_own_part();
+    if (selected("test_first_frame_window")) test_first_frame_window();
+    if (selected("test_first_frame_recursive_doubling")) test_first_frame_recursive_doubling();
+    if (selected("test_first_frame_held")) test_first_frame_held();
+    if (selected("test_forward_idle")) test_forward_idle();
+    if (selected("test_forward_behind_tables")) test_forward_behind_tables();
+    if (selected("test_part_abort_handover")) test_part_abort_handover();
+    if (selected("test_part_abort_push")) test_part_abort_push();
+    if (selected("test_start_window")) test_start_window();
+    if (selected("test_queued_first_frame")) test_queued_first_frame();
+    if (selected("test_queued_abort")) test_queued_abort();
+    if (selected("test_late_abort_after_moving_on")) test_late_abort_after_moving_on();
+    if (selected("test_late_abort_beside_next_use")) test_late_abort_beside_next_use();
+    if (selected("test_late_abort_far_behind")) test_late_abort_far_behind();
+    if (selected("test_late_copy_of_flood")) test_late_copy_of_flood();
+    if (selected("test_abort_of_running_behind_queue")) test_abort_of_running_behind_queue();
+    if (selected("test_abort_of_next_use")) test_abort_of_next_use();
+    if (selected("test_first_frame_old_use")) test_first_frame_old_use();
+    if (selected("test_count_after_core_reset")) test_count_after_core_reset();
+    if (selected("test_count_older_abort_before_count")) test_count_older_abort_before_count();
+    if (selected("test_count_oldest_answer")) test_count_oldest_answer();
+    if (selected("test_count_no_answer")) test_count_no_answer();
+    if (selected("test_count_asks_again")) test_count_asks_again();
+    if (selected("test_count_rejected_post")) test_count_rejected_post();
+    if (selected("test_events_beyond_reach")) test_events_beyond_reach();
+    if (selected("test_number_wrap")) test_number_wrap();
+    if (selected("test_marks_before_first_post")) test_marks_before_first_post();
 
     $display("%0d passed, %0d failed", passed, failed);
     control_tb_exit(failed == 0 && passed > 0 ? 0 : 1);

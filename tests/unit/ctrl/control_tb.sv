@@ -59,12 +59,12 @@ module control_tb;
   job_t                      job;
   logic [PARTS-1:0]          done_valid = '0;
   status_e [PARTS-1:0]       done_status;
-  logic [PARTS-1:0][7:0]     done_coll_seq = '0;
+  coll_num_t [PARTS-1:0]     done_coll_seq = '0;
   logic [PARTS-1:0]          abort_valid;
-  logic [PARTS-1:0][7:0]     abort_coll_seq;
+  coll_num_t [PARTS-1:0]     abort_coll_seq;
   status_e [PARTS-1:0]       abort_status;
   logic                      mark_clear_valid;
-  logic [7:0]                mark_clear_seq;
+  coll_num_t                 mark_clear_seq;
   logic [PARTS-1:0]          digest_mismatch = '0;
   logic [PARTS-1:0]          progress = '0;
   logic [PARTS-1:0]          ecc_corrected = '0;
@@ -86,7 +86,7 @@ module control_tb;
   logic [LINKS-1:0][63:0]    ctrl_rx_data = '0;
   logic [LINKS-1:0]          ctrl_rx_last = '0;
   logic [PARTS-1:0]          head_first_valid = '0;
-  logic [PARTS-1:0][7:0]     head_first_seq = '0;
+  coll_num_t [PARTS-1:0]     head_first_seq = '0;
 
   initial for (int p = 0; p < PARTS; p++) done_status[p] = ST_OK;
 
@@ -141,7 +141,7 @@ module control_tb;
   status_e          end_status [PARTS];
   bit               auto_progress [PARTS];
   bit               busy [PARTS];
-  logic [7:0]       busy_seq [PARTS];
+  coll_num_t        busy_seq [PARTS];
   int               countdown [PARTS];
   int               abort_countdown [PARTS];
   status_e          abort_with [PARTS];
@@ -155,13 +155,14 @@ module control_tb;
 
   typedef struct packed {
     logic [2:0] part;
-    logic [7:0] coll_seq;
+    coll_num_t  coll_seq;
     status_e    status;
     longint     at;
   } abort_log_t;
 
   dispatch_t  dispatches [$];
   abort_log_t aborts [$];
+  coll_num_t  mark_clears [$];
 
   initial
     for (int p = 0; p < PARTS; p++) begin
@@ -207,6 +208,7 @@ module control_tb;
             countdown[p]--;
           end
         end
+        if (p == 0 && mark_clear_valid) mark_clears.push_back(mark_clear_seq);
         if (abort_valid[p]) begin
           aborts.push_back('{part: 3'(p), coll_seq: abort_coll_seq[p], status: abort_status[p],
                              at: cycle});
@@ -272,11 +274,17 @@ module control_tb;
 
   bit     tx_stall [LINKS];
 
+  // A neighbour answers a table that asks for its count with its own four
+  // parts, whose entries are all unknown
+  bit          auto_answer = 1'b1;
+  count_info_t neighbour_count [LINKS];
+
   initial
     for (int d = 0; d < LINKS; d++) begin
       building[d] = '0;
       rx_busy[d]  = 1'b0;
       tx_stall[d] = 1'b0;
+      neighbour_count[d] = '0;
     end
 
   always @(posedge clk)
@@ -287,6 +295,14 @@ module control_tb;
         if (ctrl_tx_last[d]) begin
           building[d].hdr = ctrl_tx_hdr[d];
           sent[d].push_back(building[d]);
+          if (auto_answer && building[d].hdr.step == MSG_TABLE && building[d].hdr.frame == '0
+              && building[d].hdr.aux[6])
+            for (int q = 0; q < 4; q++) begin
+              count_info_t answer;
+              answer = neighbour_count[d];
+              answer.answer = 1'b1;
+              to_send[d].push_back(table_frame(q, 1'b0, 0, answer));
+            end
           building[d] = '0;
         end
       end
@@ -318,13 +334,19 @@ module control_tb;
     return frame;
   endfunction
 
-  function automatic frame_t abort_frame(input int part, input int seq, input status_e status,
-                                         input int origin);
+  // An abort event names its use by the 20-bit count
+  function automatic frame_t abort_frame(input int part, input logic [19:0] count,
+                                         input status_e status, input int origin);
     frame_t frame = control_frame(MSG_ABORT);
-    frame.hdr.coll_seq = 8'(seq);
+    frame.hdr.coll_seq = count[7:0];
+    frame.hdr.seq_high = count[12:8];
     frame.hdr.frame    = {status, 3'(part)};
-    frame.hdr.aux      = 16'(origin);
+    frame.hdr.aux      = {count[19:13], 5'd0, 4'(origin)};
     return frame;
+  endfunction
+
+  function automatic logic [19:0] frame_count(input frame_hdr_t hdr);
+    return {hdr.aux[15:9], hdr.seq_high, hdr.coll_seq};
   endfunction
 
   function automatic frame_t edge_frame(input int index, input bit up, input int version);
@@ -335,15 +357,27 @@ module control_tb;
     return frame;
   endfunction
 
-  // A table part with every edge at the same state and version
-  function automatic frame_t table_frame(input int part, input bit up, input int version);
+  // A table part with every edge at the same state and version, from a
+  // neighbour with no count unless one is given. Version 0 leaves every entry
+  // unknown.
+  function automatic frame_t table_frame(input int part, input bit up, input int version,
+                                         input count_info_t count = '0);
     frame_t frame = control_frame(MSG_TABLE);
-    frame.hdr.len   = 9'd32;
-    frame.hdr.frame = 6'(part);
-    frame.beats     = 3'd4;
+    frame.hdr.len      = 9'd32;
+    frame.hdr.frame    = 6'(part);
+    frame.hdr.phase    = count.answer;
+    frame.hdr.coll_seq = count.value[7:0];
+    frame.hdr.seq_high = count.value[12:8];
+    frame.hdr.aux      = {count.value[19:13], count.synced, count.posted, count.request, count.age};
+    frame.beats        = 3'd4;
     for (int b = 0; b < 4; b++)
       frame.data[b] = {2{15'd0, up, 16'(version)}};
     return frame;
+  endfunction
+
+  function automatic count_info_t table_count(input frame_hdr_t hdr);
+    return '{synced: hdr.aux[8], posted: hdr.aux[7], request: hdr.aux[6], answer: hdr.phase,
+             age: hdr.aux[5:0], value: frame_count(hdr)};
   endfunction
 
   // Sent frames that match a message
@@ -353,9 +387,9 @@ module control_tb;
     int n = 0;
     foreach (sent[d][i])
       if (sent[d][i].hdr.step == MSG_ABORT && sent[d][i].hdr.frame[2:0] == 3'(part)
-          && sent[d][i].hdr.coll_seq == 8'(seq) && sent[d][i].hdr.frame[5:3] == status
-          && sent[d][i].hdr.len == '0 && sent[d][i].hdr.vc == VC_CTRL
-          && sent[d][i].hdr.kind == KIND_EVENT)
+          && frame_count(sent[d][i].hdr) == count_near(seq) && sent[d][i].hdr.aux[8:4] == '0
+          && sent[d][i].hdr.frame[5:3] == status && sent[d][i].hdr.len == '0
+          && sent[d][i].hdr.vc == VC_CTRL && sent[d][i].hdr.kind == KIND_EVENT)
         n++;
     return n;
   endfunction
@@ -392,11 +426,50 @@ module control_tb;
     return n;
   endfunction
 
+  // Table parts sent on a link whose header carries this count state
+  function automatic int count_tables_with(input int d, input count_info_t count);
+    int n = 0;
+    foreach (sent[d][i])
+      if (sent[d][i].hdr.step == MSG_TABLE && sent[d][i].beats == 3'd4
+          && table_count(sent[d][i].hdr) == count)
+        n++;
+    return n;
+  endfunction
+
   function automatic void clear_logs();
     for (int d = 0; d < LINKS; d++) sent[d].delete();
     dispatches.delete();
     aborts.delete();
+    mark_clears.delete();
     records.delete();
+  endfunction
+
+  // Count of posts as the node must keep it. Every post that gets a record
+  // moves it by its distance from the previous one, 256 for the same
+  // coll_seq, and the first after a core reset starts it.
+  bit          model_posted = 1'b0;
+  logic [19:0] model_count  = '0;
+
+  function automatic void count_post(input int seq);
+    logic [7:0] step;
+    step = 8'(seq) - model_count[7:0];
+    if (!model_posted)   model_count = 20'(8'(seq));
+    else if (step == '0) model_count = model_count + 20'd256;
+    else                 model_count = model_count + 20'(step);
+    model_posted = 1'b1;
+  endfunction
+
+  // The use of a coll_seq from 128 behind the last post to 127 ahead of it,
+  // which is the one the other nodes name while every node keeps the posting
+  // rules
+  function automatic logic [19:0] count_near(input int seq);
+    logic [7:0] ahead;
+    ahead = 8'(seq) - model_count[7:0];
+    return model_count + {{12{ahead[7]}}, ahead};
+  endfunction
+
+  function automatic coll_num_t number_near(input int seq);
+    return count_near(seq)[NUM_W-1:0];
   endfunction
 
   // Register bus
@@ -458,12 +531,14 @@ module control_tb;
     return 64'({8'(seq), 4'd0, 2'(seg), 2'(alg), 4'(mask), 2'(op), 2'(fmt)});
   endfunction
 
+  // A post dropped without a record, for want of a slot or of room, does not count
   task automatic post(input longint src, input longint dst, input longint len,
-                      input logic [63:0] value);
+                      input logic [63:0] value, input bit counted = 1'b1);
     write_reg(ADDR_DESC_SRC, 64'(src));
     write_reg(ADDR_DESC_DST, 64'(dst));
     write_reg(ADDR_DESC_LEN, 64'(len));
     write_reg(ADDR_DESC_POST, value);
+    if (counted) count_post(int'(value[23:16]));
   endtask
 
   // Waits for the pushed record of a collective and returns it
@@ -508,7 +583,7 @@ module control_tb;
   function automatic int dispatch_count(input int part, input int seq);
     int n = 0;
     foreach (dispatches[i])
-      if (dispatches[i].part == 3'(part) && dispatches[i].job.coll_seq == 8'(seq)) n++;
+      if (dispatches[i].part == 3'(part) && dispatches[i].job.coll_seq == number_near(seq)) n++;
     return n;
   endfunction
 
@@ -521,7 +596,8 @@ module control_tb;
   function automatic int abort_count(input int part, input int seq, input status_e status);
     int n = 0;
     foreach (aborts[i])
-      if (aborts[i].part == 3'(part) && aborts[i].coll_seq == 8'(seq) && aborts[i].status == status)
+      if (aborts[i].part == 3'(part) && aborts[i].coll_seq == number_near(seq)
+          && aborts[i].status == status)
         n++;
     return n;
   endfunction
@@ -538,6 +614,7 @@ module control_tb;
 
   task automatic core_reset(input int cycles);
     rst_n = 1'b0;
+    model_posted = 1'b0;
     wait_cycles(cycles);
     @(negedge clk);
     rst_n = 1'b1;
@@ -829,10 +906,10 @@ module control_tb;
     expected.op        = 2'd1;
     expected.seg_log2  = 2'd2;
     expected.ring_mask = 4'b0101;
-    expected.coll_seq  = 8'(seq);
+    expected.coll_seq  = number_near(seq);
     expected.digest    = expected_digest(32'd65536, 1, 1, 1, 4'b0101, 2, seq);
     foreach (dispatches[i])
-      if (dispatches[i].job.coll_seq == 8'(seq))
+      if (dispatches[i].job.coll_seq == number_near(seq))
         check(dispatches[i].job == expected, $sformatf("job fields of part %0d", dispatches[i].part));
 
     // automatic choice at the threshold
@@ -842,7 +919,7 @@ module control_tb;
                       "automatic at the threshold");
     check(dispatch_count(4, seq) == 1, "recursive doubling at the threshold");
     foreach (dispatches[i])
-      if (dispatches[i].job.coll_seq == 8'(seq))
+      if (dispatches[i].job.coll_seq == number_near(seq))
         check(dispatches[i].job.digest == expected_digest(4096, 0, 2, 2, 4'b1111, 0, seq),
               "digest with the resolved algorithm");
     seq = 12;
@@ -907,9 +984,9 @@ module control_tb;
     check(order_b >= 0 && order_a > order_b, "B's record leaves before A's");
     check(dispatch_count(0, 22) == 1, "C ran after A");
     foreach (dispatches[i]) begin
-      if (dispatches[i].job.coll_seq == 8'd22)
+      if (dispatches[i].job.coll_seq == number_near(22))
         foreach (dispatches[j])
-          if (dispatches[j].job.coll_seq == 8'd23)
+          if (dispatches[j].job.coll_seq == number_near(23))
             check(dispatches[j].at >= dispatches[i].at, "D starts no earlier than C");
     end
     wait_idle_engines();
@@ -939,7 +1016,7 @@ module control_tb;
 
     // sixteen empty posts fill the slots and the seventeenth is dropped
     for (int i = 0; i < 17; i++)
-      post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 40 + i));
+      post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 40 + i), i < 16);
     expect_reg(ADDR_DESC_STATUS, 64'h100, "free 0 and post_dropped");
     expect_reg(ADDR_DESC_STATUS, 64'h000, "post_dropped cleared by the read");
     for (int i = 0; i < 16; i++) begin
@@ -959,8 +1036,22 @@ module control_tb;
     test_name = "remembered aborts";
     clear_logs();
 
+    // The last post was 55, so the next use of 41 is 242 ahead and out of
+    // reach. Its abort is dropped. An empty post of 180 brings it within 117.
+    begin
+      logic [19:0] next_41;
+      next_41 = model_count + 20'd242;
+      to_send[1].push_back(abort_frame(0, next_41, ST_LINK_DOWN, 9));
+      wait_cycles(60);
+      check(count_any_aborts(0) == 0 && count_any_aborts(2) == 0 && aborts.size() == 0,
+            "abort more than 127 ahead of the last post dropped");
+      post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 180));
+      expect_completion(180, completion(180, 0, 15, 15, 15, 15, 0, 0, 1), 1'b0, "empty post of 180");
+      check(count_near(41) == next_41, "next use of 41 within reach");
+    end
+
     // an abort for collective 41 on ring 0 before it is posted here
-    to_send[1].push_back(abort_frame(0, 41, ST_LINK_DOWN, 9));
+    to_send[1].push_back(abort_frame(0, count_near(41), ST_LINK_DOWN, 9));
     wait_cycles(60);
     check(count_aborts(0, 0, 41, ST_LINK_DOWN) == 1 && count_aborts(2, 0, 41, ST_LINK_DOWN) == 1
           && count_aborts(3, 0, 41, ST_LINK_DOWN) == 1, "abort forwarded on the other links");
@@ -970,8 +1061,8 @@ module control_tb;
       if (sent[0][i].hdr.step == MSG_ABORT) check(sent[0][i].hdr.aux == 16'd9, "origin kept");
 
     // second copies go nowhere
-    to_send[2].push_back(abort_frame(0, 41, ST_LINK_DOWN, 8));
-    to_send[3].push_back(abort_frame(0, 41, ST_LINK_DOWN, 1));
+    to_send[2].push_back(abort_frame(0, count_near(41), ST_LINK_DOWN, 8));
+    to_send[3].push_back(abort_frame(0, count_near(41), ST_LINK_DOWN, 1));
     wait_cycles(60);
     check(count_aborts(0, 0, 41, ST_LINK_DOWN) == 1 && count_aborts(1, 0, 41, ST_LINK_DOWN) == 0,
           "second copies are not forwarded");
@@ -988,7 +1079,7 @@ module control_tb;
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0011, 1, 0, 42));
     wait_started(1, 42);
     wait_cycles(50);
-    to_send[0].push_back(abort_frame(1, 42, ST_WATCHDOG, 3));
+    to_send[0].push_back(abort_frame(1, count_near(42), ST_WATCHDOG, 3));
     expect_completion(42, completion(42, 0, 5, 15, 15, 15, 5, 0, 1), 1'b1, "abort while running");
     check(abort_count(1, 42, ST_WATCHDOG) == 1, "running engine aborted");
     wait_cycles(200);
@@ -996,7 +1087,7 @@ module control_tb;
       check(count_aborts(d, 1, 42, ST_WATCHDOG) == 1, $sformatf("forwarded on link %0d", d));
 
     // an abort after the part ended here with status 0 gives a late-abort record
-    to_send[3].push_back(abort_frame(0, 42, ST_LINK_DOWN, 6));
+    to_send[3].push_back(abort_frame(0, count_near(42), ST_LINK_DOWN, 6));
     wait_record(42, KIND_LATE, record, found);
     if (found) begin
       check(record.word0 == 64'h0000_0101_2A1E_FFF4, $sformatf("late-abort record 0x%x", record.word0));
@@ -1010,26 +1101,35 @@ module control_tb;
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0011, 1, 0, 43));
     wait_started(1, 43);
     wait_cycles(50);
-    to_send[2].push_back(abort_frame(0, 43, ST_LINK_DOWN, 2));
-    to_send[2].push_back(abort_frame(1, 43, ST_LINK_DOWN, 2));
+    to_send[2].push_back(abort_frame(0, count_near(43), ST_LINK_DOWN, 2));
+    to_send[2].push_back(abort_frame(1, count_near(43), ST_LINK_DOWN, 2));
     expect_completion(43, completion(43, 1, 1, 15, 15, 15, 1, 0, 1), 1'b0, "all parts aborted");
 
-    // a post of c after 43 clears the marks up to c + 127
-    to_send[1].push_back(abort_frame(2, 200, ST_LINK_DOWN, 5));
+    // An abort of the use of 200 that is 99 behind the last post, which this
+    // node skipped, is kept for that use only
+    to_send[1].push_back(abort_frame(2, count_near(200), ST_LINK_DOWN, 5));
     wait_cycles(60);
     run_cycles[0] = 40;
     run_cycles[1] = 40;
     post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 72));
     expect_completion(72, completion(72, 0, 15, 15, 15, 15, 0, 0, 1), 1'b0, "post of 72");
-    to_send[3].push_back(abort_frame(2, 200, ST_LINK_DOWN, 6));
+    to_send[3].push_back(abort_frame(2, count_near(200), ST_LINK_DOWN, 6));
     wait_cycles(60);
     check(count_aborts(0, 2, 200, ST_LINK_DOWN) == 1 && abort_count(2, 200, ST_LINK_DOWN) == 1,
           "mark of 200 kept after the post of 72");
+
+    // the post of 73 brings the next use of 200 within reach, and the engines
+    // hear of that use's number
+    mark_clears.delete();
     post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 73));
     expect_completion(73, completion(73, 0, 15, 15, 15, 15, 0, 0, 1), 1'b0, "post of 73");
+    check(mark_clears.size() == 1 && mark_clears[0] == number_near(73) + NUM_W'(127),
+          $sformatf("%0d mark clears after the post of 73, first %0d, expected one of %0d",
+                    mark_clears.size(), mark_clears.size() != 0 ? mark_clears[0] : 0,
+                    number_near(73) + NUM_W'(127)));
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0100, 1, 0, 200));
     expect_completion(200, completion(200, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1,
-                      "mark of 200 cleared by the post of 73");
+                      "next use of 200 runs");
     wait_idle_engines();
   endtask
 
@@ -1248,6 +1348,18 @@ module control_tb;
     wait_cycles(77000);
     for (int d = 0; d < LINKS; d++)
       check(count_tables(d) == 4, $sformatf("%0d table parts on link %0d in 1.03 ms", count_tables(d), d));
+
+    // every part carries the count of the last post, synced and aged
+    for (int d = 0; d < LINKS; d++)
+      foreach (sent[d][i])
+        if (sent[d][i].hdr.step == MSG_TABLE) begin
+          count_info_t seen;
+          seen = table_count(sent[d][i].hdr);
+          check(seen.synced && seen.posted && !seen.request && seen.value == model_count
+                && seen.age != '0 && seen.age == table_count(sent[0][0].hdr).age,
+                $sformatf("link %0d table part header: synced %0d posted %0d request %0d age %0d count %0d, last post %0d",
+                          d, seen.synced, seen.posted, seen.request, seen.age, seen.value, model_count));
+        end
   endtask
 
   task automatic test_link_records();
@@ -1286,7 +1398,7 @@ module control_tb;
     post(0, 1 << 21, 256, post_value(0, 0, 4'b0000, 2, 0, 91));
     post(0, 1 << 22, 0, post_value(0, 0, 4'b0010, 1, 0, 92));
     post(0, 1 << 23, 8192, post_value(0, 0, 4'b0001, 1, 0, 93));
-    to_send[1].push_back(abort_frame(0, 97, ST_LINK_DOWN, 9));
+    to_send[1].push_back(abort_frame(0, count_near(97), ST_LINK_DOWN, 9));
     wait_cycles(50);
     expect_reg(ADDR_DESC_STATUS, 64'd12, "four slots held");
 
@@ -1336,12 +1448,13 @@ module control_tb;
     clear_logs();
     run_cycles[1] = 0;
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0010, 1, 0, 95));
-    to_send[0].push_back(abort_frame(2, 96, ST_LINK_DOWN, 4));
+    to_send[0].push_back(abort_frame(2, count_near(96), ST_LINK_DOWN, 4));
     to_send[1].push_back(table_frame(1, 1'b1, 40));
     wait_cycles(3);
 
     // reset in mid-traffic, then a read in the first cycle after it
     rst_n = 1'b0;
+    model_posted = 1'b0;
     link_up = '0;
     wait_cycles(4);
     @(negedge clk);
@@ -1373,6 +1486,7 @@ module control_tb;
       clearing    = dut.u_core.u_dispatch.sweeping;
       begin_cycle = cycle;
       access(1'b1, ADDR_DESC_POST, post_value(0, 0, 4'b0010, 1, 0, 97), value, error);
+      count_post(97);
       post_wait   = cycle - begin_cycle;
       begin_cycle = cycle;
       access(1'b0, ADDR_DESC_STATUS, '0, value, error);
@@ -1382,7 +1496,26 @@ module control_tb;
             $sformatf("post during the clearing answered after %0d cycles and the read behind it after %0d, at most %0d allowed",
                       post_wait, read_wait, READ_WAIT_MAX));
     end
-    expect_completion(97, completion(97, 15, 3, 15, 15, 15, 3, 0, 1), 1'b0, "refused after reset");
+    // With no link to answer its request the node takes its own count after
+    // two table-exchange periods, and only then starts the post
+    begin
+      record_t record;
+      bit      found = 1'b0;
+      longint  posted_at = cycle;
+      while (!found && cycle < posted_at + 160000) begin
+        foreach (records[i])
+          if (records[i].word0[31:24] == 8'd97 && records[i].word0[3:0] == KIND_COMPLETION) begin
+            record = records[i];
+            found  = 1'b1;
+          end
+        @(posedge clk);
+      end
+      check(found && record.word0 == completion(97, 15, 3, 15, 15, 15, 3, 0, 1),
+            $sformatf("refused after reset, record 0x%016x", found ? record.word0 : 64'd0));
+      check(found && cycle - posted_at >= 75000,
+            $sformatf("post after reset started %0d cycles after it, not before a table-exchange period",
+                      cycle - posted_at));
+    end
 
     // marks are gone after a core reset
     bring_up(50);
@@ -1467,7 +1600,7 @@ module control_tb;
         waited++;
       end
       run_cycles[a] = 40;
-      to_send[round % LINKS].push_back(abort_frame(a, seq, ST_WATCHDOG, 3));
+      to_send[round % LINKS].push_back(abort_frame(a, count_near(seq), ST_WATCHDOG, 3));
       expected[seq] = completion(seq, 15, 15, 15, 15, 15, 5, 0, 1);
       expected[seq][(5 - a) * 4 +: 4] = 4'd5;
       expected[seq][(5 - b) * 4 +: 4] = 4'd0;
@@ -1485,7 +1618,7 @@ module control_tb;
       expected[seq + 3] = completion(seq + 3, 15, 15, 15, 15, 15, 6, 1, 0);
 
       // D on rings d and a, aborted on ring d before its post
-      to_send[(round + 1) % LINKS].push_back(abort_frame(d, seq + 4, ST_LINK_DOWN, 5));
+      to_send[(round + 1) % LINKS].push_back(abort_frame(d, count_near(seq + 4), ST_LINK_DOWN, 5));
       wait_cycles(60);
       post(0, 1 << 23, 1 << 16, post_value(0, 0, (1 << d) | (1 << a), 1, 0, seq + 4));
       expected[seq + 4] = completion(seq + 4, 15, 15, 15, 15, 15, 7, 0, 1);
@@ -1570,7 +1703,7 @@ module control_tb;
     clear_logs();
     tx_stall[3] = 1'b1;
     for (int i = 0; i < EVENTS; i++)
-      to_send[i % 3].push_back(abort_frame(i % PARTS, 180 + i, ST_WATCHDOG, 7));
+      to_send[i % 3].push_back(abort_frame(i % PARTS, count_near(180 + i), ST_WATCHDOG, 7));
     wait_cycles(2000);
     check(count_any_aborts(3) == 0, "stalled link sent nothing");
     tx_stall[3] = 1'b0;
@@ -1581,6 +1714,233 @@ module control_tb;
     for (int i = 0; i < EVENTS; i++)
       check(abort_count(i % PARTS, 180 + i, ST_WATCHDOG) == 1,
             $sformatf("abort %0d applied once", i));
+  endtask
+
+  // The count state in the last table part sent on a link
+  function automatic count_info_t last_table_count(input int d);
+    count_info_t seen = '0;
+    foreach (sent[d][i])
+      if (sent[d][i].hdr.step == MSG_TABLE) seen = table_count(sent[d][i].hdr);
+    return seen;
+  endfunction
+
+  // A part with the request bit from the neighbour on a link is answered with
+  // the whole table on that link only, marked as an answer
+  task automatic ask_tables(input int d, output count_info_t seen);
+    count_info_t asking;
+    asking = '{synced: 1'b0, posted: 1'b1, request: 1'b1, answer: 1'b0, age: '0, value: 20'd5};
+    wait_cycles(300);
+    for (int e = 0; e < LINKS; e++) sent[e].delete();
+    to_send[d].push_back(table_frame(0, 1'b1, 60, asking));
+    wait_cycles(300);
+    check(count_tables(d) == 4, $sformatf("%0d table parts sent on link %0d for a request",
+                                          count_tables(d), d));
+    check(count_tables((d + 1) % LINKS) == 0, "a request is answered on its own link only");
+    seen = last_table_count(d);
+    check(seen.answer, "parts sent for a request are marked as an answer");
+  endtask
+
+  // After a core reset the node takes the count of the oldest neighbour that
+  // answers its request. Before that it holds every post after the first,
+  // starts nothing with a link up, and keeps the aborts it receives under their
+  // own numbers. With no neighbour that has a count it keeps its own, and
+  // when no link answered at all it asks again once one appears.
+  task automatic test_count_exchange();
+    localparam logic [19:0] NEIGHBOUR = 20'h2A31C;
+    localparam logic [19:0] LATER = 20'h1233E;
+    count_info_t answers [LINKS];
+    count_info_t neighbour;
+    count_info_t seen;
+    logic [19:0] early_35;
+    logic [63:0] value;
+    bit          error;
+    bit          held_done;
+    test_name = "count exchange";
+
+    auto_answer = 1'b0;
+    link_up = '0;
+    core_reset(5);
+    wait_cycles(300);
+    clear_logs();
+    link_up = '1;
+    wait_cycles(300);
+    for (int d = 0; d < LINKS; d++) begin
+      seen = last_table_count(d);
+      check(count_tables(d) == 4 && !seen.synced && !seen.posted && !seen.request && !seen.answer,
+            $sformatf("link %0d: table sent after training, with no count", d));
+    end
+
+    // The neighbours last posted 28. Their abort of 35 arrives before this
+    // node's first post.
+    early_35 = NEIGHBOUR + 20'd7;
+    to_send[1].push_back(abort_frame(1, early_35, ST_LINK_DOWN, 6));
+    wait_cycles(100);
+
+    // the first post is taken and asks every neighbour, the second is held
+    clear_logs();
+    post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 30));
+    wait_cycles(300);
+    for (int d = 0; d < LINKS; d++)
+      check(count_tables_with(d, '{synced: 1'b0, posted: 1'b1, request: 1'b1, answer: 1'b0, age: '0,
+                                   value: 20'd30}) == 4,
+            $sformatf("link %0d: tables with the request sent after the first post", d));
+    held_done = 1'b0;
+    fork
+      begin
+        access(1'b1, ADDR_DESC_POST, post_value(0, 0, 4'b0001, 1, 0, 31), value, error);
+        held_done = 1'b1;
+      end
+    join_none
+    wait_cycles(2000);
+    check(records.size() == 0, "nothing starts before the count is taken");
+    check(!held_done, "a second post is held before the count is taken");
+
+    // a part that is not an answer is not taken, however old its sender
+    neighbour = '{synced: 1'b1, posted: 1'b1, request: 1'b0, answer: 1'b0, age: 6'd40,
+                  value: NEIGHBOUR + 20'd512};
+    to_send[1].push_back(table_frame(0, 1'b1, 60, neighbour));
+    wait_cycles(300);
+    check(records.size() == 0 && !held_done, "a part that is no answer is not taken");
+
+    // Answers from a node without a count, a younger and an older node with a
+    // count, and a node that has not posted. The oldest is taken, moved by the
+    // nearest multiple of 256, with its age.
+    answers[0] = '{synced: 1'b0, posted: 1'b1, request: 1'b1, answer: 1'b1, age: '0, value: 20'd77};
+    answers[1] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, answer: 1'b1, age: 6'd5,
+                   value: NEIGHBOUR + 20'd511};
+    answers[2] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, answer: 1'b1, age: 6'd9, value: NEIGHBOUR};
+    answers[3] = '{synced: 1'b0, posted: 1'b0, request: 1'b0, answer: 1'b1, age: '0, value: '0};
+    for (int d = 0; d < LINKS; d++)
+      if (d != 2)
+        for (int q = 0; q < 4; q++) to_send[d].push_back(table_frame(q, 1'b1, 60, answers[d]));
+    wait_cycles(400);
+    check(records.size() == 0 && !held_done, "no count is taken before every link has answered");
+    for (int q = 0; q < 4; q++) to_send[2].push_back(table_frame(q, 1'b1, 60, answers[2]));
+    expect_completion(30, completion(30, 0, 15, 15, 15, 15, 0, 0, 1), 1'b0,
+                      "queued post starts once the count is taken");
+    for (int i = 0; i < 200 && !held_done; i++) wait_cycles(1);
+    check(held_done, "the held post is taken once the node has the count");
+    model_count = NEIGHBOUR + 20'd2;
+    count_post(31);
+    expect_completion(31, completion(31, 0, 15, 15, 15, 15, 0, 0, 1), 1'b0, "held post runs");
+    ask_tables(3, seen);
+    check(seen.synced && seen.posted && !seen.request && seen.value == model_count
+          && seen.age >= 6'd9 && seen.age <= 6'd10,
+          $sformatf("count taken: synced %0d posted %0d request %0d age %0d count 0x%05x, expected 0x%05x",
+                    seen.synced, seen.posted, seen.request, seen.age, seen.value, model_count));
+
+    // the abort received before the count was taken marks this node's 35
+    wait_cycles(200);
+    check(dut.u_core.all_up, "edge table learned from the neighbours");
+    post(0, 1 << 20, 8192, post_value(0, 0, 4'b0011, 1, 0, 35));
+    check(count_near(35) == early_35, "35 is the neighbours' use");
+    expect_completion(35, completion(35, 0, 7, 15, 15, 15, 7, 0, 1), 1'b1,
+                      "abort kept from before the count was taken");
+    check(dispatch_count(0, 35) == 1 && dispatch_count(1, 35) == 0, "only ring 0 of 35 runs");
+
+    // an abort raised here carries all 20 bits of the count
+    clear_logs();
+    post(0, 4096, 1024, post_value(0, 3, 15, 0, 0, 36));
+    expect_completion(36, completion(36, 15, 15, 15, 15, 15, 6, 1, 0), 1'b0, "invalid post 36");
+    wait_cycles(300);
+    for (int p = 0; p < PARTS; p++)
+      check(count_aborts(0, p, 36, ST_DIGEST) == 1, $sformatf("abort of part %0d with the whole count", p));
+    foreach (sent[0][i])
+      if (sent[0][i].hdr.step == MSG_ABORT)
+        check(sent[0][i].hdr.aux[3:0] == 4'd0 && sent[0][i].hdr.aux[15:9] == count_near(36)[19:13],
+              $sformatf("raised abort aux 0x%04x", sent[0][i].hdr.aux));
+
+    // a received count is forwarded whole, and one 8192 behind is dropped
+    // although its low 13 bits name the coming use
+    clear_logs();
+    to_send[1].push_back(abort_frame(3, count_near(37), ST_WATCHDOG, 12));
+    to_send[1].push_back(abort_frame(2, count_near(38) - 20'd8192, ST_WATCHDOG, 12));
+    wait_cycles(200);
+    check(count_aborts(0, 3, 37, ST_WATCHDOG) == 1, "received abort forwarded with its count");
+    check(count_any_aborts(0) == 1 && aborts.size() == 1, "abort 8192 behind the last post dropped");
+    post(0, 1 << 20, 8192, post_value(0, 0, 4'b0100, 1, 0, 38));
+    expect_completion(38, completion(38, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1,
+                      "abort 8192 behind does not mark the coming use");
+    wait_idle_engines();
+
+    // a node with a count keeps it against any other
+    neighbour = '{synced: 1'b1, posted: 1'b1, request: 1'b0, answer: 1'b0, age: 6'd63,
+                  value: model_count + 20'd512};
+    to_send[1].push_back(table_frame(0, 1'b1, 60, neighbour));
+    wait_cycles(300);
+    ask_tables(3, seen);
+    check(seen.value == model_count && seen.synced && !seen.request,
+          $sformatf("count 0x%05x kept against an older neighbour, expected 0x%05x", seen.value, model_count));
+
+    // After a core reset among neighbours without a count the node keeps its
+    // own, and a part from a node with a count changes nothing
+    link_up = '0;
+    core_reset(5);
+    wait_cycles(300);
+    bring_up(70);
+    clear_logs();
+    auto_answer = 1'b1;
+    post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 60));
+    expect_completion(60, completion(60, 0, 15, 15, 15, 15, 0, 0, 1), 1'b0,
+                      "post after answers from neighbours without a count");
+    ask_tables(3, seen);
+    check(seen.synced && seen.posted && seen.value == 20'd60,
+          $sformatf("own count 0x%05x kept when no neighbour has one", seen.value));
+    neighbour = '{synced: 1'b1, posted: 1'b1, request: 1'b0, answer: 1'b0, age: 6'd12, value: LATER};
+    to_send[2].push_back(table_frame(0, 1'b1, 60, neighbour));
+    wait_cycles(300);
+    ask_tables(3, seen);
+    check(seen.synced && !seen.request && seen.value == 20'd60,
+          $sformatf("count 0x%05x kept after a neighbour with a count appears, once the links answered",
+                    seen.value));
+
+    // With no link answering, the node keeps its own count after two
+    // exchange periods. A part from a node with a count then makes it ask
+    // again and take that.
+    link_up = '0;
+    core_reset(5);
+    wait_cycles(300);
+    bring_up(80);
+    clear_logs();
+    auto_answer = 1'b0;
+    post(0, 1 << 20, 0, post_value(0, 0, 4'b0001, 1, 0, 62));
+    begin
+      bit     found = 1'b0;
+      longint posted_at = cycle;
+      while (!found && cycle < posted_at + 160000) begin
+        foreach (records[i])
+          if (records[i].word0[31:24] == 8'd62 && records[i].word0[3:0] == KIND_COMPLETION) found = 1'b1;
+        @(posedge clk);
+      end
+      check(found && cycle - posted_at >= 75000,
+            $sformatf("with no answer the post starts %0d cycles after it, after the exchange periods",
+                      cycle - posted_at));
+    end
+    for (int d = 0; d < LINKS; d++)
+      neighbour_count[d] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, answer: 1'b0, age: 6'd12,
+                             value: LATER};
+    auto_answer = 1'b1;
+    clear_logs();
+    to_send[2].push_back(table_frame(0, 1'b1, 80, neighbour_count[2]));
+    wait_cycles(400);
+    for (int d = 0; d < LINKS; d++) begin
+      int asking = 0;
+      foreach (sent[d][i])
+        if (sent[d][i].hdr.step == MSG_TABLE && table_count(sent[d][i].hdr).request
+            && table_count(sent[d][i].hdr).value == 20'd62)
+          asking++;
+      check(asking > 0, $sformatf("link %0d: asks again once a neighbour with a count appears", d));
+    end
+    model_count = LATER;
+    ask_tables(3, seen);
+    check(seen.synced && seen.value == model_count && seen.age >= 6'd12 && seen.age <= 6'd13,
+          $sformatf("count 0x%05x age %0d taken from the neighbour that appeared, expected 0x%05x",
+                    seen.value, seen.age, model_count));
+    post(0, 1 << 20, 8192, post_value(0, 0, 4'b0100, 1, 0, 63));
+    expect_completion(63, completion(63, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1, "post after the new count");
+    check(dispatch_count(2, 63) == 1, "job carries the number of the new count");
+    for (int d = 0; d < LINKS; d++) neighbour_count[d] = '0;
+    wait_idle_engines();
   endtask
 
   // Sequence
@@ -1618,6 +1978,7 @@ module control_tb;
     test_core_reset();
     test_long_run();
     test_abort_room();
+    test_count_exchange();
 
     test_name = "read response";
     check(read_wait_worst > 0 && read_wait_worst <= READ_WAIT_MAX,
