@@ -415,12 +415,15 @@ module control_dispatch
 
   logic       word_prev;
   logic       word_next;
+  logic [NUM_W-9:0] word_uses;
   logic [3*PARTS:0] taken_prev;
 
   assign word_same   = word_valid && word_tag == op_seq[NUM_W-1:8];
-  assign word_behind = !word_valid || num_newer(op_seq, {word_tag, op_seq[7:0]});
-  assign word_prev   = word_valid && prev_valid && op_seq[NUM_W-1:8] == word_tag - 1'b1;
-  assign word_next   = word_valid && op_seq[NUM_W-1:8] == word_tag + 1'b1;
+  // the word's use has the same low bits, so only the tags are compared
+  assign word_uses   = op_seq[NUM_W-1:8] - word_tag;
+  assign word_behind = !word_valid || word_uses != '0 && !word_uses[NUM_W-9];
+  assign word_prev   = word_valid && prev_valid && word_uses == '1;
+  assign word_next   = word_valid && word_uses == (NUM_W-8)'(1);
   // a use that takes the word keeps the one just before it
   assign taken_prev  = word_next ? {1'b1, reported_used, reported_ok, marks} : '0;
 
@@ -438,6 +441,7 @@ module control_dispatch
   logic apply_word;
   logic apply_prev;
   logic slot_match;
+  logic op_slot_marked;
   logic first_started;
   logic first_foreign;
   logic first_again;
@@ -451,7 +455,7 @@ module control_dispatch
   // Before the count is taken the slots hold provisional numbers, and events
   // under the neighbours' numbers go to the words only
   assign slot_match = op_slot_hit && synced;
-  assign apply_slot = !event_here && slot_match && !slot_marks[op_slot][op_part];
+  assign apply_slot = !event_here && slot_match && !op_slot_marked;
   assign apply_word = !event_here && !slot_match
                       && (word_same ? !marks[op_part] : word_behind && op_reach);
   assign apply_prev = !event_here && !slot_match && word_prev && !prev_marks[op_part];
@@ -827,6 +831,7 @@ module control_dispatch
       stage               <= OP_NONE;
       op_seq              <= '0;
       op_slot_hit         <= 1'b0;
+      op_slot_marked      <= 1'b0;
       op_slot             <= '0;
       op_slot_low         <= '0;
       op_valid            <= 1'b0;
@@ -1058,8 +1063,9 @@ module control_dispatch
                   : op_local || !synced || !posted
                     || ($signed(op_distance) <= 127 && $signed(op_distance) >= -3968);
         op_reach    <= !synced || !posted || $signed(op_ahead) >= -384;
-        op_slot_hit <= slot_hit;
-        op_slot     <= slot_index;
+        op_slot_hit    <= slot_hit;
+        op_slot        <= slot_index;
+        op_slot_marked <= slot_hit && slot_marks[slot_index][op_event.part];
         for (int i = 0; i < SLOTS; i++)
           op_slot_low[i] <= queue_held[i] && slot_number[i][7:0] == op_seq[7:0];
       end
