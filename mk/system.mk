@@ -185,6 +185,23 @@ test_stuck_lane: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
 test_stuck_lane_one: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
 	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=stuck_lane +stuck_value=1 +timeout_us=600)
 
+# A coll_seq used again while an abort of its earlier use still travels, and a
+# core reset once the count of posts has passed 256
+.PHONY: test_reuse_late_abort test_reuse_second_copy test_reuse_queued_abort test_count_core_reset
+test-system-full: test_reuse_late_abort test_reuse_second_copy test_reuse_queued_abort test_count_core_reset
+
+test_reuse_late_abort: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=reuse_late_abort +timeout_us=600)
+
+test_reuse_second_copy: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=reuse_second_copy +timeout_us=700)
+
+test_reuse_queued_abort: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,10800,+test=reuse_queued_abort +timeout_us=800)
+
+test_count_core_reset: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=count_core_reset +timeout_us=600)
+
 test_completion_order: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
 	@$(call system_run,16-word,$@,7200,+test=completion_order +stall_percent=10 +timeout_us=600)
 

@@ -225,6 +225,7 @@ module system_tb;
           if (header_words == 0) begin
             frame_sent(n, header_value);
             frame_seen(n, header_value);
+            link_frame_seen(n, d, header_value);
             words_left = int'(header_value[51:43]) / 2 + 2;
           end
         end else if (words_left > 0) words_left--;
@@ -644,6 +645,7 @@ module system_tb;
   `include "test_agreement.svh"
   `include "test_completion_order.svh"
   `include "test_queued_ahead.svh"
+  `include "test_reuse.svh"
 
   task automatic finish();
 `ifdef AR_SYSTEM_STUB
@@ -713,6 +715,10 @@ module system_tb;
       "queued_ahead":      test_queued_ahead(1'b0);
       "queued_ahead_abort": test_queued_ahead(1'b1);
       "stuck_lane":        test_stuck_lane();
+      "reuse_late_abort":  test_reuse_late_abort();
+      "reuse_second_copy": test_reuse_second_copy();
+      "reuse_queued_abort": test_reuse_queued_abort();
+      "count_core_reset":  test_count_core_reset();
       "bit_cable":         test_bit_cable();
       "idle":              idle_run();
       default:             error($sformatf("no test called %s", test));

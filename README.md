@@ -36,8 +36,8 @@ targets:
 | `make lint` | Verilator `-Wall` lint and a Yosys read of every unit and of the top level |
 | `make test-system` | the sixteen-node short parts alone (CI runs them) |
 | `make test_rate_1mib`, `test_rate_1mib_stress`, `test_rate_4mib`, `test_latency_256`, `test_link_pull` | the full-length sixteen-node runs, one core and about an hour each, four or more for 4 MiB (outside CI); the stressed rate run adds the CI parts' host stalls and bit errors |
-| `make test_ecc`, `test_link_pull_rd`, `test_digest_mismatch`, `test_late_post`, `test_completion_order`, `test_queued_ahead`, `test_queued_ahead_abort`, `test_stuck_lane`, `test_stuck_lane_one` | further sixteen-node tests, 5 to 15 minutes each (outside CI) |
-| `make test-ctrl-rules` | the control unit's record, mark, edge, forwarding, start-window, polled-hold and ECC_INJECT rules, written from the interface specification, with the host port for the push-mode records (CI runs it) |
+| `make test_ecc`, `test_link_pull_rd`, `test_digest_mismatch`, `test_late_post`, `test_completion_order`, `test_queued_ahead`, `test_queued_ahead_abort`, `test_stuck_lane`, `test_stuck_lane_one`, `test_reuse_late_abort`, `test_reuse_second_copy`, `test_reuse_queued_abort`, `test_count_core_reset` | further sixteen-node tests, 5 to 15 minutes each (outside CI) |
+| `make test-ctrl-rules`, `make test-ctrl-links` | the control unit's record, mark, count-exchange, edge, forwarding, start-window, polled-hold and ECC_INJECT rules, written from the interface specification, with the host port for the push-mode records, and the control frames of the links alone (CI runs both) |
 | `make test-link-port`, `make test-resets` | one bit error on a link between two nodes' PHY and MAC, and the short-reset and lock-loss cases on one top (CI runs both) |
 | `make area` | synthesis with each unit kept whole, and its LUTs counted as nextpnr counts them |
 | `make coverage`, `make coverage-check` | line coverage of rtl/ over the unit testbenches and the CI parts, and the 90% check (outside CI) |
@@ -62,14 +62,14 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Reduce lane | 10^6 beats against the reference model | 130.07 MHz (aim 100) | 4,067 (4,000) | runs/reduce_lane_ooc.md, 5b0dcaa |
 | Link MAC | 26 checks, two MACs back to back | clk_tx 172.32, clk_rx 177.24, clk_core 136.05 MHz | 2,848 | runs/link_mac_ooc.md, 79f46d7 |
 | Link PHY | 179 checks, bit and word mode, seeds 1 to 3 at 7086ab0 | receive 182.72 MHz (aim 166) | 892 (port 3,600 with the MAC) | runs/link_phy_ooc.md, 79f46d7 |
-| Ring slice | 1,785,733 checks, fifteen nodes modelled, jobs of up to 41 blocks | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9; checks at 0d777da |
+| Ring slice | 1,790,234 checks at 2627397, fifteen nodes modelled, jobs of up to 41 blocks, numbers 256 apart | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9 |
 | Link port | 49 checks, PHY and MAC of two nodes on a word cable, one bit flipped in a header, START, CRC or control frame, lanes stuck, one lane stuck in mid-frame, clock stopped | | | `make test-link-port`, de5fa58 |
 | Reset cases | 43 checks, a soft reset meeting a left-PLL lock loss and host resets of 2 to 20 ns on one top in Icarus | | | tests/unit/resets/README.rst, `make test-resets`, 7086ab0 |
 | Ring transmit path | about 11.2 million checks, link lost at every offset around a frame boundary | | | `make test-ring-tx-path`, 68e2a00 |
-| Recursive doubling | 7,053 checks at 0d777da, sixteen engines | 121.21 MHz (aim 100) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
+| Recursive doubling | 7,138 checks at 2627397, sixteen engines, numbers 256 apart | 121.21 MHz (aim 100); 96.37 at 2627397 (known issue 30) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
 | Host port and DMA | 105,247 checks at 0d777da | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
-| Control | 3,235 checks, and 6,214 rule checks written from the interface specification (de5fa58), the push-mode cases beside the real host port (6d9d628) | 104.58 MHz (aim 100) | 6,324 (3,500) | runs/ctrl_ooc.md, fb930a7 |
-| Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass in `.ci/run` | | | runs/system_rate.md, 0d777da |
+| Control | 3,398 checks, 9,260 rule checks written from the interface specification with the push-mode cases beside the real host port (seeds 1 to 3, b2863a6), and 1,434 checks of the link frames (2627397) | 67.54 MHz (aim 100, known issue 30) | 9,892 (3,500) | runs/ctrl_ooc.md, e363731 |
+| Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass (`make test_short_collectives test_bit_cable` on 2627397; `.ci/run` on the landed commit) | | | runs/system_rate.md |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
 | Gate-level smoke test | 9 checks on the synthesized netlist of de5fa58, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
 | Reference model | 338 tests, exhaustive 16-bit run outside CI | | | `make test-model` |
@@ -89,8 +89,8 @@ Requirements:
 | 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on de5fa58 and on 0d777da with drifting clocks, seed 1: 7.029 Gb/s each, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
 | 256-byte fp32 within 8 us | met on sixteen nodes at de5fa58 and 0d777da (seed 1): 5.564 us idle and 6.077 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
 | Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
-| Closed on grade 8, then grade 7 | not met by the release rule. In the release run of de5fa58, all four grade-8 seeds route, seeds 3 and 4 meet every clock (`clk_core` 76.16 and 81.07 MHz against 75.0075), hold and crossing bound, but the committed seed 1 misses `clk_core` by 0.51 MHz (74.50) and seed 2 by 0.96, so `make release-pnr` does not pass. Grade 7 seed 1 routed at `clk_core` 66.07 MHz and link 0 and 1 receive clocks 124.04 and 118.75 (runs/full_pnr.md; known issue 2). On 0d777da seed 3 met every clock and its bitstream packed, and seed 1 missed by 0.28 MHz |
-| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: de5fa58 packs to 62,369 TRELLIS_COMB (74.6%) and 177 DP16KD, 369 over the plan's bar (0d777da 62,283), after this round's mends added 1,818 LUTs (37cf452 packed to 60,395). `make area` gives 61,295 LUTs against the requirements' 53,300 and the plan's 58,200 (specification, units; known issue 1) |
+| Closed on grade 8, then grade 7 | not met by the release rule. The release run of 2627397 (counted collective numbers) placed all four grade-8 seeds, but none had finished routing when this landed, so it has no grade-8 result (runs/full_pnr.md). Grade 7 seed 1 routed at `clk_core` 67.11 MHz, link 0 receive 113.25 MHz and a reset crossing 0.11 ns over its bound, with the worst `clk_core` path now in the control unit's sequencer (known issues 2 and 30). The last complete release run, of de5fa58, routed every grade-8 seed, and seeds 3 and 4 met every clock, but the committed seed 1 missed `clk_core` by 0.51 MHz (74.50) |
+| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 2627397 packs to 65,964 TRELLIS_COMB (78.9%) and 178 DP16KD, 3,964 over the plan's bar (de5fa58 62,369), after counted collective numbers added about 3,600 (the control unit 9,892 out of context, against 6,669 before). `make area` gave 61,295 LUTs on 0d777da and was not rerun (specification, units; known issue 1) |
 | CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d), and 50784f7 took 20 min 0 s with nothing else running (known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
 
@@ -100,7 +100,8 @@ Requirements:
    `make area` on 0d777da gives 61,295 LUTs against the requirements' 53,300
    and the plan's budget of 58,200, and the netlist packs to 62,283
    TRELLIS_COMB, 283 over the plan's bar of 62,000 (60,395 at 37cf452).
-   de5fa58 packs to 62,369, and `make area` was not rerun on it. The
+   de5fa58 packs to 62,369 and 2627397 to 65,964 (counted collective
+   numbers, about 3,600 more), and `make area` was not rerun on either. The
    mends of this round added 1,818 LUTs, most of them in the host port (4,773
    to 6,107: voiding a stopped part's reads, the push-mode record slot and
    the lost-read tags) and the control unit (6,283 to 6,669: per-link table
@@ -124,7 +125,11 @@ Requirements:
    at 66.07 MHz `clk_core` (63.82 on 0d777da), with link 0 and 1 receive
    clocks at 124.04 and 118.75, so grade 7 needs about 14% more on
    `clk_core`. Two attempts (0d777da, de5fa58) have missed the committed
-   seed.
+   seed. The release run of 2627397 did not finish routing any grade-8 seed
+   before this landed. Its grade-7 seed 1 routed at 67.11 MHz `clk_core`,
+   with the worst path in the control unit's decision cycle (known issue
+   30), link 0 receive at 113.25 MHz and the `clk_aon` to `clk_tx_l` reset
+   synchronizer 0.11 ns over its 8 ns bound (runs/full_pnr.md).
 3. The control unit's grade-7 margin is small out of context: 104.58 MHz on
    its worst seed against 100 (runs/ctrl_ooc.md, fb930a7), and 102.62 and
    107.86 MHz (seeds 1 and 2) with the per-link table copies of 511fd11,
@@ -233,15 +238,29 @@ Requirements:
 23. `rtl/lib/gray_sync.sv` decodes Gray counts through a chain of up to nine
     XORs. It carries the host error count into clk_core and has not shown in a
     report, but the host port's own decoder needed the same change.
-24. An abort of a number's earlier use can arrive after the node has cleared
-    that number's mark for its next use (design review row 47). A node that
-    completes 41, starts 141 and posts 0 clears 41, and an abort of 41 that
-    another node raises later, or a late copy of one flood, is taken for the
-    next 41, gives no late-abort record and ends that 41 with status 7. It
-    needs posts 129 numbers ahead of a collective still running elsewhere,
-    which steps of 1 cannot reach through a queue of 16. A mend needs the
-    sender's last post, or wider numbers, in abort events and first frames.
-    No test covers it.
+24. Counted collective numbers (2627397; design review rows 53 to 65) leave
+    these limits. The span from the oldest collective queued or running at
+    any node to the last post must stay under 3,968 numbers, which the
+    interface specification asks of the accelerator and nothing checks (a run
+    of short collectives beside a long one can break it). A late abort is
+    recognized until the last post is 384 numbers beyond the collective, and
+    later only while the node still keeps it. A first frame of a started use
+    that is not the one in its marks word is dropped, so its sender ends by
+    its watchdog (5) instead of 2. After a core reset a node holds every post
+    after its first until all four links have answered or two exchange
+    periods (1 to 2 ms) have passed, and a node that heard from no link does
+    so again when a neighbour with a count appears, dropping its marks words
+    if its count moves. Two neighbours reset together take the right count
+    only if an older third answers within two periods. None of the two-reset
+    or span cases has a test.
+    On sixteen nodes (runs of the working tree of 2627397, seeds 1 and 2,
+    before a last edit of tests/system/test_reuse.svh that was not run),
+    `make test_reuse_late_abort`, `test_reuse_queued_abort` and
+    `test_count_core_reset` gave 45, 28 and 16 passed, 0 failed, and
+    `test_reuse_second_copy` 28 passed, 1 failed: every result is right, but
+    no second copy of the flood reached a node after its posts of *C* + 100
+    and *C* + 200, so that case is shown at unit level only
+    (`make test-ctrl-rules`).
 25. The host port holds at most 8 tags of reads the accelerator skipped, with
     4 skips waiting to be recorded; past that no memory read is sent until a
     host reset, and every part that reads ends by its watchdog. The case of a
@@ -266,7 +285,19 @@ Requirements:
     finds a row's line by its number, so a row whose line has only moved
     counts as gone (row 34, moved by the host port's request handshake change
     in de5fa58).
-29. A post of a number in use here that also breaks one of rules 1 to 9 is
-    rejected with a flood and aborts that collective at every node (design
-    review row 51). Reason 10 floods nothing, but the checks meet rule 1 to 9
-    first.
+29. A seventeenth late-abort record waiting for room holds the control
+    unit's sequencer, so aborts, starts and sweeps wait until the accelerator
+    reads a record or a pushed record leaves (design review row 60). The
+    specification's example of a link lost in step 2 of recursive doubling
+    says every node ends with status 1, but twelve nodes finish without that
+    edge and report 0, followed by a late-abort record (row 63).
+30. The control unit no longer meets its out-of-context aim: 70.52 and 67.54
+    MHz on grade 7 (seeds 1 and 2, e363731) against 100, and 9,892
+    TRELLIS_COMB against 3,500 (runs/ctrl_ooc.md). The sequencer's decision
+    cycle chooses among the running part, the queued slots, the marks word
+    and the earlier use at once. A further cycle is the next step, not made.
+    The recursive-doubling engine, with 13-bit numbers, reached 96.37, 101.26
+    and 101.42 MHz out of context on grade 7 (`make ooc-rd`, seeds 1 to 3, on
+    the engines of 2627397, not recorded in runs/) against 103.27, 99.76 and
+    101.98 on 89fcf03, with the same worst path in its buffer's SECDED
+    decode.

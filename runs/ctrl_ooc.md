@@ -465,3 +465,31 @@ full design were not run. Marks of a link that went down are dropped as the
 scan passes, within 32 cycles, so a link that comes back sooner can send an
 edge update again, which the receiver drops under the merge rules. This was
 not tested on its own.
+
+## Counted collective numbers (2627397 and e363731)
+
+The control unit now counts posts, keeps the marks of queued uses in their
+slots, tags each marks word with its use (42-bit words) and takes its
+neighbours' count after a core reset. Out of context on grade 7 it no longer
+meets its aim:
+
+    make ooc-ctrl CTRL_GRADES=7 CTRL_SEEDS="1 2"
+
+| Sources | Seed 1 | Seed 2 | TRELLIS_COMB | DP16KD |
+|---|---|---|---|---|
+| b2863a6 | 63.00 MHz | 62.20 MHz | | |
+| e363731 | 70.52 MHz | 67.54 MHz | 9,892 | 15 |
+
+The first worst path ran from a slot's marks through the 16-by-5 multiplexer
+of the event's slot and part, the new-event decision and the late-abort
+record into the marks RAM's write data (3.95 ns logic, 11.93 ns routing).
+e363731 registers the slot's mark in the wait cycle, since only the sequencer
+sets slot marks, and compares a word's use on its five tag bits, because the
+low bits are equal by construction. The worst paths are now from `op_seq` into
+the RAM's write data and from a word's tag into a slot's marks (the move of a
+queued use's marks when a newer use takes its word). Both are in the
+sequencer's decision cycle, which decides among the running part, the slots,
+the word and the earlier use at once. A further cycle between the wait and the
+decision is the next step, not made. Grade 8 and seeds beyond 2 were not run,
+and the unit's figures inside the whole design come from the release run in
+runs/full_pnr.md. The unit grew from about 6,669 TRELLIS_COMB to 9,892.

@@ -582,3 +582,46 @@ round.
 The picture shows the committed seed 1 coloured by unit, with its failing
 `clk_core` path in white from link 0's MAC (lower left) to ring 2's transmit
 path and back.
+
+## Release run of 2627397 (counted collective numbers)
+
+The release target ran from a clean clone of 2627397 (`make synth`, then
+`make -k -j4 release-pnr` and `make pnr GRADE=7 SEED=1` side by side), with
+the sixteen-node and unit tests of this round running on the same machine.
+The netlist packs to 65,964 TRELLIS_COMB (78.9%), 43,224 flip-flops and 178
+DP16KD, against 62,369 and 177 on de5fa58. The control unit's per-use marks
+(slots, 42-bit marks words, the count exchange) and the engines' 13-bit
+numbers account for the growth. nextpnr's estimates after placement, in MHz:
+
+| Clock | Target | g8 s1 | g8 s2 | g8 s3 | g8 s4 | g7 s1 |
+|---|---|---|---|---|---|---|
+| `clk_core` | 75.0075 | 55.45 | 54.70 | 55.45 | 56.62 | 45.72 |
+| `clk_host` | 100.01 | 122.28 | 137.04 | 112.87 | 118.68 | 104.01 |
+| `clk_tx_l` | 125.0125 | 126.10 | 133.40 | 146.76 | 159.85 | 107.17 |
+| `clk_tx_r` | 125.0125 | 130.17 | 102.15 | 104.12 | 150.88 | 107.99 |
+| `clk_rx` link 0 | 125.0125 | 99.57 | 143.04 | 134.68 | 111.94 | 87.92 |
+| `clk_rx` link 1 | 125.0125 | 107.60 | 118.61 | 144.13 | 111.94 | 86.18 |
+| `clk_rx` link 2 | 125.0125 | 152.30 | 118.67 | 133.35 | 128.06 | 102.49 |
+| `clk_rx` link 3 | 125.0125 | 150.81 | 116.12 | 132.12 | 163.00 | 124.18 |
+| `clk_aon` | 25.0025 | 72.04 | 75.76 | 75.80 | 74.81 | 59.83 |
+
+The grade-8 `clk_core` estimates match those of de5fa58 (55 to 59 MHz), which
+routed to 74.05 to 81.07 MHz.
+
+Grade 7 seed 1 routed (`--timing-allow-fail` is not given, so it reports what
+it reaches and fails):
+
+    result     FAIL
+      clock clk_core at 67.11 MHz, target 75.0075 MHz
+      clock g_link[0].clk_rx at 113.25 MHz, target 125.0125 MHz
+      crossing clk_aon -> clk_tx_l at 8.11 ns, bound 8.00 ns
+
+`clk_core` is 1.04 MHz above de5fa58's grade-7 figure (66.07), but its worst
+path has moved into the control unit: 14.90 ns over 21 logic levels, 10.81 ns
+of it routing, from the sequencer's `op_seq` through the new-event and
+late-abort decisions into the marks RAM's write data. This is the path that
+e363731 shortens out of context (runs/ctrl_ooc.md), and that layout was not
+run. The crossing from `clk_aon` to `clk_tx_l` is a reset synchronizer chain
+(`u_clocks.aon_reset` to `u_clocks.tx_l_reset`, X9 and X20) that misses its
+one-period bound by 0.11 ns, a crossing of placement, since the RTL around it
+did not change.
