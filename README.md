@@ -89,7 +89,7 @@ Requirements:
 | 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on de5fa58 and on 0d777da with drifting clocks, seed 1: 7.029 Gb/s each, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
 | 256-byte fp32 within 8 us | met on sixteen nodes at de5fa58 and 0d777da (seed 1): 5.564 us idle and 6.077 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
 | Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
-| Closed on grade 8, then grade 7 | not met by the release rule. The release run of 2627397 (counted collective numbers) placed all four grade-8 seeds, but none had finished routing when this landed, so it has no grade-8 result (runs/full_pnr.md). Grade 7 seed 1 routed at `clk_core` 67.11 MHz, link 0 receive 113.25 MHz and a reset crossing 0.11 ns over its bound, with the worst `clk_core` path now in the control unit's sequencer (known issues 2 and 30). The last complete release run, of de5fa58, routed every grade-8 seed, and seeds 3 and 4 met every clock, but the committed seed 1 missed `clk_core` by 0.51 MHz (74.50) |
+| Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 2627397 (counted collective numbers) grade-8 seed 4 routed at `clk_core` 71.51 MHz (every other clock and crossing passes) and seeds 1 to 3, the committed one among them, had not finished routing when this landed, so `make release-pnr` has no result (runs/full_pnr.md). Grade 7 seed 1 routed at `clk_core` 67.11 MHz, link 0 receive 113.25 MHz and a reset crossing 0.11 ns over its bound, with the worst `clk_core` path now in the control unit's sequencer (known issues 2 and 30). The last complete release run, of de5fa58, routed every grade-8 seed, and seeds 3 and 4 met every clock, but the committed seed 1 missed `clk_core` by 0.51 MHz (74.50) |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 2627397 packs to 65,964 TRELLIS_COMB (78.9%) and 178 DP16KD, 3,964 over the plan's bar (de5fa58 62,369), after counted collective numbers added about 3,600 (the control unit 9,892 out of context, against 6,669 before). `make area` gave 61,295 LUTs on 0d777da and was not rerun (specification, units; known issue 1) |
 | CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d), and 50784f7 took 20 min 0 s with nothing else running (known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
@@ -125,8 +125,9 @@ Requirements:
    at 66.07 MHz `clk_core` (63.82 on 0d777da), with link 0 and 1 receive
    clocks at 124.04 and 118.75, so grade 7 needs about 14% more on
    `clk_core`. Two attempts (0d777da, de5fa58) have missed the committed
-   seed. The release run of 2627397 did not finish routing any grade-8 seed
-   before this landed. Its grade-7 seed 1 routed at 67.11 MHz `clk_core`,
+   seed. In the release run of 2627397 grade-8 seed 4 routed at 71.51 MHz
+   `clk_core` (81.07 on de5fa58), failing on the control unit's decision
+   cycle, and seeds 1 to 3 had not finished routing before this landed. Its grade-7 seed 1 routed at 67.11 MHz `clk_core`,
    with the worst path in the control unit's decision cycle (known issue
    30), link 0 receive at 113.25 MHz and the `clk_aon` to `clk_tx_l` reset
    synchronizer 0.11 ns over its 8 ns bound (runs/full_pnr.md).

@@ -577,11 +577,9 @@ receive state. A registered ready between each link MAC and the ring
 transmit paths is the next change for closure. It was not made in this
 round.
 
-![Grade 8 seed 1 of de5fa58, routed, by unit](full_pnr_g8.png)
-
-The picture shows the committed seed 1 coloured by unit, with its failing
-`clk_core` path in white from link 0's MAC (lower left) to ring 2's transmit
-path and back.
+The picture of this run, its committed seed 1 with the failing `clk_core`
+path from link 0's MAC to ring 2's transmit path and back, was replaced by
+that of 2627397, below.
 
 ## Release run of 2627397 (counted collective numbers)
 
@@ -625,3 +623,24 @@ run. The crossing from `clk_aon` to `clk_tx_l` is a reset synchronizer chain
 (`u_clocks.aon_reset` to `u_clocks.tx_l_reset`, X9 and X20) that misses its
 one-period bound by 0.11 ns, a crossing of placement, since the RTL around it
 did not change.
+
+Grade 8 seed 4 routed after about 150 minutes of routing with the machine
+shared, and fails on `clk_core` alone:
+
+    result     FAIL
+      clock clk_core at 71.51 MHz, target 75.0075 MHz
+    clk_aon 98.66, clk_host 110.62, clk_tx_l 172.35, clk_tx_r 157.43,
+    clk_rx 149.50, 150.06, 156.86, 171.38 MHz, all pass
+    41 crossings within their bounds
+
+The same seed reached 81.07 MHz on de5fa58. Its worst `clk_core` path is the
+control unit's again, 13.98 ns over 15 logic levels (10.62 ns routing), from
+`op_seq` into the marks RAM's write data. Seeds 1 to 3 were still in router1
+(42,000 to 54,000 overused wires after about 155 minutes) when the session's
+runs ended, so `make release-pnr` has no result for 2627397 and no bitstream
+was packed.
+
+![Grade 8 seed 4 of 2627397, routed, by unit](full_pnr_g8.png)
+
+The control unit (cyan) now spreads over the right third of the die, between
+the host port and the link MACs, and the failing path (white) runs inside it.
