@@ -856,7 +856,11 @@ reason-10 rejection, the 20-bit misread bound and the sweep's rate.
      - ``make test-ctrl-rules`` (unit level, seeds 1 to 3, 9,260 passed, 0 failed in all), late abort of C after C + 100 and C + 200, then C
        again, second copy of an abort flood, abort of a running L with L +
        100 and L + 200 queued, and abort of L + 256 while L runs. The bench,
-       adapted to 8-bit numbers, fails 79 checks on 89fcf03.
+       adapted to 8-bit numbers, fails 79 checks on 89fcf03. On sixteen
+       nodes (ebc33a0, seeds 1 to 4) ``make test_reuse_late_abort`` and
+       ``test_reuse_queued_abort`` pass, and ``test_reuse_second_copy``
+       passes on seeds 1 to 3 and misses its timing check on seed 4. On
+       89fcf03 they fail 33, 17 and 18 checks.
    * - 48
      - The documents did not say which numbers count as started after a core
        reset. Counted from zero, a first frame of 200 from nodes that kept

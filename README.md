@@ -254,14 +254,17 @@ Requirements:
     if its count moves. Two neighbours reset together take the right count
     only if an older third answers within two periods. None of the two-reset
     or span cases has a test.
-    On sixteen nodes (runs of the working tree of 2627397, seeds 1 and 2,
-    before a last edit of tests/system/test_reuse.svh that was not run),
-    `make test_reuse_late_abort`, `test_reuse_queued_abort` and
-    `test_count_core_reset` gave 45, 28 and 16 passed, 0 failed, and
-    `test_reuse_second_copy` 28 passed, 1 failed: every result is right, but
-    no second copy of the flood reached a node after its posts of *C* + 100
-    and *C* + 200, so that case is shown at unit level only
-    (`make test-ctrl-rules`).
+    On sixteen nodes (ebc33a0, seeds 1 to 4), `make test_reuse_late_abort`,
+    `test_reuse_queued_abort` and `test_count_core_reset` pass (45, 28 and
+    16 checks each), and `test_reuse_second_copy` passes on seeds 1 to 3 (29
+    checks) and fails one check on seed 4: its results are right, but no
+    second copy of the flood reached a node after its post of *C* + 200, a
+    race the testbench does not force. On 89fcf03 the first three fail 33,
+    18 and 17 checks (seed 1). A node without a count answers a neighbour's
+    request with parts that carry its own request bit, so two such
+    neighbours exchange tables until one decides, up to two exchange periods
+    with a link down; this was found by reading the RTL and not seen in a
+    run.
 25. The host port holds at most 8 tags of reads the accelerator skipped, with
     4 skips waiting to be recorded; past that no memory read is sent until a
     host reset, and every part that reads ends by its watchdog. The case of a
