@@ -256,8 +256,11 @@ or better alone on grade 7 (``nextpnr-ecp5 --out-of-context``), a third above
 
 A link port accepts a transmit frame beat by beat. It raises ``tx_ready`` on
 the first beat only when the VC has a credit and the port's staging queue has
-room for a whole frame. The header fields come with the first beat, except the
-poison bit, which the port takes with the last beat (``tx_last``). The port
+room for a whole frame. On the ring VC the beats pass the port's skid buffer
+first, which takes a beat whenever the link is up and it has room, so the
+credit and room rule applies as beats leave it. The header fields come with the
+first beat, except the poison bit, which the port takes with the last beat
+(``tx_last``). The port
 returns a receive credit when the consumer takes a frame's last beat.
 
 
@@ -1305,10 +1308,11 @@ reverse, ring 2 sends to node 2 on link 1 and receives from node 4 on link 2,
 and ring 3 does the reverse. The step engines reach the link ports through a
 crossbar set from the node ID straps at reset, following this table. Rings 1
 and 3 swap the send and receive links of rings 0 and 2. Each ring's transmit
-path passes a two-entry skid buffer before the crossbar, because a link MAC's
-``tx_ready`` is combinational and the MACs sit at the edges of the die. The
-ring's transmitter therefore sees a ready from a flip-flop, and a frame takes
-one more ``clk_core`` cycle to reach the link. When the ring's send link goes
+path passes a two-entry skid buffer before the crossbar, and each link MAC
+takes the ring VC through a second one, because the MAC's own ready is
+combinational and the MACs sit at the edges of the die. Both sides of the
+crossbar therefore see a ready from a flip-flop, and a frame takes two more
+``clk_core`` cycles to reach the link. When the ring's send link goes
 down, the path throws away the rest of the frame under way, whether the link
 took part of it or its first beat still waits in the skid buffer. The slice
 always completes a frame it has begun, and the link's port has forgotten what
@@ -2068,8 +2072,12 @@ before, and moves the marks of a word's use that is still queued here to its
 slot. A single sequencer carries
 out every operation on this RAM, one at a time: an abort received or raised
 here, a start, the noting of a release and the check of a first frame at an
-idle part. It reads the word, registers it and decides in the fourth cycle, so
-an abort and a start of the same part are always seen in one order. After a
+idle part. It reads the word, registers it, compares it with the operation's
+number in the third cycle and decides in the fourth, and the RAM takes the
+decision's write in the fifth, before the next operation reads. An abort and a
+start of the same part are therefore always seen in one order. No completion is
+released while an operation runs, so the operation sees the parts' entries as
+they were when it compared. After a
 core reset the whole RAM is swept once (256 cycles, 3.41 us) before the
 sequencer takes any operation. A post does not go through the sequencer,
 because queuing a descriptor reads no mark. A post during that sweep is

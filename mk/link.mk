@@ -1,7 +1,7 @@
 # Link MAC: lint, unit testbenches and out-of-context timing
 LINK_MAC_SOURCES := rtl/pkg/ar_pkg.sv rtl/link/link_mac_pkg.sv \
   rtl/lib/sync_2ff.sv rtl/lib/reset_sync.sv rtl/lib/gray_sync.sv rtl/lib/handshake_sync.sv \
-  rtl/lib/ram_sdp_dc.sv rtl/lib/ram_sdp_dc_reg.sv \
+  rtl/lib/ram_sdp_dc.sv rtl/lib/ram_sdp_dc_reg.sv rtl/lib/skid_buffer.sv \
   rtl/link/crc32_d16.sv rtl/link/crc32_d64.sv \
   rtl/link/link_mac_ingress.sv rtl/link/link_mac_egress.sv \
   rtl/link/link_mac_rx.sv rtl/link/link_mac_tx.sv rtl/link/link_mac.sv

@@ -3,9 +3,9 @@
 // two uses of one coll_seq are told apart. Every operation on the abort marks
 // (applying an abort event, noting a part reported with status 0, starting the
 // head descriptor, judging a first frame at an idle part) goes through one
-// sequencer, which reads the marks word, registers it and decides in the
-// fourth cycle, so an abort and a start of the same part are always seen in one
-// order. A started collective keeps a table entry, indexed by its lowest part,
+// sequencer, which reads the marks word, registers it, compares it with the
+// operation's number in the third cycle and decides in the fifth, so an abort
+// and a start of the same part are always seen in one order. A started collective keeps a table entry, indexed by its lowest part,
 // until all its parts have ended, and then its completion record is released.
 module control_dispatch
   import ar_pkg::*;
@@ -109,6 +109,13 @@ module control_dispatch
   logic                 mark_read;
   logic [7:0]           mark_read_addr;
   logic [WORD_W-1:0]    mark_bits;
+
+  // the sequencer's write, a cycle after its decision
+  logic                 seq_write;
+  logic [WORD_W-1:0]    seq_write_data;
+  logic                 seq_write_pending;
+  logic [7:0]           seq_write_addr;
+  logic [WORD_W-1:0]    seq_write_word;
 
   ram_sdp #(.WIDTH(WORD_W), .DEPTH(256)) u_marks (
     .clk         (clk),
@@ -259,8 +266,9 @@ module control_dispatch
 
   // Sequencer
 
-  typedef enum logic [2:0] {
-    OP_NONE, OP_EVENT_READ, OP_EVENT_WAIT, OP_EVENT, OP_START_READ, OP_START_WAIT, OP_START
+  typedef enum logic [3:0] {
+    OP_NONE, OP_EVENT_READ, OP_EVENT_WAIT, OP_EVENT_PRE, OP_EVENT,
+    OP_START_READ, OP_START_WAIT, OP_START_PRE, OP_START
   } op_e;
 
   op_e              stage;
@@ -276,6 +284,8 @@ module control_dispatch
   logic [4:0]       prev_ok;
   logic [4:0]       prev_marks;
   logic             op_ok;
+  logic [PARTS-1:0] op_ok_parts;
+  logic [PARTS-1:0] op_ok_used;
 
   // parts of a released collective that ended with status 0, waiting for the
   // sequencer to note them
@@ -377,7 +387,7 @@ module control_dispatch
   assign first_part = lowest_part(first_pending);
 
   // the sequencer's own writes go first
-  assign clear_read = clearing && stage == OP_NONE;
+  assign clear_read = clearing && stage == OP_NONE && !seq_write_pending;
   assign take_first = idle && !take_post && !take_raise && !take_invalid && !take_event
                       && !take_ok && !take_start && first_pending != '0 && room_local && synced;
 
@@ -415,17 +425,33 @@ module control_dispatch
 
   logic       word_prev;
   logic       word_next;
-  logic [NUM_W-9:0] word_uses;
   logic [3*PARTS:0] taken_prev;
 
-  assign word_same   = word_valid && word_tag == op_seq[NUM_W-1:8];
+  // The compares of the marks word with the operation are registered in the
+  // cycle before the decision. What they read does not change while an
+  // operation runs, since only a start sets the parts' numbers and last
+  // starts and no entry is released until the sequencer is idle. A part's
+  // status can still be set by its engine meanwhile, which is the same as an
+  // event that came a cycle earlier.
+  logic             pre;
+  logic [NUM_W-9:0] word_uses;
+  logic             here_seq;
+  logic             last_here;
+  logic             status_zero;
+  logic             mark_part;
+  logic             ok_part;
+  logic             prev_ok_part;
+  logic             word_apply;
+  logic             prev_apply;
+  logic             first_foreign;
+  logic             first_again_pre;
+  logic             first_drop_pre;
+
+  assign pre       = stage == OP_EVENT_PRE || stage == OP_START_PRE;
   // the word's use has the same low bits, so only the tags are compared
-  assign word_uses   = op_seq[NUM_W-1:8] - word_tag;
-  assign word_behind = !word_valid || word_uses != '0 && !word_uses[NUM_W-9];
-  assign word_prev   = word_valid && prev_valid && word_uses == '1;
-  assign word_next   = word_valid && word_uses == (NUM_W-8)'(1);
+  assign word_uses = op_seq[NUM_W-1:8] - word_tag;
   // a use that takes the word keeps the one just before it
-  assign taken_prev  = word_next ? {1'b1, reported_used, reported_ok, marks} : '0;
+  assign taken_prev = word_next ? {1'b1, reported_used, reported_ok, marks} : '0;
 
   // An event is new when the use it names has no mark yet: a part running that
   // use, a queued use, or the use in the marks word, which a newer use takes
@@ -442,39 +468,30 @@ module control_dispatch
   logic apply_prev;
   logic slot_match;
   logic op_slot_marked;
-  logic first_started;
-  logic first_foreign;
   logic first_again;
   logic first_drop;
   logic late_abort;
   logic [2:0] op_part;
 
   assign op_part    = op_event.part;
-  assign event_here = part_busy[op_part] && part_seq[op_part] == op_seq;
-  assign apply_here = event_here && (word_same ? !marks[op_part] : part_status[op_part] == '0);
+  assign event_here = here_seq;
+  assign apply_here = event_here && (word_same ? !mark_part : status_zero);
   // Before the count is taken the slots hold provisional numbers, and events
   // under the neighbours' numbers go to the words only
   assign slot_match = op_slot_hit && synced;
   assign apply_slot = !event_here && slot_match && !op_slot_marked;
-  assign apply_word = !event_here && !slot_match
-                      && (word_same ? !marks[op_part] : word_behind && op_reach);
-  assign apply_prev = !event_here && !slot_match && word_prev && !prev_marks[op_part];
+  assign apply_word = !event_here && word_apply;
+  assign apply_prev = !event_here && prev_apply;
 
-  assign first_started = started && !num_newer(op_seq, started_seq);
-  assign first_foreign = op_first && op_valid && first_started && word_same
-                         && !descriptor_parts[op_part] && !marks[op_part];
-  assign first_again   = stage == OP_EVENT && op_first && op_valid && first_started && word_same
-                         && marks[op_part];
-  assign first_drop    = stage == OP_EVENT && op_first && (!op_valid || first_started && !word_same);
+  assign first_again = stage == OP_EVENT && first_again_pre;
+  assign first_drop  = stage == OP_EVENT && first_drop_pre;
 
   assign event_new  = stage == OP_EVENT && !op_ok
                       && (op_first ? first_foreign
                                    : op_valid && (apply_here || apply_slot || apply_word || apply_prev));
   assign late_abort = event_new && !op_local && !event_here && !slot_match
-                      && (word_same && (reported_ok[op_part]
-                                        || last_valid[op_part] && last_ok[op_part]
-                                           && last_seq[op_part] == op_seq)
-                          || apply_prev && prev_ok[op_part]);
+                      && (word_same && (ok_part || last_here)
+                          || apply_prev && prev_ok_part);
 
   // A newer use that takes a word moves the marks of a queued older use into
   // its slot, since that use can still start here
@@ -482,19 +499,8 @@ module control_dispatch
   logic             evict_hit;
   logic [3:0]       evict_slot;
 
-  always_comb begin
-    evict_hit  = 1'b0;
-    evict_slot = '0;
-    for (int i = 0; i < SLOTS; i++)
-      if (op_slot_low[i] && slot_number[i][NUM_W-1:8] == word_tag) begin
-        evict_hit  = 1'b1;
-        evict_slot = 4'(i);
-      end
-  end
-
-  // marks of the head at its start
+  // marks of the head at its start, registered with the compares
   logic [PARTS-1:0] start_marks;
-  assign start_marks = (word_same ? marks : word_prev ? prev_marks : '0) | start_slot_marks;
 
   // the post sweep's decision on the word read two cycles before
   logic clear_drop;
@@ -509,6 +515,21 @@ module control_dispatch
       if (entry_valid[i] && entry_seq[i][7:0] == clear_pipe_number[1][7:0]) clear_live = 1'b1;
   end
 
+  // The sequencer's write of its last cycle is registered and reaches the
+  // RAM a cycle later, while the sequencer is idle and before any read of
+  // the next operation or of the post sweep.
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      seq_write_pending <= 1'b0;
+      seq_write_addr    <= '0;
+      seq_write_word    <= '0;
+    end else begin
+      seq_write_pending <= seq_write;
+      seq_write_addr    <= op_seq[7:0];
+      seq_write_word    <= seq_write_data;
+    end
+
   always_comb begin
     mark_write      = 1'b0;
     mark_write_addr = '0;
@@ -516,7 +537,11 @@ module control_dispatch
     mark_read       = 1'b0;
     mark_read_addr  = '0;
 
-    if (sweeping) begin
+    if (seq_write_pending) begin
+      mark_write      = 1'b1;
+      mark_write_addr = seq_write_addr;
+      mark_write_data = seq_write_word;
+    end else if (sweeping) begin
       mark_write      = 1'b1;
       mark_write_addr = sweep_addr;
     end else if (clear_drop) begin
@@ -531,36 +556,37 @@ module control_dispatch
       mark_read      = 1'b1;
       mark_read_addr = clear_number[7:0];
     end
+  end
+
+  always_comb begin
+    seq_write      = 1'b0;
+    seq_write_data = '0;
 
     if (stage == OP_EVENT && op_ok) begin
-      mark_write      = word_same || word_prev;
-      mark_write_addr = op_seq[7:0];
-      mark_write_data = word_same
-                      ? {1'b1, word_tag, descriptor_parts, reported_used | ok_used,
-                         reported_ok | ok_parts, marks, prev_valid, prev_used, prev_ok, prev_marks}
-                      : {1'b1, word_tag, descriptor_parts, reported_used, reported_ok, marks,
-                         1'b1, prev_used | ok_used, prev_ok | ok_parts, prev_marks};
+      seq_write      = word_same || word_prev;
+      seq_write_data = word_same
+                     ? {1'b1, word_tag, descriptor_parts, reported_used | op_ok_used,
+                        reported_ok | op_ok_parts, marks, prev_valid, prev_used, prev_ok, prev_marks}
+                     : {1'b1, word_tag, descriptor_parts, reported_used, reported_ok, marks,
+                        1'b1, prev_used | op_ok_used, prev_ok | op_ok_parts, prev_marks};
     end else if (event_new && apply_prev) begin
-      mark_write      = 1'b1;
-      mark_write_addr = op_seq[7:0];
-      mark_write_data = {1'b1, word_tag, descriptor_parts, reported_used, reported_ok, marks,
-                         1'b1, prev_used, prev_ok, prev_marks | (PARTS'(1) << op_part)};
+      seq_write      = 1'b1;
+      seq_write_data = {1'b1, word_tag, descriptor_parts, reported_used, reported_ok, marks,
+                        1'b1, prev_used, prev_ok, prev_marks | (PARTS'(1) << op_part)};
     end else if (event_new && (word_same || apply_word)) begin
-      mark_write      = 1'b1;
-      mark_write_addr = op_seq[7:0];
-      mark_write_data = word_same ? {1'b1, word_tag, descriptor_parts, reported_used, reported_ok,
-                                     marks | (PARTS'(1) << op_part),
-                                     prev_valid, prev_used, prev_ok, prev_marks}
-                                  : {1'b1, op_seq[NUM_W-1:8], PARTS'(0), PARTS'(0), PARTS'(0),
-                                     PARTS'(1) << op_part, taken_prev};
+      seq_write      = 1'b1;
+      seq_write_data = word_same
+                     ? {1'b1, word_tag, descriptor_parts, reported_used, reported_ok,
+                        marks | (PARTS'(1) << op_part), prev_valid, prev_used, prev_ok, prev_marks}
+                     : {1'b1, op_seq[NUM_W-1:8], PARTS'(0), PARTS'(0), PARTS'(0),
+                        PARTS'(1) << op_part, taken_prev};
     end else if (stage == OP_START && !host_reset && (word_same || word_behind)) begin
-      mark_write      = 1'b1;
-      mark_write_addr = op_seq[7:0];
-      mark_write_data = word_same
-                      ? {1'b1, op_seq[NUM_W-1:8], start_parts, reported_used, reported_ok,
-                         start_marks, prev_valid, prev_used, prev_ok, prev_marks}
-                      : {1'b1, op_seq[NUM_W-1:8], start_parts, PARTS'(0), PARTS'(0), start_marks,
-                         taken_prev};
+      seq_write      = 1'b1;
+      seq_write_data = word_same
+                     ? {1'b1, op_seq[NUM_W-1:8], start_parts, reported_used, reported_ok,
+                        start_marks, prev_valid, prev_used, prev_ok, prev_marks}
+                     : {1'b1, op_seq[NUM_W-1:8], start_parts, PARTS'(0), PARTS'(0), start_marks,
+                        taken_prev};
     end
   end
 
@@ -653,7 +679,7 @@ module control_dispatch
   logic [TIME_W-1:0] entry_time [PARTS];
   logic [TIME_W-1:0] elapsed;
 
-  assign releasing  = release_any && !ok_valid;
+  assign releasing  = release_any && !ok_valid && stage == OP_NONE;
   assign time_entry = releasing ? release_entry : scan;
   assign elapsed    = now - entry_time[time_entry];
 
@@ -665,19 +691,84 @@ module control_dispatch
   logic [PARTS-1:0][3:0] late_status;
 
   // the parts in use come from the marks where the release was noted, else
-  // from the part's last start
-  logic [PARTS-1:0] late_parts;
+  // from the part's last start, registered with the compares
   logic             late_rd;
 
-  assign late_parts = !word_same ? prev_used
-                    : reported_ok[op_event.part] ? reported_used : last_parts[op_event.part];
-  assign late_rd    = !word_same ? prev_used[PART_RD]
-                    : reported_ok[op_event.part] ? reported_used[PART_RD] : last_rd[op_event.part];
+  logic             same_now;
+  logic             behind_now;
+  logic             prev_now;
+  logic             started_now;
+  logic [PARTS-1:0] late_parts_now;
+  logic             evict_hit_now;
+  logic [3:0]       evict_slot_now;
 
-  always_comb
-    for (int p = 0; p < PARTS; p++)
-      late_status[p] = p == int'(op_event.part) ? 4'(op_event.status)
-                     : late_parts[p] ? STATUS_NONE : STATUS_UNUSED;
+  assign same_now    = word_valid && word_tag == op_seq[NUM_W-1:8];
+  assign behind_now  = !word_valid || word_uses != '0 && !word_uses[NUM_W-9];
+  assign prev_now    = word_valid && prev_valid && word_uses == '1;
+  assign started_now = started && !num_newer(op_seq, started_seq);
+  assign late_parts_now = !same_now ? prev_used
+                        : reported_ok[op_part] ? reported_used : last_parts[op_part];
+
+  // A newer use that takes a word moves the marks of a queued older use into
+  // its slot, since that use can still start here
+  always_comb begin
+    evict_hit_now  = 1'b0;
+    evict_slot_now = '0;
+    for (int i = 0; i < SLOTS; i++)
+      if (op_slot_low[i] && slot_number[i][NUM_W-1:8] == word_tag) begin
+        evict_hit_now  = 1'b1;
+        evict_slot_now = 4'(i);
+      end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_same       <= 1'b0;
+      word_behind     <= 1'b0;
+      word_prev       <= 1'b0;
+      word_next       <= 1'b0;
+      here_seq        <= 1'b0;
+      last_here       <= 1'b0;
+      status_zero     <= 1'b0;
+      mark_part       <= 1'b0;
+      ok_part         <= 1'b0;
+      prev_ok_part    <= 1'b0;
+      word_apply      <= 1'b0;
+      prev_apply      <= 1'b0;
+      first_foreign   <= 1'b0;
+      first_again_pre <= 1'b0;
+      first_drop_pre  <= 1'b0;
+      start_marks     <= '0;
+      evict_hit       <= 1'b0;
+      evict_slot      <= '0;
+      late_rd         <= 1'b0;
+      for (int p = 0; p < PARTS; p++) late_status[p] <= STATUS_UNUSED;
+    end else if (pre) begin
+      word_same       <= same_now;
+      word_behind     <= behind_now;
+      word_prev       <= prev_now;
+      word_next       <= word_valid && word_uses == (NUM_W-8)'(1);
+      here_seq        <= part_busy[op_part] && part_seq[op_part] == op_seq;
+      status_zero     <= part_status[op_part] == '0;
+      last_here       <= last_valid[op_part] && last_ok[op_part] && last_seq[op_part] == op_seq;
+      mark_part       <= marks[op_part];
+      ok_part         <= reported_ok[op_part];
+      prev_ok_part    <= prev_ok[op_part];
+      word_apply      <= !slot_match && (same_now ? !marks[op_part] : behind_now && op_reach);
+      prev_apply      <= !slot_match && prev_now && !prev_marks[op_part];
+      first_foreign   <= op_first && op_valid && started_now && same_now
+                         && !descriptor_parts[op_part] && !marks[op_part];
+      first_again_pre <= op_first && op_valid && started_now && same_now && marks[op_part];
+      first_drop_pre  <= op_first && (!op_valid || started_now && !same_now);
+      start_marks     <= (same_now ? marks : prev_now ? prev_marks : '0) | start_slot_marks;
+      evict_hit       <= evict_hit_now;
+      evict_slot      <= evict_slot_now;
+      late_rd         <= !same_now ? prev_used[PART_RD]
+                       : reported_ok[op_part] ? reported_used[PART_RD] : last_rd[op_part];
+      for (int p = 0; p < PARTS; p++)
+        late_status[p] <= p == int'(op_part) ? 4'(op_event.status)
+                        : late_parts_now[p] ? STATUS_NONE : STATUS_UNUSED;
+    end
 
   // Watchdogs. Each part counts in LUT RAM the microseconds since its last
   // progress or start. After every microsecond tick a sweep visits the parts,
@@ -855,6 +946,8 @@ module control_dispatch
       reported_used       <= '0;
       descriptor_parts    <= '0;
       op_ok               <= 1'b0;
+      op_ok_parts         <= '0;
+      op_ok_used          <= '0;
       op_first            <= 1'b0;
       first_seen          <= '0;
       first_seen_seq      <= '0;
@@ -898,9 +991,11 @@ module control_dispatch
       if (host_reset) head_settle <= 2'd3;
       case (stage)
         OP_EVENT_READ: stage <= OP_EVENT_WAIT;
-        OP_EVENT_WAIT: stage <= OP_EVENT;
+        OP_EVENT_WAIT: stage <= OP_EVENT_PRE;
+        OP_EVENT_PRE:  stage <= OP_EVENT;
         OP_START_READ: stage <= OP_START_WAIT;
-        OP_START_WAIT: stage <= OP_START;
+        OP_START_WAIT: stage <= OP_START_PRE;
+        OP_START_PRE:  stage <= OP_START;
         default:       stage <= OP_NONE;
       endcase
 
@@ -1007,16 +1102,15 @@ module control_dispatch
       if (take_raise || take_invalid || take_event || take_start || take_ok) op_first <= 1'b0;
       if (take_raise) begin
         stage    <= OP_EVENT_READ;
-        op_event <= '{part: raise_part, coll_seq: count_of(part_seq[raise_part], count),
-                      status: raise_status[raise_part], origin: node_id};
+        op_event <= '{part: raise_part, coll_seq: '0, status: raise_status[raise_part],
+                      origin: node_id};
         op_seq   <= part_seq[raise_part];
         op_local <= 1'b1;
         op_links <= link_up;
         raise_valid[raise_part] <= 1'b0;
       end else if (take_invalid) begin
         stage        <= OP_EVENT_READ;
-        op_event     <= '{part: invalid_part, coll_seq: count_of(invalid_seq, count), status: ST_DIGEST,
-                          origin: node_id};
+        op_event     <= '{part: invalid_part, coll_seq: '0, status: ST_DIGEST, origin: node_id};
         op_seq       <= invalid_seq;
         op_local     <= 1'b1;
         op_links     <= link_up;
@@ -1030,17 +1124,18 @@ module control_dispatch
         op_links <= received_links;
       end else if (take_ok) begin
         stage    <= OP_EVENT_READ;
-        op_seq   <= ok_seq;
-        op_ok    <= 1'b1;
-        ok_valid <= 1'b0;
+        op_seq      <= ok_seq;
+        op_ok       <= 1'b1;
+        op_ok_parts <= ok_parts;
+        op_ok_used  <= ok_used;
+        ok_valid    <= 1'b0;
       end else if (take_start) begin
         stage            <= OP_START_READ;
         op_seq           <= slot_number[queue_read];
         start_slot_marks <= slot_marks[queue_read];
       end else if (take_first) begin
         stage        <= OP_EVENT_READ;
-        op_event     <= '{part: first_part, coll_seq: count_of(head_first_seq[first_part], count),
-                          status: ST_DIGEST, origin: node_id};
+        op_event     <= '{part: first_part, coll_seq: '0, status: ST_DIGEST, origin: node_id};
         op_seq       <= head_first_seq[first_part];
         op_local     <= 1'b1;
         op_links     <= link_up;
@@ -1048,6 +1143,11 @@ module control_dispatch
         first_seen[first_part]     <= 1'b1;
         first_seen_seq[first_part] <= head_first_seq[first_part];
       end
+
+      // The full count of an abort raised here is formed in the read cycle. A
+      // post meanwhile moves the count by at most 127, and every number that
+      // is acted on is within 3,968 of it, so the count is the same.
+      if (stage == OP_EVENT_READ && op_local) op_event.coll_seq <= count_of(op_seq, count);
 
       // a frame that left the head is forgotten
       for (int p = 0; p < PARTS; p++)

@@ -179,9 +179,34 @@ module link_mac
     .rd_clk(clk_tx), .rd_en(replay_rd_en), .rd_addr(replay_rd_addr), .rd_data(replay_rd_data)
   );
 
+  // The ring VC's beats come from the ring transmit paths across the die, so
+  // they pass a skid buffer here, whose registered ready ends the path from
+  // the ingress's combinational ready. It takes beats only while the link is
+  // up and is cleared with the session, so the beats it holds when the link
+  // goes down are forgotten with the rest of the port's.
+  logic [2:0]       in_valid;
+  logic [2:0]       in_ready;
+  frame_hdr_t [2:0] in_hdr;
+  logic [2:0][63:0] in_data;
+  logic [2:0]       in_last;
+  logic             ring_skid_ready;
+
+  skid_buffer #(.WIDTH($bits(frame_hdr_t) + 65)) u_ring_skid (
+    .clk(clk_core), .rst_n(core_n),
+    .in_valid(tx_valid[0] && core_enable), .in_ready(ring_skid_ready),
+    .in_data({tx_hdr[0], tx_data[0], tx_last[0]}),
+    .out_valid(in_valid[0]), .out_ready(in_ready[0]), .out_data({in_hdr[0], in_data[0], in_last[0]})
+  );
+
+  assign in_valid[2:1] = tx_valid[2:1];
+  assign in_hdr[2:1]   = tx_hdr[2:1];
+  assign in_data[2:1]  = tx_data[2:1];
+  assign in_last[2:1]  = tx_last[2:1];
+  assign tx_ready      = {in_ready[2:1], ring_skid_ready && core_enable};
+
   link_mac_ingress u_ingress (
     .clk(clk_core), .rst_n(core_n), .enable(core_enable),
-    .tx_valid, .tx_ready, .tx_hdr, .tx_data, .tx_last,
+    .tx_valid(in_valid), .tx_ready(in_ready), .tx_hdr(in_hdr), .tx_data(in_data), .tx_last(in_last),
     .peer_credits(credits_core), .freed(freed_core), .written(written_core),
     .long_frames,
     .ram_wr_en(replay_wr_en), .ram_wr_addr(replay_wr_addr), .ram_wr_data(replay_wr_data)

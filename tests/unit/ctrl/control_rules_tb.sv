@@ -3321,6 +3321,106 @@ module control_rules_tb;
     end_test();
   endtask
 
+  // A on ring 0 and B on ring 1 run together, and their engines end `gap`
+  // cycles apart, A first unless b_first, so their completions are released
+  // back to back. C on ring 0 and then D on ring 1 follow, so a late abort of
+  // A or B can only be judged from what its release left in the marks.
+  task automatic close_releases(input int a, input int b, input int c, input int d, input int gap,
+                                input bit b_first);
+    record_t record;
+    bit      found;
+    int      first = b_first ? 1 : 0;
+    string   what = gap == 0 ? "same cycle"
+                             : $sformatf("gap %0d, %s first", gap, b_first ? "B" : "A");
+
+    clear_logs();
+    run_cycles[0] = 0;
+    run_cycles[1] = 0;
+    post_rings(a, 4'b0001, 8192);
+    wait_dispatch(0, a);
+    post_rings(b, 4'b0010, 8192);
+    wait_dispatch(1, b);
+    run_cycles[0] = 40;
+    run_cycles[1] = 40;
+    wait_cycles(50);
+
+    // engines end with status 0, gap cycles apart
+    @(negedge clk);
+    finish_now[first] = 1'b1;
+    repeat (gap) @(negedge clk);
+    finish_now[1 - first] = 1'b1;
+    expect_record(a, RECORD_COMPLETION, record_word(RECORD_COMPLETION, a, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, {"completion of A, ", what});
+    expect_record(b, RECORD_COMPLETION, record_word(RECORD_COMPLETION, b, 15, 0, 15, 15, 15, 0, 1),
+                  1'b1, {"completion of B, ", what});
+
+    post_rings(c, 4'b0001, 8192);
+    expect_record(c, RECORD_COMPLETION, record_word(RECORD_COMPLETION, c, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, {"completion of C on ring 0, ", what});
+    post_rings(d, 4'b0010, 8192);
+    expect_record(d, RECORD_COMPLETION, record_word(RECORD_COMPLETION, d, 15, 0, 15, 15, 15, 0, 1),
+                  1'b1, {"completion of D on ring 1, ", what});
+    wait_cycles(100);
+
+    // another node aborts A on ring 0
+    clear_logs();
+    to_send[3].push_back(abort_frame(0, a, ST_LINK_DOWN, 6));
+    wait_record(a, RECORD_LATE_ABORT, 1, 400, record, found);
+    if (found) begin
+      check(record.word0 == record_word(RECORD_LATE_ABORT, a, 1, 15, 15, 15, 15, 1, 1),
+            $sformatf("%s: late-abort record of A 0x%016x, expected 0x%016x", what, record.word0,
+                      record_word(RECORD_LATE_ABORT, a, 1, 15, 15, 15, 15, 1, 1)));
+      check(record.word1 == '0 && !record.ordered,
+            $sformatf("%s: late-abort record of A has word 1 0x%x and ordered %0d", what,
+                      record.word1, record.ordered));
+    end
+    wait_cycles(200);
+    check(count_records(a, RECORD_LATE_ABORT) == 1 && count_records(a, RECORD_PART_ABORT) == 0,
+          $sformatf("%s: abort of A on ring 0 gives %0d late-abort and %0d part-abort records",
+                    what, count_records(a, RECORD_LATE_ABORT), count_records(a, RECORD_PART_ABORT)));
+    check(records.size() == 1, $sformatf("%s: %0d records after the abort of A on ring 0", what,
+                                         records.size()));
+    check(abort_count(0, c, ST_LINK_DOWN) == 0, {what, ": abort of A not applied to C"});
+    for (int l = 0; l < LINKS; l++)
+      check(count_aborts(l, 0, a, ST_LINK_DOWN) == (l == 3 ? 0 : 1),
+            $sformatf("%s: late abort of A forwarded on link %0d %0d times", what, l,
+                      count_aborts(l, 0, a, ST_LINK_DOWN)));
+
+    // another node aborts B on ring 1
+    clear_logs();
+    to_send[2].push_back(abort_frame(1, b, ST_LINK_DOWN, 6));
+    wait_record(b, RECORD_LATE_ABORT, 1, 400, record, found);
+    if (found)
+      check(record.word0 == record_word(RECORD_LATE_ABORT, b, 15, 1, 15, 15, 15, 1, 1),
+            $sformatf("%s: late-abort record of B 0x%016x, expected 0x%016x", what, record.word0,
+                      record_word(RECORD_LATE_ABORT, b, 15, 1, 15, 15, 15, 1, 1)));
+    wait_cycles(200);
+    check(records.size() == 1, $sformatf("%s: %0d records after the abort of B on ring 1", what,
+                                         records.size()));
+    check(abort_count(1, d, ST_LINK_DOWN) == 0, {what, ": abort of B not applied to D"});
+
+    // an abort of A on ring 1, which A did not use
+    clear_logs();
+    to_send[1].push_back(abort_frame(1, a, ST_LINK_DOWN, 6));
+    wait_cycles(400);
+    check(records.size() == 0,
+          $sformatf("%s: abort of A on ring 1 gives %0d records, %0d of them late-abort records of A",
+                    what, records.size(), count_records(a, RECORD_LATE_ABORT)));
+    check(abort_count(1, d, ST_LINK_DOWN) == 0, {what, ": abort of A on ring 1 not applied to D"});
+  endtask
+
+  task automatic test_late_abort_after_close_releases();
+    int seq = 10;
+    begin_test("late aborts of two collectives released back to back");
+    fresh_unit(5);
+    for (int gap = 0; gap <= 4; gap++)
+      for (int order = 0; order < (gap == 0 ? 1 : 2); order++) begin
+        close_releases(seq, (seq + 3) & 255, (seq + 7) & 255, (seq + 12) & 255, gap, order == 1);
+        seq = (seq + 20) & 255;
+      end
+    end_test();
+  endtask
+
   // L runs ring 0 with L + 100 on ring 0 and L + 200 on ring 2 queued
   task automatic post_queued_beside(input int l);
     run_cycles[0] = 0;
@@ -4003,6 +4103,7 @@ module control_rules_tb;
     if (selected("test_late_abort_beside_next_use")) test_late_abort_beside_next_use();
     if (selected("test_late_abort_far_behind")) test_late_abort_far_behind();
     if (selected("test_late_copy_of_flood")) test_late_copy_of_flood();
+    if (selected("test_late_abort_after_close_releases")) test_late_abort_after_close_releases();
     if (selected("test_abort_of_running_behind_queue")) test_abort_of_running_behind_queue();
     if (selected("test_abort_of_next_use")) test_abort_of_next_use();
     if (selected("test_first_frame_old_use")) test_first_frame_old_use();
