@@ -4,9 +4,10 @@
 // (applying an abort event, noting a part reported with status 0, starting the
 // head descriptor, judging a first frame at an idle part) goes through one
 // sequencer, which reads the marks word, registers it, compares it with the
-// operation's number in the third cycle and decides in the fifth, so an abort
-// and a start of the same part are always seen in one order. A started collective keeps a table entry, indexed by its lowest part,
-// until all its parts have ended, and then its completion record is released.
+// operation's number in the third cycle and decides in the fourth, so an abort
+// and a start of the same part are always seen in one order. A started
+// collective keeps a table entry, indexed by its lowest part, until all its
+// parts have ended, and then its completion record is released.
 module control_dispatch
   import ar_pkg::*;
   import control_pkg::*;
@@ -311,6 +312,8 @@ module control_dispatch
   logic             take_first;
   logic             can_start;
   logic             may_act;
+  logic             want_move;
+  logic             move_hold;
 
   // the head as taken for a start, registered because the queue is LUT RAM
   logic [PARTS-1:0]  start_parts;
@@ -364,10 +367,10 @@ module control_dispatch
   assign take_raise   = idle && !take_post && raise_valid != '0 && room_local && may_act;
   assign take_invalid = idle && !take_post && raise_valid == '0 && invalid_pending && room_local
                         && may_act;
-  assign take_event   = idle && !take_post && !take_raise && !take_invalid
+  assign take_event   = idle && !take_post && !take_raise && !take_invalid && !move_hold
                         && event_valid && room_received;
   assign take_ok      = idle && !take_post && !take_raise && !take_invalid && !take_event
-                        && ok_valid;
+                        && !move_hold && ok_valid;
   assign take_start   = idle && !take_post && !take_raise && !take_invalid && !take_event
                         && !ok_valid && raise_valid == '0 && !invalid_pending && can_start && may_act;
 
@@ -476,9 +479,6 @@ module control_dispatch
   assign op_part    = op_event.part;
   assign event_here = here_seq;
   assign apply_here = event_here && (word_same ? !mark_part : status_zero);
-  // Before the count is taken the slots hold provisional numbers, and events
-  // under the neighbours' numbers go to the words only
-  assign slot_match = op_slot_hit && synced;
   assign apply_slot = !event_here && slot_match && !op_slot_marked;
   assign apply_word = !event_here && word_apply;
   assign apply_prev = !event_here && prev_apply;
@@ -695,6 +695,7 @@ module control_dispatch
   logic             late_rd;
 
   logic             same_now;
+  logic             slot_match_now;
   logic             behind_now;
   logic             prev_now;
   logic             started_now;
@@ -703,6 +704,9 @@ module control_dispatch
   logic [3:0]       evict_slot_now;
 
   assign same_now    = word_valid && word_tag == op_seq[NUM_W-1:8];
+  // Before the count is taken the slots hold provisional numbers, and events
+  // under the neighbours' numbers go to the words only
+  assign slot_match_now = op_slot_hit && synced;
   assign behind_now  = !word_valid || word_uses != '0 && !word_uses[NUM_W-9];
   assign prev_now    = word_valid && prev_valid && word_uses == '1;
   assign started_now = started && !num_newer(op_seq, started_seq);
@@ -729,6 +733,7 @@ module control_dispatch
       word_next       <= 1'b0;
       here_seq        <= 1'b0;
       last_here       <= 1'b0;
+      slot_match      <= 1'b0;
       status_zero     <= 1'b0;
       mark_part       <= 1'b0;
       ok_part         <= 1'b0;
@@ -754,14 +759,15 @@ module control_dispatch
       mark_part       <= marks[op_part];
       ok_part         <= reported_ok[op_part];
       prev_ok_part    <= prev_ok[op_part];
-      word_apply      <= !slot_match && (same_now ? !marks[op_part] : behind_now && op_reach);
-      prev_apply      <= !slot_match && prev_now && !prev_marks[op_part];
+      slot_match      <= slot_match_now;
+      word_apply      <= !slot_match_now && (same_now ? !marks[op_part] : behind_now && op_reach);
+      prev_apply      <= !slot_match_now && prev_now && !prev_marks[op_part];
       first_foreign   <= op_first && op_valid && started_now && same_now
                          && !descriptor_parts[op_part] && !marks[op_part];
       first_again_pre <= op_first && op_valid && started_now && same_now && marks[op_part];
       first_drop_pre  <= op_first && (!op_valid || started_now && !same_now);
       start_marks     <= (same_now ? marks : prev_now ? prev_marks : '0) | start_slot_marks;
-      evict_hit       <= evict_hit_now;
+      evict_hit       <= evict_hit_now && synced;
       evict_slot      <= evict_slot_now;
       late_rd         <= !same_now ? prev_used[PART_RD]
                        : reported_ok[op_part] ? reported_used[PART_RD] : last_rd[op_part];
@@ -831,9 +837,17 @@ module control_dispatch
   assign may_move       = stage == OP_NONE && !clearing && clear_pipe == '0 && !sweeping
                           && entry_valid == '0 && !dispatching;
   // Moving the count needs every started part ended, since their jobs carry
-  // numbers under the old count
+  // numbers under the old count. The move sweeps the words, so once nothing
+  // runs, no event or noting is taken until it is decided, and it is decided
+  // only in such a cycle.
   assign decide         = !synced && posted && (answered == '1 || wait_ticks == 2'd2)
-                          && (!best_valid || move == '0 || may_move);
+                          && (!best_valid || move == '0 || may_move && want_move);
+  assign move_hold      = want_move && entry_valid == '0 && !dispatching;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) want_move <= 1'b0;
+    else        want_move <= !synced && posted && (answered == '1 || wait_ticks == 2'd2)
+                             && best_valid && move != '0;
 
   assign count_out = '{synced: synced, posted: posted, request: !synced && posted, answer: 1'b0,
                        age: age, value: count};
@@ -1180,7 +1194,7 @@ module control_dispatch
         abort_status[op_part]   <= op_event.status;
         if (apply_here && part_status[op_part] == '0) part_status[op_part] <= 4'(op_event.status);
         if (apply_slot) slot_marks[op_slot][op_part] <= 1'b1;
-        if (apply_word && word_valid && !word_same && evict_hit && synced)
+        if (apply_word && word_valid && !word_same && evict_hit)
           slot_marks[evict_slot] <= slot_marks[evict_slot] | marks;
       end
 

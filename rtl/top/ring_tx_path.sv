@@ -1,7 +1,7 @@
 // One ring's transmit path between its slice and the ring-to-link crossbar: a
-// skid buffer, then the drop of a frame whose link went down. A link MAC's
-// tx_ready is combinational and the MACs sit at the die's edges, so the skid
-// keeps that ready from running across the die into the slice in one cycle.
+// skid buffer, then the drop of a frame whose link went down. The MACs sit at
+// the die's edges, so the skid keeps the crossbar's ready from running across
+// the die into the slice in one cycle.
 module ring_tx_path
   import ar_pkg::*;
 (
