@@ -68,3 +68,30 @@ test-ctrl-links: $(CTRL_LINKS_TB_BIN)
 	  +verilator+rand+reset+2 > $(CTRL_LINKS_TB_DIR)/run.log 2>&1; status=$$?; \
 	cat $(CTRL_LINKS_TB_DIR)/run.log; \
 	test $$status -eq 0 && tail -n 1 $(CTRL_LINKS_TB_DIR)/run.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+
+# Descriptor queue and abort-mark testbench, built from the dispatch module alone
+CTRL_DISPATCH_TB_DIR ?= $(BUILD)/ctrl_dispatch_tb
+CTRL_DISPATCH_TB_SEED ?= 1
+CTRL_DISPATCH_TB_RTL ?= rtl/pkg/ar_pkg.sv rtl/ctrl/control_pkg.sv rtl/lib/ram_sdp.sv \
+  rtl/ctrl/control_dispatch.sv
+CTRL_DISPATCH_TB_SRCS := tests/unit/ctrl/control_dispatch_tb.sv tests/unit/ctrl/control_tb_exit.cc
+CTRL_DISPATCH_TB_BIN := $(CTRL_DISPATCH_TB_DIR)/obj/Vcontrol_dispatch_tb
+
+.PHONY: test-ctrl-dispatch
+test: test-ctrl-dispatch
+
+$(CTRL_DISPATCH_TB_BIN): $(CTRL_DISPATCH_TB_RTL) $(CTRL_DISPATCH_TB_SRCS)
+	@mkdir -p $(CTRL_DISPATCH_TB_DIR)
+	verilator --binary --timing -O2 -j 2 -Wno-fatal --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique \
+	  --top-module control_dispatch_tb --Mdir $(CTRL_DISPATCH_TB_DIR)/obj -o Vcontrol_dispatch_tb \
+	  $(abspath $(CTRL_DISPATCH_TB_RTL) $(CTRL_DISPATCH_TB_SRCS)) > $(CTRL_DISPATCH_TB_DIR)/build.log 2>&1 \
+	  || { cat $(CTRL_DISPATCH_TB_DIR)/build.log; exit 1; }
+
+# A hang, a crash, a run past a minute or any failed check fails the target
+test-ctrl-dispatch: $(CTRL_DISPATCH_TB_BIN)
+	timeout 60 $(CTRL_DISPATCH_TB_BIN) +seed=$(CTRL_DISPATCH_TB_SEED) \
+	  +verilator+seed+$(CTRL_DISPATCH_TB_SEED) +verilator+rand+reset+2 \
+	  > $(CTRL_DISPATCH_TB_DIR)/run.log 2>&1; status=$$?; \
+	cat $(CTRL_DISPATCH_TB_DIR)/run.log; \
+	test $$status -eq 0 && tail -n 1 $(CTRL_DISPATCH_TB_DIR)/run.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'

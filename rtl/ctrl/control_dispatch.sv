@@ -285,6 +285,7 @@ module control_dispatch
   logic [4:0]       prev_ok;
   logic [4:0]       prev_marks;
   logic             op_ok;
+  logic             op_synced;
   logic [PARTS-1:0] op_ok_parts;
   logic [PARTS-1:0] op_ok_used;
 
@@ -312,8 +313,7 @@ module control_dispatch
   logic             take_first;
   logic             can_start;
   logic             may_act;
-  logic             want_move;
-  logic             move_hold;
+  logic             sweep_wanted;
 
   // the head as taken for a start, registered because the queue is LUT RAM
   logic [PARTS-1:0]  start_parts;
@@ -367,10 +367,10 @@ module control_dispatch
   assign take_raise   = idle && !take_post && raise_valid != '0 && room_local && may_act;
   assign take_invalid = idle && !take_post && raise_valid == '0 && invalid_pending && room_local
                         && may_act;
-  assign take_event   = idle && !take_post && !take_raise && !take_invalid && !move_hold
+  assign take_event   = idle && !take_post && !take_raise && !take_invalid && !sweep_wanted
                         && event_valid && room_received;
   assign take_ok      = idle && !take_post && !take_raise && !take_invalid && !take_event
-                        && !move_hold && ok_valid;
+                        && !sweep_wanted && ok_valid;
   assign take_start   = idle && !take_post && !take_raise && !take_invalid && !take_event
                         && !ok_valid && raise_valid == '0 && !invalid_pending && can_start && may_act;
 
@@ -705,8 +705,9 @@ module control_dispatch
 
   assign same_now    = word_valid && word_tag == op_seq[NUM_W-1:8];
   // Before the count is taken the slots hold provisional numbers, and events
-  // under the neighbours' numbers go to the words only
-  assign slot_match_now = op_slot_hit && synced;
+  // under the neighbours' numbers go to the words only. An event is judged
+  // by whether the node had its count when the event was taken.
+  assign slot_match_now = op_slot_hit && op_synced;
   assign behind_now  = !word_valid || word_uses != '0 && !word_uses[NUM_W-9];
   assign prev_now    = word_valid && prev_valid && word_uses == '1;
   assign started_now = started && !num_newer(op_seq, started_seq);
@@ -767,7 +768,7 @@ module control_dispatch
       first_again_pre <= op_first && op_valid && started_now && same_now && marks[op_part];
       first_drop_pre  <= op_first && (!op_valid || started_now && !same_now);
       start_marks     <= (same_now ? marks : prev_now ? prev_marks : '0) | start_slot_marks;
-      evict_hit       <= evict_hit_now && synced;
+      evict_hit       <= evict_hit_now && op_synced;
       evict_slot      <= evict_slot_now;
       late_rd         <= !same_now ? prev_used[PART_RD]
                        : reported_ok[op_part] ? reported_used[PART_RD] : last_rd[op_part];
@@ -837,17 +838,9 @@ module control_dispatch
   assign may_move       = stage == OP_NONE && !clearing && clear_pipe == '0 && !sweeping
                           && entry_valid == '0 && !dispatching;
   // Moving the count needs every started part ended, since their jobs carry
-  // numbers under the old count. The move sweeps the words, so once nothing
-  // runs, no event or noting is taken until it is decided, and it is decided
-  // only in such a cycle.
+  // numbers under the old count
   assign decide         = !synced && posted && (answered == '1 || wait_ticks == 2'd2)
-                          && (!best_valid || move == '0 || may_move && want_move);
-  assign move_hold      = want_move && entry_valid == '0 && !dispatching;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) want_move <= 1'b0;
-    else        want_move <= !synced && posted && (answered == '1 || wait_ticks == 2'd2)
-                             && best_valid && move != '0;
+                          && (!best_valid || move == '0 || may_move);
 
   assign count_out = '{synced: synced, posted: posted, request: !synced && posted, answer: 1'b0,
                        age: age, value: count};
@@ -916,6 +909,7 @@ module control_dispatch
       wait_ticks          <= '0;
       alone               <= 1'b0;
       resync              <= 1'b0;
+      sweep_wanted        <= 1'b0;
       count_request       <= 1'b0;
       clearing            <= 1'b0;
       clear_number        <= '0;
@@ -960,6 +954,7 @@ module control_dispatch
       reported_used       <= '0;
       descriptor_parts    <= '0;
       op_ok               <= 1'b0;
+      op_synced           <= 1'b0;
       op_ok_parts         <= '0;
       op_ok_used          <= '0;
       op_first            <= 1'b0;
@@ -1016,6 +1011,12 @@ module control_dispatch
       if (sweeping) begin
         sweep_addr <= sweep_addr + 1'b1;
         if (sweep_addr == 8'hFF) sweeping <= 1'b0;
+      end
+      if (sweep_wanted && stage == OP_NONE && !seq_write_pending && !clearing && clear_pipe == '0
+          && !sweeping) begin
+        sweep_wanted <= 1'b0;
+        sweeping     <= 1'b1;
+        sweep_addr   <= '0;
       end
 
       clear_pipe           <= {clear_pipe[0], clear_read};
@@ -1074,10 +1075,14 @@ module control_dispatch
       end
 
       // A node that heard from no neighbour keeps its own count, and asks again
-      // once a neighbour with a count appears
+      // once a neighbour with a count appears. Its words go before it takes
+      // another event, since the events it takes from then on are kept under
+      // the neighbours' numbers. The sweep waits for the operation under way
+      // and its write, and no operation is taken meanwhile.
       if (count_in_valid && synced && alone && count_in.synced && count_in.posted) begin
         synced        <= 1'b0;
         resync        <= 1'b1;
+        sweep_wanted  <= 1'b1;
         count_request <= 1'b1;
         answered      <= '0;
         best_valid    <= 1'b0;
@@ -1094,12 +1099,8 @@ module control_dispatch
           started_seq <= started_seq + move[NUM_W-1:0];
           invalid_seq <= invalid_seq + move[NUM_W-1:0];
           for (int i = 0; i < SLOTS; i++) slot_number[i] <= slot_number[i] + move[NUM_W-1:0];
-          // words and parts' last jobs written under the old count go
-          if (resync && move != '0) begin
-            sweeping   <= 1'b1;
-            sweep_addr <= '0;
-            last_valid <= '0;
-          end
+          // parts' last jobs under the old count go
+          if (resync && move != '0) last_valid <= '0;
         end
       end
 
@@ -1113,6 +1114,8 @@ module control_dispatch
 
       // first cycle of an event or a start: pick it
       if (take_raise || take_invalid || take_event || take_start || take_first) op_ok <= 1'b0;
+      if (take_raise || take_invalid || take_event || take_ok || take_start || take_first)
+        op_synced <= synced;
       if (take_raise || take_invalid || take_event || take_start || take_ok) op_first <= 1'b0;
       if (take_raise) begin
         stage    <= OP_EVENT_READ;
@@ -1137,12 +1140,15 @@ module control_dispatch
         op_local <= 1'b0;
         op_links <= received_links;
       end else if (take_ok) begin
-        stage    <= OP_EVENT_READ;
-        op_seq      <= ok_seq;
-        op_ok       <= 1'b1;
-        op_ok_parts <= ok_parts;
-        op_ok_used  <= ok_used;
-        ok_valid    <= 1'b0;
+        // a release under a count the node has given up is not noted
+        if (synced) begin
+          stage       <= OP_EVENT_READ;
+          op_seq      <= ok_seq;
+          op_ok       <= 1'b1;
+          op_ok_parts <= ok_parts;
+          op_ok_used  <= ok_used;
+        end
+        ok_valid <= 1'b0;
       end else if (take_start) begin
         stage            <= OP_START_READ;
         op_seq           <= slot_number[queue_read];
