@@ -93,6 +93,30 @@ runs, a second copy of one flood, the aborts of a queued use 1,905 behind the
 last post, a core reset with no post crossing the count exchange, a single
 reason-10 rejection, the 20-bit misread bound and the sweep's rate.
 
+The marks sequencer was then given a compare cycle before its decision and a
+registered write after it, releases wait while it runs, and each link MAC
+takes the ring VC through a skid buffer, all for timing. The change was
+reviewed in the same way from the requirements, the plan and the RTL, with
+scratch testbenches of the sequencer alone and of a ring's transmit path, its
+MAC skid and the ingress, which drop the session for 1 to 12 cycles at random
+(200,000 sessions on each of three seeds, no frame opened mid-way and no ready
+while the link was down). Row 66 was found while the change was made, and rows
+67 to 69 come from the review, row 67 and row 68 reproduced in the scratch
+testbench. Row 70 was found by the testbench of the dispatch module that was
+written from the documents for rows 67 and 68. Its fix was reviewed in the
+same way, with a scratch testbench of the dispatch module, and rows 71 to 75
+come from that reading, all four faults reproduced there. They are open in
+30fbeef. The review found these sound: the first count after a core reset,
+an abort taken up to five cycles before the node gives up its count, a move by
+256 waiting for the sweep and the ended parts, posts held until the count is
+taken, a core reset or host reset while the sweep is wanted, and the bound on
+how long events wait (about 390 cycles). The review found these sound: the order of the pending write
+against the next read, the post sweep and the sweep after a core reset, a
+start right after an event on the same number and the reverse, a post during
+an operation, a part's status set by its engine between the compare and the
+decision, the late-abort decision before and after the release is noted, and
+the count of an abort raised here formed a cycle later.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 33 8 31 24
@@ -1029,3 +1053,106 @@ reason-10 rejection, the 20-bit misread bound and the sweep's rate.
        goes on with the common order and retries a lost collective under a
        new number. Documents only.
      - Documents only.
+   * - 66
+     - Two collectives on different parts end with status 0 within three
+       cycles of each other. The sequencer notes the first one's parts some
+       cycles after its release, and the second release meanwhile replaces
+       them, so the first one's word records the second one's parts. A late
+       abort of the first on its own part, once another collective has
+       started there, then gives no late-abort record, and an abort of it on
+       the other part gives one.
+     - Medium
+     - The noting takes the parts into the operation when it starts. Fixed.
+     - ``make test-ctrl-rules`` (unit level, seeds 1 to 3), two releases 0 to
+       4 cycles apart in both orders, then late aborts, 617 passed, 0 failed
+       in each. It fails 22 checks on c72b4d1.
+   * - 67
+     - A node that holds its own count has collective 10 queued and takes an
+       abort event of 10. A table part from a neighbour with a count arrives
+       three cycles later, so the node gives up its count between the compare
+       and the decision. The word apply was registered as a slot match while
+       the slot apply read the match live, so the event was neither applied
+       nor forwarded.
+     - High
+     - An event is judged by whether the node had its count when the event
+       was taken, and the slot match is registered with the other compares.
+       Fixed.
+     - ``make test-ctrl-dispatch`` (unit level, 1,071 passed, 0 failed on
+       30fbeef), the count given up 1 to 8 cycles after the take. It fails
+       6 checks on 3899c9e, at 3 cycles.
+   * - 68
+     - A count move with its sweep is decided in the cycle an abort event is
+       taken. The event's write, which the RAM takes after the sweep began,
+       replaces the sweep's write of another word, or writes back a word the
+       sweep has passed, so a word of the old count survives.
+     - Medium
+     - The move sweeps nothing (row 70), and no operation is taken from the
+       time the node gives up its count until its words are swept. Fixed.
+     - ``make test-ctrl-dispatch`` (unit level, 30fbeef), an abort offered
+       6 cycles before to 400 cycles after the fourth answer of a move by
+       256. It fails on c72b4d1 one cycle after.
+   * - 69
+     - The module's opening comment gave the wrong cycle for the decision,
+       and the ring transmit path's comment still called the MAC's ready
+       combinational.
+     - Low
+     - Both comments say what is true now.
+     - None, comments only.
+   * - 70
+     - A node that held its own count asks again, and an abort arrives while
+       it waits for the answers. The abort is kept under its own number, as
+       the documents say, but the move of the count by 256 sweeps the words,
+       so the collective it names starts here and runs, and an abort of an
+       older use gives a late-abort record from a stale word.
+     - High
+     - The words are swept when the node gives up its count, after the
+       operation under way, and no abort is taken until the sweep ends. A
+       release under the given-up count is not noted. Fixed. Aborts that the
+       node noted under its own count for a collective not queued or running
+       here are forgotten, and the documents say so.
+     - ``make test-ctrl-dispatch`` (unit level, 30fbeef), which fails 15
+       checks on 7140872.
+   * - 71
+     - A node holds its own count 10 and posts 137, and two cycles later it
+       gives up its count. Four answers give a move of 0 while the post sweep
+       runs, so the node has its count again when that sweep ends, and the
+       start of 137 is taken in the cycle the word sweep starts. The start's
+       write replaces a sweep write, so a word of the given-up count
+       survives, and the sweep later empties the word of 137.
+     - Medium
+     - None in 30fbeef. The sequencer's idle condition should also wait
+       while the sweep is wanted.
+     - None. Reproduced in a scratch testbench of the dispatch module.
+   * - 72
+     - Collective 10 runs under the node's own count, the node gives up its
+       count, the answers give a move of 0, and 10 ends after that. The
+       noting finds the word swept and writes nothing, so a later abort of
+       10 gives no late-abort record, and a first frame of 10 at a part
+       that its descriptor lacks is dropped instead of ending that part with
+       status 2.
+     - Medium
+     - None in 30fbeef, where the documents now say it. The sweep should
+       spare the words of started collectives, as the post sweep does.
+     - None. Reproduced in a scratch testbench of the dispatch module.
+   * - 73
+     - A part runs under the node's own count and its engine never ends, and
+       the node gives up its count with a move of 256. The move waits for the
+       part, its watchdog raises an abort that is not taken without a count,
+       and the node holds its posts until a reset, with no status given.
+     - High
+     - None in 30fbeef. The fault predates the change.
+     - None. Reproduced in a scratch testbench of the dispatch module.
+   * - 74
+     - An abort out of reach (10 + 8192) is taken under the node's own
+       count, and the count is given up in the same cycle or the next. The
+       reach check reads the live count state, so the abort is forwarded and
+       queued 10 ends with status 7.
+     - Low
+     - None in 30fbeef. The reach check should use the state at the take.
+     - None. Reproduced in a scratch testbench of the dispatch module.
+   * - 75
+     - The comment on the marks RAM still says the words are swept after the
+       count moves.
+     - Low
+     - None in 30fbeef.
+     - None.

@@ -1320,7 +1320,9 @@ table-exchange periods (1 to 2 ms), the node takes the count of the answer
 from the neighbour that has had a count longest, moved by the nearest multiple
 of 256. When no neighbour that has posted answers, as after power-up, it keeps
 its own. A node that no link answered asks again once a neighbour with a
-count appears. Until it has a count
+count appears. It then forgets what it noted under its own count, except the
+aborts of collectives still queued or running, and a late abort of a
+collective that started under that count gives no late-abort record. Until it has a count
 it starts no descriptor and floods no abort of its own. A host reset keeps the count.
 After any reset the accelerator goes on with the common order, and retries a
 collective lost in the reset under a new ``coll_seq``, as for any other

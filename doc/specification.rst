@@ -171,6 +171,14 @@ with four more EBR (a copy of each neighbour's table parts and record merging
 where records wait), the ring slices to 3,120 each and the recursive-doubling
 engine to 4,031.
 
+Counted collective numbers and the timing registers that followed them take
+the engine to 64,796 LUTs at 7140872 (``make area``), with 178 DP16KD. The
+control unit has 9,309 (per-use marks words, queued uses' marks, the count
+exchange and the sequencer's compare cycle), each link MAC 2,891 with its ring
+VC skid buffer, each ring slice 3,181 and the recursive-doubling engine 4,211
+with 13-bit numbers. The host port has 6,106, the top level 2,773, each link
+PHY 708 and each reduce lane 3,817.
+
 Multipliers are not used. The units meet at the interfaces below. All of them
 run on ``clk_core`` except where a crossing is named, and the crossings are
 listed under `Clock crossings`_.
@@ -2038,7 +2046,12 @@ Once every link has answered, or after two exchange periods, the node takes
 the count of the oldest answer from a node that has a count and has posted,
 moved by that multiple, together with its age. When no such node answers, as
 after power-up, it keeps its own count, and if no link answered at all it asks
-again once a part from a node with a count arrives. A move of the count waits
+again once a part from a node with a count arrives. It then empties its marks
+words (256 cycles, after the operation under way and any post sweep), since
+they hold numbers under the count it gives up, and takes no abort until they
+are empty. The slots keep their marks and the running parts their status, but
+a collective that started under the given-up count has lost its word, so its
+release is not noted and a late abort of it gives no record. A move of the count waits
 until every part started here has ended, since their jobs carry numbers under
 the old count. Until it has a count the
 node starts nothing and raises no abort of its own, though it passes on those

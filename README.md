@@ -61,7 +61,7 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Unit | Tests | Grade 7 alone, worst of three seeds | TRELLIS_COMB alone (budget) | Record |
 |---|---|---|---|---|
 | Reduce lane | 10^6 beats against the reference model | 130.07 MHz (aim 100) | 4,067 (4,000) | runs/reduce_lane_ooc.md, 5b0dcaa |
-| Link MAC | 26 checks, two MACs back to back | clk_tx 172.32, clk_rx 177.24, clk_core 136.05 MHz | 2,848 | runs/link_mac_ooc.md, 79f46d7 |
+| Link MAC | 26 checks, two MACs back to back | clk_tx 156.08 (aim 166.7, known issue 30), clk_rx 166.81, clk_core 124.95 MHz, worst of seeds 1 and 2 | 2,927 | runs/link_mac_ooc.md, 30fbeef |
 | Link PHY | 179 checks, bit and word mode, seeds 1 to 3 at 7086ab0 | receive 182.72 MHz (aim 166) | 892 (port 3,600 with the MAC) | runs/link_phy_ooc.md, 79f46d7 |
 | Ring slice | 1,790,234 checks at 2627397, fifteen nodes modelled, jobs of up to 41 blocks, numbers 256 apart | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9 |
 | Link port | 49 checks, PHY and MAC of two nodes on a word cable, one bit flipped in a header, START, CRC or control frame, lanes stuck, one lane stuck in mid-frame, clock stopped | | | `make test-link-port`, de5fa58 |
@@ -69,7 +69,7 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Ring transmit path | about 11.2 million checks, link lost at every offset around a frame boundary | | | `make test-ring-tx-path`, 68e2a00 |
 | Recursive doubling | 7,138 checks at 2627397, sixteen engines, numbers 256 apart | 121.21 MHz (aim 100); 96.37 at 2627397 (known issue 30) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
 | Host port and DMA | 105,247 checks at 0d777da | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
-| Control | 3,398 checks, 9,260 rule checks written from the interface specification with the push-mode cases beside the real host port (seeds 1 to 3, b2863a6), and 1,434 checks of the link frames (2627397) | 67.54 MHz (aim 100, known issue 30) | 9,892 (3,500) | runs/ctrl_ooc.md, e363731 |
+| Control | 3,398 checks, 9,879 rule checks written from the interface specification with the push-mode cases beside the real host port (seeds 1 to 3), 1,071 checks of the descriptor and marks module alone, and 1,434 checks of the link frames, all on 30fbeef | 66.96 MHz, worst of seeds 1 and 2 (aim 100, known issue 30) | 9,673 (3,500) | runs/ctrl_ooc.md, 30fbeef |
 | Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass (`make test_short_collectives test_bit_cable` on 2627397; `.ci/run` on the landed commit) | | | runs/system_rate.md |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
 | Gate-level smoke test | 9 checks on the synthesized netlist of de5fa58, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
@@ -87,9 +87,9 @@ Requirements:
 
 | Requirement | State |
 |---|---|
-| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on de5fa58 and on 0d777da with drifting clocks, seed 1: 7.029 Gb/s each, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
-| 256-byte fp32 within 8 us | met on sixteen nodes at de5fa58 and 0d777da (seed 1): 5.564 us idle and 6.077 us behind a 256 KB ring collective, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
-| Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
+| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 3899c9e with drifting clocks, seed 1: 7.027 Gb/s (8 passed, 0 failed; 30fbeef not run). Met on de5fa58 and on 0d777da the same way: 7.029 Gb/s each, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
+| 256-byte fp32 within 8 us | met on sixteen nodes at 3899c9e (seed 1): 5.754 us idle and 5.949 us behind a 256 KB ring collective (30fbeef not run). de5fa58 and 0d777da gave 5.564 and 6.077 us, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
+| Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). On 3899c9e (seed 1) the last ring record came 5.05 us after the pull, 1.25 us later, for a cause not traced. In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
 | Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 2627397 (counted collective numbers) grade-8 seed 4 routed at `clk_core` 71.51 MHz (every other clock and crossing passes) and seeds 1 to 3, the committed one among them, had not finished routing when this landed, so `make release-pnr` has no result (runs/full_pnr.md). Grade 7 seed 1 routed at `clk_core` 67.11 MHz, link 0 receive 113.25 MHz and a reset crossing 0.11 ns over its bound, with the worst `clk_core` path now in the control unit's sequencer (known issues 2 and 30). The last complete release run, of de5fa58, routed every grade-8 seed, and seeds 3 and 4 met every clock, but the committed seed 1 missed `clk_core` by 0.51 MHz (74.50) |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 2627397 packs to 65,964 TRELLIS_COMB (78.9%) and 178 DP16KD, 3,964 over the plan's bar (de5fa58 62,369), after counted collective numbers added about 3,600 (the control unit 9,892 out of context, against 6,669 before). `make area` gave 61,295 LUTs on 0d777da and was not rerun (specification, units; known issue 1) |
 | CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d), 50784f7 took 20 min 0 s with nothing else running, and ebc33a0 28 min 9 s beside four place-and-route seeds and sixteen-node runs (known issue 4) |
@@ -102,7 +102,8 @@ Requirements:
    and the plan's budget of 58,200, and the netlist packs to 62,283
    TRELLIS_COMB, 283 over the plan's bar of 62,000 (60,395 at 37cf452).
    de5fa58 packs to 62,369 and 2627397 to 65,964 (counted collective
-   numbers, about 3,600 more), and `make area` was not rerun on either. The
+   numbers, about 3,600 more). `make area` on 7140872 gives 64,796 LUTs, with
+   the control unit at 9,309 (specification, units). The
    mends of this round added 1,818 LUTs, most of them in the host port (4,773
    to 6,107: voiding a stopped part's reads, the push-mode record slot and
    the lost-read tags) and the control unit (6,283 to 6,669: per-link table
@@ -260,8 +261,11 @@ Requirements:
     16 checks each), and `test_reuse_second_copy` passes on seeds 1 to 3 (29
     checks) and fails one check on seed 4: its results are right, but no
     second copy of the flood reached a node after its post of *C* + 200, a
-    race the testbench does not force. On 89fcf03 the first three fail 33,
-    18 and 17 checks (seed 1). A node without a count answers a neighbour's
+    race the testbench does not force. On 3899c9e all four pass on seeds 1
+    to 4, `test_reuse_second_copy` with 29 checks on seed 4 too, but the
+    race is still not forced. On 30fbeef, whose control unit differs in the
+    resync path of the count exchange, all four pass on seeds 1 to 4.
+    On 89fcf03 the first three fail 33, 18 and 17 checks (seed 1). A node without a count answers a neighbour's
     request with parts that carry its own request bit, so two such
     neighbours exchange tables until one decides, up to two exchange periods
     with a link down; this was found by reading the RTL and not seen in a
@@ -296,13 +300,29 @@ Requirements:
     specification's example of a link lost in step 2 of recursive doubling
     says every node ends with status 1, but twelve nodes finish without that
     edge and report 0, followed by a late-abort record (row 63).
-30. The control unit no longer meets its out-of-context aim: 70.52 and 67.54
-    MHz on grade 7 (seeds 1 and 2, e363731) against 100, and 9,892
-    TRELLIS_COMB against 3,500 (runs/ctrl_ooc.md). The sequencer's decision
-    cycle chooses among the running part, the queued slots, the marks word
-    and the earlier use at once. A further cycle is the next step, not made.
-    The recursive-doubling engine, with 13-bit numbers, reached 96.37, 101.26
-    and 101.42 MHz out of context on grade 7 (`make ooc-rd`, seeds 1 to 3, on
-    the engines of 2627397, not recorded in runs/) against 103.27, 99.76 and
-    101.98 on 89fcf03, with the same worst path in its buffer's SECDED
-    decode.
+30. The control unit does not meet its out-of-context aim: 66.96 and 81.42
+    MHz on grade 7 (seeds 1 and 2, 30fbeef) against 100, and 9,673
+    TRELLIS_COMB against 3,500 (runs/ctrl_ooc.md). The marks sequencer now
+    compares in a cycle of its own and registers its write, which took its
+    decision off the worst paths. They are now pick logic that ends in wide
+    registers: the record delivery's note fit and hold decision (seed 1,
+    14.93 ns, 11.83 ns of it routing) and the first-frame and post picks into
+    the sequencer's number, with 9 to 12 ns of wire against 3 to 4 ns of
+    logic. The link MAC's `clk_tx` reached 156.08 and 165.70 MHz out of
+    context on 30fbeef against 166.7 (172.32 on 79f46d7), on transmitter
+    paths that did not change (runs/link_mac_ooc.md). The recursive-doubling
+    engine, with 13-bit numbers, reached 96.37, 101.26 and 101.42 MHz out of
+    context on grade 7 (`make ooc-rd`, seeds 1 to 3, on the engines of
+    2627397, not recorded in runs/) against 103.27, 99.76 and 101.98 on
+    89fcf03, with the same worst path in its buffer's SECDED decode.
+31. A node that kept its own count because no link answered, and then gives
+    it up when a neighbour with a count appears, has four open faults in
+    30fbeef, each reproduced in a scratch testbench of the dispatch module
+    (design review rows 71 to 74). A start taken in the cycle its marks sweep
+    begins can leave a word of the given-up count. A collective that started
+    under the given-up count and ends after a move of 0 gives no late-abort
+    record, as the documents now say, and drops a first frame it should
+    judge. A part under the given-up count whose engine never ends holds the
+    move, and the node's posts, until a reset, since its watchdog's abort is
+    not taken without a count. An out-of-reach abort taken as the node gives
+    up its count is forwarded and marks a queued collective.

@@ -493,3 +493,65 @@ the word and the earlier use at once. A further cycle between the wait and the
 decision is the next step, not made. Grade 8 and seeds beyond 2 were not run,
 and the unit's figures inside the whole design come from the release run in
 runs/full_pnr.md. The unit grew from about 6,669 TRELLIS_COMB to 9,892.
+
+## Sequencer compare cycle and registered write (3899c9e)
+
+    make ooc-ctrl CTRL_GRADES=7 CTRL_SEEDS="1 2"
+
+| Sources | Seed 1 | Seed 2 | TRELLIS_COMB |
+|---|---|---|---|
+| c72b4d1 (RTL of e363731), one seed run again | 70.52 MHz | | 9,892 |
+| compares registered before the decision | 73.71 MHz | 69.09 MHz | 9,828 |
+| and the decision's write registered | 71.15 MHz | 69.45 MHz | 9,755 |
+| 3899c9e, and the count of a raised abort formed later | 76.31 MHz | 66.65 MHz | 9,675 |
+
+The first step registered the compares of the marks word with the operation
+(the word's use, the part's number and last start, the slot to move marks
+into) in a new cycle before the decision. The worst paths then still ran from
+`part_status` and `entry_valid` through the decision into the RAM's write
+data, 10 to 11 ns of it routing to the block RAM. The second step sends the
+decision's write to a register, which reaches the RAM a cycle later, and
+compares the part's entry and last start in the new cycle, since no release
+happens while an operation runs. The worst path then moved to the pick of a
+first frame, whose count (`count_of`, a 20-bit carry chain) was formed in the
+pick cycle. 3899c9e forms the count of a locally raised abort in the read
+cycle instead.
+
+In 3899c9e the worst path of seed 1 runs from the count exchange's decision
+through the post and start picks into `op_seq` (13.11 ns, 13 levels, 9.5 ns
+routing), and that of seed 2 through the record delivery of the records unit
+(`out_count` and `out_kind` through the note fit and the pick into
+`evt_data`, 15.00 ns, 13 levels, 11.9 ns routing, with two routes of about 3 ns
+to the held records' LUT RAM). Both are pick logic that ends in wide
+registers, outside the marks sequencer. The unit stays below its aim of 100
+MHz, and grade 8 was not run.
+
+The design review of 3899c9e led to 7140872, which registers the slot match
+with the other compares and holds events and notings while a count move is
+wanted. Out of context on grade 7 (`make ooc-ctrl CTRL_GRADES=7 CTRL_SEEDS="1 2"`
+on a clean clone of 7140872):
+
+| Sources | Seed 1 | Seed 2 | TRELLIS_COMB |
+|---|---|---|---|
+| 7140872 | 76.78 MHz | 74.62 MHz | 9,674 |
+
+Seed 1's worst path runs from the post sweep's pipeline (`clear_pipe_number`)
+to the marks RAM's address (13.02 ns, 10.05 ns of it routing), and seed 2's
+from `op_seq` into the slot compare of the wait cycle (13.40 ns, 9.72 ns
+routing). The unit stays about 24% short of its aim of 100 MHz, and grade 8
+was not run.
+
+30fbeef sweeps the words when a node gives up its own count instead of at the
+move, and judges an event by the count state at its take. The same command on
+a clean clone of 30fbeef:
+
+| Sources | Seed 1 | Seed 2 | TRELLIS_COMB |
+|---|---|---|---|
+| 30fbeef | 66.96 MHz | 81.42 MHz | 9,673 |
+
+Seed 1's worst path is in the records unit, from the waiting part-abort and
+late-abort records (`note_words`) through the note fit and the hold decision
+to the enable of the held store's free pointer (14.93 ns, 11.83 ns routing),
+and seed 2's from the first-frame pick into `op_seq` (12.28 ns). The spread
+between seeds, 67 to 81 MHz on nearly the same netlist, is routing: the unit's
+worst paths have 9 to 12 ns of wire against 3 to 4 ns of logic.

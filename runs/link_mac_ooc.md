@@ -288,3 +288,21 @@ With the PHY at 892 TRELLIS_COMB (runs/link_phy_ooc.md) a link port takes
 multiplexers that take beats and headers from three VCs), the transmitter
 (about 900) and the receiver (about 500). The routed delays of the crossings,
 the new return path of X27 among them, were not measured.
+
+## Ring VC skid buffer (30fbeef)
+
+Each MAC now takes the ring VC through a two-entry skid buffer in `clk_core`,
+cleared with the session. `make ooc-link LINK_MAC_OOC_GRADES=7
+LINK_MAC_OOC_SEEDS="1 2"` on a clean clone of 30fbeef:
+
+| Clock | Aim | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `clk_core` | 100 | 124.95 MHz | 128.39 MHz |
+| `clk_tx` | 166.7 | 156.08 MHz (FAIL) | 165.70 MHz (FAIL) |
+| `clk_rx` | 166.7 | 166.81 MHz | 177.65 MHz |
+
+The MAC takes 2,927 TRELLIS_COMB (2,848 before). `clk_tx` misses its aim on
+both seeds, where 79f46d7 reached 172.32 MHz. Its worst paths are the
+transmitter's ACK progress (6.41 ns, 7 levels, seed 1) and the Gray decode of a
+consumed count (6.04 ns, seed 2), logic in `clk_tx` that the skid does not
+touch, so the loss comes from placement. Grade 8 and seed 3 were not run.

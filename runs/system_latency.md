@@ -96,3 +96,16 @@ place-and-route seeds, 675.9 us simulated in 957 s at 0.71 us/s)
 
     PASS latency idle: 5.564 us from the last input word to the last record against 8 us
     PASS latency behind ring traffic: 6.077 us from the last input word to the last record against 8 us
+
+On 3899c9e (clean clone, 16-word model, seed 1, machine shared with five
+place-and-route seeds and ten sixteen-node runs, 678.3 us simulated in 987 s
+at 0.69 us/s) `make test_latency_256` gave 11 passed, 0 failed:
+
+    PASS latency idle: 5.754 us from the last input word to the last record against 8 us
+    PASS latency behind ring traffic: 5.949 us from the last input word to the last record against 8 us
+
+The idle figure is 0.190 us (about 14 `clk_core` cycles) longer than on
+de5fa58. 3899c9e adds a cycle to each marks operation, including the start,
+and holds a release while an operation runs; which of these accounts for the
+rest was not traced. The later RTL (30fbeef) changes only the resync path of
+the count exchange, which this run does not reach, and was not run.

@@ -111,3 +111,13 @@ On de5fa58 (clean clone, 16-word model, seed 1, 773.0 us simulated in
 0.97 and 0.91 us after the pull, the last record of rings 0 and 1 3.80 us
 after it, the link up again 5.7 and 5.8 us after the restore, and the last
 recursive-doubling record 3.04 us after the second pull. Seed 2 was not run.
+
+On 3899c9e (clean clone, 16-word model, seed 1, 772.8 us simulated in
+1,091 s at 0.71 us/s, beside five place-and-route seeds) `make test_link_pull`
+gave 17 passed, 0 failed: link 0 reported down 0.87 and 0.97 us after the
+pull, the last record of rings 0 and 1 5.05 us after it (3.80 on de5fa58),
+the link up again 5.1 and 5.2 us after the restore, and the last
+recursive-doubling record 3.12 us after the second pull. The last ring record
+is 1.25 us later than on de5fa58, still within the 20 us bound. 3899c9e adds
+a skid buffer to each MAC's ring VC and a cycle to each marks operation; the
+cause of the later record was not traced. 30fbeef was not run.

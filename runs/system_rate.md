@@ -374,3 +374,14 @@ documents of this round on de5fa58) passed in 1,200 s (20 min 0 s) with no
 other job on the machine, 335 s more than f27842d. The sixteen-node
 testbench now runs a stuck-lane process on every cable's transmit clock,
 which may account for part of it, but its cost was not measured.
+
+## 3899c9e
+
+`make test_rate_1mib` on a clean clone of 3899c9e (16-word model, seed 1,
+default drifting clocks, beside five place-and-route seeds and sixteen-node
+runs): 8 passed, 0 failed, 1,048,576 bytes in 2,238.196 us, algorithm
+bandwidth 3.748 Gb/s and bus bandwidth 7.027 Gb/s against 6.75, every result
+word checked (2,264.4 us simulated in 3,342 s, 0.68 us/s). The ring VC skid
+buffer in each MAC and the sequencer's extra cycle cost no rate (7.029 on
+de5fa58). 30fbeef changes only the resync path of the count exchange and was
+not run.

@@ -212,3 +212,33 @@ On 0d777da, in the clean clone of the full-length runs (16-word model, seed 1),
 `make test_ecc` gave 37 passed, `make test_digest_mismatch` 12 passed,
 `make test_late_post` 11 passed, `make test_completion_order` 9 passed and
 `make test_link_pull_rd` 19 passed, each with 0 failed.
+
+## Tests outside CI on 3899c9e and 30fbeef, 2026-12-23
+
+The `16-word` model of each commit, built in a clean clone, ran the reuse and
+count tests on seeds 1 to 4 and the other fault tests on seed 1, side by side
+with place and route:
+
+| Target | 3899c9e | 30fbeef |
+|---|---|---|
+| `make test_reuse_late_abort` | 45 passed, 0 failed, seeds 1 to 4 | 45 passed, 0 failed, seeds 1 to 4 |
+| `make test_reuse_second_copy` | 29 passed, 0 failed, seeds 1 to 4 | 29 passed, 0 failed, seeds 1 to 4 |
+| `make test_reuse_queued_abort` | 28 passed, 0 failed, seeds 1 to 4 | 28 passed, 0 failed, seeds 1 to 4 |
+| `make test_count_core_reset` | 16 passed, 0 failed, seeds 1 to 4 | 16 passed, 0 failed, seeds 1 to 4 |
+| `make test_queued_ahead` | | 11 passed, 0 failed |
+| `make test_queued_ahead_abort` | | 13 passed, 0 failed |
+| `make test_stuck_lane` | | 9 passed, 0 failed |
+| `make test_stuck_lane_one` | | 9 passed, 0 failed |
+| `make test_link_pull_rd` | | 19 passed, 0 failed |
+| `make test_ecc` | | 37 passed, 0 failed |
+| `make test_digest_mismatch` | | 12 passed, 0 failed |
+| `make test_late_post` | | 11 passed, 0 failed |
+| `make test_completion_order` | | 9 passed, 0 failed |
+
+On seed 4 of ebc33a0, `test_reuse_second_copy` had missed its check that a
+second copy of the flood reached a node after its post of *C* + 200. On both
+commits here that copy came late enough, but the testbench still does not
+force it. The stuck-lane case on 30fbeef:
+
+    PASS stuck lane: node 12 stops its forwarded clock on link 3 1.822 us after the first stuck bit, against 2.0 us
+    PASS stuck lane: last part-abort record 4.99 us after the first stuck bit against 20 us
