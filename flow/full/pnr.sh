@@ -12,9 +12,7 @@ mkdir -p "$out"
 rm -f "$out"/report.json "$out"/euporie_ar.config "$out"/routed.json "$out"/euporie_ar.bit \
   "$out"/summary.txt "$out"/placement.png
 
-# router1 stalls at 30,000 to 50,000 overused wires at this fill (79% of the
-# TRELLIS_COMB sites), and router2 is used instead
 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --seed "$seed" \
   --json "${BUILD:-build}/full/euporie_ar.json" --lpf constraints/euporie_ar.lpf \
-  --placer static --router router2 --report "$out/report.json" --textcfg "$out/euporie_ar.config" \
+  --placer static --report "$out/report.json" --textcfg "$out/euporie_ar.config" \
   --write "$out/routed.json" --log "$out/nextpnr.log" "$@"
