@@ -70,9 +70,9 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Recursive doubling | 7,138 checks at 2627397, sixteen engines, numbers 256 apart | 121.21 MHz (aim 100); 96.37 at 2627397 (known issue 30) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
 | Host port and DMA | 105,247 checks at 0d777da | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
 | Control | 3,398 checks, 9,879 rule checks written from the interface specification with the push-mode cases beside the real host port (seeds 1 to 3), 1,071 checks of the descriptor and marks module alone, and 1,434 checks of the link frames, all on 30fbeef | 66.96 MHz, worst of seeds 1 and 2 (aim 100, known issue 30) | 9,673 (3,500) | runs/ctrl_ooc.md, 30fbeef |
-| Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass (`make test_short_collectives test_bit_cable` on 2627397; `.ci/run` on the landed commit) | | | runs/system_rate.md |
+| Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass (`make slow-builds lint test` on 30fbeef; `.ci/run` on the landed commit) | | | runs/system_rate.md |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
-| Gate-level smoke test | 9 checks on the synthesized netlist of de5fa58, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
+| Gate-level smoke test | 9 checks on the synthesized netlist of 30fbeef, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
 | Reference model | 338 tests, exhaustive 16-bit run outside CI | | | `make test-model` |
 | Pinout | pin check, 17 broken copies fail (14 different faults) | | | `make test-pins` |
 | Murphi models | both pass, planted bugs caught | | | runs/murphi.md |
@@ -88,12 +88,12 @@ Requirements:
 | Requirement | State |
 |---|---|
 | 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 3899c9e with drifting clocks, seed 1: 7.027 Gb/s (8 passed, 0 failed; 30fbeef not run). Met on de5fa58 and on 0d777da the same way: 7.029 Gb/s each, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
-| 256-byte fp32 within 8 us | met on sixteen nodes at 3899c9e (seed 1): 5.754 us idle and 5.949 us behind a 256 KB ring collective (30fbeef not run). de5fa58 and 0d777da gave 5.564 and 6.077 us, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
-| Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). On 3899c9e (seed 1) the last ring record came 5.05 us after the pull, 1.25 us later, for a cause not traced. In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
-| Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 2627397 (counted collective numbers) grade-8 seed 4 routed at `clk_core` 71.51 MHz (every other clock and crossing passes) and seeds 1 to 3, the committed one among them, had not finished routing when this landed, so `make release-pnr` has no result (runs/full_pnr.md). Grade 7 seed 1 routed at `clk_core` 67.11 MHz, link 0 receive 113.25 MHz and a reset crossing 0.11 ns over its bound, with the worst `clk_core` path now in the control unit's sequencer (known issues 2 and 30). The last complete release run, of de5fa58, routed every grade-8 seed, and seeds 3 and 4 met every clock, but the committed seed 1 missed `clk_core` by 0.51 MHz (74.50) |
-| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 2627397 packs to 65,964 TRELLIS_COMB (78.9%) and 178 DP16KD, 3,964 over the plan's bar (de5fa58 62,369), after counted collective numbers added about 3,600 (the control unit 9,892 out of context, against 6,669 before). `make area` gave 61,295 LUTs on 0d777da and was not rerun (specification, units; known issue 1) |
+| 256-byte fp32 within 8 us | met on sixteen nodes at 3899c9e and 30fbeef (seed 1): 5.754 us idle and 5.949 us behind a 256 KB ring collective. de5fa58 and 0d777da gave 5.564 and 6.077 us, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
+| Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). On 3899c9e and 30fbeef (seed 1) the last ring record came 5.05 us after the pull, 1.25 us later, for a cause not traced. In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
+| Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 30fbeef grade-8 seed 2 meets every clock, hold and crossing bound (`clk_core` 79.71 MHz) and seed 4 reaches 85.28 MHz on `clk_core` but misses link 1's receive clock (119.42), while the committed seed 1 misses `clk_core` by 0.78 MHz (74.23) and seed 3 did not finish routing, so `make release-pnr` does not pass (runs/full_pnr.md). Grade 7 seed 1 routed at `clk_core` 69.69 MHz and link 1 receive 119.25 MHz. The worst `clk_core` path of the committed seed and of grade 7 is the control unit's record delivery (known issues 2 and 30) |
+| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 30fbeef packs to 66,310 TRELLIS_COMB (79.3%) and 178 DP16KD, 4,310 over the plan's bar (2627397 65,964, de5fa58 62,369), after counted collective numbers added about 3,600. `make area` gives 64,796 LUTs on 7140872 against 53,300, with the control unit at 9,309 (specification, units; known issue 1) |
 | CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d), 50784f7 took 20 min 0 s with nothing else running, and ebc33a0 28 min 9 s beside four place-and-route seeds and sixteen-node runs (known issue 4) |
-| Line coverage of 90% | 97.6% of lines on 9759601, the RTL of 37cf452 (`make coverage`, runs/coverage.md; known issue 19) |
+| Line coverage of 90% | 97.6% of lines on 30fbeef (`make coverage`, runs/coverage.md; known issue 19). 9759601, the RTL of 37cf452, gave the same |
 
 ## Known issues
 
@@ -115,24 +115,20 @@ Requirements:
    unit's sequential structures, and the ring slices' block laps with the
    host port's queues (specification, units).
 2. The device is not closed by the release rule. In the release run of
-   de5fa58 (runs/full_pnr.md) every grade-8 seed routes and seeds 3 and 4
-   meet every clock, hold and crossing bound (`clk_core` 76.16 and 81.07
-   MHz), but the committed seed 1 misses `clk_core` by 0.51 MHz (74.50) and
-   seed 2 by 0.96, so `make release-pnr` does not pass. The registers added
-   for 0d777da's worst paths (host port request handshake, link receive
-   buffer write port) took those paths out. The worst `clk_core` path is now
-   a link MAC ingress's combinational `tx_ready`, placed at the die's edge,
-   into a ring transmit path's skid buffer in the middle (88% routing). A
-   registered ready there is the next step, not made. Grade 7 seed 1 routed
-   at 66.07 MHz `clk_core` (63.82 on 0d777da), with link 0 and 1 receive
-   clocks at 124.04 and 118.75, so grade 7 needs about 14% more on
-   `clk_core`. Two attempts (0d777da, de5fa58) have missed the committed
-   seed. In the release run of 2627397 grade-8 seed 4 routed at 71.51 MHz
-   `clk_core` (81.07 on de5fa58), failing on the control unit's decision
-   cycle, and seeds 1 to 3 had not finished routing before this landed. Its grade-7 seed 1 routed at 67.11 MHz `clk_core`,
-   with the worst path in the control unit's decision cycle (known issue
-   30), link 0 receive at 113.25 MHz and the `clk_aon` to `clk_tx_l` reset
-   synchronizer 0.11 ns over its 8 ns bound (runs/full_pnr.md).
+   30fbeef (runs/full_pnr.md) seed 2 meets every clock, hold and crossing
+   bound on grade 8 (`clk_core` 79.71 MHz), but the committed seed 1 misses
+   `clk_core` by 0.78 MHz (74.23), seed 4 misses link 1's receive clock
+   (119.42 MHz, `clk_core` 85.28) and seed 3 did not finish routing in 200
+   minutes, so `make release-pnr` does not pass. The sequencer compare cycle
+   and the MAC's ring VC skid took out the worst paths of 2627397 (71.51 MHz
+   on seed 4) and de5fa58 (the MAC's ready into the ring transmit path). The
+   committed seed's worst path is now the records unit's hold decision in
+   the control unit (13.47 ns, 10.43 ns of it routing). Grade 7 seed 1
+   routed at 69.69 MHz `clk_core` (67.11 on 2627397, 66.07 on de5fa58) with
+   link 1's receive clock at 119.25, so grade 7 needs about 8% more. Router1
+   needs 105 to 120 minutes at 79% fill and one seed in four does not finish,
+   and router2 diverged on all five runs (776a5c0, reverted in e73378a).
+   de5fa58, 2627397 and 30fbeef have each missed the committed seed.
 3. The control unit's grade-7 margin is small out of context: 104.58 MHz on
    its worst seed against 100 (runs/ctrl_ooc.md, fb930a7), and 102.62 and
    107.86 MHz (seeds 1 and 2) with the per-link table copies of 511fd11,
@@ -220,10 +216,10 @@ Requirements:
 18. nextpnr-ecp5 checks hold only within a clock and between clocks that share a
     driver, at one corner.
 19. Line coverage is 97.6% of the lines that carry a Verilator point over the
-    unit testbenches and the sixteen-node CI parts on 9759601 (`make
+    unit testbenches and the sixteen-node CI parts on 30fbeef (`make
     coverage`, runs/coverage.md). The set leaves out the control rules and
     transmit-path testbenches, the bit-cable part and the full-length runs,
-    and the reasons for 66 of the 125 lines never reached have not been
+    and the reasons for most of the 135 lines never reached have not been
     examined. The four-state run simulates the design as Yosys elaborates it,
     because Icarus 13 cannot read the RTL itself.
 20. PHY training takes about 45 us in the PHY testbench, 4.4 us longer than

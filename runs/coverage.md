@@ -37,3 +37,30 @@ The lines never reached, by unit, with the reason where it was read:
 The set leaves out the control rules testbench, the transmit-path testbench,
 the bit-cable part and the tests outside CI, and no full-length run was made
 with coverage. The earlier figure, 98.1% on 88c8320, was over a smaller RTL.
+
+## 30fbeef
+
+`make coverage` on a clean clone of 30fbeef (2026-12-23, `-j6`, beside ten
+place-and-route runs and three sixteen-node runs) exited with 0 and gives 97.6%
+of the 5,676 lines that carry a Verilator point (5,541 reached):
+
+| Unit | Lines | Covered | Share |
+|---|---|---|---|
+| bank | 151 | 139 | 92.1% |
+| ctrl | 1,667 | 1,617 | 97.0% |
+| host | 1,149 | 1,138 | 99.0% |
+| lib | 84 | 84 | 100.0% |
+| link | 1,139 | 1,093 | 96.0% |
+| rd | 518 | 516 | 99.6% |
+| reduce | 130 | 130 | 100.0% |
+| ring | 751 | 747 | 99.5% |
+| top | 87 | 77 | 88.5% |
+| Total | 5,676 | 5,541 | 97.6% |
+
+The set is the one above, so it leaves out `make test-ctrl-rules` and
+`make test-ctrl-dispatch`. The control lines never reached in it are the
+marks of an earlier use, the first-frame pick and its drop, the move of a
+queued use's marks into its slot and the ECC raise of the recursive-doubling
+part (control_dispatch.sv 572-575, 1156-1164, 1202-1204, 1217-1220,
+1283-1285), which the rules testbench drives. The reasons for the other lines
+were not examined again.

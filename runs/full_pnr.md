@@ -640,7 +640,62 @@ control unit's again, 13.98 ns over 15 logic levels (10.62 ns routing), from
 runs ended, so `make release-pnr` has no result for 2627397 and no bitstream
 was packed.
 
-![Grade 8 seed 4 of 2627397, routed, by unit](full_pnr_g8.png)
+The picture of this run, grade 8 seed 4 with the failing control path, was
+replaced by that of 30fbeef, below.
 
-The control unit (cyan) now spreads over the right third of the die, between
-the host port and the link MACs, and the failing path (white) runs inside it.
+## Release run of 30fbeef, grade 8, and grade 7
+
+30fbeef adds a compare cycle and a registered write to the control unit's
+marks sequencer, a skid buffer on each link MAC's ring VC, and the mends that
+the design reviews of those changes found. In a clean clone, `make synth` and
+then `make -k -j4 release-pnr` with `make pnr GRADE=7 SEED=1` beside it, on a
+machine that also ran sixteen-node runs, the coverage run and the first
+attempts below. It packs to 66,310 TRELLIS_COMB (79.3%), 44,273 flip-flops
+and 178 DP16KD. The placer's `clk_core` estimates were 59.53, 55.43, 60.43
+and 62.06 MHz on grade 8 and 54.01 on grade 7. Routed, in MHz:
+
+| Clock | Target | g8 s1 | g8 s2 | g8 s3 | g8 s4 | g7 s1 |
+|---|---|---|---|---|---|---|
+| `clk_core` | 75.0075 | 74.23 FAIL | 79.71 | not routed | 85.28 | 69.69 FAIL |
+| `clk_host` | 100.01 | 131.73 | 112.01 | | 109.64 | 110.25 |
+| `clk_tx_l` | 125.0125 | 152.09 | 157.93 | | 157.21 | 132.28 |
+| `clk_tx_r` | 125.0125 | 152.14 | 154.11 | | 139.68 | 139.39 |
+| `clk_rx` link 0 | 125.0125 | 152.39 | 125.41 | | 139.10 | 141.48 |
+| `clk_rx` link 1 | 125.0125 | 157.23 | 129.99 | | 119.42 FAIL | 119.25 FAIL |
+| `clk_rx` link 2 | 125.0125 | 147.93 | 157.11 | | 156.30 | 125.13 |
+| `clk_rx` link 3 | 125.0125 | 159.87 | 163.72 | | 157.58 | 146.05 |
+| `clk_aon` | 25.0025 | 108.21 | 101.50 | | 109.47 | 88.98 |
+
+Hold within each clock and between related clocks and every crossing bound
+pass on the four routed runs. Seed 2 meets every check (`release.status`
+pass). The committed seed 1 misses `clk_core` by 0.78 MHz, so `make
+release-pnr` does not pass, and seed 3 was still in router1 with about 56,000
+overused wires after 200 minutes of routing when the session's runs ended. Seed 4
+misses link 1's receive clock. The worst paths:
+
+    g8 s1 clk_core: 13.47 ns, 14 levels, 3.04 ns logic, 10.43 ns routing, u_control.u_core.u_records note_fit -> held_free
+    g8 s2 clk_core: 12.55 ns, 11 levels, 2.39 ns logic, 10.16 ns routing, g_link[0].u_mac core_enable -> u_control.u_core.u_links
+    g8 s4 clk_core: 11.73 ns, 10 levels, 2.20 ns logic, 9.53 ns routing, u_control.u_core.u_records -> g_ring[0].u_slice.u_tx
+    g8 s4 link 1 rx: 8.37 ns, 4 levels, 1.12 ns logic, 7.26 ns routing, u_mac.u_rx frame_ahead -> ram_wr_header
+    g7 s1 clk_core: 14.35 ns, 15 levels, 3.52 ns logic, 10.83 ns routing, u_control.u_core.u_records note_fit -> held_free
+
+The marks sequencer and the MAC-to-ring-transmit ready, the worst paths of
+2627397 and de5fa58, no longer appear. The committed seed's and grade 7's
+worst path is now the records unit's hold decision, the path that also leads
+the control unit out of context (runs/ctrl_ooc.md). On grade 7 link 1's
+receive clock fails in the MAC's receive state, as on earlier runs, and no
+reset crossing misses its bound this time.
+
+Router1 took about 75 minutes to come within 30,000 to 50,000 overused wires
+on every run. Seeds 1, 2 and 4 and the grade-7 run then finished (router1
+time 7,194, 6,506, 6,300 and 6,449 s), and seed 3 stayed near 56,000. To see whether router2 converges faster, 776a5c0 switched
+`flow/full/pnr.sh` to `--router router2`, and the same five runs were placed
+again on the same netlist (the synthesis stamp of 30fbeef, which 776a5c0 does
+not change). router2 brought the overused wires down to 12,000 to 15,000 by
+its tenth iteration and then lost ground on all five, to about 40,000 by the
+thirtieth, so the runs were stopped and e73378a went back to router1.
+
+![Grade 8 seed 1 of 30fbeef, routed, by unit](full_pnr_g8.png)
+
+The picture shows the committed seed 1, each slice coloured by its unit, with
+the failing `clk_core` path inside the control unit.

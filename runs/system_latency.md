@@ -107,5 +107,6 @@ at 0.69 us/s) `make test_latency_256` gave 11 passed, 0 failed:
 The idle figure is 0.190 us (about 14 `clk_core` cycles) longer than on
 de5fa58. 3899c9e adds a cycle to each marks operation, including the start,
 and holds a release while an operation runs; which of these accounts for the
-rest was not traced. The later RTL (30fbeef) changes only the resync path of
-the count exchange, which this run does not reach, and was not run.
+rest was not traced. 30fbeef, which changes only the resync path of the count
+exchange, gave the same two figures and 11 passed, 0 failed in the same kind of
+clean clone (678.3 us simulated in 984 s).

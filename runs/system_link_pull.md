@@ -120,4 +120,5 @@ the link up again 5.1 and 5.2 us after the restore, and the last
 recursive-doubling record 3.12 us after the second pull. The last ring record
 is 1.25 us later than on de5fa58, still within the 20 us bound. 3899c9e adds
 a skid buffer to each MAC's ring VC and a cycle to each marks operation; the
-cause of the later record was not traced. 30fbeef was not run.
+cause of the later record was not traced. 30fbeef gave the same figures and
+17 passed, 0 failed (772.8 us simulated in 1,129 s).
