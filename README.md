@@ -87,7 +87,7 @@ Requirements:
 
 | Requirement | State |
 |---|---|
-| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 3899c9e with drifting clocks, seed 1: 7.027 Gb/s (8 passed, 0 failed; 30fbeef not run). Met on de5fa58 and on 0d777da the same way: 7.029 Gb/s each, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
+| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 3899c9e and 30fbeef with drifting clocks, seed 1: 7.027 Gb/s each (8 passed, 0 failed). Met on de5fa58 and on 0d777da the same way: 7.029 Gb/s each, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
 | 256-byte fp32 within 8 us | met on sixteen nodes at 3899c9e and 30fbeef (seed 1): 5.754 us idle and 5.949 us behind a 256 KB ring collective. de5fa58 and 0d777da gave 5.564 and 6.077 us, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
 | Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). On 3899c9e and 30fbeef (seed 1) the last ring record came 5.05 us after the pull, 1.25 us later, for a cause not traced. In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
 | Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 30fbeef grade-8 seed 2 meets every clock, hold and crossing bound (`clk_core` 79.71 MHz) and seed 4 reaches 85.28 MHz on `clk_core` but misses link 1's receive clock (119.42), while the committed seed 1 misses `clk_core` by 0.78 MHz (74.23) and seed 3 did not finish routing, so `make release-pnr` does not pass (runs/full_pnr.md). Grade 7 seed 1 routed at `clk_core` 69.69 MHz and link 1 receive 119.25 MHz. The worst `clk_core` path of the committed seed and of grade 7 is the control unit's record delivery (known issues 2 and 30) |

@@ -383,5 +383,6 @@ runs): 8 passed, 0 failed, 1,048,576 bytes in 2,238.196 us, algorithm
 bandwidth 3.748 Gb/s and bus bandwidth 7.027 Gb/s against 6.75, every result
 word checked (2,264.4 us simulated in 3,342 s, 0.68 us/s). The ring VC skid
 buffer in each MAC and the sequencer's extra cycle cost no rate (7.029 on
-de5fa58). 30fbeef changes only the resync path of the count exchange and was
-not run.
+de5fa58). 30fbeef, which changes only the resync path of the count exchange,
+gave the same elapsed time and 7.027 Gb/s, 8 passed, 0 failed, in the same
+kind of clean clone (2,264.4 us simulated in 3,442 s).
