@@ -92,7 +92,7 @@ Requirements:
 | Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). On 3899c9e and 30fbeef (seed 1) the last ring record came 5.05 us after the pull, 1.25 us later, for a cause not traced. In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
 | Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 30fbeef grade-8 seed 2 meets every clock, hold and crossing bound (`clk_core` 79.71 MHz) and seed 4 reaches 85.28 MHz on `clk_core` but misses link 1's receive clock (119.42), while the committed seed 1 misses `clk_core` by 0.78 MHz (74.23) and seed 3 did not finish routing, so `make release-pnr` does not pass (runs/full_pnr.md). Grade 7 seed 1 routed at `clk_core` 69.69 MHz and link 1 receive 119.25 MHz. The worst `clk_core` path of the committed seed and of grade 7 is the control unit's record delivery (known issues 2 and 30) |
 | About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 30fbeef packs to 66,310 TRELLIS_COMB (79.3%) and 178 DP16KD, 4,310 over the plan's bar (2627397 65,964, de5fa58 62,369), after counted collective numbers added about 3,600. `make area` gives 64,796 LUTs on 7140872 against 53,300, with the control unit at 9,309 (specification, units; known issue 1) |
-| CI within twenty minutes | met: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d), 50784f7 took 20 min 0 s with nothing else running, ebc33a0 28 min 9 s beside four place-and-route seeds and sixteen-node runs, and 24123fa 25 min 3 s with nothing else running after its first minutes, which misses the aim (known issue 4) |
+| CI within twenty minutes | not met on the landed commit: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d), 50784f7 took 20 min 0 s with nothing else running, ebc33a0 28 min 9 s beside four place-and-route seeds and sixteen-node runs, and 24123fa 25 min 3 s with nothing else running after its first minutes, which misses the aim (known issue 4) |
 | Line coverage of 90% | 97.6% of lines on 30fbeef (`make coverage`, runs/coverage.md; known issue 19). 9759601, the RTL of 37cf452, gave the same |
 
 ## Known issues
