@@ -1208,9 +1208,9 @@ judged in ``clk_aon``, because ``clk_rx`` itself may be gone.
   touches. Its top bit toggles every 128 ns and crosses to ``clk_aon``
   (X18). No toggle for 16 cycles of ``clk_aon`` (0.64 us) means the clock is
   lost.
-* The aligner tracks word positions and counts each valid control word (IDLE,
-  START or ACK) that appears where a control word is due, in a Gray count
-  (X17). The count must change at least every 38 cycles of ``clk_aon``
+* The receiver counts each valid control word (IDLE, START or ACK) that
+  appears where a control word is due, and each frame whose CRC passes, in a
+  Gray count (X17). The count must change at least every 38 cycles of ``clk_aon``
   (1.52 us). A healthy link shows a control word at least every 135 words
   (1.08 us), the longest frame.
 
@@ -1219,9 +1219,13 @@ While the receiver discards after a failed frame, a control word is due at the
 next IDLE or START. A frame whose len was corrupted upward can be read past
 its real end and swallow the next START, so an IDLE, START or ACK word inside a
 frame counts as a control word when it arrives, whether the frame passes or
-not. The longest gap that one bit error can then cause is 143 words
-(1.144 us), from the ACK word before a frame with a damaged START to the START
-after that frame and the ACK group that follows it. Each of the three control
+not. A frame whose CRC passes counts when its CRC is checked. Without that,
+two frames sent back to back after an ACK group, the second with a damaged
+START, would leave up to 262 words (2.096 us) with no count, because the ACK
+group behind the discarded frame is skipped with it. The longest gap that one
+bit error can cause is 143 words (1.144 us), from the ACK word before a
+256-byte frame with a damaged START to the START behind that frame and the ACK
+group that follows it, which leaves 0.376 us of the 1.52 us window. Each of the three control
 words has both bit values on every lane, so no stuck lane forms one, and a
 lane stuck in mid-frame is declared lost within the 1.88 us of `Loss and
 abort`_ from the last control word before the fault, however many

@@ -175,6 +175,12 @@ module link_mac_rx
       if (outcome_valid && !outcome_crc_ok)
         discarding <= 1'b1;
 
+      // A frame whose CRC passes counts as a control word, so that one bit
+      // error in the next START cannot open a gap of two frames with no ACK
+      // group between them.
+      if (outcome_valid && outcome_crc_ok)
+        control_word <= 1'b1;
+
       // A frame read with a corrupted len may have run past its real end and
       // swallowed the next START. An IDLE, START or ACK word inside a frame
       // therefore counts as a control word where it arrives, so that the

@@ -14,6 +14,12 @@ module link_port_tb;
   localparam real DRAIN_LIMIT_NS = 1_000_000.0;
   localparam int MAX_BEATS [3] = '{32, 8, 4};
 
+  // 184-byte ring frames take 99 words on the wire, so two of them fit
+  // between ACK groups and put 202 words between the first one's START and
+  // the next START behind the second.
+  localparam int SHORT_RING_BEATS = 23;
+  localparam int WORD_NS = 8;
+
   // Single bit errors placed on the wire. The first header word carries
   // len[8:5] in its bits 3:0, so len bit 7 is its bit 2.
   localparam logic [15:0] LEN_BIT_7 = 16'h0004;
@@ -187,12 +193,17 @@ module link_port_tb;
   // Fault injection. Each direction parses the PHY's line word as it enters
   // the cable register, and the flip lands on the same word, so the decision
   // may depend on the word it corrupts.
-  typedef enum {FAULT_NONE, FAULT_LEN, FAULT_START, FAULT_CRC, FAULT_CONTROL_LEN} fault_e;
+  typedef enum {FAULT_NONE, FAULT_LEN, FAULT_START, FAULT_CRC, FAULT_CONTROL_LEN,
+                FAULT_START_BEHIND} fault_e;
 
   fault_e      fault [2] = '{FAULT_NONE, FAULT_NONE};
   int          faults_made [2] = '{0, 0};
   logic [63:0] hit_header [2];
   logic [15:0] hit_word [2];
+
+  // Words on the wire from the START of the ring frame ahead of a damaged
+  // START to the next START sent, when that frame follows an ACK group
+  int          start_gap [2] = '{-1, -1};
 
   // A lane stuck from the second payload word of a long ring frame
   bit          stick_armed [2] = '{1'b0, 1'b0};
@@ -203,6 +214,7 @@ module link_port_tb;
 
   for (genvar d = 0; d < 2; d++) begin : g_wire
     typedef enum {W_BETWEEN, W_HEADER, W_PAYLOAD, W_CRC, W_GROUP} wire_e;
+    typedef enum {E_NONE, E_FRAME, E_GROUP} end_e;
     wire_e       state = W_BETWEEN;
     int          count = 0;
     int          words = 0;
@@ -211,29 +223,55 @@ module link_port_tb;
     logic [15:0] previous = '0;
     bit          capture = 1'b0;
 
+    // what the previous word closed, and where the frame on the wire started
+    end_e        ended = E_NONE;
+    int          position = 0;
+    int          frame_start = 0;
+    bit          frame_after_group = 1'b0;
+    int          gap_from = -1;
+
     always @(posedge clk_tx[d]) begin
       logic [15:0] word;
       logic [15:0] mask;
       bit          long_ring;
       bit          full_control;
+      end_e        closed;
       word = g_node[d].u_phy.line_tx;
       mask = '0;
       long_ring = first[15:14] == 2'd0 && first[3:0] == 4'h8;
       full_control = first[15:14] == 2'd2 && first[3:0] == 4'h1;
+      closed = ended;
+      ended = E_NONE;
 
       if (!tx_open[d]) begin
         state = W_BETWEEN;
         capture = 1'b0;
+        gap_from = -1;
       end else begin
         case (state)
           W_BETWEEN: begin
             count = 0;
             if (word == LW_START) begin
               state = W_HEADER;
+              if (gap_from >= 0) begin
+                start_gap[d] = position - gap_from;
+                gap_from = -1;
+              end
+
+              // a ring frame right behind another that follows an ACK group
+              if (fault[d] == FAULT_START_BEHIND && closed == E_FRAME && frame_after_group
+                  && first[15:14] == 2'd0) begin
+                mask = START_BIT;
+                capture = 1'b1;
+                gap_from = frame_start;
+              end
+
               if (fault[d] == FAULT_START) begin
                 mask = START_BIT;
                 capture = 1'b1;
               end
+              frame_start = position;
+              frame_after_group = closed == E_GROUP;
             end else if (word == LW_ACK) begin
               state = W_GROUP;
             end
@@ -281,14 +319,21 @@ module link_port_tb;
               hit_header[d] = header;
             end
             count++;
-            if (count == 2) state = W_BETWEEN;
+            if (count == 2) begin
+              state = W_BETWEEN;
+              ended = E_FRAME;
+            end
           end
 
           default: begin
             count++;
-            if (count == 3) state = W_BETWEEN;
+            if (count == 3) begin
+              state = W_BETWEEN;
+              ended = E_GROUP;
+            end
           end
         endcase
+        position++;
       end
 
       if (mask != '0) begin
@@ -363,6 +408,7 @@ module link_port_tb;
   int lost [2][3];
   int quota [2][3];
   bit idle_fill [2] = '{1'b0, 1'b0};
+  int ring_beats [2] = '{MAX_BEATS[0], MAX_BEATS[0]};
 
   function automatic logic [63:0] beat_data(input int source, input int vc, input int id, input int beat,
                                             input bit idle_payload);
@@ -387,6 +433,7 @@ module link_port_tb;
     for (genvar v = 0; v < 3; v++) begin : g_vc
       int next_id = 0;
       int beat = 0;
+      int beats = MAX_BEATS[v];
       bit active = 1'b0;
       bit idle_payload = 1'b0;
       frame_hdr_t header;
@@ -399,10 +446,10 @@ module link_port_tb;
           active = 1'b0;
         end else begin
           if (tx_valid[n][v] && tx_ready[n][v]) begin
-            if (beat == MAX_BEATS[v] - 1) begin
+            if (beat == beats - 1) begin
               frame_t record;
               record.id = next_id;
-              record.beats = MAX_BEATS[v];
+              record.beats = beats;
               record.header = header;
               record.epoch = session_drops;
               record.idle_payload = idle_payload;
@@ -424,18 +471,19 @@ module link_port_tb;
           if (!active && accepted[n][v] < quota[n][v]) begin
             active = 1'b1;
             beat = 0;
+            beats = v == 0 ? ring_beats[n] : MAX_BEATS[v];
             idle_payload = idle_fill[n] && v == 0;
             header = frame_hdr_t'({$urandom, $urandom});
             header.vc = 2'(v);
             header.kind = kind_e'($urandom_range(2));
-            header.len = 9'(MAX_BEATS[v] * 8);
+            header.len = 9'(beats * 8);
             header.coll_seq = 8'(next_id >> 16);
             header.aux = 16'(next_id);
           end
 
           tx_valid[n][v] <= active;
-          tx_last[n][v]  <= beat == MAX_BEATS[v] - 1;
-          tx_hdr[n][v]   <= beat == MAX_BEATS[v] - 1 ? header : frame_hdr_t'({$urandom, $urandom});
+          tx_last[n][v]  <= beat == beats - 1;
+          tx_hdr[n][v]   <= beat == beats - 1 ? header : frame_hdr_t'({$urandom, $urandom});
           tx_data[n][v]  <= beat_data(n, v, next_id, beat, idle_payload);
         end
     end
@@ -614,6 +662,67 @@ module link_port_tb;
                     frames_lost() - lost_before));
   endtask
 
+  // Short ring frames from A alone, so nothing but the 128-word interval makes
+  // an ACK group due and two frames go back to back after each group. The
+  // START of the second one is damaged, and the frame is discarded with the
+  // group behind it. The link must stay up through the gap that leaves, and A
+  // must replay the frame.
+  task automatic start_behind_frame(input string name);
+    int  errors_before;
+    int  drops_before;
+    int  trainings_before;
+    int  phy_before;
+    int  sessions_before;
+    int  lost_before;
+    int  replays_before;
+    int  faults_before;
+    real start;
+    bit  done;
+
+    if (!all_up()) wait_up({name, "_start"});
+    errors_before = errors;
+    drops_before = link_drops();
+    trainings_before = trainings[0] + trainings[1];
+    phy_before = phy_drops[0] + phy_drops[1];
+    sessions_before = session_drops;
+    lost_before = frames_lost();
+    replays_before = int'(replays[0]);
+    faults_before = faults_made[0];
+    ring_beats[0] = SHORT_RING_BEATS;
+    quota[0][0] = accepted[0][0] + 40;
+    #(5us);
+
+    start_gap[0] = -1;
+    fault[0] = FAULT_START_BEHIND;
+    start = now_ns();
+    while (faults_made[0] == faults_before && now_ns() - start < HIT_LIMIT_NS) #(100ns);
+    #(100ns);
+    fault[0] = FAULT_NONE;
+    check({name, "_one_bit_on_the_wire"},
+          faults_made[0] == faults_before + 1 && hit_header[0][63:62] == 2'd0
+          && hit_header[0][51:43] == 9'(SHORT_RING_BEATS * 8),
+          $sformatf("word %h of frame %h, flipped %h", hit_word[0], hit_header[0], START_BIT));
+
+    // the gap is measured at the next START that A sends
+    start = now_ns();
+    while (start_gap[0] < 0 && now_ns() - start < HIT_LIMIT_NS) #(10ns);
+    check({name, "_gap_exceeds_framing_window"},
+          start_gap[0] * WORD_NS > int'(FRAMING_WINDOW_NS),
+          $sformatf("%0d words (%0.3f us) from the START ahead to the next START", start_gap[0],
+                    real'(start_gap[0] * WORD_NS) / 1000.0));
+
+    drain(done);
+    ring_beats[0] = MAX_BEATS[0];
+    check({name, "_link_stays_up"}, link_drops() == drops_before && all_up(),
+          drops_since(trainings_before, phy_before, sessions_before));
+    check({name, "_replayed"}, int'(replays[0]) > replays_before,
+          $sformatf("%0d replays", int'(replays[0]) - replays_before));
+    check({name, "_delivered_once_in_order"},
+          done && errors == errors_before && frames_lost() == lost_before,
+          $sformatf("drained %0d errors %0d lost %0d", done, errors - errors_before,
+                    frames_lost() - lost_before));
+  endtask
+
   // cable restored, link retrained, traffic flowing again
   task automatic recover(input string name, input int errors_before, input int delivered_before);
     bit done;
@@ -760,6 +869,7 @@ module link_port_tb;
     single_error("start_word", FAULT_START, 0);
     single_error("crc_word", FAULT_CRC, 0);
     single_error("control_header_len_bit_7", FAULT_CONTROL_LEN, 12);
+    start_behind_frame("start_word_behind_short_frame");
 
     // Lost links
     lose_link("stuck_lanes_busy", 1'b1, 1'b0);
