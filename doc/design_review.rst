@@ -1120,9 +1120,9 @@ the count of an abort raised here formed a cycle later.
        write replaces a sweep write, so a word of the given-up count
        survives, and the sweep later empties the word of 137.
      - Medium
-     - None in 30fbeef. The sequencer's idle condition should also wait
-       while the sweep is wanted.
-     - None. Reproduced in a scratch testbench of the dispatch module.
+     - The sequencer takes no operation while the sweep is wanted. Fixed.
+     - ``make test-ctrl-dispatch``, start after the count is given up and
+       taken again during a post sweep, which fails on e6c73b8.
    * - 72
      - Collective 10 runs under the node's own count, the node gives up its
        count, the answers give a move of 0, and 10 ends after that. The
@@ -1140,19 +1140,24 @@ the count of an abort raised here formed a cycle later.
        part, its watchdog raises an abort that is not taken without a count,
        and the node holds its posts until a reset, with no status given.
      - High
-     - None in 30fbeef. The fault predates the change.
-     - None. Reproduced in a scratch testbench of the dispatch module.
+     - An abort raised here is taken without a count. It ends its part, so
+       the move can go on, but it is not sent and writes no marks word.
+       Fixed.
+     - ``make test-ctrl-dispatch``, watchdog of a part that holds a move of
+       the count, which fails 4 checks on e6c73b8.
    * - 74
      - An abort out of reach (10 + 8192) is taken under the node's own
        count, and the count is given up in the same cycle or the next. The
        reach check reads the live count state, so the abort is forwarded and
        queued 10 ends with status 7.
      - Low
-     - None in 30fbeef. The reach check should use the state at the take.
-     - None. Reproduced in a scratch testbench of the dispatch module.
+     - The reach check uses the count state recorded at the take. Fixed.
+     - ``make test-ctrl-dispatch``, abort out of reach with the count given
+       up at lag 0 and 1 from the take, which fail 3 checks each on
+       e6c73b8.
    * - 75
      - The comment on the marks RAM still says the words are swept after the
        count moves.
      - Low
-     - None in 30fbeef.
-     - None.
+     - The comment says what is true now.
+     - None, comment only.

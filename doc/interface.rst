@@ -885,11 +885,9 @@ others, but a ``coll_seq`` posted at one node is at most 127 ahead of the last
 engine has queued it, within the register response bound of its write. Until every node has posted once, no node posts more than 127 beyond the
 first collective. The engine does not check these rules, but it relies on them
 to tell apart the uses of one ``coll_seq``, which can be live in the cube at the
-same time. It also relies on the numbers between the oldest collective still
-queued or running at any node and the last post spanning fewer than 3,968.
-Collectives that start and end beside a long one stretch that span, so the
-rule limits, for example, a run of short collectives beside a 1 MiB ring
-collective to 31 posts 127 apart or 3,967 posts 1 apart.
+same time. Short collectives may start and end beside a long one for as long
+as it runs, up to 1,048,449 numbers (8,255 posts 127 apart) between the long
+one's post and the last post, where its 20-bit count comes round.
 
 Each node counts its posts. Every post that gets a record, queued or rejected,
 advances the count by its distance from the previous one, which is 256 for a
@@ -1323,7 +1321,11 @@ its own. A node that no link answered asks again once a neighbour with a
 count appears. It then forgets what it noted under its own count, except the
 aborts of collectives still queued or running, and a late abort of a
 collective that started under that count gives no late-abort record. Until it has a count
-it starts no descriptor and floods no abort of its own. A host reset keeps the count.
+it starts no descriptor and floods no abort of its own. When it takes the
+count of a neighbour that has posted, a descriptor that waited for the count
+refuses with status 3 each part whose edges were not all up at some time
+while it waited, because the other nodes may have started
+and refused it while this node's links were down. A host reset keeps the count.
 After any reset the accelerator goes on with the common order, and retries a
 collective lost in the reset under a new ``coll_seq``, as for any other
 failure.
@@ -1357,8 +1359,8 @@ can be taken for a new request with the same tag.
    * - core
      - A post in the first cycle in which ``hp_rx_pause`` is low.
      - Accepted. It starts once the node has taken its neighbours' count, and
-       its parts are refused with status 3 until the edge table has learned
-       their edges.
+       its parts whose edges were not all up at some time between the post and
+       the start are refused with status 3.
    * - transmit side or receive d
      - A read of ``NODE``, or a post that needs the link.
      - ``link_up`` shows the link down until training ends. The post is

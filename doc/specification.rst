@@ -2011,18 +2011,21 @@ the previous post *p*, that is (*c* − *p*) modulo 256, or 256 when *c* equals
 *p*. A post rejected for reason 10 counts too, so that a node where the number
 is still in use keeps the same count as the others, but it floods nothing, and
 the collective of that number goes on at the other nodes. Frames carry the low 13
-bits of the count, the collective number, and abort events all 20 bits. The
-uses that one node holds lie between the oldest collective queued or running
-there and 127 beyond its last post, and a kept use is dropped 640 behind
-(below). The interface limits that span to 3,968 numbers, so 13 bits tell the
-uses apart. A full queue alone spans 16 × 127 + 127 = 2,159, but collectives
-that start and end on other parts while one runs on stretch the span further. A
-received event is read against the count of the last post here and dropped
-when it is more than 127 ahead or more than 3,968 behind, where its low 13
-bits could name another use. Before its first post a node takes every event as
-within reach. A misread of the 20 bits would need the node to
-post more than 4,000 times during one event's flight, which takes over 80 us
-at one register write per 20 ns on the host port.
+bits of the count, the collective number, and abort events all 20 bits.
+Collectives that start and end on other parts while one runs stretch the
+distance from that one to the last post without any limit in the posting
+rules, so control keeps the full count of every queued descriptor, started
+collective and part. A received event is matched against these by all 20 bits,
+however far behind the last post they are, and an abort raised here carries
+the count of its part. Only the marks words need a reach, since they hold uses
+that are no longer queued or running here and a kept use is dropped 640
+behind (below). An event that matches no part or queued descriptor is read
+against the count of the last post and dropped when it is more than 127 ahead
+or more than 3,968 behind, where its low 13 bits could name another use.
+Before its first post a node takes every event as within reach. Two uses of
+one sequence number 2^20 apart look the same to the 20-bit match, which would
+need a collective to stay queued or running while the count moves more than
+1,048,449 numbers (8,255 posts 127 apart).
 
 The marks name a use by its number. Every abort sets the mark of its part,
 whether the node raised it, received it in an event or applied it from the
@@ -2052,17 +2055,34 @@ moved by that multiple, together with its age. When no such node answers, as
 after power-up, it keeps its own count, and if no link answered at all it asks
 again once a part from a node with a count arrives. It then empties its marks
 words (256 cycles, after the operation under way and any post sweep), since
-they hold numbers under the count it gives up, and takes no abort until they
-are empty. The slots keep their marks and the running parts their status, but
+they hold numbers under the count it gives up, and the sequencer takes no
+operation from that decision until they are empty. The slots keep their marks and the running parts their status, but
 a collective that started under the given-up count has lost its word, so its
 release is not noted and a late abort of it gives no record. A move of the count waits
 until every part started here has ended, since their jobs carry numbers under
 the old count. Until it has a count the
-node starts nothing and raises no abort of its own, though it passes on those
+node starts nothing and floods no abort of its own, though it passes on those
 it receives, and it keeps them under their own numbers, which become its own.
+An abort raised here meanwhile, such as the watchdog of a part that started
+under the count being given up, still ends its part, so the move is never held
+by it, but it is not sent and marks no word.
 Every link counts for the answers, so a link that is down makes the node wait
 the two exchange periods. Two neighbours reset
 together both take the count of an older third.
+
+A descriptor that waits for the count can be one that the other nodes have
+already started while this node's links were down, as after a core reset.
+They refused its parts whose edges were down and flooded aborts that could
+not get here. So when the node takes the count of a neighbour that has posted,
+each descriptor that waited starts with the edges at their worst while
+descriptors waited, and a part whose edges were not all up at some time in
+that wait is refused with status 3 and its abort flooded. A node that keeps
+its own count, as after power-up, had no neighbour that could have started
+anything, and starts by the edges as they are. For example, a node posts *C*
+on four rings 20 us after its core reset, while its links still train, and
+takes the count 24 us later with every edge up. The other nodes started *C*
+with their edges to this node down and ended it with status 3, and this node
+now ends it with 3 too instead of waiting for frames that no node sends.
 
 The ring slices and the recursive-doubling engine remember the last abort
 they were told of and the number of their last job, to drop late frames, all
@@ -2178,10 +2198,14 @@ keeps it at the head, where the last row would otherwise drop it. The
 recursive-doubling engine shows the frame of the lowest such link. The sequencer reads the marks word of that number. If the collective has
 started here and its descriptor does not have the part, control raises the
 abort exactly as for a digest mismatch, which sets the mark and floods the
-event. A started collective whose use is not the one in the word, because
-this node never ran it or a later use has taken the word, and a number more
-than 127 ahead of the last post or more than 3,968 behind it, are dropped by
-telling the part, with no event. The part then
+event. A collective that has started here and is not yet released is found by
+its number among the started entries, whatever the word holds and however far
+behind the last post it is, and its descriptor decides. The number is unique
+among them, since a post of a sequence number in use is rejected. A number
+that the entries and queued descriptors lack, and whose use is not the one in
+the word because this node never ran it or a later use has taken the word, or
+that is more than 127 ahead of the last post or more than 3,968 behind it, is
+dropped by telling the part, with no event. The part then
 drops the frame by the first row, also while it runs a newer job, which goes
 on and can still be aborted for itself. A number that has not started yet
 leaves the frame at the head, and control looks at it again after every start,

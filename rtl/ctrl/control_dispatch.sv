@@ -129,8 +129,8 @@ module control_dispatch
   );
 
   // The marks sit in block RAM, which a reset does not clear, so they are
-  // swept after every core reset, and after the count is moved to a
-  // neighbour's, before the sequencer takes any operation.
+  // swept after every core reset, and when the node gives up its own count,
+  // before the sequencer takes any operation.
   logic       sweeping;
   logic [7:0] sweep_addr;
 
@@ -170,7 +170,7 @@ module control_dispatch
   logic [7:0]            queue_seq_odd [SLOTS/2];
 
   // Each queued use keeps its number and the aborts received for it
-  coll_num_t [SLOTS-1:0]        slot_number;
+  logic [SLOTS-1:0][19:0]       slot_number;
   logic [SLOTS-1:0][PARTS-1:0]  slot_marks;
   descriptor_t           queue_out;
   // the head's number comes from its slot, which a move of the count updates
@@ -187,12 +187,13 @@ module control_dispatch
   // Started collectives and their parts
 
   logic [PARTS-1:0]             entry_valid;
-  coll_num_t [PARTS-1:0]        entry_seq;
+  logic [PARTS-1:0][19:0]       entry_seq;
   logic [PARTS-1:0]             entry_rd;
   logic [PARTS-1:0][PARTS-1:0]  entry_parts;
 
   logic [PARTS-1:0]             part_busy;
   coll_num_t [PARTS-1:0]        part_seq;
+  logic [PARTS-1:0][19:0]       part_count;
   logic [PARTS-1:0]             part_running;
   logic [PARTS-1:0][3:0]        part_status;
   logic [PARTS-1:0]             part_wrote;
@@ -259,7 +260,7 @@ module control_dispatch
   logic [PARTS-1:0]      raise_valid;
   status_e [PARTS-1:0]   raise_status;
   logic                  invalid_pending;
-  coll_num_t             invalid_seq;
+  logic [19:0]           invalid_seq;
   logic [2:0]            invalid_part;
   logic [2:0]            raise_part;
 
@@ -322,6 +323,15 @@ module control_dispatch
   logic              start_empty;
   logic [TIME_W-1:0] start_time;
   logic [PARTS-1:0]  start_slot_marks;
+  logic              start_waited;
+
+  // Descriptors that waited for the count. A neighbour that had a count may
+  // have started them meanwhile and refused the parts whose edges were down,
+  // and its abort could not get here, so such a start judges its parts by the
+  // worst edges seen while it waited.
+  logic [SLOTS-1:0]  slot_waited;
+  logic [PARTS-1:0]  wait_healthy;
+  logic [PARTS-1:0]  taken_healthy;
 
   assign head_parts     = head.rd ? PARTS'(5'b10000) : {1'b0, head.ring_mask};
   // The room of the abort queues is registered, which cuts the path from the
@@ -350,21 +360,24 @@ module control_dispatch
   assign can_start     = can_start_seen && head_settle == '0 && !dispatching && !host_reset
                          && queue_count != '0;
 
-  // A node without a count starts nothing and raises nothing, since its
-  // numbers could name other uses elsewhere
+  // A node without a count starts nothing and sends no abort of its own,
+  // since its numbers could name other uses elsewhere
   assign may_act = synced;
 
   // the push of an event goes out a cycle after its decision, and the next
   // operation waits for it, so its room check sees the queues as they are
-  assign idle         = stage == OP_NONE && !sweeping && !clearing && clear_pipe == '0
-                        && !send_valid && !send_settling && !late_valid;
+  assign idle         = stage == OP_NONE && !sweeping && !sweep_wanted && !clearing
+                        && clear_pipe == '0 && !send_valid && !send_settling && !late_valid;
   // Queuing a post reads no marks, so it does not wait for the sequencer, and a
   // post during the sweep after a core reset is answered at once. Only its
   // start waits. A post waits while the previous one's sweep runs, which keeps
   // the sequencer's longest wait at 256 cycles.
   assign take_post    = !host_reset && post_valid && !clearing && (synced || !posted)
                         && (post_run || !post_flood || !invalid_pending);
-  assign take_raise   = idle && !take_post && raise_valid != '0 && room_local && may_act;
+  // A part started under a count that the node gives up can still end by its
+  // own abort, which the move of the count waits for. Without a count the
+  // abort is applied here and not sent.
+  assign take_raise   = idle && !take_post && raise_valid != '0 && room_local;
   assign take_invalid = idle && !take_post && raise_valid == '0 && invalid_pending && room_local
                         && may_act;
   assign take_event   = idle && !take_post && !take_raise && !take_invalid && !sweep_wanted
@@ -413,7 +426,7 @@ module control_dispatch
     end
     queue_out   <= queue[queue_read];
     head        <= queue_out;
-    head_number <= slot_number[queue_read];
+    head_number <= slot_number[queue_read][NUM_W-1:0];
   end
 
   // How an operation's number stands to the use in its marks word, and to
@@ -425,6 +438,8 @@ module control_dispatch
   logic [3:0] op_slot;
   logic       op_valid;
   logic       op_reach;
+  logic       op_entry_hit;
+  logic       op_entry_has;
 
   logic       word_prev;
   logic       word_next;
@@ -488,7 +503,8 @@ module control_dispatch
 
   assign event_new  = stage == OP_EVENT && !op_ok
                       && (op_first ? first_foreign
-                                   : op_valid && (apply_here || apply_slot || apply_word || apply_prev));
+                                   : apply_here || apply_slot
+                                     || op_valid && (apply_word || apply_prev));
   assign late_abort = event_new && !op_local && !event_here && !slot_match
                       && (word_same && (ok_part || last_here)
                           || apply_prev && prev_ok_part);
@@ -569,11 +585,11 @@ module control_dispatch
                         reported_ok | op_ok_parts, marks, prev_valid, prev_used, prev_ok, prev_marks}
                      : {1'b1, word_tag, descriptor_parts, reported_used, reported_ok, marks,
                         1'b1, prev_used | op_ok_used, prev_ok | op_ok_parts, prev_marks};
-    end else if (event_new && apply_prev) begin
+    end else if (event_new && apply_prev && (op_synced || !op_local)) begin
       seq_write      = 1'b1;
       seq_write_data = {1'b1, word_tag, descriptor_parts, reported_used, reported_ok, marks,
                         1'b1, prev_used, prev_ok, prev_marks | (PARTS'(1) << op_part)};
-    end else if (event_new && (word_same || apply_word)) begin
+    end else if (event_new && (word_same || apply_word) && (op_synced || !op_local)) begin
       seq_write      = 1'b1;
       seq_write_data = word_same
                      ? {1'b1, word_tag, descriptor_parts, reported_used, reported_ok,
@@ -591,12 +607,14 @@ module control_dispatch
   end
 
   // Start decisions for the head descriptor
+  logic [PARTS-1:0]      edges_up;
   logic [PARTS-1:0]      healthy;
   logic [PARTS-1:0]      start_run;
   logic [PARTS-1:0]      start_refuse;
   logic [PARTS-1:0][3:0] start_status;
 
-  assign healthy = {all_up, rings_up};
+  assign edges_up = {all_up, rings_up};
+  assign healthy  = edges_up & (start_waited ? taken_healthy : '1);
 
   always_comb
     for (int p = 0; p < PARTS; p++) begin
@@ -754,7 +772,7 @@ module control_dispatch
       word_behind     <= behind_now;
       word_prev       <= prev_now;
       word_next       <= word_valid && word_uses == (NUM_W-8)'(1);
-      here_seq        <= part_busy[op_part] && part_seq[op_part] == op_seq;
+      here_seq        <= part_busy[op_part] && part_count[op_part] == op_event.coll_seq;
       status_zero     <= part_status[op_part] == '0;
       last_here       <= last_valid[op_part] && last_ok[op_part] && last_seq[op_part] == op_seq;
       mark_part       <= marks[op_part];
@@ -763,10 +781,14 @@ module control_dispatch
       slot_match      <= slot_match_now;
       word_apply      <= !slot_match_now && (same_now ? !marks[op_part] : behind_now && op_reach);
       prev_apply      <= !slot_match_now && prev_now && !prev_marks[op_part];
-      first_foreign   <= op_first && op_valid && started_now && same_now
-                         && !descriptor_parts[op_part] && !marks[op_part];
-      first_again_pre <= op_first && op_valid && started_now && same_now && marks[op_part];
-      first_drop_pre  <= op_first && (!op_valid || started_now && !same_now);
+      first_foreign   <= op_first && !(same_now && marks[op_part])
+                         && (op_entry_hit ? !op_entry_has
+                                          : op_valid && started_now && same_now
+                                            && !descriptor_parts[op_part]);
+      first_again_pre <= op_first && (op_entry_hit || op_valid && started_now)
+                         && same_now && marks[op_part];
+      first_drop_pre  <= op_first && !op_entry_hit && !op_slot_hit
+                         && (!op_valid || started_now && !same_now);
       start_marks     <= (same_now ? marks : prev_now ? prev_marks : '0) | start_slot_marks;
       evict_hit       <= evict_hit_now && op_synced;
       evict_slot      <= evict_slot_now;
@@ -858,9 +880,28 @@ module control_dispatch
     slot_hit   = 1'b0;
     slot_index = '0;
     for (int i = 0; i < SLOTS; i++)
-      if (queue_held[i] && slot_number[i] == op_seq) begin
+      if (queue_held[i] && slot_number[i][NUM_W-1:0] == op_seq
+          && (op_first || slot_number[i][19:NUM_W] == op_event.coll_seq[19:NUM_W])) begin
         slot_hit   = 1'b1;
         slot_index = 4'(i);
+      end
+  end
+
+  // A first frame is judged against the started collectives by its number,
+  // however far behind the last post they are
+  logic        entry_hit;
+  logic        entry_has;
+  logic [19:0] entry_count;
+
+  always_comb begin
+    entry_hit   = 1'b0;
+    entry_has   = 1'b0;
+    entry_count = '0;
+    for (int i = 0; i < PARTS; i++)
+      if (entry_valid[i] && entry_seq[i][NUM_W-1:0] == op_seq) begin
+        entry_hit   = 1'b1;
+        entry_has   = entry_parts[i][op_event.part];
+        entry_count = entry_seq[i];
       end
   end
 
@@ -935,6 +976,13 @@ module control_dispatch
       op_slot_low         <= '0;
       op_valid            <= 1'b0;
       op_reach            <= 1'b0;
+      op_entry_hit        <= 1'b0;
+      op_entry_has        <= 1'b0;
+      slot_waited         <= '0;
+      wait_healthy        <= '1;
+      taken_healthy       <= '1;
+      start_waited        <= 1'b0;
+      part_count          <= '0;
       can_start_seen      <= 1'b0;
       head_settle         <= '0;
       start_parts         <= '0;
@@ -1051,13 +1099,14 @@ module control_dispatch
         if (post_run) begin
           if (queue_write == queue_read) head_settle <= 2'd3;
           queue_held[queue_write]  <= 1'b1;
-          slot_number[queue_write] <= post_count[NUM_W-1:0];
+          slot_number[queue_write] <= post_count;
+          slot_waited[queue_write] <= 1'b0;
           slot_marks[queue_write]  <= '0;
           queue_write              <= queue_write + 1'b1;
           queue_count              <= queue_count + 1'b1;
         end else if (post_flood) begin
           invalid_pending <= 1'b1;
-          invalid_seq     <= post_count[NUM_W-1:0];
+          invalid_seq     <= post_count;
           invalid_part    <= '0;
         end
       end
@@ -1089,16 +1138,25 @@ module control_dispatch
         wait_ticks    <= '0;
       end
 
+      // worst edges from the first post that waits for the count
+      if (!synced && (queue_held != '0 || take_post && post_run))
+        wait_healthy <= wait_healthy & edges_up;
+      else if (!synced)
+        wait_healthy <= '1;
+
       if (decide) begin
-        synced <= 1'b1;
-        resync <= 1'b0;
-        alone  <= answered == '0;
+        synced        <= 1'b1;
+        resync        <= 1'b0;
+        alone         <= answered == '0;
+        slot_waited   <= queue_held;
+        wait_healthy  <= '1;
+        taken_healthy <= best_valid ? wait_healthy & edges_up : '1;
         if (best_valid) begin
           age         <= best_age;
           count       <= count + move;
           started_seq <= started_seq + move[NUM_W-1:0];
-          invalid_seq <= invalid_seq + move[NUM_W-1:0];
-          for (int i = 0; i < SLOTS; i++) slot_number[i] <= slot_number[i] + move[NUM_W-1:0];
+          invalid_seq <= invalid_seq + move;
+          for (int i = 0; i < SLOTS; i++) slot_number[i] <= slot_number[i] + move;
           // parts' last jobs under the old count go
           if (resync && move != '0) last_valid <= '0;
         end
@@ -1119,16 +1177,17 @@ module control_dispatch
       if (take_raise || take_invalid || take_event || take_start || take_ok) op_first <= 1'b0;
       if (take_raise) begin
         stage    <= OP_EVENT_READ;
-        op_event <= '{part: raise_part, coll_seq: '0, status: raise_status[raise_part],
-                      origin: node_id};
+        op_event <= '{part: raise_part, coll_seq: part_count[raise_part],
+                      status: raise_status[raise_part], origin: node_id};
         op_seq   <= part_seq[raise_part];
         op_local <= 1'b1;
-        op_links <= link_up;
+        op_links <= synced ? link_up : '0;
         raise_valid[raise_part] <= 1'b0;
       end else if (take_invalid) begin
         stage        <= OP_EVENT_READ;
-        op_event     <= '{part: invalid_part, coll_seq: '0, status: ST_DIGEST, origin: node_id};
-        op_seq       <= invalid_seq;
+        op_event     <= '{part: invalid_part, coll_seq: invalid_seq, status: ST_DIGEST,
+                          origin: node_id};
+        op_seq       <= invalid_seq[NUM_W-1:0];
         op_local     <= 1'b1;
         op_links     <= link_up;
         invalid_part <= invalid_part + 1'b1;
@@ -1151,8 +1210,10 @@ module control_dispatch
         ok_valid <= 1'b0;
       end else if (take_start) begin
         stage            <= OP_START_READ;
-        op_seq           <= slot_number[queue_read];
+        op_seq           <= slot_number[queue_read][NUM_W-1:0];
+        op_event.coll_seq <= slot_number[queue_read];
         start_slot_marks <= slot_marks[queue_read];
+        start_waited     <= slot_waited[queue_read];
       end else if (take_first) begin
         stage        <= OP_EVENT_READ;
         op_event     <= '{part: first_part, coll_seq: '0, status: ST_DIGEST, origin: node_id};
@@ -1164,10 +1225,9 @@ module control_dispatch
         first_seen_seq[first_part] <= head_first_seq[first_part];
       end
 
-      // The full count of an abort raised here is formed in the read cycle. A
-      // post meanwhile moves the count by at most 127, and every number that
-      // is acted on is within 3,968 of it, so the count is the same.
-      if (stage == OP_EVENT_READ && op_local) op_event.coll_seq <= count_of(op_seq, count);
+      // The full count of a first frame's collective is formed in the read
+      // cycle, and taken from its entry in the next when it has started here
+      if (stage == OP_EVENT_READ && op_first) op_event.coll_seq <= count_of(op_seq, count);
 
       // a frame that left the head is forgotten
       for (int p = 0; p < PARTS; p++)
@@ -1180,9 +1240,12 @@ module control_dispatch
       // become its own when it takes the count.
       if (stage == OP_EVENT_WAIT) begin
         op_valid <= op_first ? !posted || ($signed(op_ahead) <= 127 && $signed(op_ahead) >= -3968)
-                  : op_local || !synced || !posted
+                  : op_local || !op_synced || !posted
                     || ($signed(op_distance) <= 127 && $signed(op_distance) >= -3968);
-        op_reach    <= !synced || !posted || $signed(op_ahead) >= -384;
+        op_reach    <= !op_synced || !posted || $signed(op_ahead) >= -384;
+        op_entry_hit <= op_first && entry_hit;
+        op_entry_has <= entry_has;
+        if (op_first && entry_hit) op_event.coll_seq <= entry_count;
         op_slot_hit    <= slot_hit;
         op_slot        <= slot_index;
         op_slot_marked <= slot_hit && slot_marks[slot_index][op_event.part];
@@ -1239,12 +1302,13 @@ module control_dispatch
         entry_reported[start_entry] <= '0;
         dispatching              <= 1'b1;
         entry_valid[start_entry] <= 1'b1;
-        entry_seq[start_entry]   <= op_seq;
+        entry_seq[start_entry]   <= op_event.coll_seq;
         entry_rd[start_entry]    <= start_rd;
         entry_parts[start_entry] <= start_parts;
         for (int p = 0; p < PARTS; p++)
           if (start_parts[p]) begin
             part_seq[p]     <= op_seq;
+            part_count[p]   <= op_event.coll_seq;
             part_status[p]  <= start_status[p];
             part_running[p] <= start_run[p];
             part_wrote[p]   <= 1'b0;
@@ -1309,7 +1373,7 @@ module control_dispatch
       if (releasing) begin
         entry_valid[release_entry] <= 1'b0;
         ok_valid <= 1'b1;
-        ok_seq   <= entry_seq[release_entry];
+        ok_seq   <= entry_seq[release_entry][NUM_W-1:0];
         for (int p = 0; p < PARTS; p++) begin
           ok_parts[p] <= release_parts[p] && part_status[p] == '0;
           ok_used[p]  <= release_parts[p];

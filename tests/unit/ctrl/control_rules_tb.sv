@@ -2905,12 +2905,13 @@ module control_rules_tb;
                     flooded, abort_number(2, 200, -1)));
 
     // A first frame of the coming 200 at idle ring 1 waits for it. One of the
-    // running 200 is dropped without an event, because 456 holds the word.
+    // running 200 ends ring 1 of it with status 2, though 456 holds the word,
+    // because the descriptor of the running 200 lacks ring 1.
     raise_first_number(1, 456, 1'b0);
     expect_no_first_abort_number(1, 456, 400, "456 beside the running 200, 127 ahead of the last post");
     drop_first(1);
     raise_first_number(1, 200, 1'b0);
-    expect_first_dropped(1, 200, "the running 200, its word taken by 456");
+    expect_first_abort_number(1, 200, "the running 200, its word taken by 456");
     drop_first(1);
 
     finish_now[3] = 1'b1;
@@ -3977,8 +3978,12 @@ module control_rules_tb;
     clear_logs();
     to_send[1].push_back(abort_event(0, 137, ST_LINK_DOWN, 6));
     wait_cycles(400);
-    check(busy[0] && abort_number(0, 137, -1) == 0 && floods_of(137) == 0,
-          "an event of X, 3969 behind the last post, is neither applied nor forwarded");
+    check(abort_number(0, 137, ST_LINK_DOWN) == 1 && !busy[0],
+          "an event of the running X, 3969 behind the last post, ends X");
+    for (int d = 0; d < LINKS; d++)
+      check(count_events(d, 0, 137, ST_LINK_DOWN) == (d == 1 ? 0 : 1),
+            $sformatf("the event of X forwarded on link %0d %0d times", d,
+                      count_events(d, 0, 137, ST_LINK_DOWN)));
     to_send[1].push_back(abort_event(2, 138, ST_LINK_DOWN, 6));
     wait_cycles(400);
     check(abort_number(2, 138, ST_LINK_DOWN) == 1 && !busy[2],
@@ -3989,9 +3994,8 @@ module control_rules_tb;
                       count_events(d, 2, 138, ST_LINK_DOWN)));
     expect_record(138, RECORD_COMPLETION,
                   record_word(RECORD_COMPLETION, 138, 15, 15, 1, 15, 15, 1, 1), 1'b0, "Y ended with 1");
-    finish_now[0] = 1'b1;
     expect_record(137, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 137, 0, 15, 15, 15, 15, 0, 1), 1'b1, "X completes");
+                  record_word(RECORD_COMPLETION, 137, 1, 15, 15, 15, 15, 1, 1), 1'b0, "X ended with 1");
     for (int p = 0; p < PARTS; p++) run_cycles[p] = 40;
     end_test();
   endtask
