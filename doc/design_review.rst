@@ -105,8 +105,8 @@ while the link was down). Row 66 was found while the change was made, and rows
 testbench. Row 70 was found by the testbench of the dispatch module that was
 written from the documents for rows 67 and 68. Its fix was reviewed in the
 same way, with a scratch testbench of the dispatch module, and rows 71 to 75
-come from that reading, all four faults reproduced there. They are open in
-30fbeef. The review found these sound: the first count after a core reset,
+come from that reading, all four faults reproduced there. Rows 71, 73 and 74
+are mended since, and row 72 is open. The review found these sound: the first count after a core reset,
 an abort taken up to five cycles before the node gives up its count, a move by
 256 waiting for the sweep and the ended parts, posts held until the count is
 taken, a core reset or host reset while the sweep is wanted, and the bound on
@@ -116,6 +116,16 @@ start right after an event on the same number and the reverse, a post during
 an operation, a part's status set by its engine between the compare and the
 decision, the late-abort decision before and after the release is noted, and
 the count of an abort raised here formed a cycle later.
+
+Control then came to match live collectives by their full count, to refuse
+the parts of collectives that the other nodes may have started while every
+link of the node was down, and to take its own aborts without a count, and
+each link receiver came to count a frame with a good CRC for loss detection.
+The change was reviewed in the same way from the requirements, the plan, the
+documents and the RTL, with a scratch testbench of the dispatch module, and
+rows 76 to 82 come from that reading. The review found these sound: the
+sequencer waiting while a sweep is wanted, the reach check at the take, and
+aborts raised without a count applied to their parts only.
 
 .. list-table::
    :header-rows: 1
@@ -996,9 +1006,9 @@ the count of an abort raised here formed a cycle later.
        Queued collectives that start and end beside a long one can also
        stretch the numbers beyond the 13-bit reach.
      - High
-     - Every post that gets a record counts. The interface limits the span
-       from the oldest collective queued or running to the last post to
-       3,968 numbers. Fixed, and the span rule listed in the known issues.
+     - Every post that gets a record counts. A queued or started collective
+       is matched by its full count, however far behind the last post it
+       is (row 76). Fixed.
      - ``make test-ctrl-rules`` (unit level, seeds 1 to 3, 9,260 passed, 0 failed in all), a post rejected for a number in use counts, which fails
        with reason 10 not counted. The span rule has no test.
    * - 59
@@ -1161,3 +1171,72 @@ the count of an abort raised here formed a cycle later.
      - Low
      - The comment says what is true now.
      - None, comment only.
+   * - 76
+     - Collective 137 runs on ring 0 while the count moves on by 8,192, and
+       an abort of 8,329 on ring 0 arrives, or this node floods one for an
+       invalid post of it. The 20-bit match does not take it for 137, but
+       the marks word of 137 has the same 5-bit tag, so the event is applied
+       there and the engine, which compares 13 bits, aborts 137.
+     - Medium
+     - An event whose 13-bit number is that of a collective queued or
+       started here but whose count is another is dropped. Fixed for
+       events. A first frame of such a use is still judged as the live
+       one's, and a ring frame of it would be taken by a part that runs the
+       live one, which needs the live one to run while its upstream node
+       ends it and posts 64 more collectives (known issues).
+     - ``make test-ctrl-dispatch``, abort of the use 8192 after a running
+       collective, which fails 4 checks without the drop.
+   * - 77
+     - After a core reset the links stay down for 1,500 cycles and come up,
+       and only then does the node post 30, which the neighbours, standing
+       at 1,360, have already started. With the worst edges kept from the
+       post, 30 runs here and waits for its watchdog. A host reset does not
+       start the wait at all, since the node keeps its count.
+     - Low to medium
+     - The worst edges are kept while every link is down, from any reset or
+       cable pull, and judge every start up to 127 beyond the count the
+       node had then or takes after a core reset. Fixed.
+     - ``make test-ctrl-rules``, the outage cases, and ``make
+       test-ctrl-dispatch``, the starts after a core reset.
+   * - 78
+     - A node that holds its own count starts 20 with every ring refused, so
+       four aborts wait. Its count moves to 276, and the aborts go out with
+       the count 20, which names the use 256 earlier at the neighbours.
+     - Low
+     - The parts' numbers move with the count. Fixed.
+     - None in a testbench. The move waits for every entry to end, so only
+       an abort that waits across the move is affected.
+   * - 79
+     - A post in the first cycle after a core reset is refused with status 3
+       on every part whenever a neighbour has posted, since the links are
+       still training.
+     - Low
+     - Intended, since the other nodes may have started it. The interface
+       specification says so under Resets.
+     - ``make test-ctrl-dispatch``, edges down while waiting for a
+       neighbour's count.
+   * - 80
+     - ``control_dispatch`` alone grows from 3,866 to 4,783 LUT4, 1,722 to
+       2,005 flip-flops and 291 to 342 CCU2C with the full counts.
+     - Medium
+     - The move adds only bits 19:8. The rest stays, since a queued
+       descriptor can be far behind the last post after rejected posts.
+       The fill is listed in the known issues.
+     - Whole-design synthesis of the release run.
+   * - 81
+     - A lane sticks in mid-frame where the rest of the frame already holds
+       the stuck value on that lane, so the frame's CRC passes and counts
+       for loss detection up to 1.08 us after the fault.
+     - Low
+     - None needed. The frame arrived intact, so the fault corrupts nothing
+       until the first word after it, and loss is declared within the window
+       from that word as from any other.
+     - ``make test-link-port``, the mid-frame stuck-lane cases.
+   * - 82
+     - The documents still gave the 3,968 span in the README and row 58, the
+       bound of 2,032 for a started collective, the old list of control
+       words under Loss detection, and a window between the post and the
+       start for the status-3 rule.
+     - Low
+     - The documents say what is true now.
+     - None, documents only.

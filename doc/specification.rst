@@ -2022,10 +2022,14 @@ that are no longer queued or running here and a kept use is dropped 640
 behind (below). An event that matches no part or queued descriptor is read
 against the count of the last post and dropped when it is more than 127 ahead
 or more than 3,968 behind, where its low 13 bits could name another use.
-Before its first post a node takes every event as within reach. Two uses of
-one sequence number 2^20 apart look the same to the 20-bit match, which would
-need a collective to stay queued or running while the count moves more than
-1,048,449 numbers (8,255 posts 127 apart).
+Before its first post a node takes every event as within reach. Frames and
+the engines know a collective by its 13-bit number, so an event whose number
+is that of a collective queued or started here but whose count is another is
+dropped. It names a use 8,192 or more away, which this node has rejected for
+reason 10 or not yet posted. Two uses of one sequence number 2^20 apart look
+the same to the 20-bit match, which would need a collective to stay queued
+or running while the count moves more than 1,048,449 numbers (8,255 posts 127
+apart).
 
 The marks name a use by its number. Every abort sets the mark of its part,
 whether the node raised it, received it in an event or applied it from the
@@ -2065,24 +2069,34 @@ node starts nothing and floods no abort of its own, though it passes on those
 it receives, and it keeps them under their own numbers, which become its own.
 An abort raised here meanwhile, such as the watchdog of a part that started
 under the count being given up, still ends its part, so the move is never held
-by it, but it is not sent and marks no word.
-Every link counts for the answers, so a link that is down makes the node wait
-the two exchange periods. Two neighbours reset
-together both take the count of an older third.
+by it, but it is not sent and marks no word. The parts' numbers move with the
+count, so an abort raised before the move and sent after it carries the new
+count.
+Once a neighbour that has a count and has posted has answered, the node
+waits only for the links that are up, so after a core reset a link that stays
+down holds its posts for a round trip and not for the two exchange periods.
+Without such an answer every link counts, so two neighbours reset together
+wait for a third and both take its count.
 
-A descriptor that waits for the count can be one that the other nodes have
-already started while this node's links were down, as after a core reset.
-They refused its parts whose edges were down and flooded aborts that could
-not get here. So when the node takes the count of a neighbour that has posted,
-each descriptor that waited starts with the edges at their worst while
-descriptors waited, and a part whose edges were not all up at some time in
-that wait is refused with status 3 and its abort flooded. A node that keeps
-its own count, as after power-up, had no neighbour that could have started
-anything, and starts by the edges as they are. For example, a node posts *C*
+While every link of a node is down, as during a core or host reset or with
+all four cables pulled, the other nodes go on. They refuse the parts whose
+edges to this node are down and flood aborts that cannot get here. A
+collective that they started then may be posted here only later, after the
+links are back, so control keeps the worst state of its edges from the time
+no link is up. Every start up to 127 beyond the count the node had when it
+was cut off, or beyond the count it takes after a reset, is judged by those
+edges as well as the present ones, and a part whose edges were down is
+refused with status 3 and its abort flooded. The first start beyond that
+bound with a link up ends the outage. A node that keeps its own count because
+no neighbour that answered had posted, as after power-up, ends it at once,
+since no other node can have started anything. For example, a node posts *C*
 on four rings 20 us after its core reset, while its links still train, and
 takes the count 24 us later with every edge up. The other nodes started *C*
 with their edges to this node down and ended it with status 3, and this node
-now ends it with 3 too instead of waiting for frames that no node sends.
+now ends it with 3 too instead of waiting for frames that no node sends. After
+a core reset every collective that a neighbour has already posted, and the
+next ones up to 127 beyond, are refused in this way whenever the node's links
+were down while they could have started elsewhere, which is always the case.
 
 The ring slices and the recursive-doubling engine remember the last abort
 they were told of and the number of their last job, to drop late frames, all
@@ -2126,8 +2140,8 @@ use, and a sweep reads each of their words, one a cycle once the sequencer is
 idle, and empties a word whose use is 512 or more behind that next use, unless
 its sequence number is queued, or started and not yet released, here. A kept
 use is therefore at most 384 behind the last post after the sweep and 640
-before the next sweep of its number, and a queued or started one at most
-2,032. Both the next post and every start wait for the sweep, which keeps the
+before the next sweep of its number, while the sweep never empties the word
+of a queued or started one, however far behind it falls. Both the next post and every start wait for the sweep, which keeps the
 sequencer's longest wait at 129 cycles (1.72 us) for posts 1 to 127 apart.
 
 Take posts 41 (aborted on ring 0), 141, 0 and 41 again, with the counts 41,

@@ -323,15 +323,16 @@ module control_dispatch
   logic              start_empty;
   logic [TIME_W-1:0] start_time;
   logic [PARTS-1:0]  start_slot_marks;
-  logic              start_waited;
+  logic              start_outage;
 
-  // Descriptors that waited for the count. A neighbour that had a count may
-  // have started them meanwhile and refused the parts whose edges were down,
-  // and its abort could not get here, so such a start judges its parts by the
-  // worst edges seen while it waited.
-  logic [SLOTS-1:0]  slot_waited;
-  logic [PARTS-1:0]  wait_healthy;
-  logic [PARTS-1:0]  taken_healthy;
+  // Outage. While every link is down the other nodes can start and refuse
+  // collectives whose aborts never get here. Every start up to 127 beyond the
+  // count the node had then, or takes after a reset, judges its parts by the
+  // worst edges seen while no link was up.
+  logic              outage;
+  logic              outage_bound;
+  logic [19:0]       outage_until;
+  logic [PARTS-1:0]  outage_healthy;
 
   assign head_parts     = head.rd ? PARTS'(5'b10000) : {1'b0, head.ring_mask};
   // The room of the abort queues is registered, which cuts the path from the
@@ -440,6 +441,7 @@ module control_dispatch
   logic       op_reach;
   logic       op_entry_hit;
   logic       op_entry_has;
+  logic       op_alias;
 
   logic       word_prev;
   logic       word_next;
@@ -501,7 +503,7 @@ module control_dispatch
   assign first_again = stage == OP_EVENT && first_again_pre;
   assign first_drop  = stage == OP_EVENT && first_drop_pre;
 
-  assign event_new  = stage == OP_EVENT && !op_ok
+  assign event_new  = stage == OP_EVENT && !op_ok && !op_alias
                       && (op_first ? first_foreign
                                    : apply_here || apply_slot
                                      || op_valid && (apply_word || apply_prev));
@@ -614,7 +616,7 @@ module control_dispatch
   logic [PARTS-1:0][3:0] start_status;
 
   assign edges_up = {all_up, rings_up};
-  assign healthy  = edges_up & (start_waited ? taken_healthy : '1);
+  assign healthy  = edges_up & (start_outage ? outage_healthy : '1);
 
   always_comb
     for (int p = 0; p < PARTS; p++) begin
@@ -848,20 +850,27 @@ module control_dispatch
   logic             alone;
   logic             resync;
   logic             better;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [19:0]      count_distance;
-  logic [19:0]      move;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0]      move;
   logic             may_move;
   logic             decide;
 
   assign better         = count_in_valid && count_in.answer && count_in.synced && count_in.posted
                           && (!best_valid || count_in.age > best_age);
   assign count_distance = best_count - count;
-  assign move           = count_distance - {{12{count_distance[7]}}, count_distance[7:0]};
+  // the move is a multiple of 256, so only bits 19:8 of the counts change
+  assign move           = count_distance[19:8] + 12'(count_distance[7]);
   assign may_move       = stage == OP_NONE && !clearing && clear_pipe == '0 && !sweeping
                           && entry_valid == '0 && !dispatching;
   // Moving the count needs every started part ended, since their jobs carry
   // numbers under the old count
-  assign decide         = !synced && posted && (answered == '1 || wait_ticks == 2'd2)
+  // Once a neighbour with a count has answered, links that are down are not
+  // waited for
+  assign decide         = !synced && posted
+                          && (answered == '1 || wait_ticks == 2'd2
+                              || best_valid && (link_up & ~answered) == '0)
                           && (!best_valid || move == '0 || may_move);
 
   assign count_out = '{synced: synced, posted: posted, request: !synced && posted, answer: 1'b0,
@@ -872,6 +881,7 @@ module control_dispatch
   logic [19:0] op_distance;
   logic        slot_hit;
   logic [3:0]  slot_index;
+  logic        slot_alias;
 
   assign op_ahead    = op_seq - count[NUM_W-1:0];
   assign op_distance = op_event.coll_seq - count;
@@ -879,6 +889,11 @@ module control_dispatch
   always_comb begin
     slot_hit   = 1'b0;
     slot_index = '0;
+    slot_alias = 1'b0;
+    for (int i = 0; i < SLOTS; i++)
+      if (queue_held[i] && slot_number[i][NUM_W-1:0] == op_seq
+          && slot_number[i][19:NUM_W] != op_event.coll_seq[19:NUM_W])
+        slot_alias = 1'b1;
     for (int i = 0; i < SLOTS; i++)
       if (queue_held[i] && slot_number[i][NUM_W-1:0] == op_seq
           && (op_first || slot_number[i][19:NUM_W] == op_event.coll_seq[19:NUM_W])) begin
@@ -978,10 +993,12 @@ module control_dispatch
       op_reach            <= 1'b0;
       op_entry_hit        <= 1'b0;
       op_entry_has        <= 1'b0;
-      slot_waited         <= '0;
-      wait_healthy        <= '1;
-      taken_healthy       <= '1;
-      start_waited        <= 1'b0;
+      outage              <= 1'b1;
+      outage_bound        <= 1'b0;
+      outage_until        <= '0;
+      outage_healthy      <= '1;
+      start_outage        <= 1'b0;
+      op_alias            <= 1'b0;
       part_count          <= '0;
       can_start_seen      <= 1'b0;
       head_settle         <= '0;
@@ -1100,7 +1117,6 @@ module control_dispatch
           if (queue_write == queue_read) head_settle <= 2'd3;
           queue_held[queue_write]  <= 1'b1;
           slot_number[queue_write] <= post_count;
-          slot_waited[queue_write] <= 1'b0;
           slot_marks[queue_write]  <= '0;
           queue_write              <= queue_write + 1'b1;
           queue_count              <= queue_count + 1'b1;
@@ -1138,25 +1154,39 @@ module control_dispatch
         wait_ticks    <= '0;
       end
 
-      // worst edges from the first post that waits for the count
-      if (!synced && (queue_held != '0 || take_post && post_run))
-        wait_healthy <= wait_healthy & edges_up;
-      else if (!synced)
-        wait_healthy <= '1;
+      // outage, the edges counting while no link is up
+      if (link_up == '0) begin
+        outage_healthy <= outage ? outage_healthy & edges_up : edges_up;
+        outage         <= 1'b1;
+        if (synced) begin
+          outage_bound <= 1'b1;
+          outage_until <= count + 20'd127;
+        end
+      end
 
       if (decide) begin
         synced        <= 1'b1;
         resync        <= 1'b0;
         alone         <= answered == '0;
-        slot_waited   <= queue_held;
-        wait_healthy  <= '1;
-        taken_healthy <= best_valid ? wait_healthy & edges_up : '1;
+        // no neighbour that answered had posted, so none started anything
+        if (best_valid) begin
+          outage_bound <= 1'b1;
+          outage_until <= {count[19:8] + move, count[7:0]} + 20'd127;
+        end else if (answered != '0) begin
+          outage         <= 1'b0;
+          outage_healthy <= '1;
+        end
         if (best_valid) begin
           age         <= best_age;
-          count       <= count + move;
-          started_seq <= started_seq + move[NUM_W-1:0];
-          invalid_seq <= invalid_seq + move;
-          for (int i = 0; i < SLOTS; i++) slot_number[i] <= slot_number[i] + move;
+          count[19:8]       <= count[19:8] + move;
+          started_seq[12:8] <= started_seq[12:8] + move[4:0];
+          invalid_seq[19:8] <= invalid_seq[19:8] + move;
+          for (int i = 0; i < SLOTS; i++) slot_number[i][19:8] <= slot_number[i][19:8] + move;
+          // every part has ended, but an abort raised for one may still wait
+          for (int p = 0; p < PARTS; p++) begin
+            part_count[p][19:8] <= part_count[p][19:8] + move;
+            part_seq[p][12:8]   <= part_seq[p][12:8] + move[4:0];
+          end
           // parts' last jobs under the old count go
           if (resync && move != '0) last_valid <= '0;
         end
@@ -1213,7 +1243,8 @@ module control_dispatch
         op_seq           <= slot_number[queue_read][NUM_W-1:0];
         op_event.coll_seq <= slot_number[queue_read];
         start_slot_marks <= slot_marks[queue_read];
-        start_waited     <= slot_waited[queue_read];
+        start_outage     <= outage && outage_bound
+                            && $signed(slot_number[queue_read] - outage_until) <= 0;
       end else if (take_first) begin
         stage        <= OP_EVENT_READ;
         op_event     <= '{part: first_part, coll_seq: '0, status: ST_DIGEST, origin: node_id};
@@ -1244,6 +1275,11 @@ module control_dispatch
                     || ($signed(op_distance) <= 127 && $signed(op_distance) >= -3968);
         op_reach    <= !op_synced || !posted || $signed(op_ahead) >= -384;
         op_entry_hit <= op_first && entry_hit;
+        // Frames and engines know a collective by its 13-bit number, so an
+        // event of another use with the number of one queued or started here
+        // is dropped rather than let near it
+        op_alias     <= !op_first && op_synced
+                        && (entry_hit && entry_count != op_event.coll_seq || slot_alias);
         op_entry_has <= entry_has;
         if (op_first && entry_hit) op_event.coll_seq <= entry_count;
         op_slot_hit    <= slot_hit;
@@ -1295,6 +1331,11 @@ module control_dispatch
       end
 
       // last cycle of a start
+      if (stage == OP_START && !host_reset && outage && outage_bound && !start_outage
+          && link_up != '0) begin
+        outage         <= 1'b0;
+        outage_healthy <= '1;
+      end
       if (stage == OP_START && !host_reset) begin
         first_seen               <= '0;
         started                  <= 1'b1;

@@ -737,6 +737,44 @@ module control_dispatch_tb;
     end_test();
   endtask
 
+  // An abort of L + 8192, another use with L's 13-bit number, arrives while
+  // L runs. Frames and engines cannot tell the two apart, so it is dropped,
+  // and a later abort of L itself still ends L.
+  task automatic test_span_alias();
+    abort_t                other;
+    abort_t                value;
+    logic [PARTS-1:0][3:0] status;
+    longint                taken_at;
+    int                    first;
+    int                    first_abort;
+
+    begin_test("abort of the use 8192 after a running collective");
+    span_setup(65, 4'b0100, 5'b00100);
+
+    other       = '{part: 3'd2, coll_seq: 20'(LONG) + 20'd8192, status: ST_LINK_DOWN, origin: ORIGIN};
+    first       = completions.size();
+    first_abort = aborts.size();
+    offer_event(other, 2'd0, taken_at);
+    cycles(40);
+    check(told_part(first_abort, 2) == 0,
+          $sformatf("ring 2 told of %0d aborts, expected none", told_part(first_abort, 2)));
+    expect_event_sends(other, taken_at, 4'b1110, 0, $sformatf("abort of %0d", 20'(LONG) + 20'd8192));
+    check(completions.size() == first, "L ended by the abort of another use");
+
+    value = '{part: 3'd2, coll_seq: 20'(LONG), status: ST_LINK_DOWN, origin: ORIGIN};
+    offer_event(value, 2'd0, taken_at);
+    cycles(40);
+    check(told(first_abort, 2, coll_num_t'(LONG), ST_LINK_DOWN) == 1,
+          $sformatf("ring 2 told of the abort of L %0d times, expected once",
+                    told(first_abort, 2, coll_num_t'(LONG), ST_LINK_DOWN)));
+    expect_event_sends(value, taken_at, 4'b1110, 1, $sformatf("abort of %0d", LONG));
+    engine_hold = '0;
+    status = {PARTS{UNUSED}};
+    status[2] = 4'(ST_LINK_DOWN);
+    expect_record(first, record_of(RECORD_DONE, LONG, status, 2'd1), $sformatf("end of %0d", LONG));
+    end_test();
+  endtask
+
   // The watchdog of L's part fires, and the abort sent out carries the
   // whole count of L
   task automatic test_span_watchdog(input int posts);
@@ -1134,6 +1172,7 @@ module control_dispatch_tb;
     test_span_watchdog(63);
     test_span_first_frame(32);
     test_span_queued_frame(32);
+    test_span_alias();
 
     // starts that waited for the count after a core reset
     test_count_wait("edges down while waiting for a neighbour's count", 4'h0, 1'b0, 1'b0, 1'b1,
