@@ -436,7 +436,9 @@ module control_dispatch
   logic       word_same;
   logic       word_behind;
   logic       op_slot_hit;
-  logic [3:0] op_slot;
+  logic [SLOTS-1:0] op_slot_same;
+  logic [SLOTS-1:0] op_slot_other;
+  logic             op_entry_other;
   logic       op_valid;
   logic       op_reach;
   logic       op_entry_hit;
@@ -879,28 +881,27 @@ module control_dispatch
   // the operation's number against the last post and the queued uses
   coll_num_t   op_ahead;
   logic [19:0] op_distance;
-  logic        slot_hit;
-  logic [3:0]  slot_index;
-  logic        slot_alias;
+  logic [SLOTS-1:0] slot_same;
+  logic [SLOTS-1:0] slot_other;
+  logic [SLOTS-1:0] slot_part_marks;
 
   assign op_ahead    = op_seq - count[NUM_W-1:0];
   assign op_distance = op_event.coll_seq - count;
 
-  always_comb begin
-    slot_hit   = 1'b0;
-    slot_index = '0;
-    slot_alias = 1'b0;
-    for (int i = 0; i < SLOTS; i++)
-      if (queue_held[i] && slot_number[i][NUM_W-1:0] == op_seq
-          && slot_number[i][19:NUM_W] != op_event.coll_seq[19:NUM_W])
-        slot_alias = 1'b1;
-    for (int i = 0; i < SLOTS; i++)
-      if (queue_held[i] && slot_number[i][NUM_W-1:0] == op_seq
-          && (op_first || slot_number[i][19:NUM_W] == op_event.coll_seq[19:NUM_W])) begin
-        slot_hit   = 1'b1;
-        slot_index = 4'(i);
-      end
-  end
+  // queued uses with the operation's number, compared in the wait cycle and
+  // reduced in the next
+  always_comb
+    for (int i = 0; i < SLOTS; i++) begin
+      logic low_same;
+      logic high_same;
+      low_same  = queue_held[i] && slot_number[i][NUM_W-1:0] == op_seq;
+      high_same = slot_number[i][19:NUM_W] == op_event.coll_seq[19:NUM_W];
+      slot_same[i]       = low_same && (op_first || high_same);
+      slot_other[i]      = low_same && !high_same;
+      slot_part_marks[i] = slot_marks[i][op_event.part];
+    end
+
+  assign op_slot_hit = op_slot_same != '0;
 
   // A first frame is judged against the started collectives by its number,
   // however far behind the last post they are
@@ -985,9 +986,10 @@ module control_dispatch
       invalid_part        <= '0;
       stage               <= OP_NONE;
       op_seq              <= '0;
-      op_slot_hit         <= 1'b0;
+      op_slot_same        <= '0;
+      op_slot_other       <= '0;
+      op_entry_other      <= 1'b0;
       op_slot_marked      <= 1'b0;
-      op_slot             <= '0;
       op_slot_low         <= '0;
       op_valid            <= 1'b0;
       op_reach            <= 1'b0;
@@ -1278,15 +1280,17 @@ module control_dispatch
         // Frames and engines know a collective by its 13-bit number, so an
         // event of another use with the number of one queued or started here
         // is dropped rather than let near it
-        op_alias     <= !op_first && op_synced
-                        && (entry_hit && entry_count != op_event.coll_seq || slot_alias);
-        op_entry_has <= entry_has;
+        op_entry_other <= !op_first && op_synced && entry_hit && entry_count != op_event.coll_seq;
+        op_entry_has   <= entry_has;
         if (op_first && entry_hit) op_event.coll_seq <= entry_count;
-        op_slot_hit    <= slot_hit;
-        op_slot        <= slot_index;
-        op_slot_marked <= slot_hit && slot_marks[slot_index][op_event.part];
+        op_slot_same   <= slot_same;
+        op_slot_other  <= op_first || !op_synced ? '0 : slot_other;
         for (int i = 0; i < SLOTS; i++)
           op_slot_low[i] <= queue_held[i] && slot_number[i][7:0] == op_seq[7:0];
+      end
+      if (pre) begin
+        op_alias       <= op_entry_other || op_slot_other != '0;
+        op_slot_marked <= (op_slot_same & slot_part_marks) != '0;
       end
 
       // last cycle of an event: apply it where it is new
@@ -1298,7 +1302,8 @@ module control_dispatch
         abort_coll_seq[op_part] <= op_seq;
         abort_status[op_part]   <= op_event.status;
         if (apply_here && part_status[op_part] == '0) part_status[op_part] <= 4'(op_event.status);
-        if (apply_slot) slot_marks[op_slot][op_part] <= 1'b1;
+        for (int i = 0; i < SLOTS; i++)
+          if (apply_slot && op_slot_same[i]) slot_marks[i][op_part] <= 1'b1;
         if (apply_word && word_valid && !word_same && evict_hit)
           slot_marks[evict_slot] <= slot_marks[evict_slot] | marks;
       end

@@ -180,6 +180,7 @@ module control_records
   logic                             note_any;
   logic [NOTE_W-1:0]                note_first;
   logic                             note_take;
+  logic [NOTES-1:0]                 note_fit_now;
   logic [NOTES-1:0]                 note_fit;
 
   always_comb begin
@@ -203,29 +204,46 @@ module control_records
   // The first place to offer is registered, formed from the places as they
   // will be in the next cycle. A place of the collective whose records are out
   // goes first, judged from the words as they are now, so a place opened in
-  // the same cycle can be passed over once.
-  logic [NOTES-1:0] note_used_next;
+  // the same cycle can be passed over once. The choice is formed both with and
+  // without a take of the first place, and the take, which comes late, only
+  // selects between them.
+  function automatic logic [NOTE_W-1:0] first_note(input logic [NOTES-1:0] in_use,
+                                                   input logic [NOTES-1:0] fit,
+                                                   input logic [NOTE_W-1:0] current);
+    logic [NOTE_W-1:0] place;
+    place = current;
+    for (int i = NOTES - 1; i >= 0; i--)
+      if (in_use[i]) place = NOTE_W'(i);
+    for (int i = NOTES - 1; i >= 0; i--)
+      if (in_use[i] && fit[i]) place = NOTE_W'(i);
+    return place;
+  endfunction
+
+  logic [NOTES-1:0] note_used_kept;
+  logic [NOTES-1:0] note_used_taken;
 
   always_comb begin
-    note_used_next = note_used;
-    if (note_take) note_used_next[note_first] = 1'b0;
-    if (in_act && !in_match && in_free) note_used_next[in_free_place] = 1'b1;
-    if (host_reset) note_used_next = '0;
+    note_used_kept  = note_used;
+    note_used_taken = note_used;
+    note_used_taken[note_first] = 1'b0;
+    if (in_act && !in_match && in_free) begin
+      note_used_kept[in_free_place]  = 1'b1;
+      note_used_taken[in_free_place] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       note_any   <= 1'b0;
       note_first <= '0;
-    end else begin
+    end else if (host_reset) begin
       note_any <= 1'b0;
-      for (int i = NOTES - 1; i >= 0; i--)
-        if (note_used_next[i]) begin
-          note_any   <= 1'b1;
-          note_first <= NOTE_W'(i);
-        end
-      for (int i = NOTES - 1; i >= 0; i--)
-        if (note_used_next[i] && note_fit[i]) note_first <= NOTE_W'(i);
+    end else if (note_take) begin
+      note_any   <= note_used_taken != '0;
+      note_first <= first_note(note_used_taken, note_fit_now, note_first);
+    end else begin
+      note_any   <= note_used_kept != '0;
+      note_first <= first_note(note_used_kept, note_fit_now, note_first);
     end
 
   // the word a record leaves in its place, merged or new
@@ -325,19 +343,39 @@ module control_records
   logic [RECORD_W-1:0]    held_word [HELD];
   logic [HELD_W-1:0]      held_free;
   logic                   held_room;
+  logic                   hold_take;
 
-  // the first free place is registered, formed from the places as they will
-  // be in the next cycle
-  logic [HELD-1:0] held_used_next;
+  // The first free place and the room are registered, formed both with and
+  // without a hold, which selects late. A place freed by a pop or a merge is
+  // left out until the cycle after, so the choice does not wait for the ready
+  // queue's read. It is then offered a cycle later than it could be, which
+  // only matters while all places are in use.
+  function automatic logic [HELD_W-1:0] first_free(input logic [HELD-1:0] in_use,
+                                                   input logic [HELD_W-1:0] current);
+    logic [HELD_W-1:0] place;
+    place = current;
+    for (int i = HELD - 1; i >= 0; i--)
+      if (!in_use[i]) place = HELD_W'(i);
+    return place;
+  endfunction
+
+  logic [HELD-1:0] held_used_taken;
+
+  assign held_used_taken = held_used | HELD'(1) << held_free;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       held_free <= '0;
       held_room <= 1'b1;
+    end else if (host_reset) begin
+      held_free <= '0;
+      held_room <= 1'b1;
+    end else if (hold_take) begin
+      held_room <= held_used_taken != '1;
+      held_free <= first_free(held_used_taken, held_free);
     end else begin
-      held_room <= held_used_next != '1;
-      for (int i = HELD - 1; i >= 0; i--)
-        if (!held_used_next[i]) held_free <= HELD_W'(i);
+      held_room <= held_used != '1;
+      held_free <= first_free(held_used, held_free);
     end
 
   // A pass is matched in the cycle after it arrives, and the matched place
@@ -356,14 +394,16 @@ module control_records
   logic              merge_found;
   logic [HELD_W-1:0] merge_place;
   logic              merging;
+  logic              unpassed_found;
+  logic              unpassed_seen;
+  logic              note_held;
   logic              note_unpassed;
 
   always_comb begin
-    passed_hit    = 1'b0;
-    passed_place  = '0;
-    shown_hit     = 1'b0;
-    shown_place   = '0;
-    note_unpassed = 1'b0;
+    passed_hit   = 1'b0;
+    passed_place = '0;
+    shown_hit    = 1'b0;
+    shown_place  = '0;
     for (int i = HELD - 1; i >= 0; i--) begin
       if (held_used[i] && held_kind[i] == passed_kind && held_seq[i] == passed_seq) begin
         if (!held_passed[i]) begin
@@ -374,8 +414,6 @@ module control_records
           shown_place = HELD_W'(i);
         end
       end
-      if (held_used[i] && !held_passed[i] && held_kind[i] inside {KIND_ABORT, KIND_LATE})
-        note_unpassed = 1'b1;
     end
   end
 
@@ -408,15 +446,33 @@ module control_records
 
   always_comb
     for (int i = 0; i < NOTES; i++)
-      note_fit[i] = out_count == '0
-                    || note_words[i][3:0] == out_kind && note_words[i][31:24] == out_seq;
+      note_fit_now[i] = out_count == '0
+                        || note_words[i][3:0] == out_kind && note_words[i][31:24] == out_seq;
+
+  // The fit of each place is registered for the send decision, formed from the
+  // place's word and the count as they will be. A send changes the kind and
+  // collective out, but the event register is full in the next cycle, so no
+  // send can use the stale fit.
+  logic in_fits;
+  logic out_clear;
+
+  assign in_fits   = in_word[3:0] == out_kind && in_word[31:24] == out_seq;
+  assign out_clear = out_count == '0 || out_count == 3'd1 && out_passed;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) note_fit <= '1;
+    else
+      for (int i = 0; i < NOTES; i++)
+        note_fit[i] <= host_reset || out_clear
+                       || (in_act && !in_match && in_free && in_free_place == NOTE_W'(i)
+                           ? in_fits
+                           : note_words[i][3:0] == out_kind && note_words[i][31:24] == out_seq);
 
   assign note_fits   = !note_unpassed && note_fit[note_first];
   assign staged_fits = !note_unpassed
                        && (out_count == '0 || staged.word[3:0] == out_kind
                                               && staged.word[31:24] == out_seq);
 
-  logic              hold_take;
   logic              ready_pop;
   logic [HELD_W-1:0] ready_place;
   logic              ready_empty;
@@ -468,6 +524,8 @@ module control_records
   logic pick_note;
   logic pick_queue;
   logic send_free;
+  logic send_slot;
+  logic serve_slot;
   logic send_take;
   logic poll_take;
   logic evt_holds;
@@ -481,8 +539,12 @@ module control_records
                       && (!candidate_note || staged_fits);
   assign send_free  = !evt_valid;
 
-  assign send_take = push_mode && send_free
-                     && (pick_link || pick_ready || pick_note || pick_queue);
+  // Each take is formed from its own pick and the slot, rather than from
+  // send_take, to keep the fit of the places out of the pops and the held store
+  assign send_slot  = push_mode && send_free;
+  assign serve_slot = push_mode ? send_free : pop_seen;
+
+  assign send_take = send_slot && (pick_link || pick_ready || pick_note || pick_queue);
   // Nothing is taken in a cycle in which a record passes, because a direct
   // record shares the ready queue with it and a merge shares the store's write.
   // A part-abort or late-abort record waits while another is in the host DMA,
@@ -491,15 +553,39 @@ module control_records
                      && !passed_go && (head_direct || send_free)
                      && !(candidate_note && (note_unpassed || out_count != '0));
 
-  assign out_send   = send_take && (pick_note || pick_queue) && candidate_note;
+  // Whether a held part-abort or late-abort record has not yet passed is
+  // registered, formed from the places as they will be. A pass that names one
+  // ends it, and a hold adds one. Pops and merges only free places that have
+  // passed, so they never end one. At most one such record is held unpassed,
+  // so the pass is matched per place rather than through passed_place.
+  always_comb begin
+    unpassed_found = 1'b0;
+    for (int i = 0; i < HELD; i++)
+      if (held_used[i] && !held_passed[i] && held_kind[i] inside {KIND_ABORT, KIND_LATE}
+          && !(passed && held_kind[i] == passed_kind && held_seq[i] == passed_seq))
+        unpassed_found = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      unpassed_seen <= 1'b0;
+      note_held     <= 1'b0;
+    end else begin
+      unpassed_seen <= unpassed_found && !host_reset;
+      note_held     <= hold_take && candidate_note && !head_direct && !host_reset;
+    end
+
+  assign note_unpassed = unpassed_seen || note_held;
+
+  assign out_send   = send_slot && (pick_note || pick_queue) && candidate_note;
   assign out_passed = passed && out_count != '0 && passed_kind == out_kind
                       && passed_seq == out_seq;
 
-  assign note_take   = send_take && pick_note || hold_take && note_any;
-  assign staged_take = send_take && pick_queue || hold_take && !note_any;
+  assign note_take   = send_slot && pick_note || hold_take && note_any;
+  assign staged_take = send_slot && pick_queue || hold_take && !note_any;
   assign poll_take   = !push_mode && pop_seen && (pick_link || pick_ready);
 
-  assign ready_pop = (send_take || poll_take) && pick_ready;
+  assign ready_pop = serve_slot && pick_ready;
 
   assign delivered = (evt_valid && evt_ready && evt_send && evt_holds)
                      || (poll_take && pick_ready && ready_entry.holds_slot);
@@ -517,14 +603,6 @@ module control_records
       held_word[held_free] <= candidate.word;
     else if (merging)
       held_word[merge_place] <= merged(held_word[merge_place], update_word);
-  end
-
-  always_comb begin
-    held_used_next = held_used;
-    if (hold_take) held_used_next[held_free] = 1'b1;
-    if (ready_pop) held_used_next[ready_place] = 1'b0;
-    if (merging) held_used_next[passed_go_place] = 1'b0;
-    if (host_reset) held_used_next = '0;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -581,27 +659,22 @@ module control_records
 
       if (evt_valid && evt_ready) evt_valid <= 1'b0;
 
-      // pushed records
-      if (send_take) begin
-        evt_valid   <= 1'b1;
-        evt_send    <= 1'b1;
-        evt_ordered <= !pick_link && !pick_ready && candidate.ordered;
-        evt_holds   <= pick_link ? 1'b0 : pick_ready ? ready_entry.holds_slot
-                                                     : candidate.holds_slot;
-        evt_data    <= pick_link ? {64'd0, link_word}
-                     : pick_ready ? {64'(ready_entry.elapsed), 64'(ready_word)}
+      // The event register loads in every cycle that it is empty, and only
+      // evt_valid waits for a take. Pushed records come from the picks, and
+      // held records are handed on without sending and kept until they pass.
+      if (send_free) begin
+        evt_send    <= push_mode;
+        evt_ordered <= (!push_mode || !pick_link && !pick_ready) && candidate.ordered;
+        evt_holds   <= push_mode && pick_link ? 1'b0
+                     : push_mode && pick_ready ? ready_entry.holds_slot
+                     : candidate.holds_slot;
+        evt_data    <= push_mode && pick_link ? {64'd0, link_word}
+                     : push_mode && pick_ready ? {64'(ready_entry.elapsed), 64'(ready_word)}
                      : {64'(candidate.elapsed), 64'(candidate.word)};
       end
+      if (send_take || hold_take && !head_direct) evt_valid <= 1'b1;
 
-      // held records: handed on without sending, and kept until they pass
       if (hold_take) begin
-        if (!head_direct) begin
-          evt_valid   <= 1'b1;
-          evt_send    <= 1'b0;
-          evt_ordered <= candidate.ordered;
-          evt_holds   <= candidate.holds_slot;
-          evt_data    <= {64'(candidate.elapsed), 64'(candidate.word)};
-        end
         held_used[held_free]   <= 1'b1;
         held_passed[held_free] <= head_direct;
         held_kind[held_free]   <= candidate.word[3:0];
@@ -659,13 +732,13 @@ module control_records
         completion_time <= pick_ready ? 64'(ready_entry.elapsed) : '0;
 
       // a change while the link's record waits is added to that record
-      if ((send_take || poll_take) && pick_link) link_pending[link_index] <= 1'b0;
+      if (serve_slot && pick_link) link_pending[link_index] <= 1'b0;
       last_up        <= link_up;
       last_miscabled <= link_miscabled;
       for (int d = 0; d < LINKS; d++)
         if (link_up[d] != last_up[d] || link_miscabled[d] != last_miscabled[d]) begin
           link_pending[d] <= 1'b1;
-          if (link_pending[d] && !((send_take || poll_take) && pick_link && link_index == 2'(d)))
+          if (link_pending[d] && !(serve_slot && pick_link && link_index == 2'(d)))
             link_changes[d] <= link_changes[d] == 8'hFF ? 8'hFF : link_changes[d] + 1'b1;
           else
             link_changes[d] <= 8'd1;
