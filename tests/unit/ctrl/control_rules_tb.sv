@@ -269,7 +269,8 @@ module control_rules_tb;
   // low only the record's notice comes back on evt_passed, at once for a
   // record that follows no writes, and for one that does when its marker
   // reaches the head of its result queue (ring or recursive doubling), which a
-  // test can hold.
+  // test can hold. A test can also hold the packets of part-abort and
+  // late-abort records from starting.
 
   typedef struct packed {
     logic        ordered;
@@ -287,10 +288,12 @@ module control_rules_tb;
   record_t records [$];
   record_t handed [$];
   notice_t markers [2][$];
+  notice_t unstarted [$];
   notice_t notices [$];
   notice_t passed_log [$];
   bit      hold_records = 1'b0;
   bit      hold_markers = 1'b0;
+  bit      hold_starts = 1'b0;
   int      notice_gap = 0;
 
   logic       model_ready = 1'b0;
@@ -310,7 +313,7 @@ module control_rules_tb;
       if (evt_send) begin
         records.push_back(record);
         // a sent part-abort or late-abort record is announced as its packet starts
-        if (evt_data[3:0] inside {4'd3, 4'd4}) notices.push_back(notice);
+        if (evt_data[3:0] inside {4'd3, 4'd4}) unstarted.push_back(notice);
       end else if (evt_ordered) markers[evt_data[41:40] == 2'd2 ? 1 : 0].push_back(notice);
       else notices.push_back(notice);
     end
@@ -319,6 +322,8 @@ module control_rules_tb;
     if (!hold_markers)
       for (int q = 0; q < 2; q++)
         while (markers[q].size() != 0) notices.push_back(markers[q].pop_front());
+    if (!hold_starts)
+      while (unstarted.size() != 0) notices.push_back(unstarted.pop_front());
     if (notice_gap > 0) notice_gap--;
     else if (notices.size() != 0 && rst_n) begin
       notice_t notice;
@@ -332,8 +337,36 @@ module control_rules_tb;
     if (!rst_n || host_reset) begin
       markers[0].delete();
       markers[1].delete();
+      unstarted.delete();
       notices.delete();
     end
+  end
+
+  // Part-abort and late-abort records sent and not yet named on evt_passed,
+  // counted per kind and collective. A record of these kinds sent while one of
+  // another kind or collective is out is logged.
+  int    notes_out [notice_t];
+  string notes_crossed [$];
+
+  always @(posedge clk) begin
+    notice_t passing;
+    passing = '{kind: evt_passed_kind, seq: evt_passed_seq};
+    if (evt_passed && notes_out.exists(passing)) begin
+      notes_out[passing]--;
+      if (notes_out[passing] == 0) notes_out.delete(passing);
+    end
+    if (evt_valid && evt_ready && evt_send && evt_data[3:0] inside {4'd3, 4'd4}) begin
+      notice_t sending;
+      sending = '{kind: evt_data[3:0], seq: evt_data[31:24]};
+      foreach (notes_out[other])
+        if (other != sending)
+          notes_crossed.push_back($sformatf(
+              "record of kind %0d for %0d sent at cycle %0d while %0d of kind %0d for %0d were out",
+              sending.kind, sending.seq, cycle, notes_out[other], other.kind, other.seq));
+      if (notes_out.exists(sending)) notes_out[sending]++;
+      else notes_out[sending] = 1;
+    end
+    if (!rst_n || host_reset) notes_out.delete();
   end
 
   // Lets the oldest held marker of queue q reach the head
@@ -974,6 +1007,7 @@ module control_rules_tb;
     end
     hold_records = 1'b0;
     hold_markers = 1'b0;
+    hold_starts = 1'b0;
     for (int d = 0; d < LINKS; d++) to_send[d].delete();
     neighbours_reset();
     rst_n = 1'b0;
@@ -2765,6 +2799,98 @@ module control_rules_tb;
     end_test();
   endtask
 
+  // Part-abort records of two collectives in push mode. X runs rings 0 and 1
+  // and Y rings 2 and 3. Ring 0 ends by a lost link and `gap` cycles later ring
+  // 2 by a digest mismatch, while rings 1 and 3 run on. The host side keeps
+  // the packet of the first record sent from starting for a while, and the
+  // other collective's record must wait in control until the first has been
+  // named on evt_passed. Either may go first when the parts end close together.
+  localparam int START_HOLD = 60;
+
+  task automatic part_abort_behind_other(input int x, input int y, input int gap);
+    record_t     record;
+    bit          found;
+    int          first;
+    int          second;
+    int          waited = 0;
+    logic [63:0] x_word = record_word(RECORD_PART_ABORT, x, 1, 14, 15, 15, 15, 1, 1);
+    logic [63:0] y_word = record_word(RECORD_PART_ABORT, y, 15, 15, 2, 14, 15, 2, 1);
+    string       what = $sformatf("%0d then %0d, %0d cycles apart", x, y, gap);
+
+    clear_logs();
+    for (int r = 0; r < 4; r++) run_cycles[r] = 0;
+    post_rings(x, 4'b0011, 16384);
+    post_rings(y, 4'b1100, 16384);
+    for (int r = 0; r < 4; r++) wait_dispatch(r, r < 2 ? x : y);
+    wait_cycles(20);
+    notes_crossed.delete();
+    hold_starts = 1'b1;
+
+    // both first parts end
+    end_status[0] = ST_LINK_DOWN;
+    end_status[2] = ST_DIGEST;
+    @(negedge clk);
+    finish_now[0] = 1'b1;
+    repeat (gap) @(negedge clk);
+    finish_now[2] = 1'b1;
+    while (count_records(x, RECORD_PART_ABORT) + count_records(y, RECORD_PART_ABORT) == 0
+           && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    first  = count_records(x, RECORD_PART_ABORT) != 0 ? x : y;
+    second = first == x ? y : x;
+    check(count_records(first, RECORD_PART_ABORT) == 1,
+          $sformatf("%s: a part-abort record sent", what));
+    wait_cycles(START_HOLD);
+    check(count_records(second, RECORD_PART_ABORT) == 0,
+          $sformatf("%s: record of %0d sent before the one of %0d was named", what, second, first));
+
+    // the first packet starts, then the other record follows
+    hold_starts = 1'b0;
+    wait_record(second, RECORD_PART_ABORT, 1, 400, record, found);
+    wait_record(x, RECORD_PART_ABORT, 1, 1, record, found);
+    if (found)
+      check(record.word0 == x_word, $sformatf("%s: record of %0d 0x%016x, expected 0x%016x", what,
+                                              x, record.word0, x_word));
+    wait_record(y, RECORD_PART_ABORT, 1, 1, record, found);
+    if (found)
+      check(record.word0 == y_word, $sformatf("%s: record of %0d 0x%016x, expected 0x%016x", what,
+                                              y, record.word0, y_word));
+    check(notes_crossed.size() == 0,
+          $sformatf("%s: %0d records sent across another collective's", what, notes_crossed.size()));
+    foreach (notes_crossed[i]) check(1'b0, {what, ": ", notes_crossed[i]});
+
+    // rings 1 and 3 end, and the completions follow
+    end_status[0] = ST_OK;
+    end_status[2] = ST_OK;
+    finish_now[1] = 1'b1;
+    finish_now[3] = 1'b1;
+    expect_record(x, RECORD_COMPLETION, record_word(RECORD_COMPLETION, x, 1, 0, 15, 15, 15, 1, 1),
+                  1'b1, {"completion of X, ", what});
+    expect_record(y, RECORD_COMPLETION, record_word(RECORD_COMPLETION, y, 15, 15, 2, 0, 15, 2, 1),
+                  1'b1, {"completion of Y, ", what});
+    wait_cycles(100);
+    check(count_records(x, RECORD_PART_ABORT) == 1 && count_records(y, RECORD_PART_ABORT) == 1,
+          $sformatf("%s: %0d and %0d part-abort records", what, count_records(x, RECORD_PART_ABORT),
+                    count_records(y, RECORD_PART_ABORT)));
+    for (int r = 0; r < 4; r++) run_cycles[r] = 40;
+    wait_idle_engines();
+  endtask
+
+  task automatic test_part_abort_behind_other();
+    int seq = 180;
+    begin_test("part-abort record of a second collective while one is out");
+    fresh_unit(5);
+    write_reg(REG_CONTROL, CONTROL_PUSH);
+    for (int gap = 0; gap < 16; gap++) begin
+      part_abort_behind_other(seq, seq + 1, gap);
+      seq += 2;
+    end
+    expect_reg(REG_DESC_STATUS, 64'd16, "all slots back");
+    end_test();
+  endtask
+
   // Start beside a running collective 128 behind
 
   bit         clear_watch = 1'b0;
@@ -4268,6 +4394,7 @@ module control_rules_tb;
     if (selected("test_forward_behind_tables")) test_forward_behind_tables();
     if (selected("test_part_abort_handover")) test_part_abort_handover();
     if (selected("test_part_abort_push")) test_part_abort_push();
+    if (selected("test_part_abort_behind_other")) test_part_abort_behind_other();
     if (selected("test_start_window")) test_start_window();
     if (selected("test_queued_first_frame")) test_queued_first_frame();
     if (selected("test_queued_abort")) test_queued_abort();
