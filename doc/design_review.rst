@@ -118,8 +118,8 @@ decision, the late-abort decision before and after the release is noted, and
 the count of an abort raised here formed a cycle later.
 
 Control then came to match live collectives by their full count, to refuse
-the parts of collectives that the other nodes may have started while every
-link of the node was down, and to take its own aborts without a count, and
+the parts of a descriptor that waited for the count while their edges were
+down, and to take its own aborts without a count, and
 each link receiver came to count a frame with a good CRC for loss detection.
 The change was reviewed in the same way from the requirements, the plan, the
 documents and the RTL, with a scratch testbench of the dispatch module, and
@@ -1193,11 +1193,15 @@ aborts raised without a count applied to their parts only.
        post, 30 runs here and waits for its watchdog. A host reset does not
        start the wait at all, since the node keeps its count.
      - Low to medium
-     - The worst edges are kept while every link is down, from any reset or
-       cable pull, and judge every start up to 127 beyond the count the
-       node had then or takes after a core reset. Fixed.
-     - ``make test-ctrl-rules``, the outage cases, and ``make
-       test-ctrl-dispatch``, the starts after a core reset.
+     - Open. Keeping the worst edges while every link is down and refusing
+       every start up to 127 beyond the count was tried on 1f47dcc. It
+       mends this case but refuses the first collective after every reset
+       at every node, though the others had not started it, and the
+       sixteen-node reset parts of CI failed 17 checks each for it, so it
+       was taken out. A mend needs the neighbours to tell the node, when a
+       link comes up, of the aborts it missed (known issues).
+     - None. The sixteen-node reset parts of CI cover the recovery that the
+       tried mend broke.
    * - 78
      - A node that holds its own count starts 20 with every ring refused, so
        four aborts wait. Its count moves to 276, and the aborts go out with

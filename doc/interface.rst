@@ -1323,18 +1323,11 @@ its own. A node that no link answered asks again once a neighbour with a
 count appears. It then forgets what it noted under its own count, except the
 aborts of collectives still queued or running, and a late abort of a
 collective that started under that count gives no late-abort record. Until it has a count
-it starts no descriptor and floods no abort of its own. A host reset keeps
-the count.
-
-While every link of a node is down, the other nodes refuse the parts whose
-edges to it are down, and their aborts cannot reach it. A collective that
-they started meanwhile may be posted at this node later, after its links are
-back. So every collective up to 127 beyond the count the node had when it was
-cut off, or beyond the count it takes after a core reset, refuses with status
-3 each part whose edges were down while no link was up, and the node floods
-the abort. After a core reset this applies whenever a neighbour that answered
-had posted, so the collectives that a neighbour has already posted, and the
-next ones up to 127 beyond, end with status 3 at every node.
+it starts no descriptor and floods no abort of its own. When it takes the
+count of a neighbour that has posted, a descriptor that waited for the count
+refuses with status 3 each part whose edges were not all up at some time
+while it waited, because the other nodes may have started and refused it
+while this node's links were down. A host reset keeps the count.
 
 After any reset the accelerator goes on with the common order, and retries a
 collective lost in the reset under a new ``coll_seq``, as for any other
@@ -1365,15 +1358,14 @@ can be taken for a new request with the same tag.
    * - host
      - Any packet in the first cycle in which ``hp_rx_pause`` is low.
      - Handled normally. ``DESC_STATUS.free`` reads 16 and ``COMPLETION``
-       reads empty. A post up to 127 beyond the last one before the reset
-       is refused with status 3 on the parts whose edges were down while
-       the links were held in training.
+       reads empty.
    * - core
      - A post in the first cycle in which ``hp_rx_pause`` is low.
      - Accepted. It starts once the node has taken its neighbours' count.
-       When a neighbour that answered had posted, its parts are refused with
-       status 3, because the node's links were down while the other nodes
-       could have started it.
+       When a neighbour that answered had posted, its parts whose edges were
+       not all up at some time between the post and the start are refused
+       with status 3, because the other nodes could have started it while
+       the links were down.
    * - transmit side or receive d
      - A read of ``NODE``, or a post that needs the link.
      - ``link_up`` shows the link down until training ends. The post is

@@ -2078,25 +2078,21 @@ down holds its posts for a round trip and not for the two exchange periods.
 Without such an answer every link counts, so two neighbours reset together
 wait for a third and both take its count.
 
-While every link of a node is down, as during a core or host reset or with
-all four cables pulled, the other nodes go on. They refuse the parts whose
-edges to this node are down and flood aborts that cannot get here. A
-collective that they started then may be posted here only later, after the
-links are back, so control keeps the worst state of its edges from the time
-no link is up. Every start up to 127 beyond the count the node had when it
-was cut off, or beyond the count it takes after a reset, is judged by those
-edges as well as the present ones, and a part whose edges were down is
-refused with status 3 and its abort flooded. The first start beyond that
-bound with a link up ends the outage. A node that keeps its own count because
-no neighbour that answered had posted, as after power-up, ends it at once,
-since no other node can have started anything. For example, a node posts *C*
-on four rings 20 us after its core reset, while its links still train, and
-takes the count 24 us later with every edge up. The other nodes started *C*
-with their edges to this node down and ended it with status 3, and this node
-now ends it with 3 too instead of waiting for frames that no node sends. After
-a core reset every collective that a neighbour has already posted, and the
-next ones up to 127 beyond, are refused in this way whenever the node's links
-were down while they could have started elsewhere, which is always the case.
+A descriptor that waits for the count can be one that the other nodes have
+already started while this node's links were down, as after a core reset.
+They refused its parts whose edges were down and flooded aborts that could
+not get here. So when the node takes the count of a neighbour that has posted,
+each descriptor that waited starts with the edges at their worst while
+descriptors waited, and a part whose edges were not all up at some time in
+that wait is refused with status 3 and its abort flooded. A node that keeps
+its own count, as after power-up, starts by the edges as they are. For
+example, a node posts *C* on four rings 20 us after its core reset, while its
+links still train, and takes the count 24 us later with every edge up. The
+other nodes started *C* with their edges to this node down and ended it with
+status 3, and this node now ends it with 3 too instead of waiting for frames
+that no node sends. A descriptor posted after the edges are back up starts by
+the edges as they are, though the other nodes may have started and refused it
+while the links were down.
 
 The ring slices and the recursive-doubling engine remember the last abort
 they were told of and the number of their last job, to drop late frames, all

@@ -323,16 +323,15 @@ module control_dispatch
   logic              start_empty;
   logic [TIME_W-1:0] start_time;
   logic [PARTS-1:0]  start_slot_marks;
-  logic              start_outage;
+  logic              start_waited;
 
-  // Outage. While every link is down the other nodes can start and refuse
-  // collectives whose aborts never get here. Every start up to 127 beyond the
-  // count the node had then, or takes after a reset, judges its parts by the
-  // worst edges seen while no link was up.
-  logic              outage;
-  logic              outage_bound;
-  logic [19:0]       outage_until;
-  logic [PARTS-1:0]  outage_healthy;
+  // Descriptors that waited for the count. A neighbour that had a count may
+  // have started them meanwhile and refused the parts whose edges were down,
+  // and its abort could not get here, so such a start judges its parts by the
+  // worst edges seen while it waited.
+  logic [SLOTS-1:0]  slot_waited;
+  logic [PARTS-1:0]  wait_healthy;
+  logic [PARTS-1:0]  taken_healthy;
 
   assign head_parts     = head.rd ? PARTS'(5'b10000) : {1'b0, head.ring_mask};
   // The room of the abort queues is registered, which cuts the path from the
@@ -618,7 +617,7 @@ module control_dispatch
   logic [PARTS-1:0][3:0] start_status;
 
   assign edges_up = {all_up, rings_up};
-  assign healthy  = edges_up & (start_outage ? outage_healthy : '1);
+  assign healthy  = edges_up & (start_waited ? taken_healthy : '1);
 
   always_comb
     for (int p = 0; p < PARTS; p++) begin
@@ -995,11 +994,10 @@ module control_dispatch
       op_reach            <= 1'b0;
       op_entry_hit        <= 1'b0;
       op_entry_has        <= 1'b0;
-      outage              <= 1'b1;
-      outage_bound        <= 1'b0;
-      outage_until        <= '0;
-      outage_healthy      <= '1;
-      start_outage        <= 1'b0;
+      slot_waited         <= '0;
+      wait_healthy        <= '1;
+      taken_healthy       <= '1;
+      start_waited        <= 1'b0;
       op_alias            <= 1'b0;
       part_count          <= '0;
       can_start_seen      <= 1'b0;
@@ -1119,6 +1117,7 @@ module control_dispatch
           if (queue_write == queue_read) head_settle <= 2'd3;
           queue_held[queue_write]  <= 1'b1;
           slot_number[queue_write] <= post_count;
+          slot_waited[queue_write] <= 1'b0;
           slot_marks[queue_write]  <= '0;
           queue_write              <= queue_write + 1'b1;
           queue_count              <= queue_count + 1'b1;
@@ -1156,28 +1155,19 @@ module control_dispatch
         wait_ticks    <= '0;
       end
 
-      // outage, the edges counting while no link is up
-      if (link_up == '0) begin
-        outage_healthy <= outage ? outage_healthy & edges_up : edges_up;
-        outage         <= 1'b1;
-        if (synced) begin
-          outage_bound <= 1'b1;
-          outage_until <= count + 20'd127;
-        end
-      end
+      // worst edges from the first post that waits for the count
+      if (!synced && (queue_held != '0 || take_post && post_run))
+        wait_healthy <= wait_healthy & edges_up;
+      else if (!synced)
+        wait_healthy <= '1;
 
       if (decide) begin
         synced        <= 1'b1;
         resync        <= 1'b0;
         alone         <= answered == '0;
-        // no neighbour that answered had posted, so none started anything
-        if (best_valid) begin
-          outage_bound <= 1'b1;
-          outage_until <= {count[19:8] + move, count[7:0]} + 20'd127;
-        end else if (answered != '0) begin
-          outage         <= 1'b0;
-          outage_healthy <= '1;
-        end
+        slot_waited   <= queue_held;
+        wait_healthy  <= '1;
+        taken_healthy <= best_valid ? wait_healthy & edges_up : '1;
         if (best_valid) begin
           age         <= best_age;
           count[19:8]       <= count[19:8] + move;
@@ -1245,8 +1235,7 @@ module control_dispatch
         op_seq           <= slot_number[queue_read][NUM_W-1:0];
         op_event.coll_seq <= slot_number[queue_read];
         start_slot_marks <= slot_marks[queue_read];
-        start_outage     <= outage && outage_bound
-                            && $signed(slot_number[queue_read] - outage_until) <= 0;
+        start_waited     <= slot_waited[queue_read];
       end else if (take_first) begin
         stage        <= OP_EVENT_READ;
         op_event     <= '{part: first_part, coll_seq: '0, status: ST_DIGEST, origin: node_id};
@@ -1336,11 +1325,6 @@ module control_dispatch
       end
 
       // last cycle of a start
-      if (stage == OP_START && !host_reset && outage && outage_bound && !start_outage
-          && link_up != '0) begin
-        outage         <= 1'b0;
-        outage_healthy <= '1;
-      end
       if (stage == OP_START && !host_reset) begin
         first_seen               <= '0;
         started                  <= 1'b1;

@@ -3713,6 +3713,7 @@ module control_rules_tb;
 
     // The first post sets the count at 133 and asks on every link
     foreach (requests_before[d]) requests_before[d] = requests_seen[d];
+    run_cycles[0] = 0;
     post_rings(133, 4'b1001, 8192);
     wait_cycles(400);
     check(requests_on_every_link(requests_before), "the first post asks on every link");
@@ -3747,26 +3748,18 @@ module control_rules_tb;
     // to the difference from neighbour 0
     answer(3);
     wait_post_answer(TIMEOUT, "second post");
+    wait_dispatch_number(0, 645);
     check(answer_taken[3] >= 0 && post_answered_at > answer_taken[3],
           $sformatf("second post answered at cycle %0d, after the answer of link 3 at %0d",
                     post_answered_at, answer_taken[3]));
+    check(dispatch_number(0, 133) == 0, "the first post did not start under its own count");
+    check(dispatch_number(3, 645) == 0, "ring 3 of 645, aborted before the count, did not start");
     model_count = 645;
     latest_use[133] = 645;
     note_post(140);
-
-    // Every link was down across the reset and 645 is the count taken, so the
-    // outage rule refuses ring 0. Its abort names 645, and ring 3 keeps status 7.
-    expect_record(133, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 133, 3, 15, 15, 7, 15, 3, 1), 1'b0,
-                  "ring 3 ends with status 7 at the start, ring 0 refused under the moved count");
-    wait_cycles(200);
-    for (int d = 0; d < LINKS; d++)
-      check(count_events(d, 0, 645, ST_REFUSED) == 1,
-            $sformatf("refusal of ring 0 of 645 flooded on link %0d", d));
-    check(dispatch_number(0, 645) == 0 && count_records(133, RECORD_PART_ABORT) == 0,
-          "ring 0 of 645 gets no job and 133 no part-abort record");
-    check(dispatch_number(0, 133) == 0, "the first post did not start under its own count");
-    check(dispatch_number(3, 645) == 0, "ring 3 of 645, aborted before the count, did not start");
+    expect_record(133, RECORD_PART_ABORT,
+                  record_word(RECORD_PART_ABORT, 133, 14, 15, 15, 7, 15, 7, 1), 1'b0,
+                  "ring 3 ends with status 7 at the start");
     expect_record(140, RECORD_COMPLETION,
                   record_word(RECORD_COMPLETION, 140, 15, 15, 0, 15, 15, 0, 1), 1'b0,
                   "empty post of 140 (652)");
@@ -3774,6 +3767,11 @@ module control_rules_tb;
     check(state.synced && state.posted && !state.request && state.value == 20'd652
           && state.age inside {6'd20, 6'd21},
           $sformatf("after the move the unit sends %s, expected count 652 and age 20", state_text(state)));
+    finish_now[0] = 1'b1;
+    run_cycles[0] = 40;
+    expect_record(133, RECORD_COMPLETION,
+                  record_word(RECORD_COMPLETION, 133, 0, 15, 15, 7, 15, 7, 1), 1'b1,
+                  "completion of 133 under the moved count");
 
     // an abort raised now carries the moved count
     clear_logs();
@@ -3786,14 +3784,6 @@ module control_rules_tb;
     expect_first_dropped(1, 133, "first frame of the unmoved 133");
     drop_first(1);
 
-    // 11 is 779, past the outage bound of 772, and runs under the moved count
-    post_rings(11, 4'b1001, 8192);
-    wait_dispatch_number(0, 779);
-    wait_dispatch_number(3, 779);
-    expect_record(11, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 11, 0, 15, 15, 0, 15, 0, 1), 1'b1,
-                  "completion of 11 (779)");
-
     // After another reset the unit is 100 ahead of a neighbour with a count,
     // whose 216 moves its own 60 by 256
     reset_unit();
@@ -3801,15 +3791,7 @@ module control_rules_tb;
     bring_up(5);
     clear_logs();
     post_rings(60, 4'b0001, 8192);
-
-    // the outage rule refuses ring 0 of 316, the count taken
-    expect_record(60, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 60, 3, 15, 15, 15, 15, 3, 1),
-                  1'b0, "completion of 60 under the moved count");
-    wait_cycles(200);
-    for (int d = 0; d < LINKS; d++)
-      check(count_events(d, 0, 316, ST_REFUSED) == 1,
-            $sformatf("refusal of ring 0 of 316 flooded on link %0d", d));
-    check(dispatch_number(0, 316) == 0, "ring 0 of 316 gets no job");
+    wait_dispatch_number(0, 316);
     check(dispatch_number(0, 60) == 0, "60 did not start under its own count");
     model_count = 316;
     latest_use[60] = 316;
@@ -3817,18 +3799,8 @@ module control_rules_tb;
     check(state.synced && state.value == 20'd316 && state.age inside {6'd33, 6'd34},
           $sformatf("after a move of 256 the unit sends %s, expected count 316 and age 33",
                     state_text(state)));
-
-    // 187 is 443, the last count that the outage rule covers, and 188 the first past it
-    post_rings(187, 4'b0001, 8192);
-    expect_record(187, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 187, 3, 15, 15, 15, 15, 3, 1), 1'b0,
-                  "187 (443) refused");
-    post_rings(188, 4'b0001, 8192);
-    wait_dispatch_number(0, 444);
-    check(dispatch_number(0, 188) == 0, "188 did not start under its own count");
-    expect_record(188, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 188, 0, 15, 15, 15, 15, 0, 1), 1'b1,
-                  "completion of 188 (444)");
+    expect_record(60, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 60, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 60 under the moved count");
     end_test();
   endtask
 
@@ -3842,6 +3814,7 @@ module control_rules_tb;
     bring_up(5);
     clear_logs();
 
+    run_cycles[0] = 0;
     post_rings(133, 4'b0001, 8192);
     wait_cycles(300);
     to_send[2].push_back(abort_event(0, 133, ST_LINK_DOWN, 6));
@@ -3850,29 +3823,14 @@ module control_rules_tb;
     for (int d = 0; d < LINKS; d++) answer(d);
     model_count = 645;
     latest_use[133] = 645;
-
-    // The outage rule refuses ring 0 of 645, the count taken. Status 3
-    // rather than 7 shows that the abort of 133 left 645 unmarked.
+    wait_dispatch_number(0, 645);
+    wait_cycles(100);
+    check(busy[0] && abort_number(0, 645, -1) == 0, "645 runs ring 0 after an abort of 133");
+    finish_now[0] = 1'b1;
+    run_cycles[0] = 40;
     expect_record(133, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 133, 3, 15, 15, 15, 15, 3, 1), 1'b0,
+                  record_word(RECORD_COMPLETION, 133, 0, 15, 15, 15, 15, 0, 1), 1'b1,
                   "completion of 133 as 645");
-    wait_cycles(200);
-    check(dispatch_number(0, 645) == 0 && abort_number(0, 645, -1) == 1
-          && abort_number(0, 645, ST_REFUSED) == 1,
-          "ring 0 of 645 gets no job after an abort of 133, only its own refusal");
-    for (int d = 0; d < LINKS; d++)
-      check(count_events(d, 0, 645, ST_REFUSED) == 1,
-            $sformatf("refusal of ring 0 of 645 flooded on link %0d", d));
-
-    // 250 is 762, still within the outage bound of 772, and 100 is 868, past it
-    post_rings(250, 4'b0001, 0);
-    expect_record(250, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 250, 0, 15, 15, 15, 15, 0, 1), 1'b0, "empty post of 250");
-    post_rings(100, 4'b0001, 8192);
-    wait_dispatch_number(0, 868);
-    expect_record(100, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 100, 0, 15, 15, 15, 15, 0, 1), 1'b1,
-                  "completion of 100 (868)");
     end_test();
   endtask
 
@@ -3907,32 +3865,16 @@ module control_rules_tb;
     neighbour_count[2] = '{synced: 1'b1, posted: 1'b1, request: 1'b0, age: 6'd20, value: 20'd788};
     answer(2);
 
-    // 530 with age 30 moves 20 by 512. The outage rule refuses ring 0 of
-    // 532, and the abort carries that count.
-    expect_record(20, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 20, 3, 15, 15, 15, 15, 3, 1),
-                  1'b0, "completion of 20 under the taken count");
-    wait_cycles(200);
-    for (int d = 0; d < LINKS; d++)
-      check(count_events(d, 0, 532, ST_REFUSED) == 1,
-            $sformatf("20 refused as 532 from the answer of age 30, flooded on link %0d", d));
-    check(dispatches.size() == 0, "ring 0 of 532 gets no job");
+    // 530 with age 30 moves 20 by 512
+    first_job(0, TIMEOUT, number, at);
+    check(number == 532, $sformatf("20 started as %0d, expected 532 from the answer of age 30", number));
     model_count = 532;
     latest_use[20] = 532;
     ask_tables(3, 5, state);
     check(state.synced && state.posted && state.value == 20'd532 && state.age inside {6'd30, 6'd31},
           $sformatf("the unit sends %s, expected count 532 and age 30", state_text(state)));
-
-    // 147 is 659, the last count that the outage rule covers, and 148 the first past it
-    post_rings(147, 4'b0001, 8192);
-    expect_record(147, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 147, 3, 15, 15, 15, 15, 3, 1), 1'b0,
-                  "147 (659) refused");
-    post_rings(148, 4'b0001, 8192);
-    first_job(0, TIMEOUT, number, at);
-    check(number == 660, $sformatf("148 started as %0d, expected 660 under the count taken", number));
-    expect_record(148, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 148, 0, 15, 15, 15, 15, 0, 1), 1'b1,
-                  "completion of 148 under the taken count");
+    expect_record(20, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 20, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 20 under the taken count");
     end_test();
   endtask
 
@@ -3989,21 +3931,9 @@ module control_rules_tb;
     model_count = 457;
     latest_use[201] = 457;
     post_rings(202, 4'b0001, 8192);
-
-    // the outage rule refuses ring 0 of 458, one past the count taken
+    wait_dispatch_number(0, 458);
     expect_record(202, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 202, 3, 15, 15, 15, 15, 3, 1), 1'b0, "completion of 202 (458)");
-    wait_cycles(200);
-    for (int d = 0; d < LINKS; d++)
-      check(count_events(d, 0, 458, ST_REFUSED) == 1,
-            $sformatf("refusal of ring 0 of 458 flooded on link %0d", d));
-    check(dispatch_number(0, 458) == 0, "ring 0 of 458 gets no job");
-
-    // 73 is 585, past the outage bound of 584
-    post_rings(73, 4'b0001, 8192);
-    wait_dispatch_number(0, 585);
-    expect_record(73, RECORD_COMPLETION,
-                  record_word(RECORD_COMPLETION, 73, 0, 15, 15, 15, 15, 0, 1), 1'b1, "completion of 73 (585)");
+                  record_word(RECORD_COMPLETION, 202, 0, 15, 15, 15, 15, 0, 1), 1'b1, "completion of 202 (458)");
     end_test();
   endtask
 
@@ -4057,116 +3987,18 @@ module control_rules_tb;
     model_count = 9482;
     latest_use[10] = 9482;
 
-    // 11 follows as 9483, and its aborts carry all 20 bits. The outage rule
-    // refuses its ring 0.
+    // 11 follows as 9483, and its aborts carry all 20 bits
+    run_cycles[0] = 0;
     post_rings(11, 4'b0001, 8192);
-    expect_record(11, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 11, 3, 15, 15, 15, 15, 3, 1),
-                  1'b0, "completion of 11");
-    wait_cycles(200);
-    for (int d = 0; d < LINKS; d++)
-      check(count_events(d, 0, 9483, ST_REFUSED) == 1,
-            $sformatf("refusal of ring 0 of 9483 flooded on link %0d", d));
-    check(dispatch_number(0, 9483) == 0, "ring 0 of 9483 gets no job");
+    wait_dispatch_number(0, 9483);
     clear_logs();
     raise_first_number(2, 9483, 1'b0);
     expect_first_abort_number(2, 9483, "first frame of 9483 at ring 2");
     drop_first(2);
-
-    // 138 follows as 9610, past the outage bound of 9609, and runs
-    run_cycles[0] = 0;
-    post_rings(138, 4'b0001, 8192);
-    wait_dispatch_number(0, 9610);
-    clear_logs();
-    raise_first_number(2, 9610, 1'b0);
-    expect_first_abort_number(2, 9610, "first frame of 9610 at ring 2 while it runs");
-    drop_first(2);
     finish_now[0] = 1'b1;
     run_cycles[0] = 40;
-    expect_record(138, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 138, 0, 15, 15, 15, 15, 0, 1),
-                  1'b1, "completion of 138");
-    end_test();
-  endtask
-
-  // The unit has its count when every link goes down. The other nodes may
-  // refuse parts meanwhile and flood aborts that cannot get here, so a start
-  // up to 127 beyond the count held then is judged by the worst edges seen
-  // while no link was up, even once the table shows them up again.
-  task automatic test_count_outage();
-    logic [3:0] rings_seen;
-    bit         all_seen;
-    int         waited;
-    begin_test("starts within 127 of the count after every link was down");
-    fresh_unit(5);
-
-    // own count 20, neighbours without a count, so every ring runs
-    post_rings(20, 4'b1111, 8192);
-    expect_record(20, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 20, 0, 0, 0, 0, 15, 0, 1),
-                  1'b1, "20 before the links drop");
-    wait_idle_engines();
-
-    // Every link drops. The table still shows the own edges up for a few
-    // cycles, then down.
-    link_up = '0;
-    @(posedge clk);
-    rings_seen = dut.u_core.rings_up;
-    all_seen   = dut.u_core.all_up;
-    waited     = 0;
-    while ((dut.u_core.rings_up != '0 || dut.u_core.all_up) && waited < 200) begin
-      @(posedge clk);
-      waited++;
-    end
-    check(rings_seen == '1 && all_seen && dut.u_core.rings_up == '0 && !dut.u_core.all_up,
-          $sformatf("rings %b up as the links drop, rings %b up %0d cycles later", rings_seen,
-                    dut.u_core.rings_up, waited));
-    wait_cycles(300);
-
-    // the links retrain and the own edges come back up
-    link_up = '1;
-    waited  = 0;
-    while (!dut.u_core.all_up && waited < TIMEOUT) begin
-      @(posedge clk);
-      waited++;
-    end
-    wait_cycles(600);
-    check(dut.u_core.all_up && dut.u_core.rings_up == '1, "edge table back up after the links");
-    set_marks_counts(1, '{40});
-    clear_logs();
-
-    // Within 127 of 20 every part is refused, although its edges are up now.
-    // An empty post still ends with 0 and a mark with 7.
-    post_rings(25, 4'b1111, 8192);
-    expect_record(25, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 25, 3, 3, 3, 3, 15, 3, 1),
-                  1'b0, "rings of 25 refused after the outage");
-    post(0, 1 << 24, 256, post_value(0, 0, 4'b0000, 0, 0, 30));
-    expect_record(30, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 30, 15, 15, 15, 15, 3, 3, 2),
-                  1'b0, "recursive doubling of 30 refused after the outage");
-    post_rings(35, 4'b1111, 0);
-    expect_record(35, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 35, 0, 0, 0, 0, 15, 0, 1),
-                  1'b0, "empty post of 35");
-    post_rings(40, 4'b0011, 8192);
-    expect_record(40, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 40, 3, 7, 15, 15, 15, 3, 1),
-                  1'b0, "40 marked on ring 1 and refused on ring 0");
-    wait_cycles(300);
-    for (int d = 0; d < LINKS; d++) begin
-      for (int p = 0; p < 4; p++)
-        check(count_events(d, p, 25, ST_REFUSED) == 1,
-              $sformatf("refusal of ring %0d of 25 flooded on link %0d", p, d));
-      check(count_events(d, 4, 30, ST_REFUSED) == 1,
-            $sformatf("refusal of recursive doubling of 30 flooded on link %0d", d));
-      check(count_events(d, 0, 40, ST_REFUSED) == 1 && count_events(d, 1, 40, ST_REFUSED) == 0,
-            $sformatf("refusal of ring 0 of 40 flooded on link %0d", d));
-    end
-    check(dispatches.size() == 0, $sformatf("%0d jobs within the outage bound", dispatches.size()));
-
-    // 147 is the last count that the outage rule covers, and 148 runs
-    post_rings(147, 4'b0011, 8192);
-    expect_record(147, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 147, 3, 3, 15, 15, 15, 3, 1),
-                  1'b0, "147 refused");
-    post_rings(148, 4'b1111, 8192);
-    for (int p = 0; p < 4; p++) wait_dispatch(p, 148);
-    expect_record(148, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 148, 0, 0, 0, 0, 15, 0, 1),
-                  1'b1, "148 runs past the outage bound");
-    check(floods_of(148) == 0, $sformatf("%0d abort events for 148", floods_of(148)));
+    expect_record(11, RECORD_COMPLETION, record_word(RECORD_COMPLETION, 11, 0, 15, 15, 15, 15, 0, 1),
+                  1'b1, "completion of 11");
     end_test();
   endtask
 
@@ -4411,7 +4243,6 @@ module control_rules_tb;
     if (selected("test_count_oldest_answer")) test_count_oldest_answer();
     if (selected("test_count_no_answer")) test_count_no_answer();
     if (selected("test_count_asks_again")) test_count_asks_again();
-    if (selected("test_count_outage")) test_count_outage();
     if (selected("test_count_rejected_post")) test_count_rejected_post();
     if (selected("test_events_beyond_reach")) test_events_beyond_reach();
     if (selected("test_number_wrap")) test_number_wrap();

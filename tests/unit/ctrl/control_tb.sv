@@ -1744,9 +1744,7 @@ module control_tb;
   // answers its request. Before that it holds every post after the first,
   // starts nothing with a link up, and keeps the aborts it receives under their
   // own numbers. With no neighbour that has a count it keeps its own, and
-  // when no link answered at all it asks again once one appears. Every link
-  // was down across the reset, so after a count taken from a neighbour the
-  // parts of collectives up to 127 beyond it are refused.
+  // when no link answered at all it asks again once one appears.
   task automatic test_count_exchange();
     localparam logic [19:0] NEIGHBOUR = 20'h2A31C;
     localparam logic [19:0] LATER = 20'h1233E;
@@ -1836,15 +1834,9 @@ module control_tb;
     check(dut.u_core.all_up, "edge table learned from the neighbours");
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0011, 1, 0, 35));
     check(count_near(35) == early_35, "35 is the neighbours' use");
-    // Every link was down across the reset and 35 is within 127 of the count
-    // taken, so the outage rule refuses ring 0. The mark still gives ring 1 status 7.
-    expect_completion(35, completion(35, 3, 7, 15, 15, 15, 3, 0, 1), 1'b0,
+    expect_completion(35, completion(35, 0, 7, 15, 15, 15, 7, 0, 1), 1'b1,
                       "abort kept from before the count was taken");
-    wait_cycles(200);
-    for (int d = 0; d < LINKS; d++)
-      check(count_aborts(d, 0, 35, ST_REFUSED) == 1 && count_aborts(d, 1, 35, ST_REFUSED) == 0,
-            $sformatf("refusal of ring 0 of 35 flooded on link %0d with its whole count", d));
-    check(dispatch_count(0, 35) == 0 && dispatch_count(1, 35) == 0, "no ring of 35 runs");
+    check(dispatch_count(0, 35) == 1 && dispatch_count(1, 35) == 0, "only ring 0 of 35 runs");
 
     // an abort raised here carries all 20 bits of the count
     clear_logs();
@@ -1867,21 +1859,8 @@ module control_tb;
     check(count_aborts(0, 3, 37, ST_WATCHDOG) == 1, "received abort forwarded with its count");
     check(count_any_aborts(0) == 1 && aborts.size() == 1, "abort 8192 behind the last post dropped");
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0100, 1, 0, 38));
-    // The outage rule refuses ring 2 of 38 as well. Status 3 rather than 7
-    // shows that the abort 8192 behind left it unmarked.
-    expect_completion(38, completion(38, 15, 15, 3, 15, 15, 3, 0, 1), 1'b0,
+    expect_completion(38, completion(38, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1,
                       "abort 8192 behind does not mark the coming use");
-    wait_cycles(200);
-    for (int d = 0; d < LINKS; d++)
-      check(count_aborts(d, 2, 38, ST_REFUSED) == 1,
-            $sformatf("refusal of ring 2 of 38 flooded on link %0d with its whole count", d));
-    check(dispatch_count(2, 38) == 0, "ring 2 of 38 gets no job");
-
-    // 165 is more than 127 beyond the count taken, so it runs under that count
-    post(0, 1 << 20, 8192, post_value(0, 0, 4'b0100, 1, 0, 165));
-    expect_completion(165, completion(165, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1,
-                      "first post beyond the outage");
-    check(dispatch_count(2, 165) == 1, "job of 165 carries the number of the count taken");
     wait_idle_engines();
 
     // a node with a count keeps it against any other
@@ -1958,19 +1937,8 @@ module control_tb;
           $sformatf("count 0x%05x age %0d taken from the neighbour that appeared, expected 0x%05x",
                     seen.value, seen.age, model_count));
     post(0, 1 << 20, 8192, post_value(0, 0, 4'b0100, 1, 0, 63));
-    // the outage rule refuses ring 2 of 63, one past the count taken
-    expect_completion(63, completion(63, 15, 15, 3, 15, 15, 3, 0, 1), 1'b0, "post after the new count");
-    wait_cycles(200);
-    for (int d = 0; d < LINKS; d++)
-      check(count_aborts(d, 2, 63, ST_REFUSED) == 1,
-            $sformatf("refusal of ring 2 of 63 flooded on link %0d with the new count", d));
-    check(dispatch_count(2, 63) == 0, "ring 2 of 63 gets no job");
-
-    // 190 is 128 past the count taken, beyond the outage, and runs
-    post(0, 1 << 20, 8192, post_value(0, 0, 4'b0100, 1, 0, 190));
-    expect_completion(190, completion(190, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1,
-                      "post 128 beyond the new count");
-    check(dispatch_count(2, 190) == 1, "job carries the number of the new count");
+    expect_completion(63, completion(63, 15, 15, 0, 15, 15, 0, 0, 1), 1'b1, "post after the new count");
+    check(dispatch_count(2, 63) == 1, "job carries the number of the new count");
     for (int d = 0; d < LINKS; d++) neighbour_count[d] = '0;
     wait_idle_engines();
   endtask

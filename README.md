@@ -240,35 +240,28 @@ Requirements:
 23. `rtl/lib/gray_sync.sv` decodes Gray counts through a chain of up to nine
     XORs. It carries the host error count into clk_core and has not shown in a
     report, but the host port's own decoder needed the same change.
-24. Counted collective numbers (2627397; design review rows 53 to 65) leave
-    these limits. The span from the oldest collective queued or running at
-    any node to the last post must stay under 3,968 numbers, which the
-    interface specification asks of the accelerator and nothing checks (a run
-    of short collectives beside a long one can break it). A late abort is
-    recognized until the last post is 384 numbers beyond the collective, and
-    later only while the node still keeps it. A first frame of a started use
-    that is not the one in its marks word is dropped, so its sender ends by
-    its watchdog (5) instead of 2. After a core reset a node holds every post
-    after its first until all four links have answered or two exchange
-    periods (1 to 2 ms) have passed, and a node that heard from no link does
-    so again when a neighbour with a count appears, dropping its marks words
-    if its count moves. Two neighbours reset together take the right count
-    only if an older third answers within two periods. None of the two-reset
-    or span cases has a test.
-    On sixteen nodes (ebc33a0, seeds 1 to 4), `make test_reuse_late_abort`,
-    `test_reuse_queued_abort` and `test_count_core_reset` pass (45, 28 and
-    16 checks each), and `test_reuse_second_copy` passes on seeds 1 to 3 (29
-    checks) and fails one check on seed 4: its results are right, but no
-    second copy of the flood reached a node after its post of *C* + 200, a
-    race the testbench does not force. On 3899c9e all four pass on seeds 1
-    to 4, `test_reuse_second_copy` with 29 checks on seed 4 too, but the
-    race is still not forced. On 30fbeef, whose control unit differs in the
-    resync path of the count exchange, all four pass on seeds 1 to 4.
-    On 89fcf03 the first three fail 33, 18 and 17 checks (seed 1). A node without a count answers a neighbour's
-    request with parts that carry its own request bit, so two such
-    neighbours exchange tables until one decides, up to two exchange periods
-    with a link down; this was found by reading the RTL and not seen in a
-    run.
+24. Counted collective numbers (2627397; design review rows 53 to 65 and 76
+    to 82) leave these limits. A collective queued or running at a node is
+    matched by its full 20-bit count, so two uses 2^20 apart would look the
+    same, which needs 8,255 posts 127 apart while one collective stays queued
+    or running. Frames and the engines know a collective by 13 bits: an abort
+    of a use 8,192 or more after a live one is dropped (row 76), a first
+    frame of such a use is judged as the live one's, and a ring frame of it
+    would be taken by a part that runs the live one, which needs the live
+    one's upstream node to end it and post 64 more collectives meanwhile. A
+    late abort is recognized until the last post is 384 numbers beyond the
+    collective, and later only while the node still keeps it. A first frame
+    of a released collective that is not the one in its marks word is
+    dropped, so its sender ends by its watchdog (5) instead of 2. Two
+    neighbours reset together take the right count only if an older third
+    answers within two exchange periods, and no test covers it.
+    On sixteen nodes (30fbeef, seeds 1 to 4), `make test_reuse_late_abort`,
+    `test_reuse_second_copy`, `test_reuse_queued_abort` and
+    `test_count_core_reset` pass, though the second copy's race is not
+    forced. A node without a count answers a neighbour's request with parts
+    that carry its own request bit, so two such neighbours exchange tables
+    until one decides, up to two exchange periods with a link down; this was
+    found by reading the RTL and not seen in a run.
 25. The host port holds at most 8 tags of reads the accelerator skipped, with
     4 skips waiting to be recorded; past that no memory read is sent until a
     host reset, and every part that reads ends by its watchdog. The case of a
@@ -314,14 +307,30 @@ Requirements:
     context on grade 7 (`make ooc-rd`, seeds 1 to 3, on the engines of
     2627397, not recorded in runs/) against 103.27, 99.76 and 101.98 on
     89fcf03, with the same worst path in its buffer's SECDED decode.
-31. A node that kept its own count because no link answered, and then gives
-    it up when a neighbour with a count appears, has four open faults in
-    30fbeef, each reproduced in a scratch testbench of the dispatch module
-    (design review rows 71 to 74). A start taken in the cycle its marks sweep
-    begins can leave a word of the given-up count. A collective that started
-    under the given-up count and ends after a move of 0 gives no late-abort
-    record, as the documents now say, and drops a first frame it should
-    judge. A part under the given-up count whose engine never ends holds the
-    move, and the node's posts, until a reset, since its watchdog's abort is
-    not taken without a count. An out-of-reach abort taken as the node gives
-    up its count is forwarded and marks a queued collective.
+31. A collective that started under a count the node gives up and ends after
+    a move of 0 gives no late-abort record, since its marks word was swept
+    (design review row 72, open). Its first frame at a part it lacks is
+    judged while it is not yet released, and dropped after.
+32. Register responses still wait behind the count exchange. After a core
+    reset every `DESC_POST` after the first waits until the node has its
+    neighbours' count, and the register packets behind it wait too. Once a
+    neighbour with a count has answered, links that are down are no longer
+    waited for, so that wait is a round trip, but after power-up, when no
+    neighbour has a count yet, a link that is down or miscabled still holds
+    the second post and the reads behind it for two exchange periods (1 to
+    2 ms; 1,909.8 us was seen on 30fbeef). Taking posts during the exchange
+    would need the answers to name the request they answer, which the table
+    parts do not carry. A post that meets the sweep of the one before waits
+    up to 131 `clk_core` cycles, and up to 260 when it is not 1 to 127
+    ahead, against 127 before counted numbers, because the sweep covers
+    every number the post brings within reach.
+33. A node cut off from the others (a core or host reset, or every cable
+    pulled) does not learn of the aborts flooded while its links were down.
+    A collective that the other nodes started and refused meanwhile, and that
+    this node posts only after its edges are back up, runs here and ends by
+    its watchdog (design review row 77). A post made while the links still
+    train is refused with status 3, as at the other nodes. A mend that
+    refused every collective up to 127 beyond the count after an outage was
+    tried and taken out, since it also refused the first collective after
+    every reset where no other node had started it. The neighbours would
+    have to replay their recent abort marks on a link that comes up.
