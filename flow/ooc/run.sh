@@ -51,17 +51,35 @@ python3 "$(dirname "$0")/wrap.py" "$out/ports.json" "$top" "$clock" "$out/${top}
 
 # Synthesis
 
-yosys -q -l "$out/synth.log" -p "
-  read_slang $* $out/${top}_ooc.sv --top ${top}_ooc
-  synth_ecp5 -top ${top}_ooc $synth_options -run :map_luts
-  chtype -set \$__mux_kept t:\$_MUX_ a:src=*rtl/reduce/* %i
-  muxcover -mux4
-  techmap -map $(dirname "$0")/../full/mux4_map.v
-  chtype -set \$_MUX_ t:\$__mux_kept
-  synth_ecp5 -top ${top}_ooc $synth_options -run map_luts:
-  tee -q -o $out/stat.txt stat
-  write_json $out/synth.json
-"
+synthesize() {
+  yosys -q -l "$out/synth.log" -p "
+    read_slang $* $out/${top}_ooc.sv --top ${top}_ooc
+    synth_ecp5 -top ${top}_ooc $synth_options -run :map_luts
+    chtype -set \$__mux_kept t:\$_MUX_ a:src=*rtl/reduce/* %i
+    muxcover -mux4
+    techmap -map $(dirname "$0")/../full/mux4_map.v
+    chtype -set \$_MUX_ t:\$__mux_kept
+    $extra
+    synth_ecp5 -top ${top}_ooc $synth_options -run map_luts:
+    tee -q -o $out/stat.txt stat
+    write_json $out/synth.json
+  "
+}
+
+# As in the whole-design flow, a run in which ABC's &mfs aborts is made again
+# without it
+extra=""
+synthesize "$@"
+if grep -q "^ABC: Aborted" "$out/synth.log"; then
+  mv "$out/synth.log" "$out/synth_aborted.log"
+  extra="scratchpad -set abc9.nomfs 1"
+  synthesize "$@"
+  echo "ABC aborted in &mfs, netlist mapped without it" >> "$out/synth.log"
+fi
+if grep -q "^ABC: Aborted" "$out/synth.log"; then
+  echo "run.sh: ABC aborted again without &mfs" >&2
+  exit 1
+fi
 
 # Placement and routing
 
@@ -85,6 +103,7 @@ done
 
 {
   echo "unit $unit, top $top, target $mhz MHz, synth_ecp5 $synth_options"
+  if [ -f "$out/synth_aborted.log" ]; then echo "ABC aborted in &mfs, netlist mapped without it"; fi
   grep -E "^ +[0-9]+ +(LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_FF)$" "$out/stat.txt" || true
   for grade in $grades; do
     for seed in $seeds; do

@@ -64,7 +64,7 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Link MAC | 26 checks, two MACs back to back | clk_tx 156.08 (aim 166.7, known issue 30), clk_rx 166.81, clk_core 124.95 MHz, worst of seeds 1 and 2 | 2,927 | runs/link_mac_ooc.md, 30fbeef |
 | Link PHY | 179 checks, bit and word mode, seeds 1 to 3 at 7086ab0 | receive 182.72 MHz (aim 166) | 892 (port 3,600 with the MAC) | runs/link_phy_ooc.md, 79f46d7 |
 | Ring slice | 1,790,234 checks at 2627397, fifteen nodes modelled, jobs of up to 41 blocks, numbers 256 apart | 105.46 MHz (aim 100) | 3,176 (3,800) | runs/ring_slice_ooc.md, 1363cc9 |
-| Link port | 49 checks, PHY and MAC of two nodes on a word cable, one bit flipped in a header, START, CRC or control frame, lanes stuck, one lane stuck in mid-frame, clock stopped | | | `make test-link-port`, de5fa58 |
+| Link port | 54 checks, PHY and MAC of two nodes on a word cable, one bit flipped in a header, START, CRC or control frame, a START flipped right behind a frame shorter than the ACK-group interval, lanes stuck, one lane stuck in mid-frame, clock stopped | | | `make test-link-port`, c101b25 |
 | Reset cases | 43 checks, a soft reset meeting a left-PLL lock loss and host resets of 2 to 20 ns on one top in Icarus | | | tests/unit/resets/README.rst, `make test-resets`, 7086ab0 |
 | Ring transmit path | about 11.2 million checks, link lost at every offset around a frame boundary | | | `make test-ring-tx-path`, 68e2a00 |
 | Recursive doubling | 7,138 checks at 2627397, sixteen engines, numbers 256 apart | 121.21 MHz (aim 100); 96.37 at 2627397 (known issue 30) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
