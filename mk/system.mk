@@ -202,6 +202,28 @@ test_reuse_queued_abort: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsys
 test_count_core_reset: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
 	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=count_core_reset +timeout_us=600)
 
+# An abort of a collective that short ones beside it have left 4,064 numbers
+# behind the last post, and a post right after a core reset
+.PHONY: test_span_abort test_core_reset_post test_core_reset_post_rd test_core_reset_post_up \
+  test_core_reset_post_up_rd
+test-system-full: test_span_abort test_core_reset_post test_core_reset_post_rd test_core_reset_post_up \
+  test_core_reset_post_up_rd
+
+test_span_abort: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,10800,+test=span_abort +timeout_us=1500)
+
+test_core_reset_post: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=core_reset_post +timeout_us=800)
+
+test_core_reset_post_rd: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=core_reset_post_rd +timeout_us=800)
+
+test_core_reset_post_up: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=core_reset_post_up +timeout_us=800)
+
+test_core_reset_post_up_rd: $(SYSTEM_WORK)/$(SYSTEM_DUT)-$(SYSTEM_FAULT_MODEL)/Vsystem_tb
+	@$(call system_run,$(SYSTEM_FAULT_MODEL),$@,7200,+test=core_reset_post_up_rd +timeout_us=800)
+
 test_completion_order: $(SYSTEM_WORK)/$(SYSTEM_DUT)-16-word/Vsystem_tb
 	@$(call system_run,16-word,$@,7200,+test=completion_order +stall_percent=10 +timeout_us=600)
 

@@ -44,6 +44,7 @@ package system_pkg;
   localparam int ST_DIGEST    = 2;
   localparam int ST_REFUSED   = 3;
   localparam int ST_ECC       = 4;
+  localparam int ST_WATCHDOG  = 5;
   localparam int ST_ABORTED   = 7;
   localparam int ST_UNUSED    = 15;
   localparam int KIND_COMPLETION = 1;

@@ -646,6 +646,8 @@ module system_tb;
   `include "test_completion_order.svh"
   `include "test_queued_ahead.svh"
   `include "test_reuse.svh"
+  `include "test_span.svh"
+  `include "test_reset_post.svh"
 
   task automatic finish();
 `ifdef AR_SYSTEM_STUB
@@ -719,6 +721,11 @@ module system_tb;
       "reuse_second_copy": test_reuse_second_copy();
       "reuse_queued_abort": test_reuse_queued_abort();
       "count_core_reset":  test_count_core_reset();
+      "span_abort":        test_span_abort();
+      "core_reset_post":   test_core_reset_post(1'b0, 1'b0);
+      "core_reset_post_rd": test_core_reset_post(1'b1, 1'b0);
+      "core_reset_post_up": test_core_reset_post(1'b0, 1'b1);
+      "core_reset_post_up_rd": test_core_reset_post(1'b1, 1'b1);
       "bit_cable":         test_bit_cable();
       "idle":              idle_run();
       default:             error($sformatf("no test called %s", test));

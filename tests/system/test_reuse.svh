@@ -11,6 +11,7 @@
     int     coll_seq;
     int     count;
     int     status;
+    int     origin;
   } event_sent_t;
 
   event_sent_t events_sent [$];
@@ -28,6 +29,7 @@
     e.coll_seq = int'(frame_header[40:33]);
     e.count = int'({frame_header[15:9], frame_header[20:16], frame_header[40:33]});
     e.status = int'(frame_header[27:25]);
+    e.origin = int'(frame_header[3:0]);
     events_sent.push_back(e);
   endfunction
 
