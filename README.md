@@ -69,7 +69,7 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Ring transmit path | about 11.2 million checks, link lost at every offset around a frame boundary | | | `make test-ring-tx-path`, 68e2a00 |
 | Recursive doubling | 7,138 checks at 2627397, sixteen engines, numbers 256 apart | 121.21 MHz (aim 100); 96.37 at 2627397 (known issue 30) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
 | Host port and DMA | 105,247 checks at 0d777da | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
-| Control | 3,398 checks, 9,879 rule checks written from the interface specification with the push-mode cases beside the real host port (seeds 1 to 3), 1,071 checks of the descriptor and marks module alone, and 1,434 checks of the link frames, all on 30fbeef | 66.96 MHz, worst of seeds 1 and 2 (aim 100, known issue 30) | 9,673 (3,500) | runs/ctrl_ooc.md, 30fbeef |
+| Control | 3,398 checks, 10,508 rule checks written from the interface specification with the push-mode cases beside the real host port (seeds 1 to 3 each), 2,397 checks of the descriptor and marks module alone, and 1,434 checks of the link frames, all on f56e183 | 75.71 MHz, worst of seeds 1 and 2 (aim 100, known issue 30) | 10,840 (3,500), mapped without ABC's `&mfs`, which aborts on it (known issue 34) | runs/ctrl_ooc.md, f56e183 |
 | Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass (`make slow-builds lint test` on 30fbeef; `.ci/run` on the landed commit) | | | runs/system_rate.md |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
 | Gate-level smoke test | 9 checks on the synthesized netlist of 30fbeef, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
@@ -292,17 +292,17 @@ Requirements:
     specification's example of a link lost in step 2 of recursive doubling
     says every node ends with status 1, but twelve nodes finish without that
     edge and report 0, followed by a late-abort record (row 63).
-30. The control unit does not meet its out-of-context aim: 66.96 and 81.42
-    MHz on grade 7 (seeds 1 and 2, 30fbeef) against 100, and 9,673
-    TRELLIS_COMB against 3,500 (runs/ctrl_ooc.md). The marks sequencer now
-    compares in a cycle of its own and registers its write, which took its
-    decision off the worst paths. They are now pick logic that ends in wide
-    registers: the record delivery's note fit and hold decision (seed 1,
-    14.93 ns, 11.83 ns of it routing) and the first-frame and post picks into
-    the sequencer's number, with 9 to 12 ns of wire against 3 to 4 ns of
-    logic. The link MAC's `clk_tx` reached 156.08 and 165.70 MHz out of
-    context on 30fbeef against 166.7 (172.32 on 79f46d7), on transmitter
-    paths that did not change (runs/link_mac_ooc.md). The recursive-doubling
+30. The control unit does not meet its out-of-context aim: 75.71 and 81.05
+    MHz on grade 7 (seeds 1 and 2, f56e183) against 100, and 10,840
+    TRELLIS_COMB against 3,500 (runs/ctrl_ooc.md). The records unit's note
+    fit and hold decision, the worst path of 30fbeef (66.96 MHz), are off the
+    list. The worst paths now end at the dispatch's compare cycle, from the
+    links unit's table load and from the operation's number through the mux
+    of the part's marks and count, with 8 to 9.4 ns of wire against 3.8 to
+    4.4 ns of logic. The link MAC's `clk_tx` reached 156.08 and 165.70 MHz
+    out of context on 30fbeef against 166.7 (172.32 on 79f46d7), on
+    transmitter paths that did not change (runs/link_mac_ooc.md), and was not
+    run again for the receiver's change of c101b25. The recursive-doubling
     engine, with 13-bit numbers, reached 96.37, 101.26 and 101.42 MHz out of
     context on grade 7 (`make ooc-rd`, seeds 1 to 3, on the engines of
     2627397, not recorded in runs/) against 103.27, 99.76 and 101.98 on
@@ -334,3 +334,12 @@ Requirements:
     tried and taken out, since it also refused the first collective after
     every reset where no other node had started it. The neighbours would
     have to replay their recent abort marks on a link that comes up.
+34. ABC's `&mfs` aborts on an assertion (`Abc_LitIsCompl`) when it maps the
+    whole design or the control unit of f56e183, and Yosys then keeps the
+    mapping written before `&mfs` with only a warning. Both flows now look
+    for the abort and synthesize again without `&mfs` (for 1f47dcc the
+    rerun's netlist was byte-identical to the aborted run's), so the release
+    run of f56e183 is mapped without it. Against a copy without the
+    dispatch's alias drop, which `&mfs` maps, that costs about 580 LUT4 and
+    200 CCU2C. The abort goes away when the alias drop is taken out, and no
+    other form of the drop has been tried.

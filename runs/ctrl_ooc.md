@@ -555,3 +555,28 @@ to the enable of the held store's free pointer (14.93 ns, 11.83 ns routing),
 and seed 2's from the first-frame pick into `op_seq` (12.28 ns). The spread
 between seeds, 67 to 81 MHz on nearly the same netlist, is routing: the unit's
 worst paths have 9 to 12 ns of wire against 3 to 4 ns of logic.
+
+The records unit then formed each of its takes from its own pick, registered
+the note-place fit, and loaded the event register whenever it was empty
+(1f47dcc), and the dispatch came to keep 20-bit counts for its queued and
+started collectives and to drop events that alias a live one (99a1227 and
+caaf801). On the dispatch of 30fbeef, the records change alone gave 79.67 and
+83.75 MHz (seeds 1 and 2, with 85.17 and 83.71 on seeds 3 and 4), 9,579
+TRELLIS_COMB, and its worst paths moved into the dispatch's compare of the
+queued slots. 1f47dcc registers one match vector of that compare in the wait
+cycle. The same command on the working tree of c54513d, whose RTL is that of
+f56e183:
+
+| Sources | Seed 1 | Seed 2 | TRELLIS_COMB |
+|---|---|---|---|
+| f56e183 | 75.71 MHz | 81.05 MHz | 10,840 |
+
+ABC's `&mfs` aborted on this netlist, and the flow synthesized it again
+without `&mfs` (`synth_aborted.log`), which costs LUTs that `&mfs` would have
+saved. The abort goes away when the alias drop is taken out of the dispatch.
+Seed 1's worst path runs from the link unit's table load (`load_aux`) through
+a carry chain into the enable of a compare register beside `slot_match`
+(13.21 ns, 9.38 ns routing), and seed 2's from `op_event` through the compare
+cycle's mux of the part's marks and count into the same registers (12.34 ns,
+7.98 ns routing). The unit stays 19% short of its aim on its worse seed, and
+grade 8 was not run.
