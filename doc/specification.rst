@@ -171,13 +171,16 @@ with four more EBR (a copy of each neighbour's table parts and record merging
 where records wait), the ring slices to 3,120 each and the recursive-doubling
 engine to 4,031.
 
-Counted collective numbers and the timing registers that followed them take
-the engine to 64,796 LUTs at 7140872 (``make area``), with 178 DP16KD. The
-control unit has 9,309 (per-use marks words, queued uses' marks, the count
-exchange and the sequencer's compare cycle), each link MAC 2,891 with its ring
-VC skid buffer, each ring slice 3,181 and the recursive-doubling engine 4,211
-with 13-bit numbers. The host port has 6,106, the top level 2,773, each link
-PHY 708 and each reduce lane 3,817.
+Counted collective numbers and the timing registers that followed them took
+the engine to 64,796 LUTs at 7140872 (``make area``), with 178 DP16KD. Full
+counts for the queued and started collectives, the alias drop and the
+records unit's registered picks take it to 66,617 at f56e183, mapped without
+ABC's ``&mfs``, which aborts on this netlist. The control unit has 10,332
+(per-use marks words, queued uses' marks and counts, the count exchange and
+the sequencer's compare cycle), each link MAC 2,885 with its ring VC skid
+buffer, each ring slice 3,216 and the recursive-doubling engine 4,220 with
+13-bit numbers. The host port has 6,233, the top level 2,773, each link PHY
+714 and each reduce lane 3,948.
 
 Multipliers are not used. The units meet at the interfaces below. All of them
 run on ``clk_core`` except where a crossing is named, and the crossings are

@@ -70,7 +70,7 @@ Every figure names its run record in `runs/` and the commit it was made from.
 | Recursive doubling | 7,138 checks at 2627397, sixteen engines, numbers 256 apart | 121.21 MHz (aim 100); 96.37 at 2627397 (known issue 30) | 4,478 (3,000) | runs/rd_engine_ooc.md, 5b0dcaa |
 | Host port and DMA | 105,247 checks at 0d777da | clk_host 138.03 MHz (aim 133), clk_core 107.96 MHz (aim 100) | 5,230 (5,500) | runs/host_port_ooc.md, c1272fe |
 | Control | 3,398 checks, 10,508 rule checks written from the interface specification with the push-mode cases beside the real host port (seeds 1 to 3 each), 2,397 checks of the descriptor and marks module alone, and 1,434 checks of the link frames, all on f56e183 | 75.71 MHz, worst of seeds 1 and 2 (aim 100, known issue 30) | 10,840 (3,500), mapped without ABC's `&mfs`, which aborts on it (known issue 34) | runs/ctrl_ooc.md, f56e183 |
-| Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass (`make slow-builds lint test` on 30fbeef; `.ci/run` on the landed commit) | | | runs/system_rate.md |
+| Sixteen nodes, short parts | 307 checks in eleven parts and 8 in the bit-cable part, all pass (`make slow-builds lint test` on f56e183; `.ci/run` on the landed commit) | | | runs/system_rate.md |
 | Four-state reset run | every output pin free of X and Z for 20 us after reset, 7 groups pass | | | tests/unit/fourstate/README.rst, `make test-fourstate` |
 | Gate-level smoke test | 9 checks on the synthesized netlist of 30fbeef, all pass | | | tests/unit/gate/README.rst, `make test-gate` |
 | Reference model | 338 tests, exhaustive 16-bit run outside CI | | | `make test-model` |
@@ -87,48 +87,46 @@ Requirements:
 
 | Requirement | State |
 |---|---|
-| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on 3899c9e and 30fbeef with drifting clocks, seed 1: 7.027 Gb/s each (8 passed, 0 failed). Met on de5fa58 and on 0d777da the same way: 7.029 Gb/s each, every result word checked (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md). 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
-| 256-byte fp32 within 8 us | met on sixteen nodes at 3899c9e and 30fbeef (seed 1): 5.754 us idle and 5.949 us behind a 256 KB ring collective. de5fa58 and 0d777da gave 5.564 and 6.077 us, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
-| Link loss within 2 us, abort within 20 us | met in every run. A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6; 2.818 to 2.917 us before the mend, design review row 43). On sixteen nodes, `make test_stuck_lane` on de5fa58 sees that case in 1.798 and 1.875 us (seeds 1 and 2). At 0d777da, seeds 1 and 2 (de5fa58 seed 1 the same): both ends report the loss 0.91 to 0.97 us after the pull, the last record of the aborted ring parts 3.79 and 3.80 us after it (12.74 us on 921db7e, before edge updates and abort events stopped waiting behind the neighbours' tables), a recursive-doubling part aborted within 3.15 and 3.20 us of a second pull, the link up again 4.9 to 5.7 us after the restore and the next collectives correct (`make test_link_pull`, 17 passed, 0 failed each; runs/system_link_pull.md). On 3899c9e and 30fbeef (seed 1) the last ring record came 5.05 us after the pull, 1.25 us later, for a cause not traced. In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
-| Closed on grade 8, then grade 7 | not met by the release rule. In the release run of 30fbeef grade-8 seed 2 meets every clock, hold and crossing bound (`clk_core` 79.71 MHz) and seed 4 reaches 85.28 MHz on `clk_core` but misses link 1's receive clock (119.42), while the committed seed 1 misses `clk_core` by 0.78 MHz (74.23) and seed 3 did not finish routing, so `make release-pnr` does not pass (runs/full_pnr.md). Grade 7 seed 1 routed at `clk_core` 69.69 MHz and link 1 receive 119.25 MHz. The worst `clk_core` path of the committed seed and of grade 7 is the control unit's record delivery (known issues 2 and 30) |
-| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: 30fbeef packs to 66,310 TRELLIS_COMB (79.3%) and 178 DP16KD, 4,310 over the plan's bar (2627397 65,964, de5fa58 62,369), after counted collective numbers added about 3,600. `make area` gives 64,796 LUTs on 7140872 against 53,300, with the control unit at 9,309 (specification, units; known issue 1) |
-| CI within twenty minutes | not met on the landed commit: `.ci/run` with an empty HOME passed on a clean clone of f27842d in 14 min 25 s on a quiet, newly booted machine, package installs included (runs/system_rate.md). Runs beside place-and-route seeds took 19 min 17 s (0d777da), 29 min 47 s (b91b786) and 25 min 10 s (138677d), 50784f7 took 20 min 0 s with nothing else running, ebc33a0 28 min 9 s beside four place-and-route seeds and sixteen-node runs, and 24123fa 25 min 3 s with nothing else running after its first minutes, which misses the aim (known issue 4) |
+| 6.75 Gb/s bus bandwidth at 1 MiB on sixteen nodes | met on f56e183 with drifting clocks, seed 1: 7.027 Gb/s each (`make test_rate_1mib`, 8 passed, 0 failed; runs/system_rate.md), as on 3899c9e and 30fbeef. Met on de5fa58 and on 0d777da the same way: 7.029 Gb/s each, every result word checked. 921db7e gave 7.032 and 7.031 Gb/s (seeds 1 and 2), and 7.031 with the CI parts' host stalls (10%) and bit errors (every 20 us a cable); 0d777da gave 7.030 with the same (`make test_rate_1mib_stress`). The margin is 4%, set by the host port's result writes (known issue 6). 4 MiB not run (known issue 5) |
+| 256-byte fp32 within 8 us | met on sixteen nodes at f56e183 (seed 1): 5.754 us idle and 5.949 us behind a 256 KB ring collective, as on 3899c9e and 30fbeef. de5fa58 and 0d777da gave 5.564 and 6.077 us, cable delay assumed (`make test_latency_256`, 11 passed, 0 failed; runs/system_latency.md). 921db7e gave 5.553 and 5.971 us |
+| Link loss within 2 us, abort within 20 us | met in every run. One bit error in a START right behind a frame shorter than the ACK-group interval took the link down on 30fbeef; since c101b25 a frame with a good CRC counts for loss detection, and the link-port testbench keeps the link up in that case (`make test-link-port`, 54 passed, 0 failed). A data lane stuck in mid-frame after IDLE-valued payload words is declared lost 1.757 to 1.858 us after the fault in the link-port testbench on de5fa58 (seeds 1 to 6). On sixteen nodes, `make test_stuck_lane` on f56e183 sees the stuck lane in 1.822 us. At f56e183 (seed 1) both ends report a pulled link 0.87 and 0.97 us after the pull, the last record of the aborted ring parts comes 5.05 us after it (3.80 on de5fa58, cause not traced), a recursive-doubling part is aborted within 3.12 us of a second pull and the link is up again 5.1 and 5.2 us after the restore (`make test_link_pull`, 17 passed, 0 failed; runs/system_link_pull.md). An abort of a collective 4,064 numbers behind the last post reaches every node within 2.37 to 2.77 us on f56e183 (`make test_span_abort`, seeds 1 to 4; on 30fbeef it was dropped). In the PHY testbench the far end of a link taken down on purpose detects it in 0.88 to 0.975 us through the clock stop |
+| Closed on grade 8, then grade 7 | not met by the release rule. In the release run of f56e183 (runs/full_pnr.md) no grade-8 seed meets every check: the committed seed 1 misses `clk_core` (73.21 MHz) and link 0's receive clock (124.64), seed 2 meets `clk_core` at 82.39 but misses link 0's receive clock (122.80), seed 3 meets `clk_core` at 81.03 but misses links 2 and 3 (98.61, 121.49) and the `clk_core` to `clk_tx_l` crossing, and seed 4 had not finished routing. Grade 7 seed 1 routed at `clk_core` 61.86 MHz with the same crossing over its bound. The last run in which a seed met every check is that of 30fbeef (seed 2, `clk_core` 79.71 MHz; committed seed 74.23) (known issue 2) |
+| About 53,000 LUTs, and the plan's fill of at most 62,000 TRELLIS_COMB | not met: f56e183 packs to 67,981 TRELLIS_COMB (81.3%) and 177 DP16KD, 5,981 over the plan's bar (30fbeef 66,310, de5fa58 62,369), mapped without ABC's `&mfs`, which aborts on it and would save about 1,000. `make area` gives 66,617 LUTs on f56e183 against 53,300, with the control unit at 10,332 (specification, units; known issues 1 and 34) |
+| CI within twenty minutes | not met: `.ci/run` with an empty HOME passed on a clean clone of e5f5d89 (the code of the landed commit) in 28 min 19 s, beside place-and-route seeds and sixteen-node runs; the synthesis ran twice, since ABC's `&mfs` aborts on the netlist (known issues 4 and 34). f27842d took 14 min 25 s on a quiet, newly booted machine, and 24123fa 25 min 3 s on a quiet one |
 | Line coverage of 90% | 97.6% of lines on 30fbeef (`make coverage`, runs/coverage.md; known issue 19). 9759601, the RTL of 37cf452, gave the same |
 
 ## Known issues
 
-1. The engine is over the LUT estimates, and now over the plan's fill bar.
-   `make area` on 0d777da gives 61,295 LUTs against the requirements' 53,300
-   and the plan's budget of 58,200, and the netlist packs to 62,283
-   TRELLIS_COMB, 283 over the plan's bar of 62,000 (60,395 at 37cf452).
-   de5fa58 packs to 62,369 and 2627397 to 65,964 (counted collective
-   numbers, about 3,600 more). `make area` on 7140872 gives 64,796 LUTs, with
-   the control unit at 9,309 (specification, units). The
-   mends of this round added 1,818 LUTs, most of them in the host port (4,773
-   to 6,107: voiding a stopped part's reads, the push-mode record slot and
-   the lost-read tags) and the control unit (6,283 to 6,669: per-link table
-   copies and record merging). The control unit (against 3,500), the top level
-   (2,775 against 600, the ring-to-link crossbar and the transmit skid
-   buffers), the host port (against 5,500) and the recursive-doubling engine
-   (4,031 against 3,000) are over their budgets. Three rounds of area work
-   were made before this one: the synthesis flow and block RAM, the control
-   unit's sequential structures, and the ring slices' block laps with the
-   host port's queues (specification, units).
+1. The engine is over the LUT estimates and the plan's fill bar. `make area`
+   on f56e183 gives 66,617 LUTs against the requirements' 53,300 and the
+   plan's budget of 58,200, and the netlist packs to 67,981 TRELLIS_COMB,
+   5,981 over the plan's bar of 62,000 (0d777da 62,283, de5fa58 62,369,
+   2627397 65,964, 30fbeef 66,310). Counted collective numbers added about
+   3,600 (2627397), and the full counts of queued and started collectives,
+   the alias drop and the records unit's registered picks about 700 more,
+   with about 1,000 lost because ABC's `&mfs` aborts on the netlist with the
+   alias drop and the flow maps it without `&mfs` (known issue 34). The
+   control unit (10,332 against 3,500), the top level (2,773 against 600,
+   the ring-to-link crossbar and the transmit skid buffers), the host port
+   (6,233 against 5,500) and the recursive-doubling engine (4,220 against
+   3,000) are over their budgets. Three rounds of area work were made: the
+   synthesis flow and block RAM, the control unit's sequential structures,
+   and the ring slices' block laps with the host port's queues
+   (specification, units).
 2. The device is not closed by the release rule. In the release run of
-   30fbeef (runs/full_pnr.md) seed 2 meets every clock, hold and crossing
-   bound on grade 8 (`clk_core` 79.71 MHz), but the committed seed 1 misses
-   `clk_core` by 0.78 MHz (74.23), seed 4 misses link 1's receive clock
-   (119.42 MHz, `clk_core` 85.28) and seed 3 did not finish routing in 200
-   minutes, so `make release-pnr` does not pass. The sequencer compare cycle
-   and the MAC's ring VC skid took out the worst paths of 2627397 (71.51 MHz
-   on seed 4) and de5fa58 (the MAC's ready into the ring transmit path). The
-   committed seed's worst path is now the records unit's hold decision in
-   the control unit (13.47 ns, 10.43 ns of it routing). Grade 7 seed 1
-   routed at 69.69 MHz `clk_core` (67.11 on 2627397, 66.07 on de5fa58) with
-   link 1's receive clock at 119.25, so grade 7 needs about 8% more. Router1
-   needs 105 to 120 minutes at 79% fill and one seed in four does not finish,
-   and router2 diverged on all five runs (776a5c0, reverted in e73378a).
-   de5fa58, 2627397 and 30fbeef have each missed the committed seed.
+   f56e183 (runs/full_pnr.md) the committed seed 1 misses `clk_core` (73.21
+   MHz) on a path of five LUTs from the host port's packet unit into ring 1's
+   read request with 12.4 ns of wire, and link 0's receive clock (124.64).
+   Seeds 2 and 3 meet `clk_core` (82.39 and 81.03) but miss a link MAC's
+   receive clock in the deframer's RAM write enables (link 0 at 122.80, links
+   2 and 3 at 98.61 and 121.49), seed 3 also the `clk_core` to `clk_tx_l`
+   crossing (8.75 ns against 8.00), and seed 4 had not finished routing. The
+   records unit's note fit, the committed seed's worst path on 30fbeef, is
+   gone. Grade 7 seed 1 routed at 61.86 MHz `clk_core` (69.69 on 30fbeef)
+   with the same crossing at 9.73 ns. The fill rose to 81.3%, and router1
+   took 57 to 108 minutes. Router2 diverged on all five runs of 30fbeef
+   (776a5c0, reverted in e73378a). de5fa58, 2627397, 30fbeef and f56e183
+   have each missed the committed seed; on 30fbeef seed 2 met every check.
 3. The control unit's grade-7 margin is small out of context: 104.58 MHz on
    its worst seed against 100 (runs/ctrl_ooc.md, fb930a7), and 102.62 and
    107.86 MHz (seeds 1 and 2) with the per-link table copies of 511fd11,
@@ -148,7 +146,9 @@ Requirements:
    clock accounts for it has not been measured. A clean clone of 24123fa
    took 25 min 3 s with the machine otherwise quiet, so CI no longer meets the
    aim even then; the dispatch testbench adds under a minute, and what else
-   grew was not measured.
+   grew was not measured. A clean clone of e5f5d89 took 28 min 19 s beside
+   place-and-route seeds and sixteen-node runs, with the whole-design synthesis made twice
+   because ABC's `&mfs` aborts on it (known issue 34).
 5. The 4 MiB run has never been made: at 0.60 us/s it takes about four
    hours, which did not fit in a session beside the place-and-route runs. The
    full-length runs of 0d777da are one seed each for rate and latency and two
@@ -255,10 +255,10 @@ Requirements:
     dropped, so its sender ends by its watchdog (5) instead of 2. Two
     neighbours reset together take the right count only if an older third
     answers within two exchange periods, and no test covers it.
-    On sixteen nodes (30fbeef, seeds 1 to 4), `make test_reuse_late_abort`,
-    `test_reuse_second_copy`, `test_reuse_queued_abort` and
-    `test_count_core_reset` pass, though the second copy's race is not
-    forced. A node without a count answers a neighbour's request with parts
+    On sixteen nodes `make test_reuse_late_abort`, `test_reuse_second_copy`,
+    `test_reuse_queued_abort` and `test_count_core_reset` pass on 30fbeef
+    (seeds 1 to 4) and f56e183 (seeds 1 and 2; runs/system_short.md), though
+    the second copy's race is not forced. A node without a count answers a neighbour's request with parts
     that carry its own request bit, so two such neighbours exchange tables
     until one decides, up to two exchange periods with a link down; this was
     found by reading the RTL and not seen in a run.

@@ -695,7 +695,62 @@ not change). router2 brought the overused wires down to 12,000 to 15,000 by
 its tenth iteration and then lost ground on all five, to about 40,000 by the
 thirtieth, so the runs were stopped and e73378a went back to router1.
 
-![Grade 8 seed 1 of 30fbeef, routed, by unit](full_pnr_g8.png)
+The picture of seed 1 that this run committed has since been replaced by that
+of the release run of f56e183 below.
+
+## Release run of f56e183, grade 8, and grade 7
+
+f56e183 counts a frame with a good CRC for loss detection in each link
+receiver, matches queued and started collectives by their full 20-bit count
+in the control unit, judges a descriptor that waited for the count by its
+worst edges, forms each take of the records unit from its own pick, and
+reduces the slot compare a cycle after it is made. In a clean clone, `make
+synth` and then `make -k -j4 release-pnr` with `make pnr GRADE=7 SEED=1`
+beside it, on a machine that also ran sixteen-node runs and out-of-context
+runs. ABC's `&mfs` aborted on this netlist, and the flow synthesized it again
+without `&mfs` (`synth_aborted.log`; known issue 34). It packs to 67,981
+TRELLIS_COMB (81.3%), 44,282 flip-flops and 177 DP16KD. The placer's
+`clk_core` estimates were 48.89, 59.76, 63.83 and 60.43 MHz on grade 8 and
+40.69 on grade 7. Routed, in MHz:
+
+| Clock | Target | g8 s1 | g8 s2 | g8 s3 | g8 s4 | g7 s1 |
+|---|---|---|---|---|---|---|
+| `clk_core` | 75.0075 | 73.21 FAIL | 82.39 | 81.03 | not routed | 61.86 FAIL |
+| `clk_host` | 100.01 | 124.10 | 127.76 | 112.61 | | 110.75 |
+| `clk_tx_l` | 125.0125 | 151.91 | 156.74 | 170.53 | | 131.60 |
+| `clk_tx_r` | 125.0125 | 155.26 | 149.10 | 170.33 | | 136.43 |
+| `clk_rx` link 0 | 125.0125 | 124.64 FAIL | 122.80 FAIL | 164.47 | | 131.11 |
+| `clk_rx` link 1 | 125.0125 | 145.58 | 156.20 | 162.39 | | 126.69 |
+| `clk_rx` link 2 | 125.0125 | 159.67 | 143.45 | 98.61 FAIL | | 134.16 |
+| `clk_rx` link 3 | 125.0125 | 150.56 | 150.20 | 121.49 FAIL | | 131.34 |
+| `clk_aon` | 25.0025 | 92.78 | 95.33 | 99.28 | | 78.52 |
+
+Router1 took 3,436, 6,458, 5,083 and 5,188 s on seeds 1 to 3 and grade 7.
+Hold within each clock and between related clocks passes on all four routed
+runs. Every crossing bound passes on seeds 1 and 2; on seed 3 and on grade 7
+the `clk_core` to `clk_tx_l` crossing (X8 and the X27 request) takes 8.75 and
+9.73 ns against 8.00. No seed meets every check, so `make release-pnr` does
+not pass, and seed 4 was still in router1, near 69,000 overused wires, when
+this record was written. The worst paths:
+
+    g8 s1 clk_core: 13.66 ns, 5 levels, 1.30 ns logic, 12.36 ns routing, u_host -> g_ring[1].u_slice (read_request)
+    g8 s1 link 0 rx: 8.02 ns, 6 levels, 1.48 ns logic, 6.55 ns routing, u_mac.u_rx group_valid -> ram_wr_en
+    g8 s2 link 0 rx: 8.14 ns, 6 levels, 1.48 ns logic, 6.67 ns routing, u_mac.u_rx group_valid -> ram_wr_en
+    g8 s3 link 2 rx: 10.14 ns, 4 levels, 1.12 ns logic, 9.03 ns routing, u_mac.u_rx frame_ahead -> ram_wr_header
+    g7 s1 clk_core: 16.17 ns, 5 levels, 1.50 ns logic, 14.66 ns routing, u_host -> g_ring[1].u_slice (read_request)
+
+The records unit's note fit, the worst path of the committed seed of 30fbeef,
+no longer appears. On seeds 2 and 3 `clk_core` passes with 7 to 10% to spare,
+and its worst path runs from a MAC's `core_enable` into the dispatch's
+operation registers. Seed 1 and grade 7 fail on a path of five LUTs from the
+host port's packet unit into ring 1's read request that wanders across the
+die, 12.4 and 14.7 ns of it wire. Three of the four routed grade-8 seeds now
+fail on a link MAC's receive clock, in the deframer's RAM write enables, a
+path of 4 to 6 levels with 6.5 to 9 ns of wire, which failed on one seed of
+30fbeef. The fill is 1,671 TRELLIS_COMB above that of 30fbeef, about 1,000 of
+it from mapping without `&mfs`.
+
+![Grade 8 seed 1 of f56e183, routed, by unit](full_pnr_g8.png)
 
 The picture shows the committed seed 1, each slice coloured by its unit, with
-the failing `clk_core` path inside the control unit.
+the failing paths drawn in white.

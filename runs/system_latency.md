@@ -110,3 +110,7 @@ and holds a release while an operation runs; which of these accounts for the
 rest was not traced. 30fbeef, which changes only the resync path of the count
 exchange, gave the same two figures and 11 passed, 0 failed in the same kind of
 clean clone (678.3 us simulated in 984 s).
+
+f56e183 gave 5.754 us idle and 5.949 us behind ring traffic, the same as
+30fbeef, and 11 passed, 0 failed in a clean clone (678.3 us simulated in
+1,153 s).

@@ -122,3 +122,9 @@ is 1.25 us later than on de5fa58, still within the 20 us bound. 3899c9e adds
 a skid buffer to each MAC's ring VC and a cycle to each marks operation; the
 cause of the later record was not traced. 30fbeef gave the same figures and
 17 passed, 0 failed (772.8 us simulated in 1,129 s).
+
+f56e183, whose link receivers count a frame with a good CRC as a control
+word, gave the same figures (link 0 reported down 0.87 and 0.97 us after the
+pull, last ring record 5.05 us, link up again 5.1 and 5.2 us after the
+restore, last recursive-doubling record 3.12 us) and 17 passed, 0 failed in a
+clean clone (772.8 us simulated in 1,302 s).

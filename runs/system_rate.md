@@ -386,3 +386,11 @@ buffer in each MAC and the sequencer's extra cycle cost no rate (7.029 on
 de5fa58). 30fbeef, which changes only the resync path of the count exchange,
 gave the same elapsed time and 7.027 Gb/s, 8 passed, 0 failed, in the same
 kind of clean clone (2,264.4 us simulated in 3,442 s).
+
+## f56e183
+
+f56e183 counts a frame with a good CRC for loss detection and changes the
+control unit's count handling, abort matching and record delivery.
+`make test_rate_1mib` on a clean clone (16-word model, seed 1, beside the
+release place-and-route seeds) gave the same elapsed time and 7.027 Gb/s,
+8 passed, 0 failed (2,264.4 us simulated in 3,813 s).

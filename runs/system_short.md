@@ -242,3 +242,51 @@ force it. The stuck-lane case on 30fbeef:
 
     PASS stuck lane: node 12 stops its forwarded clock on link 3 1.822 us after the first stuck bit, against 2.0 us
     PASS stuck lane: last part-abort record 4.99 us after the first stuck bit against 20 us
+
+## f56e183
+
+The sixteen-node fault tests on a clean clone of f56e183 (16-word model),
+beside the release place-and-route seeds, all passed:
+
+| Target | f56e183 |
+|---|---|
+| `make test_reuse_late_abort` | 45 passed, 0 failed, seeds 1 and 2 |
+| `make test_reuse_second_copy` | 29 passed, 0 failed, seeds 1 and 2 |
+| `make test_reuse_queued_abort` | 28 passed, 0 failed, seeds 1 and 2 |
+| `make test_count_core_reset` | 16 passed, 0 failed, seeds 1 and 2 |
+| `make test_queued_ahead_abort` | 13 passed, 0 failed |
+| `make test_stuck_lane` | 9 passed, 0 failed |
+| `make test_link_pull_rd` | 19 passed, 0 failed |
+| `make test_digest_mismatch` | 12 passed, 0 failed |
+| `make test_completion_order` | 9 passed, 0 failed |
+
+Seed 1 of `test_reuse_late_abort` and `test_count_core_reset` ran in the
+testbench of e9d18b4, the others in that of f56e183. The stuck lane stopped
+the forwarded clock 1.822 us after the first stuck bit and the last part-abort
+record came 4.99 us after it, as on 30fbeef.
+
+The tests of e9d18b4 for the counted numbers, each run on e6c73b8 (the RTL of
+30fbeef) and on f56e183:
+
+| Target | e6c73b8 | f56e183 |
+|---|---|---|
+| `make test_span_abort` | 9 passed, 5 failed, seeds 1 and 2 | 15 passed, 0 failed, seeds 1 to 4 |
+| `make test_core_reset_post` | 19 passed, 0 failed, seeds 1 and 2 | 19 passed, 0 failed, seeds 1, 2 and 4; 3 failed on seed 3 |
+| `make test_core_reset_post_rd` | 19 passed, 0 failed, seeds 1 and 2 | 19 passed, 0 failed, seeds 1 to 4 |
+| `make test_core_reset_post_up` | 16 passed, 3 failed, seeds 1 and 2 | 16 passed, 3 failed (6 on seed 3), seeds 1 to 4 |
+| `make test_core_reset_post_up_rd` | 16 passed, 3 failed, seeds 1 and 2 | 16 passed, 3 failed, seeds 1 to 4 |
+
+In `test_span_abort` one node holds ring *r* of L and then aborts it by its
+own watchdog. On e6c73b8 the far nodes dropped the event, 600 us passed with
+no record of L at the node upstream of the held one, and 14 nodes ended L by
+their own watchdogs. On f56e183 every node ended L 2.37 to 2.77 us after the
+fault. `test_core_reset_post` does not show the fault on the word cable,
+where the node takes its count about 1.2 us after its links are up and
+refuses *C* as the other nodes do; it was not run on the bit-cable model,
+where the links train for about 40 us. Its seed-3 failure on f56e183 is the
+accelerator model's check of a read request for an aborted part after that
+part's record, which the interface allows, and it was left as it is. The
+`_up` forms post *C* once every ring is up again but before the count is
+taken, and the node still ends *C* by its watchdog (5) there (known issue 33).
+These runs shared the machine with about thirty other simulations.
+
