@@ -36,7 +36,7 @@ targets:
 | `make lint` | Verilator `-Wall` lint and a Yosys read of every unit and of the top level |
 | `make test-system` | the sixteen-node short parts alone (CI runs them) |
 | `make test_rate_1mib`, `test_rate_1mib_stress`, `test_rate_4mib`, `test_latency_256`, `test_link_pull` | the full-length sixteen-node runs, one core and about an hour each, four or more for 4 MiB (outside CI); the stressed rate run adds the CI parts' host stalls and bit errors |
-| `make test_ecc`, `test_link_pull_rd`, `test_digest_mismatch`, `test_late_post`, `test_completion_order`, `test_queued_ahead`, `test_queued_ahead_abort`, `test_stuck_lane`, `test_stuck_lane_one`, `test_reuse_late_abort`, `test_reuse_second_copy`, `test_reuse_queued_abort`, `test_count_core_reset` | further sixteen-node tests, 5 to 15 minutes each (outside CI) |
+| `make test_ecc`, `test_link_pull_rd`, `test_digest_mismatch`, `test_late_post`, `test_completion_order`, `test_queued_ahead`, `test_queued_ahead_abort`, `test_stuck_lane`, `test_stuck_lane_one`, `test_reuse_late_abort`, `test_reuse_second_copy`, `test_reuse_queued_abort`, `test_count_core_reset`, `test_span_abort`, `test_core_reset_post`, `test_core_reset_post_rd`, `test_core_reset_post_up`, `test_core_reset_post_up_rd` | further sixteen-node tests, 5 to 25 minutes each (outside CI); the two `_up` tests fail (known issue 33) |
 | `make test-ctrl-rules`, `make test-ctrl-links` | the control unit's record, mark, count-exchange, edge, forwarding, start-window, polled-hold and ECC_INJECT rules, written from the interface specification, with the host port for the push-mode records, and the control frames of the links alone (CI runs both) |
 | `make test-ctrl-dispatch` | the control unit's descriptor queue and abort marks alone, with aborts that meet a loss or a move of the count (CI runs it) |
 | `make test-link-port`, `make test-resets` | one bit error on a link between two nodes' PHY and MAC, and the short-reset and lock-loss cases on one top (CI runs both) |
