@@ -343,3 +343,8 @@ Requirements:
     dispatch's alias drop, which `&mfs` maps, that costs about 580 LUT4 and
     200 CCU2C. The abort goes away when the alias drop is taken out, and no
     other form of the drop has been tried.
+35. `make test-ctrl-rules` runs one seed, chosen by `CTRL_RULES_SEED`. Runs
+    reported for seeds 1 to 3 with the check count of one seed (9,879 on
+    30fbeef) were most likely made with `CTRL_RULES_SEEDS`, which the
+    makefile does not read, and so ran seed 1 only. The figures of f56e183
+    are for seeds 1, 2 and 3 run one at a time.
