@@ -341,8 +341,10 @@ Requirements:
     rerun's netlist was byte-identical to the aborted run's), so the release
     run of f56e183 is mapped without it. Against a copy without the
     dispatch's alias drop, which `&mfs` maps, that costs about 580 LUT4 and
-    200 CCU2C. The abort goes away when the alias drop is taken out, and no
-    other form of the drop has been tried.
+    200 CCU2C. The abort goes away when the alias drop is
+    taken out. Two other forms of it, gating only the marks word's
+    application or registering the drop in the wait cycle, abort as well in
+    the control unit's out-of-context synthesis.
 35. `make test-ctrl-rules` runs one seed, chosen by `CTRL_RULES_SEED`. Runs
     reported for seeds 1 to 3 with the check count of one seed (9,879 on
     30fbeef) were most likely made with `CTRL_RULES_SEEDS`, which the
