@@ -336,8 +336,8 @@ Requirements:
     have to replay their recent abort marks on a link that comes up.
 34. ABC's `&mfs` aborts on an assertion (`Abc_LitIsCompl`) when it maps the
     whole design or the control unit of f56e183, and Yosys then keeps the
-    mapping written before `&mfs` with only a warning. Both flows now look
-    for the abort and synthesize again without `&mfs` (for 1f47dcc the
+    mapping written before `&mfs` with only a warning. The synthesis, area
+    and out-of-context flows now look for the abort and synthesize again without `&mfs` (for 1f47dcc the
     rerun's netlist was byte-identical to the aborted run's), so the release
     run of f56e183 is mapped without it. Against a copy without the
     dispatch's alias drop, which `&mfs` maps, that costs about 580 LUT4 and
